@@ -173,8 +173,8 @@ of its own transmit side.
      - 16
      - 8
 
-A receives no request from the slice's port A receive side, so REQ there has
-no credit, and a flit on a VC without credit is a protocol error with an
+A's home sends no request to the slice, so REQ on port A's receive side has
+no credit. A flit on a VC without credit is a protocol error with an
 undefined outcome.
 
 RSP and DAT are always accepted: a reply never needs a new resource, and
@@ -480,7 +480,10 @@ agent as I, and sets ``timeout`` in its reply and in ``STATUS``. The
 entry and any slot that its snoop named stay out of use until the missing
 answers and data arrive, or until a core reset. Such a late answer, and any
 answer whose ``trk`` names an idle entry or the wrong generation, is
-dropped and counted in ``LATE_COUNT``.
+dropped and counted in ``LATE_COUNT``. An entry held after a timeout takes
+part in no address match, so later messages for its line do not wait for
+it. Each such entry stays in use until its agent answers, so software
+clears a silent agent's bit in ``AGENT_MASK`` after a timeout.
 
 The directory is protected by a (64,57) SEC-DED code. A single-bit error is
 corrected, counted in ``CE_COUNT`` and written back. A double-bit error
@@ -544,7 +547,7 @@ drops it.
    * - 0x018
      - ``STATUS``
      - RO, W1C
-     - 0x1 after initialization
+     - 0x3 after initialization
      - bit 0 ``init_done`` (RO), bit 1 ``dir_empty`` (RO), bit 2
        ``timeout``, bit 3 ``late``, bit 4 ``uncorrectable``, bit 5
        ``hash_rejected``, bit 6 ``sweep_rejected``, bit 7 ``corrected``
@@ -626,6 +629,8 @@ While ``rst_n`` is low, and after it until the directory sweep ends (about
 accepts no flit and drives ``a_tx_valid`` and ``b_tx_valid`` low. The
 first credits then appear on both ports, and a flit may be sent in the cycle
 after its credit. While either reset is in progress, ``csr_ack`` stays low,
-and a request that the host holds is served once both ends are out of reset.
+and a request that the host holds is served as a new request once both ends
+are out of reset. A dropped write may already have taken effect, so it then
+takes effect twice.
 A core reset loses every line that B holds, so B's agents must be reset or
 flushed with it.

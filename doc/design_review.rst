@@ -1,0 +1,146 @@
+Design review
+=============
+
+Each finding is a failing case worked through the plan step by step. R1 to
+R13 were found in the first plan and S1 to S3 in the revised one. Every fix
+is part of the Bangka-CBR specification, and no requirement was eased. Tests
+are runs of the testbench (``+test=NAME``) and of the protocol models
+(``make model``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Writebacks were sent on DAT without a reserved slot. With every entry
+       and every B-to-A slot held by snoops to owned lines, a writeback
+       header at the head of B's DAT queue blocked the snoop data behind it,
+       and the slice deadlocked with A idle.
+     - high
+     - DAT carries only data into a tag that the receiver named. A writeback
+       is WbReq, answered by WbGo with a slot, and uses its own
+       ``cbr_wbbuf`` entry.
+     - ``make model`` (message model), ``+test=credits``
+   * - R2
+     - A line was a header and two data flits, so 64 writebacks in a row
+       took 192 cycles against 128.
+     - medium
+     - A line is two DAT flits tagged in the type field, and its header
+       travels on another channel.
+     - ``+test=workload`` (line rate at each port)
+   * - R3
+     - With B's DAT out of credit, the owner answered I on RSP before its
+       writeback data reached the slice, the I went to A first, and A served
+       stale memory.
+     - high
+     - The owner answers SnpRspIWb, and the reply to A waits until the
+       writeback data has left port A (rule 2).
+     - ``make model`` (message model), ``+test=crossing`` in both orders
+   * - R4
+     - B's RdOwn or Upgrade left other B sharers in S, and a read after
+       another agent's silent E to M took stale data from A.
+     - high
+     - B's requests are settled among B's agents first, with invalidation of
+       the others and recall of an owner to A (rule 3).
+     - ``make model`` (message model), ``+test=fanout``, ``+test=random``
+   * - R5
+     - A victim chosen at E4 was unknown to a snoop matched at E2. Both sent
+       SnpInv, the snoop answered I before the eviction's writeback, and the
+       completion write overwrote the way's new line.
+     - high
+     - A lookup stalls while its set is in flight, victim choice skips ways
+       named by live entries, the victim becomes a ``cbr_wbbuf`` entry at
+       once, and completion writes check the tag (rule 5).
+     - ``make model`` (pipeline model), ``+test=eviction``
+   * - R6
+     - A double-bit error hit with all agents present and its completion
+       wrote I over another line's entry. Corrected words were not written
+       back, so a second flip made them uncorrectable.
+     - high
+     - Corrected words are written back at once. An uncorrectable way is
+       poisoned, hits every address of its set, and is never written or
+       chosen as a victim.
+     - ``+test=errors``
+   * - R7
+     - A silent agent held entries forever, and after 64 such snoops no snoop
+       could allocate, so misses were no longer answered.
+     - high
+     - A timeout completes the entry toward A with the missing agents as I,
+       a generation bit drops late answers, and ``AGENT_MASK`` removes a dead
+       agent from fan-out.
+     - ``+test=timeout``
+   * - R8
+     - The macros power up with random contents, so a first snoop read a
+       double-bit error with probability about 0.93 over four ways, and the
+       directory could never become empty.
+     - high
+     - A 256-cycle sweep follows every core reset with no credit returned
+       until it ends. A core reset requires B to be reset or flushed.
+     - ``+test=reset_sweep``
+   * - R9
+     - An entry was held 256 cycles, so 64 entries gave exactly 4.00 cycles a
+       snoop with no margin.
+     - high
+     - The directory read moves into the match cycle and the snoop launches
+       at E4, so an entry is held 255 cycles (3.98 at 64 entries).
+     - ``+test=workload`` (``snoop_interval``)
+   * - R10
+     - Snoops to owned lines hold a B-to-A slot about 252 cycles, so 64 slots
+       cap them near one every 4 cycles, and reserving slots left
+       writebacks none.
+     - high
+     - The cap is stated. Slots are taken only when named and always drain,
+       and the bench reports ``snoop_interval_data`` as well.
+     - ``+test=workload`` (``snoop_interval``, ``snoop_interval_data``)
+   * - R11
+     - An ICG costs 40 to 50 ps at SS, and gated branches that the tree
+       builder did not balance gave 84 ps of skew against 60.
+     - high
+     - Coarse gates at one depth, matched cells on free branches, every gated
+       net listed to the tree builder.
+     - planned: skew report after the tree and after routing
+   * - R12
+     - The sizing rule used the sign-off cell ceiling, while this machine's
+       sign-off fits about 110,000 cells and timing closure adds cells.
+     - medium
+     - ``TRACKER_ENTRIES`` is set nearest 80,000 cells, and the machine limit
+       is stated beside the ceiling.
+     - planned: cell count of the first synthesis in runs/
+   * - R13
+     - M8 runs horizontally like the rails, so M8 straps reached only 3 of 20
+       rails in each 10.8 um and most rails were unconnected.
+     - medium
+     - Rails join the vertical M9 straps at every crossing. M8 joins M9 and
+       lands on the macros' stripes.
+     - sign-off grid and ir checks
+   * - S1
+     - WbReq shared REQ credits with reads. The reads waited behind a recall,
+       the recall waited for the owner's writeback, and the writeback waited
+       for a REQ credit held by the reads.
+     - high
+     - WbReq travels on VC 1 in both directions, which carries nothing else
+       from B or toward A.
+     - ``make model`` (message model), ``+test=credits``
+   * - S2
+     - A snoop's slot leaked when the answer carried no data. After a
+       timeout the slot was reused, and the late data of the old snoop landed
+       in another line.
+     - high
+     - A reply without data frees its snoop's slot. After a timeout the entry
+       and its slot stay out of use until the late answers and data arrive,
+       or a core reset. A dead agent then costs one entry a snoop until it is
+       masked.
+     - ``+test=timeout`` (late answer with data), ``make model``
+   * - S3
+     - A snoop held back by the set rule missed the eviction of its
+       own line that a request started meanwhile, and answered A before the
+       eviction's data.
+     - high
+     - A delayed lookup re-matches the ``cbr_wbbuf`` entries when it enters the bank
+       and links behind an eviction that it hits.
+     - ``make model`` (pipeline model), ``+test=eviction``

@@ -1,0 +1,757 @@
+Bangka-CBR specification
+========================
+
+The slice ``cbr_slice`` bridges one board-to-board link of the chassis bridge
+chip, so that caches on board B can hold lines homed on board A. Toward A's
+home it is one caching agent that stands for all of B, and toward B's agents
+it is the home of A's lines. It answers A's snoops from a bridged directory of
+the lines that B holds, sends a snoop to each B agent that the directory
+names, merges their answers into one reply, and forwards B's requests and
+writebacks to A. Every transaction in flight holds an entry of the tracker,
+and every arriving address is compared with all entries in one cycle, so that
+two messages for one line never pass each other.
+
+What is seen at the pins and in the registers is given in the Bangka-CBR
+interface, and the structure behind it in this specification. The design is one flat level on ASAP7 at 1.25 GHz with about
+80,000 cells, 32 directory macros (fakeram_256x64) and 8 line-buffer macros
+(fakeregfile_128x64).
+
+Units
+-----
+
+Each unit is one module in one file. The cell counts are estimates for
+``TRACKER_ENTRIES`` = 64. The first synthesis replaces them, and its counts
+are recorded in runs/ and entered in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 14 16
+
+   * - unit
+     - content
+     - estimated cells
+     - measured cells
+   * - ``cbr_link_rx`` (A and B)
+     - receive register at the pins, a header queue for each of REQ, SNP and
+       RSP with decoded fields, DAT passed straight to a line buffer, credit
+       return
+     - 2 x 5,000
+     - see runs
+   * - ``cbr_link_tx`` (A and B)
+     - credit counters, channel arbitration, transmit register at the pins
+     - 2 x 3,500
+     - see runs
+   * - ``cbr_tracker``
+     - entries for snoops and for B's requests, address match of two arrivals
+       a cycle, ordering links, answer merge, timers
+     - 28,000
+     - see runs
+   * - ``cbr_dir`` with 8 ``cbr_dir_bank``
+     - bank hash, bank pipelines, SEC-DED, tag compare, victim choice, poison
+       tables, initialization sweep
+     - 18,000
+     - see runs
+   * - ``cbr_wbbuf``
+     - 16 entries, 8 for B's writebacks and 8 for directory evictions, matched
+       like tracker entries
+     - 4,000
+     - see runs
+   * - ``cbr_fanout``
+     - one snoop flit for each agent named by the presence vector and
+       ``AGENT_MASK``
+     - 1,500
+     - see runs
+   * - ``cbr_line_buf`` (A to B, B to A)
+     - four 128x64 macros, 64 line slots, free map, drain to the transmit side
+     - 2 x 1,200
+     - see runs
+   * - ``cbr_csr``
+     - register front end on ``clk_csr``, request and acknowledgment crossing,
+       registers on ``clk``
+     - 2,500
+     - see runs
+   * - wrappers
+     - ``cbr_sram_256x64``, ``cbr_rf_128x64``, ``cbr_clock_gate``,
+       ``cbr_sync``, ``cbr_reset_sync``
+     - 500
+     - see runs
+   * - total
+     -
+     - 74,000
+     - see runs
+
+A tracker entry is about 400 cells, so 16 entries move the total by about
+6,500. ``TRACKER_ENTRIES`` (16 to 80) is set at the first synthesis to the
+value whose cell count is nearest 80,000. Only the macro wrappers and the
+clock gate wrapper name cells of the kit.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from E0, the edge at which a flit is captured in the
+receive register. Each cycle the match stage takes at most one header from
+port A's SNP queue and one from port B's REQ or SNP queue. An empty queue
+passes its arrival straight through, so the header that is captured at E0 is
+matched at E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - action
+   * - E0
+     - flit captured in the receive register
+   * - E1
+     - address compared with every valid tracker and ``cbr_wbbuf`` entry and
+       with the other arrival, entry allocated, ordering link set. The bank
+       and set go from the receive register to the bank, so the macros sample
+       them at E1. That read is speculative and is discarded when the match
+       holds the message back.
+   * - E2
+     - read data of the four ways registered beside the macros
+   * - E3
+     - SEC-DED correction, tag compare, hit, victim choice and the bank's
+       write registered
+   * - E4
+     - a miss puts SnpRspI into the port A transmit register. A hit puts the
+       first snoop into the port B transmit register.
+
+A pair of arrivals for one line in the same cycle is ordered A first.
+
+Snoop that finds no copy
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A snoop that is on the ``a_rx`` pins in cycle 0 is captured at the end of
+that cycle (E0), and its SnpRspI is launched at E4 and is on the ``a_tx``
+pins in cycle 5. The limit is 8 cycles (bench figure
+``snoop_miss_latency``), so the margin without contention is 3 cycles.
+
+Bridged snoop
+~~~~~~~~~~~~~
+
+A hit sends one snoop of the same kind to every agent that the presence
+vector names and ``AGENT_MASK`` enables. The first enters the port B transmit
+register at E4 and each further agent follows one cycle later. When the line
+is owned the snoop names a slot of the B-to-A line buffer. The snoop writes
+its outcome into the directory at once (I after SnpInv, S after SnpShared to
+an owned line), because the entry holds every later message for the line
+until the merge ends.
+
+An answer captured at edge T updates its entry by tracker index at T+1. On
+the last answer the merged reply is queued for port A and the entry is freed
+at T+1. The allocator sees the entry free in the next cycle, so it can be
+used again at T+2.
+
+Tracker lifetime and throughput
+-------------------------------
+
+The round trip through board B is 250 cycles, counted at the port B pins from
+a snoop's launch to the capture of its answer. A single-agent snoop is
+allocated at E1, launched at E4, answered at E254 and freed at E255, and its
+entry is reused at E256. It therefore holds its entry for
+
+  (4 + 250 + 2) - 1 = 255 cycles,
+
+and N entries sustain one bridged snoop every 255 / N cycles. A snoop to k
+agents holds its entry k - 1 cycles longer.
+
+=============================  =====  ====  ====  ====  ====
+``TRACKER_ENTRIES``              16    32    48    64    80
+cycles per snoop               15.94  7.97  5.31  3.98  3.19
+=============================  =====  ====  ====  ====  ====
+
+The goal is 4 cycles (bench figure ``snoop_interval``). At 64 entries the
+margin is 0.016 cycles a snoop, about one cycle of occupancy, so every cycle
+added to the snoop path costs four more entries. Below 64 entries the goal is
+missed at 255 / N cycles, and that miss is listed rather than the cell count
+padded.
+
+A snoop that may return data also holds a B-to-A slot, from its launch until
+the line's second flit has left port A. With B answering 250 cycles after
+launch that is about 252 cycles, so the 64 slots, which is all that the
+6-bit DAT tag can name, cap data-returning snoops at one every
+252 / 64 = 3.94 cycles whatever ``TRACKER_ENTRIES`` is. The bench reports
+that case as ``snoop_interval_data``.
+
+Requests from B may hold at most ``TRACKER_ENTRIES`` - 8 entries, so that a
+snoop from A always finds one. Writebacks and evictions use ``cbr_wbbuf``
+entries, and no reply needs a new entry.
+
+The sustained workload that measures ``snoop_interval`` first lets B's agents
+read a set of lines, so that each line is held by exactly one agent, half of
+them owned and half shared. A's home then keeps its SNP channel supplied with
+SnpShared and SnpInv in equal numbers to those lines, and board B answers
+every snoop 250 cycles after its launch, with data for an owned line. The
+figure is the mean spacing of snoop launches on the ``b_tx`` pins, taken
+after the first 1,000 snoops. ``snoop_interval_data`` is measured in the same
+way with every line owned.
+
+Directory
+---------
+
+The directory has 8 banks of 4 ways and 256 sets, one fakeram_256x64 for each
+way of each bank. It holds up to 8,192 lines. A word is laid out as follows.
+
+=======  ==========================================================
+bits     field
+=======  ==========================================================
+63       overall parity of bits 62:0
+62:57    Hamming check bits
+56:22    tag, address bits 51:17
+21:20    state, 0 for I, 1 for S and 2 for owned (E or M), 3 unused
+19:4     presence, one bit for each B agent
+3:0      owner, valid when the state is owned
+=======  ==========================================================
+
+The code is an extended Hamming (64,57) code. Data bit k sits at the k-th
+position of 1 to 63 that is not a power of two, and check bit j covers every
+position with bit j set. The all-zero word is a valid code word for state I.
+
+Indexing
+~~~~~~~~
+
+The set is address bits 16:9. The bank is address bits 8:6 exclusive-ORed
+with a hash of the tag that ``HASH_SEL`` selects, as the Bangka-CBR
+interface, Registers gives. For ``HASH_SEL`` = 3 the tag is folded three bits
+at a time from address bit 17 upward, and the last group holds bits 51:50
+only. Because the hash depends on tag bits alone, the full line address is
+recovered from a stored word as tag, set, and bank exclusive-ORed with the
+hash of the tag. A victim's address is formed that way.
+
+Inclusivity
+~~~~~~~~~~~
+
+Every line that a B agent holds has an entry, so a miss proves that B has no
+copy. A new line for a full set evicts a victim, whose agents are invalidated
+before the eviction completes.
+
+Initialization sweep
+~~~~~~~~~~~~~~~~~~~~
+
+The macros have no reset. When ``rst_n`` has been released, each bank writes
+the zero word to all 256 sets of its four ways at once, which takes 256
+cycles. No credit is returned and no lookup enters a bank until every bank has
+finished. A sweep started through ``SWEEP`` works the same way. Every sweep
+also clears the poison tables.
+
+Bank pipeline and stall rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each way has one read-write port. A write has priority over a lookup in the
+same cycle. A lookup whose set already has a lookup or a write in flight in
+that bank waits outside the bank until the earlier one has reserved or
+written its way, and there is no bypass. The order between different sets is free. A
+lookup that was held back re-matches the ``cbr_wbbuf`` entries when it
+enters the bank (see Ordering).
+
+Victim choice
+~~~~~~~~~~~~~
+
+A request that misses takes the first way in order 0 to 3 that holds I and
+that no live entry names. Without one, it evicts a valid way that no live
+entry names and that is not poisoned, chosen by a round-robin pointer for
+each bank. Every tracker and ``cbr_wbbuf`` entry records its bank, set and
+way for this purpose. When no way is eligible the request enters the
+bank again later. The victim's word is written I and the victim becomes a ``cbr_wbbuf``
+entry in the same cycle, so it is matched from then on. A completion write
+checks that the way still holds its tag, except for the write that installs
+a newly allocated line.
+
+Errors
+~~~~~~
+
+A single-bit error is corrected in E3 and counted in ``CE_COUNT``. The
+corrected word is written back to its way in the next cycle, before the set
+is released, so no later lookup reads the faulty word. One way is corrected
+for each lookup.
+
+A double-bit error poisons that set and way in the bank's poison table, which
+holds four entries. A poisoned way counts as a hit for every address of its
+set, as owned with every agent present, so snoops for the set go to every
+agent that ``AGENT_MASK`` enables and their replies carry ``poison``. It is
+never written or chosen as a victim, and ``UE_INFO`` records the first such
+error. A double-bit error found while the table is full is treated as
+poisoned by the lookup that found it only. Recovery is a flush of B and a
+sweep with the slice disabled.
+
+Line buffers
+------------
+
+Each direction has a line buffer of 64 slots in four fakeregfile_128x64
+macros, each macro holding 64 of the 256 bits of a row. A slot is two rows,
+and row {slot, half} holds the low half of a line at half 0. Both clocks of
+every macro are on ``clk``. A DAT flit is written from the receive register
+into the row that its tag and the slot's half bit select. A drain reads the
+two rows, registers them, and sends two flits through the transmit side.
+Free slots are kept in a map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - buffer
+     - slot taken when the slice names it in
+     - slot returned when
+   * - A to B
+     - a request to A (RdShared, RdOwn, Upgrade)
+     - the line's second flit has left port B, or A answered an Upgrade with
+       Grant
+   * - B to A
+     - a snoop to an owned line (from A, a recall or an eviction), or WbGo
+     - the line's second flit has left port A, or the snoop was answered
+       without data
+
+Every slot drains into a port whose partner always accepts DAT, so slots
+always come back. A message that needs a slot while none is free waits.
+
+A reply without data (SnpRspI, SnpRspS, SnpRspIWb) frees the slot that its
+snoop named in the cycle in which it updates the entry. When an entry times
+out, the entry and the slot that its snoop named are held out of use until
+every missing answer, and the data that any of them announces, has arrived,
+or until a core reset. Late data is written into that slot and dropped, so it
+can never land in a slot that holds another line. A held entry takes part in
+no address match, because its reply to A has already been sent.
+
+Ordering
+--------
+
+These rules are checked by the message model and the pipeline model
+(``make model``) and by the testbench.
+
+1. A later message for a line waits behind the entry of an earlier one,
+   linked at the match, except as below.
+2. A writeback is never held behind a snoop. An agent snooped while its own
+   writeback is in flight answers SnpRspIWb, and the reply to A is then held
+   until that writeback's data has left port A.
+3. B's requests are settled among B's agents first. RdOwn and Upgrade
+   invalidate every other present agent and merge their answers before the
+   Grant or GrantData. A request that finds the line owned by another agent
+   recalls it with SnpInv, and the owner's data is written back to A. Data
+   never passes from one B agent to another inside the slice.
+4. A snoop that meets B's request while that request waits for A's answer is
+   answered from the directory as it stands. Once A's data has been accepted,
+   a snoop waits for the agent's CompAck.
+5. A line in eviction is matched like any other, and a request for it waits
+   until the eviction completes.
+6. Requests hold at most ``TRACKER_ENTRIES`` - 8 entries. Writebacks and
+   evictions have their own entries, and no reply needs a new one.
+7. On timeout the entry completes toward A with what it has merged, counts
+   the missing agents as I, and flags the reply and ``STATUS``. The
+   generation bit in ``trk`` drops an answer to a reused entry.
+
+The following decisions complete the rules.
+
+* Writeback requests travel on VC 1 in both directions. On REQ they would
+  share credits with reads that wait behind a recall, while the recall waits
+  for the writeback, and neither could proceed. B sends nothing else on VC 1,
+  and toward A the slice sends nothing else on it.
+* A's home answers WbGo for a line while it snoops that line (Bangka-CBR
+  interface, Rules for the partners). The snoop's reply waits for the
+  eviction's or recall's data to leave port A, so a home that held WbGo back
+  would deadlock.
+* A reply without data frees the slot that its snoop named.
+* After a timeout the entry and its slot stay out of use until the late
+  answers and data arrive, or until a core reset. An agent that never answers
+  therefore costs one entry for each snoop sent to it. Software clears the
+  agent's bit in ``AGENT_MASK`` when ``STATUS.timeout`` is seen, after which
+  the agent is counted as I without a snoop.
+* A lookup that was delayed, by the stall rule or by a retry, matches the
+  ``cbr_wbbuf`` entries again when it enters the bank. If it hits an eviction it is
+  linked behind it, and a snoop is then answered I after the eviction's data
+  has left port A.
+
+Registers
+---------
+
+The registers, their fields and the write rules are given in the Bangka-CBR
+interface, Registers. The default ``TIMEOUT`` (prescale 6, limit 64) is
+64 x 64 = 4,096 cycles, or 3.3 us, which is 16 times the round trip through
+board B.
+
+Resets
+------
+
+Each domain can be reset alone. Both reset pins are sampled by a two-stage
+synchronizer in each domain that uses them, so assertion and release each
+take two edges. The core reset is then pipelined out to the units. While
+``test_mode`` is 1 the raw pins replace the synchronizer outputs.
+
+``rst_n`` resets the whole core domain and also both ends of the register
+crossing. ``rst_csr_n`` resets the register front end and both ends of the
+crossing, and leaves the registers on ``clk`` and all traffic running. A
+register request in flight is dropped by either reset.
+
+No port accepts a transfer while the logic behind it is in reset. From the
+assertion of ``rst_n`` until the sweep has ended, the slice returns no
+credit, so no flit can be sent to it, and it drives ``a_tx_valid`` and
+``b_tx_valid`` low. ``csr_ack`` stays low while either domain is in reset.
+
+The minimum length of each reset is 4 ``clk_csr`` cycles with both clocks
+running. The register end of the crossing sees either reset through two
+``clk_csr`` synchronizer stages, its flops clear at the next edge, and one
+more cycle covers the unknown phase of the pin against ``clk_csr``. In
+``clk`` cycles that is 40 ns / 0.8 ns = 50 cycles, which also covers the two
+synchronizer stages, the reset pipeline and the five-edge flit pipeline of
+the core many times over.
+
+After ``rst_n`` rises, the synchronizer and the reset pipeline take a few
+cycles and the sweep 256, so the first credits appear about 270 ``clk``
+cycles later. A core reset loses every line that B holds, so B's agents must
+be reset or flushed with it.
+
+Clocks
+------
+
+Core clock
+~~~~~~~~~~
+
+The link has eight lanes of 40 Gb/s of payload, 320 Gb/s in all, and a flit
+carries 256 bits of payload. One flit a cycle therefore needs
+320 Gb/s / 256 bit = 1.25 GHz, a period of 0.8 ns, and a 64-byte line moves
+in two cycles. Uncertainty is 24 ps for setup and 8 ps for hold, with 5%
+on-chip variation.
+
+Distribution
+~~~~~~~~~~~~
+
+``clk`` enters on the north edge beside the PLL notch. A trunk of its own on
+M6 and M7, at double width and spacing, runs south beside the notch and
+through the gap between the two north bank groups to a centre tap in the
+central band. An H-tree in the central band drives one branch to each bank
+group and to the central units, and no clock wire lies inside the notch.
+``clk_csr`` has a small tree of its own for the register front end.
+
+Clock gates are coarse, one for each queue, bank pipeline or group of
+tracker entries, and all stand at one depth of the tree. Each ungated leaf
+cluster is driven at that depth from an ICG of the same size held enabled,
+so gated and free branches have the same delay at every corner. Every gated
+net is listed to the tree builder, and skew is measured after the tree is
+built and again after routing. The test enable of every gate is
+``scan_en``.
+
+The budgets are 380 ps of insertion delay and 60 ps of skew over all
+flip-flops at the slow corner. The macro clock pins are left out of the skew
+group because they are tapped early on purpose. The insertion estimate below
+uses the kit's slow-corner tables at about 20 ps input slew (BUFx4 44 ps
+into 11.5 fF, ICGx1 29 ps into 2.9 fF and 44 ps into 5.8 fF).
+
+==============================================================  ==========
+level (estimate at SS)                                          delay (ps)
+==============================================================  ==========
+input buffer at the pin                                                 45
+trunk driver and about 150 um of M7 and M6 to the centre tap            55
+H-tree, three levels                                                   135
+clock gate or matched ICG                                               45
+leaf clusters, two levels                                               90
+total, against 380                                                     370
+==============================================================  ==========
+
+Macro clock tap
+~~~~~~~~~~~~~~~
+
+The macros are not balanced to the flip-flops. A fakeram samples its inputs
+with 50 ps of hold and drives its outputs 218 ps after its clock, and a
+flip-flop beside it captures the read data at once. Clocked with the
+flip-flops, every macro input would need hold buffers, and there are 74 of
+them on each fakeram and 80 that switch on each register file, 3,008 in all.
+At two to five HB1xp67 an input (17 ps each at FF, 0.058 um2) they would take
+440 to 880 um2, 3.7% to 7.3% of the estimated cell area, against 7% for all
+hold buffers of the block. Each macro's clock pin is therefore taken from the
+tree earlier than the flip-flops around it, by an offset d.
+
+At the fast corner the hold check at a macro input is
+
+  d + t_cq + t_wire >= t_hold + t_unc + t_ocv
+
+with t_hold = 50 ps, t_unc = 8 ps, and t_ocv of about 5 ps (5% on about 50
+ps of clock path that is not shared, on each side). The fastest launch is a
+SDFHx1 driving one macro pin (5 fF and a short wire), whose clock-to-output
+is about 42 ps at the fast corner, or 40 ps with the 5% derate. With the wire
+alone the least offset is therefore
+
+  d = 50 + 8 + 5 - 40 - t_wire = about 23 ps - t_wire.
+
+The offset is set to 40 ps at the fast corner, which leaves about 17 ps for
+the spread of the taps after placement. The kit's buffers are about 1.75
+times slower at the slow corner (BUFx4 25 ps at FF against 44 ps at SS), so
+the offset is about 64 to 70 ps there. The paths absorb it at SS.
+
+.. list-table:: Setup at SS with a 70 ps early macro clock
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - path
+     - arithmetic (ps)
+     - left for logic and wire (ps)
+   * - register to macro input (address, data, enables)
+     - 800 - 70 - 24 (uncertainty) - 50 (setup) - 73 (clock to output
+       into 2.9 fF)
+     - 583
+   * - macro output to read-data register
+     - 800 + 70 - 218 - 24 (uncertainty) - 24 (setup)
+     - 604
+
+The exact offset is set from a fast-corner hold analysis of the first placed
+run. The clock report lists the arrival at every macro clock pin beside the
+arrivals at its launch and capture flip-flops. The macros have a typical
+view only (0.7 V, 25 C), used unchanged at every corner, so every figure
+that rests on their timing is an estimate.
+
+Test
+----
+
+Every flip-flop except the first stage of each synchronizer is a scan
+flip-flop. The kit's scan flip-flop (SDFH) has only an inverting output, so
+the data inverts at every stage of a chain. There are 16 chains, stitched by
+placement: 15 on ``clk``, whose lengths differ by at most one, and one on
+``clk_csr``. No chain crosses a clock domain, so no lockup latch is needed.
+While ``test_mode`` is 1 the raw reset pins replace the synchronizer outputs.
+In mode ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis and
+both clocks run at 10 ns. The macros are not covered by scan, and the
+registers at their pins are.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The core is sized for 62% utilization, counting cells and macros over the
+core. The cell area comes from the first synthesis and is taken as
+12,000 um2 until then, so every figure of this section is an estimate until
+the outline is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - item
+     - arithmetic
+     - um2
+   * - directory macros
+     - 32 x 16.72 x 42.0
+     - 22,472
+   * - line-buffer macros
+     - 8 x 8.36 x 33.6
+     - 2,247
+   * - cells (estimate)
+     -
+     - 12,000
+   * - total
+     -
+     - 36,719
+   * - core at 62%
+     - 36,719 / 0.62
+     - 59,224
+   * - core width at 1.3 to 1, taller than wide
+     - sqrt(59,224 / 1.3) = 213.4 um
+     -
+   * - core height
+     - 1.3 x 213.4 = 277.5 um
+     -
+
+The core is rounded up to a grid of 2.16 um (eight rows, forty sites), which
+gives 213.84 x 278.64 um and 61.6% utilization, and the die adds 2.16 um on
+every side (218.16 x 282.96 um). The notch takes 750 um2, so the usable area
+is 62.4% full. The outline is taller than wide so that the flit ports have
+the long edges.
+
+Macro bands
+~~~~~~~~~~~
+
+The directory macros form two bands, along the north and south edges, each
+two rows deep. Each band holds two groups of two banks: NW (banks 0 and 1)
+and NE (2 and 3) in the north, SW (4 and 5) and SE (6 and 7) in the south,
+with the groups at the corners of the core. A bank is one column of four
+macros, a mirrored pair in each row, and ways 0 and 1 stand in the row next
+to the central band. In each pair the left macro is MY and the right R0, so
+their pin edges face a shared vertical channel of 8.4 um, which opens onto
+the central band. Each bank's read-data registers sit in the channel beside
+the pins, and its SEC-DED and compare logic at the mouth of the channel.
+
+A bank column is 2 x 16.72 + 8.4 = 41.84 um wide, 41.85 um on the site grid,
+and the rows stand 43.2 um apart. The north row needs four columns, the notch
+and 2 um on each side of it, 4 x 41.85 + 30 + 4 = 201.4 um, which fits the
+core width of 213.84 um. The gap between the north groups is then 46.4 um,
+8.2 um on each side of the notch, so the groups stay two rows deep. The south
+row holds the same four columns, and its middle carries the register port,
+reset and scan pins.
+
+The channel carries the shared address, write data and enables of the bank
+up and the registered read data of the outer pair down. At its mouth that is
+about 256 read bits and 80 shared inputs, against 233 + 175 + 131 = 539
+vertical tracks on M3, M5 and M7 in 8.4 um, about 62% of them.
+
+Central band and notch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The central band lies between the inner macro rows, 107.0 um tall. It holds
+the data flow from west to east: port A along the west edge, the B-to-A line
+buffer 25 um in from it near port A's transmit side, the tracker and
+``cbr_wbbuf`` in the middle, the A-to-B line buffer 25 um in from the east
+edge, and port B along the east edge. Each line buffer is two mirrored pairs
+of register files around an 8.4 um channel, like a bank.
+
+The PLL notch (30 x 25 um, top centre) is a hard placement blockage and an
+obstruction on M1 to M7. Only the M8 and M9 grid crosses it.
+
+Pins
+~~~~
+
+Each flit edge carries 528 flit pins, 8 credit pins and 2 valid pins, 538 in
+all. They are spread in bit order over the central band's part of the edge,
+on M4 and M6 in turn, with receive and transmit interleaved by byte.
+
+==========================================================  ====================
+edge length, central band less the macro halos              105.96 um
+M4 tracks at 0.048 um                                       2,207
+M6 tracks at 0.064 um                                       1,655
+pin pitch along the edge                                    105.96 / 538 = 0.197 um
+pitch on each layer, alternate pins                         0.394 um
+==========================================================  ====================
+
+At 0.394 um a pin takes one M4 track in 8 and one M6 track in 6. ``clk`` is
+on M7 on the north edge, 2 um east of the notch, where the trunk turns south.
+The register port, resets and scan pins are on M5 and M7 on the south edge,
+between the south groups.
+
+Power grid
+----------
+
+Signals use M2 to M7 and the grid uses M1, M2, M8 and M9. The M1 and M2
+rails of the rows are joined to vertical M9 straps by a single-cut via stack
+at every crossing of their net. M8 straps lie over the macros only, where
+they land on the macros' horizontal M4 supply stripes and join the M9
+straps. The stacks are the only supply metal on M3 to M7.
+
+Budget and currents
+~~~~~~~~~~~~~~~~~~~
+
+The static drop must stay within 3% of 0.63 V, 18.9 mV, on each of VDD and
+VSS at SS. The macros are counted at 3 mW for each fakeram_256x64 and 2 mW
+for each fakeregfile_128x64, 96 + 16 = 112 mW (4.76 mA and 3.17 mA a macro).
+The cells are counted at 50 mW, an estimate (about 0.6 uW a cell at
+1.25 GHz) that the power check replaces with the sustained workload's
+figure. The total is 162 mW, or 257 mA on each net.
+
+Resistances are the platform's RC settings, with M8 and M9 taken from the
+kit's extraction rules. Rails of 0.018 um on M1 and M2 have 70.4 and
+46.2 ohm/um, 27.9 ohm/um in parallel. Single cuts V2 to V8 have 17.2, 17.2,
+11.8, 11.8, 8.2, 8.2 and 6.3 ohm, so a single-cut stack from M2 to M9 is
+81 ohm and one from M4 to M8 is 40 ohm. M8 and M9 have 0.34 and 0.36 ohm per
+square.
+
+Strap pitch
+~~~~~~~~~~~
+
+The rows in a macro channel are islands 8.4 - 2 x 0.54 = 7.32 um long
+between the macro halos, and the narrowest macro is 8.36 um wide. Every such
+island and every macro must be crossed by a whole M9 strap of each net, and
+straps of alternating nets stand P / 2 apart, so the pitch P of one net and
+the width w must meet P + w <= 7.32 um. The grid uses P = 5.44 um (68 M9
+tracks) and w = 1.2 um, 6.64 um in all. A fakeram is then crossed by at least
+two straps of each net and a register file by at least one.
+
+The cells share 59,585 - 24,719 - 750 = 34,116 um2, so their mean current
+density is 79.4 mA / 34,116 um2 = 2.33 uA/um2. Twice that is taken as the
+local peak. A VDD rail serves 0.54 um of height, so it carries
+i = 2 x 2.33 x 0.54 = 2.5 uA/um at the peak. Each stack collects i x P, and
+the rail between two stacks drops i x r x P^2 / 8.
+
+========  =========  ===================  =========
+P (um)    rail (mV)  M2 to M9 stack (mV)  sum (mV)
+========  =========  ===================  =========
+5.44      0.26       1.11                 1.38
+10.8      1.03       2.21                 3.25
+16.2      2.32       3.32                 5.64
+21.6      4.13       4.43                 8.56
+========  =========  ===================  =========
+
+The table is for one net at SS at the peak density. At the mean density and
+5.44 um a stack carries 7 uA and drops 0.56 mV, and the rail 0.13 mV. The
+cell term is small at any pitch that meets the channel rule.
+
+Macro connection
+~~~~~~~~~~~~~~~~
+
+The macros' stripes stand 0.768 um apart for each net and are 0.096 um wide.
+An M8 strap at least 0.768 + 0.096 = 0.864 um wide covers a whole stripe of
+its net wherever it lies, so the M8 straps are 1.6 um wide, at 5.4 um for
+each net. That is below the 1.8 um at which the layers require two cuts, and
+their 1.0 um spacing rule for wide metal is met. A fakeram gets seven or
+eight landings of each net and a register file six.
+
+A landing runs along the macro's full width (16.6 um on a fakeram), and its
+stack is filled with cuts at 0.114 um, about 145 a layer, so the 40 ohm of a
+single-cut M4 to M8 stack becomes 0.28 ohm. Seven landings in parallel carry
+4.76 mA with 0.2 mV, and the M8 strap takes about 0.4 mV more on its way to
+the M9 crossings. A single cut at each landing would instead give
+4.76 mA x 40 ohm / 7 = 27 mV, so the filled stacks are required.
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 12 14 18 12 44
+
+   * - layer
+     - direction
+     - pitch for each net
+     - width
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.54 um
+     - 0.018 um
+     - rails, a single-cut stack to every M9 strap of their net
+   * - M8
+     - horizontal
+     - 5.4 um
+     - 1.6 um
+     - over the macros only, landing on their M4 stripes and joining M9
+   * - M9
+     - vertical
+     - 5.44 um
+     - 1.2 um
+     - straps and the block's supply pins
+
+The worst paths are then about 1.4 mV for cells and about 1 mV for a
+macro, against 18.9 mV. The rest is kept for density above the assumed peak,
+for the drop inside the macros, which their views do not model, and for the
+drop along the M9 straps between the chip's feed points (Bangka-CBR
+integration notes, Power). The cell current, the peak factor and the cut
+counts are estimates, and the sign-off drop at the workload's power replaces
+them.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - budget
+   * - cells
+     - about 80,000, with ``TRACKER_ENTRIES`` set nearest to it. This
+       machine's sign-off fits about 110,000 synthesized cells in one level.
+   * - clock
+     - 0.8 ns at SS, 0.63 V, 100 C. Uncertainty 24 ps for setup and 8 ps for
+       hold. Hold also at FF. 5% OCV.
+   * - placed timing before the first routing
+     - worst setup slack no worse than -40 ps at SS, with scan flip-flops,
+       clock gates, OCV and uncertainty in
+   * - clock tree
+     - insertion 380 ps, skew 60 ps over all flip-flops
+   * - hold buffers
+     - under 7% of cell area
+   * - threshold voltage
+     - SLVT at most 28% of cells, LVT free
+   * - I/O delay
+     - port A 280 ps, port B 440 ps, register port 4 ns
+   * - static IR drop
+     - 3% of the supply on each net at SS
+   * - throughput
+     - one bridged snoop every 4 cycles (bench figure ``snoop_interval``)
+   * - snoop with no copy on B
+     - reply on port A within 8 cycles (bench figure
+       ``snoop_miss_latency``)
