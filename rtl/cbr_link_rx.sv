@@ -1,0 +1,138 @@
+module cbr_link_rx #(
+  parameter int REQ_DEPTH   = 8,
+  parameter int SNP_DEPTH   = 8,
+  parameter int RSP_DEPTH   = 8,
+  parameter int DAT_CREDITS = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  rx_valid,
+  input  logic [263:0]          rx_flit,
+  output logic [3:0]            rx_credit,
+  input  logic [3:0]            credit_hold,
+
+  output logic [2:0]            q_valid,
+  output cbr_pkg::hdr_t [2:0]   q_hdr,
+  input  logic [2:0]            q_pop,
+
+  output logic                  dat_valid,
+  output logic [5:0]            dat_tag,
+  output logic [255:0]          dat_data
+);
+
+  localparam int DEPTH [3] = '{REQ_DEPTH, SNP_DEPTH, RSP_DEPTH};
+
+  // receive register at the pins
+  logic         in_valid;
+  logic [263:0] in_flit;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_valid <= 1'b0;
+    else
+      in_valid <= rx_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    in_flit <= rx_flit;
+  end
+
+  logic [1:0]    in_vc;
+  cbr_pkg::hdr_t in_hdr;
+
+  assign in_vc = in_flit[263:262];
+
+  always_comb begin
+    in_hdr.op      = in_flit[261:256];
+    in_hdr.poison  = in_flit[81];
+    in_hdr.timeout = in_flit[80];
+    in_hdr.tag     = in_flit[77:72];
+    in_hdr.agent   = in_flit[67:64];
+    in_hdr.trk     = in_flit[63:56];
+    in_hdr.txn     = in_flit[55:48];
+    in_hdr.addr    = in_flit[45:0];
+  end
+
+  // data flits leave at once
+  assign dat_valid = in_valid && (in_vc == 2'd3);
+  assign dat_tag   = in_flit[261:256];
+  assign dat_data  = in_flit[255:0];
+
+  // credit for a data flit
+  localparam int DAT_WIDTH = $clog2(DAT_CREDITS + 1);
+
+  logic [DAT_WIDTH-1:0] dat_owed;
+  logic                 dat_credit;
+  logic                 dat_credit_out;
+
+  assign dat_credit = (dat_owed != '0) && !credit_hold[3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dat_owed       <= DAT_WIDTH'(DAT_CREDITS);
+      dat_credit_out <= 1'b0;
+    end else begin
+      dat_owed       <= dat_owed + DAT_WIDTH'(dat_valid) - DAT_WIDTH'(dat_credit);
+      dat_credit_out <= dat_credit;
+    end
+  end
+
+  assign rx_credit[3] = dat_credit_out;
+
+  // header queues
+  for (genvar v = 0; v < 3; v++) begin : g_queue
+    if (DEPTH[v] == 0) begin : g_none
+      assign q_valid[v]   = 1'b0;
+      assign q_hdr[v]     = '0;
+      assign rx_credit[v] = 1'b0;
+    end else begin : g_fifo
+      localparam int INDEX_WIDTH = (DEPTH[v] > 1) ? $clog2(DEPTH[v]) : 1;
+      localparam int COUNT_WIDTH = $clog2(DEPTH[v] + 1);
+
+      cbr_pkg::hdr_t        entry [DEPTH[v]];
+      logic [INDEX_WIDTH-1:0] write_index;
+      logic [INDEX_WIDTH-1:0] read_index;
+      logic [COUNT_WIDTH-1:0] count;
+      logic [COUNT_WIDTH-1:0] owed;
+      logic                   push;
+      logic                   pop;
+      logic                   credit;
+      logic                   credit_out;
+
+      // Every arrival is written, even one that is popped through the bypass
+      // in its first cycle, so that the pop never gates the entry enables.
+      assign push       = in_valid && (in_vc == 2'(v));
+      assign q_valid[v] = (count != '0) || push;
+      assign q_hdr[v]   = (count != '0) ? entry[read_index] : in_hdr;
+      assign pop        = q_pop[v] && q_valid[v];
+      assign credit     = (owed != '0) && !credit_hold[v];
+
+      always_ff @(posedge clk) begin
+        if (push)
+          entry[write_index] <= in_hdr;
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          write_index <= '0;
+          read_index  <= '0;
+          count       <= '0;
+          owed        <= COUNT_WIDTH'(DEPTH[v]);
+          credit_out  <= 1'b0;
+        end else begin
+          if (push)
+            write_index <= (write_index == INDEX_WIDTH'(DEPTH[v] - 1)) ? '0 : write_index + 1'b1;
+          if (pop)
+            read_index <= (read_index == INDEX_WIDTH'(DEPTH[v] - 1)) ? '0 : read_index + 1'b1;
+          count      <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+          owed       <= owed + COUNT_WIDTH'(pop) - COUNT_WIDTH'(credit);
+          credit_out <= credit;
+        end
+      end
+
+      assign rx_credit[v] = credit_out;
+    end
+  end
+
+endmodule
