@@ -368,12 +368,14 @@ B's agents:
   the slice.
 
 The slice then sends the request to A with its own ``txn`` and a slot of the
-A-to-B line buffer in ``tag`` (Upgrade names one too). A's home answers
-RdShared and RdOwn with the line, and an Upgrade with Grant while the slice
-still holds the line or with the line when the home has invalidated the
-slice's copy since. The slice passes the result to the agent: GrantData and
-the line for a read or an upgrade that got data, Grant for an upgrade
-without. RdShared gives S, RdOwn and Upgrade give ownership (E, which the
+A-to-B line buffer in ``tag`` (Upgrade names one too). An Upgrade whose
+requester no longer holds the line when it is sent goes to A as RdOwn. A's
+home answers RdShared and RdOwn with the line, and an Upgrade with Grant
+while the slice still holds the line or with the line when the home has
+invalidated the slice's copy since. Once A's completion has arrived, the
+slice passes the result to the agent: GrantData and the line for a read or
+an upgrade that got data, Grant for an upgrade without. A write back to A
+that the settling needed uses a ``txn`` of the slice's choice. RdShared gives S, RdOwn and Upgrade give ownership (E, which the
 agent may dirty without notice). The agent answers CompAck with the
 ``trk`` that it received, and the slice then sends CompAck to A.
 
@@ -390,7 +392,9 @@ WbGo with a slot of the B-to-A line buffer, the agent sends the line into
 it, and the slice sends WbReq to A, waits for A's WbGo and sends the line
 to A's tag. A clean owned line is written back like a dirty one. An agent
 drops an S line silently. The slice sends WbReq to A at any time after it
-accepted the agent's WbReq. The agent's copy is I from its WbReq on.
+accepted the agent's WbReq. The agent's copy is I from its WbReq on, and
+its writeback is in flight from its WbReq until it has sent the second
+flit of the line.
 
 Rules for the partners
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -436,6 +440,9 @@ exchanges meet.
      - outcome
    * - snoop from A, then a request from B for the line
      - the request waits until the snoop's reply to A has been sent
+   * - request from B still settling among B's agents, then a snoop from A
+     - the snoop waits until the request has been sent to A, and is then
+       answered from the directory as it stands
    * - request from B waiting for A, then a snoop from A
      - the snoop does not wait: it is answered from the directory as it
        stands, which may invalidate the requester's S copy; A then
@@ -474,7 +481,8 @@ exchanges meet.
 Timeouts and errors
 -------------------
 
-Each tracker entry that waits for B agents has a timer. When it expires
+Each tracker entry that waits for B agents has a timer, which starts when
+the entry sends its first snoop to B and counts in ticks. When it expires
 the entry completes toward A with what it has merged, counts each missing
 agent as I, and sets ``timeout`` in its reply and in ``STATUS``. The
 entry and any slot that its snoop named stay out of use until the missing
@@ -598,6 +606,8 @@ only while ``enable`` is 0 and no transaction is in flight. A write at any
 other time is ignored and sets ``hash_rejected`` or ``sweep_rejected``.
 While ``enable`` is 0 the slice returns no credit on A's SNP, B's REQ and
 B's SNP, so it takes no new transaction, and it finishes those in flight.
+A flit sent on a credit that was returned before ``enable`` fell is taken
+as usual.
 Writing ``enable`` back to 1 returns the credits that were held back.
 
 Resets
@@ -623,7 +633,10 @@ Resets
        register request in flight is dropped without acknowledgment
      - the registers on ``clk``, and all traffic
 
-Both resets are asserted asynchronously and released through synchronizers.
+Both resets are asserted asynchronously at the pins and act through
+synchronizers. After a reset pin falls, the outputs of the core domain can
+keep their values for up to 6 ``clk`` cycles, and ``csr_ack`` for up to 3
+``clk_csr`` cycles.
 While ``rst_n`` is low, and after it until the directory sweep ends (about
 270 ``clk`` cycles after ``rst_n`` rises), the slice returns no credit,
 accepts no flit and drives ``a_tx_valid`` and ``b_tx_valid`` low. The

@@ -1,0 +1,1632 @@
+`timescale 1ns/1ps
+
+module cbr_tb;
+
+  import cbr_ref_pkg::*;
+  import cbr_home_pkg::*;
+  import cbr_board_pkg::*;
+
+  localparam int     RESET_GRACE  = 6;
+  localparam int     CSR_GRACE    = 3;
+  localparam real    RESET_NS     = 40.0;
+  localparam int     INIT_MIN     = 256;
+  localparam int     INIT_MAX     = 400;
+  localparam int     CSR_ACK_MAX  = 64;
+  localparam longint STALL_CYCLES = 20000;
+
+  logic         clk;
+  logic         clk_csr;
+  logic         rst_n;
+  logic         rst_csr_n;
+  logic         a_rx_valid;
+  logic [263:0] a_rx_flit;
+  logic [3:0]   a_rx_credit;
+  logic         a_tx_valid;
+  logic [263:0] a_tx_flit;
+  logic [3:0]   a_tx_credit;
+  logic         b_rx_valid;
+  logic [263:0] b_rx_flit;
+  logic [3:0]   b_rx_credit;
+  logic         b_tx_valid;
+  logic [263:0] b_tx_flit;
+  logic [3:0]   b_tx_credit;
+  logic         csr_req;
+  logic         csr_write;
+  logic [11:0]  csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  cbr_slice dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clk_csr     (clk_csr),
+    .rst_csr_n   (rst_csr_n),
+    .a_rx_valid  (a_rx_valid),
+    .a_rx_flit   (a_rx_flit),
+    .a_rx_credit (a_rx_credit),
+    .a_tx_valid  (a_tx_valid),
+    .a_tx_flit   (a_tx_flit),
+    .a_tx_credit (a_tx_credit),
+    .b_rx_valid  (b_rx_valid),
+    .b_rx_flit   (b_rx_flit),
+    .b_rx_credit (b_rx_credit),
+    .b_tx_valid  (b_tx_valid),
+    .b_tx_flit   (b_tx_flit),
+    .b_tx_credit (b_tx_credit),
+    .csr_req     (csr_req),
+    .csr_write   (csr_write),
+    .csr_addr    (csr_addr),
+    .csr_wdata   (csr_wdata),
+    .csr_ack     (csr_ack),
+    .csr_rdata   (csr_rdata),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  cbr_ref   model;
+  cbr_home  home;
+  cbr_board board;
+
+  string    test_name;
+  int       seed;
+  real      period_ns;
+  real      csr_period_ns;
+  longint   cycle;
+  longint   limit_cycles;
+  bit       failed;
+  bit       running;
+  bit       keep_going;
+
+  // reset and initialization tracking
+  int       reset_cycles;
+  bit       init_wait;
+  int       since_release;
+  int       core_resets;
+  bit       hold_credit_check;
+  longint   quiet_since;
+
+  // register shadow
+  bit [31:0] shadow_ctrl;
+  bit [31:0] shadow_mask;
+  bit [31:0] shadow_hash;
+  bit [31:0] shadow_timeout;
+
+  // register host
+  bit        csr_busy;
+  longint    csr_cycle;
+  int        csr_reset_edges;
+  int        csr_wait;
+  realtime   csr_acked_at;
+
+  // clocks
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // clk_csr runs slightly off 100 MHz so that its phase against clk walks through every position
+  initial begin
+    int start_seed;
+    clk_csr = 0;
+    if (!$value$plusargs("csr_period_ns=%f", csr_period_ns))
+      csr_period_ns = 9.987;
+    if (!$value$plusargs("seed=%d", start_seed))
+      start_seed = 1;
+    #(1.3 + 0.1 * (start_seed % 37));
+    forever #(csr_period_ns / 2.0) clk_csr = ~clk_csr;
+  end
+
+  // failure and end of run
+  task automatic bench_fail(string reason);
+    if (failed)
+      return;
+    failed = 1;
+    $display("[cycle %0d] %s", cycle, home.status());
+    $display("[cycle %0d] %s", cycle, board.status());
+    if (model.verbose) begin
+      home.dump();
+      board.dump();
+    end
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  // +keep_going lists every error of a run for diagnosis; the verdict stays the same
+  always @(posedge clk)
+    if (running && model.errors > 0 && !failed && !keep_going)
+      bench_fail(model.first_error);
+
+  // pin process of both partners
+  always @(posedge clk) begin
+    cycle++;
+    model.cycle = cycle;
+    home.now    = cycle;
+    board.now   = cycle;
+    if (!rst_n) begin
+      reset_cycles++;
+      if (reset_cycles > RESET_GRACE && running) begin
+        if (a_tx_valid !== 1'b0 || b_tx_valid !== 1'b0)
+          model.fail("a flit left the slice while rst_n is low");
+        if (a_rx_credit !== 4'b0 || b_rx_credit !== 4'b0)
+          model.fail("the slice returned a credit while rst_n is low");
+      end
+      drive_idle();
+    end else begin
+      if (init_wait) begin
+        since_release++;
+        if (a_rx_credit !== 4'b0 || b_rx_credit !== 4'b0) begin
+          init_wait    = 0;
+          if (since_release < INIT_MIN && running)
+            model.fail($sformatf("first credit %0d cycles after rst_n rose, before the directory sweep can end",
+                                 since_release));
+          if (since_release > INIT_MAX && running)
+            model.fail($sformatf("first credit %0d cycles after rst_n rose", since_release));
+        end else begin
+          if ((a_tx_valid !== 1'b0 || b_tx_valid !== 1'b0) && running && since_release > RESET_GRACE)
+            model.fail("a flit left the slice before initialization ended");
+          if (since_release > INIT_MAX && running)
+            model.fail("no credit from the slice after reset");
+        end
+      end
+      if (!init_wait) begin
+        if ($isunknown({a_tx_valid, b_tx_valid, a_rx_credit, b_rx_credit}))
+          model.fail("unknown value on a valid or credit output");
+        if (a_tx_valid === 1'b1 && $isunknown(a_tx_flit))
+          model.fail("unknown bits in a flit on a_tx");
+        if (b_tx_valid === 1'b1 && $isunknown(b_tx_flit))
+          model.fail("unknown bits in a flit on b_tx");
+        if (hold_credit_check && (a_rx_credit[VC_SNP] === 1'b1 || b_rx_credit[VC_REQ] === 1'b1 ||
+                                  b_rx_credit[VC_SNP] === 1'b1))
+          model.fail("credit returned on A SNP, B REQ or B SNP while enable is 0");
+        home.sample(a_tx_valid === 1'b1, a_tx_flit, a_rx_credit);
+        board.sample(b_tx_valid === 1'b1, b_tx_flit, b_rx_credit);
+        home.step();
+        board.step();
+        a_rx_valid  <= home.out_valid;
+        a_rx_flit   <= home.out_flit;
+        a_tx_credit <= home.out_credit;
+        b_rx_valid  <= board.out_valid;
+        b_rx_flit   <= board.out_flit;
+        b_tx_credit <= board.out_credit;
+      end else
+        drive_idle();
+    end
+    if (running && home.quiet() && board.quiet())
+      quiet_since = cycle;
+    if (running && cycle - quiet_since > STALL_CYCLES && cycle - home.progress_at > STALL_CYCLES &&
+        cycle - board.progress_at > STALL_CYCLES) begin
+      model.fail("no progress while transactions are open");
+      bench_fail(model.first_error);
+    end
+    if (running && cycle > limit_cycles) begin
+      model.fail($sformatf("watchdog: run exceeded %0d cycles", limit_cycles));
+      bench_fail(model.first_error);
+    end
+  end
+
+  task automatic drive_idle();
+    a_rx_valid  <= 1'b0;
+    a_rx_flit   <= '0;
+    a_tx_credit <= 4'b0;
+    b_rx_valid  <= 1'b0;
+    b_rx_flit   <= '0;
+    b_tx_credit <= 4'b0;
+  endtask
+
+  // a core reset loses every transaction and every line that B holds
+  always @(negedge rst_n) begin
+    reset_cycles  = 0;
+    init_wait     = 1;
+    since_release = 0;
+    core_resets++;
+    home.reset();
+    board.reset();
+    model.core_reset();
+    shadow_ctrl    = 32'h1;
+    shadow_mask    = 32'hFFFF;
+    shadow_hash    = 32'h0;
+    shadow_timeout = TIMEOUT_RESET;
+    board.mask     = 16'hFFFF;
+    home.mask      = 16'hFFFF;
+  end
+
+  always @(posedge rst_n) begin
+    since_release = 0;
+  end
+
+  // register port monitor
+  always @(posedge clk_csr) begin
+    csr_cycle++;
+    if (!rst_csr_n || !rst_n)
+      csr_reset_edges++;
+    else
+      csr_reset_edges = 0;
+    if (running) begin
+      if (csr_reset_edges > CSR_GRACE && csr_ack !== 1'b0)
+        model.fail("csr_ack high while a reset is in progress");
+      if (csr_reset_edges == 0) begin
+        if ($isunknown(csr_ack))
+          model.fail("unknown value on csr_ack");
+        else if (csr_ack === 1'b1 && csr_req !== 1'b1)
+          model.fail("csr_ack without a request, or longer than one cycle");
+      end
+      if (csr_req === 1'b1 && csr_reset_edges == 0) begin
+        csr_wait++;
+        if (csr_wait > CSR_ACK_MAX)
+          model.fail($sformatf("register request to %h not acknowledged in %0d cycles", csr_addr, CSR_ACK_MAX));
+      end else
+        csr_wait = 0;
+    end
+  end
+
+  // the host drives and samples 1 ns after the clk_csr edge, so that it never races the slice's flip-flops
+  task automatic csr_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    while (csr_busy)
+      @(posedge clk_csr);
+    csr_busy = 1;
+    @(posedge clk_csr);
+    #1;
+    csr_req   = 1'b1;
+    csr_write = write;
+    csr_addr  = addr;
+    csr_wdata = wdata;
+    do begin
+      @(posedge clk_csr);
+      csr_acked_at = $realtime;
+      #1;
+    end while (csr_ack !== 1'b1);
+    rdata = csr_rdata;
+    @(posedge clk_csr);
+    #1;
+    csr_req   = 1'b0;
+    csr_write = 1'b0;
+    csr_busy  = 0;
+  endtask
+
+  task automatic csr_read(bit [11:0] addr, output bit [31:0] data);
+    csr_access(0, addr, 32'h0, data);
+  endtask
+
+  task automatic csr_write_reg(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    csr_access(1, addr, data, unused);
+    case (addr)
+      REG_CTRL:       shadow_ctrl    = data & 32'h1;
+      REG_AGENT_MASK: shadow_mask    = data & 32'hFFFF;
+      REG_TIMEOUT:    shadow_timeout = data & 32'hF_FFFF;
+      default: ;
+    endcase
+  endtask
+
+  task automatic expect_reg(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask, string what);
+    bit [31:0] data;
+    csr_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      model.fail($sformatf("register %h (%s) reads %h, expected %h under mask %h", addr, what, data, expected,
+                           mask));
+  endtask
+
+  task automatic set_mask(bit [15:0] value);
+    if ((value & ~board.mask) != 0) begin
+      board.mask = board.mask | value;
+      home.mask  = home.mask | value;
+    end
+    csr_write_reg(REG_AGENT_MASK, {16'h0, value});
+    board.mask = value;
+    home.mask  = value;
+  endtask
+
+  // waits
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_link(int limit);
+    int waited;
+    waited = 0;
+    while (!(home.link_up && board.link_up)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail("the slice did not come out of reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quiet(int limit, string what);
+    int waited;
+    int calm;
+    waited = 0;
+    calm   = 0;
+    while (calm < 4) begin
+      @(posedge clk);
+      waited++;
+      calm = (home.quiet() && board.quiet()) ? calm + 1 : 0;
+      if (waited > limit) begin
+        home.dump();
+        board.dump();
+        model.fail($sformatf("%s did not complete in %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // everything has drained: every credit is back and the slice holds no entry or slot
+  task automatic check_idle(string what);
+    bit [31:0] occupancy;
+    int        waited;
+    waited = 0;
+    while (waited < 64 && !credits_full()) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int vc = 1; vc < 4; vc++)
+      if (home.credit[vc] != a_rx_credits(vc))
+        model.fail($sformatf("%s: port A VC %0d holds %0d credits when idle, expected %0d", what, vc,
+                             home.credit[vc], a_rx_credits(vc)));
+    for (int vc = 0; vc < 4; vc++)
+      if (board.credit[vc] != b_rx_credits(vc))
+        model.fail($sformatf("%s: port B VC %0d holds %0d credits when idle, expected %0d", what, vc,
+                             board.credit[vc], b_rx_credits(vc)));
+    csr_read(REG_OCCUPANCY, occupancy);
+    if (occupancy != 0)
+      model.fail($sformatf("%s: OCCUPANCY reads %h when idle", what, occupancy));
+  endtask
+
+  function automatic bit credits_full();
+    for (int vc = 1; vc < 4; vc++)
+      if (home.credit[vc] != a_rx_credits(vc))
+        return 0;
+    for (int vc = 0; vc < 4; vc++)
+      if (board.credit[vc] != b_rx_credits(vc))
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic pulse_reset(bit core, bit csr, real length);
+    if (core)
+      rst_n = 1'b0;
+    if (csr)
+      rst_csr_n = 1'b0;
+    #(length);
+    if (core)
+      rst_n = 1'b1;
+    if (csr)
+      rst_csr_n = 1'b1;
+  endtask
+
+  function automatic bit [45:0] line_in(int bank, int set, int tag);
+    return line_at(3'(bank), 8'(set), 35'(tag), shadow_hash[1:0]);
+  endfunction
+
+  task automatic acquire(bit [45:0] line, int agent, int intent);
+    board.request(agent, line, intent);
+  endtask
+
+  task automatic settle(string what);
+    wait_quiet(40000, what);
+  endtask
+
+  task automatic check_kept_values(string what);
+    expect_reg(REG_CTRL, shadow_ctrl, 32'hFFFF_FFFF, {what, " CTRL"});
+    expect_reg(REG_AGENT_MASK, shadow_mask, 32'hFFFF_FFFF, {what, " AGENT_MASK"});
+    expect_reg(REG_TIMEOUT, shadow_timeout, 32'hFFFF_FFFF, {what, " TIMEOUT"});
+  endtask
+
+  function automatic real interval(longint first, longint last, int count);
+    if (count < 2)
+      return 0.0;
+    return real'(last - first) / real'(count - 1);
+  endfunction
+
+  // snoop launches at port B inside a window of cycles
+  function automatic real launch_interval(longint start, longint stop, output int count);
+    longint first;
+    longint last;
+    count = 0;
+    first = 0;
+    last  = 0;
+    foreach (board.launches[i])
+      if (board.launches[i] >= start && board.launches[i] < stop) begin
+        if (count == 0)
+          first = board.launches[i];
+        last = board.launches[i];
+        count++;
+      end
+    return interval(first, last, count);
+  endfunction
+
+  // sustained workload
+  task automatic test_workload();
+    localparam int OWNED  = 1100;
+    localparam int SHARED = 200;
+    localparam int WARMUP = 600;
+    localparam int WINDOW = 2000;
+    bit [45:0] owned[$];
+    bit [45:0] shared[$];
+    longint    start;
+    int        count;
+    int        next_owned;
+    real       value;
+    longint    open_total;
+    limit_cycles = 40000;
+    wait_link(INIT_MAX);
+    home.latency_min    = 8;
+    home.latency_max    = 16;
+    board.set_delay(20, 40);
+    board.ack_delay_min = 4;
+    board.ack_delay_max = 8;
+    board.store_percent = 100;
+    for (int i = 0; i < OWNED + SHARED; i++) begin
+      bit [45:0] line;
+      line = 46'h40_0000 + 46'(i);
+      acquire(line, i % AGENTS, i < OWNED ? INTENT_OWN : INTENT_SHARE);
+      if (i < OWNED)
+        owned.push_back(line);
+      else
+        shared.push_back(line);
+    end
+    settle("workload preload");
+
+    // mixed snoops
+    board.set_delay(250, 250);
+    board.keep_percent       = 100;
+    board.clean_data_percent = 100;
+    home.writeback_tags      = 0;
+    home.a_write_percent     = 30;
+    next_owned = 0;
+    for (int i = 0; i < 720; i++)
+      if (i % 2 == 0)
+        home.add_snoop(shared[(i / 2) % SHARED], 0);
+      else begin
+        home.add_snoop(owned[next_owned], (i / 2) % 2);
+        next_owned++;
+      end
+    board.launches.delete();
+    board.log_launches = 1;
+    start = cycle;
+    cycles(WARMUP);
+    open_total = 0;
+    repeat (WINDOW) begin
+      @(posedge clk);
+      open_total += home.snoops.size();
+    end
+    if (home.plan.size() == 0)
+      model.fail("workload: the mixed snoops ran out before the window closed");
+    $display("workload: %0.1f snoops open at port A on average", real'(open_total) / WINDOW);
+    value = launch_interval(start + WARMUP, start + WARMUP + WINDOW, count);
+    $display("workload: %0d bridged snoops in the mixed window, board B answers %0d cycles late in all", count,
+             board.late_total);
+    $display("FIGURE snoop_interval %0.2f", value);
+    settle("mixed snoops");
+
+    // snoops that all return data
+    for (int i = 0; i < 720; i++) begin
+      home.add_snoop(owned[next_owned], i % 2);
+      next_owned++;
+    end
+    board.launches.delete();
+    start = cycle;
+    cycles(WARMUP + WINDOW);
+    if (home.plan.size() == 0)
+      model.fail("workload: the data snoops ran out before the window closed");
+    value = launch_interval(start + WARMUP, start + WARMUP + WINDOW, count);
+    $display("workload: %0d bridged snoops in the data window, %0d replies with data", count,
+             home.replies_with_data);
+    $display("FIGURE snoop_interval_data %0.2f", value);
+    settle("data snoops");
+    check_idle("workload");
+  endtask
+
+  // snoop that finds no copy on B, and the first accesses after reset
+  task automatic test_latency();
+    bit [31:0] data;
+    bit [45:0] line;
+    longint    worst;
+    longint    latency;
+    longint    bridged;
+    limit_cycles = 30000;
+    home.keep_replies = 1;
+    board.keep_seen   = 1;
+    home.add_snoop(line_in(1, 5, 77), 0);
+    board.request(3, line_in(2, 9, 78), INTENT_SHARE);
+    csr_read(REG_ID, data);
+    if (data != ID_VALUE)
+      model.fail($sformatf("ID read during initialization returns %h", data));
+    wait_link(INIT_MAX);
+    settle("first accesses after reset");
+    if (home.replies.size() != 1 || home.replies[0].sent != home.snoop_credit_at)
+      model.fail($sformatf("first snoop after reset went out in cycle %0d, its credit came in cycle %0d",
+                           home.replies.size() != 0 ? home.replies[0].sent : 0, home.snoop_credit_at));
+    if (board.first_request_at != board.request_credit_at)
+      model.fail($sformatf("first request after reset went out in cycle %0d, its credit came in cycle %0d",
+                           board.first_request_at, board.request_credit_at));
+    check_idle("after the first accesses");
+
+    // register values after reset
+    board.drop(3, line_in(2, 9, 78));
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_reg(12'h001, ID_VALUE, 32'hFFFF_FFFF, "ID at byte address 1");
+    expect_reg(12'h003, ID_VALUE, 32'hFFFF_FFFF, "ID at byte address 3");
+    expect_reg(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL");
+    expect_reg(REG_AGENT_MASK, 32'hFFFF, 32'hFFFF_FFFF, "AGENT_MASK");
+    expect_reg(REG_HASH_SEL, 32'h0, 32'hFFFF_FFFF, "HASH_SEL");
+    expect_reg(REG_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, "TIMEOUT");
+    expect_reg(REG_SWEEP, 32'h0, 32'hFFFF_FFFF, "SWEEP");
+    expect_reg(REG_STATUS, STATUS_INIT_DONE, 32'hFFFF_FFFD, "STATUS");
+    expect_reg(REG_CE_COUNT, 32'h0, 32'hFFFF_FFFF, "CE_COUNT");
+    expect_reg(REG_UE_INFO, 32'h0, 32'hFFFF_FFFF, "UE_INFO");
+    expect_reg(REG_TIMEOUT_COUNT, 32'h0, 32'hFFFF_FFFF, "TIMEOUT_COUNT");
+    expect_reg(REG_LATE_COUNT, 32'h0, 32'hFFFF_FFFF, "LATE_COUNT");
+    expect_reg(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ERR_INJECT");
+    expect_reg(REG_OCCUPANCY, 32'h0, 32'hFFFF_FFFF, "OCCUPANCY");
+    expect_reg(12'h038, 32'h0, 32'hFFFF_FFFF, "unused address 038");
+    expect_reg(12'h800, 32'h0, 32'hFFFF_FFFF, "unused address 800");
+    expect_reg(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unused address FFC");
+    csr_read(REG_VALID_WAYS, data);
+    csr_write_reg(12'h040, 32'hFFFF_FFFF);
+    csr_write_reg(REG_ID, 32'h0);
+    csr_write_reg(REG_VALID_WAYS, 32'h3FFF);
+    csr_write_reg(REG_STATUS, STATUS_INIT_DONE | STATUS_DIR_EMPTY);
+    expect_reg(12'h040, 32'h0, 32'hFFFF_FFFF, "unused address 040 after a write");
+    expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    expect_reg(REG_VALID_WAYS, data, 32'hFFFF_FFFF, "VALID_WAYS after a write");
+    expect_reg(REG_STATUS, STATUS_INIT_DONE, STATUS_INIT_DONE, "init_done after writing 1 to it");
+    csr_write_reg(REG_AGENT_MASK, 32'hFFFF_A5A5);
+    expect_reg(REG_AGENT_MASK, 32'hA5A5, 32'hFFFF_FFFF, "AGENT_MASK");
+    csr_write_reg(REG_AGENT_MASK, 32'hFFFF);
+    csr_write_reg(REG_TIMEOUT, 32'hFFF5_4321);
+    expect_reg(REG_TIMEOUT, 32'h5_4321, 32'hFFFF_FFFF, "TIMEOUT");
+    csr_write_reg(REG_TIMEOUT, TIMEOUT_RESET);
+    csr_write_reg(REG_CTRL, 32'hFFFF_FFFF);
+    expect_reg(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL");
+
+    // snoops that find no copy on B
+    worst = 0;
+    for (int i = 0; i < 16; i++) begin
+      line = line_in(i % 8, 20 + i, 300 + i);
+      home.add_snoop(line, i % 2);
+      settle("snoop miss");
+      latency = home.replies[home.replies.size() - 1].replied_at - home.replies[home.replies.size() - 1].sent;
+      if (latency > worst)
+        worst = latency;
+      if (latency > 8)
+        model.fail($sformatf("snoop miss for line %h answered %0d cycles after it was on the a_rx pins", line,
+                             latency));
+    end
+    $display("FIGURE snoop_miss_latency %0d", worst);
+
+    // bridged snoop from the a_rx pins to the b_tx pins
+    board.set_delay(2, 2);
+    line = line_in(3, 90, 400);
+    acquire(line, 6, INTENT_SHARE);
+    settle("bridged snoop set-up");
+    board.seen.delete();
+    home.add_snoop(line, 1);
+    settle("bridged snoop");
+    bridged = board.seen.size() != 0 ? board.seen[0].launched - home.replies[home.replies.size() - 1].sent : -1;
+    $display("FIGURE snoop_issue_latency %0d", bridged);
+    check_idle("latency");
+  endtask
+
+  // fan-out to many sharers and merging of their answers, and requests settled among B agents
+  task automatic test_fanout();
+    int        sizes[5];
+    bit [45:0] line;
+    limit_cycles = 120000;
+    sizes = '{2, 3, 5, 8, 16};
+    wait_link(INIT_MAX);
+    board.set_delay(10, 120);
+    foreach (sizes[k])
+      for (int round = 0; round < 3; round++) begin
+        line = line_in(k, 40 + round, 500 + k);
+        for (int a = 0; a < sizes[k]; a++)
+          acquire(line, (a * 3 + k + round) % AGENTS, INTENT_SHARE);
+        settle("sharing");
+        board.keep_percent = round == 0 ? 100 : (round == 1 ? 0 : 50);
+        home.precise = 2;
+        home.add_snoop(line, 0);
+        settle("SnpShared to sharers");
+        home.precise = 1;
+        home.add_snoop(line, 1);
+        settle("SnpInv to sharers");
+        home.precise = 0;
+        if (model.holders(line) != 0)
+          model.fail($sformatf("fan-out: line %h still held by %b after SnpInv", line, model.holders(line)));
+      end
+
+    // an owner answers with data
+    board.keep_percent = 50;
+    for (int k = 0; k < 8; k++) begin
+      line = line_in(k, 60, 600 + k);
+      acquire(line, k + 2, INTENT_OWN);
+      settle("owner set-up");
+      board.store(k + 2, line);
+      home.precise = 2;
+      home.add_snoop(line, k % 2);
+      settle("snoop to an owner");
+      home.precise = 1;
+    end
+
+    // upgrade with sharers
+    line = line_in(3, 70, 700);
+    acquire(line, 1, INTENT_SHARE);
+    acquire(line, 2, INTENT_SHARE);
+    acquire(line, 3, INTENT_SHARE);
+    settle("sharers");
+    acquire(line, 1, INTENT_OWN);
+    settle("upgrade with sharers");
+    if (model.cache_state(line, 1) < CACHE_E || model.holders(line) != 16'h0002)
+      model.fail($sformatf("upgrade with sharers: holders %b", model.holders(line)));
+
+    // read after a silent E-to-M store
+    line = line_in(4, 71, 701);
+    acquire(line, 4, INTENT_OWN);
+    settle("owner");
+    board.store(4, line);
+    acquire(line, 5, INTENT_SHARE);
+    settle("read after a silent store");
+    if (model.holders(line) != 16'h0020)
+      model.fail($sformatf("read after a silent store: holders %b", model.holders(line)));
+    model.check_memory(line, "read after a silent store");
+
+    // ownership passes between agents through A
+    line = line_in(5, 72, 702);
+    acquire(line, 6, INTENT_OWN);
+    settle("owner");
+    board.store(6, line);
+    acquire(line, 7, INTENT_OWN);
+    settle("RdOwn from another agent");
+    if (model.owners(line) != 16'h0080)
+      model.fail($sformatf("RdOwn after another owner: owners %b", model.owners(line)));
+
+    // two sharers upgrade in the same cycle
+    line = line_in(6, 73, 703);
+    acquire(line, 8, INTENT_SHARE);
+    acquire(line, 9, INTENT_SHARE);
+    settle("two sharers");
+    acquire(line, 8, INTENT_OWN);
+    acquire(line, 9, INTENT_OWN);
+    settle("two upgrades");
+
+    // three agents request one line in the same cycle
+    line = line_in(7, 74, 704);
+    acquire(line, 10, INTENT_OWN);
+    acquire(line, 11, INTENT_SHARE);
+    acquire(line, 12, INTENT_SHARE);
+    settle("three requests");
+    acquire(line, 13, INTENT_SHARE);
+    acquire(line, 14, INTENT_SHARE);
+    settle("reads beside sharers");
+
+    // a snoop while the request waits for A
+    home.latency_min = 150;
+    home.latency_max = 150;
+    for (int k = 0; k < 4; k++) begin
+      line = line_in(k, 76, 706 + k);
+      acquire(line, 1 + k, INTENT_SHARE);
+      settle("sharer");
+      acquire(line, 1 + k, k < 2 ? INTENT_OWN : INTENT_SHARE);
+      if (k >= 2)
+        acquire(line, 8 + k, INTENT_SHARE);
+      while (!home.line_request.exists(line))
+        @(posedge clk);
+      cycles(k * 3);
+      home.add_snoop(line, k % 2 == 0);
+      settle("snoop while a request waits for A");
+    end
+    home.latency_min = 6;
+    home.latency_max = 30;
+    check_idle("fan-out");
+  endtask
+
+  // writeback from B crossing a snoop from A, in both orders, with DAT starved on either side
+  task automatic test_crossing();
+    bit [45:0] line;
+    int        agent;
+    limit_cycles = 200000;
+    home.grant = '{16, 16, 16, 2};
+    wait_link(INIT_MAX);
+    board.set_delay(30, 60);
+    for (int variant = 0; variant < 3; variant++)
+      for (int order = 0; order < 3; order++)
+        for (int offset = 0; offset < 6; offset++) begin
+          line  = line_in((offset + variant) % 8, 80 + order * 8 + offset, 800 + variant);
+          agent = (offset + order * 5 + variant) % AGENTS;
+          acquire(line, agent, INTENT_OWN);
+          settle("owner");
+          board.store(agent, line);
+          board.wb_data_delay = variant == 1 ? 300 : 0;
+          if (order == 0) begin
+            board.request(agent, line, INTENT_WRITEBACK);
+            while (!board.pending.exists(board.key(agent, line)))
+              @(posedge clk);
+            cycles(offset);
+            home.add_snoop(line, offset % 2);
+          end else if (order == 1) begin
+            home.add_snoop(line, offset % 2);
+            while (board.snoops.size() == 0)
+              @(posedge clk);
+            cycles(offset);
+            board.request(agent, line, INTENT_WRITEBACK);
+          end else begin
+            home.add_snoop(line, offset % 2);
+            cycles(offset);
+            board.request(agent, line, INTENT_WRITEBACK);
+          end
+          if (variant == 2) begin
+            home.hold[VC_DAT] = 1;
+            cycles(300);
+            home.hold[VC_DAT] = 0;
+          end
+          settle("crossing writeback and snoop");
+        end
+    $display("crossing: %0d answers SnpRspIWb", board.answers_wb);
+    if (board.answers_wb == 0)
+      model.fail("crossing: no agent was snooped with its writeback in flight");
+    board.wb_data_delay = 0;
+    check_idle("crossing");
+  endtask
+
+  // victims of full sets, snoops to a victim in the cycles around its choice, and bank conflicts
+  task automatic test_eviction();
+    bit [45:0] lines[6];
+    int        evictions;
+    int        bank;
+    int        set;
+    limit_cycles = 200000;
+    wait_link(INIT_MAX);
+    board.set_delay(20, 80);
+    board.keep_percent = 100;
+    for (int offset = -3; offset <= 8; offset++) begin
+      bank = (offset + 3) % 8;
+      set  = 100 + offset + 3;
+      for (int w = 0; w < 5; w++)
+        lines[w] = line_in(bank, set, 900 + w);
+      acquire(lines[0], 1, INTENT_OWN);
+      for (int w = 1; w < 4; w++)
+        for (int a = 0; a < w; a++)
+          acquire(lines[w], (w * 4 + a) % AGENTS, INTENT_SHARE);
+      settle("full set");
+      board.store(1, lines[0]);
+      evictions            = board.evictions;
+      board.follow_victims = 1;
+      if (offset < 0) begin
+        for (int w = 0; w < 4; w++)
+          home.add_snoop(lines[w], 0);
+        cycles(-offset);
+        board.request(9, lines[4], INTENT_OWN);
+      end else begin
+        board.request(9, lines[4], INTENT_OWN);
+        while (!board.pending.exists(board.key(9, lines[4])))
+          @(posedge clk);
+        cycles(offset);
+        for (int w = 0; w < 4; w++)
+          home.add_snoop(lines[w], 0);
+      end
+      if (offset == 2)
+        board.dat_hold_until = cycle + 200;
+      settle("victim snooped around its eviction");
+      if (board.evictions == evictions)
+        model.fail($sformatf("no eviction when a fifth line entered full set %0d of bank %0d", set, bank));
+    end
+
+    // a victim whose owner writes it back in the same cycle
+    for (int round = 0; round < 4; round++) begin
+      bank = round;
+      set  = 120 + round;
+      for (int w = 0; w < 5; w++)
+        lines[w] = line_in(bank, set, 950 + w);
+      for (int w = 0; w < 4; w++)
+        acquire(lines[w], w + round, INTENT_OWN);
+      settle("owned set");
+      board.follow_victims = 1;
+      for (int w = 0; w < 4; w++)
+        board.store(w + round, lines[w]);
+      board.wb_data_delay = round * 60;
+      board.request(round, lines[0], INTENT_WRITEBACK);
+      board.request(round + 1, lines[1], INTENT_WRITEBACK);
+      board.request(12, lines[4], INTENT_SHARE);
+      home.add_snoop(lines[2], round % 2);
+      settle("victim with a writeback in flight");
+    end
+    board.wb_data_delay  = 0;
+    board.follow_victims = 0;
+
+    // bank conflicts: lookups for one set back to back, beside other sets of the same bank
+    for (int round = 0; round < 4; round++) begin
+      bank = round * 2;
+      set  = 140 + round;
+      for (int w = 0; w < 6; w++)
+        acquire(line_in(bank, set, 1000 + w), (w + round) % AGENTS, w % 2 ? INTENT_SHARE : INTENT_OWN);
+      for (int w = 0; w < 6; w++)
+        home.add_snoop(line_in(bank, set, 1000 + w), w % 3 == 0);
+      for (int w = 0; w < 4; w++)
+        home.add_snoop(line_in(bank, set + 16, 1100 + w), 0);
+      acquire(line_in(bank, set + 32, 1200), 3, INTENT_SHARE);
+      acquire(line_in(bank, set, 1000), 15, INTENT_SHARE);
+      settle("bank conflicts");
+    end
+    $display("eviction: %0d eviction snoops seen at port B", board.evictions);
+    check_idle("eviction");
+  endtask
+
+  // credit starvation on every channel, a full tracker, and owned-line snoops holding every slot
+  task automatic test_credits();
+    bit [45:0] pool[$];
+    bit [45:0] lines[$];
+    bit [31:0] occupancy;
+    int        peak;
+    limit_cycles = 250000;
+    home.grant  = '{2, 1, 2, 2};
+    board.grant = '{0, 1, 1, 2};
+    wait_link(INIT_MAX);
+    for (int i = 0; i < 48; i++)
+      pool.push_back(line_in(i % 8, 160 + i / 8, 1300 + i % 3));
+    board.pool              = pool;
+    home.pool               = pool;
+    board.traffic_percent   = 30;
+    home.snoop_percent      = 15;
+    board.set_delay(5, 100);
+    for (int vc = 0; vc < 4; vc++) begin
+      home.hold[vc] = 1;
+      cycles(600);
+      home.hold[vc] = 0;
+      cycles(200);
+    end
+    for (int vc = 1; vc < 4; vc++) begin
+      board.hold[vc] = 1;
+      cycles(600);
+      board.hold[vc] = 0;
+      cycles(200);
+    end
+    board.traffic_percent = 0;
+    home.snoop_percent    = 0;
+    settle("credit starvation");
+    check_idle("credit starvation");
+
+    // full credit counts from here on
+    home.grant  = '{16, 16, 16, 16};
+    board.grant = '{0, 16, 16, 16};
+    pulse_reset(1, 1, RESET_NS);
+    wait_link(INIT_MAX);
+
+    // a full tracker holds back A's SNP credits
+    board.set_delay(5, 20);
+    for (int i = 0; i < 120; i++) begin
+      lines.push_back(46'h10_0000 + 46'(i));
+      acquire(lines[i], i % AGENTS, INTENT_SHARE);
+    end
+    settle("sharers for a full tracker");
+    board.set_delay(600, 600);
+    board.keep_percent = 100;
+    foreach (lines[i])
+      home.add_snoop(lines[i], 0);
+    cycles(300);
+    if (home.credit[VC_SNP] != 0 || home.snoops.size() < 64)
+      model.fail($sformatf("full tracker: A holds %0d SNP credits with %0d snoops open", home.credit[VC_SNP],
+                           home.snoops.size()));
+    csr_read(REG_OCCUPANCY, occupancy);
+    $display("credits: %0d tracker entries in use with %0d snoops open", occupancy[6:0], home.snoops.size());
+    settle("full tracker");
+
+    // requests from B cannot take the entries that snoops need
+    home.latency_min = 1500;
+    home.latency_max = 1500;
+    board.set_delay(5, 20);
+    home.keep_replies = 1;
+    home.replies.delete();
+    for (int i = 0; i < 70; i++)
+      acquire(46'h12_0000 + 46'(i), i % AGENTS, INTENT_SHARE);
+    cycles(400);
+    csr_read(REG_OCCUPANCY, occupancy);
+    $display("credits: %0d tracker entries in use by %0d requests at A", occupancy[6:0], home.requests.size());
+    for (int i = 0; i < 10; i++)
+      home.add_snoop(46'h13_0000 + 46'(i), i % 2);
+    cycles(200);
+    if (home.replies.size() != 10)
+      model.fail($sformatf("full tracker of requests: %0d of 10 snoops answered", home.replies.size()));
+    foreach (home.replies[i])
+      if (home.replies[i].replied_at - home.replies[i].sent > 40)
+        model.fail($sformatf("snoop miss took %0d cycles while requests filled the tracker",
+                             home.replies[i].replied_at - home.replies[i].sent));
+    home.keep_replies = 0;
+    settle("requests at their limit");
+    home.latency_min = 6;
+    home.latency_max = 30;
+
+    // owned-line snoops hold entries and slots while B writes lines back
+    lines.delete();
+    board.set_delay(5, 20);
+    board.store_percent = 100;
+    for (int i = 0; i < 140; i++) begin
+      lines.push_back(46'h14_0000 + 46'(i));
+      acquire(lines[i], i % AGENTS, INTENT_OWN);
+    end
+    settle("owners");
+    board.set_delay(500, 500);
+    board.wb_data_delay = 150;
+    for (int i = 0; i < 100; i++)
+      home.add_snoop(lines[i], 1);
+    cycles(200);
+    for (int i = 90; i < 140; i++)
+      board.request(i % AGENTS, lines[i], INTENT_WRITEBACK);
+    peak = 0;
+    for (int i = 0; i < 10; i++) begin
+      csr_read(REG_OCCUPANCY, occupancy);
+      if (occupancy[22:16] > peak)
+        peak = occupancy[22:16];
+    end
+    $display("credits: peak of %0d B-to-A slots in use", peak);
+    settle("owned-line snoops beside writebacks");
+    board.wb_data_delay = 0;
+
+    // writeback requests beyond the writeback buffer
+    lines.delete();
+    board.set_delay(5, 20);
+    for (int i = 0; i < 30; i++) begin
+      lines.push_back(46'h15_0000 + 46'(i));
+      acquire(lines[i], i % AGENTS, INTENT_OWN);
+    end
+    settle("owners");
+    board.wb_data_delay = 100;
+    home.hold[VC_SNP] = 1;
+    foreach (lines[i])
+      board.request(i % AGENTS, lines[i], INTENT_WRITEBACK);
+    cycles(400);
+    home.hold[VC_SNP] = 0;
+    settle("writeback flood");
+    board.wb_data_delay = 0;
+    check_idle("credits");
+  endtask
+
+  // single- and double-bit errors in the directory, recovery by sweep, and the bank hash
+  task automatic test_errors();
+    bit [45:0] line;
+    bit [45:0] other;
+    bit [45:0] far;
+    bit [45:0] lines[5];
+    bit [31:0] data;
+    int        count;
+    int        evictions;
+    limit_cycles = 150000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 40);
+    board.keep_percent = 100;
+    home.keep_replies  = 1;
+    board.keep_seen    = 1;
+
+    // single-bit error
+    csr_write_reg(REG_ERR_INJECT, 32'h1);
+    expect_reg(REG_ERR_INJECT, 32'h1, 32'h3, "ERR_INJECT armed");
+    line = line_in(2, 33, 1300);
+    acquire(line, 3, INTENT_SHARE);
+    settle("line stored with one flipped bit");
+    expect_reg(REG_ERR_INJECT, 32'h0, 32'h3, "ERR_INJECT after the write");
+    home.add_snoop(line, 0);
+    settle("snoop reads the flipped bit");
+    expect_reg(REG_CE_COUNT, 32'h1, 32'hFFFF, "CE_COUNT after one single-bit error");
+    expect_reg(REG_STATUS, STATUS_CORRECTED, STATUS_CORRECTED | STATUS_UNCORRECTABLE, "STATUS corrected");
+    home.add_snoop(line, 0);
+    settle("snoop reads the corrected word");
+    expect_reg(REG_CE_COUNT, 32'h1, 32'hFFFF, "CE_COUNT after the corrected word was read again");
+    csr_write_reg(REG_STATUS, STATUS_CORRECTED);
+    expect_reg(REG_STATUS, 32'h0, STATUS_CORRECTED, "corrected after writing 1");
+    csr_write_reg(REG_CE_COUNT, 32'h0);
+    expect_reg(REG_CE_COUNT, 32'h0, 32'hFFFF, "CE_COUNT after a write");
+
+    // double-bit error: the way is poisoned and counts as a hit for every line of its set
+    line  = line_in(5, 44, 1400);
+    other = line_in(5, 44, 1401);
+    far   = line_in(5, 45, 1402);
+    csr_write_reg(REG_ERR_INJECT, 32'h2);
+    acquire(line, 4, INTENT_SHARE);
+    settle("line stored with two flipped bits");
+    home.allow_poison = 1;
+    home.replies.delete();
+    board.seen.delete();
+    home.add_snoop(line, 0);
+    settle("snoop of the poisoned way");
+    home.add_snoop(other, 0);
+    settle("snoop of another line of the poisoned set");
+    home.add_snoop(far, 0);
+    settle("snoop of a line in the next set");
+    if (home.replies.size() != 3 || !home.replies[0].poison || !home.replies[1].poison || home.replies[2].poison)
+      model.fail("double-bit error: poison flags on the replies are wrong");
+    count = 0;
+    foreach (board.seen[i])
+      if (board.seen[i].line == other)
+        count++;
+    if (count != AGENTS)
+      model.fail($sformatf("double-bit error: snoop of the poisoned set reached %0d agents", count));
+    foreach (board.seen[i])
+      if (board.seen[i].line == far)
+        model.fail("double-bit error: snoop of a clean set went to port B");
+    expect_reg(REG_STATUS, STATUS_UNCORRECTABLE, STATUS_UNCORRECTABLE, "STATUS uncorrectable");
+    expect_reg(REG_UE_INFO, {20'h0, 8'd44, 3'd5, 1'b1}, 32'hFFFF_CFFF, "UE_INFO");
+    set_mask(16'h00FF);
+    board.seen.delete();
+    home.add_snoop(other, 1);
+    settle("snoop of the poisoned set under a mask");
+    count = 0;
+    foreach (board.seen[i])
+      if (board.seen[i].line == other)
+        count++;
+    if (count != 8)
+      model.fail($sformatf("double-bit error: snoop under mask 00FF reached %0d agents", count));
+    set_mask(16'hFFFF);
+
+    // recovery: flush B, disable, sweep
+    foreach (model.lines[address])
+      for (int a = 0; a < AGENTS; a++)
+        if (model.cache_state(address, a) >= CACHE_E)
+          board.request(a, address, INTENT_WRITEBACK);
+        else if (model.cache_state(address, a) == CACHE_S)
+          board.drop(a, address);
+    settle("flush of B");
+    csr_write_reg(REG_SWEEP, 32'h1);
+    expect_reg(REG_STATUS, STATUS_SWEEP_REJECTED, STATUS_SWEEP_REJECTED, "sweep_rejected while enabled");
+    expect_reg(REG_SWEEP, 32'h0, 32'h1, "SWEEP after a rejected start");
+    csr_write_reg(REG_HASH_SEL, 32'h2);
+    expect_reg(REG_STATUS, STATUS_HASH_REJECTED, STATUS_HASH_REJECTED, "hash_rejected while enabled");
+    expect_reg(REG_HASH_SEL, 32'h0, 32'h3, "HASH_SEL after a rejected write");
+    csr_write_reg(REG_STATUS, STATUS_SWEEP_REJECTED | STATUS_HASH_REJECTED);
+    expect_reg(REG_STATUS, 32'h0, STATUS_SWEEP_REJECTED | STATUS_HASH_REJECTED, "rejected flags after writing 1");
+    csr_write_reg(REG_CTRL, 32'h0);
+    hold_credit_check = 1;
+    csr_read(REG_VALID_WAYS, data);
+    if (data[13:0] == 0)
+      model.fail("VALID_WAYS reads 0 while the directory still holds lines that B dropped silently");
+    csr_write_reg(REG_HASH_SEL, 32'h3);
+    expect_reg(REG_HASH_SEL, 32'h0, 32'h3, "HASH_SEL written while the directory holds lines");
+    expect_reg(REG_STATUS, STATUS_HASH_REJECTED, STATUS_HASH_REJECTED | STATUS_DIR_EMPTY,
+               "hash_rejected while not empty");
+    csr_write_reg(REG_SWEEP, 32'h1);
+    count = 0;
+    do begin
+      csr_read(REG_SWEEP, data);
+      count++;
+    end while (data[0] && count < 100);
+    if (data[0])
+      model.fail("sweep did not end");
+    expect_reg(REG_STATUS, STATUS_DIR_EMPTY | STATUS_INIT_DONE, STATUS_DIR_EMPTY | STATUS_INIT_DONE |
+               STATUS_SWEEP_REJECTED, "STATUS after the sweep");
+    expect_reg(REG_VALID_WAYS, 32'h0, 32'h3FFF, "VALID_WAYS after the sweep");
+    csr_write_reg(REG_UE_INFO, 32'h0);
+    expect_reg(REG_UE_INFO, 32'h0, 32'hFFFF_FFFF, "UE_INFO after a write");
+    csr_write_reg(REG_HASH_SEL, 32'h3);
+    expect_reg(REG_HASH_SEL, 32'h3, 32'h3, "HASH_SEL written while disabled and empty");
+    shadow_hash = 32'h3;
+    csr_write_reg(REG_STATUS, 32'hFC);
+    expect_reg(REG_STATUS, 32'h0, 32'hFC, "STATUS flags after writing 1");
+    hold_credit_check = 0;
+    csr_write_reg(REG_CTRL, 32'h1);
+
+    // first accesses after the sweep; the poison is gone
+    home.allow_poison = 0;
+    board.seen.delete();
+    home.add_snoop(other, 0);
+    home.add_snoop(line, 1);
+    board.request(6, far, INTENT_SHARE);
+    settle("first accesses after the sweep");
+    foreach (board.seen[i])
+      if (board.seen[i].line != far)
+        model.fail($sformatf("snoop of line %h went to port B after the sweep", board.seen[i].line));
+
+    // five lines of one bank and set under hash 3 evict, five that share only bits 8:6 do not
+    board.follow_victims = 0;
+    evictions = board.evictions;
+    for (int w = 0; w < 5; w++)
+      acquire(line_in(3, 200, 2000 + w * 8), w, INTENT_SHARE);
+    settle("five lines of one set under hash 3");
+    if (board.evictions == evictions)
+      model.fail("hash 3: no eviction for five lines of one bank and set");
+    evictions = board.evictions;
+    for (int w = 0; w < 5; w++)
+      acquire(line_at(3'd3, 8'd210, 35'(w), 2'd0), w, INTENT_SHARE);
+    settle("five lines that differ in their hashed bank");
+    if (board.evictions != evictions)
+      model.fail("hash 3: eviction among lines that the hash places in different banks");
+    check_idle("errors");
+  endtask
+
+  // a silent agent, its timeout, late and stray answers, and the mask
+  task automatic test_timeout();
+    bit [45:0] line;
+    bit [31:0] data;
+    longint    launched;
+    longint    replied;
+    int        found;
+    bit [7:0]  trk;
+    limit_cycles = 150000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 40);
+    board.keep_percent = 100;
+    home.keep_replies  = 1;
+    board.keep_seen    = 1;
+    csr_write_reg(REG_TIMEOUT, (32'd2 << 16) | 32'd150);
+    home.allow_timeout = 1;
+
+    // the directory still names an agent that dropped the line and then went silent
+    line = line_in(1, 55, 1500);
+    acquire(line, 9, INTENT_SHARE);
+    acquire(line, 10, INTENT_SHARE);
+    settle("sharers");
+    board.drop(9, line);
+    board.dead[9] = 1;
+    board.seen.delete();
+    home.replies.delete();
+    home.add_snoop(line, 0);
+    for (int i = 0; i < 6; i++)
+      home.add_snoop(line_in(i, 56, 1510 + i), i % 2);
+    found = -1;
+    for (int waited = 0; waited < 3000 && found < 0; waited++) begin
+      @(posedge clk);
+      foreach (home.replies[i])
+        if (home.replies[i].line == line)
+          found = i;
+    end
+    if (found < 0)
+      model.fail("no reply for the snoop that reached a silent agent");
+    else begin
+      launched = -1;
+      foreach (board.seen[i])
+        if (board.seen[i].line == line && board.seen[i].agent == 9)
+          launched = board.seen[i].launched;
+      replied = home.replies[found].replied_at;
+      $display("timeout: reply %0d cycles after the snoop left for the silent agent", replied - launched);
+      if (!home.replies[found].timeout || home.replies[found].op != OP_RSP_S)
+        model.fail($sformatf("silent agent: reply %s timeout %0d", op_name(VC_RSP, home.replies[found].op),
+                             home.replies[found].timeout));
+      if (launched < 0 || replied - launched < 600 - 8 || replied - launched > 600 + 40)
+        model.fail($sformatf("silent agent: reply %0d cycles after the snoop, the limit is 600", replied - launched));
+    end
+    foreach (home.replies[i])
+      if (home.replies[i].line != line && home.replies[i].timeout)
+        model.fail($sformatf("timeout flag on the reply for line %h", home.replies[i].line));
+    expect_reg(REG_STATUS, STATUS_TIMEOUT, STATUS_TIMEOUT | STATUS_LATE, "STATUS timeout");
+    expect_reg(REG_TIMEOUT_COUNT, 32'h1, 32'hFFFF, "TIMEOUT_COUNT");
+    expect_reg(REG_OCCUPANCY, 32'h1, 32'h7F, "tracker entry held by the timed-out snoop");
+
+    // the late answer is dropped and frees the entry
+    board.dead[9] = 0;
+    settle("late answer");
+    expect_reg(REG_LATE_COUNT, 32'h1, 32'hFFFF, "LATE_COUNT after the late answer");
+    expect_reg(REG_STATUS, STATUS_LATE, STATUS_LATE, "STATUS late");
+    check_idle("after the late answer");
+
+    // an answer naming a reused entry with the wrong generation
+    line = line_in(2, 57, 1520);
+    acquire(line, 2, INTENT_SHARE);
+    settle("sharer");
+    for (int round = 0; round < 3; round++) begin
+      board.delay_min[2] = 300;
+      board.delay_max[2] = 300;
+      home.add_snoop(line, 0);
+      while (board.snoops.size() == 0)
+        @(posedge clk);
+      trk = board.snoops[0].trk;
+      board.stray(2, line, trk ^ 8'h80);
+      settle("answer with the wrong generation");
+    end
+    board.delay_min[2] = 10;
+    board.delay_max[2] = 40;
+    expect_reg(REG_LATE_COUNT, 32'h4, 32'hFFFF, "LATE_COUNT after answers of the wrong generation");
+
+    // an answer naming an idle entry
+    board.stray(5, line, 8'h05);
+    board.stray(6, line, 8'h83);
+    settle("answers to idle entries");
+    expect_reg(REG_LATE_COUNT, 32'h6, 32'hFFFF, "LATE_COUNT after answers to idle entries");
+
+    // timeout while a request settles among B agents
+    line = line_in(3, 58, 1530);
+    acquire(line, 11, INTENT_SHARE);
+    settle("sharer");
+    board.drop(11, line);
+    board.dead[11] = 1;
+    acquire(line, 12, INTENT_OWN);
+    for (int waited = 0; waited < 3000 && model.cache_state(line, 12) < CACHE_E; waited++)
+      @(posedge clk);
+    if (model.cache_state(line, 12) < CACHE_E)
+      model.fail("request past a silent agent did not complete");
+    cycles(100);
+    expect_reg(REG_TIMEOUT_COUNT, 32'h2, 32'hFFFF, "TIMEOUT_COUNT after the request");
+    board.dead[11] = 0;
+    settle("late answer to the request");
+    expect_reg(REG_LATE_COUNT, 32'h7, 32'hFFFF, "LATE_COUNT after the late answer to the request");
+
+    // the mask keeps snoops away from a silent agent
+    line = line_in(4, 59, 1540);
+    acquire(line, 13, INTENT_SHARE);
+    settle("sharer");
+    board.drop(13, line);
+    board.dead[13] = 1;
+    set_mask(16'hDFFF);
+    home.replies.delete();
+    home.add_snoop(line, 1);
+    settle("snoop with the silent agent masked");
+    if (home.replies.size() != 1 || home.replies[0].timeout || home.replies[0].replied_at - home.replies[0].sent > 100)
+      model.fail("masked silent agent: snoop reply late or with timeout");
+    board.dead[13] = 0;
+    set_mask(16'hFFFF);
+
+    // counters clear by a write, flags by writing 1
+    csr_write_reg(REG_TIMEOUT_COUNT, 32'h0);
+    csr_write_reg(REG_LATE_COUNT, 32'h0);
+    csr_write_reg(REG_STATUS, STATUS_TIMEOUT | STATUS_LATE);
+    expect_reg(REG_TIMEOUT_COUNT, 32'h0, 32'hFFFF, "TIMEOUT_COUNT after a write");
+    expect_reg(REG_LATE_COUNT, 32'h0, 32'hFFFF, "LATE_COUNT after a write");
+    expect_reg(REG_STATUS, 32'h0, STATUS_TIMEOUT | STATUS_LATE, "STATUS after writing 1");
+    check_idle("timeout");
+  endtask
+
+  task automatic pause_traffic();
+    board.traffic_percent = 0;
+    home.snoop_percent    = 0;
+    while (board.intents.size() != 0 || home.plan.size() != 0)
+      @(posedge clk);
+  endtask
+
+  task automatic start_traffic(int b_percent, int a_percent);
+    board.traffic_percent = b_percent;
+    home.snoop_percent    = a_percent;
+  endtask
+
+  // register accesses in the middle of traffic
+  task automatic test_registers();
+    bit [45:0] pool[$];
+    bit [31:0] data;
+    bit [31:0] value;
+    limit_cycles = 200000;
+    wait_link(INIT_MAX);
+    for (int i = 0; i < 40; i++)
+      pool.push_back(line_in(i % 8, 30 + i % 5, 1600 + i / 8));
+    board.pool   = pool;
+    home.pool    = pool;
+    board.active = 16'h7FFF;
+    board.set_delay(10, 150);
+    start_traffic(25, 10);
+    for (int round = 0; round < 60; round++) begin
+      case (model.random.below(9))
+        0: expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during traffic");
+        1: check_kept_values("during traffic");
+        2: begin
+          value = {12'h0, 4'(model.random.range(5, 9)), 16'(model.random.range(256, 65535))};
+          csr_write_reg(REG_TIMEOUT, value);
+          expect_reg(REG_TIMEOUT, value, 32'hF_FFFF, "TIMEOUT during traffic");
+        end
+        3: set_mask(shadow_mask[15] ? 16'h7FFF : 16'hFFFF);
+        4: begin
+          csr_read(REG_OCCUPANCY, data);
+          if (data[6:0] > 80 || data[12:8] > 16 || data[22:16] > 64 || data[31:23] != 0 || data[15:13] != 0 ||
+              data[7] != 0)
+            model.fail($sformatf("OCCUPANCY reads %h during traffic", data));
+        end
+        5: begin
+          csr_read(REG_STATUS, data);
+          if (!data[0] || (data & (STATUS_TIMEOUT | STATUS_LATE | STATUS_UNCORRECTABLE | STATUS_CORRECTED)) != 0)
+            model.fail($sformatf("STATUS reads %h during traffic", data));
+        end
+        6: begin
+          csr_write_reg(REG_HASH_SEL, 32'h1);
+          expect_reg(REG_HASH_SEL, 32'h0, 32'h3, "HASH_SEL written while enabled");
+          expect_reg(REG_STATUS, STATUS_HASH_REJECTED, STATUS_HASH_REJECTED, "hash_rejected");
+          csr_write_reg(REG_SWEEP, 32'h1);
+          expect_reg(REG_STATUS, STATUS_SWEEP_REJECTED, STATUS_SWEEP_REJECTED, "sweep_rejected");
+          csr_write_reg(REG_STATUS, STATUS_HASH_REJECTED | STATUS_SWEEP_REJECTED);
+        end
+        7: begin
+          expect_reg(12'h03C + 12'(4 * model.random.below(900)), 32'h0, 32'hFFFF_FFFF, "unused address");
+          csr_write_reg(REG_ERR_INJECT, 32'h0);
+          expect_reg(REG_ERR_INJECT, 32'h0, 32'h3, "ERR_INJECT");
+        end
+        default: begin
+          // disable: no new transaction, and those in flight finish
+          pause_traffic();
+          csr_write_reg(REG_CTRL, 32'h0);
+          hold_credit_check = 1;
+          expect_reg(REG_CTRL, 32'h0, 32'h1, "CTRL disabled");
+          settle("transactions in flight while disabled");
+          cycles(100);
+          hold_credit_check = 0;
+          csr_write_reg(REG_CTRL, 32'h1);
+          check_idle("after enable returns");
+          start_traffic(25, 10);
+        end
+      endcase
+      cycles(model.random.range(20, 300));
+    end
+    pause_traffic();
+    settle("register traffic");
+    check_idle("registers");
+  endtask
+
+  // each reset alone and both together in the middle of traffic
+  task automatic test_resets();
+    bit [45:0] pool[$];
+    bit [31:0] data;
+    int        kind;
+    bit        core;
+    bit        front;
+    bit        done;
+    bit [45:0] line;
+    limit_cycles = 250000;
+    wait_link(INIT_MAX);
+    for (int i = 0; i < 48; i++)
+      pool.push_back(line_in(i % 8, 70 + i % 6, 1700 + i / 8));
+    board.pool = pool;
+    home.pool  = pool;
+    board.set_delay(10, 200);
+    for (int round = 0; round < 9; round++) begin
+      kind  = round % 3;
+      core  = kind != 1;
+      front = kind != 0;
+      csr_write_reg(REG_TIMEOUT, 32'h0007_1234 + 32'(round));
+      csr_write_reg(REG_AGENT_MASK, 32'hFFFF);
+      start_traffic(25, 10);
+      cycles(model.random.range(300, 2500));
+
+      // a register read in flight when the reset comes
+      done = 0;
+      fork
+        begin
+          bit [31:0] id;
+          csr_read(REG_ID, id);
+          if (id != ID_VALUE)
+            model.fail($sformatf("ID read across a reset returns %h", id));
+          done = 1;
+        end
+      join_none
+      cycles(model.random.range(0, 60));
+      #(0.05 + 0.01 * model.random.below(70));
+      if (core) begin
+        home.snoop_percent    = 0;
+        board.traffic_percent = 0;
+      end
+      pulse_reset(core, front, RESET_NS);
+      if (core) begin
+        // first accesses after the core reset
+        line = line_in(round % 8, 90, 1800 + round);
+        home.add_snoop(line, round % 2);
+        board.request(round, line_in(round % 8, 91, 1800 + round), INTENT_SHARE);
+        home.keep_replies = 1;
+        home.replies.delete();
+        wait_link(INIT_MAX);
+        cycles(40);
+        if (home.replies.size() == 0 || home.replies[0].sent != home.snoop_credit_at)
+          model.fail("first snoop after the core reset did not go out in the cycle after its credit");
+        if (board.first_request_at != board.request_credit_at)
+          model.fail("first request after the core reset did not go out in the cycle after its credit");
+        home.keep_replies = 0;
+      end else begin
+        // a register access in the first clk_csr cycle after the register reset
+        expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID right after the register reset");
+      end
+      while (!done)
+        @(posedge clk);
+      if (core) begin
+        expect_reg(REG_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, "TIMEOUT after a core reset");
+        expect_reg(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after a core reset");
+        expect_reg(REG_CE_COUNT, 32'h0, 32'hFFFF, "CE_COUNT after a core reset");
+        expect_reg(REG_STATUS, STATUS_INIT_DONE, STATUS_INIT_DONE | STATUS_TIMEOUT | STATUS_LATE |
+                   STATUS_UNCORRECTABLE | STATUS_CORRECTED, "STATUS after a core reset");
+      end else
+        check_kept_values("after the register reset");
+      cycles(model.random.range(100, 800));
+    end
+    pause_traffic();
+    settle("traffic after the resets");
+    check_idle("resets");
+  endtask
+
+  // resets in every cycle of a register transfer between the clocks
+  task automatic test_reset_sweep();
+    bit [31:0] data;
+    longint    started;
+    int        length;
+    int        step;
+    bit        core;
+    bit        front;
+    bit        done;
+    realtime   released;
+    realtime   acked;
+    bit [31:0] value;
+    bit [31:0] expected;
+    limit_cycles = 400000;
+    wait_link(INIT_MAX);
+    if (!$value$plusargs("step=%d", step))
+      step = 1;
+
+    // length of one transfer in clk cycles
+    fork
+      csr_write_reg(REG_TIMEOUT, 32'h5_0000);
+    join_none
+    while (csr_req !== 1'b1)
+      @(posedge clk);
+    started = cycle;
+    while (csr_req === 1'b1)
+      @(posedge clk);
+    length = int'(cycle - started);
+    $display("reset sweep: a register write takes %0d clk cycles", length);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      core  = kind != 0;
+      front = kind != 1;
+      for (int offset = 0; offset <= length + 6; offset += (core ? 2 * step : step)) begin
+        value = 32'h5_0000 + 32'(offset * 4 + kind);
+        done  = 0;
+        fork
+          begin
+            bit [31:0] unused;
+            csr_access(1, REG_TIMEOUT, value, unused);
+            acked = csr_acked_at;
+            done  = 1;
+          end
+        join_none
+        while (csr_req !== 1'b1)
+          @(posedge clk);
+        cycles(offset);
+        #(0.11 + 0.05 * model.random.below(11));
+        pulse_reset(core, front, RESET_NS);
+        released = $realtime;
+        while (!done)
+          @(posedge clk);
+        if (core)
+          wait_link(INIT_MAX);
+        // a write acknowledged before the reset may be lost with the core registers; one still held is served after
+        expected = (core && acked < released) ? TIMEOUT_RESET : value;
+        shadow_timeout = expected;
+        expect_reg(REG_TIMEOUT, expected, 32'hF_FFFF, $sformatf("TIMEOUT after reset %0d at offset %0d", kind,
+                                                                offset));
+        if (offset % 4 == 0) begin
+          done = 0;
+          fork
+            begin
+              bit [31:0] id;
+              csr_read(REG_ID, id);
+              if (id != ID_VALUE)
+                model.fail($sformatf("ID read across reset %0d returns %h", kind, id));
+              done = 1;
+            end
+          join_none
+          while (csr_req !== 1'b1)
+            @(posedge clk);
+          cycles(offset / 2);
+          pulse_reset(core, front, RESET_NS);
+          while (!done)
+            @(posedge clk);
+          if (core)
+            wait_link(INIT_MAX);
+        end
+      end
+    end
+    check_idle("reset sweep");
+  endtask
+
+  // random traffic with contention on few sets
+  task automatic test_random();
+    bit [45:0] pool[$];
+    int        duration;
+    limit_cycles = 200000;
+    if (!$value$plusargs("cycles=%d", duration))
+      duration = 20000;
+    home.grant  = '{4 + model.random.below(12), 2 + model.random.below(14), 1 + model.random.below(16),
+                    2 + model.random.below(14)};
+    board.grant = '{0, 1 + model.random.below(15), 1 + model.random.below(16), 2 + model.random.below(14)};
+    wait_link(INIT_MAX);
+    for (int i = 0; i < 24; i++)
+      pool.push_back(line_in(i % 3, 10 + i % 3, 2100 + i));
+    for (int i = 0; i < 24; i++)
+      pool.push_back(line_in(i % 8, 20 + i, 2200));
+    board.pool = pool;
+    home.pool  = pool;
+    for (int a = 0; a < AGENTS; a++) begin
+      board.delay_min[a] = model.random.range(1, 30);
+      board.delay_max[a] = board.delay_min[a] + model.random.range(0, 250);
+    end
+    board.wb_data_delay = model.random.range(0, 40);
+    home.latency_min    = model.random.range(2, 10);
+    home.latency_max    = home.latency_min + model.random.range(0, 80);
+    start_traffic(30, 15);
+    for (int elapsed = 0; elapsed < duration; elapsed += 500) begin
+      cycles(400);
+      case (model.random.below(6))
+        0: home.hold[model.random.below(4)] = 1;
+        1: board.hold[1 + model.random.below(3)] = 1;
+        2: board.dat_hold_until = cycle + model.random.range(50, 300);
+        default: ;
+      endcase
+      cycles(100);
+      home.hold  = '0;
+      board.hold = '0;
+    end
+    pause_traffic();
+    settle("random traffic");
+    $display("random: %0d stores by B, %0d by A, %0d evictions", model.writes_by_b, model.writes_by_a,
+             board.evictions);
+    check_idle("random");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    model = new(64'(seed) * 64'h1_0001 + 64'h5A5A);
+    home  = new(model, 64'(seed) * 64'h3_0007 + 64'h1234);
+    board = new(model, 64'(seed) * 64'h7_000B + 64'h4321);
+    if ($test$plusargs("verbose"))
+      model.verbose = 1;
+    keep_going = $test$plusargs("keep_going");
+    failed            = 0;
+    running           = 0;
+    cycle             = 0;
+    limit_cycles      = 400000;
+    init_wait         = 1;
+    quiet_since       = 0;
+    hold_credit_check = 0;
+    csr_busy          = 0;
+    csr_cycle         = 0;
+    csr_wait          = 0;
+    core_resets       = 0;
+    shadow_ctrl       = 32'h1;
+    shadow_mask       = 32'hFFFF;
+    shadow_hash       = 32'h0;
+    shadow_timeout    = TIMEOUT_RESET;
+    rst_n             = 1'b0;
+    rst_csr_n         = 1'b0;
+    csr_req           = 1'b0;
+    csr_write         = 1'b0;
+    csr_addr          = '0;
+    csr_wdata         = '0;
+    scan_en           = 1'b0;
+    test_mode         = 1'b0;
+    scan_in           = '0;
+    a_rx_valid        = 1'b0;
+    a_rx_flit         = '0;
+    a_tx_credit       = '0;
+    b_rx_valid        = 1'b0;
+    b_rx_flit         = '0;
+    b_tx_credit       = '0;
+    #(RESET_NS + 7.3);
+    running   = 1;
+    rst_n     = 1'b1;
+    rst_csr_n = 1'b1;
+    case (test_name)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "fanout":      test_fanout();
+      "crossing":    test_crossing();
+      "eviction":    test_eviction();
+      "credits":     test_credits();
+      "errors":      test_errors();
+      "timeout":     test_timeout();
+      "registers":   test_registers();
+      "resets":      test_resets();
+      "reset_sweep": test_reset_sweep();
+      "random":      test_random();
+      default:       model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(2);
+    if (model.errors > 0)
+      bench_fail(model.first_error);
+    $display("run %s seed %0d: %0d cycles, %0d snoops from A, %0d requests and %0d writebacks at A, %0d snoops at B",
+             test_name, seed, cycle, home.snoops_done, home.requests_done, home.writebacks_done,
+             board.snoops_answered);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
