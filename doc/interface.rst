@@ -345,9 +345,12 @@ data. The slice looks the line up in its directory.
   in ``tag``. The slice merges every answer, then replies to A once, with
   the line's state in B after the snoop (S when some agent kept S after
   SnpShared, else I), and with data when an owner returned it.
-* An agent whose own writeback of the line is in flight answers SnpRspIWb.
-  The slice then sends its reply to A only after that writeback's data has
-  left port A, so A sees the data before the reply that says I.
+* An agent that owns the line answers every snoop with data. An agent
+  whose own writeback of the line is in flight answers SnpRspIWb.
+* The reply to A waits until every writeback of the line that the slice
+  holds, from an agent or from an eviction, has sent its data to A, and
+  after SnpRspIWb also for that agent's WbReq and its data. A therefore sees
+  the data before the reply that says I.
 
 An agent's SnpRspIData or SnpRspSData names the slot from the snoop, and
 the line follows into that slot. A reply without data frees the slot that
@@ -415,6 +418,10 @@ These rules bind A's home and B's agents. The slice relies on them.
    * - A home
      - answers an Upgrade with the line when it has invalidated the
        slice's copy since the slice last got the line
+   * - A home
+     - takes the data of a writeback for which it has sent WbGo before it
+       completes a snoop of that line or serves a request for it, since DAT
+       is not ordered against the headers
    * - B agent
      - answers every snoop exactly once, from its state at that moment; an
        agent with its own writeback of the line in flight answers
@@ -424,6 +431,9 @@ These rules bind A's home and B's agents. The slice relies on them.
        issues none for a line that it owns, except the writeback
    * - B agent
      - after an upgrade, accepts either Grant or GrantData with the line
+   * - B agent
+     - answers every snoop of a line that it owns with the line, and drops
+       no S copy silently while its Upgrade for that line is open
 
 Same line, same resource
 ------------------------
@@ -440,6 +450,10 @@ exchanges meet.
      - outcome
    * - snoop from A, then a request from B for the line
      - the request waits until the snoop's reply to A has been sent
+   * - request from B waiting for its turn or its lookup, then a snoop from
+       A for the line
+     - the snoop passes the request, and the request starts after the
+       snoop's reply to A has been sent
    * - request from B still settling among B's agents, then a snoop from A
      - the snoop waits until the request has been sent to A, and is then
        answered from the directory as it stands
@@ -453,6 +467,9 @@ exchanges meet.
    * - writeback from B, then a snoop from A
      - the snoop goes on to the agents; the owner answers SnpRspIWb; the
        reply to A follows the writeback's data at port A
+   * - writeback from B while the agent's own request for the line still
+       holds an entry (CompAck to A not yet sent)
+     - the writeback is taken after that entry has sent CompAck to A
    * - snoop from A, then the owner's writeback crosses it on board B
      - as above; the order on board B does not change the outcome
    * - two agents request one line

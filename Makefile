@@ -1,0 +1,29 @@
+# project build: bench, models, flow and sign-off
+SHELL := /bin/bash
+BUILD ?= build
+CONFIG = signoff/cbr_slice.toml
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: all ci signoff early function sim
+
+all: place
+
+# testbench in the simulator, every run of tb/runs.txt
+sim:
+	sh tb/run.sh
+
+# per-landing checks
+ci: function place early check-floorplan
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+
+early: $(FLOW_DIR)/place.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff/early -j $(THREADS)
+
+# full sign-off, outside CI
+signoff: place
+	signoff run $(CONFIG) -j $(THREADS)

@@ -1,0 +1,98 @@
+{
+  "top": "cbr_slice",
+  "files": [
+    "rtl/cbr_pkg.sv",
+    "rtl/cbr_clock_gate.sv",
+    "rtl/cbr_csr.sv",
+    "rtl/cbr_dir.sv",
+    "rtl/cbr_dir_bank.sv",
+    "rtl/cbr_drain_order.sv",
+    "rtl/cbr_fanout.sv",
+    "rtl/cbr_line_buf.sv",
+    "rtl/cbr_link_rx.sv",
+    "rtl/cbr_link_tx.sv",
+    "rtl/cbr_reset_sync.sv",
+    "rtl/cbr_rf_128x64.sv",
+    "rtl/cbr_slice.sv",
+    "rtl/cbr_sram_256x64.sv",
+    "rtl/cbr_sync.sv",
+    "rtl/cbr_tracker.sv",
+    "rtl/cbr_tracker_queue.sv",
+    "rtl/cbr_wbbuf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "clk_csr",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_csr_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cbr_tb",
+    "files": [
+      "tb/models/fakeram_256x64.v",
+      "tb/models/fakeregfile_128x64.v",
+      "tb/cbr_ref_pkg.sv",
+      "tb/cbr_home_pkg.sv",
+      "tb/cbr_board_pkg.sv",
+      "tb/cbr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=fanout",
+      "+test=crossing",
+      "+test=eviction",
+      "+test=credits",
+      "+test=errors",
+      "+test=timeout",
+      "+test=registers",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/cbr_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/cbr_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_snoop_interval",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
