@@ -361,6 +361,34 @@ The following decisions complete the rules.
   linked behind it, and a snoop is then answered I after the eviction's data
   has left port A.
 
+The protocol models found further orders that the plan left open, and these
+rules close them. Each counterexample is kept as a test case.
+
+* A snoop from A waits behind a request for its line only while that request
+  settles the line among B's agents, or after A's completion has been taken.
+  It passes a request that waits for A's answer or has not yet started its
+  lookup, and such a request starts only after the snoop's reply has been
+  sent.
+* A WbReq from an agent whose own request for the line still holds a tracker
+  entry is taken only after that entry has sent CompAck to A.
+* A snoop's reply to A waits until every writeback of its line in
+  ``cbr_wbbuf`` has sent its data to A, whatever the agents answered. After
+  SnpRspIWb it also waits for that agent's WbReq and data.
+* An Upgrade whose requester the directory no longer names goes to A as
+  RdOwn, and the agent gets GrantData.
+* An owner answers every snoop with data, and every owned victim is written
+  back to A.
+* A recall is written back to A by the request's own entry, and the request
+  goes to A after that data, and any crossing writeback of the owner, has
+  left port A.
+* A request's reserved way is written at E4 with the new tag and no agent,
+  and an eviction writes nothing when it ends. A request that finds every
+  way of its set named gives up its lookup and issues it again.
+* Victim choice also skips every way written after the lookup issued, since
+  a completion write can land between a lookup's read and its decision.
+* At a bank, a writeback's lookup goes first, then delayed lookups, then new
+  arrivals.
+
 Registers
 ---------
 
