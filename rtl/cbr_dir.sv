@@ -1,0 +1,272 @@
+module cbr_dir (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_enable,
+  input  logic [1:0]              hash_sel,
+
+  // lane requests in the cycle before E1
+  input  logic [2:0]              request_valid,
+  input  logic [2:0]              request_bank [3],
+  input  logic [7:0]              request_set [3],
+  output logic [2:0]              issued,
+
+  // lane commands at E1, reservations at E1 to E2, cancel at E2 to E3
+  input  cbr_pkg::dir_cmd_t       lane_cmd [3],
+  input  logic [3:0]              lane_reserved [3],
+  input  logic [2:0]              lane_cancel,
+  input  logic [2:0]              lane_evict_ok,
+
+  // results at E3
+  output logic [2:0]              result_valid,
+  output cbr_pkg::dir_result_t    result [3],
+  output logic [2:0]              victim_valid,
+  output cbr_pkg::victim_t        victim [3],
+
+  // sweep and status
+  input  logic                    sweep_start,
+  output logic                    sweep_busy,
+  output logic                    init_done,
+  output logic                    dir_empty,
+  output logic [13:0]             valid_ways,
+
+  // error injection and events
+  input  logic [1:0]              err_inject,
+  output logic                    err_inject_done,
+  output logic                    ev_corrected,
+  output logic                    ev_uncorrectable,
+  output logic [2:0]              ue_bank,
+  output logic [7:0]              ue_set,
+  output logic [1:0]              ue_way
+);
+
+  import cbr_pkg::*;
+
+  localparam int BANKS = 8;
+
+  // sweep counter
+  logic       sweep_active;
+  logic       sweep_first;
+  logic [7:0] sweep_set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_active <= 1'b1;
+      sweep_first  <= 1'b1;
+      sweep_set    <= '0;
+      init_done    <= 1'b0;
+    end else begin
+      sweep_first <= sweep_start && !sweep_active;
+      if (sweep_active) begin
+        sweep_set <= sweep_set + 8'd1;
+        if (sweep_set == 8'hFF) begin
+          sweep_active <= 1'b0;
+          init_done    <= 1'b1;
+        end
+      end else if (sweep_start) begin
+        sweep_active <= 1'b1;
+        sweep_set    <= '0;
+      end
+    end
+  end
+
+  assign sweep_busy = sweep_active;
+
+  // bank state
+  logic [BANKS-1:0] write_pending;
+  logic [2:0]       stage_valid [BANKS];
+  logic [7:0]       stage_set [BANKS][3];
+
+  // lane arbitration, lane A first, then replays, then lane B
+  logic [BANKS-1:0] bank_issue;
+  logic [1:0]       bank_lane [BANKS];
+  logic [7:0]       bank_set [BANKS];
+  logic [BANKS-1:0] bank_request;
+
+  logic [2:0] lane_stall;
+  logic [2:0] lane_open;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      lane_stall[l] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < 3; s++) begin
+          if ((request_bank[l] == 3'(b)) && stage_valid[b][s] && (stage_set[b][s] == request_set[l]))
+            lane_stall[l] = 1'b1;
+        end
+      end
+      lane_open[l] = request_valid[l] && !lane_stall[l] && !write_pending[request_bank[l]] && !sweep_active;
+    end
+  end
+
+  assign issued[LANE_A] = lane_open[LANE_A];
+  assign issued[LANE_R] = lane_open[LANE_R] && !(issued[LANE_A] && (request_bank[LANE_A] == request_bank[LANE_R]));
+  assign issued[LANE_B] = lane_open[LANE_B] && !(issued[LANE_A] && (request_bank[LANE_A] == request_bank[LANE_B]))
+                                            && !(issued[LANE_R] && (request_bank[LANE_R] == request_bank[LANE_B]));
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_request[b] = 1'b0;
+      bank_issue[b]   = 1'b0;
+      bank_lane[b]    = '0;
+      bank_set[b]     = '0;
+      for (int l = 0; l < 3; l++) begin
+        if (request_valid[l] && (request_bank[l] == 3'(b)))
+          bank_request[b] = 1'b1;
+        if (issued[l] && (request_bank[l] == 3'(b))) begin
+          bank_issue[b] = 1'b1;
+          bank_lane[b]  = 2'(l);
+          bank_set[b]   = request_set[l];
+        end
+      end
+    end
+  end
+
+  // banks
+  logic [BANKS-1:0] bank_result_valid;
+  logic [1:0]       bank_result_lane [BANKS];
+  dir_result_t      bank_result [BANKS];
+  logic [BANKS-1:0] bank_victim_valid;
+  victim_t          bank_victim [BANKS];
+  logic [BANKS-1:0] line_write;
+  logic [BANKS-1:0] inject_enable;
+  logic [BANKS-1:0] way_added;
+  logic [BANKS-1:0] way_removed;
+  logic [BANKS-1:0] corrected;
+  logic [BANKS-1:0] uncorrectable;
+  logic [7:0]       uncorrectable_set [BANKS];
+  logic [1:0]       uncorrectable_way [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    cbr_dir_bank u_bank (
+      .clk               (clk),
+      .rst               (rst),
+      .test_enable       (test_enable),
+      .issue_valid       (bank_issue[b]),
+      .issue_lane        (bank_lane[b]),
+      .issue_set         (bank_set[b]),
+      .lane_request      (bank_request[b]),
+      .write_pending     (write_pending[b]),
+      .stage_valid       (stage_valid[b]),
+      .stage_set         (stage_set[b]),
+      .lane_cmd          (lane_cmd),
+      .lane_reserved     (lane_reserved),
+      .lane_cancel       (lane_cancel),
+      .lane_evict_ok     (lane_evict_ok),
+      .result_valid      (bank_result_valid[b]),
+      .result_lane       (bank_result_lane[b]),
+      .result            (bank_result[b]),
+      .victim_valid      (bank_victim_valid[b]),
+      .victim            (bank_victim[b]),
+      .sweep_active      (sweep_active),
+      .sweep_first       (sweep_first || rst),
+      .sweep_set         (sweep_set),
+      .bank_index        (3'(b)),
+      .hash_sel          (hash_sel),
+      .line_write        (line_write[b]),
+      .inject_enable     (inject_enable[b]),
+      .inject_mode       (err_inject),
+      .way_added         (way_added[b]),
+      .way_removed       (way_removed[b]),
+      .corrected         (corrected[b]),
+      .uncorrectable     (uncorrectable[b]),
+      .uncorrectable_set (uncorrectable_set[b]),
+      .uncorrectable_way (uncorrectable_way[b])
+    );
+
+  end
+
+  // results by lane
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      result_valid[l] = 1'b0;
+      result[l]       = '0;
+      victim_valid[l] = 1'b0;
+      victim[l]       = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_result_valid[b] && (bank_result_lane[b] == 2'(l))) begin
+          result_valid[l] = 1'b1;
+          result[l]       = result[l] | bank_result[b];
+          victim_valid[l] = victim_valid[l] | bank_victim_valid[b];
+          victim[l]       = victim[l] | bank_victim[b];
+        end
+      end
+    end
+  end
+
+  // error injection goes to the lowest bank storing a line
+  always_comb begin
+    logic found;
+    found         = 1'b0;
+    inject_enable = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (line_write[b] && !found && (err_inject != 2'd0)) begin
+        inject_enable[b] = 1'b1;
+        found            = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      err_inject_done <= 1'b0;
+    else
+      err_inject_done <= inject_enable != '0;
+  end
+
+  // valid-way count
+  logic [3:0] added_count;
+  logic [3:0] removed_count;
+
+  always_comb begin
+    added_count   = '0;
+    removed_count = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      added_count   = added_count + 4'(way_added[b]);
+      removed_count = removed_count + 4'(way_removed[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || sweep_active)
+      valid_ways <= '0;
+    else
+      valid_ways <= valid_ways + 14'(added_count) - 14'(removed_count);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      dir_empty <= 1'b0;
+    else
+      dir_empty <= init_done && !sweep_active && (valid_ways == '0);
+  end
+
+  // error events, the lowest bank first
+  logic [2:0] ue_first;
+
+  always_comb begin
+    ue_first = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (uncorrectable[b])
+        ue_first = 3'(b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_corrected     <= 1'b0;
+      ev_uncorrectable <= 1'b0;
+    end else begin
+      ev_corrected     <= corrected != '0;
+      ev_uncorrectable <= uncorrectable != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (uncorrectable != '0) begin
+      ue_bank <= ue_first;
+      ue_set  <= uncorrectable_set[ue_first];
+      ue_way  <= uncorrectable_way[ue_first];
+    end
+  end
+
+endmodule

@@ -1,0 +1,476 @@
+module cbr_dir_bank (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    test_enable,
+
+  // issue, sampled by the macros at E1
+  input  logic                    issue_valid,
+  input  logic [1:0]              issue_lane,
+  input  logic [7:0]              issue_set,
+  input  logic                    lane_request,
+
+  // bank state for arbitration
+  output logic                    write_pending,
+  output logic [2:0]              stage_valid,
+  output logic [7:0]              stage_set [3],
+
+  // per-lane command and reservations, taken at E2
+  input  cbr_pkg::dir_cmd_t       lane_cmd [3],
+  input  logic [3:0]              lane_reserved [3],
+  input  logic [2:0]              lane_cancel,
+  input  logic [2:0]              lane_evict_ok,
+
+  // result at E3
+  output logic                    result_valid,
+  output logic [1:0]              result_lane,
+  output cbr_pkg::dir_result_t    result,
+  output logic                    victim_valid,
+  output cbr_pkg::victim_t        victim,
+
+  // initialization sweep
+  input  logic                    sweep_active,
+  input  logic                    sweep_first,
+  input  logic [7:0]              sweep_set,
+  input  logic [2:0]              bank_index,
+  input  logic [1:0]              hash_sel,
+
+  // error injection into the next line stored
+  output logic                    line_write,
+  input  logic                    inject_enable,
+  input  logic [1:0]              inject_mode,
+
+  // counts and events
+  output logic                    way_added,
+  output logic                    way_removed,
+  output logic                    corrected,
+  output logic                    uncorrectable,
+  output logic [7:0]              uncorrectable_set,
+  output logic [1:0]              uncorrectable_way
+);
+
+  import cbr_pkg::*;
+
+  localparam logic [56:0] MASK0 = secded_mask(0);
+  localparam logic [56:0] MASK1 = secded_mask(1);
+  localparam logic [56:0] MASK2 = secded_mask(2);
+  localparam logic [56:0] MASK3 = secded_mask(3);
+  localparam logic [56:0] MASK4 = secded_mask(4);
+  localparam logic [56:0] MASK5 = secded_mask(5);
+
+  // bank clock
+  logic bank_clk;
+  logic bank_busy;
+
+  assign bank_busy = rst || lane_request || (stage_valid != '0) || sweep_active || write_pending;
+
+  cbr_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (bank_busy),
+    .test_enable (test_enable),
+    .gclk        (bank_clk)
+  );
+
+  // stage registers
+  logic        s1_valid;
+  logic [1:0]  s1_lane;
+  logic [7:0]  s1_set;
+
+  logic        s2_valid;
+  logic [1:0]  s2_lane;
+  logic [7:0]  s2_set;
+  dir_cmd_t    s2_cmd;
+  logic [3:0]  s2_reserved;
+  logic        s2_evict_ok;
+  logic [63:0] s2_data [4];
+
+  logic        s3_valid;
+  logic [7:0]  s3_set;
+  logic        s3_op_write;
+  logic        s3_fix_write;
+  logic [1:0]  s3_write_way;
+  dir_word_t   s3_write_word;
+
+  assign stage_valid   = {s3_valid, s2_valid, s1_valid};
+  assign stage_set[0]  = s1_set;
+  assign stage_set[1]  = s2_set;
+  assign stage_set[2]  = s3_set;
+  assign write_pending = s3_op_write || s3_fix_write;
+
+  // macros
+  logic [63:0] read_data [4];
+  logic [3:0]  macro_write;
+  logic [63:0] write_data [4];
+  logic [7:0]  macro_addr;
+
+  assign macro_addr = sweep_active ? sweep_set : (write_pending ? s3_set : issue_set);
+
+  // one write a cycle: the operation's own, else a corrected word
+  logic        write_any;
+  logic [1:0]  write_way;
+  logic [63:0] encoded;
+  logic [63:0] flip;
+
+  assign write_any = s3_op_write || s3_fix_write;
+  assign write_way = s3_write_way;
+  assign encoded   = secded_encode(s3_write_word);
+
+  always_comb begin
+    flip = '0;
+    if (inject_enable && s3_op_write && !sweep_active) begin
+      flip[0] = 1'b1;
+      flip[1] = inject_mode == 2'd2;
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    assign macro_write[w] = sweep_active || (write_any && (write_way == 2'(w)));
+    assign write_data[w]  = sweep_active ? 64'd0 : (encoded ^ flip);
+
+    cbr_sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (macro_write[w] || (issue_valid && !write_pending && !sweep_active)),
+      .we    (macro_write[w]),
+      .addr  (macro_addr),
+      .wdata (write_data[w]),
+      .rdata (read_data[w])
+    );
+  end
+
+  assign line_write = s3_op_write && (s3_write_word.state != DIR_I) && !sweep_active;
+
+  // issue stage
+  always_ff @(posedge bank_clk) begin
+    if (rst || sweep_active) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    s1_lane <= issue_lane;
+    s1_set  <= issue_set;
+  end
+
+  // read data registered beside the macros
+  always_ff @(posedge bank_clk) begin
+    if (rst || sweep_active)
+      s2_valid <= 1'b0;
+    else
+      s2_valid <= s1_valid;
+  end
+
+  // captured every enabled cycle; the stage valid qualifies them
+  always_ff @(posedge bank_clk) begin
+    s2_lane     <= s1_lane;
+    s2_set      <= s1_set;
+    s2_cmd      <= lane_cmd[s1_lane];
+    s2_reserved <= lane_reserved[s1_lane];
+    s2_evict_ok <= lane_evict_ok[s1_lane];
+    for (int w = 0; w < 4; w++) begin
+      s2_data[w] <= read_data[w];
+    end
+  end
+
+  // poison table
+  localparam int POISON_ENTRIES = 4;
+
+  logic [POISON_ENTRIES-1:0] poison_valid;
+  logic [7:0]                poison_set [POISON_ENTRIES];
+  logic [1:0]                poison_way [POISON_ENTRIES];
+  logic [3:0]                table_poisoned;
+
+  always_comb begin
+    table_poisoned = '0;
+    for (int p = 0; p < POISON_ENTRIES; p++) begin
+      if (poison_valid[p] && (poison_set[p] == s2_set)) begin
+        table_poisoned[poison_way[p]] = 1'b1;
+      end
+    end
+  end
+
+  // sec-ded decode of the four ways
+  dir_word_t  word [4];
+  logic [3:0] single_error;
+  logic [3:0] double_error;
+
+  for (genvar w = 0; w < 4; w++) begin : g_decode
+    logic [56:0] data;
+    logic [5:0]  check;
+    logic [5:0]  syndrome;
+    logic        parity;
+    logic [56:0] fixed;
+
+    assign data  = s2_data[w][56:0];
+    assign check = s2_data[w][62:57];
+
+    assign syndrome[0] = check[0] ^ (^(data & MASK0));
+    assign syndrome[1] = check[1] ^ (^(data & MASK1));
+    assign syndrome[2] = check[2] ^ (^(data & MASK2));
+    assign syndrome[3] = check[3] ^ (^(data & MASK3));
+    assign syndrome[4] = check[4] ^ (^(data & MASK4));
+    assign syndrome[5] = check[5] ^ (^(data & MASK5));
+    assign parity      = ^s2_data[w];
+
+    for (genvar k = 0; k < 57; k++) begin : g_fix
+      assign fixed[k] = data[k] ^ (parity && (syndrome == 6'(secded_position(k))));
+    end
+
+    assign word[w]         = dir_word_t'(fixed);
+    assign single_error[w] = parity;
+    assign double_error[w] = !parity && (syndrome != '0);
+  end
+
+  // hit and victim decision
+  logic [3:0]  poisoned;
+  logic [3:0]  way_live;
+  logic [3:0]  tag_hit;
+  logic [3:0]  candidate;
+  logic [3:0]  free_way;
+  logic [3:0]  used_way;
+  logic [1:0]  victim_pointer;
+  logic        lookup;
+  logic        is_snoop;
+  dir_result_t decide_result;
+  logic        decide_victim;
+  victim_t     decide_victim_info;
+  logic        decide_op_write;
+  logic [1:0]  decide_op_way;
+  dir_word_t   decide_op_word;
+  logic        decide_fix_write;
+  logic [1:0]  decide_fix_way;
+  logic        decide_added;
+  logic        decide_removed;
+  logic        new_poison;
+  logic [1:0]  new_poison_way;
+
+  function automatic logic [1:0] first_way(input logic [3:0] ways);
+    if (ways[0])
+      return 2'd0;
+    if (ways[1])
+      return 2'd1;
+    if (ways[2])
+      return 2'd2;
+    return 2'd3;
+  endfunction
+
+  function automatic logic [1:0] rotated_way(input logic [3:0] ways, input logic [1:0] start);
+    logic [7:0] doubled;
+    logic [1:0] pick;
+    doubled = {ways, ways} >> start;
+    pick    = first_way(doubled[3:0]);
+    return pick + start;
+  endfunction
+
+  assign poisoned  = table_poisoned | double_error;
+  assign lookup    = (s2_cmd.op == DOP_SNP_SHARED) || (s2_cmd.op == DOP_SNP_INV)
+                  || (s2_cmd.op == DOP_REQ) || (s2_cmd.op == DOP_WB);
+  assign is_snoop  = (s2_cmd.op == DOP_SNP_SHARED) || (s2_cmd.op == DOP_SNP_INV);
+
+  for (genvar w = 0; w < 4; w++) begin : g_match
+    assign way_live[w]  = word[w].state != DIR_I;
+    assign tag_hit[w]   = !poisoned[w] && way_live[w] && (word[w].tag == s2_cmd.tag);
+    assign candidate[w] = !poisoned[w] && !s2_reserved[w];
+    assign free_way[w]  = candidate[w] && !way_live[w];
+    assign used_way[w]  = candidate[w] && way_live[w];
+  end
+
+  always_comb begin
+    dir_word_t target;
+    dir_word_t changed;
+    logic [1:0] hit_way;
+    logic [1:0] pick;
+
+    decide_result      = '0;
+    decide_victim      = 1'b0;
+    decide_victim_info = '0;
+    decide_op_write    = 1'b0;
+    decide_op_way      = '0;
+    decide_op_word     = '0;
+    decide_added       = 1'b0;
+    decide_removed     = 1'b0;
+    changed            = '0;
+    pick               = '0;
+
+    hit_way = (tag_hit != '0) ? first_way(tag_hit) : first_way(poisoned);
+    target  = word[hit_way];
+
+    if (lookup) begin
+      if ((tag_hit != '0) || (poisoned != '0)) begin
+        decide_result.hit       = 1'b1;
+        decide_result.poisoned  = tag_hit == '0;
+        decide_result.way       = hit_way;
+        decide_result.state     = (tag_hit != '0) ? target.state : DIR_OWNED;
+        decide_result.presence  = (tag_hit != '0) ? target.presence : 16'hFFFF;
+        decide_result.owner     = target.owner;
+        decide_result.way_valid = tag_hit != '0;
+      end
+
+      // snoops write their outcome at once
+      if (is_snoop && (tag_hit != '0)) begin
+        changed = target;
+        if (s2_cmd.op == DOP_SNP_INV) begin
+          changed.state    = DIR_I;
+          changed.presence = '0;
+          decide_op_write  = 1'b1;
+          decide_removed   = 1'b1;
+        end else if (target.state == DIR_OWNED) begin
+          changed.state   = DIR_S;
+          decide_op_write = 1'b1;
+        end
+        decide_op_way  = hit_way;
+        decide_op_word = changed;
+      end
+
+      // a request that misses takes a free way or evicts a line
+      if ((s2_cmd.op == DOP_REQ) && (tag_hit == '0) && (poisoned == '0)) begin
+        if (free_way != '0) begin
+          decide_result.way_valid = 1'b1;
+          decide_result.allocated = 1'b1;
+          decide_result.way       = first_way(free_way);
+        end else if ((used_way != '0) && s2_evict_ok) begin
+          pick                          = rotated_way(used_way, victim_pointer);
+          decide_result.way_valid       = 1'b1;
+          decide_result.allocated       = 1'b1;
+          decide_result.way             = pick;
+          decide_victim                 = 1'b1;
+          decide_victim_info.addr       = line_addr(word[pick].tag, s2_set, bank_index, hash_sel);
+          decide_victim_info.state      = word[pick].state;
+          decide_victim_info.presence   = word[pick].presence;
+          decide_victim_info.owner      = word[pick].owner;
+          decide_op_write               = 1'b1;
+          decide_op_way                 = pick;
+          decide_op_word                = '0;
+          decide_removed                = 1'b1;
+        end else begin
+          decide_result.retry = 1'b1;
+        end
+      end
+    end else begin
+      // completion writes check the tag unless the way was allocated
+      target = word[s2_cmd.way];
+      changed = target;
+      changed.tag = s2_cmd.tag;
+      case (s2_cmd.op)
+        DOP_UPD_SHARED: begin
+          changed.presence = agent_onehot(s2_cmd.agent);
+          if (!s2_cmd.set_tag) begin
+            changed.presence = changed.presence | (target.presence & ~((target.state == DIR_OWNED) ? agent_onehot(target.owner) : 16'd0));
+          end
+          changed.state = DIR_S;
+          changed.owner = s2_cmd.agent;
+        end
+        DOP_UPD_OWN: begin
+          changed.presence = agent_onehot(s2_cmd.agent);
+          changed.state    = DIR_OWNED;
+          changed.owner    = s2_cmd.agent;
+        end
+        default: begin
+          changed.presence = target.presence & ~agent_onehot(s2_cmd.agent);
+          if (changed.presence == '0)
+            changed.state = DIR_I;
+          else if ((target.state == DIR_OWNED) && (target.owner == s2_cmd.agent))
+            changed.state = DIR_S;
+        end
+      endcase
+      decide_op_way  = s2_cmd.way;
+      decide_op_word = changed;
+      decide_op_write = !poisoned[s2_cmd.way] && (s2_cmd.set_tag || (target.tag == s2_cmd.tag));
+      decide_added    = decide_op_write && !way_live[s2_cmd.way] && (changed.state != DIR_I);
+      decide_removed  = decide_op_write && way_live[s2_cmd.way] && (changed.state == DIR_I);
+      decide_result.way       = s2_cmd.way;
+      decide_result.way_valid = decide_op_write;
+    end
+  end
+
+  // corrected words go back at once, one way per lookup
+  always_comb begin
+    logic [3:0] fixable;
+    fixable = single_error & ~poisoned;
+    decide_fix_write = (fixable != '0) && !decide_op_write;
+    decide_fix_way   = first_way(fixable);
+  end
+
+  always_comb begin
+    logic [3:0] fresh;
+    fresh = double_error & ~table_poisoned;
+    new_poison     = fresh != '0;
+    new_poison_way = first_way(fresh);
+  end
+
+  // decision registered at E3
+  logic s3_next;
+
+  assign s3_next = s2_valid && !lane_cancel[s2_lane] && !sweep_active;
+
+  always_ff @(posedge bank_clk) begin
+    if (rst || sweep_active) begin
+      s3_valid      <= 1'b0;
+      s3_op_write   <= 1'b0;
+      s3_fix_write  <= 1'b0;
+      result_valid  <= 1'b0;
+      victim_valid  <= 1'b0;
+      way_added     <= 1'b0;
+      way_removed   <= 1'b0;
+      corrected     <= 1'b0;
+      uncorrectable <= 1'b0;
+    end else begin
+      s3_valid      <= s3_next;
+      s3_op_write   <= s3_next && decide_op_write;
+      s3_fix_write  <= s3_next && decide_fix_write;
+      result_valid  <= s3_next;
+      victim_valid  <= s3_next && decide_victim;
+      way_added     <= s3_next && decide_added;
+      way_removed   <= s3_next && decide_removed;
+      corrected     <= s3_next && ((single_error & ~poisoned) != '0);
+      uncorrectable <= s2_valid && new_poison && !sweep_active;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    s3_set            <= s2_set;
+    result_lane       <= s2_lane;
+    result            <= decide_result;
+    victim            <= decide_victim_info;
+    s3_write_way      <= decide_op_write ? decide_op_way : decide_fix_way;
+    s3_write_word     <= decide_op_write ? decide_op_word : word[decide_fix_way];
+    uncorrectable_way <= new_poison_way;
+  end
+
+  assign uncorrectable_set = s3_set;
+
+  // poison table and victim pointer
+  logic                              poison_room;
+  logic [$clog2(POISON_ENTRIES)-1:0] poison_slot;
+
+  always_comb begin
+    poison_room = 1'b0;
+    poison_slot = '0;
+    for (int p = POISON_ENTRIES - 1; p >= 0; p--) begin
+      if (!poison_valid[p]) begin
+        poison_room = 1'b1;
+        poison_slot = $clog2(POISON_ENTRIES)'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    if (rst || sweep_first) begin
+      poison_valid   <= '0;
+      victim_pointer <= '0;
+    end else begin
+      if (s2_valid && new_poison && poison_room && !sweep_active)
+        poison_valid[poison_slot] <= 1'b1;
+      if (s3_next && decide_victim)
+        victim_pointer <= decide_result.way + 2'd1;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    if (s2_valid && new_poison && poison_room) begin
+      poison_set[poison_slot] <= s2_set;
+      poison_way[poison_slot] <= new_poison_way;
+    end
+  end
+
+endmodule

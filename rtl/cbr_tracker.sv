@@ -1,0 +1,1844 @@
+module cbr_tracker #(
+  parameter int TRACKER_ENTRIES = 64
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_enable,
+
+  // settings and state
+  input  logic [15:0]           agent_mask,
+  input  logic [1:0]            hash_sel,
+  input  logic [15:0]           timeout_limit,
+  input  logic [3:0]            timeout_prescale,
+  input  logic                  init_done,
+  input  logic                  sweep_busy,
+  output logic [15:0]           now,
+
+  // arrivals
+  input  logic                  a_snp_valid,
+  input  cbr_pkg::hdr_t         a_snp_hdr,
+  output logic                  a_snp_pop,
+  input  logic                  b_req_valid,
+  input  cbr_pkg::hdr_t         b_req_hdr,
+  output logic                  b_req_pop,
+  input  logic                  b_wb_valid,
+  input  cbr_pkg::hdr_t         b_wb_hdr,
+  output logic                  b_wb_pop,
+
+  // replies
+  input  logic                  b_rsp_valid,
+  input  cbr_pkg::hdr_t         b_rsp_hdr,
+  output logic                  b_rsp_pop,
+  input  logic                  a_rsp_valid,
+  input  cbr_pkg::hdr_t         a_rsp_hdr,
+  output logic                  a_rsp_pop,
+
+  // directory lanes
+  output logic [2:0]            dir_request_valid,
+  output logic [2:0]            dir_request_bank [3],
+  output logic [7:0]            dir_request_set [3],
+  input  logic [2:0]            dir_issued,
+  output cbr_pkg::dir_cmd_t     dir_lane_cmd [3],
+  output logic [3:0]            dir_lane_reserved [3],
+  output logic [2:0]            dir_lane_cancel,
+  input  logic [2:0]            dir_result_valid,
+  input  cbr_pkg::dir_result_t  dir_result [3],
+
+  // writeback buffer matching, per lane
+  output logic [45:0]           wb_match_addr [3],
+  output logic [2:0]            wb_match_bank [3],
+  input  logic [2:0]            wb_evict_hit,
+  input  logic [3:0]            wb_evict_index [3],
+  input  logic [2:0]            wb_write_hit,
+  input  logic [2:0]            wb_write_index [3],
+  input  logic [3:0]            wb_reserved [3],
+
+  // writeback buffer allocation and lookups
+  input  logic                  wb_alloc_ready,
+  input  logic [2:0]            wb_alloc_index,
+  output logic                  wb_alloc,
+  output cbr_pkg::hdr_t         wb_alloc_hdr,
+  output logic [2:0]            wb_alloc_bank,
+  output logic                  wb_alloc_issued,
+  output logic                  wb_lookup_valid,
+  output logic [2:0]            wb_lookup_index,
+  output logic                  wb_lookup_way_valid,
+  output logic [1:0]            wb_lookup_way,
+  output logic                  wb_update_done,
+  output logic [2:0]            wb_update_index,
+  input  logic                  wb_replay_valid,
+  input  logic [2:0]            wb_replay_index,
+  input  logic [2:0]            wb_replay_op,
+  input  logic [45:0]           wb_replay_addr,
+  input  logic [1:0]            wb_replay_way,
+  input  logic [3:0]            wb_replay_agent,
+  output logic                  wb_replay_take,
+  input  logic                  wb_free_valid,
+  input  logic [3:0]            wb_free_index,
+
+  // answers for writeback buffer entries
+  output logic                  wb_ack_valid,
+  output cbr_pkg::hdr_t         wb_ack_hdr,
+  output logic                  wb_go_valid,
+  output cbr_pkg::hdr_t         wb_go_hdr,
+
+  // fan-out port 0
+  output logic                  fan_valid,
+  output logic                  fan_invalidate,
+  output logic [45:0]           fan_addr,
+  output logic [7:0]            fan_trk,
+  output logic [15:0]           fan_targets,
+  output logic                  fan_need_slot,
+  input  logic                  fan_accept,
+  input  logic [5:0]            fan_slot,
+
+  // message streams
+  output logic                  a_req_valid,
+  output cbr_pkg::hdr_t         a_req_hdr,
+  input  logic                  a_req_ready,
+  output logic                  a_snp_out_valid,
+  output cbr_pkg::hdr_t         a_snp_out_hdr,
+  input  logic                  a_snp_out_ready,
+  output logic                  a_rsp_out_valid,
+  output cbr_pkg::hdr_t         a_rsp_out_hdr,
+  input  logic                  a_rsp_out_ready,
+  output logic                  b_rsp_out_valid,
+  output cbr_pkg::hdr_t         b_rsp_out_hdr,
+  input  logic                  b_rsp_out_ready,
+
+  // A-to-B line buffer
+  input  logic                  ab_alloc_ready,
+  input  logic [5:0]            ab_alloc_slot,
+  output logic                  ab_alloc_take,
+  output logic                  ab_free_valid,
+  output logic [5:0]            ab_free_slot,
+  input  logic                  ab_fill_valid,
+  input  logic [5:0]            ab_fill_slot,
+  output logic                  ab_drain_valid,
+  output logic [5:0]            ab_drain_slot,
+  output logic [5:0]            ab_drain_tag,
+  input  logic                  ab_drain_ready,
+
+  // B-to-A line buffer
+  input  logic                  ba_fill_valid,
+  input  logic [5:0]            ba_fill_slot,
+  output logic                  ba_free_valid,
+  output logic [5:0]            ba_free_slot,
+  output logic                  ba_discard_valid,
+  output logic [5:0]            ba_discard_slot,
+  output logic                  ba_drain_valid,
+  output logic [5:0]            ba_drain_slot,
+  output logic [5:0]            ba_drain_tag,
+  output logic [6:0]            ba_drain_owner,
+  input  logic                  ba_drain_ready,
+  input  logic                  ba_done_valid,
+  input  logic [6:0]            ba_done_owner,
+
+  // status
+  output logic [6:0]            used_count,
+  output logic                  idle,
+  output logic                  ev_timeout,
+  output logic                  ev_late
+);
+
+  import cbr_pkg::*;
+
+  localparam int N      = TRACKER_ENTRIES;
+  localparam int GROUPS = (N + 7) / 8;
+  localparam int REQUEST_LIMIT = N - 8;
+
+  // entry states
+  typedef enum logic [4:0] {
+    ST_IDLE,
+    ST_ARRIVE,
+    ST_WAIT,
+    ST_LOOKUP,
+    ST_INFLIGHT,
+    ST_FANOUT,
+    ST_FANQ,
+    ST_ANSWERS,
+    ST_REPLY,
+    ST_RECALL,
+    ST_RECALL_GO,
+    ST_RECALL_DRAIN,
+    ST_TO_A,
+    ST_WAIT_A,
+    ST_GRANT,
+    ST_WAIT_ACK,
+    ST_UPDATE,
+    ST_UPD_INFLIGHT,
+    ST_COMPACK,
+    ST_DONE,
+    ST_QUARANTINE,
+    ST_DROP,
+    ST_ACK_OUT
+  } state_t;
+
+  // actions through the shared read port
+  typedef enum logic [3:0] {
+    ACT_LOOKUP,
+    ACT_UPDATE,
+    ACT_FANOUT,
+    ACT_REPLY,
+    ACT_WBREQ,
+    ACT_DRAIN,
+    ACT_AREQ,
+    ACT_GRANT,
+    ACT_COMPACK,
+    ACT_RELEASE
+  } action_t;
+
+  // timer base
+  logic [15:0] prescale_count;
+  logic        tick;
+
+  assign tick = (prescale_count & ((16'd1 << timeout_prescale) - 16'd1)) == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prescale_count <= '0;
+      now            <= '0;
+    end else begin
+      prescale_count <= prescale_count + 16'd1;
+      if (tick)
+        now <= now + 16'd1;
+    end
+  end
+
+  logic [15:0] deadline_next;
+
+  assign deadline_next = now + timeout_limit;
+
+  // entry arrays
+  logic [N-1:0]  e_allocated;
+  logic [N-1:0]  e_live;
+  logic [N-1:0]  e_tail;
+  logic [N-1:0]  e_is_req;
+  logic [N-1:0]  e_way_valid;
+  logic [N-1:0]  e_gen;
+  logic [1:0]    e_way [N];
+  logic [2:0]    e_bank [N];
+  logic [45:0]   e_addr [N];
+  logic [1:0]    e_op [N];
+  logic [7:0]    e_txn [N];
+  logic [3:0]    e_agent [N];
+  logic [5:0]    e_tag [N];
+  logic [15:0]   e_pending [N];
+  logic [5:0]    e_slot_ba [N];
+  logic [5:0]    e_slot_ab [N];
+  logic [5:0]    e_atag [N];
+  logic [N-1:0]  e_slot_ba_valid;
+  logic [N-1:0]  e_need_slot;
+  logic [N-1:0]  e_any_shared;
+  logic [N-1:0]  e_data;
+  logic [N-1:0]  e_timed_out;
+  logic [N-1:0]  e_poisoned;
+  logic [N-1:0]  e_grant_data;
+  logic [N-1:0]  e_allocated_way;
+  logic [N-1:0]  e_copy_lost;
+  logic [N-1:0]  e_action_valid;
+  action_t       e_action [N];
+  logic [N-1:0]  e_free_ready;
+  logic [N-1:0]  e_expire;
+
+  // arrivals
+  logic        a_take;
+  logic        b_take;
+  logic        b_is_wb;
+  hdr_t        b_head;
+  logic        b_head_valid;
+  logic [2:0]  a_bank;
+  logic [2:0]  b_bank;
+  logic [N-1:0] free_low;
+  logic [N-1:0] free_high;
+  logic [6:0]  a_index;
+  logic [6:0]  b_index;
+  logic        any_free;
+  logic        two_free;
+  logic [6:0]  request_count;
+  logic [N-1:0] alloc_a;
+  logic [N-1:0] alloc_b;
+
+  assign b_is_wb      = b_wb_valid && wb_alloc_ready;
+  assign b_head       = b_is_wb ? b_wb_hdr : b_req_hdr;
+  assign b_head_valid = b_is_wb || b_req_valid;
+  assign a_bank       = line_bank(a_snp_hdr.addr, hash_sel);
+  assign b_bank       = line_bank(b_head.addr, hash_sel);
+
+  logic [127:0] unallocated;
+
+  assign unallocated = {{(128 - N){1'b0}}, ~e_allocated};
+  assign free_low    = N'(lowest_one(unallocated));
+  assign free_high   = N'(highest_one(unallocated));
+  assign a_index     = onehot_index(128'(free_low));
+  assign b_index     = onehot_index(128'(free_high));
+
+  assign any_free = free_low != '0;
+  assign two_free = (free_low & free_high) == '0;
+
+  logic arrivals_open;
+
+  assign arrivals_open = init_done && !sweep_busy;
+  assign a_take    = arrivals_open && a_snp_valid && any_free;
+  logic request_room;
+
+  assign b_take    = arrivals_open && b_head_valid
+                  && (b_is_wb || (any_free && request_room && (two_free || !a_take)));
+  assign a_snp_pop = a_take;
+  assign b_req_pop = b_take && !b_is_wb;
+  assign b_wb_pop  = b_take && b_is_wb;
+  assign alloc_a   = a_take ? free_low : '0;
+  assign alloc_b   = (b_take && !b_is_wb) ? (a_take ? free_high : free_low) : '0;
+
+  assign wb_alloc        = b_take && b_is_wb;
+  assign wb_alloc_hdr    = b_head;
+  assign wb_alloc_bank   = b_bank;
+  assign wb_alloc_issued = dir_issued[LANE_B];
+
+  // lane R head
+  logic        r_valid;
+  logic        r_owner_wb;
+  logic [6:0]  r_index;
+  logic [2:0]  r_op;
+  logic [1:0]  r_req_op;
+  logic [45:0] r_addr;
+  logic [2:0]  r_bank;
+  logic [1:0]  r_way;
+  logic [3:0]  r_agent;
+  logic        r_set_tag;
+  logic        r_lookup;
+  logic        r_relink;
+
+  assign r_bank   = line_bank(r_addr, hash_sel);
+  assign r_lookup = (r_op == DOP_SNP_SHARED) || (r_op == DOP_SNP_INV) || (r_op == DOP_REQ);
+  assign r_relink = r_valid && !r_owner_wb && r_lookup && wb_evict_hit[LANE_R];
+
+  // directory requests
+  assign dir_request_valid[LANE_A] = a_take;
+  assign dir_request_bank[LANE_A]  = a_bank;
+  assign dir_request_set[LANE_A]   = line_set(a_snp_hdr.addr);
+  assign dir_request_valid[LANE_B] = b_take;
+  assign dir_request_bank[LANE_B]  = b_bank;
+  assign dir_request_set[LANE_B]   = line_set(b_head.addr);
+  assign dir_request_valid[LANE_R] = r_valid && !r_relink;
+  assign dir_request_bank[LANE_R]  = r_bank;
+  assign dir_request_set[LANE_R]   = line_set(r_addr);
+
+  assign wb_match_addr[LANE_A] = a_snp_hdr.addr;
+  assign wb_match_addr[LANE_B] = b_head.addr;
+  assign wb_match_addr[LANE_R] = r_addr;
+  assign wb_match_bank[LANE_A] = a_bank;
+  assign wb_match_bank[LANE_B] = b_bank;
+  assign wb_match_bank[LANE_R] = r_bank;
+
+  // free ports: 0 from answers, 1 from the free arbiter
+  logic [N-1:0] free0_vec;
+  logic [N-1:0] free1_vec;
+  logic [N-1:0] freeing;
+  logic         free0_valid;
+  logic [6:0]   free0_index;
+  logic         free1_valid;
+  logic [6:0]   free1_index;
+
+  assign freeing = free0_vec | free1_vec;
+
+  // match against every entry (E0 to E1)
+  logic [N-1:0] match_a;
+  logic [N-1:0] match_b;
+  logic [N-1:0] reserve_b;
+  logic [N-1:0] reserve_r;
+  logic         match_ab;
+
+  for (genvar e = 0; e < N; e++) begin : g_match
+    logic [45:0] diff_a;
+    logic [45:0] diff_b;
+    logic        same_bank_b;
+    logic        same_place_r;
+
+    assign diff_a       = e_addr[e] ^ a_snp_hdr.addr;
+    assign diff_b       = e_addr[e] ^ b_head.addr;
+    assign same_bank_b  = e_bank[e] == b_bank;
+    assign same_place_r = (e_bank[e] == r_bank) && (e_addr[e][10:3] == r_addr[10:3]);
+    assign match_a[e]   = e_live[e] && !freeing[e] && (diff_a == '0);
+    assign match_b[e]   = e_live[e] && !freeing[e] && (diff_b == '0);
+    assign reserve_b[e] = e_live[e] && e_way_valid[e] && same_bank_b && (diff_b[10:3] == '0);
+    assign reserve_r[e] = e_live[e] && e_way_valid[e] && same_place_r;
+  end
+
+  assign match_ab = a_snp_hdr.addr == b_head.addr;
+
+  // lane pipelines
+  typedef struct packed {
+    logic        valid;
+    logic        owner_wb;
+    logic [6:0]  index;
+    logic        is_req;
+    logic [2:0]  op;
+    logic [1:0]  req_op;
+    logic        gen;
+    logic [7:0]  txn;
+    logic [45:0] addr;
+    logic [3:0]  agent;
+    logic [1:0]  way;
+    logic        set_tag;
+    logic        issued;
+    logic        cancel;
+  } lane_t;
+
+  lane_t lane1 [3];
+  lane_t lane2 [3];
+  lane_t lane3 [3];
+
+  logic [N-1:0] match_a_q;
+  logic [N-1:0] match_b_q;
+  logic [N-1:0] reserve_b_q;
+  logic [N-1:0] reserve_r_q;
+  logic         match_ab_q;
+  logic [2:0]   evict_hit_q;
+  logic [3:0]   evict_index_q [3];
+  logic [2:0]   write_hit_q;
+  logic [2:0]   write_index_q [3];
+  logic [3:0]   wb_reserved_q [3];
+
+  logic lane_clk;
+
+  cbr_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (rst || a_snp_valid || b_head_valid || r_valid
+                  || lane1[0].valid || lane1[1].valid || lane1[2].valid
+                  || lane2[0].valid || lane2[1].valid || lane2[2].valid
+                  || lane3[0].valid || lane3[1].valid || lane3[2].valid),
+    .test_enable (test_enable),
+    .gclk        (lane_clk)
+  );
+
+  lane_t lane_in [3];
+  logic [2:0] lane_cancel_now;
+
+  always_comb begin
+    lane_in[LANE_A]         = '0;
+    lane_in[LANE_A].valid   = a_take;
+    lane_in[LANE_A].index   = a_index;
+    lane_in[LANE_A].op      = (a_snp_hdr.op == OP_SNP_INV) ? DOP_SNP_INV : DOP_SNP_SHARED;
+    lane_in[LANE_A].addr    = a_snp_hdr.addr;
+    lane_in[LANE_A].txn     = a_snp_hdr.txn;
+    lane_in[LANE_A].gen     = (e_gen & free_low) == '0;
+    lane_in[LANE_A].issued  = dir_issued[LANE_A];
+
+    lane_in[LANE_B]          = '0;
+    lane_in[LANE_B].valid    = b_take;
+    lane_in[LANE_B].owner_wb = b_is_wb;
+    lane_in[LANE_B].index    = b_is_wb ? {4'd0, wb_alloc_index} : (a_take ? b_index : a_index);
+    lane_in[LANE_B].is_req   = !b_is_wb;
+    lane_in[LANE_B].op       = b_is_wb ? DOP_WB : DOP_REQ;
+    lane_in[LANE_B].req_op   = b_head.op[1:0];
+    lane_in[LANE_B].addr     = b_head.addr;
+    lane_in[LANE_B].agent    = b_head.agent;
+    lane_in[LANE_B].issued   = dir_issued[LANE_B];
+
+    lane_in[LANE_R]          = '0;
+    lane_in[LANE_R].valid    = r_valid && dir_issued[LANE_R];
+    lane_in[LANE_R].owner_wb = r_owner_wb;
+    lane_in[LANE_R].index    = r_index;
+    lane_in[LANE_R].op       = r_op;
+    lane_in[LANE_R].req_op   = r_req_op;
+    lane_in[LANE_R].is_req   = r_op == DOP_REQ;
+    lane_in[LANE_R].addr     = r_addr;
+    lane_in[LANE_R].agent    = r_agent;
+    lane_in[LANE_R].way      = r_way;
+    lane_in[LANE_R].set_tag  = r_set_tag;
+    lane_in[LANE_R].issued   = 1'b1;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      for (int l = 0; l < 3; l++) begin
+        lane1[l].valid <= 1'b0;
+        lane2[l].valid <= 1'b0;
+        lane3[l].valid <= 1'b0;
+      end
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        lane1[l] <= lane_in[l];
+        lane2[l] <= lane1[l];
+        lane2[l].cancel <= lane_cancel_now[l];
+        lane3[l] <= lane2[l];
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    match_a_q   <= match_a;
+    match_b_q   <= match_b;
+    reserve_b_q <= reserve_b;
+    reserve_r_q <= reserve_r;
+    match_ab_q  <= match_ab && a_take;
+    evict_hit_q <= wb_evict_hit;
+    write_hit_q <= wb_write_hit;
+    for (int l = 0; l < 3; l++) begin
+      evict_index_q[l] <= wb_evict_index[l];
+      write_index_q[l] <= wb_write_index[l];
+      wb_reserved_q[l] <= wb_reserved[l];
+    end
+  end
+
+  // directory commands from stage 1
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      dir_lane_cmd[l].op      = lane1[l].op;
+      dir_lane_cmd[l].tag     = line_tag(lane1[l].addr);
+      dir_lane_cmd[l].way     = lane1[l].way;
+      dir_lane_cmd[l].agent   = lane1[l].agent;
+      dir_lane_cmd[l].set_tag = lane1[l].set_tag;
+    end
+  end
+
+  // reservations for victim choice
+  logic [3:0] reserved_b;
+  logic [3:0] reserved_r;
+
+  always_comb begin
+    reserved_b = wb_reserved_q[LANE_B];
+    reserved_r = wb_reserved_q[LANE_R];
+    for (int e = 0; e < N; e++) begin
+      if (reserve_b_q[e])
+        reserved_b[e_way[e]] = 1'b1;
+      if (reserve_r_q[e])
+        reserved_r[e_way[e]] = 1'b1;
+    end
+  end
+
+  assign dir_lane_reserved[LANE_A] = '0;
+  assign dir_lane_reserved[LANE_B] = reserved_b;
+  assign dir_lane_reserved[LANE_R] = reserved_r;
+  assign dir_lane_cancel           = {lane2[LANE_R].cancel, lane2[LANE_B].cancel, lane2[LANE_A].cancel};
+
+  // action grant register
+  logic         grant_valid;
+  logic [6:0]   grant_index;
+  action_t      grant_action;
+  logic [N-1:0] grant_vec;
+
+  // release events seen by waiting entries
+  logic         reply_event_valid;
+  logic [6:0]   reply_event_index;
+  logic         direct_event_valid;
+  logic [6:0]   direct_event_index;
+  logic         areq_event_valid;
+  logic [6:0]   areq_event_index;
+  logic [N-1:0] released_now;
+
+  // ordering links (E1 to E2)
+  logic [N-1:0] tail_a;
+  logic [N-1:0] tail_b;
+  logic [N-1:0] blocking_a;
+  logic [N-1:0] overtaken_a;
+  logic         link_a_tail;
+  logic         link_b_tail;
+  logic [6:0]   tail_a_index;
+  logic [6:0]   tail_b_index;
+  logic         block_a_valid;
+  logic [6:0]   block_a_index;
+  logic         evict_a;
+  logic         evict_b;
+  logic         hold_a;
+  logic         hold_b;
+  logic         wait_a;
+  logic         wait_b;
+  logic         pred_b_valid;
+  logic [6:0]   pred_b_index;
+  logic [N-1:0] tail_clear;
+  logic [N-1:0] wb_hold_set;
+  logic [N-1:0] overtake_set;
+  logic [N-1:0] e_blocking;
+  logic [N-1:0] e_unstarted;
+
+  function automatic logic [N-1:0] decode(input logic valid, input logic [6:0] index);
+    logic [N-1:0] onehot;
+    for (int e = 0; e < N; e++) begin
+      onehot[e] = valid && (index == 7'(e));
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic wb_freed(input logic valid, input logic [3:0] index, input logic [3:0] target);
+    return valid && (index == target);
+  endfunction
+
+  assign released_now = freeing | decode(reply_event_valid, reply_event_index)
+                      | decode(direct_event_valid, direct_event_index) | decode(areq_event_valid, areq_event_index);
+
+  always_comb begin
+    tail_a        = match_a_q & e_tail & ~freeing;
+    tail_b        = match_b_q & e_tail & ~freeing;
+    blocking_a    = match_a_q & e_blocking & ~released_now;
+    overtaken_a   = match_a_q & e_unstarted & ~freeing;
+    tail_a_index  = onehot_index(128'(tail_a));
+    tail_b_index  = onehot_index(128'(tail_b));
+    block_a_index = onehot_index(lowest_one(128'(blocking_a)));
+    link_a_tail   = tail_a != '0;
+    link_b_tail   = tail_b != '0;
+    block_a_valid = blocking_a != '0;
+  end
+
+  assign evict_a = evict_hit_q[LANE_A] && !wb_freed(wb_free_valid, wb_free_index, evict_index_q[LANE_A]);
+  assign evict_b = evict_hit_q[LANE_B] && !wb_freed(wb_free_valid, wb_free_index, evict_index_q[LANE_B]);
+  assign hold_a  = write_hit_q[LANE_A] && !wb_freed(wb_free_valid, wb_free_index, {1'b0, write_index_q[LANE_A]});
+  assign hold_b  = write_hit_q[LANE_B] && !wb_freed(wb_free_valid, wb_free_index, {1'b0, write_index_q[LANE_B]});
+
+  // A snoop never waits for work that needs A: it waits only for an earlier
+  // snoop's reply, a request still settling its line among B's agents or
+  // completing it, and an eviction. Requests that have not started are
+  // overtaken and wait for its reply instead.
+  assign wait_a = lane1[LANE_A].valid && (block_a_valid || evict_a);
+
+  // a request waits behind its line, and behind a live writeback or eviction
+  assign pred_b_valid = match_ab_q || link_b_tail;
+  assign pred_b_index = match_ab_q ? lane1[LANE_A].index : tail_b_index;
+  assign wait_b       = lane1[LANE_B].valid && !lane1[LANE_B].owner_wb && (pred_b_valid || evict_b || hold_b);
+
+  assign lane_cancel_now[LANE_A] = wait_a;
+  assign lane_cancel_now[LANE_B] = wait_b;
+  assign lane_cancel_now[LANE_R] = 1'b0;
+
+  always_comb begin
+    tail_clear   = '0;
+    overtake_set = '0;
+    if (lane1[LANE_A].valid) begin
+      tail_clear   = tail_clear | tail_a;
+      overtake_set = overtaken_a;
+    end
+    if (lane1[LANE_B].valid && !lane1[LANE_B].owner_wb) begin
+      if (match_ab_q)
+        tail_clear = tail_clear | decode(1'b1, lane1[LANE_A].index);
+      else
+        tail_clear = tail_clear | tail_b;
+    end
+  end
+
+  // a writeback arriving holds every entry of its line
+  always_comb begin
+    wb_hold_set = '0;
+    if (lane1[LANE_B].valid && lane1[LANE_B].owner_wb) begin
+      wb_hold_set = match_b_q;
+      if (match_ab_q)
+        wb_hold_set = wb_hold_set | decode(1'b1, lane1[LANE_A].index);
+    end
+  end
+
+  // lane results (E3 to E4)
+  logic [N-1:0] result_hit [3];
+  logic [2:0]   result_use;
+  logic [15:0]  result_targets [3];
+  logic [2:0]   result_owned;
+
+  for (genvar l = 0; l < 3; l++) begin : g_result
+    dir_result_t res;
+    lane_t       ctx;
+
+    assign res = dir_result[l];
+    assign ctx = lane3[l];
+    assign result_use[l] = ctx.valid && ctx.issued && !ctx.cancel && dir_result_valid[l] && !ctx.owner_wb;
+
+    assign result_hit[l] = decode(result_use[l], ctx.index);
+
+    // snoops reach every present agent; requests recall another owner, and
+    // exclusive requests invalidate every other holder
+    always_comb begin
+      logic [15:0] others;
+      logic        recall;
+      others = res.presence & ~agent_onehot(ctx.agent) & agent_mask;
+      recall = (res.state == DIR_OWNED) && (res.owner != ctx.agent);
+      if (!res.hit)
+        result_targets[l] = '0;
+      else if (!ctx.is_req)
+        result_targets[l] = res.presence & agent_mask;
+      else if (res.poisoned)
+        result_targets[l] = agent_mask & ~agent_onehot(ctx.agent);
+      else if (recall)
+        result_targets[l] = agent_onehot(res.owner) & agent_mask;
+      else if (ctx.req_op != 2'd1)
+        result_targets[l] = others;
+      else
+        result_targets[l] = '0;
+      result_owned[l] = res.hit && ((res.state == DIR_OWNED) || res.poisoned);
+    end
+  end
+
+  // writeback buffer lookups and updates
+  always_comb begin
+    wb_lookup_valid     = 1'b0;
+    wb_lookup_index     = '0;
+    wb_lookup_way_valid = 1'b0;
+    wb_lookup_way       = '0;
+    wb_update_done      = 1'b0;
+    wb_update_index     = '0;
+    for (int l = 1; l < 3; l++) begin
+      if (lane3[l].valid && lane3[l].owner_wb && lane3[l].issued && dir_result_valid[l]) begin
+        if (lane3[l].op == DOP_WB) begin
+          wb_lookup_valid     = 1'b1;
+          wb_lookup_index     = lane3[l].index[2:0];
+          wb_lookup_way_valid = dir_result[l].way_valid;
+          wb_lookup_way       = dir_result[l].way;
+        end else begin
+          wb_update_done  = 1'b1;
+          wb_update_index = lane3[l].index[2:0];
+        end
+      end
+    end
+  end
+
+  // direct paths from lane A: the miss reply and the first snoop
+  logic a_direct;
+  logic a_direct_reply;
+  logic a_direct_fan;
+  logic a_reply_taken;
+  logic a_fan_taken;
+  hdr_t a_reply_hdr;
+  logic [N-1:0] a_direct_hold;
+
+  assign a_direct       = result_use[LANE_A];
+  assign a_direct_reply = a_direct && (result_targets[LANE_A] == '0) && ((a_direct_hold & result_hit[LANE_A]) == '0);
+  assign a_direct_fan   = a_direct && (result_targets[LANE_A] != '0);
+
+  always_comb begin
+    a_reply_hdr        = '0;
+    a_reply_hdr.op     = OP_RSP_I;
+    a_reply_hdr.poison = dir_result[LANE_A].poisoned;
+    a_reply_hdr.addr   = lane3[LANE_A].addr;
+    a_reply_hdr.txn    = lane3[LANE_A].txn;
+  end
+
+  // fan-out job queue from the read port
+  localparam int JOB_DEPTH = 2;
+
+  typedef struct packed {
+    logic        invalidate;
+    logic [45:0] addr;
+    logic [7:0]  trk;
+    logic [15:0] targets;
+    logic        need_slot;
+  } job_t;
+
+  job_t       job_head;
+  logic [2:0] job_count;
+  logic       job_push;
+  job_t       job_in;
+  logic       job_pop;
+  logic       job_valid;
+
+  cbr_tracker_queue #(.WIDTH($bits(job_t)), .DEPTH(JOB_DEPTH)) u_job_queue (
+    .clk (clk), .rst (rst),
+    .push (job_push), .push_data (job_in),
+    .pop (job_pop), .head_valid (job_valid), .head_data (job_head),
+    .count (job_count)
+  );
+
+  assign fan_valid      = a_direct_fan || job_valid;
+  assign fan_invalidate = a_direct_fan ? (lane3[LANE_A].op == DOP_SNP_INV) : job_head.invalidate;
+  assign fan_addr       = a_direct_fan ? lane3[LANE_A].addr : job_head.addr;
+  assign fan_trk        = a_direct_fan ? {lane3[LANE_A].gen, lane3[LANE_A].index} : job_head.trk;
+  assign fan_targets    = a_direct_fan ? result_targets[LANE_A] : job_head.targets;
+  assign fan_need_slot  = a_direct_fan ? result_owned[LANE_A] : job_head.need_slot;
+  assign a_fan_taken    = a_direct_fan && fan_accept;
+  assign job_pop        = !a_direct_fan && job_valid && fan_accept;
+
+  logic [N-1:0] fan_accept_hit;
+
+  assign fan_accept_hit = decode(job_pop, job_head.trk[6:0]);
+
+  // output queues
+  localparam int OUT_DEPTH = 4;
+
+  logic       a_rsp_push;
+  hdr_t       a_rsp_in;
+  logic       a_req_push;
+  hdr_t       a_req_in;
+  logic       a_snp_push;
+  hdr_t       a_snp_in;
+  logic       b_rsp_push;
+  hdr_t       b_rsp_in;
+  logic       ba_drain_push;
+  logic [6:0] ba_drain_owner_in;
+  logic [5:0] ba_drain_slot_in;
+  logic [5:0] ba_drain_tag_in;
+  logic       ab_drain_push;
+  logic [5:0] ab_drain_slot_in;
+  logic [5:0] ab_drain_tag_in;
+
+  logic [2:0] a_rsp_count;
+  logic [2:0] a_req_count;
+  logic [2:0] a_snp_count;
+  logic [2:0] b_rsp_count;
+  logic [2:0] ba_drain_count;
+  logic [2:0] ab_drain_count;
+  hdr_t       a_rsp_head;
+  logic       a_rsp_queue_valid;
+  logic       a_rsp_queue_pop;
+
+  cbr_tracker_queue #(.WIDTH($bits(hdr_t)), .DEPTH(OUT_DEPTH)) u_a_rsp_queue (
+    .clk (clk), .rst (rst),
+    .push (a_rsp_push), .push_data (a_rsp_in),
+    .pop (a_rsp_queue_pop), .head_valid (a_rsp_queue_valid), .head_data (a_rsp_head),
+    .count (a_rsp_count)
+  );
+
+  cbr_tracker_queue #(.WIDTH($bits(hdr_t)), .DEPTH(OUT_DEPTH)) u_a_req_queue (
+    .clk (clk), .rst (rst),
+    .push (a_req_push), .push_data (a_req_in),
+    .pop (a_req_valid && a_req_ready), .head_valid (a_req_valid), .head_data (a_req_hdr),
+    .count (a_req_count)
+  );
+
+  cbr_tracker_queue #(.WIDTH($bits(hdr_t)), .DEPTH(OUT_DEPTH)) u_a_snp_queue (
+    .clk (clk), .rst (rst),
+    .push (a_snp_push), .push_data (a_snp_in),
+    .pop (a_snp_out_valid && a_snp_out_ready), .head_valid (a_snp_out_valid), .head_data (a_snp_out_hdr),
+    .count (a_snp_count)
+  );
+
+  cbr_tracker_queue #(.WIDTH($bits(hdr_t)), .DEPTH(OUT_DEPTH)) u_b_rsp_queue (
+    .clk (clk), .rst (rst),
+    .push (b_rsp_push), .push_data (b_rsp_in),
+    .pop (b_rsp_out_valid && b_rsp_out_ready), .head_valid (b_rsp_out_valid), .head_data (b_rsp_out_hdr),
+    .count (b_rsp_count)
+  );
+
+  cbr_tracker_queue #(.WIDTH(19), .DEPTH(OUT_DEPTH)) u_ba_drain_queue (
+    .clk (clk), .rst (rst),
+    .push (ba_drain_push), .push_data ({ba_drain_owner_in, ba_drain_slot_in, ba_drain_tag_in}),
+    .pop (ba_drain_valid && ba_drain_ready), .head_valid (ba_drain_valid),
+    .head_data ({ba_drain_owner, ba_drain_slot, ba_drain_tag}),
+    .count (ba_drain_count)
+  );
+
+  cbr_tracker_queue #(.WIDTH(12), .DEPTH(OUT_DEPTH)) u_ab_drain_queue (
+    .clk (clk), .rst (rst),
+    .push (ab_drain_push), .push_data ({ab_drain_slot_in, ab_drain_tag_in}),
+    .pop (ab_drain_valid && ab_drain_ready), .head_valid (ab_drain_valid),
+    .head_data ({ab_drain_slot, ab_drain_tag}),
+    .count (ab_drain_count)
+  );
+
+  // the miss reply from lane A goes ahead of queued replies
+  assign a_rsp_out_valid = a_direct_reply || a_rsp_queue_valid;
+  assign a_rsp_queue_pop = !a_direct_reply && a_rsp_queue_valid && a_rsp_out_ready;
+  assign a_reply_taken   = a_direct_reply && a_rsp_out_ready;
+
+  assign a_rsp_out_hdr = a_direct_reply ? a_reply_hdr : a_rsp_head;
+
+  logic [N-1:0] compack_sent_hit;
+
+  assign compack_sent_hit = decode(a_rsp_queue_pop && (a_rsp_head.op == OP_COMP_ACK), a_rsp_head.txn[6:0]);
+
+  // answers from B (captured at T, entry updated at T+1)
+  logic         comp_valid;
+  logic [6:0]   comp_index;
+  logic         comp_release;
+  logic         room_for_answer;
+  logic         answer_to_wb;
+  logic         answer_valid;
+  logic [6:0]   answer_index;
+  logic [15:0]  answer_agent;
+  logic         answer_snoop;
+  logic         answer_shared;
+  logic         answer_data;
+  logic         answer_iwb;
+  logic         answer_compack;
+  logic [N-1:0] answer_hit;
+  logic [N-1:0] answer_expected;
+  logic [N-1:0] answer_complete;
+  logic [N-1:0] answer_release;
+  logic [N-1:0] answer_free;
+  logic [N-1:0] answer_late;
+  logic [N-1:0] answer_drop;
+
+  assign room_for_answer = (a_rsp_count < 3'd2) && (ba_drain_count < 3'd2);
+  assign b_rsp_pop       = b_rsp_valid && room_for_answer;
+  assign answer_to_wb    = b_rsp_hdr.trk[6:0] >= WBBUF_TRK_BASE;
+  assign answer_valid    = b_rsp_pop && !answer_to_wb;
+  assign answer_index    = b_rsp_hdr.trk[6:0];
+  assign answer_agent    = agent_onehot(b_rsp_hdr.agent);
+  assign answer_snoop    = (b_rsp_hdr.op == OP_RSP_I) || (b_rsp_hdr.op == OP_RSP_S) || (b_rsp_hdr.op == OP_RSP_I_WB)
+                        || (b_rsp_hdr.op == OP_RSP_I_DATA) || (b_rsp_hdr.op == OP_RSP_S_DATA);
+  assign answer_shared   = (b_rsp_hdr.op == OP_RSP_S) || (b_rsp_hdr.op == OP_RSP_S_DATA);
+  assign answer_data     = (b_rsp_hdr.op == OP_RSP_I_DATA) || (b_rsp_hdr.op == OP_RSP_S_DATA);
+  assign answer_iwb      = b_rsp_hdr.op == OP_RSP_I_WB;
+  assign answer_compack  = b_rsp_hdr.op == OP_COMP_ACK;
+
+  assign wb_ack_valid = b_rsp_pop && answer_to_wb;
+  assign wb_ack_hdr   = b_rsp_hdr;
+
+  assign answer_hit = decode(answer_valid, answer_index);
+
+  // replies from A
+  logic         a_grant;
+  logic         a_wbgo;
+  logic [N-1:0] arsp_hit;
+
+  assign a_rsp_pop   = a_rsp_valid;
+  assign a_grant     = a_rsp_valid && (a_rsp_hdr.op == OP_GRANT) && !a_rsp_hdr.txn[7];
+  assign a_wbgo      = a_rsp_valid && (a_rsp_hdr.op == OP_WB_GO) && !a_rsp_hdr.txn[7];
+  assign wb_go_valid = a_rsp_valid && (a_rsp_hdr.op == OP_WB_GO) && a_rsp_hdr.txn[7];
+  assign wb_go_hdr   = a_rsp_hdr;
+
+  assign arsp_hit = decode(a_grant || a_wbgo, a_rsp_hdr.txn[6:0]);
+
+  // drains to A that have left
+  logic [N-1:0] drain_done_hit;
+
+  assign drain_done_hit = decode(ba_done_valid, ba_done_owner);
+
+  // read stage: a completion from the answer path goes first
+  logic         read_valid;
+  logic [6:0]   read_index;
+  action_t      read_action;
+  logic [N-1:0] read_vec;
+
+  assign read_valid  = comp_valid || grant_valid;
+  assign read_index  = comp_valid ? comp_index : grant_index;
+  assign read_action = comp_valid ? (comp_release ? ACT_RELEASE : ACT_REPLY) : grant_action;
+
+  assign read_vec = decode(read_valid, read_index);
+
+  assign reply_event_valid  = read_valid && (read_action == ACT_REPLY);
+  assign reply_event_index  = read_index;
+  assign direct_event_valid = a_reply_taken;
+  assign direct_event_index = lane3[LANE_A].index;
+  assign areq_event_valid   = grant_valid && (grant_action == ACT_AREQ);
+  assign areq_event_index   = grant_index;
+
+  // lane R load from the read port or the writeback buffer
+  logic r_load_tracker;
+  logic r_load_wb;
+  logic r_done;
+  logic r_reserved;
+
+  assign r_reserved     = grant_valid && ((grant_action == ACT_LOOKUP) || (grant_action == ACT_UPDATE));
+  assign r_done         = r_valid && (dir_issued[LANE_R] || r_relink);
+  assign r_load_tracker = !comp_valid && r_reserved;
+  assign r_load_wb      = wb_replay_valid && !r_reserved && (!r_valid || r_done);
+  assign wb_replay_take = r_load_wb;
+
+  // relinks and links
+  logic [N-1:0] relink_hit;
+  logic [3:0]   relink_pred;
+  logic [N-1:0] link_a_hit;
+  logic [N-1:0] link_b_hit;
+
+  assign relink_pred = wb_evict_index[LANE_R];
+
+  assign relink_hit = decode(r_relink, r_index);
+  assign link_a_hit = decode(lane1[LANE_A].valid, lane1[LANE_A].index);
+  assign link_b_hit = decode(lane1[LANE_B].valid && !lane1[LANE_B].owner_wb, lane1[LANE_B].index);
+
+  // resources an action needs
+  logic [9:0] action_ready;
+
+  // the writeback buffer has the replay head first, so the two never load it together
+  assign action_ready[ACT_LOOKUP]  = !r_valid && !r_reserved && !wb_replay_valid;
+  assign action_ready[ACT_UPDATE]  = !r_valid && !r_reserved && !wb_replay_valid;
+  assign action_ready[ACT_FANOUT]  = (job_count == '0) && !(grant_valid && (grant_action == ACT_FANOUT));
+  assign action_ready[ACT_REPLY]   = (a_rsp_count < 3'd2) && (ba_drain_count < 3'd2);
+  assign action_ready[ACT_WBREQ]   = a_snp_count < 3'd2;
+  assign action_ready[ACT_DRAIN]   = ba_drain_count < 3'd2;
+  assign action_ready[ACT_AREQ]    = (a_req_count < 3'd2) && ab_alloc_ready && !(grant_valid && (grant_action == ACT_AREQ));
+  assign action_ready[ACT_GRANT]   = (b_rsp_count < 3'd2) && (ab_drain_count < 3'd2);
+  assign action_ready[ACT_COMPACK] = a_rsp_count < 3'd2;
+  assign action_ready[ACT_RELEASE] = 1'b1;
+
+  logic [N-1:0] action_request;
+  logic [N-1:0] action_upper;
+  logic [N-1:0] action_pick;
+  logic         action_any;
+  logic [6:0]   action_index;
+  logic [6:0]   last_index;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      action_request[e] = e_action_valid[e] && action_ready[e_action[e]] && !grant_vec[e];
+      action_upper[e]   = 7'(e) > last_index;
+    end
+  end
+
+  // round-robin over entries, starting after the last grant
+  always_comb begin
+    logic [N-1:0] masked;
+    masked = action_request & action_upper;
+    if (masked != '0)
+      action_pick = N'(lowest_one(128'(masked)));
+    else
+      action_pick = N'(lowest_one(128'(action_request)));
+  end
+
+  assign action_any   = action_request != '0;
+  assign action_index = onehot_index(128'(action_pick));
+
+  logic         grant_take;
+  logic [N-1:0] grant_now;
+  action_t      action_pick_code;
+
+  always_comb begin
+    logic [3:0] code;
+    code = '0;
+    for (int e = 0; e < N; e++) begin
+      code = code | (e_action[e] & {4{action_pick[e]}});
+    end
+    action_pick_code = action_t'(code);
+  end
+
+  assign grant_take = action_any && (!grant_valid || !comp_valid);
+  assign grant_now  = grant_take ? action_pick : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_valid <= 1'b0;
+      last_index  <= '0;
+    end else if (!grant_valid || !comp_valid) begin
+      grant_valid <= action_any;
+      if (action_any)
+        last_index <= action_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_take) begin
+      grant_index  <= action_index;
+      grant_action <= action_pick_code;
+    end
+  end
+
+  assign grant_vec = decode(grant_valid, grant_index);
+
+  // fields at the read port
+  logic [45:0] rd_addr;
+  logic [1:0]  rd_op;
+  logic [7:0]  rd_txn;
+  logic [3:0]  rd_agent;
+  logic [5:0]  rd_tag;
+  logic [15:0] rd_pending;
+  logic [5:0]  rd_slot_ba;
+  logic [5:0]  rd_slot_ab;
+  logic [5:0]  rd_atag;
+  logic [1:0]  rd_way;
+  logic        rd_is_req;
+  logic        rd_gen;
+  logic        rd_slot_ba_valid;
+  logic        rd_need_slot;
+  logic        rd_any_shared;
+  logic        rd_data;
+  logic        rd_timed_out;
+  logic        rd_poisoned;
+  logic        rd_grant_data;
+  logic        rd_allocated_way;
+  logic        rd_copy_lost;
+
+  always_comb begin
+    rd_addr          = '0;
+    rd_op            = '0;
+    rd_txn           = '0;
+    rd_agent         = '0;
+    rd_tag           = '0;
+    rd_pending       = '0;
+    rd_slot_ba       = '0;
+    rd_slot_ab       = '0;
+    rd_atag          = '0;
+    rd_way           = '0;
+    rd_is_req        = 1'b0;
+    rd_gen           = 1'b0;
+    rd_slot_ba_valid = 1'b0;
+    rd_need_slot     = 1'b0;
+    rd_any_shared    = 1'b0;
+    rd_data          = 1'b0;
+    rd_timed_out     = 1'b0;
+    rd_poisoned      = 1'b0;
+    rd_grant_data    = 1'b0;
+    rd_allocated_way = 1'b0;
+    rd_copy_lost     = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      if (read_vec[e]) begin
+        rd_addr          = rd_addr | e_addr[e];
+        rd_op            = rd_op | e_op[e];
+        rd_txn           = rd_txn | e_txn[e];
+        rd_agent         = rd_agent | e_agent[e];
+        rd_tag           = rd_tag | e_tag[e];
+        rd_pending       = rd_pending | e_pending[e];
+        rd_slot_ba       = rd_slot_ba | e_slot_ba[e];
+        rd_slot_ab       = rd_slot_ab | e_slot_ab[e];
+        rd_atag          = rd_atag | e_atag[e];
+        rd_way           = rd_way | e_way[e];
+        rd_is_req        = rd_is_req | e_is_req[e];
+        rd_gen           = rd_gen | e_gen[e];
+        rd_slot_ba_valid = rd_slot_ba_valid | e_slot_ba_valid[e];
+        rd_need_slot     = rd_need_slot | e_need_slot[e];
+        rd_any_shared    = rd_any_shared | e_any_shared[e];
+        rd_data          = rd_data | e_data[e];
+        rd_timed_out     = rd_timed_out | e_timed_out[e];
+        rd_poisoned      = rd_poisoned | e_poisoned[e];
+        rd_grant_data    = rd_grant_data | e_grant_data[e];
+        rd_allocated_way = rd_allocated_way | e_allocated_way[e];
+        rd_copy_lost     = rd_copy_lost | e_copy_lost[e];
+      end
+    end
+  end
+
+  // read stage outputs
+  always_comb begin
+    a_rsp_push        = 1'b0;
+    a_rsp_in          = '0;
+    a_req_push        = 1'b0;
+    a_req_in          = '0;
+    a_snp_push        = 1'b0;
+    a_snp_in          = '0;
+    b_rsp_push        = 1'b0;
+    b_rsp_in          = '0;
+    ba_drain_push     = 1'b0;
+    ba_drain_owner_in = read_index;
+    ba_drain_slot_in  = rd_slot_ba;
+    ba_drain_tag_in   = rd_atag;
+    ab_drain_push     = 1'b0;
+    ab_drain_slot_in  = rd_slot_ab;
+    ab_drain_tag_in   = rd_tag;
+    ab_alloc_take     = 1'b0;
+    ab_free_valid     = 1'b0;
+    ab_free_slot      = rd_slot_ab;
+    ba_free_valid     = 1'b0;
+    ba_free_slot      = rd_slot_ba;
+    job_push          = 1'b0;
+    job_in            = '0;
+
+    if (read_valid) begin
+      case (read_action)
+        ACT_REPLY: begin
+          a_rsp_push       = 1'b1;
+          a_rsp_in.addr    = rd_addr;
+          a_rsp_in.txn     = rd_txn;
+          a_rsp_in.timeout = rd_timed_out;
+          a_rsp_in.poison  = rd_poisoned;
+          if (rd_data) begin
+            a_rsp_in.op       = rd_any_shared ? OP_RSP_S_DATA : OP_RSP_I_DATA;
+            a_rsp_in.tag      = rd_tag;
+            ba_drain_push     = 1'b1;
+            ba_drain_owner_in = 7'h7F;
+            ba_drain_tag_in   = rd_tag;
+          end else begin
+            a_rsp_in.op   = rd_any_shared ? OP_RSP_S : OP_RSP_I;
+            ba_free_valid = rd_slot_ba_valid && (rd_pending == '0);
+          end
+        end
+        ACT_RELEASE: begin
+          ba_free_valid = rd_slot_ba_valid && !rd_data;
+        end
+        ACT_FANOUT: begin
+          job_push          = 1'b1;
+          job_in.invalidate = rd_is_req || (rd_op == 2'd2);
+          job_in.addr       = rd_addr;
+          job_in.trk        = {rd_gen, read_index};
+          job_in.targets    = rd_pending;
+          job_in.need_slot  = rd_need_slot;
+        end
+        ACT_WBREQ: begin
+          a_snp_push     = 1'b1;
+          a_snp_in.op    = OP_WB_REQ;
+          a_snp_in.addr  = rd_addr;
+          a_snp_in.txn   = {1'b0, read_index};
+          a_snp_in.agent = rd_agent;
+        end
+        ACT_DRAIN: begin
+          ba_drain_push = 1'b1;
+        end
+        ACT_AREQ: begin
+          a_req_push     = 1'b1;
+          ab_alloc_take  = 1'b1;
+          // an upgrade whose requester lost its copy needs the line, so A gets RdOwn
+          a_req_in.op    = ((rd_op == 2'd3) && rd_copy_lost) ? OP_RD_OWN : {4'd0, rd_op};
+          a_req_in.addr  = rd_addr;
+          a_req_in.txn   = {1'b0, read_index};
+          a_req_in.agent = rd_agent;
+          a_req_in.tag   = ab_alloc_slot;
+          ba_free_valid  = rd_slot_ba_valid && !rd_data && (rd_pending == '0);
+        end
+        ACT_GRANT: begin
+          b_rsp_push     = 1'b1;
+          b_rsp_in.op    = rd_grant_data ? OP_GRANT_DATA : OP_GRANT;
+          b_rsp_in.addr  = rd_addr;
+          b_rsp_in.txn   = rd_txn;
+          b_rsp_in.trk   = {rd_gen, read_index};
+          b_rsp_in.agent = rd_agent;
+          b_rsp_in.tag   = rd_grant_data ? rd_tag : 6'd0;
+          ab_drain_push  = rd_grant_data;
+          ab_free_valid  = !rd_grant_data;
+        end
+        ACT_COMPACK: begin
+          a_rsp_push     = 1'b1;
+          a_rsp_in.op    = OP_COMP_ACK;
+          a_rsp_in.addr  = rd_addr;
+          a_rsp_in.txn   = {1'b0, read_index};
+          a_rsp_in.agent = rd_agent;
+          ba_free_valid  = rd_slot_ba_valid && !rd_data && (rd_pending == '0);
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // lane R head
+  always_ff @(posedge clk) begin
+    if (rst)
+      r_valid <= 1'b0;
+    else if (r_load_tracker || r_load_wb)
+      r_valid <= 1'b1;
+    else if (r_done)
+      r_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_load_tracker) begin
+      r_owner_wb <= 1'b0;
+      r_index    <= read_index;
+      r_addr     <= rd_addr;
+      r_way      <= rd_way;
+      r_agent    <= rd_agent;
+      r_req_op   <= rd_op;
+      r_set_tag  <= rd_allocated_way;
+      if ((grant_action == ACT_UPDATE) && !rd_is_req)
+        r_op <= DOP_UPD_WB;
+      else if (grant_action == ACT_UPDATE)
+        r_op <= (rd_op == 2'd1) ? DOP_UPD_SHARED : DOP_UPD_OWN;
+      else if (rd_is_req)
+        r_op <= DOP_REQ;
+      else
+        r_op <= (rd_op == 2'd2) ? DOP_SNP_INV : DOP_SNP_SHARED;
+    end else if (r_load_wb) begin
+      r_owner_wb <= 1'b1;
+      r_index    <= {4'd0, wb_replay_index};
+      r_addr     <= wb_replay_addr;
+      r_way      <= wb_replay_way;
+      r_agent    <= wb_replay_agent;
+      r_req_op   <= '0;
+      r_set_tag  <= 1'b0;
+      r_op       <= wb_replay_op;
+    end
+  end
+
+  // free arbiter, registered: an entry ready to leave changes only by leaving
+  logic [N-1:0] free_candidates;
+  logic [N-1:0] free_pick;
+
+  assign free_candidates = e_free_ready & ~(grant_vec | read_vec | free1_vec);
+  assign free_pick       = N'(lowest_one(128'(free_candidates)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free1_vec   <= '0;
+      free1_valid <= 1'b0;
+    end else begin
+      free1_vec   <= free_pick;
+      free1_valid <= free_pick != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free1_index <= onehot_index(128'(free_pick));
+  end
+
+  // completion register of the answer path
+  assign free0_vec   = answer_free;
+  assign free0_valid = answer_free != '0;
+  assign free0_index = answer_index;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      comp_valid <= 1'b0;
+    else
+      comp_valid <= (answer_complete | answer_release) != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    comp_index   <= answer_index;
+    comp_release <= answer_release != '0;
+  end
+
+  // late answers; late data is dropped from its slot
+  assign ba_discard_valid = answer_drop != '0;
+  assign ba_discard_slot  = b_rsp_hdr.tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_late    <= 1'b0;
+      ev_timeout <= 1'b0;
+    end else begin
+      ev_late    <= (answer_late != '0) || (answer_valid && (answer_expected == '0));
+      ev_timeout <= e_expire != '0;
+    end
+  end
+
+  // entry clocks, one gate for each group of eight
+  logic [GROUPS-1:0] group_clk;
+  logic              arrival_waiting;
+
+  assign arrival_waiting = a_snp_valid || b_head_valid;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST = g * 8;
+    localparam int LAST  = (g * 8 + 7 < N) ? g * 8 + 7 : N - 1;
+
+    cbr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || arrival_waiting || (e_allocated[LAST:FIRST] != '0)),
+      .test_enable (test_enable),
+      .gclk        (group_clk[g])
+    );
+  end
+
+  // entries
+  for (genvar e = 0; e < N; e++) begin : g_entry
+    logic entry_clk;
+
+    assign entry_clk = group_clk[e / 8];
+
+    logic        allocated;
+    logic        live;
+    logic        tail;
+    logic        gen;
+    logic        is_req;
+    logic [1:0]  op;
+    logic [45:0] addr;
+    logic [7:0]  txn;
+    logic [3:0]  agent;
+    logic [5:0]  tag;
+    logic [2:0]  bank;
+    state_t      state;
+    logic        pred_valid;
+    logic [6:0]  pred;
+    logic        block_valid;
+    logic [6:0]  block;
+    logic        evict_hold;
+    logic [2:0]  evict_hold_index;
+    logic        wb_hold;
+    logic [2:0]  wb_hold_index;
+    logic        wb_seen;
+    logic        iwb;
+    logic [15:0] pending;
+    logic [15:0] dropped;
+    logic [3:0]  drop_agent;
+    logic        ack_wait;
+    logic        any_shared;
+    logic        data;
+    logic        filled;
+    logic        need_slot;
+    logic        slot_ba_valid;
+    logic [5:0]  slot_ba;
+    logic [5:0]  slot_ab;
+    logic        slot_ab_valid;
+    logic [5:0]  atag;
+    logic        got_wbgo;
+    logic        way_valid;
+    logic [1:0]  way;
+    logic        allocated_way;
+    logic        poisoned;
+    logic        timed_out;
+    logic        grant_data;
+    logic        copy_lost;
+    logic        ack_expired;
+    logic        timer_on;
+    logic [15:0] deadline;
+
+    // events for this entry
+    logic        rel_free;
+    logic        block_free;
+    logic        evict_free;
+    logic        pred_live;
+    logic        hold_free;
+    logic        hold;
+    logic        ack_here;
+    logic        snoop_answer;
+    logic        compack_answer;
+    logic        ack_ok;
+    logic        pending_last;
+    logic        quarantine_end;
+    logic        fill_ab;
+    logic        fill_ba;
+    logic        data_now;
+    logic        iwb_now;
+    logic        drop_now;
+    logic [15:0] dropped_after;
+    logic        snoop_ready;
+    logic        expire;
+    logic [15:0] pending_after;
+
+    assign rel_free   = pred_valid && ((free0_valid && (free0_index == pred)) || (free1_valid && (free1_index == pred)));
+    // free port 0 is this entry's own answer, so only port 1 can end its wait here
+    assign pred_live  = pred_valid && !(free1_valid && (free1_index == pred));
+    assign block_free = block_valid && ((free0_valid && (free0_index == block)) || (free1_valid && (free1_index == block))
+                                        || (reply_event_valid && (reply_event_index == block))
+                                        || (direct_event_valid && (direct_event_index == block))
+                                        || (areq_event_valid && (areq_event_index == block)));
+    assign evict_free = evict_hold && wb_freed(wb_free_valid, wb_free_index, {1'b1, evict_hold_index});
+    assign hold_free = wb_hold && wb_freed(wb_free_valid, wb_free_index, {1'b0, wb_hold_index});
+    assign hold      = (wb_hold && !hold_free) || iwb;
+
+    assign ack_here       = answer_hit[e];
+    assign snoop_answer   = answer_snoop && ((pending & answer_agent) != '0);
+    assign compack_answer = answer_compack && ack_wait && (agent == b_rsp_hdr.agent);
+    assign ack_ok         = ack_here && allocated && (b_rsp_hdr.trk[7] == gen) && (snoop_answer || compack_answer);
+    assign pending_after  = pending & ~((ack_ok && snoop_answer) ? answer_agent : 16'd0);
+    assign pending_last   = ack_ok && snoop_answer && (pending_after == '0);
+    assign quarantine_end = ack_ok && (state == ST_QUARANTINE) && (pending_after == '0)
+                         && (!ack_wait || compack_answer);
+    assign fill_ab        = ab_fill_valid && slot_ab_valid && (ab_fill_slot == slot_ab) && (state == ST_WAIT_A);
+    assign fill_ba        = ba_fill_valid && slot_ba_valid && (ba_fill_slot == slot_ba);
+    assign data_now       = data || (ack_ok && snoop_answer && answer_data);
+    assign iwb_now        = iwb || (ack_ok && answer_iwb && !wb_seen && !wb_hold_set[e]);
+    assign drop_now       = ack_ok && snoop_answer && !is_req && (op == 2'd1) && !answer_shared;
+    assign dropped_after  = dropped | (drop_now ? answer_agent : 16'd0);
+    assign drop_agent     = 4'(onehot_index(lowest_one(128'(dropped))));
+    assign expire         = timer_on && (now == deadline);
+
+    // a snoop completes on its last answer when nothing holds its reply
+    // the line buffer holds a drain until its line is full, so data need not be in yet
+    assign snoop_ready = !is_req && (state == ST_ANSWERS) && !timed_out && pending_last
+                      && !(wb_hold && !hold_free) && !iwb_now
+                      && ((dropped_after == '0) || !way_valid || poisoned);
+
+    assign answer_expected[e] = ack_ok;
+    assign answer_late[e]     = ack_ok && (snoop_answer ? timed_out : ack_expired);
+    assign answer_drop[e]     = ack_ok && timed_out && snoop_answer && answer_data;
+    assign answer_complete[e] = snoop_ready;
+    assign answer_release[e]  = quarantine_end;
+    assign answer_free[e]     = (snoop_ready && !pred_live) || quarantine_end;
+    assign e_expire[e]        = expire;
+
+    // fields written at allocation
+    always_ff @(posedge entry_clk) begin
+      if (alloc_a[e]) begin
+        is_req <= 1'b0;
+        op     <= (a_snp_hdr.op == OP_SNP_INV) ? 2'd2 : 2'd1;
+        addr   <= a_snp_hdr.addr;
+        txn    <= a_snp_hdr.txn;
+        agent  <= 4'd0;
+        tag    <= a_snp_hdr.tag;
+        bank   <= a_bank;
+      end else if (alloc_b[e]) begin
+        is_req <= 1'b1;
+        op     <= b_head.op[1:0];
+        addr   <= b_head.addr;
+        txn    <= b_head.txn;
+        agent  <= b_head.agent;
+        tag    <= b_head.tag;
+        bank   <= b_bank;
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        allocated <= 1'b0;
+        live      <= 1'b0;
+        gen       <= 1'b0;
+        state     <= ST_IDLE;
+        tail      <= 1'b0;
+        timer_on  <= 1'b0;
+      end else if (alloc_a[e] || alloc_b[e]) begin
+        allocated     <= 1'b1;
+        live          <= 1'b1;
+        tail          <= 1'b1;
+        gen           <= !gen;
+        state         <= ST_ARRIVE;
+        pred_valid    <= 1'b0;
+        pred          <= '0;
+        block_valid   <= 1'b0;
+        block         <= '0;
+        evict_hold    <= 1'b0;
+        evict_hold_index <= '0;
+        wb_hold       <= 1'b0;
+        wb_hold_index <= '0;
+        wb_seen       <= 1'b0;
+        iwb           <= 1'b0;
+        pending       <= '0;
+        dropped       <= '0;
+        ack_wait      <= 1'b0;
+        any_shared    <= 1'b0;
+        data          <= 1'b0;
+        filled        <= 1'b0;
+        need_slot     <= 1'b0;
+        slot_ba_valid <= 1'b0;
+        slot_ab_valid <= 1'b0;
+        got_wbgo      <= 1'b0;
+        way_valid     <= 1'b0;
+        allocated_way <= 1'b0;
+        poisoned      <= 1'b0;
+        timed_out     <= 1'b0;
+        grant_data    <= 1'b0;
+        copy_lost     <= 1'b0;
+        ack_expired   <= 1'b0;
+        timer_on      <= 1'b0;
+      end else if (allocated) begin
+        // chain and writeback holds
+        if (tail_clear[e])
+          tail <= 1'b0;
+        if (rel_free)
+          pred_valid <= 1'b0;
+        if (wb_hold_set[e]) begin
+          wb_hold       <= 1'b1;
+          wb_hold_index <= lane1[LANE_B].index[2:0];
+          wb_seen       <= 1'b1;
+          iwb           <= 1'b0;
+        end else if (hold_free) begin
+          wb_hold <= 1'b0;
+        end
+
+        if (block_free)
+          block_valid <= 1'b0;
+        if (evict_free)
+          evict_hold <= 1'b0;
+
+        // link decision at E2
+        if (link_a_hit[e]) begin
+          pred_valid       <= link_a_tail;
+          pred             <= tail_a_index;
+          block_valid      <= block_a_valid;
+          block            <= block_a_index;
+          evict_hold       <= evict_a;
+          evict_hold_index <= evict_index_q[LANE_A][2:0];
+          if (hold_a) begin
+            wb_hold       <= 1'b1;
+            wb_hold_index <= write_index_q[LANE_A];
+            wb_seen       <= 1'b1;
+          end
+          if (wait_a)
+            state <= ST_WAIT;
+          else if (lane1[LANE_A].issued)
+            state <= ST_INFLIGHT;
+          else
+            state <= ST_LOOKUP;
+        end
+        if (link_b_hit[e]) begin
+          pred_valid       <= pred_b_valid;
+          pred             <= pred_b_index;
+          evict_hold       <= evict_b;
+          evict_hold_index <= evict_index_q[LANE_B][2:0];
+          if (hold_b) begin
+            wb_hold       <= 1'b1;
+            wb_hold_index <= write_index_q[LANE_B];
+            wb_seen       <= 1'b1;
+          end
+          if (wait_b)
+            state <= ST_WAIT;
+          else if (lane1[LANE_B].issued)
+            state <= ST_INFLIGHT;
+          else
+            state <= ST_LOOKUP;
+        end
+
+        // a snoop overtook this request, which now waits for its reply
+        if (overtake_set[e]) begin
+          block_valid <= 1'b1;
+          block       <= lane1[LANE_A].index;
+        end
+
+        // waiting to start: a snoop for what blocks it, a request also for its line and live writebacks
+        if ((state == ST_WAIT) && !overtake_set[e]
+            && !(block_valid && !block_free) && !(evict_hold && !evict_free)
+            && !(is_req && ((pred_valid && !rel_free) || (wb_hold && !hold_free))))
+          state <= ST_LOOKUP;
+
+        // a delayed lookup met an eviction of its line
+        if (relink_hit[e]) begin
+          evict_hold       <= 1'b1;
+          evict_hold_index <= relink_pred[2:0];
+          state            <= ST_WAIT;
+        end
+
+        // directory results
+        for (int l = 0; l < 3; l++) begin
+          if (result_hit[l][e]) begin
+            if ((state == ST_UPD_INFLIGHT) && is_req) begin
+              state <= ST_COMPACK;
+            end else if (state == ST_UPD_INFLIGHT) begin
+              dropped <= dropped & ~agent_onehot(drop_agent);
+              state   <= ((dropped & ~agent_onehot(drop_agent)) != '0) ? ST_DROP : ST_REPLY;
+            end else if (is_req) begin
+              if (dir_result[l].retry) begin
+                state <= ST_LOOKUP;
+              end else begin
+                way_valid     <= dir_result[l].way_valid;
+                way           <= dir_result[l].way;
+                allocated_way <= dir_result[l].allocated;
+                poisoned      <= dir_result[l].poisoned;
+                copy_lost     <= !dir_result[l].hit || dir_result[l].poisoned
+                              || ((dir_result[l].presence & agent_onehot(agent)) == '0);
+                pending       <= result_targets[l];
+                need_slot     <= result_owned[l] && (result_targets[l] != '0);
+                state         <= (result_targets[l] != '0) ? ST_FANOUT : ST_TO_A;
+              end
+            end else begin
+              poisoned  <= dir_result[l].poisoned;
+              way_valid <= dir_result[l].way_valid;
+              way       <= dir_result[l].way;
+              pending   <= result_targets[l];
+              need_slot <= result_owned[l];
+              if (result_targets[l] == '0) begin
+                state <= ((l == LANE_A) && a_reply_taken) ? ST_DONE : ST_REPLY;
+              end else if ((l == LANE_A) && a_fan_taken) begin
+                state         <= ST_ANSWERS;
+                slot_ba_valid <= result_owned[l];
+                slot_ba       <= fan_slot;
+                timer_on      <= timeout_limit != '0;
+                deadline      <= deadline_next;
+              end else begin
+                state <= ST_FANOUT;
+              end
+            end
+          end
+        end
+
+        // fan-out job taken from the queue
+        if (fan_accept_hit[e]) begin
+          state         <= ST_ANSWERS;
+          slot_ba_valid <= need_slot;
+          slot_ba       <= fan_slot;
+          timer_on      <= timeout_limit != '0;
+          deadline      <= deadline_next;
+        end
+
+        // answers
+        if (ack_ok) begin
+          pending <= pending_after;
+          if (answer_shared)
+            any_shared <= 1'b1;
+          if (answer_data && !timed_out)
+            data <= 1'b1;
+          if (answer_drop[e])
+            slot_ba_valid <= 1'b0;
+          if (answer_iwb && !wb_seen && !wb_hold_set[e])
+            iwb <= 1'b1;
+          if (drop_now)
+            dropped <= dropped_after;
+          if (compack_answer) begin
+            ack_wait <= 1'b0;
+            timer_on <= 1'b0;
+            if (state == ST_WAIT_ACK)
+              state <= ST_UPDATE;
+          end
+          if (pending_last && (state == ST_ANSWERS) && !timed_out) begin
+            timer_on <= 1'b0;
+            if (is_req)
+              state <= data_now ? ST_RECALL : ST_TO_A;
+            else if ((dropped_after != '0) && way_valid && !poisoned)
+              state <= ST_DROP;
+            else if (!snoop_ready)
+              state <= ST_REPLY;
+            else if (pred_live)
+              state <= ST_DONE;
+          end
+        end
+        if (fill_ba)
+          filled <= 1'b1;
+
+        // timeout: what has been merged goes on, missing agents count as I
+        if (expire) begin
+          timer_on <= 1'b0;
+          if (state == ST_ANSWERS) begin
+            timed_out <= 1'b1;
+            if (is_req)
+              state <= data ? ST_RECALL : ST_TO_A;
+            else
+              state <= ST_REPLY;
+          end else if (state == ST_WAIT_ACK) begin
+            ack_expired <= 1'b1;
+            state       <= ST_UPDATE;
+          end
+        end
+
+        // replies from A
+        if (arsp_hit[e]) begin
+          if (a_rsp_hdr.op == OP_WB_GO) begin
+            got_wbgo <= 1'b1;
+            atag     <= a_rsp_hdr.tag;
+          end else if (state == ST_WAIT_A) begin
+            grant_data <= 1'b0;
+            state      <= ST_GRANT;
+          end
+        end
+        if (fill_ab) begin
+          grant_data <= 1'b1;
+          state      <= ST_GRANT;
+        end
+
+        // the index is reused only once A has its CompAck
+        if (compack_sent_hit[e] && (state == ST_ACK_OUT))
+          state <= ((pending != '0) || ack_wait) ? ST_QUARANTINE : ST_DONE;
+
+        // recalled data has left port A
+        if (drain_done_hit[e] && (state == ST_RECALL_DRAIN)) begin
+          slot_ba_valid <= 1'b0;
+          data          <= 1'b0;
+          state         <= ST_TO_A;
+        end
+
+        // actions taken
+        if (grant_now[e]) begin
+          case (e_action[e])
+            ACT_LOOKUP:  state <= ST_INFLIGHT;
+            ACT_UPDATE:  state <= ST_UPD_INFLIGHT;
+            ACT_FANOUT:  state <= ST_FANQ;
+            ACT_REPLY:   state <= (pending != '0) ? ST_QUARANTINE : ST_DONE;
+            ACT_WBREQ:   state <= ST_RECALL_GO;
+            ACT_DRAIN:   state <= ST_RECALL_DRAIN;
+            ACT_AREQ:    state <= ST_WAIT_A;
+            ACT_GRANT: begin
+              state     <= ST_WAIT_ACK;
+              ack_wait  <= 1'b1;
+              timer_on  <= timeout_limit != '0;
+              deadline  <= deadline_next;
+            end
+            ACT_COMPACK: state <= ST_ACK_OUT;
+            default: begin
+            end
+          endcase
+        end
+        if (read_vec[e] && !comp_valid) begin
+          if (grant_action == ACT_AREQ) begin
+            slot_ab       <= ab_alloc_slot;
+            slot_ab_valid <= 1'b1;
+            if (pending == '0)
+              slot_ba_valid <= 1'b0;
+          end
+          if (((grant_action == ACT_REPLY) || (grant_action == ACT_COMPACK)) && (pending == '0) && !data)
+            slot_ba_valid <= 1'b0;
+        end
+
+        // leaving the chain; a quarantined entry keeps its place until its late answers
+        if (free1_vec[e]) begin
+          live <= 1'b0;
+          if (state != ST_QUARANTINE) begin
+            allocated <= 1'b0;
+            state     <= ST_IDLE;
+          end
+        end
+        if (answer_free[e]) begin
+          allocated <= 1'b0;
+          live      <= 1'b0;
+          state     <= ST_IDLE;
+        end
+      end
+    end
+
+    // next action
+    always_comb begin
+      e_action_valid[e] = 1'b0;
+      e_action[e]       = ACT_LOOKUP;
+      case (state)
+        ST_LOOKUP: begin
+          e_action_valid[e] = 1'b1;
+          e_action[e]       = ACT_LOOKUP;
+        end
+        ST_FANOUT: begin
+          e_action_valid[e] = 1'b1;
+          e_action[e]       = ACT_FANOUT;
+        end
+        ST_REPLY: begin
+          e_action_valid[e] = !hold;
+          e_action[e]       = ACT_REPLY;
+        end
+        ST_RECALL: begin
+          e_action_valid[e] = 1'b1;
+          e_action[e]       = ACT_WBREQ;
+        end
+        ST_RECALL_GO: begin
+          e_action_valid[e] = got_wbgo && filled;
+          e_action[e]       = ACT_DRAIN;
+        end
+        ST_TO_A: begin
+          e_action_valid[e] = !hold;
+          e_action[e]       = ACT_AREQ;
+        end
+        ST_GRANT: begin
+          e_action_valid[e] = 1'b1;
+          e_action[e]       = ACT_GRANT;
+        end
+        ST_UPDATE: begin
+          e_action_valid[e] = 1'b1;
+          e_action[e]       = (way_valid && !poisoned) ? ACT_UPDATE : ACT_COMPACK;
+        end
+        ST_COMPACK: begin
+          e_action_valid[e] = 1'b1;
+          e_action[e]       = ACT_COMPACK;
+        end
+        ST_DROP: begin
+          e_action_valid[e] = 1'b1;
+          e_action[e]       = ACT_UPDATE;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    assign e_free_ready[e] = allocated && live && !pred_valid
+                          && ((state == ST_DONE) || (state == ST_QUARANTINE));
+
+    assign a_direct_hold[e] = hold;
+
+    assign e_allocated[e]     = allocated;
+    assign e_live[e]          = live;
+    assign e_tail[e]          = tail;
+    assign e_is_req[e]        = is_req;
+    assign e_blocking[e]      = live && (is_req ? !((state == ST_ARRIVE) || (state == ST_WAIT) || (state == ST_WAIT_A))
+                                            : !((state == ST_DONE) || (state == ST_QUARANTINE)));
+    assign e_unstarted[e]     = live && is_req && ((state == ST_ARRIVE) || (state == ST_WAIT));
+    assign e_way_valid[e]     = way_valid;
+    assign e_gen[e]           = gen;
+    assign e_way[e]           = way;
+    assign e_bank[e]          = bank;
+    assign e_addr[e]          = addr;
+    assign e_op[e]            = op;
+    assign e_txn[e]           = txn;
+    assign e_agent[e]         = is_req ? agent : drop_agent;
+    assign e_tag[e]           = tag;
+    assign e_pending[e]       = pending;
+    assign e_slot_ba[e]       = slot_ba;
+    assign e_slot_ab[e]       = slot_ab;
+    assign e_atag[e]          = atag;
+    assign e_slot_ba_valid[e] = slot_ba_valid;
+    assign e_need_slot[e]     = need_slot;
+    assign e_any_shared[e]    = any_shared;
+    assign e_data[e]          = data;
+    assign e_timed_out[e]     = timed_out;
+    assign e_poisoned[e]      = poisoned;
+    assign e_grant_data[e]    = grant_data;
+    assign e_allocated_way[e] = allocated_way;
+    assign e_copy_lost[e]     = copy_lost;
+  end
+
+  // occupancy, registered; the request limit allows for last cycle's allocation
+  logic [6:0] allocated_count;
+  logic [6:0] request_count_now;
+  logic       request_alloc_q;
+
+  always_comb begin
+    allocated_count   = '0;
+    request_count_now = '0;
+    for (int e = 0; e < N; e++) begin
+      allocated_count   = allocated_count + 7'(e_allocated[e]);
+      request_count_now = request_count_now + 7'(e_allocated[e] && e_is_req[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      used_count      <= '0;
+      request_count   <= '0;
+      request_alloc_q <= 1'b0;
+    end else begin
+      used_count      <= allocated_count;
+      request_count   <= request_count_now;
+      request_alloc_q <= alloc_b != '0;
+    end
+  end
+
+  assign request_room = (request_count + 7'(request_alloc_q)) < 7'(REQUEST_LIMIT);
+
+  assign idle = (e_allocated == '0) && !a_snp_valid && !b_req_valid && !b_wb_valid;
+
+endmodule

@@ -1,0 +1,43 @@
+module cbr_tracker_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic [2:0]       count
+);
+
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]       storage [DEPTH];
+  logic [INDEX_WIDTH-1:0] write_index;
+  logic [INDEX_WIDTH-1:0] read_index;
+
+  assign head_valid = count != '0;
+  assign head_data  = storage[read_index];
+
+  always_ff @(posedge clk) begin
+    if (push)
+      storage[write_index] <= push_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+    end else begin
+      if (push)
+        write_index <= write_index + 1'b1;
+      if (pop && head_valid)
+        read_index <= read_index + 1'b1;
+      count <= count + 3'(push) - 3'(pop && head_valid);
+    end
+  end
+
+endmodule
