@@ -15,14 +15,22 @@ floorplan_inputs = flow/floorplan.tcl flow/settings.tcl $(SDC_FILES)
 pdn_inputs = flow/pdn.tcl flow/settings.tcl
 scan_inputs = flow/scan.tcl flow/settings.tcl
 place_inputs = flow/place.tcl flow/settings.tcl $(SDC_FILES)
+cts_inputs = flow/cts.tcl flow/settings.tcl tools/clock_tree.tcl $(SDC_FILES)
+route_inputs = flow/route.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES)
+final_inputs = flow/final.tcl flow/gds.py flow/settings.tcl tools/extract.tcl $(SDC_FILES)
+eco_inputs = flow/eco.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan pdn scan place picture check-floorplan FORCE
+.PHONY: synth floorplan pdn scan place cts route final eco picture check-floorplan clock-report measure FORCE
 
 synth: $(SYNTH_DIR)/cbr_slice.v
 floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.gds
+eco: $(FLOW_DIR)/eco.odb
 
 $(BUILD)/stamps/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -47,6 +55,51 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb $(BUILD)/stamps/scan.sha256
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb $(BUILD)/stamps/place.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(BUILD)/stamps/cts.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || { tail -20 $(FLOW_DIR)/cts.log; exit 1; }
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(BUILD)/stamps/route.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || { tail -20 $(FLOW_DIR)/route.log; exit 1; }
+
+# The layout tool writes the final database, DEF and reports, and KLayout merges the
+# cells' layouts into the GDS.
+KLAYOUT ?= klayout
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb $(BUILD)/stamps/final.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
+	$(KLAYOUT) -zz -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@.new \
+	    -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	mv $@.new $@
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/final.gds $(BUILD)/stamps/eco.sha256
+	$(LAYOUT_ENV) $(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
+
+# own measurements
+# OpenROAD reads the DEFs. The clock figures come from the tree before routing and from
+# the final layout, at the slow corner, in each mode.
+MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_DIR)/cbr_slice.v
+
+clock-report: $(FLOW_DIR)/final.gds scripts/clock_report.tcl
+	for corner in slow fast; do \
+	    $(MEASURE_ENV) MEASURE_DEF=$(FLOW_DIR)/final.def MEASURE_CORNER=$$corner MEASURE_REPORT=$(FLOW_DIR)/clock_report_$$corner.txt \
+	        $(OPENROAD) -exit -no_splash scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/clock_report_$$corner.log; exit 1; }; \
+	done
+
+measure: $(FLOW_DIR)/final.gds scripts/clock_tree.tcl scripts/cell_mix.tcl scripts/layout_rules.py
+	status=0; \
+	for def in cts final; do for mode in func shift; do \
+	    $(MEASURE_ENV) MEASURE_DEF=$(FLOW_DIR)/$$def.def MEASURE_MODE=$$mode \
+	        $(OPENROAD) -exit -no_splash scripts/clock_tree.tcl > $(FLOW_DIR)/measure_clock_$${def}_$$mode.log 2>&1 || status=1; \
+	    grep -E "^(clock|FAIL)" $(FLOW_DIR)/measure_clock_$${def}_$$mode.log; \
+	done; done; \
+	$(MEASURE_ENV) MEASURE_DEF=$(FLOW_DIR)/final.def \
+	    $(OPENROAD) -exit -no_splash scripts/cell_mix.tcl > $(FLOW_DIR)/measure_cells.log 2>&1 || status=1; \
+	grep -E "^(cells|FAIL)" $(FLOW_DIR)/measure_cells.log; \
+	python3 scripts/layout_rules.py $(FLOW_DIR)/final.def || status=1; \
+	exit $$status
 
 # The picture is drawn by OpenROAD from the DEF, since it can't read the layout tool's database.
 picture: $(FLOW_DIR)/place.png

@@ -64,3 +64,32 @@ set notch_depth 25.0
 
 # placement
 set tap_distance 25
+
+# tool steps
+# Steps that need options of the layout tool's own stand in these files.
+set clock_tree_hook tools/clock_tree.tcl
+set extract_hook tools/extract.tcl
+
+# clock tree
+# The trunk and H-tree, common to every leaf tree, are SLVT to keep the insertion delay
+# within its budget. The leaf trees stay LVT like the flops.
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_htree_cell BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_trunk_layers M6-M7
+set clock_leaf_cluster 400
+set clock_max_skew 40
+set clock_pad_cell BUFx2_ASAP7_75t_L
+set clock_pad_threshold 12
+# BUFx2 follows ICGx1 within 2 ps at both corners into the light load of a subtree root.
+set clock_matched_cell BUFx2_ASAP7_75t_L
+set macro_clock_cell BUFx12f_ASAP7_75t_L
+set macro_clock_offset 40
+set hold_margin 10
+set setup_margin 0
+
+# routing
+set route_adjustment 0.25
+# ASAP7 has neither a diode cell nor antenna rules, so the route stage's repair stays idle.
+set antenna_diode ""
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
