@@ -27,3 +27,7 @@ early: $(FLOW_DIR)/place.odb
 # full sign-off, outside CI
 signoff: place
 	signoff run $(CONFIG) -j $(THREADS)
+
+# the README's picture, from the placed layout
+doc/layout.png: $(FLOW_DIR)/place.png
+	convert $< -resize 560x -colors 16 $@

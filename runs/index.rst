@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the full-size
+design, with the commit that it ran on. Slacks are at the slow corner in
+``func`` with scan flip-flops, clock gates, 5% OCV and the locked uncertainty,
+as the stage's own report gives them. A record below a row explains what the
+run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - r01
+     - 2ea3611
+     - synthesis
+     - -253 (estimate)
+     -
+     -
+     -
+     -
+     - 185,729
+     - 23,535
+     - r01_first_synthesis.rst
+   * - r02
+     - 2ea3611
+     - detailed placement
+     - -364.1
+     - -1,386,672
+     - not timed
+     - not routed
+     - not routed
+     - 214,888
+     - 27,921
+     - r02_first_placement.rst
