@@ -88,3 +88,44 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx4_ASAP7_75t_R"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_toggle", "u_csr.ack_toggle"]
+reason = "request and acknowledgment toggles of the register port, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.request_write", "u_csr.request_index", "u_csr.request_wdata", "u_csr.read_hold"]
+reason = "register request fields and read data, held stable until the toggle that qualifies them has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_csr_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-stage synchronizer in every clock domain that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_csr_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins reach the registers directly, so scan controls them; they are held during shift"
+
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after the first global placement; in RTL the scan outputs are tied low"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["a_rx_credit[0]"]
+reason = "A's home sends no request to the slice, so port A's REQ channel returns no credit"
+
+[[allow]]
+what = "unread_input"
+names = ["b_tx_credit[0]", "csr_addr[0]", "csr_addr[1]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the slice sends no request to B, register addresses are word-aligned, and no register field lies above bit 19"
