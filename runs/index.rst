@@ -43,3 +43,14 @@ run decided.
      - 214,888
      - 27,921
      - r02_first_placement.rst
+   * - r03
+     - 32b1526
+     - detailed routing
+     - -290.8
+     - -1,259,993
+     - -17.1
+     - 0
+     - 1,509
+     - not recorded
+     - 28,760
+     - r03_first_route.rst
