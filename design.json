@@ -63,7 +63,7 @@
       "+test=latency",
       "+test=fanout",
       "+test=crossing",
-      "+test=eviction",
+      "+test=eviction +victims=12",
       "+test=credits",
       "+test=errors",
       "+test=timeout",

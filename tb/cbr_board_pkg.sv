@@ -95,6 +95,7 @@ package cbr_board_pkg;
     ack_t       acks[$];
     data_t      dat_queue[$];
     stray_t     strays[$];
+    int         lost[bit [49:0]];
     int         priority_turn;
 
     bit         dead[AGENTS];
@@ -108,7 +109,6 @@ package cbr_board_pkg;
     bit         check_mask;
 
     int         keep_percent;
-    int         clean_data_percent;
     int         traffic_percent;
     bit [45:0]  pool[$];
     bit [15:0]  active;
@@ -116,6 +116,7 @@ package cbr_board_pkg;
     int         max_reads;
 
     longint     launches[$];
+    bit [6:0]   launch_entries[$];
     bit         log_launches;
     snoop_t     seen[$];
     bit         keep_seen;
@@ -149,7 +150,6 @@ package cbr_board_pkg;
       mask               = 16'hFFFF;
       check_mask         = 1;
       keep_percent       = 70;
-      clean_data_percent = 50;
       traffic_percent    = 0;
       active             = 16'hFFFF;
       store_percent      = 40;
@@ -181,6 +181,7 @@ package cbr_board_pkg;
       acks.delete();
       dat_queue.delete();
       strays.delete();
+      lost.delete();
       priority_turn  = 0;
       out_valid      = 0;
       out_flit       = '0;
@@ -240,6 +241,14 @@ package cbr_board_pkg;
     function void drop(int agent, bit [45:0] line);
       if (model.cache_state(line, agent) == CACHE_S)
         model.set_cache(line, agent, CACHE_I, "silent drop");
+    endfunction
+
+    // owned clean line lost by a silent agent, answered later with data, the data sent at once when early is set
+    function void lose(int agent, bit [45:0] line, bit early = 0);
+      if (model.cache_state(line, agent) >= CACHE_E) begin
+        model.set_cache(line, agent, CACHE_I, "line lost by a silent agent");
+        lost[key(agent, line)] = early ? 2 : 1;
+      end
     endfunction
 
     function void stray(int agent, bit [45:0] line, bit [7:0] trk);
@@ -337,6 +346,9 @@ package cbr_board_pkg;
           model.cache_state(h.addr, agent) == CACHE_S && only_shared_reads(h.addr, agent))
         model.fail($sformatf("port B: SnpInv to agent %0d, which holds line %h shared, while only RdShared requests are open for it",
                              agent, h.addr));
+      if (lost.exists(key(agent, h.addr)))
+        if (lost[key(agent, h.addr)] == 2)
+          queue_data(h.tag, random.line_value(), now, -1);
       model.b_snooped(h.addr, agent, h.op == OP_SNP_INV);
       snoop.line       = h.addr;
       snoop.invalidate = h.op == OP_SNP_INV;
@@ -348,8 +360,10 @@ package cbr_board_pkg;
       snoops.push_back(snoop);
       if (keep_seen)
         seen.push_back(snoop);
-      if (log_launches && h.trk[6:0] < 112)
+      if (log_launches && h.trk[6:0] < 112) begin
         launches.push_back(now - 1);
+        launch_entries.push_back(h.trk[6:0]);
+      end
     endfunction
 
     // a RdShared recalls an owner only, so no sharer may be invalidated for it
@@ -507,6 +521,17 @@ package cbr_board_pkg;
       agent = int'(snoop.agent);
       state = model.cache_state(snoop.line, agent);
       next  = CACHE_I;
+      if (lost.exists(key(agent, snoop.line))) begin
+        if (lost[key(agent, snoop.line)] == 1)
+          queue_data(snoop.tag, random.line_value(), now, -1);
+        lost.delete(key(agent, snoop.line));
+        h       = make_header(VC_RSP, OP_RSP_I_DATA, snoop.line);
+        h.trk   = snoop.trk;
+        h.agent = snoop.agent;
+        h.tag   = snoop.tag;
+        snoops_answered++;
+        return header_flit(h);
+      end
       if (writeback_open(agent, snoop.line)) begin
         op = OP_RSP_I_WB;
         answers_wb++;
@@ -518,15 +543,7 @@ package cbr_board_pkg;
               next = CACHE_S;
             end else
               op = OP_RSP_I;
-          CACHE_E:
-            if (snoop.invalidate)
-              op = random.chance(clean_data_percent) ? OP_RSP_I_DATA : OP_RSP_I;
-            else if (random.chance(keep_percent)) begin
-              op   = random.chance(clean_data_percent) ? OP_RSP_S_DATA : OP_RSP_S;
-              next = CACHE_S;
-            end else
-              op = random.chance(clean_data_percent) ? OP_RSP_I_DATA : OP_RSP_I;
-          CACHE_M:
+          CACHE_E, CACHE_M:
             if (!snoop.invalidate && random.chance(keep_percent)) begin
               op   = OP_RSP_S_DATA;
               next = CACHE_S;

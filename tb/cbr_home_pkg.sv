@@ -179,14 +179,20 @@ package cbr_home_pkg;
       return count;
     endfunction
 
+    // a random free tag
     function int take_tag(int kind, int txn);
-      for (int t = 0; t < TAGS; t++)
+      int start;
+      start = random.below(TAGS);
+      for (int i = 0; i < TAGS; i++) begin
+        int t;
+        t = (start + i) % TAGS;
         if (tag_kind[t] == 0) begin
           tag_kind[t]   = kind;
           tag_txn[t]    = txn;
           tag_halves[t] = 0;
           return t;
         end
+      end
       return -1;
     endfunction
 
@@ -297,6 +303,11 @@ package cbr_home_pkg;
       if (model.owners(h.addr) != 0)
         model.fail($sformatf("port A: %s for line %h while B agent %b still owns it", op_name(VC_REQ, h.op), h.addr,
                              model.owners(h.addr)));
+      if (h.op == OP_UPGRADE && model.cache_state(h.addr, int'(h.agent)) != CACHE_S)
+        model.fail($sformatf("port A: Upgrade for line %h from agent %0d, which no longer holds it, is not sent as RdOwn",
+                             h.addr, h.agent));
+      if (h.op == OP_RD_OWN && model.cache_state(h.addr, int'(h.agent)) == CACHE_S)
+        model.fail($sformatf("port A: RdOwn for line %h from agent %0d, which still holds it shared", h.addr, h.agent));
       if (h.op != OP_RD_SHARED && $countones(model.holders(h.addr)) > 1)
         model.fail($sformatf("port A: %s for line %h while B agents %b still hold it", op_name(VC_REQ, h.op), h.addr,
                              model.holders(h.addr)));

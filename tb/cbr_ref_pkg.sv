@@ -40,6 +40,7 @@ package cbr_ref_pkg;
   localparam bit [11:0] REG_LATE_COUNT    = 12'h02C;
   localparam bit [11:0] REG_ERR_INJECT    = 12'h030;
   localparam bit [11:0] REG_OCCUPANCY     = 12'h034;
+  localparam bit [11:0] REG_CONFIG        = 12'h038;
 
   localparam bit [31:0] ID_VALUE      = 32'h4342_5201;
   localparam bit [31:0] TIMEOUT_RESET = 32'h0006_0040;

@@ -13,6 +13,7 @@ module cbr_tb;
   localparam int     INIT_MAX     = 400;
   localparam int     CSR_ACK_MAX  = 64;
   localparam longint STALL_CYCLES = 20000;
+  localparam int     TIMEOUT_SLACK = 8;
 
   logic         clk;
   logic         clk_csr;
@@ -70,9 +71,10 @@ module cbr_tb;
     .scan_out    (scan_out)
   );
 
-  cbr_ref   model;
-  cbr_home  home;
-  cbr_board board;
+  cbr_ref    model;
+  cbr_home   home;
+  cbr_board  board;
+  cbr_random idle_random;
 
   string    test_name;
   int       seed;
@@ -91,6 +93,14 @@ module cbr_tb;
   int       core_resets;
   bit       hold_credit_check;
   longint   quiet_since;
+
+  // expected counter values
+  int       expect_timeouts;
+  int       expect_late;
+
+  // flits recently sent to each port
+  bit [263:0] sent_a[$];
+  bit [263:0] sent_b[$];
 
   // register shadow
   bit [31:0] shadow_ctrl;
@@ -192,11 +202,13 @@ module cbr_tb;
         board.sample(b_tx_valid === 1'b1, b_tx_flit, b_rx_credit);
         home.step();
         board.step();
+        remember(sent_a, home.out_valid, home.out_flit);
+        remember(sent_b, board.out_valid, board.out_flit);
         a_rx_valid  <= home.out_valid;
-        a_rx_flit   <= home.out_flit;
+        a_rx_flit   <= home.out_valid ? home.out_flit : idle_flit(sent_a);
         a_tx_credit <= home.out_credit;
         b_rx_valid  <= board.out_valid;
-        b_rx_flit   <= board.out_flit;
+        b_rx_flit   <= board.out_valid ? board.out_flit : idle_flit(sent_b);
         b_tx_credit <= board.out_credit;
       end else
         drive_idle();
@@ -213,6 +225,24 @@ module cbr_tb;
       bench_fail(model.first_error);
     end
   end
+
+  // flit pins while valid is low
+  function automatic bit [263:0] idle_flit(ref bit [263:0] sent[$]);
+    bit [263:0] flit;
+    if (sent.size() == 0 || idle_random.chance(50))
+      return {idle_random.next(), idle_random.next(), idle_random.next(), idle_random.next(), idle_random.next()};
+    flit         = sent[idle_random.below(sent.size())];
+    flit[67:64]  = 4'(idle_random.below(AGENTS));
+    return flit;
+  endfunction
+
+  function automatic void remember(ref bit [263:0] sent[$], input bit valid, input bit [263:0] flit);
+    if (!valid)
+      return;
+    sent.push_back(flit);
+    if (sent.size() > 128)
+      void'(sent.pop_front());
+  endfunction
 
   task automatic drive_idle();
     a_rx_valid  <= 1'b0;
@@ -238,6 +268,8 @@ module cbr_tb;
     shadow_timeout = TIMEOUT_RESET;
     board.mask     = 16'hFFFF;
     home.mask      = 16'hFFFF;
+    expect_timeouts = 0;
+    expect_late     = 0;
   end
 
   always @(posedge rst_n) begin
@@ -382,6 +414,8 @@ module cbr_tb;
     csr_read(REG_OCCUPANCY, occupancy);
     if (occupancy != 0)
       model.fail($sformatf("%s: OCCUPANCY reads %h when idle", what, occupancy));
+    expect_reg(REG_TIMEOUT_COUNT, 32'(expect_timeouts), 32'hFFFF, {what, ": TIMEOUT_COUNT when idle"});
+    expect_reg(REG_LATE_COUNT, 32'(expect_late), 32'hFFFF, {what, ": LATE_COUNT when idle"});
   endtask
 
   function automatic bit credits_full();
@@ -424,43 +458,58 @@ module cbr_tb;
     expect_reg(REG_TIMEOUT, shadow_timeout, 32'hFFFF_FFFF, {what, " TIMEOUT"});
   endtask
 
-  function automatic real interval(longint first, longint last, int count);
-    if (count < 2)
-      return 0.0;
-    return real'(last - first) / real'(count - 1);
+  // the window ends at a later launch by the same tracker entry, so it spans whole cycles of the entries and never
+  // cuts a burst of launches short
+  function automatic bit launch_window(int skip, int periods, output int count, output longint span);
+    int seen;
+    count = 0;
+    span  = 0;
+    seen  = 0;
+    for (int i = skip + 1; i < board.launches.size(); i++)
+      if (board.launch_entries[i] == board.launch_entries[skip]) begin
+        seen++;
+        if (seen == periods) begin
+          count = i - skip;
+          span  = board.launches[i] - board.launches[skip];
+          return 1;
+        end
+      end
+    return 0;
   endfunction
 
-  // snoop launches at port B inside a window of cycles
-  function automatic real launch_interval(longint start, longint stop, output int count);
-    longint first;
-    longint last;
-    count = 0;
-    first = 0;
-    last  = 0;
-    foreach (board.launches[i])
-      if (board.launches[i] >= start && board.launches[i] < stop) begin
-        if (count == 0)
-          first = board.launches[i];
-        last = board.launches[i];
-        count++;
-      end
-    return interval(first, last, count);
-  endfunction
+  task automatic measure_launches(string figure, int skip, int periods, int limit);
+    int     count;
+    longint span;
+    bit     closed;
+    closed = 0;
+    for (int waited = 0; waited < limit && !closed; waited += 16) begin
+      cycles(16);
+      if (board.launches.size() > skip)
+        closed = launch_window(skip, periods, count, span);
+    end
+    if (!closed) begin
+      model.fail($sformatf("workload: no window of %0d entry cycles after %0d launches for %s", periods, skip,
+                           figure));
+      return;
+    end
+    if (home.plan.size() == 0)
+      model.fail($sformatf("workload: the snoops for %s ran out before the window closed", figure));
+    $display("workload: %0d bridged snoops in %0d cycles for %s, entry %0d from launch %0d", count, span, figure,
+             board.launch_entries[skip], skip);
+    $display("FIGURE %s %0.2f", figure, real'(span) / real'(count));
+  endtask
 
   // sustained workload
   task automatic test_workload();
-    localparam int OWNED  = 1100;
-    localparam int SHARED = 200;
-    localparam int WARMUP = 600;
-    localparam int WINDOW = 2000;
+    localparam int SNOOPS  = 1700;
+    localparam int SHARED  = 200;
+    localparam int OWNED   = SNOOPS / 2 + SNOOPS;
+    localparam int SKIP    = 1000;
+    localparam int PERIODS = 8;
     bit [45:0] owned[$];
     bit [45:0] shared[$];
-    longint    start;
-    int        count;
     int        next_owned;
-    real       value;
-    longint    open_total;
-    limit_cycles = 40000;
+    limit_cycles = 80000;
     wait_link(INIT_MAX);
     home.latency_min    = 8;
     home.latency_max    = 16;
@@ -482,11 +531,10 @@ module cbr_tb;
     // mixed snoops
     board.set_delay(250, 250);
     board.keep_percent       = 100;
-    board.clean_data_percent = 100;
     home.writeback_tags      = 0;
     home.a_write_percent     = 30;
     next_owned = 0;
-    for (int i = 0; i < 720; i++)
+    for (int i = 0; i < SNOOPS; i++)
       if (i % 2 == 0)
         home.add_snoop(shared[(i / 2) % SHARED], 0);
       else begin
@@ -494,37 +542,20 @@ module cbr_tb;
         next_owned++;
       end
     board.launches.delete();
+    board.launch_entries.delete();
     board.log_launches = 1;
-    start = cycle;
-    cycles(WARMUP);
-    open_total = 0;
-    repeat (WINDOW) begin
-      @(posedge clk);
-      open_total += home.snoops.size();
-    end
-    if (home.plan.size() == 0)
-      model.fail("workload: the mixed snoops ran out before the window closed");
-    $display("workload: %0.1f snoops open at port A on average", real'(open_total) / WINDOW);
-    value = launch_interval(start + WARMUP, start + WARMUP + WINDOW, count);
-    $display("workload: %0d bridged snoops in the mixed window, board B answers %0d cycles late in all", count,
-             board.late_total);
-    $display("FIGURE snoop_interval %0.2f", value);
+    measure_launches("snoop_interval", SKIP, PERIODS, 20000);
     settle("mixed snoops");
 
     // snoops that all return data
-    for (int i = 0; i < 720; i++) begin
+    for (int i = 0; i < SNOOPS; i++) begin
       home.add_snoop(owned[next_owned], i % 2);
       next_owned++;
     end
     board.launches.delete();
-    start = cycle;
-    cycles(WARMUP + WINDOW);
-    if (home.plan.size() == 0)
-      model.fail("workload: the data snoops ran out before the window closed");
-    value = launch_interval(start + WARMUP, start + WARMUP + WINDOW, count);
-    $display("workload: %0d bridged snoops in the data window, %0d replies with data", count,
-             home.replies_with_data);
-    $display("FIGURE snoop_interval_data %0.2f", value);
+    board.launch_entries.delete();
+    measure_launches("snoop_interval_data", SKIP, PERIODS, 20000);
+    $display("workload: %0d replies with data", home.replies_with_data);
     settle("data snoops");
     check_idle("workload");
   endtask
@@ -571,7 +602,7 @@ module cbr_tb;
     expect_reg(REG_LATE_COUNT, 32'h0, 32'hFFFF_FFFF, "LATE_COUNT");
     expect_reg(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ERR_INJECT");
     expect_reg(REG_OCCUPANCY, 32'h0, 32'hFFFF_FFFF, "OCCUPANCY");
-    expect_reg(12'h038, 32'h0, 32'hFFFF_FFFF, "unused address 038");
+    expect_reg(12'h03C, 32'h0, 32'hFFFF_FFFF, "unused address 03C");
     expect_reg(12'h800, 32'h0, 32'hFFFF_FFFF, "unused address 800");
     expect_reg(12'hFFC, 32'h0, 32'hFFFF_FFFF, "unused address FFC");
     csr_read(REG_VALID_WAYS, data);
@@ -728,6 +759,24 @@ module cbr_tb;
     end
     home.latency_min = 6;
     home.latency_max = 30;
+
+    // upgrade races on 40 lines
+    home.latency_min = 60;
+    home.latency_max = 100;
+    for (int i = 0; i < 40; i++) begin
+      line = line_in(i % 8, 90 + i / 8, 720);
+      acquire(line, i % AGENTS, INTENT_SHARE);
+      acquire(line, (i + 3) % AGENTS, INTENT_SHARE);
+    end
+    settle("pairs of sharers");
+    for (int i = 0; i < 40; i++) begin
+      line = line_in(i % 8, 90 + i / 8, 720);
+      acquire(line, i % AGENTS, INTENT_OWN);
+      acquire(line, (i + 3) % AGENTS, INTENT_OWN);
+    end
+    settle("upgrade races");
+    home.latency_min = 6;
+    home.latency_max = 30;
     check_idle("fan-out");
   endtask
 
@@ -772,6 +821,29 @@ module cbr_tb;
           end
           settle("crossing writeback and snoop");
         end
+    // requests and snoops behind every writeback entry
+    board.wb_data_delay = 0;
+    home.latency_min    = 200;
+    home.latency_max    = 200;
+    for (int i = 0; i < 8; i++)
+      acquire(line_in(i, 150, 820), i, INTENT_OWN);
+    settle("owners");
+    for (int i = 0; i < 8; i++) begin
+      board.store(i, line_in(i, 150, 820));
+      board.request(i, line_in(i, 150, 820), INTENT_WRITEBACK);
+    end
+    for (int waited = 0; waited < 1000 && home.writebacks.size() < 8; waited++)
+      @(posedge clk);
+    if (home.writebacks.size() < 8)
+      model.fail($sformatf("crossing: %0d writebacks open at A, expected 8", home.writebacks.size()));
+    for (int i = 0; i < 8; i++)
+      acquire(line_in(i, 150, 820), 8 + i, i % 2 ? INTENT_OWN : INTENT_SHARE);
+    for (int i = 0; i < 8; i += 2)
+      home.add_snoop(line_in(i, 150, 820), i % 4 == 0);
+    settle("requests and snoops behind every writeback entry");
+    home.latency_min = 6;
+    home.latency_max = 30;
+
     $display("crossing: %0d answers SnpRspIWb", board.answers_wb);
     if (board.answers_wb == 0)
       model.fail("crossing: no agent was snooped with its writeback in flight");
@@ -785,6 +857,7 @@ module cbr_tb;
     int        evictions;
     int        bank;
     int        set;
+    int        victims;
     limit_cycles = 200000;
     wait_link(INIT_MAX);
     board.set_delay(20, 80);
@@ -858,6 +931,55 @@ module cbr_tb;
       acquire(line_in(bank, set, 1000), 15, INTENT_SHARE);
       settle("bank conflicts");
     end
+    // requests for one empty set, back to back
+    board.set_delay(20, 80);
+    for (int gap = 0; gap < 4; gap++)
+      for (bank = 0; bank < 8; bank++) begin
+        set = 180 + gap;
+        for (int w = 0; w < 4; w++) begin
+          acquire(line_in(bank, set, 1300 + w), (bank + w * 3) % AGENTS, w % 2 ? INTENT_OWN : INTENT_SHARE);
+          cycles(gap);
+        end
+      end
+    settle("requests for one set back to back");
+    evictions = board.evictions;
+    home.precise = 2;
+    for (int gap = 0; gap < 4; gap++)
+      for (bank = 0; bank < 8; bank++)
+        for (int w = 0; w < 4; w++)
+          home.add_snoop(line_in(bank, 180 + gap, 1300 + w), 0);
+    settle("snoops of the sets filled back to back");
+    home.precise = 0;
+    if (board.evictions != evictions)
+      model.fail("eviction among four lines of one set");
+
+    // dirty victims of slow owners at once
+    if (!$value$plusargs("victims=%d", victims))
+      victims = 8;
+    board.set_delay(5, 20);
+    for (int k = 0; k < victims; k++)
+      for (int w = 0; w < 4; w++)
+        acquire(line_in(k % 8, 200 + k, 1400 + w), (k + w * 4) % AGENTS, INTENT_OWN);
+    settle("full sets of owned lines");
+    for (int k = 0; k < victims; k++)
+      for (int w = 0; w < 4; w++)
+        board.store((k + w * 4) % AGENTS, line_in(k % 8, 200 + k, 1400 + w));
+    board.set_delay(300, 300);
+    evictions = board.evictions;
+    for (int k = 0; k < victims; k++)
+      acquire(line_in(k % 8, 200 + k, 1404), 15 - k % 4, INTENT_SHARE);
+    settle("evictions at once");
+    if (board.evictions - evictions != victims)
+      model.fail($sformatf("%0d eviction snoops for %0d victims with one owner each", board.evictions - evictions,
+                           victims));
+    board.set_delay(5, 20);
+    home.precise = 2;
+    for (int k = 0; k < victims; k++)
+      for (int w = 0; w < 5; w++)
+        home.add_snoop(line_in(k % 8, 200 + k, 1400 + w), 0);
+    settle("snoops after the evictions");
+    home.precise = 0;
+
     $display("eviction: %0d eviction snoops seen at port B", board.evictions);
     check_idle("eviction");
   endtask
@@ -867,6 +989,8 @@ module cbr_tb;
     bit [45:0] pool[$];
     bit [45:0] lines[$];
     bit [31:0] occupancy;
+    bit [31:0] config_value;
+    int        entries;
     int        peak;
     limit_cycles = 250000;
     home.grant  = '{2, 1, 2, 2};
@@ -903,6 +1027,8 @@ module cbr_tb;
     wait_link(INIT_MAX);
 
     // a full tracker holds back A's SNP credits
+    csr_read(REG_CONFIG, config_value);
+    entries = config_value[6:0] != 0 ? int'(config_value[6:0]) : 64;
     board.set_delay(5, 20);
     for (int i = 0; i < 120; i++) begin
       lines.push_back(46'h10_0000 + 46'(i));
@@ -914,7 +1040,7 @@ module cbr_tb;
     foreach (lines[i])
       home.add_snoop(lines[i], 0);
     cycles(300);
-    if (home.credit[VC_SNP] != 0 || home.snoops.size() < 64)
+    if (home.credit[VC_SNP] != 0 || home.snoops.size() < entries)
       model.fail($sformatf("full tracker: A holds %0d SNP credits with %0d snoops open", home.credit[VC_SNP],
                            home.snoops.size()));
     csr_read(REG_OCCUPANCY, occupancy);
@@ -1006,6 +1132,57 @@ module cbr_tb;
     board.keep_percent = 100;
     home.keep_replies  = 1;
     board.keep_seen    = 1;
+
+    // VALID_WAYS through stores and removals
+    expect_reg(REG_VALID_WAYS, 32'h0, 32'h3FFF, "VALID_WAYS after initialization");
+    board.store_percent = 100;
+    for (int b = 0; b < 8; b++)
+      for (int s = 0; s < 3; s++)
+        acquire(line_in(b, 10 + s, 1250), (b + s) % AGENTS, s == 0 ? INTENT_OWN : INTENT_SHARE);
+    settle("lines in every bank");
+    expect_reg(REG_VALID_WAYS, 32'd24, 32'h3FFF, "VALID_WAYS after 24 lines were stored");
+    for (int b = 0; b < 8; b++)
+      acquire(line_in(b, 12, 1250), (b + 7) % AGENTS, INTENT_SHARE);
+    settle("second sharers");
+    expect_reg(REG_VALID_WAYS, 32'd24, 32'h3FFF, "VALID_WAYS after second sharers");
+    for (int b = 0; b < 8; b++)
+      board.request(b % AGENTS, line_in(b, 10, 1250), INTENT_WRITEBACK);
+    settle("writebacks");
+    expect_reg(REG_VALID_WAYS, 32'd16, 32'h3FFF, "VALID_WAYS after eight writebacks");
+    for (int b = 0; b < 8; b++)
+      home.add_snoop(line_in(b, 11, 1250), 1);
+    settle("invalidations");
+    expect_reg(REG_VALID_WAYS, 32'd8, 32'h3FFF, "VALID_WAYS after eight invalidations");
+    for (int w = 0; w < 5; w++)
+      acquire(line_in(3, 13, 1260 + w), w, INTENT_SHARE);
+    settle("a fifth line in a full set");
+    expect_reg(REG_VALID_WAYS, 32'd12, 32'h3FFF, "VALID_WAYS after an eviction");
+    board.store_percent = 40;
+
+    // single-bit error in every way
+    for (int bank = 0; bank < 8; bank++)
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 0; k < w; k++)
+          acquire(line_in(bank, 34 + w, 1270 + k), 5, INTENT_SHARE);
+        settle("clean ways");
+        csr_write_reg(REG_ERR_INJECT, 32'h1);
+        line = line_in(bank, 34 + w, 1274);
+        acquire(line, 6, INTENT_SHARE);
+        settle("line stored with one flipped bit");
+        home.add_snoop(line, 0);
+        settle("snoop reads the flipped bit");
+        expect_reg(REG_CE_COUNT, 32'(bank * 4 + w + 1), 32'hFFFF,
+                   $sformatf("CE_COUNT after a single-bit error in way %0d of bank %0d", w, bank));
+        if (bank == 0) begin
+          expect_reg(REG_STATUS, STATUS_CORRECTED, STATUS_CORRECTED | STATUS_UNCORRECTABLE, "STATUS corrected");
+          csr_write_reg(REG_STATUS, STATUS_CORRECTED);
+          home.add_snoop(line, 0);
+          settle("snoop reads the corrected word");
+          expect_reg(REG_CE_COUNT, 32'(w + 1), 32'hFFFF, "CE_COUNT after the corrected word was read again");
+          expect_reg(REG_STATUS, 32'h0, STATUS_CORRECTED, "corrected after the corrected word was read again");
+        end
+      end
+    csr_write_reg(REG_CE_COUNT, 32'h0);
 
     // single-bit error
     csr_write_reg(REG_ERR_INJECT, 32'h1);
@@ -1138,17 +1315,85 @@ module cbr_tb;
     settle("five lines that differ in their hashed bank");
     if (board.evictions != evictions)
       model.fail("hash 3: eviction among lines that the hash places in different banks");
+
+    // double-bit error in every way
+    home.allow_poison = 1;
+    csr_write_reg(REG_UE_INFO, 32'h0);
+    for (int bank = 0; bank < 8; bank++)
+      for (int w = 0; w < 4; w++) begin
+        for (int k = 0; k < w; k++)
+          acquire(line_in(bank, 50 + w, 1280 + k), 5, INTENT_SHARE);
+        settle("clean ways");
+        csr_write_reg(REG_ERR_INJECT, 32'h2);
+        line = line_in(bank, 50 + w, 1284);
+        acquire(line, 6 + w, INTENT_SHARE);
+        settle("line stored with two flipped bits");
+        if (w == 1)
+          set_mask(16'h5A5A | (16'h1 << (6 + w)));
+        home.replies.delete();
+        board.seen.delete();
+        home.add_snoop(line, w % 2);
+        settle("snoop of the poisoned line");
+        count = 0;
+        foreach (board.seen[i])
+          if (board.seen[i].line == line)
+            count++;
+        if (home.replies.size() != 1 || !home.replies[0].poison || count != $countones(board.mask))
+          model.fail($sformatf("double-bit error in way %0d of bank %0d: reply poison %0d, snoops to %0d agents under mask %h",
+                               w, bank, home.replies.size() != 0 ? home.replies[0].poison : 0, count, board.mask));
+        expect_reg(REG_UE_INFO, {18'h0, 2'(w), 8'(50 + w), 3'(bank), 1'b1}, 32'hFFFF_FFFF,
+                   $sformatf("UE_INFO after a double-bit error in way %0d of bank %0d", w, bank));
+        csr_write_reg(REG_UE_INFO, 32'h0);
+        if (w == 1)
+          set_mask(16'hFFFF);
+
+        // a request for another line of the poisoned set
+        if (w == 0) begin
+          acquire(line_in(bank, 50, 1290), 11, bank % 2 ? INTENT_OWN : INTENT_SHARE);
+          settle("request into a poisoned set");
+          if (model.cache_state(line_in(bank, 50, 1290), 11) == CACHE_I)
+            model.fail("request into a poisoned set did not complete");
+        end
+      end
+    expect_reg(REG_STATUS, STATUS_UNCORRECTABLE, STATUS_UNCORRECTABLE | STATUS_CORRECTED, "STATUS uncorrectable");
+    expect_reg(REG_CE_COUNT, 32'h0, 32'hFFFF, "CE_COUNT after double-bit errors");
+    home.allow_poison = 0;
     check_idle("errors");
   endtask
 
   // a silent agent, its timeout, late and stray answers, and the mask
+  // snoop to one silent sharer, timed from its launch at port B
+  task automatic silent_reply(bit [45:0] line, int agent, bit invalidate, output int found, output longint launched,
+                              output longint replied);
+    acquire(line, agent, INTENT_SHARE);
+    settle("sharer");
+    board.drop(agent, line);
+    board.dead[agent] = 1;
+    board.seen.delete();
+    home.replies.delete();
+    home.add_snoop(line, invalidate);
+    for (int waited = 0; waited < 3000 && home.replies.size() == 0; waited++)
+      @(posedge clk);
+    found    = home.replies.size() != 0 && home.replies[0].timeout ? 0 : -1;
+    launched = board.seen.size() != 0 ? board.seen[0].launched : 0;
+    replied  = found == 0 ? home.replies[0].replied_at : 0;
+    $display("timeout: reply %0d cycles after the snoop left for the silent agent", replied - launched);
+    board.dead[agent] = 0;
+    settle("late answer");
+  endtask
+
   task automatic test_timeout();
     bit [45:0] line;
     bit [31:0] data;
     longint    launched;
     longint    replied;
     int        found;
+    int        count;
     bit [7:0]  trk;
+    bit [45:0] lines[$];
+    longint    first_launch[bit [45:0]];
+    int        entries;
+    int        held;
     limit_cycles = 150000;
     wait_link(INIT_MAX);
     board.set_delay(10, 40);
@@ -1157,6 +1402,13 @@ module cbr_tb;
     board.keep_seen    = 1;
     csr_write_reg(REG_TIMEOUT, (32'd2 << 16) | 32'd150);
     home.allow_timeout = 1;
+
+    // tracker size from CONFIG, 64 while CONFIG still reads 0
+    csr_read(REG_CONFIG, data);
+    entries = data[6:0] != 0 ? int'(data[6:0]) : 64;
+    if (entries < 16 || entries > 80)
+      model.fail($sformatf("CONFIG reads %h, no tracker size from 16 to 80", data));
+    $display("timeout: %0d tracker entries", entries);
 
     // the directory still names an agent that dropped the line and then went silent
     line = line_in(1, 55, 1500);
@@ -1189,19 +1441,21 @@ module cbr_tb;
       if (!home.replies[found].timeout || home.replies[found].op != OP_RSP_S)
         model.fail($sformatf("silent agent: reply %s timeout %0d", op_name(VC_RSP, home.replies[found].op),
                              home.replies[found].timeout));
-      if (launched < 0 || replied - launched < 600 - 8 || replied - launched > 600 + 40)
+      if (launched < 0 || replied - launched < 600 - 4 || replied - launched > 600 + TIMEOUT_SLACK)
         model.fail($sformatf("silent agent: reply %0d cycles after the snoop, the limit is 600", replied - launched));
     end
     foreach (home.replies[i])
       if (home.replies[i].line != line && home.replies[i].timeout)
         model.fail($sformatf("timeout flag on the reply for line %h", home.replies[i].line));
     expect_reg(REG_STATUS, STATUS_TIMEOUT, STATUS_TIMEOUT | STATUS_LATE, "STATUS timeout");
+    expect_timeouts = 1;
     expect_reg(REG_TIMEOUT_COUNT, 32'h1, 32'hFFFF, "TIMEOUT_COUNT");
     expect_reg(REG_OCCUPANCY, 32'h1, 32'h7F, "tracker entry held by the timed-out snoop");
 
     // the late answer is dropped and frees the entry
     board.dead[9] = 0;
     settle("late answer");
+    expect_late = 1;
     expect_reg(REG_LATE_COUNT, 32'h1, 32'hFFFF, "LATE_COUNT after the late answer");
     expect_reg(REG_STATUS, STATUS_LATE, STATUS_LATE, "STATUS late");
     check_idle("after the late answer");
@@ -1222,12 +1476,14 @@ module cbr_tb;
     end
     board.delay_min[2] = 10;
     board.delay_max[2] = 40;
+    expect_late = 4;
     expect_reg(REG_LATE_COUNT, 32'h4, 32'hFFFF, "LATE_COUNT after answers of the wrong generation");
 
     // an answer naming an idle entry
     board.stray(5, line, 8'h05);
     board.stray(6, line, 8'h83);
     settle("answers to idle entries");
+    expect_late = 6;
     expect_reg(REG_LATE_COUNT, 32'h6, 32'hFFFF, "LATE_COUNT after answers to idle entries");
 
     // timeout while a request settles among B agents
@@ -1242,9 +1498,11 @@ module cbr_tb;
     if (model.cache_state(line, 12) < CACHE_E)
       model.fail("request past a silent agent did not complete");
     cycles(100);
+    expect_timeouts = 2;
     expect_reg(REG_TIMEOUT_COUNT, 32'h2, 32'hFFFF, "TIMEOUT_COUNT after the request");
     board.dead[11] = 0;
     settle("late answer to the request");
+    expect_late = 7;
     expect_reg(REG_LATE_COUNT, 32'h7, 32'hFFFF, "LATE_COUNT after the late answer to the request");
 
     // the mask keeps snoops away from a silent agent
@@ -1262,6 +1520,155 @@ module cbr_tb;
     board.dead[13] = 0;
     set_mask(16'hFFFF);
 
+    // expiry within one tick of the limit
+    for (int k = 0; k < 3; k++) begin
+      int prescale;
+      int ticks;
+      prescale = k == 0 ? 0 : (k == 1 ? 3 : 5);
+      ticks    = k == 0 ? 120 : (k == 1 ? 40 : 9);
+      csr_write_reg(REG_TIMEOUT, (32'(prescale) << 16) | 32'(ticks));
+      line = line_in(6, 60 + k, 1550 + k);
+      silent_reply(line, 14, k % 2, found, launched, replied);
+      if (found < 0 || replied - launched < (ticks - 1) << prescale ||
+          replied - launched > (ticks << prescale) + TIMEOUT_SLACK)
+        model.fail($sformatf("silent agent: reply %0d cycles after the snoop, the limit is %0d ticks of %0d cycles",
+                             replied - launched, ticks, 1 << prescale));
+      expect_timeouts++;
+      expect_late++;
+    end
+    expect_reg(REG_TIMEOUT_COUNT, 32'(expect_timeouts), 32'hFFFF, "TIMEOUT_COUNT after timed expiries");
+    expect_reg(REG_LATE_COUNT, 32'(expect_late), 32'hFFFF, "LATE_COUNT after timed expiries");
+
+    // every tracker entry timed out at once
+    csr_write_reg(REG_TIMEOUT, 32'd300);
+    home.writeback_tags = 0;
+    board.store_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      // owned snoops also hold a slot each
+      held = round == 0 && entries > TAGS ? TAGS : entries;
+      lines.delete();
+      for (int i = 0; i < held; i++) begin
+        lines.push_back(46'h20_0000 + 46'(round * 128 + i));
+        acquire(lines[i], 9, round == 0 ? INTENT_OWN : INTENT_SHARE);
+        if (round == 1)
+          acquire(lines[i], 10, INTENT_SHARE);
+      end
+      settle("lines of an agent that falls silent");
+      foreach (lines[i])
+        if (round == 0)
+          board.lose(9, lines[i], i % 2);
+        else
+          board.drop(9, lines[i]);
+      board.dead[9] = 1;
+      home.replies.delete();
+      board.seen.delete();
+      foreach (lines[i]) begin
+        home.add_snoop(lines[i], round == 0 && i % 2);
+        cycles(round == 0 ? 2 : 0);
+      end
+      for (int waited = 0; waited < 3000 && home.replies.size() < held; waited++)
+        @(posedge clk);
+      first_launch.delete();
+      foreach (board.seen[i])
+        if (!first_launch.exists(board.seen[i].line) || board.seen[i].launched < first_launch[board.seen[i].line])
+          first_launch[board.seen[i].line] = board.seen[i].launched;
+      count = 0;
+      foreach (home.replies[i])
+        if (home.replies[i].timeout && home.replies[i].op == (round == 0 ? OP_RSP_I : OP_RSP_S) &&
+            first_launch.exists(home.replies[i].line) &&
+            home.replies[i].replied_at - first_launch[home.replies[i].line] >= 300 &&
+            home.replies[i].replied_at - first_launch[home.replies[i].line] <= 300 + TIMEOUT_SLACK)
+          count++;
+      if (count != held)
+        model.fail($sformatf("full tracker of silent snoops: %0d of %0d replies carry timeout 300 cycles after their first snoop",
+                             count, held));
+      expect_timeouts += held;
+      expect_reg(REG_TIMEOUT_COUNT, 32'(expect_timeouts), 32'hFFFF, "TIMEOUT_COUNT after a full tracker timed out");
+      expect_reg(REG_OCCUPANCY, {9'h0, 7'(round == 0 ? held : 0), 8'h0, 8'(held)}, 32'hFFFF_FFFF,
+                 "entries and slots held by timed-out snoops");
+      board.dead[9] = 0;
+      settle("late answers of every entry");
+      expect_late += held;
+      check_idle("after the late answers of every entry");
+    end
+    home.writeback_tags = 8;
+    board.store_percent = 40;
+
+    // a request in an entry whose snoop left a timer deadline behind must not time out while it waits for A
+    csr_write_reg(REG_TIMEOUT, 32'd300);
+    board.set_delay(100, 100);
+    lines.delete();
+    for (int i = 0; i < entries - 8; i++) begin
+      lines.push_back(46'h22_0000 + 46'(i));
+      acquire(lines[i], i % AGENTS, INTENT_SHARE);
+    end
+    settle("sharers");
+    home.latency_min = 400;
+    home.latency_max = 400;
+    count = home.snoops_done;
+    foreach (lines[i])
+      home.add_snoop(lines[i], 0);
+    for (int waited = 0; waited < 1000 && home.snoops_done < count + entries - 8; waited++)
+      @(posedge clk);
+    for (int i = 0; i < entries - 8; i++)
+      acquire(46'h23_0000 + 46'(i), i % AGENTS, INTENT_SHARE);
+    settle("requests waiting for A in reused entries");
+    home.latency_min = 6;
+    home.latency_max = 30;
+    board.set_delay(10, 40);
+    expect_reg(REG_TIMEOUT_COUNT, 32'(expect_timeouts), 32'hFFFF, "TIMEOUT_COUNT after requests in reused entries");
+
+    // eviction past a silent agent
+    csr_write_reg(REG_TIMEOUT, 32'd150);
+    board.store_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int w = 0; w < 4; w++)
+        acquire(line_in(5, 70 + round, 1560 + w), 9, round == 0 ? INTENT_SHARE : INTENT_OWN);
+      settle("set held by an agent that falls silent");
+      for (int w = 0; w < 4; w++)
+        if (round == 0)
+          board.drop(9, line_in(5, 70 + round, 1560 + w));
+        else
+          board.lose(9, line_in(5, 70 + round, 1560 + w));
+      board.dead[9] = 1;
+      line = line_in(5, 70 + round, 1564);
+      board.seen.delete();
+      acquire(line, 2, INTENT_SHARE);
+      found = -1;
+      for (int waited = 0; waited < 1000 && found < 0; waited++) begin
+        @(posedge clk);
+        foreach (board.seen[i])
+          if (board.seen[i].trk[6:0] >= 112)
+            found = i;
+      end
+      if (found < 0)
+        model.fail("no eviction when a fifth line entered a set held by a silent agent");
+      else begin
+        // snoop of the victim waits for the eviction
+        launched = board.seen[found].launched;
+        home.replies.delete();
+        home.add_snoop(board.seen[found].line, 0);
+        while (home.replies.size() == 0 && cycle - launched < 2000)
+          @(posedge clk);
+        replied = home.replies.size() != 0 ? home.replies[0].replied_at : cycle;
+        if (replied - launched < 150 || replied - launched > 150 + 60)
+          model.fail($sformatf("eviction past a silent agent: snoop of the victim answered %0d cycles after the eviction snoop, the limit is 150",
+                               replied - launched));
+      end
+      while (model.cache_state(line, 2) == CACHE_I && cycle - launched < 2000)
+        @(posedge clk);
+      cycles(40);
+      expect_timeouts++;
+      expect_reg(REG_TIMEOUT_COUNT, 32'(expect_timeouts), 32'hFFFF, "TIMEOUT_COUNT after an eviction timed out");
+      expect_reg(REG_OCCUPANCY, {9'h0, 7'(round), 3'h0, 5'h1, 8'h0}, 32'hFFFF_FFFF,
+                 "writeback buffer entry held by the timed-out eviction");
+      board.dead[9] = 0;
+      settle("late answer to the eviction");
+      expect_late++;
+      check_idle("after the late answer to the eviction");
+    end
+    board.store_percent = 40;
+
     // counters clear by a write, flags by writing 1
     csr_write_reg(REG_TIMEOUT_COUNT, 32'h0);
     csr_write_reg(REG_LATE_COUNT, 32'h0);
@@ -1269,6 +1676,8 @@ module cbr_tb;
     expect_reg(REG_TIMEOUT_COUNT, 32'h0, 32'hFFFF, "TIMEOUT_COUNT after a write");
     expect_reg(REG_LATE_COUNT, 32'h0, 32'hFFFF, "LATE_COUNT after a write");
     expect_reg(REG_STATUS, 32'h0, STATUS_TIMEOUT | STATUS_LATE, "STATUS after writing 1");
+    expect_timeouts = 0;
+    expect_late     = 0;
     check_idle("timeout");
   endtask
 
@@ -1567,6 +1976,7 @@ module cbr_tb;
     model = new(64'(seed) * 64'h1_0001 + 64'h5A5A);
     home  = new(model, 64'(seed) * 64'h3_0007 + 64'h1234);
     board = new(model, 64'(seed) * 64'h7_000B + 64'h4321);
+    idle_random = new(64'(seed) * 64'h5_0003 + 64'h7777);
     if ($test$plusargs("verbose"))
       model.verbose = 1;
     keep_going = $test$plusargs("keep_going");
@@ -1577,6 +1987,8 @@ module cbr_tb;
     init_wait         = 1;
     quiet_since       = 0;
     hold_credit_check = 0;
+    expect_timeouts   = 0;
+    expect_late       = 0;
     csr_busy          = 0;
     csr_cycle         = 0;
     csr_wait          = 0;
