@@ -614,6 +614,11 @@ drops it.
      - 0
      - bits 6:0 tracker entries in use, bits 12:8 writeback buffer entries
        in use, bits 22:16 B-to-A slots in use
+   * - 0x038
+     - ``CONFIG``
+     - RO
+     - ``TRACKER_ENTRIES``
+     - bits 6:0, the number of tracker entries that the slice was built with
 
 The bank of a line is address bits 8:6, exclusive-ORed with a function of
 the tag that ``HASH_SEL`` selects: 0, none; 1, bits 19:17; 2, bits 19:17 and

@@ -1,4 +1,6 @@
-module cbr_csr (
+module cbr_csr #(
+  parameter int TRACKER_ENTRIES = 64
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        clk_csr,
@@ -183,6 +185,7 @@ module cbr_csr (
   localparam logic [9:0] LATE_COUNT    = 10'h00B;
   localparam logic [9:0] ERR_INJECT    = 10'h00C;
   localparam logic [9:0] OCCUPANCY     = 10'h00D;
+  localparam logic [9:0] CONFIG        = 10'h00E;
 
   localparam logic [31:0] ID_VALUE = 32'h4342_5201;
 
@@ -326,6 +329,7 @@ module cbr_csr (
       LATE_COUNT:    read_data = {16'd0, late_count};
       ERR_INJECT:    read_data = {30'd0, err_inject};
       OCCUPANCY:     read_data = {9'd0, slot_used, 3'd0, wbbuf_used, 1'd0, tracker_used};
+      CONFIG:        read_data = 32'(TRACKER_ENTRIES);
       default:       read_data = '0;
     endcase
   end

@@ -160,13 +160,38 @@ module cbr_dir_bank (
       s2_valid <= s1_valid;
   end
 
+  // lane select at E2
+  dir_cmd_t   s1_cmd;
+  logic [3:0] s1_reserved;
+  logic       s1_evict_ok;
+
+  always_comb begin
+    case (s1_lane)
+      2'd0: begin
+        s1_cmd      = lane_cmd[0];
+        s1_reserved = lane_reserved[0];
+        s1_evict_ok = lane_evict_ok[0];
+      end
+      2'd1: begin
+        s1_cmd      = lane_cmd[1];
+        s1_reserved = lane_reserved[1];
+        s1_evict_ok = lane_evict_ok[1];
+      end
+      default: begin
+        s1_cmd      = lane_cmd[2];
+        s1_reserved = lane_reserved[2];
+        s1_evict_ok = lane_evict_ok[2];
+      end
+    endcase
+  end
+
   // captured every enabled cycle; the stage valid qualifies them
   always_ff @(posedge bank_clk) begin
     s2_lane     <= s1_lane;
     s2_set      <= s1_set;
-    s2_cmd      <= lane_cmd[s1_lane];
-    s2_reserved <= lane_reserved[s1_lane];
-    s2_evict_ok <= lane_evict_ok[s1_lane];
+    s2_cmd      <= s1_cmd;
+    s2_reserved <= s1_reserved;
+    s2_evict_ok <= s1_evict_ok;
     for (int w = 0; w < 4; w++) begin
       s2_data[w] <= read_data[w];
     end
@@ -400,8 +425,17 @@ module cbr_dir_bank (
 
   // decision registered at E3
   logic s3_next;
+  logic s2_cancel;
 
-  assign s3_next = s2_valid && !lane_cancel[s2_lane] && !sweep_active;
+  always_comb begin
+    case (s2_lane)
+      2'd0:    s2_cancel = lane_cancel[0];
+      2'd1:    s2_cancel = lane_cancel[1];
+      default: s2_cancel = lane_cancel[2];
+    endcase
+  end
+
+  assign s3_next = s2_valid && !s2_cancel && !sweep_active;
 
   always_ff @(posedge bank_clk) begin
     if (rst || sweep_active) begin

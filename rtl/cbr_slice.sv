@@ -1,5 +1,5 @@
 module cbr_slice #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -58,8 +58,10 @@ module cbr_slice #(
     reset_branch <= {RESET_BRANCHES{reset_stage}};
   end
 
-  // test mode takes the pin straight to every unit
-  assign unit_reset = test_mode ? {RESET_BRANCHES{!rst_n}} : reset_branch;
+  // In test mode the synchronizer passes the pin, and the two scan stages after it
+  // leave the unit resets to the scan pattern. A bypass per unit would let synthesis
+  // merge the raw pin into every unit's logic, where case analysis can't cut it.
+  assign unit_reset = reset_branch;
 
   logic rst_link_a;
   logic rst_link_b;
@@ -106,7 +108,9 @@ module cbr_slice #(
   logic [7:0]  ue_set;
   logic [1:0]  ue_way;
 
-  cbr_csr u_csr (
+  cbr_csr #(
+    .TRACKER_ENTRIES (TRACKER_ENTRIES)
+  ) u_csr (
     .clk              (clk),
     .rst              (rst_registers),
     .clk_csr          (clk_csr),
@@ -583,6 +587,7 @@ module cbr_slice #(
     .victim_valid     (dir_victim_valid[2:1]),
     .victim           (dir_victim[1:2]),
     .evict_ok         (wb_evict_ok),
+    .evict_used       ({dir_issued[cbr_pkg::LANE_R] && wb_evict_ok[1], dir_issued[cbr_pkg::LANE_B] && wb_evict_ok[0]}),
     .ack_valid        (wb_ack_valid),
     .ack_hdr          (wb_ack_hdr),
     .go_valid         (wb_go_valid),

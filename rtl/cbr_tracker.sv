@@ -146,6 +146,7 @@ module cbr_tracker #(
   localparam int N      = TRACKER_ENTRIES;
   localparam int GROUPS = (N + 7) / 8;
   localparam int REQUEST_LIMIT = N - 8;
+  localparam int INDEX_BITS = $clog2(N);
 
   // entry states
   typedef enum logic [4:0] {
@@ -226,7 +227,7 @@ module cbr_tracker #(
   logic [15:0]   e_pending [N];
   logic [5:0]    e_slot_ba [N];
   logic [5:0]    e_slot_ab [N];
-  logic [5:0]    e_atag [N];
+  logic [15:0]   e_dropped [N];
   logic [N-1:0]  e_slot_ba_valid;
   logic [N-1:0]  e_need_slot;
   logic [N-1:0]  e_any_shared;
@@ -249,10 +250,11 @@ module cbr_tracker #(
   logic        b_head_valid;
   logic [2:0]  a_bank;
   logic [2:0]  b_bank;
-  logic [N-1:0] free_low;
-  logic [N-1:0] free_high;
+  logic [N-1:0] first_vec;
+  logic [N-1:0] second_vec;
   logic [6:0]  a_index;
   logic [6:0]  b_index;
+  logic        first_gen;
   logic        any_free;
   logic        two_free;
   logic [6:0]  request_count;
@@ -265,16 +267,53 @@ module cbr_tracker #(
   assign a_bank       = line_bank(a_snp_hdr.addr, hash_sel);
   assign b_bank       = line_bank(b_head.addr, hash_sel);
 
-  logic [127:0] unallocated;
+  // Free entries are chosen a cycle ahead: the lowest and highest entry free at the last
+  // edge, and the entries that left at it, which the chosen pair could not yet include.
+  // The entry an answer frees is therefore still reused two edges after the answer.
+  typedef struct packed {
+    logic         valid;
+    logic [N-1:0] onehot;
+    logic [6:0]   index;
+    logic         gen;
+  } candidate_t;
 
-  assign unallocated = {{(128 - N){1'b0}}, ~e_allocated};
-  assign free_low    = N'(lowest_one(unallocated));
-  assign free_high   = N'(highest_one(unallocated));
-  assign a_index     = onehot_index(128'(free_low));
-  assign b_index     = onehot_index(128'(free_high));
+  candidate_t   low_q;
+  candidate_t   high_q;
+  candidate_t   left0_q;
+  candidate_t   left1_q;
+  candidate_t   first;
+  candidate_t   second;
+  logic [N-1:0] leaving0;
+  logic [N-1:0] leaving1;
+  logic [N-1:0] e_quarantine;
 
-  assign any_free = free_low != '0;
-  assign two_free = (free_low & free_high) == '0;
+  always_comb begin
+    first  = '0;
+    second = '0;
+    if (low_q.valid) begin
+      first = low_q;
+      if (high_q.valid)
+        second = high_q;
+      else if (left0_q.valid)
+        second = left0_q;
+      else
+        second = left1_q;
+    end else if (left0_q.valid) begin
+      first  = left0_q;
+      second = left1_q;
+    end else begin
+      first = left1_q;
+    end
+  end
+
+  assign first_vec  = first.onehot;
+  assign second_vec = second.onehot;
+  assign a_index    = first.index;
+  assign b_index    = second.index;
+  assign first_gen  = first.gen;
+  assign any_free   = first.valid;
+  assign two_free   = second.valid;
+
 
   logic arrivals_open;
 
@@ -287,8 +326,8 @@ module cbr_tracker #(
   assign a_snp_pop = a_take;
   assign b_req_pop = b_take && !b_is_wb;
   assign b_wb_pop  = b_take && b_is_wb;
-  assign alloc_a   = a_take ? free_low : '0;
-  assign alloc_b   = (b_take && !b_is_wb) ? (a_take ? free_high : free_low) : '0;
+  assign alloc_a   = a_take ? first_vec : '0;
+  assign alloc_b   = (b_take && !b_is_wb) ? (a_take ? second_vec : first_vec) : '0;
 
   assign wb_alloc        = b_take && b_is_wb;
   assign wb_alloc_hdr    = b_head;
@@ -334,13 +373,23 @@ module cbr_tracker #(
   // free ports: 0 from answers, 1 from the free arbiter
   logic [N-1:0] free0_vec;
   logic [N-1:0] free1_vec;
-  logic [N-1:0] freeing;
   logic         free0_valid;
   logic [6:0]   free0_index;
   logic         free1_valid;
   logic [6:0]   free1_index;
 
-  assign freeing = free0_vec | free1_vec;
+  // An entry freed by its answer is announced to the links in the next cycle, so that the
+  // answer path ends at the entry itself. Until then the entry can still be linked to.
+  logic         free0_seen;
+  logic [6:0]   free0_seen_index;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      free0_seen <= 1'b0;
+    else
+      free0_seen <= free0_valid;
+    free0_seen_index <= free0_index;
+  end
 
   // match against every entry (E0 to E1)
   logic [N-1:0] match_a;
@@ -359,8 +408,8 @@ module cbr_tracker #(
     assign diff_b       = e_addr[e] ^ b_head.addr;
     assign same_bank_b  = e_bank[e] == b_bank;
     assign same_place_r = (e_bank[e] == r_bank) && (e_addr[e][10:3] == r_addr[10:3]);
-    assign match_a[e]   = e_live[e] && !freeing[e] && (diff_a == '0);
-    assign match_b[e]   = e_live[e] && !freeing[e] && (diff_b == '0);
+    assign match_a[e]   = e_live[e] && !free1_vec[e] && (diff_a == '0);
+    assign match_b[e]   = e_live[e] && !free1_vec[e] && (diff_b == '0);
     assign reserve_b[e] = e_live[e] && e_way_valid[e] && same_bank_b && (diff_b[10:3] == '0);
     assign reserve_r[e] = e_live[e] && e_way_valid[e] && same_place_r;
   end
@@ -422,7 +471,7 @@ module cbr_tracker #(
     lane_in[LANE_A].op      = (a_snp_hdr.op == OP_SNP_INV) ? DOP_SNP_INV : DOP_SNP_SHARED;
     lane_in[LANE_A].addr    = a_snp_hdr.addr;
     lane_in[LANE_A].txn     = a_snp_hdr.txn;
-    lane_in[LANE_A].gen     = (e_gen & free_low) == '0;
+    lane_in[LANE_A].gen     = !first_gen;
     lane_in[LANE_A].issued  = dir_issued[LANE_A];
 
     lane_in[LANE_B]          = '0;
@@ -524,8 +573,6 @@ module cbr_tracker #(
   logic [6:0]   reply_event_index;
   logic         direct_event_valid;
   logic [6:0]   direct_event_index;
-  logic         areq_event_valid;
-  logic [6:0]   areq_event_index;
   logic [N-1:0] released_now;
 
   // ordering links (E1 to E2)
@@ -565,14 +612,16 @@ module cbr_tracker #(
     return valid && (index == target);
   endfunction
 
-  assign released_now = freeing | decode(reply_event_valid, reply_event_index)
-                      | decode(direct_event_valid, direct_event_index) | decode(areq_event_valid, areq_event_index);
+  // A snoop records only its lowest blocker, so an entry that its answer frees now must not be
+  // chosen: that one would release the snoop next cycle, ahead of a blocker that still holds.
+  assign released_now = free0_vec | free1_vec | decode(reply_event_valid, reply_event_index)
+                      | decode(direct_event_valid, direct_event_index);
 
   always_comb begin
-    tail_a        = match_a_q & e_tail & ~freeing;
-    tail_b        = match_b_q & e_tail & ~freeing;
+    tail_a        = match_a_q & e_tail & e_live & ~free1_vec;
+    tail_b        = match_b_q & e_tail & e_live & ~free1_vec;
     blocking_a    = match_a_q & e_blocking & ~released_now;
-    overtaken_a   = match_a_q & e_unstarted & ~freeing;
+    overtaken_a   = match_a_q & e_unstarted & ~free1_vec;
     tail_a_index  = onehot_index(128'(tail_a));
     tail_b_index  = onehot_index(128'(tail_b));
     block_a_index = onehot_index(lowest_one(128'(blocking_a)));
@@ -631,6 +680,8 @@ module cbr_tracker #(
   logic [2:0]   result_use;
   logic [15:0]  result_targets [3];
   logic [2:0]   result_owned;
+  logic [2:0]   result_copy_lost;
+  logic [15:0]  lane_agent [3];
 
   for (genvar l = 0; l < 3; l++) begin : g_result
     dir_result_t res;
@@ -662,6 +713,8 @@ module cbr_tracker #(
       else
         result_targets[l] = '0;
       result_owned[l] = res.hit && ((res.state == DIR_OWNED) || res.poisoned);
+      result_copy_lost[l] = !res.hit || res.poisoned || !res.presence[ctx.agent];
+      lane_agent[l]       = agent_onehot(ctx.agent);
     end
   end
 
@@ -901,12 +954,11 @@ module cbr_tracker #(
 
   assign read_vec = decode(read_valid, read_index);
 
-  assign reply_event_valid  = read_valid && (read_action == ACT_REPLY);
+  // a request that goes to A releases the snoops behind it when its read is done
+  assign reply_event_valid  = read_valid && ((read_action == ACT_REPLY) || (read_action == ACT_AREQ));
   assign reply_event_index  = read_index;
   assign direct_event_valid = a_reply_taken;
   assign direct_event_index = lane3[LANE_A].index;
-  assign areq_event_valid   = grant_valid && (grant_action == ACT_AREQ);
-  assign areq_event_index   = grant_index;
 
   // lane R load from the read port or the writeback buffer
   logic r_load_tracker;
@@ -1019,7 +1071,8 @@ module cbr_tracker #(
   logic [15:0] rd_pending;
   logic [5:0]  rd_slot_ba;
   logic [5:0]  rd_slot_ab;
-  logic [5:0]  rd_atag;
+  logic [15:0] rd_dropped;
+  logic [3:0]  rd_drop_agent;
   logic [1:0]  rd_way;
   logic        rd_is_req;
   logic        rd_gen;
@@ -1042,7 +1095,7 @@ module cbr_tracker #(
     rd_pending       = '0;
     rd_slot_ba       = '0;
     rd_slot_ab       = '0;
-    rd_atag          = '0;
+    rd_dropped       = '0;
     rd_way           = '0;
     rd_is_req        = 1'b0;
     rd_gen           = 1'b0;
@@ -1065,7 +1118,7 @@ module cbr_tracker #(
         rd_pending       = rd_pending | e_pending[e];
         rd_slot_ba       = rd_slot_ba | e_slot_ba[e];
         rd_slot_ab       = rd_slot_ab | e_slot_ab[e];
-        rd_atag          = rd_atag | e_atag[e];
+        rd_dropped       = rd_dropped | e_dropped[e];
         rd_way           = rd_way | e_way[e];
         rd_is_req        = rd_is_req | e_is_req[e];
         rd_gen           = rd_gen | e_gen[e];
@@ -1082,6 +1135,9 @@ module cbr_tracker #(
     end
   end
 
+  // a snoop's directory updates remove its dropped agents one at a time, lowest first
+  assign rd_drop_agent = 4'(onehot_index(lowest_one(128'(rd_dropped))));
+
   // read stage outputs
   always_comb begin
     a_rsp_push        = 1'b0;
@@ -1095,7 +1151,7 @@ module cbr_tracker #(
     ba_drain_push     = 1'b0;
     ba_drain_owner_in = read_index;
     ba_drain_slot_in  = rd_slot_ba;
-    ba_drain_tag_in   = rd_atag;
+    ba_drain_tag_in   = rd_slot_ab;
     ab_drain_push     = 1'b0;
     ab_drain_slot_in  = rd_slot_ab;
     ab_drain_tag_in   = rd_tag;
@@ -1199,7 +1255,7 @@ module cbr_tracker #(
       r_index    <= read_index;
       r_addr     <= rd_addr;
       r_way      <= rd_way;
-      r_agent    <= rd_agent;
+      r_agent    <= rd_is_req ? rd_agent : rd_drop_agent;
       r_req_op   <= rd_op;
       r_set_tag  <= rd_allocated_way;
       if ((grant_action == ACT_UPDATE) && !rd_is_req)
@@ -1260,6 +1316,42 @@ module cbr_tracker #(
     comp_release <= answer_release != '0;
   end
 
+  // free choice for the next cycle
+  always_ff @(posedge clk) begin
+    logic [127:0] open_set;
+    logic [N-1:0] low_pick;
+    logic [N-1:0] high_pick;
+    open_set  = {{(128 - N){1'b0}}, ~(e_allocated | alloc_a | alloc_b)};
+    low_pick  = N'(lowest_one(open_set));
+    high_pick = N'(highest_one(open_set));
+    if (rst) begin
+      low_q.valid   <= 1'b0;
+      high_q.valid  <= 1'b0;
+      left0_q.valid <= 1'b0;
+      left1_q.valid <= 1'b0;
+    end else begin
+      low_q.valid   <= low_pick != '0;
+      high_q.valid  <= (low_pick != '0) && ((low_pick & high_pick) == '0);
+      left0_q.valid <= leaving0 != '0;
+      left1_q.valid <= leaving1 != '0;
+    end
+    low_q.onehot   <= low_pick;
+    low_q.index    <= onehot_index(128'(low_pick));
+    low_q.gen      <= (e_gen & low_pick) != '0;
+    high_q.onehot  <= high_pick;
+    high_q.index   <= onehot_index(128'(high_pick));
+    high_q.gen     <= (e_gen & high_pick) != '0;
+    left0_q.onehot <= leaving0;
+    left0_q.index  <= answer_index;
+    left0_q.gen    <= (e_gen & leaving0) != '0;
+    left1_q.onehot <= leaving1;
+    left1_q.index  <= free1_index;
+    left1_q.gen    <= (e_gen & leaving1) != '0;
+  end
+
+  assign leaving0 = answer_free;
+  assign leaving1 = free1_vec & ~e_quarantine & ~answer_free;
+
   // late answers; late data is dropped from its slot
   assign ba_discard_valid = answer_drop != '0;
   assign ba_discard_slot  = b_rsp_hdr.tag;
@@ -1311,9 +1403,9 @@ module cbr_tracker #(
     logic [2:0]  bank;
     state_t      state;
     logic        pred_valid;
-    logic [6:0]  pred;
+    logic [INDEX_BITS-1:0] pred;
     logic        block_valid;
-    logic [6:0]  block;
+    logic [INDEX_BITS-1:0] block;
     logic        evict_hold;
     logic [2:0]  evict_hold_index;
     logic        wb_hold;
@@ -1322,7 +1414,6 @@ module cbr_tracker #(
     logic        iwb;
     logic [15:0] pending;
     logic [15:0] dropped;
-    logic [3:0]  drop_agent;
     logic        ack_wait;
     logic        any_shared;
     logic        data;
@@ -1332,7 +1423,6 @@ module cbr_tracker #(
     logic [5:0]  slot_ba;
     logic [5:0]  slot_ab;
     logic        slot_ab_valid;
-    logic [5:0]  atag;
     logic        got_wbgo;
     logic        way_valid;
     logic [1:0]  way;
@@ -1367,14 +1457,19 @@ module cbr_tracker #(
     logic        snoop_ready;
     logic        expire;
     logic [15:0] pending_after;
+    logic        pending_single;
+    logic        pending_none;
+    logic        dropped_none;
 
-    assign rel_free   = pred_valid && ((free0_valid && (free0_index == pred)) || (free1_valid && (free1_index == pred)));
-    // free port 0 is this entry's own answer, so only port 1 can end its wait here
-    assign pred_live  = pred_valid && !(free1_valid && (free1_index == pred));
-    assign block_free = block_valid && ((free0_valid && (free0_index == block)) || (free1_valid && (free1_index == block))
-                                        || (reply_event_valid && (reply_event_index == block))
-                                        || (direct_event_valid && (direct_event_index == block))
-                                        || (areq_event_valid && (areq_event_index == block)));
+    assign rel_free   = pred_valid && ((free0_seen && (free0_seen_index[INDEX_BITS-1:0] == pred))
+                                       || (free1_valid && (free1_index[INDEX_BITS-1:0] == pred)));
+    // a predecessor leaving now, or freed by its answer last cycle, ends the wait here
+    assign pred_live  = pred_valid && !(free1_valid && (free1_index[INDEX_BITS-1:0] == pred))
+                                   && !(free0_seen && (free0_seen_index[INDEX_BITS-1:0] == pred));
+    assign block_free = block_valid && ((free0_seen && (free0_seen_index[INDEX_BITS-1:0] == block))
+                                        || (free1_valid && (free1_index[INDEX_BITS-1:0] == block))
+                                        || (reply_event_valid && (reply_event_index[INDEX_BITS-1:0] == block))
+                                        || (direct_event_valid && (direct_event_index[INDEX_BITS-1:0] == block)));
     assign evict_free = evict_hold && wb_freed(wb_free_valid, wb_free_index, {1'b1, evict_hold_index});
     assign hold_free = wb_hold && wb_freed(wb_free_valid, wb_free_index, {1'b0, wb_hold_index});
     assign hold      = (wb_hold && !hold_free) || iwb;
@@ -1384,8 +1479,12 @@ module cbr_tracker #(
     assign compack_answer = answer_compack && ack_wait && (agent == b_rsp_hdr.agent);
     assign ack_ok         = ack_here && allocated && (b_rsp_hdr.trk[7] == gen) && (snoop_answer || compack_answer);
     assign pending_after  = pending & ~((ack_ok && snoop_answer) ? answer_agent : 16'd0);
-    assign pending_last   = ack_ok && snoop_answer && (pending_after == '0);
-    assign quarantine_end = ack_ok && (state == ST_QUARANTINE) && (pending_after == '0)
+    // the answer's agent is pending, so the last answer is the one to an entry with a single agent left
+    assign pending_none   = pending == '0;
+    assign pending_single = !pending_none && ((pending & (pending - 16'd1)) == '0);
+    assign dropped_none   = dropped == '0;
+    assign pending_last   = ack_ok && snoop_answer && pending_single;
+    assign quarantine_end = ack_ok && (state == ST_QUARANTINE) && (snoop_answer ? pending_single : pending_none)
                          && (!ack_wait || compack_answer);
     assign fill_ab        = ab_fill_valid && slot_ab_valid && (ab_fill_slot == slot_ab) && (state == ST_WAIT_A);
     assign fill_ba        = ba_fill_valid && slot_ba_valid && (ba_fill_slot == slot_ba);
@@ -1393,14 +1492,13 @@ module cbr_tracker #(
     assign iwb_now        = iwb || (ack_ok && answer_iwb && !wb_seen && !wb_hold_set[e]);
     assign drop_now       = ack_ok && snoop_answer && !is_req && (op == 2'd1) && !answer_shared;
     assign dropped_after  = dropped | (drop_now ? answer_agent : 16'd0);
-    assign drop_agent     = 4'(onehot_index(lowest_one(128'(dropped))));
     assign expire         = timer_on && (now == deadline);
 
     // a snoop completes on its last answer when nothing holds its reply
     // the line buffer holds a drain until its line is full, so data need not be in yet
     assign snoop_ready = !is_req && (state == ST_ANSWERS) && !timed_out && pending_last
                       && !(wb_hold && !hold_free) && !iwb_now
-                      && ((dropped_after == '0) || !way_valid || poisoned);
+                      && ((dropped_none && !drop_now) || !way_valid || poisoned);
 
     assign answer_expected[e] = ack_ok;
     assign answer_late[e]     = ack_ok && (snoop_answer ? timed_out : ack_expired);
@@ -1496,9 +1594,9 @@ module cbr_tracker #(
         // link decision at E2
         if (link_a_hit[e]) begin
           pred_valid       <= link_a_tail;
-          pred             <= tail_a_index;
+          pred             <= tail_a_index[INDEX_BITS-1:0];
           block_valid      <= block_a_valid;
-          block            <= block_a_index;
+          block            <= block_a_index[INDEX_BITS-1:0];
           evict_hold       <= evict_a;
           evict_hold_index <= evict_index_q[LANE_A][2:0];
           if (hold_a) begin
@@ -1515,7 +1613,7 @@ module cbr_tracker #(
         end
         if (link_b_hit[e]) begin
           pred_valid       <= pred_b_valid;
-          pred             <= pred_b_index;
+          pred             <= pred_b_index[INDEX_BITS-1:0];
           evict_hold       <= evict_b;
           evict_hold_index <= evict_index_q[LANE_B][2:0];
           if (hold_b) begin
@@ -1534,7 +1632,7 @@ module cbr_tracker #(
         // a snoop overtook this request, which now waits for its reply
         if (overtake_set[e]) begin
           block_valid <= 1'b1;
-          block       <= lane1[LANE_A].index;
+          block       <= lane1[LANE_A].index[INDEX_BITS-1:0];
         end
 
         // waiting to start: a snoop for what blocks it, a request also for its line and live writebacks
@@ -1556,8 +1654,8 @@ module cbr_tracker #(
             if ((state == ST_UPD_INFLIGHT) && is_req) begin
               state <= ST_COMPACK;
             end else if (state == ST_UPD_INFLIGHT) begin
-              dropped <= dropped & ~agent_onehot(drop_agent);
-              state   <= ((dropped & ~agent_onehot(drop_agent)) != '0) ? ST_DROP : ST_REPLY;
+              dropped <= dropped & ~lane_agent[l];
+              state   <= ((dropped & ~lane_agent[l]) != '0) ? ST_DROP : ST_REPLY;
             end else if (is_req) begin
               if (dir_result[l].retry) begin
                 state <= ST_LOOKUP;
@@ -1566,8 +1664,7 @@ module cbr_tracker #(
                 way           <= dir_result[l].way;
                 allocated_way <= dir_result[l].allocated;
                 poisoned      <= dir_result[l].poisoned;
-                copy_lost     <= !dir_result[l].hit || dir_result[l].poisoned
-                              || ((dir_result[l].presence & agent_onehot(agent)) == '0);
+                copy_lost     <= result_copy_lost[l];
                 pending       <= result_targets[l];
                 need_slot     <= result_owned[l] && (result_targets[l] != '0);
                 state         <= (result_targets[l] != '0) ? ST_FANOUT : ST_TO_A;
@@ -1625,7 +1722,7 @@ module cbr_tracker #(
             timer_on <= 1'b0;
             if (is_req)
               state <= data_now ? ST_RECALL : ST_TO_A;
-            else if ((dropped_after != '0) && way_valid && !poisoned)
+            else if (!(dropped_none && !drop_now) && way_valid && !poisoned)
               state <= ST_DROP;
             else if (!snoop_ready)
               state <= ST_REPLY;
@@ -1655,7 +1752,7 @@ module cbr_tracker #(
         if (arsp_hit[e]) begin
           if (a_rsp_hdr.op == OP_WB_GO) begin
             got_wbgo <= 1'b1;
-            atag     <= a_rsp_hdr.tag;
+            slot_ab  <= a_rsp_hdr.tag;
           end else if (state == ST_WAIT_A) begin
             grant_data <= 1'b0;
             state      <= ST_GRANT;
@@ -1775,6 +1872,8 @@ module cbr_tracker #(
       endcase
     end
 
+    assign e_quarantine[e] = state == ST_QUARANTINE;
+
     assign e_free_ready[e] = allocated && live && !pred_valid
                           && ((state == ST_DONE) || (state == ST_QUARANTINE));
 
@@ -1794,12 +1893,12 @@ module cbr_tracker #(
     assign e_addr[e]          = addr;
     assign e_op[e]            = op;
     assign e_txn[e]           = txn;
-    assign e_agent[e]         = is_req ? agent : drop_agent;
+    assign e_agent[e]         = agent;
     assign e_tag[e]           = tag;
     assign e_pending[e]       = pending;
     assign e_slot_ba[e]       = slot_ba;
     assign e_slot_ab[e]       = slot_ab;
-    assign e_atag[e]          = atag;
+    assign e_dropped[e]       = dropped;
     assign e_slot_ba_valid[e] = slot_ba_valid;
     assign e_need_slot[e]     = need_slot;
     assign e_any_shared[e]    = any_shared;

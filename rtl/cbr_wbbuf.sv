@@ -40,6 +40,7 @@ module cbr_wbbuf (
   input  logic [1:0]           victim_valid,
   input  cbr_pkg::victim_t     victim [2],
   output logic [1:0]           evict_ok,
+  input  logic [1:0]           evict_used,
 
   // answers and replies
   input  logic                 ack_valid,
@@ -106,7 +107,7 @@ module cbr_wbbuf (
   logic [3:0]   agent [K];
   logic [2:0]   bank [K];
   logic [K-1:0] way_valid;
-  logic [1:0]   way [K];
+  logic [1:0]   way [W];
   logic [K-1:0] lookup_needed;
   logic [K-1:0] lookup_busy;
   logic [K-1:0] update_needed;
@@ -131,6 +132,7 @@ module cbr_wbbuf (
   logic [K-1:0] timed_out;
   logic [K-1:0] timer_on;
   logic [15:0]  deadline [K];
+  logic [K-1:0] expire;
 
   // unit clock
   logic unit_clk;
@@ -154,6 +156,8 @@ module cbr_wbbuf (
       reserved[p]    = '0;
       for (int k = 0; k < K; k++) begin
         same[k] = live[k] && (addr[k] == match_addr[p]);
+      end
+      for (int k = 0; k < W; k++) begin
         if (way_valid[k] && live[k] && (bank[k] == match_bank[p]) && (addr[k][10:3] == match_addr[p][10:3]))
           reserved[p][way[k]] = 1'b1;
       end
@@ -186,8 +190,6 @@ module cbr_wbbuf (
 
   always_comb begin
     logic [W-1:0] rest;
-    alloc_ready      = write_free != '0;
-    alloc_index      = 3'(onehot_index(128'(lowest_one(128'(write_free)))));
     evict_first      = 3'(onehot_index(128'(lowest_one(128'(evict_free)))));
     rest             = evict_free & ~W'(lowest_one(128'(evict_free)));
     evict_second     = 3'(onehot_index(128'(lowest_one(128'(rest)))));
@@ -197,12 +199,52 @@ module cbr_wbbuf (
     end
   end
 
-  // two victims may be decided in the cycle before they arrive here
+  // The writeback entry is chosen a cycle ahead from the entries free at the last edge and not
+  // taken at it, so a writeback entry is reused one cycle after it is freed.
+  logic [W-1:0] write_open;
+
+  assign write_open = write_free & ~(alloc ? W'(1 << alloc_index) : W'(0));
+
   always_ff @(posedge clk) begin
     if (rst)
-      evict_ok <= '0;
+      alloc_ready <= 1'b0;
     else
-      evict_ok <= {evict_free_count >= 4'd4, evict_free_count >= 4'd3};
+      alloc_ready <= write_open != '0;
+    alloc_index <= 3'(onehot_index(128'(lowest_one(128'(write_open)))));
+  end
+
+  // eviction permission
+  // A lookup samples evict_ok when it issues and its victim arrives here several cycles
+  // later, so every lookup that issued with it in the last EVICT_WINDOW cycles is counted
+  // as a victim still to come. A margin of free entries alone let victims decided in
+  // consecutive cycles take more entries than there were.
+  localparam int EVICT_WINDOW = 6;
+
+  logic [1:0] granted [EVICT_WINDOW];
+  logic [4:0] granted_count;
+  logic [4:0] evict_room;
+
+  always_comb begin
+    granted_count = 5'(evict_used[0]) + 5'(evict_used[1]);
+    for (int c = 0; c < EVICT_WINDOW; c++) begin
+      granted_count = granted_count + 5'(granted[c][0]) + 5'(granted[c][1]);
+    end
+    evict_room = (5'(evict_free_count) > granted_count) ? (5'(evict_free_count) - granted_count) : 5'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_ok <= '0;
+      for (int c = 0; c < EVICT_WINDOW; c++) begin
+        granted[c] <= '0;
+      end
+    end else begin
+      evict_ok   <= {evict_room >= 5'd2, evict_room >= 5'd1};
+      granted[0] <= evict_used;
+      for (int c = 1; c < EVICT_WINDOW; c++) begin
+        granted[c] <= granted[c - 1];
+      end
+    end
   end
 
   // evict_ok keeps room for both lanes, so every victim finds an entry
@@ -423,7 +465,7 @@ module cbr_wbbuf (
       replay_index <= replay_pick_index[2:0];
       replay_op    <= lookup_needed[replay_pick_index] ? DOP_WB : DOP_UPD_WB;
       replay_addr  <= addr[replay_pick_index];
-      replay_way   <= way[replay_pick_index];
+      replay_way   <= way[replay_pick_index[2:0]];
       replay_agent <= agent[replay_pick_index];
     end
   end
@@ -550,7 +592,6 @@ module cbr_wbbuf (
           if (lookup_valid && (k < W) && (lookup_index == 3'(k))) begin
             lookup_busy[k] <= 1'b0;
             way_valid[k]   <= lookup_way_valid;
-            way[k]         <= lookup_way;
             if (drained[k])
               update_needed[k] <= lookup_way_valid;
           end
@@ -599,9 +640,15 @@ module cbr_wbbuf (
     end
   end
 
-  // status
-  logic [K-1:0] expire;
+  // ways found by the lookups of writebacks
+  always_ff @(posedge unit_clk) begin
+    for (int k = 0; k < W; k++) begin
+      if (lookup_valid && (lookup_index == 3'(k)))
+        way[k] <= lookup_way;
+    end
+  end
 
+  // status
   always_comb begin
     for (int k = 0; k < K; k++) begin
       expire[k] = timer_on[k] && (now == deadline[k]);
