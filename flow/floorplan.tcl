@@ -51,15 +51,18 @@ set north_inner [expr {$north_outer - $ram_step}]
 set south_outer $core_bottom
 set south_inner [expr {$south_outer + $ram_step}]
 
-set needed [expr {4 * $pair_width + $notch_width + 4.0}]
+# The two banks of a group stand a grid step apart. Abutted, their M8 straps and supply
+# stacks met at the shared edge, and pdngen dropped one macro's stacks.
+set bank_gap $grid
+set needed [expr {4 * $pair_width + 2 * $bank_gap + $notch_width + 4.0}]
 if {$core_width < $needed} {
     error "core width $core_width um holds no north band of [format %.1f $needed] um"
 }
 
 set bank_left {}
 foreach bank {0 4} { dict set bank_left $bank $core_left }
-foreach bank {1 5} { dict set bank_left $bank [expr {$core_left + $pair_width}] }
-foreach bank {2 6} { dict set bank_left $bank [expr {$core_right - 2 * $pair_width}] }
+foreach bank {1 5} { dict set bank_left $bank [expr {$core_left + $pair_width + $bank_gap}] }
+foreach bank {2 6} { dict set bank_left $bank [expr {$core_right - 2 * $pair_width - $bank_gap}] }
 foreach bank {3 7} { dict set bank_left $bank [expr {$core_right - $pair_width}] }
 
 proc index_of {name pattern} {
@@ -91,6 +94,13 @@ foreach inst [$block getInsts] {
     }
 }
 if {[dict size $placed] != 32} { error "found [dict size $placed] directory macros, not 32" }
+
+# the gaps between banks hold no cells, since rows there would be too short for taps
+foreach left [list [expr {$core_left + $pair_width}] [expr {$core_right - 2 * $pair_width - $bank_gap}]] {
+    foreach band [list [list $south_outer [expr {$south_inner + $ram_height}]] [list $north_inner [expr {$north_outer + $ram_height}]]] {
+        odb::dbBlockage_create $block [um $left] [um [lindex $band 0]] [um [expr {$left + $bank_gap}]] [um [lindex $band 1]]
+    }
+}
 
 # line buffers
 # The B-to-A buffer feeds port A's transmit register on the west side, the A-to-B buffer
