@@ -54,3 +54,17 @@ run decided.
      - not recorded
      - 28,760
      - r03_first_route.rst
+   * - r06
+     - 9d61a06
+     - detailed placement
+     - -104.6
+     - -88,935
+     - not timed
+     - not routed
+     - not routed
+     - 104,240 synthesized
+     - 41,309 with macros
+     - r06_placement_16_entries.rst
+
+Runs of the bench and of sizing are recorded in r04_tracker_size.rst and
+r05_bench_and_mutants.rst.
