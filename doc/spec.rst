@@ -167,6 +167,13 @@ added to the snoop path costs four more entries. Below 64 entries the goal is
 missed at 255 / N cycles, and that miss is listed rather than the cell count
 padded.
 
+The design is built with ``TRACKER_ENTRIES`` = 16. The first synthesis gave
+about 1,700 cells an entry and about 75,000 cells for the other units, so 16
+is the setting nearest 80,000 cells (104,240 in all) and the only one that
+one sign-off run fits on the machine. The bench measures 15.94 cycles per
+bridged snoop there, and the goal is listed as missed. The synthesis of each
+setting is in runs/ (record r04).
+
 A snoop that may return data also holds a B-to-A slot, from its launch until
 the line's second flit has left port A. With B answering 250 cycles after
 launch that is about 252 cycles, so the 64 slots, which is all that the
@@ -184,8 +191,10 @@ them owned and half shared. A's home then keeps its SNP channel supplied with
 SnpShared and SnpInv in equal numbers to those lines, and board B answers
 every snoop 250 cycles after its launch, with data for an owned line. The
 figure is the mean spacing of snoop launches on the ``b_tx`` pins, taken
-after the first 1,000 snoops. ``snoop_interval_data`` is measured in the same
-way with every line owned.
+after the first 1,000 snoops, over eight whole lifetimes of the tracker
+entries (the window closes on the eighth later launch from the entry that
+opened it), so that launches that come in bursts do not bias it.
+``snoop_interval_data`` is measured in the same way with every line owned.
 
 Directory
 ---------
@@ -599,10 +608,14 @@ the central band. Each bank's read-data registers sit in the channel beside
 the pins, and its SEC-DED and compare logic at the mouth of the channel.
 
 A bank column is 2 x 16.72 + 8.4 = 41.84 um wide, 41.85 um on the site grid,
-and the rows stand 43.2 um apart. The north row needs four columns, the notch
-and 2 um on each side of it, 4 x 41.85 + 30 + 4 = 201.4 um, which fits the
-core width of 213.84 um. The gap between the north groups is then 46.4 um,
-8.2 um on each side of the notch, so the groups stay two rows deep. The south
+and the rows stand 43.2 um apart. The two banks of a group stand 2.16 um
+apart, under a placement blockage, because abutted banks lost supply stacks
+at their shared edge. The north row needs four columns, the two gaps, the
+notch and 2 um on each side of it, 4 x 41.85 + 2 x 2.16 + 30 + 4 = 205.7 um,
+which fits the
+core width of 220.32 um that 62% utilization gives at 16 tracker entries
+(runs/, record r06). The gap between the north groups is then 48.6 um, 9.3
+um on each side of the notch, so the groups stay two rows deep. The south
 row holds the same four columns, and its middle carries the register port,
 reset and scan pins.
 
