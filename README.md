@@ -12,7 +12,46 @@ line-buffer register files (fakeregfile_128x64).
 
 ![placed layout](doc/layout.png)
 
-STATUS_PLACEHOLDER
+The picture is the placed layout of commit 9d61a06, drawn by flow/picture.tcl
+and scaled by `make doc/layout.png`.
+
+The design is **not signed off**. The RTL, testbench, protocol models,
+constraints and the flow through detailed placement run at full size; the
+clock tree and routing have been tried once (runs/, record r03), and the whole
+sign-off has not been run yet. Figures below come from the commits named in
+the last column; runs/ has the records.
+
+| target (specification) | measured | state | run, commit |
+|---|---|---|---|
+| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | placed worst setup slack -104.6 ps, TNS -88,935 ps; target before routing -40 ps | open | r06, 9d61a06 |
+| register clock 100 MHz, asynchronous | placed, met with more than 5 ns to spare | met at placement | r06, 9d61a06 |
+| hold at FF, 8 ps uncertainty | not yet timed at 16 entries (64 entries, routed: -17.1 ps) | open | r03, 32b1526 |
+| skew 60 ps, insertion 380 ps | not yet built at 16 entries (64 entries: 90.7 ps skew by the tree builder) | open | r03, 32b1526 |
+| hold buffers under 7% of cell area | not yet measured | open | |
+| outline 1.3:1 at 62% starting utilization | core 220.32 x 287.28 um (1.30:1), die 224.64 x 291.60 um, 61.4% | met | r06, 9d61a06 |
+| PLL notch 30 x 25 um: no cells or signal wires | placement blockage and M1 to M7 obstruction; no cell inside (own check) | met at placement | clean-clone CI run, 7c1c892 |
+| signals M1 to M7, power M8 and M9 | set in the flow; routing not yet clean (1,509 router violations at 64 entries) | open | r03, 32b1526 |
+| static IR within 3% per rail | not yet run | open | |
+| SLVT at most 28% of cells | not yet measured at 16 entries (64 entries, placed: 19.3%) | open | r02 |
+| snoop with no copy on B answered within 8 cycles | 5 cycles (`snoop_miss_latency`) | met | r05, 037cd1b |
+| one bridged snoop every 4 cycles | 15.94 cycles at 16 entries (3.98 at 64 entries) | missed, listed | r04, 037cd1b |
+| about 80,000 cells | 104,240 synthesized cells at 16 tracker entries | missed, listed | r06, 9d61a06 |
+| mutants (sign-off bars 85% and 70%) | 86.7% of 30, 85% of 20 in control | met | clean-clone CI run, 7c1c892 |
+| RTL coverage 90% of lines and branches | 98.7% and 97.3%, measured before the last bench additions | met | r05 |
+
+`TRACKER_ENTRIES` is 16, the setting nearest 80,000 cells, which misses the
+throughput goal (runs/, record r04). Every open item stands in
+signoff/pending with its figure. The locked planned size of 160,000 cells is
+twice the specification's 80,000 and is listed there as well. The design is
+flat, so flat timing across a hierarchy does not apply.
+
+Known weaknesses that no run shows yet: at 64 entries one seed in about
+forty of the random run stopped with a snoop and a request open at A and a
+read held at B (not seen in 30 seeds at 16 entries); the router leaves
+faults in the grid's M8 to M9 vias and on the pin edges of the line-buffer
+register files placed R0 (record r03); the snoop that meets a request
+waiting for A is ordered after it only because A completes the request after
+the snoop's reply, not by an interlock in the slice.
 
 Documents
 ---------
@@ -31,7 +70,8 @@ Documents
 Building
 --------
 
-The project needs the `signoff` command (the sign-off), Verilator, OpenROAD
+The project needs the machine's `signoff` command, which is the project's
+sign-off (only SIGNOFF PASS is signed off), Verilator, OpenROAD
 with its ASAP7 platform (`$FLOW_HOME`), KLayout, and the synthesis, layout,
 simulation and equivalence tools that tools/README.rst names. `build/` is the
 build folder; it may be a link to a larger disk.
@@ -42,6 +82,7 @@ build folder; it may be a link to a larger disk.
 | `make model` | runs the two protocol models (outside CI, needs the Debian package rumur) |
 | `make synth`, `make floorplan`, `make place` | the flow up to detailed placement; each stage keeps its database and is redone only when the content of its inputs changes |
 | `make ci` | the test command: the sign-off's lock, design, bench and mutant checks, the flow through placement, the sign-off's early checks on the placed DEF, and the floorplan and scan check |
+| `make cts route final eco`, `make measure clock-report` | the clock tree, routing, GDS and ECO stages and the own measurements of skew, insertion, the SRAM clock report, hold-buffer area, SLVT share, notch keep-out and layer rule (not yet in CI) |
 | `make signoff` | the whole sign-off, outside CI |
 
 `.ci/run` installs what the build needs and runs `make ci`.
