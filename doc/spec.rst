@@ -692,11 +692,9 @@ at every crossing of their net, except beside a macro edge that an M9 strap
 straddles. There the grid generator widens the macro's M8 strap to the M9
 width and fills it with cuts, and the stacks of the rows alongside broke the
 V8 spacing and M8 step rules, so they are left out wherever the row keeps
-another stack of its net, or where the row lies within 0.8 um of a macro
-outline, past the ends of the macro grid's M5 straps (2,408 of 25,008
-stacks). Over each macro, thin M5 straps cross all of its horizontal M4
-supply stripes, and M8 straps join them to the M9 straps. Apart from these,
-the stacks are the only supply metal on M3 to M7.
+another stack of its net (2,015 of 25,010 stacks). M8 straps lie over the macros only, where
+they land on the macros' horizontal M4 supply stripes and join the M9
+straps. The stacks are the only supply metal on M3 to M7.
 
 Budget and currents
 ~~~~~~~~~~~~~~~~~~~
@@ -748,35 +746,25 @@ cell term is small at any pitch that meets the channel rule.
 Macro connection
 ~~~~~~~~~~~~~~~~
 
-The macros' stripes stand 0.768 um apart for each net and are 0.096 um wide,
-56 of each net on a fakeram and 45 on a register file. M4 and M8 run in
-parallel, so a stack from a stripe straight up to an M8 strap spans the
-whole stripe, and its M5 and M7 pads are then as wide as the macro, where
-those vertical layers allow 480 and 640 nm. A stack narrowed to four cuts
-feeds a stripe through one V5 cut. With only the stripes under an M8 strap
-landed that way (12 of each net on a register file), the sign-off measured
-3.67% on VDD and 3.64% on VSS at the line-buffer register files (record
-r12).
+The macros' stripes stand 0.768 um apart for each net and are 0.096 um wide.
+An M8 strap at least 0.768 + 0.096 = 0.864 um wide covers a whole stripe of
+its net wherever it lies, so the M8 straps are 1.6 um wide, at 5.4 um for
+each net. That is below the 1.8 um at which the layers require two cuts, and
+their 1.0 um spacing rule for wide metal is met. A fakeram gets seven or
+eight landings of each net and a register file six.
 
-The macro grid therefore crosses the stripes with vertical M5 straps,
-0.12 um wide, alternating between the nets 0.6 um apart and starting
-1.14 um inside the macro's left edge: six of each net on a register file
-and thirteen on a fakeram. Each crossing with a stripe of the strap's net
-takes a V4 via, so every stripe is fed at six or thirteen points. M8
-straps, 1.6 um wide at 5.4 um for each net, lie over the macros and join
-the M9 straps; at each crossing of an M5 strap and an M8 strap of one net a
-stack of four cuts a level (V5 to V7) joins them, with pads 0.12 um wide on
-M5 and M7 and 0.40 um tall on M6, within the 640 nm that M6 allows across
-its direction. The M5 straps end with the M8 straps, up to 0.6 um past the
-outline.
-
-A register file draws 8.86 mW at the workload's power (the power check of
-record r12), 14.1 mA on each net, and has 36 such stacks of each net,
-0.39 mA each through 7.1 ohm (2.8 mV). An M5 strap has 3.9 ohm/um and a
-landing every 5.4 um, and at 70 uA/um of load it drops about 1 mV between
-landings. A fakeram draws 6.49 mW, 10.3 mA over 104 stacks, about 0.7 mV.
-The layout tool's own static analysis of this grid with the macros' powers
-alone (record r13) gave 6.3 mV at worst, at the register files.
+A landing runs along the macro's full width (16.6 um on a fakeram). Filled
+with cuts at 0.114 um, about 145 a layer, the 40 ohm of a single-cut M4 to
+M8 stack would become 0.28 ohm, and seven landings in parallel would carry
+4.76 mA with 0.2 mV. A stack that long, however, leaves M5 and M7 pads
+16.55 um wide, where those vertical layers allow 480 and 640 nm. Each
+landing is therefore built as one stack of four cuts, with pads under
+0.38 um. A single cut at each landing would give
+4.76 mA x 40 ohm / 7 = 27 mV, and four cuts about a quarter of the cut
+resistance, so the macro landings now take most of the drop budget. The
+sign-off measured 3.67% on VDD and 3.64% on VSS at the line-buffer register
+files with four cuts (record r12), against 3%, so the landings need several
+such stacks along each stripe.
 
 .. list-table:: Grid
    :header-rows: 1
@@ -792,26 +780,19 @@ alone (record r13) gave 6.3 mV at worst, at the register files.
      - 0.54 um
      - 0.018 um
      - rails, a single-cut stack to every M9 strap of their net
-   * - M5
-     - vertical
-     - 1.2 um
-     - 0.12 um
-     - over the macros only, a V4 via on every crossing of a supply stripe
-       of its net
    * - M8
      - horizontal
      - 5.4 um
      - 1.6 um
-     - over the macros only, a four-cut stack to every M5 strap of its net,
-       and joining M9
+     - over the macros only, landing on their M4 stripes and joining M9
    * - M9
      - vertical
      - 5.44 um
      - 1.2 um
      - straps and the block's supply pins
 
-The worst paths are then about 1.4 mV for cells and about 4 mV for a
-register file, against 18.9 mV. The rest is kept for density above the assumed peak,
+The worst paths are then about 1.4 mV for cells and about 1 mV for a
+macro, against 18.9 mV. The rest is kept for density above the assumed peak,
 for the drop inside the macros, which their views do not model, and for the
 drop along the M9 straps between the chip's feed points (Bangka-CBR
 integration notes, Power). The cell current, the peak factor and the cut

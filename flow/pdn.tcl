@@ -21,22 +21,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -max_rows 1
 
 # macro grid
-# Thin M5 straps cross every horizontal M4 supply stripe of each macro, so that each stripe
-# is fed through a V4 cut at every crossing rather than only where an M8 strap lies over it.
-# They alternate between the nets 0.6 um apart and stay 0.45 um or more inside the outline,
-# and so clear of the signal pins, which sit on the outline and are reached from outside
-# on M4. M8 straps over the macro join the M9 straps, and each M5 crossing of an M8
-# strap carries a stack of four cuts a level, whose M6 pad (0.4 um) stays under the 640 nm
-# width that M6 allows across its direction. M4 and M8 run in parallel, so a direct M4 to
-# M8 stack would span a whole stripe and break the M5 and M7 width limits (480 and 640 nm);
-# one narrowed to four cuts fed each stripe through a single V5 cut and dropped 3.7% of
-# the supply at the line buffers. The connections to M8 and M9 take a wider cut pitch than
-# pdngen's default, whose V6 and V8 cuts break the spacing rules.
+# M8 straps over each macro join the M9 straps and land on the macro's horizontal M4
+# supply stripes. Both connections take a wider cut pitch than pdngen's default, whose
+# V6 and V8 cuts break the spacing rules. M4 and M8 run in parallel, so a full stack
+# spans the whole stripe, and its M5 and M7 pads are then far wider than those vertical
+# layers allow (480 and 640 nm). Four cuts a stripe keep the pads under 0.38 um, and the
+# single V5 cut of each stack carries the current either way.
 define_pdn_grid -macro -name macros -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.48 -pitch 1.2 -offset 1.2
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
+add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
@@ -46,11 +39,9 @@ pdngen
 # over the strap's whole width, and the single-cut stacks of the rows beside the edge then
 # break V8 spacing and M8 min step against it, and their M4 landings hem in the macro's pins.
 # Those stacks are removed where the row keeps another stack of its net, which the channel
-# width guarantees, since each channel is crossed in full by a strap of each net. The
-# macro grid's M5 straps follow its M8 straps up to 0.6 um past the outline, so the margin
-# keeps 0.2 um beyond that, where a stack's M5 pad would break M5 spacing to a strap end.
+# width guarantees, since each channel is crossed in full by a strap of each net.
 set block [ord::get_db_block]
-set margin [ord::microns_to_dbu 0.8]
+set margin [ord::microns_to_dbu 0.6]
 set slack [ord::microns_to_dbu 0.06]
 set macros {}
 foreach inst [$block getInsts] {
