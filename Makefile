@@ -32,7 +32,7 @@ early: $(FLOW_DIR)/place.odb
 # full sign-off, outside CI
 # Four jobs keep the whole run within this machine's memory at this size.
 SIGNOFF_JOBS ?= 4
-signoff: check-route measure clock-report equivalence scan-shift gate-four-state
+signoff: check-route measure clock-report equivalence scan-shift gate-four-state views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 # the README's picture, from the placed layout

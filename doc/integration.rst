@@ -156,7 +156,8 @@ At the estimated current a strap fed at points F um apart drops about
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view from a clean checkout into build/views, and
+``make signoff`` builds them too.
 
 .. list-table::
    :header-rows: 1
@@ -167,15 +168,17 @@ The Makefile builds every view from a clean checkout.
    * - GDS
      - final layout, merged with the cells and macros
    * - LEF
-     - abstract with outline, pins, the notch, obstructions on M1 to M7 and
-       the supply straps on M8 and M9
+     - abstract with outline and pins, and every layer that the layout uses
+       blocked over the whole die
    * - Liberty
-     - timing of the block at SS and at FF, one file for each corner, mode
-       ``func``
+     - timing of the block at SS and at FF, one file for each corner, each
+       written in a session with only that corner loaded, mode ``func``,
+       with the routed parasitics; the inputs carry no board driver, so
+       the integrating design's own drivers apply
    * - netlist
      - routed Verilog netlist with the scan chains
    * - SPEF
-     - parasitics of the routed block, one file for each corner
+     - parasitics of the routed block, one file read at both corners
    * - SDC
      - constraints of modes ``func`` and ``shift``
    * - clock report

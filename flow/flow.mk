@@ -20,7 +20,7 @@ route_inputs = flow/route.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES)
 final_inputs = flow/final.tcl flow/gds.py flow/settings.tcl tools/extract.tcl $(SDC_FILES)
 eco_inputs = flow/eco.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan pdn scan place cts route final eco picture check-floorplan check-route check-gds clock-report measure FORCE
+.PHONY: synth floorplan pdn scan place cts route final eco picture check-floorplan check-route check-gds clock-report measure views FORCE
 
 synth: $(SYNTH_DIR)/cbr_slice.v
 floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
@@ -123,3 +123,19 @@ check-gds: $(FLOW_DIR)/final.gds scripts/gds_rules.py
 check-floorplan: $(FLOW_DIR)/place.odb scripts/check_floorplan.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(FLOW_DIR)/place.def \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# hand-off views for chip integration: GDS, abstract LEF, a Liberty model at each corner,
+# netlist, parasitics and the constraints by mode
+VIEW_DIR = $(BUILD)/views
+views: $(VIEW_DIR)/cbr_slice_fast.lib
+$(VIEW_DIR)/cbr_slice_fast.lib: $(FLOW_DIR)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+	    $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/cbr_slice.gds
+	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/cbr_slice.v
+	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/cbr_slice.spef
+	mkdir -p $(VIEW_DIR)/constraints
+	cp $(SDC_FILES) $(VIEW_DIR)/constraints/
