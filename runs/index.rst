@@ -123,6 +123,17 @@ command's ``--record``.
      - 122,981 placed
      - 17,343
      - r12_signoff_record.rst
+   * - r13
+     - cb4a262
+     - whole sign-off, M5 straps over the macros (reverted)
+     - +37.7
+     - 0
+     - +3.6
+     - 0 edges short of tracks
+     - 0
+     - 122,110 placed
+     - 17,321
+     - r13_macro_straps.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst and r08_bench_review_cases.rst.

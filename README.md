@@ -17,7 +17,10 @@ and scaled by `make doc/layout.png`.
 
 The design is **not signed off**. The whole sign-off of commit f369d06
 (record r12) passes 26 checks, fails the static IR drop (3.67% against 3%),
-and leaves the throughput goal open. The RTL is frozen at d2f3e31. Figures
+and leaves the throughput goal open. The RTL is frozen at d2f3e31. A grid
+with M5 straps over the macros met the IR drop in a whole sign-off (record
+r13, 2.49%), but it puts supply wires on M5, which the layer target forbids,
+and it was reverted; the layout built from this commit is that of r12. Figures
 below come from the commits named in the last column; runs/ has the records
 and runs/signoff.csv the recorded sign-off figures.
 
@@ -86,7 +89,8 @@ build folder; it may be a link to a larger disk.
 | `make synth`, `make floorplan`, `make place` | the flow up to detailed placement; each stage keeps its database and is redone only when the content of its inputs changes |
 | `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutant checks, the flow through routing and the GDS, the sign-off's early checks on the placed DEF, the floorplan and scan check, the route check (router violations, unrouted nets, unlisted negative slack), equivalence of the synthesized and routed netlists to the RTL, scan shift through every chain and a four-state reset run |
 | `make cts route final eco`, `make measure clock-report` | the clock tree, routing, GDS and ECO stages (the ECO stage has not been needed yet) and the own measurements of skew, insertion, the SRAM clock report, hold-buffer area, SLVT share, notch keep-out, layer and GDS rules |
-| `make signoff` | rebuilds to the GDS, runs the own measurements and gate-level checks, then the whole sign-off (outside CI) |
+| `make views` | the hand-off views in build/views: GDS, abstract LEF, a Liberty timing model at SS and at FF (each written in a session of its own, without the board driver), netlist, SPEF and the constraints |
+| `make signoff` | rebuilds to the GDS, runs the own measurements and gate-level checks, writes the hand-off views, then the whole sign-off (outside CI) |
 
 `.ci/run` installs what the build needs and runs `make ci`.
 
