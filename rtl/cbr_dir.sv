@@ -77,6 +77,8 @@ module cbr_dir (
   logic [7:0]       stage_set [BANKS][5];
 
   // lane arbitration, lane A first, then replays, then lane B
+  // A bank that holds an operation in s2 is claimed and takes no issue, so the set compare
+  // skips that stage.
   logic [BANKS-1:0] bank_issue;
   logic [1:0]       bank_lane [BANKS];
   logic [7:0]       bank_set [BANKS];
@@ -91,7 +93,7 @@ module cbr_dir (
       lane_stall[l] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         for (int s = 0; s < 5; s++) begin
-          if ((request_bank[l] == 3'(b)) && stage_valid[b][s] && (stage_set[b][s] == request_set[l]))
+          if ((s != 2) && (request_bank[l] == 3'(b)) && stage_valid[b][s] && (stage_set[b][s] == request_set[l]))
             lane_stall[l] = 1'b1;
         end
       end
@@ -109,7 +111,7 @@ module cbr_dir (
       bank_request[b] = 1'b0;
       bank_issue[b]   = 1'b0;
       bank_lane[b]    = '0;
-      bank_set[b]     = '0;
+      bank_set[b]     = sweep_active ? sweep_set : '0;
       bank_evict_ok[b] = 1'b0;
       for (int l = 0; l < 3; l++) begin
         if (request_valid[l] && (request_bank[l] == 3'(b)))
@@ -129,7 +131,9 @@ module cbr_dir (
   logic [1:0]       bank_result_lane [BANKS];
   dir_result_t      bank_result [BANKS];
   logic [BANKS-1:0] bank_victim_valid;
-  victim_t          bank_victim [BANKS];
+  logic [2:0]       bank_victim_bank [BANKS];
+  logic [7:0]       bank_victim_set [BANKS];
+  dir_word_t        bank_victim_word [BANKS];
   logic [BANKS-1:0] line_write;
   logic [BANKS-1:0] inject_enable;
   logic [BANKS-1:0] way_added;
@@ -159,10 +163,11 @@ module cbr_dir (
       .result_lane       (bank_result_lane[b]),
       .result            (bank_result[b]),
       .victim_valid      (bank_victim_valid[b]),
-      .victim            (bank_victim[b]),
+      .victim_bank       (bank_victim_bank[b]),
+      .victim_set        (bank_victim_set[b]),
+      .victim_word       (bank_victim_word[b]),
       .sweep_active      (sweep_active),
       .sweep_first       (sweep_first || rst),
-      .sweep_set         (sweep_set),
       .bank_index        (3'(b)),
       .hash_sel          (hash_sel),
       .line_write        (line_write[b]),
@@ -180,7 +185,9 @@ module cbr_dir (
 
   // results by lane
   // The banks stand at the corners of the core, so their results are registered once more
-  // near the tracker before any decision is taken on them.
+  // near the tracker before any decision is taken on them. A bank keeps its victim in its
+  // write register and sends the line fields of a result without a hit uncleared, so both
+  // are selected here only when valid.
   logic [2:0]  lane_result_valid;
   dir_result_t lane_result [3];
   logic [2:0]  lane_victim_valid;
@@ -194,10 +201,25 @@ module cbr_dir (
       lane_victim[l]       = '0;
       for (int b = 0; b < BANKS; b++) begin
         if (bank_result_valid[b] && (bank_result_lane[b] == 2'(l))) begin
-          lane_result_valid[l] = 1'b1;
-          lane_result[l]       = lane_result[l] | bank_result[b];
-          lane_victim_valid[l] = lane_victim_valid[l] | bank_victim_valid[b];
-          lane_victim[l]       = lane_victim[l] | bank_victim[b];
+          lane_result_valid[l]       = 1'b1;
+          lane_result[l].hit        |= bank_result[b].hit;
+          lane_result[l].poisoned   |= bank_result[b].poisoned;
+          lane_result[l].retry      |= bank_result[b].retry;
+          lane_result[l].way_valid  |= bank_result[b].way_valid;
+          lane_result[l].way        |= bank_result[b].way;
+          lane_result[l].allocated  |= bank_result[b].allocated;
+          if (bank_result[b].hit) begin
+            lane_result[l].state    |= bank_result[b].state;
+            lane_result[l].presence |= bank_result[b].presence;
+            lane_result[l].owner    |= bank_result[b].owner;
+          end
+          if (bank_victim_valid[b]) begin
+            lane_victim_valid[l]     = 1'b1;
+            lane_victim[l].addr     |= {bank_victim_word[b].tag, bank_victim_set[b], bank_victim_bank[b]};
+            lane_victim[l].state    |= bank_victim_word[b].state;
+            lane_victim[l].presence |= bank_victim_word[b].presence;
+            lane_victim[l].owner    |= bank_victim_word[b].owner;
+          end
         end
       end
     end

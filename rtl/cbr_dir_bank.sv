@@ -25,12 +25,13 @@ module cbr_dir_bank (
   output logic [1:0]              result_lane,
   output cbr_pkg::dir_result_t    result,
   output logic                    victim_valid,
-  output cbr_pkg::victim_t        victim,
+  output logic [2:0]              victim_bank,
+  output logic [7:0]              victim_set,
+  output cbr_pkg::dir_word_t      victim_word,
 
-  // initialization sweep
+  // initialization sweep, whose row arrives on issue_set
   input  logic                    sweep_active,
   input  logic                    sweep_first,
-  input  logic [7:0]              sweep_set,
   input  logic [2:0]              bank_index,
   input  logic [1:0]              hash_sel,
 
@@ -50,12 +51,51 @@ module cbr_dir_bank (
 
   import cbr_pkg::*;
 
-  localparam logic [56:0] MASK0 = secded_mask(0);
-  localparam logic [56:0] MASK1 = secded_mask(1);
-  localparam logic [56:0] MASK2 = secded_mask(2);
-  localparam logic [56:0] MASK3 = secded_mask(3);
-  localparam logic [56:0] MASK4 = secded_mask(4);
-  localparam logic [56:0] MASK5 = secded_mask(5);
+  // Check bits and overall parity of a word in code-position order (position 0 is the
+  // overall parity, 2**j is check bit j). Each group of eight positions is folded first,
+  // so the six check trees and the parity tree share their lower levels.
+  function automatic logic [6:0] code_check(input logic [63:0] positions);
+    logic [2:0] low;
+    logic [7:0] group;
+    logic [7:0] bits;
+    logic       pair_23;
+    logic       pair_45;
+    logic       pair_67;
+    low   = '0;
+    group = '0;
+    for (int g = 0; g < 8; g++) begin
+      bits     = positions[8 * g +: 8];
+      pair_23  = bits[2] ^ bits[3];
+      pair_45  = bits[4] ^ bits[5];
+      pair_67  = bits[6] ^ bits[7];
+      low[0]   = low[0] ^ bits[1] ^ bits[3] ^ bits[5] ^ bits[7];
+      low[1]   = low[1] ^ pair_23 ^ pair_67;
+      low[2]   = low[2] ^ pair_45 ^ pair_67;
+      group[g] = bits[0] ^ bits[1] ^ pair_23 ^ pair_45 ^ pair_67;
+    end
+    return {^group,
+            group[4] ^ group[5] ^ group[6] ^ group[7],
+            group[2] ^ group[3] ^ group[6] ^ group[7],
+            group[1] ^ group[3] ^ group[5] ^ group[7],
+            low};
+  endfunction
+
+  function automatic logic [63:0] code_positions(input logic [63:0] word);
+    logic [63:0] positions;
+    positions    = '0;
+    positions[0] = word[63];
+    for (int j = 0; j < 6; j++)
+      positions[1 << j] = word[57 + j];
+    for (int k = 0; k < 57; k++)
+      positions[secded_position(k)] = word[k];
+    return positions;
+  endfunction
+
+  function automatic logic [63:0] encode(input logic [56:0] data);
+    logic [6:0] sums;
+    sums = code_check(code_positions({7'd0, data}));
+    return {sums[6] ^ (^sums[5:0]), sums[5:0], data};
+  endfunction
 
   // bank clock
   logic bank_clk;
@@ -90,7 +130,7 @@ module cbr_dir_bank (
   dir_cmd_t    s2_cmd;
   logic [3:0]  s2_reserved;
   logic        s2_evict_ok;
-  logic [63:0] s2_data [4];
+  logic [56:0] s2_data [4];
   logic [5:0]  s2_syndrome [4];
   logic [3:0]  s2_parity;
   logic [3:0]  s2_table_poisoned;
@@ -99,6 +139,7 @@ module cbr_dir_bank (
   logic [7:0]  s3_set;
   logic        s3_op_write;
   logic        s3_fix_write;
+  logic        s3_clear;
   logic [1:0]  s3_write_way;
   dir_word_t   s3_write_word;
 
@@ -117,34 +158,22 @@ module cbr_dir_bank (
   assign write_pending = s3_op_write || s3_fix_write;
 
   // macros
+  // The sweep row reaches s0_set a cycle behind the central counter, since no issue enters
+  // during a sweep. A write from s3 cannot overlap the sweep, which resets s3 a cycle ahead.
   logic [63:0] read_data [4];
   logic [3:0]  macro_write;
-  logic [63:0] write_data [4];
+  logic [63:0] write_data;
   logic [7:0]  macro_addr;
-
-  // The sweep writes from a copy of its row beside the bank, a cycle behind the counter, so that
-  // the central counter drives nine flops here and not every macro pin.
-  logic [7:0] sweep_row;
+  logic [63:0] flip;
 
   always_ff @(posedge bank_clk) begin
     if (rst)
       sweep_write <= 1'b0;
     else
       sweep_write <= sweep_active;
-    sweep_row <= sweep_set;
   end
 
-  assign macro_addr = sweep_write ? sweep_row : (write_pending ? s3_set : s0_set);
-
-  // one write a cycle: the operation's own, else a corrected word
-  logic        write_any;
-  logic [1:0]  write_way;
-  logic [63:0] encoded;
-  logic [63:0] flip;
-
-  assign write_any = s3_op_write || s3_fix_write;
-  assign write_way = s3_write_way;
-  assign encoded   = secded_encode(s3_write_word);
+  assign macro_addr = write_pending ? s3_set : s0_set;
 
   always_comb begin
     flip = '0;
@@ -154,21 +183,23 @@ module cbr_dir_bank (
     end
   end
 
+  // evictions keep the victim in s3_write_word and store the zero word
+  assign write_data = (sweep_write || s3_clear) ? 64'd0 : (encode(s3_write_word) ^ flip);
+
   for (genvar w = 0; w < 4; w++) begin : g_way
-    assign macro_write[w] = sweep_write || (write_any && (write_way == 2'(w)));
-    assign write_data[w]  = sweep_write ? 64'd0 : (encoded ^ flip);
+    assign macro_write[w] = sweep_write || (write_pending && (s3_write_way == 2'(w)));
 
     cbr_sram_256x64 u_sram (
       .clk   (clk),
       .ce    (macro_write[w] || (s0_valid && !write_pending && !sweep_write)),
       .we    (macro_write[w]),
       .addr  (macro_addr),
-      .wdata (write_data[w]),
+      .wdata (write_data),
       .rdata (read_data[w])
     );
   end
 
-  assign line_write = s3_op_write && (s3_write_word.state != DIR_I) && !sweep_active;
+  assign line_write = s3_op_write && !s3_clear && (s3_write_word.state != DIR_I) && !sweep_active;
 
   // issue register
   always_ff @(posedge bank_clk) begin
@@ -228,20 +259,20 @@ module cbr_dir_bank (
   end
 
   // poison table, looked up a stage early
+  // Entries are only added, and a sweep clears them all, so the table fills from entry 0 and
+  // a new entry shifts the others up. Its registers then have one source and one clock gate.
   localparam int POISON_ENTRIES = 4;
 
   logic [POISON_ENTRIES-1:0] poison_valid;
   logic [7:0]                poison_set [POISON_ENTRIES];
   logic [1:0]                poison_way [POISON_ENTRIES];
-  logic [3:0]                table_poisoned;
   logic [3:0]                s1_table_poisoned;
 
   always_comb begin
     s1_table_poisoned = '0;
     for (int p = 0; p < POISON_ENTRIES; p++) begin
-      if (poison_valid[p] && (poison_set[p] == s1_set)) begin
+      if (poison_valid[p] && (poison_set[p] == s1_set))
         s1_table_poisoned[poison_way[p]] = 1'b1;
-      end
     end
   end
 
@@ -250,19 +281,11 @@ module cbr_dir_bank (
   logic [3:0] s1_parity;
 
   for (genvar w = 0; w < 4; w++) begin : g_syndrome
-    logic [56:0] data;
-    logic [5:0]  check;
+    logic [6:0] sums;
 
-    assign data  = read_data[w][56:0];
-    assign check = read_data[w][62:57];
-
-    assign s1_syndrome[w][0] = check[0] ^ (^(data & MASK0));
-    assign s1_syndrome[w][1] = check[1] ^ (^(data & MASK1));
-    assign s1_syndrome[w][2] = check[2] ^ (^(data & MASK2));
-    assign s1_syndrome[w][3] = check[3] ^ (^(data & MASK3));
-    assign s1_syndrome[w][4] = check[4] ^ (^(data & MASK4));
-    assign s1_syndrome[w][5] = check[5] ^ (^(data & MASK5));
-    assign s1_parity[w]      = ^read_data[w];
+    assign sums           = code_check(code_positions(read_data[w]));
+    assign s1_syndrome[w] = sums[5:0];
+    assign s1_parity[w]   = sums[6];
   end
 
   // captured every enabled cycle; the stage valid qualifies them
@@ -275,12 +298,10 @@ module cbr_dir_bank (
     s2_parity         <= s1_parity;
     s2_table_poisoned <= s1_table_poisoned;
     for (int w = 0; w < 4; w++) begin
-      s2_data[w]     <= read_data[w];
+      s2_data[w]     <= read_data[w][56:0];
       s2_syndrome[w] <= s1_syndrome[w];
     end
   end
-
-  assign table_poisoned = s2_table_poisoned;
 
   // sec-ded correction of the four ways
   dir_word_t  word [4];
@@ -288,22 +309,21 @@ module cbr_dir_bank (
   logic [3:0] double_error;
 
   for (genvar w = 0; w < 4; w++) begin : g_decode
-    logic [56:0] data;
-    logic [5:0]  syndrome;
-    logic        parity;
+    logic [7:0]  low_match;
+    logic [7:0]  high_match;
     logic [56:0] fixed;
 
-    assign data     = s2_data[w][56:0];
-    assign syndrome = s2_syndrome[w];
-    assign parity   = s2_parity[w];
+    assign low_match  = 8'(1) << s2_syndrome[w][2:0];
+    assign high_match = s2_parity[w] ? (8'(1) << s2_syndrome[w][5:3]) : 8'd0;
 
     for (genvar k = 0; k < 57; k++) begin : g_fix
-      assign fixed[k] = data[k] ^ (parity && (syndrome == 6'(secded_position(k))));
+      localparam int POSITION = secded_position(k);
+      assign fixed[k] = s2_data[w][k] ^ (high_match[POSITION >> 3] && low_match[POSITION & 7]);
     end
 
     assign word[w]         = dir_word_t'(fixed);
-    assign single_error[w] = parity;
-    assign double_error[w] = !parity && (syndrome != '0);
+    assign single_error[w] = s2_parity[w];
+    assign double_error[w] = !s2_parity[w] && (s2_syndrome[w] != '0);
   end
 
   // hit and victim decision
@@ -316,9 +336,14 @@ module cbr_dir_bank (
   logic [1:0]  victim_pointer;
   logic        lookup;
   logic        is_snoop;
+  logic        any_hit;
+  logic        any_poisoned;
+  logic [1:0]  pick;
+  logic [1:0]  early_way;
+  logic [1:0]  target_way;
+  dir_word_t   target;
   dir_result_t decide_result;
   logic        decide_victim;
-  victim_t     decide_victim_info;
   logic        decide_op_write;
   logic [1:0]  decide_op_way;
   dir_word_t   decide_op_word;
@@ -341,22 +366,18 @@ module cbr_dir_bank (
 
   function automatic logic [1:0] rotated_way(input logic [3:0] ways, input logic [1:0] start);
     logic [7:0] doubled;
-    logic [1:0] pick;
+    logic [1:0] choice;
     doubled = {ways, ways} >> start;
-    pick    = first_way(doubled[3:0]);
-    return pick + start;
+    choice  = first_way(doubled[3:0]);
+    return choice + start;
   endfunction
 
-  assign poisoned  = table_poisoned | double_error;
+  assign poisoned  = s2_table_poisoned | double_error;
   assign lookup    = (s2_cmd.op == DOP_SNP_SHARED) || (s2_cmd.op == DOP_SNP_INV)
                   || (s2_cmd.op == DOP_REQ) || (s2_cmd.op == DOP_WB);
   assign is_snoop  = (s2_cmd.op == DOP_SNP_SHARED) || (s2_cmd.op == DOP_SNP_INV);
 
-  // each way's line address bits, beside the victim choice
-  logic [2:0] way_bank [4];
-
   for (genvar w = 0; w < 4; w++) begin : g_match
-    assign way_bank[w]  = bank_index ^ bank_hash(word[w].tag, hash_sel);
     assign way_live[w]  = word[w].state != DIR_I;
     assign tag_hit[w]   = !poisoned[w] && way_live[w] && (word[w].tag == s2_cmd.tag);
     assign candidate[w] = !poisoned[w] && !s2_reserved[w];
@@ -364,40 +385,41 @@ module cbr_dir_bank (
     assign used_way[w]  = candidate[w] && way_live[w];
   end
 
+  // One word is selected for the result, the victim or the completion write. Only a tag hit
+  // is late, so every other choice is settled beforehand.
+  assign any_hit      = tag_hit != '0;
+  assign any_poisoned = poisoned != '0;
+  assign pick         = rotated_way(used_way, victim_pointer);
+  assign early_way    = !lookup ? s2_cmd.way : (any_poisoned ? first_way(poisoned) : pick);
+  assign target_way   = (lookup && any_hit) ? first_way(tag_hit) : early_way;
+  assign target       = word[target_way];
+
   always_comb begin
-    dir_word_t target;
     dir_word_t changed;
-    logic [1:0] hit_way;
-    logic [1:0] pick;
 
-    decide_result      = '0;
-    decide_victim      = 1'b0;
-    decide_victim_info = '0;
-    decide_op_write    = 1'b0;
-    decide_op_way      = '0;
-    decide_op_word     = '0;
-    decide_added       = 1'b0;
-    decide_removed     = 1'b0;
-    changed            = '0;
-    pick               = '0;
+    decide_result   = '0;
+    decide_victim   = 1'b0;
+    decide_op_write = 1'b0;
+    decide_op_way   = target_way;
+    decide_added    = 1'b0;
+    decide_removed  = 1'b0;
+    changed         = target;
 
-    hit_way = (tag_hit != '0) ? first_way(tag_hit) : first_way(poisoned);
-    target  = word[hit_way];
+    // line fields are kept as read and cleared outside the bank when there is no hit
+    decide_result.state    = any_hit ? target.state : DIR_OWNED;
+    decide_result.presence = any_hit ? target.presence : 16'hFFFF;
+    decide_result.owner    = target.owner;
 
     if (lookup) begin
-      if ((tag_hit != '0) || (poisoned != '0)) begin
+      if (any_hit || any_poisoned) begin
         decide_result.hit       = 1'b1;
-        decide_result.poisoned  = tag_hit == '0;
-        decide_result.way       = hit_way;
-        decide_result.state     = (tag_hit != '0) ? target.state : DIR_OWNED;
-        decide_result.presence  = (tag_hit != '0) ? target.presence : 16'hFFFF;
-        decide_result.owner     = target.owner;
-        decide_result.way_valid = tag_hit != '0;
+        decide_result.poisoned  = !any_hit;
+        decide_result.way       = target_way;
+        decide_result.way_valid = any_hit;
       end
 
       // snoops write their outcome at once
-      if (is_snoop && (tag_hit != '0)) begin
-        changed = target;
+      if (is_snoop && any_hit) begin
         if (s2_cmd.op == DOP_SNP_INV) begin
           changed.state    = DIR_I;
           changed.presence = '0;
@@ -407,38 +429,27 @@ module cbr_dir_bank (
           changed.state   = DIR_S;
           decide_op_write = 1'b1;
         end
-        decide_op_way  = hit_way;
-        decide_op_word = changed;
       end
 
       // a request that misses takes a free way or evicts a line
-      if ((s2_cmd.op == DOP_REQ) && (tag_hit == '0) && (poisoned == '0)) begin
+      if ((s2_cmd.op == DOP_REQ) && !any_hit && !any_poisoned) begin
         if (free_way != '0) begin
           decide_result.way_valid = 1'b1;
           decide_result.allocated = 1'b1;
           decide_result.way       = first_way(free_way);
         end else if ((used_way != '0) && s2_evict_ok) begin
-          pick                          = rotated_way(used_way, victim_pointer);
-          decide_result.way_valid       = 1'b1;
-          decide_result.allocated       = 1'b1;
-          decide_result.way             = pick;
-          decide_victim                 = 1'b1;
-          decide_victim_info.addr       = {word[pick].tag, s2_set, way_bank[pick]};
-          decide_victim_info.state      = word[pick].state;
-          decide_victim_info.presence   = word[pick].presence;
-          decide_victim_info.owner      = word[pick].owner;
-          decide_op_write               = 1'b1;
-          decide_op_way                 = pick;
-          decide_op_word                = '0;
-          decide_removed                = 1'b1;
+          decide_result.way_valid = 1'b1;
+          decide_result.allocated = 1'b1;
+          decide_result.way       = pick;
+          decide_victim           = 1'b1;
+          decide_op_write         = 1'b1;
+          decide_removed          = 1'b1;
         end else begin
           decide_result.retry = 1'b1;
         end
       end
     end else begin
       // completion writes check the tag unless the way was allocated
-      target = word[s2_cmd.way];
-      changed = target;
       changed.tag = s2_cmd.tag;
       case (s2_cmd.op)
         DOP_UPD_SHARED: begin
@@ -462,14 +473,14 @@ module cbr_dir_bank (
             changed.state = DIR_S;
         end
       endcase
-      decide_op_way  = s2_cmd.way;
-      decide_op_word = changed;
       decide_op_write = !poisoned[s2_cmd.way] && (s2_cmd.set_tag || (target.tag == s2_cmd.tag));
       decide_added    = decide_op_write && !way_live[s2_cmd.way] && (changed.state != DIR_I);
       decide_removed  = decide_op_write && way_live[s2_cmd.way] && (changed.state == DIR_I);
       decide_result.way       = s2_cmd.way;
       decide_result.way_valid = decide_op_write;
     end
+
+    decide_op_word = changed;
   end
 
   // corrected words go back at once, one way per lookup
@@ -482,7 +493,7 @@ module cbr_dir_bank (
 
   always_comb begin
     logic [3:0] fresh;
-    fresh = double_error & ~table_poisoned;
+    fresh = double_error & ~s2_table_poisoned;
     new_poison     = fresh != '0;
     new_poison_way = first_way(fresh);
   end
@@ -536,47 +547,50 @@ module cbr_dir_bank (
   always_ff @(posedge bank_clk) begin
     s4_set            <= s3_set;
     s3_set            <= s2_set;
+    s3_clear          <= decide_victim;
     result_lane       <= s2_lane;
     result            <= decide_result;
-    victim            <= decide_victim_info;
+    victim_bank       <= bank_index ^ bank_hash(target.tag, hash_sel);
     s3_write_way      <= decide_op_write ? decide_op_way : decide_fix_way;
     s3_write_word     <= decide_op_write ? decide_op_word : word[decide_fix_way];
     uncorrectable_way <= new_poison_way;
   end
 
+  assign victim_set        = s3_set;
+  assign victim_word       = s3_write_word;
   assign uncorrectable_set = s3_set;
 
   // poison table and victim pointer
-  logic                              poison_room;
-  logic [$clog2(POISON_ENTRIES)-1:0] poison_slot;
+  logic poison_clk;
+  logic poison_shift;
 
-  always_comb begin
-    poison_room = 1'b0;
-    poison_slot = '0;
-    for (int p = POISON_ENTRIES - 1; p >= 0; p--) begin
-      if (!poison_valid[p]) begin
-        poison_room = 1'b1;
-        poison_slot = $clog2(POISON_ENTRIES)'(p);
-      end
-    end
-  end
+  assign poison_shift = s2_valid && new_poison && !poison_valid[POISON_ENTRIES-1] && !sweep_active;
 
   always_ff @(posedge bank_clk) begin
     if (rst || sweep_first) begin
       poison_valid   <= '0;
       victim_pointer <= '0;
     end else begin
-      if (s2_valid && new_poison && poison_room && !sweep_active)
-        poison_valid[poison_slot] <= 1'b1;
+      if (poison_shift)
+        poison_valid <= {poison_valid[POISON_ENTRIES-2:0], 1'b1};
       if (victim_valid)
         victim_pointer <= result.way + 2'd1;
     end
   end
 
-  always_ff @(posedge bank_clk) begin
-    if (s2_valid && new_poison && poison_room) begin
-      poison_set[poison_slot] <= s2_set;
-      poison_way[poison_slot] <= new_poison_way;
+  cbr_clock_gate u_poison_gate (
+    .clk         (clk),
+    .enable      (poison_shift),
+    .test_enable (test_enable),
+    .gclk        (poison_clk)
+  );
+
+  always_ff @(posedge poison_clk) begin
+    poison_set[0] <= s2_set;
+    poison_way[0] <= new_poison_way;
+    for (int p = 1; p < POISON_ENTRIES; p++) begin
+      poison_set[p] <= poison_set[p-1];
+      poison_way[p] <= poison_way[p-1];
     end
   end
 
