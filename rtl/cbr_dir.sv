@@ -90,12 +90,14 @@ module cbr_dir (
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
+      logic [4:0] busy_valid;
+      logic [7:0] busy_set [5];
+      busy_valid = stage_valid[request_bank[l]];
+      busy_set   = stage_set[request_bank[l]];
       lane_stall[l] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        for (int s = 0; s < 5; s++) begin
-          if ((s != 2) && (request_bank[l] == 3'(b)) && stage_valid[b][s] && (stage_set[b][s] == request_set[l]))
-            lane_stall[l] = 1'b1;
-        end
+      for (int s = 0; s < 5; s++) begin
+        if ((s != 2) && busy_valid[s] && (busy_set[s] == request_set[l]))
+          lane_stall[l] = 1'b1;
       end
       lane_open[l] = request_valid[l] && !lane_stall[l] && !macro_claimed[request_bank[l]] && !sweep_active;
     end

@@ -329,6 +329,7 @@ module cbr_dir_bank (
   // hit and victim decision
   logic [3:0]  poisoned;
   logic [3:0]  way_live;
+  logic [3:0]  tag_equal;
   logic [3:0]  tag_hit;
   logic [3:0]  candidate;
   logic [3:0]  free_way;
@@ -342,6 +343,7 @@ module cbr_dir_bank (
   logic [1:0]  early_way;
   logic [1:0]  target_way;
   dir_word_t   target;
+  logic [34:0] op_tag;
   dir_result_t decide_result;
   logic        decide_victim;
   logic        decide_op_write;
@@ -379,7 +381,8 @@ module cbr_dir_bank (
 
   for (genvar w = 0; w < 4; w++) begin : g_match
     assign way_live[w]  = word[w].state != DIR_I;
-    assign tag_hit[w]   = !poisoned[w] && way_live[w] && (word[w].tag == s2_cmd.tag);
+    assign tag_equal[w] = word[w].tag == s2_cmd.tag;
+    assign tag_hit[w]   = !poisoned[w] && way_live[w] && tag_equal[w];
     assign candidate[w] = !poisoned[w] && !s2_reserved[w];
     assign free_way[w]  = candidate[w] && !way_live[w];
     assign used_way[w]  = candidate[w] && way_live[w];
@@ -393,6 +396,9 @@ module cbr_dir_bank (
   assign early_way    = !lookup ? s2_cmd.way : (any_poisoned ? first_way(poisoned) : pick);
   assign target_way   = (lookup && any_hit) ? first_way(tag_hit) : early_way;
   assign target       = word[target_way];
+
+  // a written word keeps the command's tag, which a hit has matched, except for a victim
+  assign op_tag = (s2_cmd.op == DOP_REQ) ? word[pick].tag : s2_cmd.tag;
 
   always_comb begin
     dir_word_t changed;
@@ -450,7 +456,6 @@ module cbr_dir_bank (
       end
     end else begin
       // completion writes check the tag unless the way was allocated
-      changed.tag = s2_cmd.tag;
       case (s2_cmd.op)
         DOP_UPD_SHARED: begin
           changed.presence = agent_onehot(s2_cmd.agent);
@@ -473,14 +478,15 @@ module cbr_dir_bank (
             changed.state = DIR_S;
         end
       endcase
-      decide_op_write = !poisoned[s2_cmd.way] && (s2_cmd.set_tag || (target.tag == s2_cmd.tag));
+      decide_op_write = !poisoned[s2_cmd.way] && (s2_cmd.set_tag || tag_equal[s2_cmd.way]);
       decide_added    = decide_op_write && !way_live[s2_cmd.way] && (changed.state != DIR_I);
       decide_removed  = decide_op_write && way_live[s2_cmd.way] && (changed.state == DIR_I);
       decide_result.way       = s2_cmd.way;
       decide_result.way_valid = decide_op_write;
     end
 
-    decide_op_word = changed;
+    decide_op_word     = changed;
+    decide_op_word.tag = op_tag;
   end
 
   // corrected words go back at once, one way per lookup
@@ -550,7 +556,7 @@ module cbr_dir_bank (
     s3_clear          <= decide_victim;
     result_lane       <= s2_lane;
     result            <= decide_result;
-    victim_bank       <= bank_index ^ bank_hash(target.tag, hash_sel);
+    victim_bank       <= bank_index ^ bank_hash(word[pick].tag, hash_sel);
     s3_write_way      <= decide_op_write ? decide_op_way : decide_fix_way;
     s3_write_word     <= decide_op_write ? decide_op_word : word[decide_fix_way];
     uncorrectable_way <= new_poison_way;
