@@ -73,12 +73,10 @@ module cbr_dir (
 
   // bank state
   logic [BANKS-1:0] macro_claimed;
-  logic [4:0]       stage_valid [BANKS];
-  logic [7:0]       stage_set [BANKS][5];
+  logic [3:0]       stage_valid [BANKS];
+  logic [7:0]       stage_set [BANKS][4];
 
   // lane arbitration, lane A first, then replays, then lane B
-  // A bank that holds an operation in s2 is claimed and takes no issue, so the set compare
-  // skips that stage.
   logic [BANKS-1:0] bank_issue;
   logic [1:0]       bank_lane [BANKS];
   logic [7:0]       bank_set [BANKS];
@@ -90,13 +88,13 @@ module cbr_dir (
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      logic [4:0] busy_valid;
-      logic [7:0] busy_set [5];
+      logic [3:0] busy_valid;
+      logic [7:0] busy_set [4];
       busy_valid = stage_valid[request_bank[l]];
       busy_set   = stage_set[request_bank[l]];
       lane_stall[l] = 1'b0;
-      for (int s = 0; s < 5; s++) begin
-        if ((s != 2) && busy_valid[s] && (busy_set[s] == request_set[l]))
+      for (int s = 0; s < 4; s++) begin
+        if (busy_valid[s] && (busy_set[s] == request_set[l]))
           lane_stall[l] = 1'b1;
       end
       lane_open[l] = request_valid[l] && !lane_stall[l] && !macro_claimed[request_bank[l]] && !sweep_active;

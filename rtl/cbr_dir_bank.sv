@@ -10,10 +10,10 @@ module cbr_dir_bank (
   input  logic                    issue_evict_ok,
   input  logic                    lane_request,
 
-  // bank state for arbitration
+  // bank state for arbitration, the stages other than s2, which macro_claimed covers
   output logic                    macro_claimed,
-  output logic [4:0]              stage_valid,
-  output logic [7:0]              stage_set [5],
+  output logic [3:0]              stage_valid,
+  output logic [7:0]              stage_set [4],
 
   // per-lane command and reservations, taken at E3
   input  cbr_pkg::dir_cmd_t       lane_cmd [3],
@@ -104,7 +104,7 @@ module cbr_dir_bank (
   logic sweep_write;
   logic write_pending;
 
-  assign bank_busy = rst || lane_request || (stage_valid != '0) || sweep_active || sweep_write || write_pending;
+  assign bank_busy = rst || lane_request || (stage_valid != '0) || macro_claimed || sweep_active || sweep_write || write_pending;
 
   cbr_clock_gate u_gate (
     .clk         (clk),
@@ -114,6 +114,8 @@ module cbr_dir_bank (
   );
 
   // stage registers
+  // The kit's flops have an inverted output only. Registers whose input comes from logic
+  // hold the complement (suffix _n) where the inverter then folds into that logic.
   logic        s0_valid;
   logic [1:0]  s0_lane;
   logic [7:0]  s0_set;
@@ -131,8 +133,8 @@ module cbr_dir_bank (
   logic [3:0]  s2_reserved;
   logic        s2_evict_ok;
   logic [56:0] s2_data [4];
-  logic [5:0]  s2_syndrome [4];
-  logic [3:0]  s2_parity;
+  logic [5:0]  s2_syndrome_n [4];
+  logic [3:0]  s2_parity_n;
   logic [3:0]  s2_table_poisoned;
 
   logic        s3_valid;
@@ -141,6 +143,7 @@ module cbr_dir_bank (
   logic        s3_fix_write;
   logic        s3_clear;
   logic [1:0]  s3_write_way;
+  dir_word_t   s3_write_word_n;
   dir_word_t   s3_write_word;
 
   logic        s4_valid;
@@ -149,12 +152,11 @@ module cbr_dir_bank (
   // An operation in s2 can write the macros from s3, in the cycle in which a new issue
   // would read them from s0, so the arbiter holds issues to this bank while s2 is busy.
   assign macro_claimed = s2_valid;
-  assign stage_valid   = {s4_valid, s3_valid, s2_valid, s1_valid, s0_valid};
+  assign stage_valid   = {s4_valid, s3_valid, s1_valid, s0_valid};
   assign stage_set[0]  = s0_set;
   assign stage_set[1]  = s1_set;
-  assign stage_set[2]  = s2_set;
-  assign stage_set[3]  = s3_set;
-  assign stage_set[4]  = s4_set;
+  assign stage_set[2]  = s3_set;
+  assign stage_set[3]  = s4_set;
   assign write_pending = s3_op_write || s3_fix_write;
 
   // macros
@@ -295,11 +297,11 @@ module cbr_dir_bank (
     s2_cmd            <= s1_cmd;
     s2_reserved       <= s1_reserved;
     s2_evict_ok       <= s1_evict_ok;
-    s2_parity         <= s1_parity;
+    s2_parity_n       <= ~s1_parity;
     s2_table_poisoned <= s1_table_poisoned;
     for (int w = 0; w < 4; w++) begin
       s2_data[w]     <= read_data[w][56:0];
-      s2_syndrome[w] <= s1_syndrome[w];
+      s2_syndrome_n[w] <= ~s1_syndrome[w];
     end
   end
 
@@ -313,8 +315,13 @@ module cbr_dir_bank (
     logic [7:0]  high_match;
     logic [56:0] fixed;
 
-    assign low_match  = 8'(1) << s2_syndrome[w][2:0];
-    assign high_match = s2_parity[w] ? (8'(1) << s2_syndrome[w][5:3]) : 8'd0;
+    logic [5:0] syndrome;
+    logic       parity;
+
+    assign syndrome   = ~s2_syndrome_n[w];
+    assign parity     = !s2_parity_n[w];
+    assign low_match  = 8'(1) << syndrome[2:0];
+    assign high_match = parity ? (8'(1) << syndrome[5:3]) : 8'd0;
 
     for (genvar k = 0; k < 57; k++) begin : g_fix
       localparam int POSITION = secded_position(k);
@@ -322,8 +329,8 @@ module cbr_dir_bank (
     end
 
     assign word[w]         = dir_word_t'(fixed);
-    assign single_error[w] = s2_parity[w];
-    assign double_error[w] = !s2_parity[w] && (s2_syndrome[w] != '0);
+    assign single_error[w] = parity;
+    assign double_error[w] = !parity && (syndrome != '0);
   end
 
   // hit and victim decision
@@ -505,6 +512,8 @@ module cbr_dir_bank (
   end
 
   // decision registered at E4
+  dir_result_t result_n;
+
   logic s3_next;
   logic s2_cancel;
 
@@ -555,13 +564,15 @@ module cbr_dir_bank (
     s3_set            <= s2_set;
     s3_clear          <= decide_victim;
     result_lane       <= s2_lane;
-    result            <= decide_result;
+    result_n          <= ~decide_result;
     victim_bank       <= bank_index ^ bank_hash(word[pick].tag, hash_sel);
     s3_write_way      <= decide_op_write ? decide_op_way : decide_fix_way;
-    s3_write_word     <= decide_op_write ? decide_op_word : word[decide_fix_way];
+    s3_write_word_n   <= ~(decide_op_write ? decide_op_word : word[decide_fix_way]);
     uncorrectable_way <= new_poison_way;
   end
 
+  assign s3_write_word     = ~s3_write_word_n;
+  assign result            = ~result_n;
   assign victim_set        = s3_set;
   assign victim_word       = s3_write_word;
   assign uncorrectable_set = s3_set;
