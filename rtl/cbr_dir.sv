@@ -131,9 +131,7 @@ module cbr_dir (
   logic [1:0]       bank_result_lane [BANKS];
   dir_result_t      bank_result [BANKS];
   logic [BANKS-1:0] bank_victim_valid;
-  logic [2:0]       bank_victim_bank [BANKS];
-  logic [7:0]       bank_victim_set [BANKS];
-  dir_word_t        bank_victim_word [BANKS];
+  logic [45:0]      bank_victim_addr [BANKS];
   logic [BANKS-1:0] line_write;
   logic [BANKS-1:0] inject_enable;
   logic [BANKS-1:0] way_added;
@@ -163,9 +161,7 @@ module cbr_dir (
       .result_lane       (bank_result_lane[b]),
       .result            (bank_result[b]),
       .victim_valid      (bank_victim_valid[b]),
-      .victim_bank       (bank_victim_bank[b]),
-      .victim_set        (bank_victim_set[b]),
-      .victim_word       (bank_victim_word[b]),
+      .victim_addr       (bank_victim_addr[b]),
       .sweep_active      (sweep_active),
       .sweep_first       (sweep_first || rst),
       .bank_index        (3'(b)),
@@ -185,40 +181,37 @@ module cbr_dir (
 
   // results by lane
   // The banks stand at the corners of the core, so their results are registered once more
-  // near the tracker before any decision is taken on them. A bank keeps its victim in its
-  // write register and sends the line fields of a result without a hit uncleared, so both
-  // are selected here only when valid.
+  // near the tracker before any decision is taken on them. A result and a victim share one
+  // copy of the line fields, since no operation both hits and evicts. The fields are taken
+  // from a bank only for a hit or a victim, and split again behind the register.
   logic [2:0]  lane_result_valid;
   dir_result_t lane_result [3];
   logic [2:0]  lane_victim_valid;
-  victim_t     lane_victim [3];
+  logic [45:0] lane_victim_addr [3];
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
       lane_result_valid[l] = 1'b0;
       lane_result[l]       = '0;
       lane_victim_valid[l] = 1'b0;
-      lane_victim[l]       = '0;
+      lane_victim_addr[l]  = '0;
       for (int b = 0; b < BANKS; b++) begin
         if (bank_result_valid[b] && (bank_result_lane[b] == 2'(l))) begin
-          lane_result_valid[l]       = 1'b1;
-          lane_result[l].hit        |= bank_result[b].hit;
-          lane_result[l].poisoned   |= bank_result[b].poisoned;
-          lane_result[l].retry      |= bank_result[b].retry;
-          lane_result[l].way_valid  |= bank_result[b].way_valid;
-          lane_result[l].way        |= bank_result[b].way;
-          lane_result[l].allocated  |= bank_result[b].allocated;
-          if (bank_result[b].hit) begin
+          lane_result_valid[l]      = 1'b1;
+          lane_result[l].hit       |= bank_result[b].hit;
+          lane_result[l].poisoned  |= bank_result[b].poisoned;
+          lane_result[l].retry     |= bank_result[b].retry;
+          lane_result[l].way_valid |= bank_result[b].way_valid;
+          lane_result[l].way       |= bank_result[b].way;
+          lane_result[l].allocated |= bank_result[b].allocated;
+          if (bank_result[b].hit || bank_victim_valid[b]) begin
             lane_result[l].state    |= bank_result[b].state;
             lane_result[l].presence |= bank_result[b].presence;
             lane_result[l].owner    |= bank_result[b].owner;
           end
           if (bank_victim_valid[b]) begin
-            lane_victim_valid[l]     = 1'b1;
-            lane_victim[l].addr     |= {bank_victim_word[b].tag, bank_victim_set[b], bank_victim_bank[b]};
-            lane_victim[l].state    |= bank_victim_word[b].state;
-            lane_victim[l].presence |= bank_victim_word[b].presence;
-            lane_victim[l].owner    |= bank_victim_word[b].owner;
+            lane_victim_valid[l] = 1'b1;
+            lane_victim_addr[l] |= bank_victim_addr[b];
           end
         end
       end
@@ -235,9 +228,31 @@ module cbr_dir (
     end
   end
 
+  // the line fields belong to the victim by this flag, which a sweep does not clear
+  dir_result_t lane5_result [3];
+  logic [45:0] lane5_victim_addr [3];
+  logic [2:0]  lane5_victim_line;
+
   always_ff @(posedge clk) begin
-    result <= lane_result;
-    victim <= lane_victim;
+    lane5_result      <= lane_result;
+    lane5_victim_addr <= lane_victim_addr;
+    lane5_victim_line <= lane_victim_valid;
+  end
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      result[l]          = lane5_result[l];
+      victim[l]          = '0;
+      victim[l].addr     = lane5_victim_addr[l];
+      if (lane5_victim_line[l]) begin
+        result[l].state    = '0;
+        result[l].presence = '0;
+        result[l].owner    = '0;
+        victim[l].state    = lane5_result[l].state;
+        victim[l].presence = lane5_result[l].presence;
+        victim[l].owner    = lane5_result[l].owner;
+      end
+    end
   end
 
   // error injection goes to the lowest bank storing a line

@@ -25,9 +25,7 @@ module cbr_dir_bank (
   output logic [1:0]              result_lane,
   output cbr_pkg::dir_result_t    result,
   output logic                    victim_valid,
-  output logic [2:0]              victim_bank,
-  output logic [7:0]              victim_set,
-  output cbr_pkg::dir_word_t      victim_word,
+  output logic [45:0]             victim_addr,
 
   // initialization sweep, whose row arrives on issue_set
   input  logic                    sweep_active,
@@ -50,52 +48,6 @@ module cbr_dir_bank (
 );
 
   import cbr_pkg::*;
-
-  // Check bits and overall parity of a word in code-position order (position 0 is the
-  // overall parity, 2**j is check bit j). Each group of eight positions is folded first,
-  // so the six check trees and the parity tree share their lower levels.
-  function automatic logic [6:0] code_check(input logic [63:0] positions);
-    logic [2:0] low;
-    logic [7:0] group;
-    logic [7:0] bits;
-    logic       pair_23;
-    logic       pair_45;
-    logic       pair_67;
-    low   = '0;
-    group = '0;
-    for (int g = 0; g < 8; g++) begin
-      bits     = positions[8 * g +: 8];
-      pair_23  = bits[2] ^ bits[3];
-      pair_45  = bits[4] ^ bits[5];
-      pair_67  = bits[6] ^ bits[7];
-      low[0]   = low[0] ^ bits[1] ^ bits[3] ^ bits[5] ^ bits[7];
-      low[1]   = low[1] ^ pair_23 ^ pair_67;
-      low[2]   = low[2] ^ pair_45 ^ pair_67;
-      group[g] = bits[0] ^ bits[1] ^ pair_23 ^ pair_45 ^ pair_67;
-    end
-    return {^group,
-            group[4] ^ group[5] ^ group[6] ^ group[7],
-            group[2] ^ group[3] ^ group[6] ^ group[7],
-            group[1] ^ group[3] ^ group[5] ^ group[7],
-            low};
-  endfunction
-
-  function automatic logic [63:0] code_positions(input logic [63:0] word);
-    logic [63:0] positions;
-    positions    = '0;
-    positions[0] = word[63];
-    for (int j = 0; j < 6; j++)
-      positions[1 << j] = word[57 + j];
-    for (int k = 0; k < 57; k++)
-      positions[secded_position(k)] = word[k];
-    return positions;
-  endfunction
-
-  function automatic logic [63:0] encode(input logic [56:0] data);
-    logic [6:0] sums;
-    sums = code_check(code_positions({7'd0, data}));
-    return {sums[6] ^ (^sums[5:0]), sums[5:0], data};
-  endfunction
 
   // bank clock
   logic bank_clk;
@@ -149,6 +101,8 @@ module cbr_dir_bank (
   logic        s4_valid;
   logic [7:0]  s4_set;
 
+  logic [2:0]  victim_bank;
+
   // An operation in s2 can write the macros from s3, in the cycle in which a new issue
   // would read them from s0, so the arbiter holds issues to this bank while s2 is busy.
   assign macro_claimed = s2_valid;
@@ -186,7 +140,7 @@ module cbr_dir_bank (
   end
 
   // evictions keep the victim in s3_write_word and store the zero word
-  assign write_data = (sweep_write || s3_clear) ? 64'd0 : (encode(s3_write_word) ^ flip);
+  assign write_data = (sweep_write || s3_clear) ? 64'd0 : (secded_encode(s3_write_word) ^ flip);
 
   for (genvar w = 0; w < 4; w++) begin : g_way
     assign macro_write[w] = sweep_write || (write_pending && (s3_write_way == 2'(w)));
@@ -283,11 +237,10 @@ module cbr_dir_bank (
   logic [3:0] s1_parity;
 
   for (genvar w = 0; w < 4; w++) begin : g_syndrome
-    logic [6:0] sums;
-
-    assign sums           = code_check(code_positions(read_data[w]));
-    assign s1_syndrome[w] = sums[5:0];
-    assign s1_parity[w]   = sums[6];
+    for (genvar j = 0; j < 6; j++) begin : g_check
+      assign s1_syndrome[w][j] = read_data[w][57 + j] ^ (^(read_data[w][56:0] & secded_mask(j)));
+    end
+    assign s1_parity[w] = ^read_data[w];
   end
 
   // captured every enabled cycle; the stage valid qualifies them
@@ -418,9 +371,10 @@ module cbr_dir_bank (
     decide_removed  = 1'b0;
     changed         = target;
 
-    // line fields are kept as read and cleared outside the bank when there is no hit
-    decide_result.state    = any_hit ? target.state : DIR_OWNED;
-    decide_result.presence = any_hit ? target.presence : 16'hFFFF;
+    // The line fields carry the hit way, or the victim on an eviction. They are left set
+    // otherwise, and cbr_dir clears them.
+    decide_result.state    = (any_poisoned && !any_hit) ? DIR_OWNED : target.state;
+    decide_result.presence = (any_poisoned && !any_hit) ? 16'hFFFF : target.presence;
     decide_result.owner    = target.owner;
 
     if (lookup) begin
@@ -573,8 +527,7 @@ module cbr_dir_bank (
 
   assign s3_write_word     = ~s3_write_word_n;
   assign result            = ~result_n;
-  assign victim_set        = s3_set;
-  assign victim_word       = s3_write_word;
+  assign victim_addr       = {s3_write_word.tag, s3_set, victim_bank};
   assign uncorrectable_set = s3_set;
 
   // poison table and victim pointer
