@@ -228,15 +228,26 @@ module cbr_dir (
     end
   end
 
-  // the line fields belong to the victim by this flag, which a sweep does not clear
+  // The data registers hold the complement, which folds into the merge, because the kit's
+  // flops drive an inverted output only. The line fields belong to the victim by a flag
+  // that a sweep does not clear.
+  dir_result_t lane5_result_n [3];
+  logic [45:0] lane5_victim_addr_n [3];
+  logic [2:0]  lane5_victim_line;
   dir_result_t lane5_result [3];
   logic [45:0] lane5_victim_addr [3];
-  logic [2:0]  lane5_victim_line;
 
   always_ff @(posedge clk) begin
-    lane5_result      <= lane_result;
-    lane5_victim_addr <= lane_victim_addr;
+    for (int l = 0; l < 3; l++) begin
+      lane5_result_n[l]      <= ~lane_result[l];
+      lane5_victim_addr_n[l] <= ~lane_victim_addr[l];
+    end
     lane5_victim_line <= lane_victim_valid;
+  end
+
+  for (genvar l = 0; l < 3; l++) begin : g_lane5
+    assign lane5_result[l]      = ~lane5_result_n[l];
+    assign lane5_victim_addr[l] = ~lane5_victim_addr_n[l];
   end
 
   always_comb begin
