@@ -50,7 +50,8 @@ are recorded in runs/ and entered in the last column.
      - bank hash, bank pipelines, SEC-DED, tag compare, victim choice, poison
        tables, initialization sweep
      - 18,000
-     - see runs
+     - 25,358 (2,670 + 8 x 2,836, unit synthesis at 16 entries, commit
+       a23b3bc)
    * - ``cbr_wbbuf``
      - 16 entries, 8 for B's writebacks and 8 for directory evictions, matched
        like tracker entries
@@ -267,6 +268,11 @@ correction write never overtakes a newer write to its way. The order between dif
 lookup that was held back re-matches the ``cbr_wbbuf`` entries when it
 enters the bank (see Ordering).
 
+The arbiter compares the set of each request with those of the issue
+register, the macro read, the decision register and the result register of
+the requested bank. The stage between E3 and E4 already holds every issue to
+its bank, so its set is not compared.
+
 Victim choice
 ~~~~~~~~~~~~~
 
@@ -280,6 +286,17 @@ bank again later. The victim's word is written I and the victim becomes a ``cbr_
 entry in the same cycle, so it is matched from then on. A completion write
 checks that the way still holds its tag, except for the write that installs
 a newly allocated line.
+
+Results
+~~~~~~~
+
+A result carries the state, presence and owner of the hit way, or of the
+victim on an eviction, since no operation both hits and evicts. The victim's
+tag stays in the bank's write register, which then writes the zero word, and
+its address is formed from that tag, the set and the bank. ``cbr_dir`` takes
+these fields from a bank only for a hit or a victim, so they are zero
+otherwise, and assigns them to the result or to the victim behind the E5
+register.
 
 Errors
 ~~~~~~
