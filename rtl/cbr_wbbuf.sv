@@ -98,41 +98,48 @@ module cbr_wbbuf (
   localparam int W = WBBUF_WRITEBACKS;
   localparam int K = WBBUF_ENTRIES;
 
-  // entry state
+  // Entries 0 to W-1 hold writebacks and W to K-1 evictions. A field that only one kind uses
+  // is declared for that range alone.
+
+  // state of every entry
   logic [K-1:0] allocated;
   logic [K-1:0] live;
-  logic [K-1:0] gen;
   logic [45:0]  addr [K];
-  logic [7:0]   txn [K];
   logic [3:0]   agent [K];
-  logic [2:0]   bank [K];
-  logic [K-1:0] way_valid;
-  logic [1:0]   way [W];
-  logic [K-1:0] lookup_needed;
-  logic [K-1:0] lookup_busy;
-  logic [K-1:0] update_needed;
-  logic [K-1:0] update_busy;
   logic [K-1:0] slot_valid;
   logic [5:0]   slot [K];
-  logic [K-1:0] go_sent;
   logic [K-1:0] areq_sent;
   logic [K-1:0] a_go;
   logic [5:0]   atag [K];
   logic [K-1:0] filled;
   logic [K-1:0] drain_sent;
   logic [K-1:0] drained;
-  logic [K-1:0] fan_needed;
-  logic [K-1:0] need_slot;
-  logic [15:0]  pending [K];
-  logic [K-1:0] data;
-  logic [K-1:0] wb_hold;
-  logic [2:0]   wb_hold_index [K];
-  logic [K-1:0] wb_seen;
-  logic [K-1:0] iwb;
-  logic [K-1:0] timed_out;
-  logic [K-1:0] timer_on;
-  logic [15:0]  deadline [K];
-  logic [K-1:0] expire;
+
+  // writebacks
+  logic [7:0]   txn [W];
+  logic [2:0]   bank [W];
+  logic [W-1:0] way_valid;
+  logic [1:0]   way [W];
+  logic [W-1:0] lookup_needed;
+  logic [W-1:0] lookup_busy;
+  logic [W-1:0] update_needed;
+  logic [W-1:0] update_busy;
+  logic [W-1:0] go_sent;
+
+  // evictions
+  logic [K-1:W] gen;
+  logic [K-1:W] fan_needed;
+  logic [K-1:W] need_slot;
+  logic [15:0]  pending [W:K-1];
+  logic [K-1:W] data;
+  logic [K-1:W] wb_hold;
+  logic [2:0]   wb_hold_index [W:K-1];
+  logic [K-1:W] wb_seen;
+  logic [K-1:W] iwb;
+  logic [K-1:W] timed_out;
+  logic [K-1:W] timer_on;
+  logic [15:0]  deadline [W:K-1];
+  logic [K-1:W] expire;
 
   // unit clock
   logic unit_clk;
@@ -145,30 +152,30 @@ module cbr_wbbuf (
   );
 
   // matching
+  logic [K-1:0] same [3];
+
   always_comb begin
     for (int p = 0; p < 3; p++) begin
-      logic [K-1:0] same;
-      same = '0;
       evict_hit[p]   = 1'b0;
       evict_index[p] = '0;
       write_hit[p]   = 1'b0;
       write_index[p] = '0;
       reserved[p]    = '0;
       for (int k = 0; k < K; k++) begin
-        same[k] = live[k] && (addr[k] == match_addr[p]);
+        same[p][k] = live[k] && (addr[k] == match_addr[p]);
       end
       for (int k = 0; k < W; k++) begin
         if (way_valid[k] && live[k] && (bank[k] == match_bank[p]) && (addr[k][10:3] == match_addr[p][10:3]))
           reserved[p][way[k]] = 1'b1;
       end
       for (int k = W; k < K; k++) begin
-        if (same[k]) begin
+        if (same[p][k]) begin
           evict_hit[p]   = 1'b1;
           evict_index[p] = evict_index[p] | 4'(k);
         end
       end
       for (int k = 0; k < W; k++) begin
-        if (same[k]) begin
+        if (same[p][k]) begin
           write_hit[p]   = 1'b1;
           write_index[p] = write_index[p] | 3'(k);
         end
@@ -177,16 +184,14 @@ module cbr_wbbuf (
   end
 
   // free entries
-  logic [K-1:0] free_map;
   logic [W-1:0] write_free;
-  logic [W-1:0] evict_free;
+  logic [K-1:W] evict_free;
   logic [3:0]   evict_free_count;
   logic [2:0]   evict_first;
   logic [2:0]   evict_second;
 
-  assign free_map   = ~allocated;
-  assign write_free = free_map[W-1:0];
-  assign evict_free = free_map[K-1:W];
+  assign write_free = ~allocated[W-1:0];
+  assign evict_free = ~allocated[K-1:W];
 
   always_comb begin
     logic [W-1:0] rest;
@@ -194,7 +199,7 @@ module cbr_wbbuf (
     rest             = evict_free & ~W'(lowest_one(128'(evict_free)));
     evict_second     = 3'(onehot_index(128'(lowest_one(128'(rest)))));
     evict_free_count = '0;
-    for (int k = 0; k < W; k++) begin
+    for (int k = W; k < K; k++) begin
       evict_free_count = evict_free_count + 4'(evict_free[k]);
     end
   end
@@ -259,10 +264,20 @@ module cbr_wbbuf (
   end
 
   // evict_ok keeps room for both lanes, so every victim finds an entry
-  logic [3:0] victim_entry [2];
+  logic [3:0]   victim_entry [2];
+  logic [K-1:W] victim_write;
+  logic [K-1:W] victim_second;
 
   assign victim_entry[0] = 4'(W) + 4'(evict_first);
   assign victim_entry[1] = victim_valid[0] ? (4'(W) + 4'(evict_second)) : (4'(W) + 4'(evict_first));
+
+  // the second victim wins where both name one entry
+  always_comb begin
+    for (int k = W; k < K; k++) begin
+      victim_second[k] = victim_valid[1] && (victim_entry[1] == 4'(k));
+      victim_write[k]  = victim_second[k] || (victim_valid[0] && (victim_entry[0] == 4'(k)));
+    end
+  end
 
   // a new victim waits for a live writeback of its line
   logic [1:0] victim_hold;
@@ -285,13 +300,16 @@ module cbr_wbbuf (
     end
   end
 
-  // a new writeback is matched against live evictions
-  logic [K-1:0] alloc_match;
+  // A new writeback is matched against live evictions by lane B, which carries the address of
+  // every allocation in its cycle. This saves a second set of comparators on the same address.
+  logic [K-1:W] alloc_match;
 
-  always_comb begin
-    for (int k = 0; k < K; k++) begin
-      alloc_match[k] = live[k] && (addr[k] == alloc_hdr.addr) && (k >= W);
-    end
+  assign alloc_match = same[LANE_B][K-1:W];
+
+  always_ff @(posedge clk) begin
+    if (!rst && alloc)
+      assert (alloc_hdr.addr == match_addr[LANE_B])
+        else $error("writeback allocated without its address on lane B");
   end
 
   // answers for evictions
@@ -299,7 +317,7 @@ module cbr_wbbuf (
   logic [15:0] ack_agent;
   logic        ack_snoop;
   logic        ack_data;
-  logic        ack_shared_unused;
+  logic        ack_evict;
   logic        ack_ok;
   logic        ack_late;
 
@@ -308,35 +326,42 @@ module cbr_wbbuf (
   assign ack_snoop = (ack_hdr.op == OP_RSP_I) || (ack_hdr.op == OP_RSP_S) || (ack_hdr.op == OP_RSP_I_WB)
                   || (ack_hdr.op == OP_RSP_I_DATA) || (ack_hdr.op == OP_RSP_S_DATA);
   assign ack_data  = (ack_hdr.op == OP_RSP_I_DATA) || (ack_hdr.op == OP_RSP_S_DATA);
-  assign ack_ok    = ack_valid && ack_snoop && (ack_entry >= 4'(W)) && allocated[ack_entry]
-                  && (gen[ack_entry] == ack_hdr.trk[7]) && ((pending[ack_entry] & ack_agent) != '0);
-  assign ack_late  = ack_valid && (!ack_ok || timed_out[ack_entry]);
+  assign ack_evict = ack_entry >= 4'(W);
 
-  assign discard_valid = ack_ok && timed_out[ack_entry] && ack_data;
+  // an index below W reads an eviction entry, whose fields ack_evict then masks
+  logic [3:0] ack_evict_entry;
+
+  assign ack_evict_entry = {1'b1, ack_entry[2:0]};
+  assign ack_ok          = ack_valid && ack_snoop && ack_evict && allocated[ack_entry]
+                        && (gen[ack_evict_entry] == ack_hdr.trk[7])
+                        && ((pending[ack_evict_entry] & ack_agent) != '0);
+  assign ack_late        = ack_valid && (!ack_ok || timed_out[ack_evict_entry]);
+
+  assign discard_valid = ack_ok && timed_out[ack_evict_entry] && ack_data;
   assign discard_slot  = ack_hdr.tag;
 
   // output registers, filled from the first entry that needs each
-  logic [K-1:0] want_go;
   logic [K-1:0] want_areq;
   logic [K-1:0] want_drain;
-  logic [K-1:0] want_fan;
-  logic [K-1:0] want_replay;
-  logic [K-1:0] want_slot;
-  logic [K-1:0] want_free;
-  logic [W-1:0] want_release_write;
-  logic [W-1:0] want_release_evict;
   logic [K-1:0] want_release;
-  logic [K-1:0] pick_go;
   logic [K-1:0] pick_areq;
   logic [K-1:0] pick_drain;
-  logic [K-1:0] pick_fan;
-  logic [K-1:0] pick_replay;
-  logic [K-1:0] pick_slot;
-  logic [K-1:0] pick_free;
   logic [K-1:0] pick_release;
-  logic [K-1:0] hold;
-  logic [K-1:0] hold_free;
-  logic [K-1:0] answered;
+  logic [W-1:0] want_go;
+  logic [W-1:0] want_slot;
+  logic [W-1:0] want_replay;
+  logic [W-1:0] want_release_write;
+  logic [W-1:0] pick_go;
+  logic [W-1:0] pick_slot;
+  logic [W-1:0] pick_replay;
+  logic [K-1:W] want_fan;
+  logic [K-1:W] want_free;
+  logic [K-1:W] want_release_evict;
+  logic [K-1:W] pick_fan;
+  logic [K-1:W] pick_free;
+  logic [K-1:W] hold;
+  logic [K-1:W] hold_free;
+  logic [K-1:W] answered;
   logic         write_release_valid;
   logic [2:0]   write_release_index;
   logic         go_load;
@@ -358,7 +383,7 @@ module cbr_wbbuf (
   assign want_release        = {want_release_evict, want_release_write};
 
   always_comb begin
-    for (int k = 0; k < K; k++) begin
+    for (int k = W; k < K; k++) begin
       hold_free[k] = wb_hold[k] && write_release_valid && (write_release_index == wb_hold_index[k]);
       hold[k]      = (wb_hold[k] && !hold_free[k]) || iwb[k];
       answered[k]  = (pending[k] == '0) || timed_out[k];
@@ -368,46 +393,41 @@ module cbr_wbbuf (
       want_slot[k]   = allocated[k] && !slot_valid[k] && !drained[k];
       want_areq[k]   = allocated[k] && !areq_sent[k];
       want_drain[k]  = allocated[k] && slot_valid[k] && filled[k] && a_go[k] && !drain_sent[k];
-      want_fan[k]    = 1'b0;
       want_replay[k] = allocated[k] && ((lookup_needed[k] && !lookup_busy[k])
                                         || (drained[k] && update_needed[k] && !update_busy[k] && !lookup_needed[k] && !lookup_busy[k]));
-      want_free[k]   = 1'b0;
     end
     for (int k = W; k < K; k++) begin
-      want_go[k]     = 1'b0;
-      want_slot[k]   = 1'b0;
-      want_fan[k]    = allocated[k] && fan_needed[k];
-      want_areq[k]   = allocated[k] && !fan_needed[k] && answered[k] && data[k] && !areq_sent[k];
-      want_drain[k]  = allocated[k] && data[k] && filled[k] && a_go[k] && !drain_sent[k];
-      want_replay[k] = 1'b0;
-      want_free[k]   = allocated[k] && !fan_needed[k] && (pending[k] == '0) && !data[k] && slot_valid[k];
-      want_release_evict[k - W] = live[k] && !fan_needed[k] && answered[k] && !hold[k]
-                               && (!data[k] || drained[k]) && !(slot_valid[k] && !data[k] && (pending[k] == '0));
+      want_fan[k]   = allocated[k] && fan_needed[k];
+      want_areq[k]  = allocated[k] && !fan_needed[k] && answered[k] && data[k] && !areq_sent[k];
+      want_drain[k] = allocated[k] && data[k] && filled[k] && a_go[k] && !drain_sent[k];
+      want_free[k]  = allocated[k] && !fan_needed[k] && (pending[k] == '0) && !data[k] && slot_valid[k];
+      want_release_evict[k] = live[k] && !fan_needed[k] && answered[k] && !hold[k]
+                           && (!data[k] || drained[k]) && !(slot_valid[k] && !data[k] && (pending[k] == '0));
     end
   end
 
-  assign pick_go      = K'(lowest_one(128'(want_go)));
+  assign pick_go      = W'(lowest_one(128'(want_go)));
   assign pick_areq    = K'(lowest_one(128'(want_areq)));
   assign pick_drain   = K'(lowest_one(128'(want_drain)));
-  assign pick_fan     = K'(lowest_one(128'(want_fan)));
-  assign pick_replay  = K'(lowest_one(128'(want_replay)));
-  assign pick_slot    = K'(lowest_one(128'(want_slot)));
-  assign pick_free    = K'(lowest_one(128'(want_free)));
+  assign pick_fan     = W'(lowest_one(128'(want_fan)));
+  assign pick_replay  = W'(lowest_one(128'(want_replay)));
+  assign pick_slot    = W'(lowest_one(128'(want_slot)));
+  assign pick_free    = W'(lowest_one(128'(want_free)));
   assign pick_release = K'(lowest_one(128'(want_release)));
 
-  logic [3:0] go_pick_index;
+  logic [2:0] go_pick_index;
   logic [3:0] areq_pick_index;
   logic [3:0] drain_pick_index;
   logic [3:0] fan_pick_index;
-  logic [3:0] replay_pick_index;
+  logic [2:0] replay_pick_index;
   logic [3:0] free_pick_index;
 
-  assign go_pick_index     = 4'(onehot_index(128'(pick_go)));
+  assign go_pick_index     = 3'(onehot_index(128'(pick_go)));
   assign areq_pick_index   = 4'(onehot_index(128'(pick_areq)));
   assign drain_pick_index  = 4'(onehot_index(128'(pick_drain)));
-  assign fan_pick_index    = 4'(onehot_index(128'(pick_fan)));
-  assign replay_pick_index = 4'(onehot_index(128'(pick_replay)));
-  assign free_pick_index   = 4'(onehot_index(128'(pick_free)));
+  assign fan_pick_index    = {1'b1, 3'(onehot_index(128'(pick_fan)))};
+  assign replay_pick_index = 3'(onehot_index(128'(pick_replay)));
+  assign free_pick_index   = {1'b1, 3'(onehot_index(128'(pick_free)))};
 
   assign go_load     = (want_go != '0) && (!b_rsp_valid || b_rsp_ready);
   assign areq_load   = (want_areq != '0) && (!a_snp_valid || a_snp_ready);
@@ -453,63 +473,191 @@ module cbr_wbbuf (
     end
   end
 
-  logic [3:0] fan_owner;
+  // Each output register loads under a clock gate of its own, because the kit has no flip-flop
+  // with an enable and a hold multiplexer for every bit would cost more than the gate.
+  logic go_clk;
+  logic areq_clk;
+  logic drain_clk;
+  logic fan_clk;
+  logic replay_clk;
 
-  always_ff @(posedge clk) begin
-    if (go_load) begin
-      b_rsp_hdr       <= '0;
-      b_rsp_hdr.op    <= OP_WB_GO;
-      b_rsp_hdr.addr  <= addr[go_pick_index];
-      b_rsp_hdr.txn   <= txn[go_pick_index];
-      b_rsp_hdr.agent <= agent[go_pick_index];
-      b_rsp_hdr.tag   <= slot[go_pick_index];
-    end
-    if (areq_load) begin
-      a_snp_hdr       <= '0;
-      a_snp_hdr.op    <= OP_WB_REQ;
-      a_snp_hdr.addr  <= addr[areq_pick_index];
-      a_snp_hdr.txn   <= WBBUF_TXN_BASE + 8'(areq_pick_index);
-      a_snp_hdr.agent <= agent[areq_pick_index];
-    end
-    if (drain_load) begin
-      drain_slot  <= slot[drain_pick_index];
-      drain_tag   <= atag[drain_pick_index];
-      drain_owner <= drain_pick_index;
-    end
-    if (fan_load) begin
-      fan_addr      <= addr[fan_pick_index];
-      fan_trk       <= {gen[fan_pick_index], WBBUF_TRK_BASE + 7'(fan_pick_index)};
-      fan_targets   <= pending[fan_pick_index];
-      fan_need_slot <= need_slot[fan_pick_index];
-      fan_owner     <= fan_pick_index;
-    end
-    if (replay_load) begin
-      replay_index <= replay_pick_index[2:0];
-      replay_op    <= lookup_needed[replay_pick_index] ? DOP_WB : DOP_UPD_WB;
-      replay_addr  <= addr[replay_pick_index];
-      replay_way   <= way[replay_pick_index[2:0]];
-      replay_agent <= agent[replay_pick_index];
-    end
+  cbr_clock_gate u_go_gate     (.clk(clk), .enable(go_load),     .test_enable(test_enable), .gclk(go_clk));
+  cbr_clock_gate u_areq_gate   (.clk(clk), .enable(areq_load),   .test_enable(test_enable), .gclk(areq_clk));
+  cbr_clock_gate u_drain_gate  (.clk(clk), .enable(drain_load),  .test_enable(test_enable), .gclk(drain_clk));
+  cbr_clock_gate u_fan_gate    (.clk(clk), .enable(fan_load),    .test_enable(test_enable), .gclk(fan_clk));
+  cbr_clock_gate u_replay_gate (.clk(clk), .enable(replay_load), .test_enable(test_enable), .gclk(replay_clk));
+
+  // WbGo toward B
+  logic [45:0] go_addr;
+  logic [7:0]  go_txn;
+  logic [3:0]  go_agent;
+  logic [5:0]  go_tag;
+
+  always_ff @(posedge go_clk) begin
+    go_addr  <= addr[4'(go_pick_index)];
+    go_txn   <= txn[go_pick_index];
+    go_agent <= agent[4'(go_pick_index)];
+    go_tag   <= slot[4'(go_pick_index)];
   end
 
-  // entries
+  always_comb begin
+    b_rsp_hdr       = '0;
+    b_rsp_hdr.op    = OP_WB_GO;
+    b_rsp_hdr.addr  = go_addr;
+    b_rsp_hdr.txn   = go_txn;
+    b_rsp_hdr.agent = go_agent;
+    b_rsp_hdr.tag   = go_tag;
+  end
+
+  // WbReq toward A
+  logic [45:0] areq_addr;
+  logic [3:0]  areq_entry;
+  logic [3:0]  areq_agent;
+
+  always_ff @(posedge areq_clk) begin
+    areq_addr  <= addr[areq_pick_index];
+    areq_entry <= areq_pick_index;
+    areq_agent <= agent[areq_pick_index];
+  end
+
+  always_comb begin
+    a_snp_hdr       = '0;
+    a_snp_hdr.op    = OP_WB_REQ;
+    a_snp_hdr.addr  = areq_addr;
+    a_snp_hdr.txn   = WBBUF_TXN_BASE + 8'(areq_entry);
+    a_snp_hdr.agent = areq_agent;
+  end
+
+  // drain
+  always_ff @(posedge drain_clk) begin
+    drain_slot  <= slot[drain_pick_index];
+    drain_tag   <= atag[drain_pick_index];
+    drain_owner <= drain_pick_index;
+  end
+
+  // eviction snoops
+  logic [3:0] fan_owner;
+  logic       fan_gen;
+
+  always_ff @(posedge fan_clk) begin
+    fan_addr      <= addr[fan_pick_index];
+    fan_gen       <= gen[fan_pick_index];
+    fan_targets   <= pending[fan_pick_index];
+    fan_need_slot <= need_slot[fan_pick_index];
+    fan_owner     <= fan_pick_index;
+  end
+
+  assign fan_trk = {fan_gen, WBBUF_TRK_BASE + 7'(fan_owner)};
+
+  // directory lookups and updates
+  logic replay_lookup;
+
+  always_ff @(posedge replay_clk) begin
+    replay_index  <= replay_pick_index;
+    replay_lookup <= lookup_needed[replay_pick_index];
+    replay_addr   <= addr[4'(replay_pick_index)];
+    replay_way    <= way[replay_pick_index];
+    replay_agent  <= agent[4'(replay_pick_index)];
+  end
+
+  assign replay_op = replay_lookup ? DOP_WB : DOP_UPD_WB;
+
+  // Fields written only when an entry is allocated, or when its snoops are accepted, load
+  // under a clock gate for each entry instead of a hold multiplexer on every bit.
+  logic [5:0] write_slot [W];
+
+  for (genvar k = 0; k < W; k++) begin : g_write
+    logic        entry_clk;
+    logic [45:0] entry_addr;
+    logic [7:0]  entry_txn;
+    logic [3:0]  entry_agent;
+    logic [2:0]  entry_bank;
+
+    cbr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc && (alloc_index == 3'(k))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr  <= alloc_hdr.addr;
+      entry_txn   <= alloc_hdr.txn;
+      entry_agent <= alloc_hdr.agent;
+      entry_bank  <= alloc_bank;
+    end
+
+    assign addr[k]  = entry_addr;
+    assign txn[k]   = entry_txn;
+    assign agent[k] = entry_agent;
+    assign bank[k]  = entry_bank;
+    assign slot[k]  = write_slot[k];
+  end
+
+  for (genvar k = W; k < K; k++) begin : g_evict
+    logic        entry_clk;
+    logic        accept_clk;
+    logic        entry_gen;
+    logic [45:0] entry_addr;
+    logic [3:0]  entry_agent;
+    logic        entry_need_slot;
+    logic [5:0]  entry_slot;
+    logic [15:0] entry_deadline;
+
+    cbr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || victim_write[k]),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst)
+        entry_gen <= 1'b0;
+      else
+        entry_gen <= !entry_gen;
+    end
+
+    // these load during a reset too, which is harmless because the entry is not live after it
+    always_ff @(posedge entry_clk) begin
+      entry_addr      <= victim[victim_second[k]].addr;
+      entry_agent     <= victim[victim_second[k]].owner;
+      entry_need_slot <= (victim[victim_second[k]].state == DIR_OWNED)
+                      && ((agent_onehot(victim[victim_second[k]].owner) & agent_mask) != '0);
+    end
+
+    cbr_clock_gate u_accept_gate (
+      .clk         (clk),
+      .enable      (allocated[k] && fan_valid && fan_accept && (fan_owner == 4'(k))),
+      .test_enable (test_enable),
+      .gclk        (accept_clk)
+    );
+
+    always_ff @(posedge accept_clk) begin
+      entry_slot     <= fan_slot;
+      entry_deadline <= now + timeout_limit;
+    end
+
+    assign gen[k]       = entry_gen;
+    assign addr[k]      = entry_addr;
+    assign agent[k]     = entry_agent;
+    assign need_slot[k] = entry_need_slot;
+    assign slot[k]      = entry_slot;
+    assign deadline[k]  = entry_deadline;
+  end
+
+  // entry state
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       allocated <= '0;
       live      <= '0;
-      gen       <= '0;
       timer_on  <= '0;
     end else begin
-      for (int k = 0; k < K; k++) begin
-        // writeback from B
-        if (alloc && (k < W) && (3'(k) == alloc_index)) begin
+      // writebacks from B
+      for (int k = 0; k < W; k++) begin
+        if (alloc && (3'(k) == alloc_index)) begin
           allocated[k]     <= 1'b1;
           live[k]          <= 1'b1;
-          gen[k]           <= !gen[k];
-          addr[k]          <= alloc_hdr.addr;
-          txn[k]           <= alloc_hdr.txn;
-          agent[k]         <= alloc_hdr.agent;
-          bank[k]          <= alloc_bank;
           way_valid[k]     <= 1'b0;
           lookup_needed[k] <= !alloc_issued;
           lookup_busy[k]   <= alloc_issued;
@@ -522,67 +670,13 @@ module cbr_wbbuf (
           filled[k]        <= 1'b0;
           drain_sent[k]    <= 1'b0;
           drained[k]       <= 1'b0;
-          fan_needed[k]    <= 1'b0;
-          need_slot[k]     <= 1'b0;
-          pending[k]       <= '0;
-          data[k]          <= 1'b0;
-          wb_hold[k]       <= 1'b0;
-          wb_seen[k]       <= 1'b0;
-          iwb[k]           <= 1'b0;
-          timed_out[k]     <= 1'b0;
-          timer_on[k]      <= 1'b0;
-        end
-
-        // eviction chosen by the directory
-        for (int v = 0; v < 2; v++) begin
-          if (victim_valid[v] && (4'(k) == victim_entry[v])) begin
-            allocated[k]     <= 1'b1;
-            live[k]          <= 1'b1;
-            gen[k]           <= !gen[k];
-            addr[k]          <= victim[v].addr;
-            txn[k]           <= '0;
-            agent[k]         <= victim[v].owner;
-            bank[k]          <= '0;
-            way_valid[k]     <= 1'b0;
-            lookup_needed[k] <= 1'b0;
-            lookup_busy[k]   <= 1'b0;
-            update_needed[k] <= 1'b0;
-            update_busy[k]   <= 1'b0;
-            slot_valid[k]    <= 1'b0;
-            go_sent[k]       <= 1'b0;
-              areq_sent[k]     <= 1'b0;
-            a_go[k]          <= 1'b0;
-            filled[k]        <= 1'b0;
-            drain_sent[k]    <= 1'b0;
-            drained[k]       <= 1'b0;
-            pending[k]       <= victim[v].presence & agent_mask;
-            fan_needed[k]    <= (victim[v].presence & agent_mask) != '0;
-            need_slot[k]     <= (victim[v].state == DIR_OWNED) && ((agent_onehot(victim[v].owner) & agent_mask) != '0);
-            data[k]          <= 1'b0;
-            wb_hold[k]       <= victim_hold[v];
-            wb_hold_index[k] <= victim_hold_index[v];
-            wb_seen[k]       <= victim_hold[v];
-            iwb[k]           <= 1'b0;
-            timed_out[k]     <= 1'b0;
-            timer_on[k]      <= 1'b0;
-          end
         end
 
         if (allocated[k]) begin
-          // a new writeback of a line in eviction
-          if (alloc && alloc_match[k]) begin
-            wb_hold[k]       <= 1'b1;
-            wb_hold_index[k] <= alloc_index;
-            wb_seen[k]       <= 1'b1;
-            iwb[k]           <= 1'b0;
-          end else if (hold_free[k]) begin
-            wb_hold[k] <= 1'b0;
-          end
-
-          // writeback progress
+          // progress
           if (slot_take && pick_slot[k]) begin
             slot_valid[k] <= 1'b1;
-            slot[k]       <= slot_id;
+            write_slot[k] <= slot_id;
           end
           if (go_load && pick_go[k])
             go_sent[k] <= 1'b1;
@@ -599,7 +693,7 @@ module cbr_wbbuf (
           if (done_valid && (done_owner == 4'(k))) begin
             drained[k]       <= 1'b1;
             slot_valid[k]    <= 1'b0;
-            update_needed[k] <= way_valid[k] && (k < W);
+            update_needed[k] <= way_valid[k];
           end
 
           // directory lookups and updates
@@ -612,16 +706,76 @@ module cbr_wbbuf (
             end
           end
           for (int p = 0; p < 2; p++) begin
-            if (lookup_valid[p] && (k < W) && (lookup_index[p] == 3'(k))) begin
+            if (lookup_valid[p] && (lookup_index[p] == 3'(k))) begin
               lookup_busy[k] <= 1'b0;
               way_valid[k]   <= lookup_way_valid[p];
               if (drained[k])
                 update_needed[k] <= lookup_way_valid[p];
             end
           end
-          if (update_done && (k < W) && (update_index == 3'(k))) begin
+          if (update_done && (update_index == 3'(k))) begin
             update_busy[k]   <= 1'b0;
             update_needed[k] <= 1'b0;
+          end
+
+          // leaving the chain, and the entry once its slot is back
+          if (release_now && pick_release[k]) begin
+            live[k] <= 1'b0;
+            if (!slot_valid[k])
+              allocated[k] <= 1'b0;
+          end
+          if (!live[k] && !slot_valid[k])
+            allocated[k] <= 1'b0;
+        end
+      end
+
+      // evictions chosen by the directory
+      for (int k = W; k < K; k++) begin
+        if (victim_write[k]) begin
+          allocated[k]     <= 1'b1;
+          live[k]          <= 1'b1;
+          slot_valid[k]    <= 1'b0;
+          areq_sent[k]     <= 1'b0;
+          a_go[k]          <= 1'b0;
+          filled[k]        <= 1'b0;
+          drain_sent[k]    <= 1'b0;
+          drained[k]       <= 1'b0;
+          pending[k]       <= victim[victim_second[k]].presence & agent_mask;
+          fan_needed[k]    <= (victim[victim_second[k]].presence & agent_mask) != '0;
+          data[k]          <= 1'b0;
+          wb_hold[k]       <= victim_hold[victim_second[k]];
+          wb_hold_index[k] <= victim_hold_index[victim_second[k]];
+          wb_seen[k]       <= victim_hold[victim_second[k]];
+          iwb[k]           <= 1'b0;
+          timed_out[k]     <= 1'b0;
+          timer_on[k]      <= 1'b0;
+        end
+
+        if (allocated[k]) begin
+          // a new writeback of a line in eviction
+          if (alloc && alloc_match[k]) begin
+            wb_hold[k]       <= 1'b1;
+            wb_hold_index[k] <= alloc_index;
+            wb_seen[k]       <= 1'b1;
+            iwb[k]           <= 1'b0;
+          end else if (hold_free[k]) begin
+            wb_hold[k] <= 1'b0;
+          end
+
+          // progress
+          if (areq_load && pick_areq[k])
+            areq_sent[k] <= 1'b1;
+          if (drain_load && pick_drain[k])
+            drain_sent[k] <= 1'b1;
+          if (go_valid && (go_hdr.txn[3:0] == 4'(k))) begin
+            a_go[k] <= 1'b1;
+            atag[k] <= go_hdr.tag;
+          end
+          if (fill_valid && slot_valid[k] && (fill_slot == slot[k]))
+            filled[k] <= 1'b1;
+          if (done_valid && (done_owner == 4'(k))) begin
+            drained[k]    <= 1'b1;
+            slot_valid[k] <= 1'b0;
           end
 
           // eviction snoops and answers
@@ -629,9 +783,7 @@ module cbr_wbbuf (
             fan_needed[k] <= 1'b0;
           if (fan_valid && fan_accept && (fan_owner == 4'(k))) begin
             slot_valid[k] <= fan_need_slot;
-            slot[k]       <= fan_slot;
             timer_on[k]   <= timeout_limit != '0;
-            deadline[k]   <= now + timeout_limit;
           end
           if (ack_ok && (ack_entry == 4'(k))) begin
             pending[k] <= pending[k] & ~ack_agent;
@@ -676,7 +828,7 @@ module cbr_wbbuf (
 
   // status
   always_comb begin
-    for (int k = 0; k < K; k++) begin
+    for (int k = W; k < K; k++) begin
       expire[k] = timer_on[k] && (now == deadline[k]);
     end
   end
