@@ -638,7 +638,29 @@ module cbr_wbbuf (
       entry_deadline <= now + timeout_limit;
     end
 
+    // answers and the allocation are the only writes of the pending agents
+    logic        pending_clk;
+    logic        answer;
+    logic [15:0] entry_pending;
+
+    assign answer = allocated[k] && ack_ok && (ack_entry == 4'(k));
+
+    cbr_clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (victim_write[k] || answer),
+      .test_enable (test_enable),
+      .gclk        (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      if (answer)
+        entry_pending <= entry_pending & ~ack_agent;
+      else
+        entry_pending <= victim[victim_second[k]].presence & agent_mask;
+    end
+
     assign gen[k]       = entry_gen;
+    assign pending[k]   = entry_pending;
     assign addr[k]      = entry_addr;
     assign agent[k]     = entry_agent;
     assign need_slot[k] = entry_need_slot;
@@ -740,7 +762,6 @@ module cbr_wbbuf (
           filled[k]        <= 1'b0;
           drain_sent[k]    <= 1'b0;
           drained[k]       <= 1'b0;
-          pending[k]       <= victim[victim_second[k]].presence & agent_mask;
           fan_needed[k]    <= (victim[victim_second[k]].presence & agent_mask) != '0;
           data[k]          <= 1'b0;
           wb_hold[k]       <= victim_hold[victim_second[k]];
@@ -786,7 +807,6 @@ module cbr_wbbuf (
             timer_on[k]   <= timeout_limit != '0;
           end
           if (ack_ok && (ack_entry == 4'(k))) begin
-            pending[k] <= pending[k] & ~ack_agent;
             if (ack_data && !timed_out[k])
               data[k] <= 1'b1;
             if (ack_data && timed_out[k])
