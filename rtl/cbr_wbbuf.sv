@@ -473,31 +473,21 @@ module cbr_wbbuf (
     end
   end
 
-  // Each output register loads under a clock gate of its own, because the kit has no flip-flop
-  // with an enable and a hold multiplexer for every bit would cost more than the gate.
-  logic go_clk;
-  logic areq_clk;
-  logic drain_clk;
-  logic fan_clk;
-  logic replay_clk;
-
-  cbr_clock_gate u_go_gate     (.clk(clk), .enable(go_load),     .test_enable(test_enable), .gclk(go_clk));
-  cbr_clock_gate u_areq_gate   (.clk(clk), .enable(areq_load),   .test_enable(test_enable), .gclk(areq_clk));
-  cbr_clock_gate u_drain_gate  (.clk(clk), .enable(drain_load),  .test_enable(test_enable), .gclk(drain_clk));
-  cbr_clock_gate u_fan_gate    (.clk(clk), .enable(fan_load),    .test_enable(test_enable), .gclk(fan_clk));
-  cbr_clock_gate u_replay_gate (.clk(clk), .enable(replay_load), .test_enable(test_enable), .gclk(replay_clk));
-
+  // The output registers stay on the free clock with an enable, because they launch paths into
+  // other units and the synthesis estimate counts a gate's delay against those paths.
   // WbGo toward B
   logic [45:0] go_addr;
   logic [7:0]  go_txn;
   logic [3:0]  go_agent;
   logic [5:0]  go_tag;
 
-  always_ff @(posedge go_clk) begin
-    go_addr  <= addr[4'(go_pick_index)];
-    go_txn   <= txn[go_pick_index];
-    go_agent <= agent[4'(go_pick_index)];
-    go_tag   <= slot[4'(go_pick_index)];
+  always_ff @(posedge clk) begin
+    if (go_load) begin
+      go_addr  <= addr[4'(go_pick_index)];
+      go_txn   <= txn[go_pick_index];
+      go_agent <= agent[4'(go_pick_index)];
+      go_tag   <= slot[4'(go_pick_index)];
+    end
   end
 
   always_comb begin
@@ -514,10 +504,12 @@ module cbr_wbbuf (
   logic [3:0]  areq_entry;
   logic [3:0]  areq_agent;
 
-  always_ff @(posedge areq_clk) begin
-    areq_addr  <= addr[areq_pick_index];
-    areq_entry <= areq_pick_index;
-    areq_agent <= agent[areq_pick_index];
+  always_ff @(posedge clk) begin
+    if (areq_load) begin
+      areq_addr  <= addr[areq_pick_index];
+      areq_entry <= areq_pick_index;
+      areq_agent <= agent[areq_pick_index];
+    end
   end
 
   always_comb begin
@@ -529,22 +521,26 @@ module cbr_wbbuf (
   end
 
   // drain
-  always_ff @(posedge drain_clk) begin
-    drain_slot  <= slot[drain_pick_index];
-    drain_tag   <= atag[drain_pick_index];
-    drain_owner <= drain_pick_index;
+  always_ff @(posedge clk) begin
+    if (drain_load) begin
+      drain_slot  <= slot[drain_pick_index];
+      drain_tag   <= atag[drain_pick_index];
+      drain_owner <= drain_pick_index;
+    end
   end
 
   // eviction snoops
   logic [3:0] fan_owner;
   logic       fan_gen;
 
-  always_ff @(posedge fan_clk) begin
-    fan_addr      <= addr[fan_pick_index];
-    fan_gen       <= gen[fan_pick_index];
-    fan_targets   <= pending[fan_pick_index];
-    fan_need_slot <= need_slot[fan_pick_index];
-    fan_owner     <= fan_pick_index;
+  always_ff @(posedge clk) begin
+    if (fan_load) begin
+      fan_addr      <= addr[fan_pick_index];
+      fan_gen       <= gen[fan_pick_index];
+      fan_targets   <= pending[fan_pick_index];
+      fan_need_slot <= need_slot[fan_pick_index];
+      fan_owner     <= fan_pick_index;
+    end
   end
 
   assign fan_trk = {fan_gen, WBBUF_TRK_BASE + 7'(fan_owner)};
@@ -552,12 +548,14 @@ module cbr_wbbuf (
   // directory lookups and updates
   logic replay_lookup;
 
-  always_ff @(posedge replay_clk) begin
-    replay_index  <= replay_pick_index;
-    replay_lookup <= lookup_needed[replay_pick_index];
-    replay_addr   <= addr[4'(replay_pick_index)];
-    replay_way    <= way[replay_pick_index];
-    replay_agent  <= agent[4'(replay_pick_index)];
+  always_ff @(posedge clk) begin
+    if (replay_load) begin
+      replay_index  <= replay_pick_index;
+      replay_lookup <= lookup_needed[replay_pick_index];
+      replay_addr   <= addr[4'(replay_pick_index)];
+      replay_way    <= way[replay_pick_index];
+      replay_agent  <= agent[4'(replay_pick_index)];
+    end
   end
 
   assign replay_op = replay_lookup ? DOP_WB : DOP_UPD_WB;
