@@ -53,7 +53,7 @@ are recorded in runs/ and entered in the last column.
      - see runs
    * - ``cbr_wbbuf``
      - 16 entries, 8 for B's writebacks and 8 for directory evictions, matched
-       like tracker entries
+       like tracker entries, with clock gates for the fields of each entry
      - 4,000
      - see runs
    * - ``cbr_fanout``
@@ -274,8 +274,8 @@ A request that misses takes the first way in order 0 to 3 that holds I and
 that no live entry names. Without one, it evicts a valid way that no live
 entry names and that is not poisoned, chosen by a round-robin pointer for
 each bank that moves past the evicted way after each eviction. The interface
-leaves the choice of victim free, so the pointer is a policy. Every tracker and ``cbr_wbbuf`` entry records its bank, set and
-way for this purpose. When no way is eligible the request enters the
+leaves the choice of victim free, so the pointer is a policy. Every tracker entry and every writeback entry of ``cbr_wbbuf`` records its
+bank, set and way for this purpose. When no way is eligible the request enters the
 bank again later. The victim's word is written I and the victim becomes a ``cbr_wbbuf``
 entry in the same cycle, so it is matched from then on. A completion write
 checks that the way still holds its tag, except for the write that installs
@@ -337,6 +337,107 @@ every missing answer, and the data that any of them announces, has arrived,
 or until a core reset. Late data is written into that slot and dropped, so it
 can never land in a slot that holds another line. A held entry takes part in
 no address match, because its reply to A has already been sent.
+
+Writeback buffer
+----------------
+
+``cbr_wbbuf`` has 16 entries. Entries 0 to 7 hold B's writebacks and entries
+8 to 15 hold the victims that the directory evicts on lanes B and R. Every
+entry keeps the full line address and is compared with the addresses on
+lanes A, B and R in the match cycle, as a tracker entry is. A field that only
+one kind of entry uses is kept for that kind alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 18 46
+
+   * - field
+     - bits
+     - entries
+     - written
+   * - line address, agent
+     - 50
+     - all
+     - at allocation
+   * - ``txn``, bank
+     - 11
+     - writebacks
+     - at allocation
+   * - generation, slot needed
+     - 2
+     - evictions
+     - at allocation
+   * - B-to-A slot
+     - 6
+     - all
+     - when a writeback takes a slot, or when an eviction's snoops are
+       accepted by the fan-out
+   * - deadline
+     - 16
+     - evictions
+     - when the snoops are accepted
+   * - pending agents
+     - 16
+     - evictions
+     - at allocation and by each answer
+   * - A's tag
+     - 6
+     - all
+     - by A's WbGo
+   * - way
+     - 2
+     - writebacks
+     - by the directory lookup
+   * - hold index
+     - 3
+     - evictions
+     - at allocation and by a new writeback of the line
+
+The kit has no flip-flop with an enable, so a field that loads on one kind of
+event is clocked through a gate that the event opens, instead of holding its
+value through a multiplexer on every bit. Each writeback entry has one such
+gate, for the fields written at allocation. Each eviction entry has three,
+for the fields written at allocation, at the acceptance of its snoops and by
+the answers. The status bits of every entry stay on the unit clock, which is
+gated while the buffer is empty. The output registers use enables on the free
+clock, because they start paths into the tracker, the fan-out, the transmit
+ports and the drain order, and a gate would delay the launch of those paths.
+
+A writeback is allocated in the cycle in which lane B carries its header, so
+its comparison with the live evictions is taken from the lane B comparators.
+The tracker must therefore present the allocated address on lane B whenever
+it asserts ``alloc``, and an assertion in ``cbr_wbbuf`` checks this.
+
+Size
+~~~~
+
+The comparators and the flip-flops set a floor under the size of the unit.
+An equality of two 46-bit addresses takes about 56 cells (one AO32 for each
+bit and about 10 for the reduction). Every flip-flop needs an inverter beside
+it, because the kit's flip-flop has only an inverted output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 24 20
+
+   * - part
+     - arithmetic
+     - cells
+   * - comparisons on the three lanes
+     - 3 x 16 x 56
+     - 2,688
+   * - comparisons of the two victims with the 8 writebacks and the new one
+     - 2 x 9 x 56
+     - 1,008
+   * - flip-flops of the entries and the output registers, with inverters
+     - 1,921 x 2
+     - 3,842
+   * - total before the read multiplexers and the control
+     -
+     - 7,538
+
+The estimate of 4,000 cells in the unit table can therefore not be met
+without fewer lanes, entries or address bits.
 
 Ordering
 --------
@@ -481,7 +582,9 @@ group and to the central units, and no clock wire lies inside the notch.
 ``clk_csr`` has a small tree of its own for the register front end.
 
 Clock gates are coarse, one for each queue, bank pipeline or group of
-tracker entries, and all stand at one depth of the tree. Each ungated leaf
+tracker entries. ``cbr_wbbuf`` is the exception, with one gate for each
+writeback entry and three for each eviction entry (see Writeback buffer).
+All gates stand at one depth of the tree. Each ungated leaf
 cluster is driven at that depth by a BUFx2 whose delay matches the clock
 gate's, so gated and free branches have nearly the same delay at every
 corner. The leaf buffers are SLVT, which brought a tree of 390 ps with LVT
