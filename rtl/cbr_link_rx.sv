@@ -24,6 +24,44 @@ module cbr_link_rx #(
 
   localparam int DEPTH [3] = '{REQ_DEPTH, SNP_DEPTH, RSP_DEPTH};
 
+  // A port without a REQ queue faces A's home, whose snoops name no agent and whose replies
+  // carry neither agent nor trk. B's WbReq carries no tag and B's replies no txn. A queue
+  // keeps only what its messages carry, and drops the address of a reply and the flags.
+  localparam bit HOME_PORT = REQ_DEPTH == 0;
+
+  function automatic cbr_pkg::hdr_t kept_fields(int vc);
+    cbr_pkg::hdr_t keep;
+    keep       = '0;
+    keep.op    = '1;
+    keep.tag   = (vc == cbr_pkg::VC_SNP && !HOME_PORT) ? '0 : '1;
+    keep.agent = HOME_PORT ? '0 : '1;
+    keep.trk   = (vc == cbr_pkg::VC_RSP && !HOME_PORT) ? '1 : '0;
+    keep.txn   = (vc == cbr_pkg::VC_RSP && !HOME_PORT) ? '0 : '1;
+    keep.addr  = (vc == cbr_pkg::VC_RSP) ? '0 : '1;
+    return keep;
+  endfunction
+
+  function automatic int packed_position(cbr_pkg::hdr_t keep, int position);
+    int count;
+    count = 0;
+    for (int b = 0; b < position; b++)
+      count += int'(keep[b]);
+    return count;
+  endfunction
+
+  // fields that any queue of this port keeps
+  function automatic cbr_pkg::hdr_t port_fields();
+    cbr_pkg::hdr_t keep;
+    keep = '0;
+    for (int vc = 0; vc < 3; vc++)
+      if (DEPTH[vc] != 0)
+        keep = keep | kept_fields(vc);
+    return keep;
+  endfunction
+
+  localparam cbr_pkg::hdr_t PORT_KEEP  = port_fields();
+  localparam int            HEAD_WIDTH = $countones(PORT_KEEP);
+
   // receive register at the pins
   logic         in_valid;
   logic [263:0] in_flit;
@@ -40,43 +78,51 @@ module cbr_link_rx #(
     end
   end
 
+  function automatic cbr_pkg::hdr_t flit_header(logic [263:0] flit);
+    cbr_pkg::hdr_t hdr;
+    hdr.op      = flit[261:256];
+    hdr.poison  = flit[81];
+    hdr.timeout = flit[80];
+    hdr.tag     = flit[77:72];
+    hdr.agent   = flit[67:64];
+    hdr.trk     = flit[63:56];
+    hdr.txn     = flit[55:48];
+    hdr.addr    = flit[45:0];
+    return hdr;
+  endfunction
+
   // The header fields are captured twice: in_flit feeds the queues and the line buffer, and
   // in_head only the consumers through the bypass, so that their logic sees a lightly loaded flop.
   // The bank hash folds are taken from the pins, ahead of the register.
-  logic [79:0]  in_head;
-  logic [5:0]   in_folds;
+  cbr_pkg::hdr_t         pin_hdr;
+  logic [HEAD_WIDTH-1:0] pin_fields;
+  logic [HEAD_WIDTH-1:0] in_head;
+  logic [1:0]            in_head_vc;
+  logic [5:0]            in_folds;
+
+  assign pin_hdr = flit_header(rx_flit);
 
   always_ff @(posedge clk) begin
-    in_flit  <= rx_flit;
-    in_head  <= {rx_flit[263:256], rx_flit[77:72], rx_flit[67:64], rx_flit[63:48], rx_flit[45:0]};
-    in_folds <= cbr_pkg::tag_folds(rx_flit[45:11]);
+    in_flit    <= rx_flit;
+    in_head    <= pin_fields;
+    in_head_vc <= rx_flit[263:262];
+    in_folds   <= cbr_pkg::tag_folds(cbr_pkg::line_tag(pin_hdr.addr));
   end
 
   logic [1:0]    in_vc;
   cbr_pkg::hdr_t in_hdr;
   cbr_pkg::hdr_t bypass_hdr;
 
-  assign in_vc = in_flit[263:262];
+  assign in_vc  = in_flit[263:262];
+  assign in_hdr = flit_header(in_flit);
 
-  always_comb begin
-    in_hdr.op      = in_flit[261:256];
-    in_hdr.poison  = in_flit[81];
-    in_hdr.timeout = in_flit[80];
-    in_hdr.tag     = in_flit[77:72];
-    in_hdr.agent   = in_flit[67:64];
-    in_hdr.trk     = in_flit[63:56];
-    in_hdr.txn     = in_flit[55:48];
-    in_hdr.addr    = in_flit[45:0];
-  end
-
-  always_comb begin
-    bypass_hdr         = '0;
-    bypass_hdr.op      = in_head[77:72];
-    bypass_hdr.tag     = in_head[71:66];
-    bypass_hdr.agent   = in_head[65:62];
-    bypass_hdr.trk     = in_head[61:54];
-    bypass_hdr.txn     = in_head[53:46];
-    bypass_hdr.addr    = in_head[45:0];
+  for (genvar b = 0; b < $bits(cbr_pkg::hdr_t); b++) begin : g_head_bit
+    if (PORT_KEEP[b]) begin : g_kept
+      assign pin_fields[packed_position(PORT_KEEP, b)] = pin_hdr[b];
+      assign bypass_hdr[b]                             = in_head[packed_position(PORT_KEEP, b)];
+    end else begin : g_dropped
+      assign bypass_hdr[b] = 1'b0;
+    end
   end
 
   // data flits leave at once
@@ -106,9 +152,10 @@ module cbr_link_rx #(
   assign rx_credit[3] = dat_credit_out;
 
   // header queues
-  // A queue keeps only the fields its consumers read (replies carry no address, requests and
-  // snoops no tracker index), and its head sits in a register of its own, so the consumer
-  // sees either that register or the receive register and never the storage read mux.
+  // The head of a queue sits in a register of its own, so the consumer sees either that
+  // register or the receive register and never the storage read mux. The storage holds the
+  // entries behind the head, one fewer than the credits, and carries no bank hash folds,
+  // which are worked out again as an entry moves up to the head.
   for (genvar v = 0; v < 3; v++) begin : g_queue
     if (DEPTH[v] == 0) begin : g_none
       assign q_valid[v]   = 1'b0;
@@ -116,79 +163,86 @@ module cbr_link_rx #(
       assign q_folds[v]   = '0;
       assign rx_credit[v] = 1'b0;
     end else begin : g_fifo
-      localparam bit REPLY       = v == 2;
-      localparam int WIDTH       = REPLY ? 32 : 76;
-      localparam int INDEX_WIDTH = (DEPTH[v] > 1) ? $clog2(DEPTH[v]) : 1;
-      localparam int COUNT_WIDTH = $clog2(DEPTH[v] + 1);
+      localparam bit            REPLY       = v == cbr_pkg::VC_RSP;
+      localparam cbr_pkg::hdr_t KEEP        = kept_fields(v);
+      localparam int            WIDTH       = $countones(KEEP);
+      localparam int            SLOTS       = DEPTH[v] - 1;
+      localparam int            INDEX_WIDTH = (SLOTS > 1) ? $clog2(SLOTS) : 1;
+      localparam int            COUNT_WIDTH = $clog2(DEPTH[v] + 1);
 
-      logic [WIDTH-1:0]       entry [DEPTH[v]];
+      logic [WIDTH-1:0]       entry [SLOTS];
       logic [WIDTH-1:0]       in_fields;
+      logic [WIDTH-1:0]       next_fields;
       logic [WIDTH-1:0]       head;
       logic [WIDTH-1:0]       head_next;
-      logic                   stored;
       cbr_pkg::hdr_t          head_hdr;
-      logic [5:0]             head_folds;
+      cbr_pkg::hdr_t          next_hdr;
+      logic                   stored;
       logic [INDEX_WIDTH-1:0] write_index;
       logic [INDEX_WIDTH-1:0] read_index;
-      logic [INDEX_WIDTH-1:0] read_next;
       logic [COUNT_WIDTH-1:0] count;
+      logic [COUNT_WIDTH-1:0] count_next;
       logic [COUNT_WIDTH-1:0] owed;
       logic                   push;
       logic                   pop;
+      logic                   store;
+      logic                   advance;
+      logic                   take_next;
+      logic                   take_in;
       logic                   credit;
       logic                   credit_out;
 
       // field packing
-      if (REPLY) begin : g_reply
-        assign in_fields = {in_hdr.op, in_hdr.tag, in_hdr.agent, in_hdr.trk, in_hdr.txn};
-
-        always_comb begin
-          head_hdr       = '0;
-          head_hdr.op    = head[31:26];
-          head_hdr.tag   = head[25:20];
-          head_hdr.agent = head[19:16];
-          head_hdr.trk   = head[15:8];
-          head_hdr.txn   = head[7:0];
-        end
-
-        assign head_folds = '0;
-      end else begin : g_request
-        assign in_fields = {in_folds, in_hdr.op, in_hdr.tag, in_hdr.agent, in_hdr.txn, in_hdr.addr};
-        assign head_folds = head[75:70];
-
-        always_comb begin
-          head_hdr       = '0;
-          head_hdr.op    = head[69:64];
-          head_hdr.tag   = head[63:58];
-          head_hdr.agent = head[57:54];
-          head_hdr.txn   = head[53:46];
-          head_hdr.addr  = head[45:0];
+      for (genvar b = 0; b < $bits(cbr_pkg::hdr_t); b++) begin : g_bit
+        if (KEEP[b]) begin : g_kept
+          assign in_fields[packed_position(KEEP, b)] = in_hdr[b];
+          assign head_hdr[b]                         = head[packed_position(KEEP, b)];
+          assign next_hdr[b]                         = next_fields[packed_position(KEEP, b)];
+        end else begin : g_dropped
+          assign head_hdr[b] = 1'b0;
+          assign next_hdr[b] = 1'b0;
         end
       end
 
-      // Every arrival is written, even one that is popped through the bypass
-      // in its first cycle, so that the pop never gates the entry enables.
+      // An arrival goes to the head register when the queue is empty and to the storage
+      // otherwise. When the head leaves in the same cycle the arrival is written to both
+      // and the storage skips it, so the write enables never wait for the pop.
       assign push       = in_valid && (in_vc == 2'(v));
-      assign q_valid[v] = stored || (head_valid && (in_head[79:78] == 2'(v)));
-      assign q_hdr[v]   = stored ? head_hdr : bypass_hdr;
-      assign q_folds[v] = stored ? head_folds : in_folds;
+      assign q_valid[v] = stored || (head_valid && (in_head_vc == 2'(v)));
+      assign q_hdr[v]   = stored ? head_hdr : (bypass_hdr & KEEP);
       assign pop        = q_pop[v] && q_valid[v];
+      assign store      = push && stored;
+      assign advance    = take_next || (pop && store);
+      assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
       assign credit     = (owed != '0) && !credit_hold[v];
-      assign read_next  = (read_index == INDEX_WIDTH'(DEPTH[v] - 1)) ? '0 : read_index + 1'b1;
 
-      // next head: the following entry, or the arrival when it becomes the only one
-      always_comb begin
-        head_next = head;
-        if (pop && (count > COUNT_WIDTH'(1)))
-          head_next = entry[read_next];
-        else if (push && ((count == '0) || pop))
-          head_next = in_fields;
-      end
+      assign next_fields = entry[read_index];
+
+      assign take_next = pop && (count > COUNT_WIDTH'(1));
+      assign take_in   = push && ((count == '0) || pop);
+      assign head_next = take_next ? next_fields : (take_in ? in_fields : head);
 
       always_ff @(posedge clk) begin
-        if (push)
+        if (store)
           entry[write_index] <= in_fields;
         head <= head_next;
+      end
+
+      if (REPLY) begin : g_reply
+        assign q_folds[v] = '0;
+      end else begin : g_request
+        logic [5:0] head_folds;
+        logic [5:0] head_folds_next;
+        logic [5:0] next_folds;
+
+        assign next_folds = cbr_pkg::tag_folds(cbr_pkg::line_tag(next_hdr.addr));
+        assign q_folds[v] = stored ? head_folds : in_folds;
+
+        assign head_folds_next = take_next ? next_folds : (take_in ? in_folds : head_folds);
+
+        always_ff @(posedge clk) begin
+          head_folds <= head_folds_next;
+        end
       end
 
       always_ff @(posedge clk) begin
@@ -200,12 +254,12 @@ module cbr_link_rx #(
           owed        <= COUNT_WIDTH'(DEPTH[v]);
           credit_out  <= 1'b0;
         end else begin
-          if (push)
-            write_index <= (write_index == INDEX_WIDTH'(DEPTH[v] - 1)) ? '0 : write_index + 1'b1;
-          if (pop)
-            read_index <= read_next;
-          count      <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
-          stored     <= (count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop)) != '0;
+          if (store)
+            write_index <= (write_index == INDEX_WIDTH'(SLOTS - 1)) ? '0 : write_index + 1'b1;
+          if (advance)
+            read_index <= (read_index == INDEX_WIDTH'(SLOTS - 1)) ? '0 : read_index + 1'b1;
+          count      <= count_next;
+          stored     <= count_next != '0;
           owed       <= owed + COUNT_WIDTH'(pop) - COUNT_WIDTH'(credit);
           credit_out <= credit;
         end
