@@ -89,46 +89,32 @@ module cbr_line_buf (
     end
   end
 
-  // read pipeline
-  // The head flit is the oldest one not yet in the output register. A read
-  // is issued one flit ahead of it while the previous read is in the macro.
-  // When the output register cannot take the macro data, both reads are
-  // dropped and the head is read again, so no second data register is needed.
-  logic       head_half;
-  logic       macro_valid;
-  logic       output_free;
-  logic       capture;
-  logic       replay;
-  logic       issue_half;
-  logic [1:0] issue_entry;
-  logic [1:0] issue_offset;
-  logic       issue_ready;
-  logic       issue_valid;
-  logic [5:0] issue_slot;
-  logic [6:0] read_row;
+  // read side
+  // The read register of the macros is the output register. While the transmit side holds
+  // a flit back, its row is read again, so the data never rests on what the macros keep
+  // between reads. The line at the queue head stays there until its second flit has been
+  // taken, and the next line is read one entry behind it.
   logic       output_half;
-  logic [5:0] output_slot;
+  logic       output_free;
+  logic       issue_offset;
+  logic [1:0] issue_entry;
+  logic       issue_half;
+  logic [5:0] issue_slot;
+  logic       issue_ready;
+  logic [6:0] read_row;
+  logic       read_enable;
   logic       drain_free;
 
   assign output_free  = !d_valid || d_ready;
-  assign capture      = macro_valid && output_free;
-  assign replay       = macro_valid && !output_free;
-  assign issue_half   = macro_valid ? !head_half : head_half;
-  assign issue_offset = (macro_valid && head_half) ? 2'd1 : 2'd0;
-  assign issue_entry  = queue_head + issue_offset;
+  assign issue_offset = d_valid && output_half;
+  assign issue_entry  = queue_head + 2'(issue_offset);
+  assign issue_half   = d_valid && !output_half;
   assign issue_slot   = queue_slot[issue_entry];
   assign issue_ready  = (queue_count > 3'(issue_offset)) && line_full[issue_slot];
-  assign issue_valid  = issue_ready && !replay;
-  assign read_row     = {issue_slot, issue_half};
-  assign queue_pop    = capture && head_half;
-  assign drain_free   = d_valid && d_ready && output_half;
-
-  // The macros read whenever a line waits, since the exact read decision comes too late
-  // for their enable pin. A read that is not issued is never captured.
-  logic         read_enable;
-  logic [255:0] read_data;
-
-  assign read_enable = queue_count != '0;
+  assign read_row     = output_free ? {issue_slot, issue_half} : {queue_slot[queue_head], output_half};
+  assign read_enable  = queue_count != '0;
+  assign queue_pop    = d_valid && d_ready && output_half;
+  assign drain_free   = queue_pop;
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     cbr_rf_128x64 u_rf (
@@ -138,39 +124,29 @@ module cbr_line_buf (
       .wdata (wr_data[64*m +: 64]),
       .re    (read_enable),
       .raddr (read_row),
-      .rdata (read_data[64*m +: 64])
+      .rdata (d_data[64*m +: 64])
     );
   end
+
+  assign d_tag = queue_tag[queue_head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head  <= '0;
       queue_tail  <= '0;
       queue_count <= '0;
-      head_half   <= 1'b0;
-      macro_valid <= 1'b0;
       d_valid     <= 1'b0;
+      output_half <= 1'b0;
     end else begin
       if (queue_push)
         queue_tail <= queue_tail + 1'b1;
       if (queue_pop)
         queue_head <= queue_head + 1'b1;
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-      if (capture)
-        head_half <= !head_half;
-      macro_valid <= issue_valid;
-      if (output_free)
-        d_valid <= capture;
-    end
-  end
-
-  // output register beside the macros
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      d_data      <= read_data;
-      d_tag       <= queue_tag[queue_head];
-      output_half <= head_half;
-      output_slot <= queue_slot[queue_head];
+      if (output_free) begin
+        d_valid     <= issue_ready;
+        output_half <= issue_half;
+      end
     end
   end
 
@@ -187,7 +163,7 @@ module cbr_line_buf (
     if (free1_valid)
       release_map[free1_slot] = 1'b1;
     if (drain_free)
-      release_map[output_slot] = 1'b1;
+      release_map[queue_slot[queue_head]] = 1'b1;
     if (discard_now)
       release_map[discard_slot] = 1'b1;
     if (write_free)
