@@ -24,20 +24,21 @@ module cbr_drain_order (
 );
 
   // The line buffer sends lines in the order queued, two flits each, so every
-  // second flit accepted ends the oldest line.
-  localparam int DEPTH = 8;
+  // second flit accepted ends the oldest line. It keeps a line in its own queue of four
+  // until that flit, so no more than four are ever open here.
+  localparam int DEPTH = 4;
 
   logic [7:0] owner [DEPTH];
-  logic [2:0] write_index;
-  logic [2:0] read_index;
-  logic [3:0] count;
+  logic [1:0] write_index;
+  logic [1:0] read_index;
+  logic [2:0] count;
   logic       second_half;
   logic       port;
   logic       push;
   logic       pop;
 
   assign port          = !request_valid[0];
-  assign drain_valid   = (request_valid != '0) && (count != 4'(DEPTH));
+  assign drain_valid   = (request_valid != '0) && (count != 3'(DEPTH));
   assign drain_slot    = request_slot[port];
   assign drain_tag     = request_tag[port];
   assign push          = drain_valid && drain_ready;
@@ -61,12 +62,12 @@ module cbr_drain_order (
       second_half <= 1'b0;
     end else begin
       if (push)
-        write_index <= write_index + 3'd1;
+        write_index <= write_index + 2'd1;
       if (pop)
-        read_index <= read_index + 3'd1;
+        read_index <= read_index + 2'd1;
       if (flit_sent)
         second_half <= !second_half;
-      count <= count + 4'(push) - 4'(pop);
+      count <= count + 3'(push) - 3'(pop);
     end
   end
 
