@@ -114,15 +114,26 @@ module cbr_fanout (
       current_valid <= left_after != '0;
   end
 
+  // The remaining targets are read only while a job is current, so they load every cycle.
   always_ff @(posedge unit_clk) begin
-    if (current_valid || start)
-      current_remaining <= left_after;
-    if (start) begin
-      current_invalidate <= start_invalidate;
-      current_addr       <= start_addr;
-      current_trk        <= start_trk;
-      current_tag        <= start_tag;
-    end
+    current_remaining <= left_after;
+  end
+
+  // job fields, clocked only when a job starts
+  logic job_clk;
+
+  cbr_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_enable),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    current_invalidate <= start_invalidate;
+    current_addr       <= start_addr;
+    current_trk        <= start_trk;
+    current_tag        <= start_tag;
   end
 
 endmodule
