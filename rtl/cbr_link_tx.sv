@@ -113,8 +113,14 @@ module cbr_link_tx (
       tx_valid <= grant != '0;
   end
 
+  // The flit register holds the complement of the flit. The kit's flip-flops have only
+  // an inverting output, which then drives the pins without an inverter on every bit.
+  logic [263:0] tx_flit_n;
+
   always_ff @(posedge clk) begin
-    tx_flit <= next_flit;
+    tx_flit_n <= ~next_flit;
   end
+
+  assign tx_flit = ~tx_flit_n;
 
 endmodule
