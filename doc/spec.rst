@@ -33,8 +33,8 @@ are recorded in runs/ and entered in the last column.
      - measured cells
    * - ``cbr_link_rx`` (A and B)
      - receive register at the pins, a header queue for each of REQ, SNP and
-       RSP with decoded fields, DAT passed straight to a line buffer, credit
-       return
+       RSP with the fields that its messages carry, DAT passed straight to a
+       line buffer, credit return
      - 2 x 5,000
      - see runs
    * - ``cbr_link_tx`` (A and B)
@@ -62,7 +62,8 @@ are recorded in runs/ and entered in the last column.
      - 1,500
      - see runs
    * - ``cbr_line_buf`` (A to B, B to A)
-     - four 128x64 macros, 64 line slots, free map, drain to the transmit side
+     - four 128x64 macros, 64 line slots, free map, a drain queue of four
+       lines read straight into the transmit side
      - 2 x 1,200
      - see runs
    * - ``cbr_csr``
@@ -122,6 +123,40 @@ matched at E1.
        first snoop into the port B transmit register.
 
 A pair of arrivals for one line in the same cycle is ordered A first.
+
+Receive queues
+~~~~~~~~~~~~~~
+
+Each header queue holds as many headers as it returns credits, its head in a
+register and the others in storage behind it, so the match logic sees either
+that register or the receive register. A queue keeps only the fields that its
+messages carry. The bank hash folds of a REQ or SNP header are computed from
+the pins for the receive register and again from the address as a stored
+header moves to the head. Fields that a queue does not keep are 0 at its
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - queue
+     - headers held
+     - fields kept
+   * - A SNP
+     - 8
+     - ``op``, ``tag``, ``txn``, ``addr``
+   * - A RSP
+     - 8
+     - ``op``, ``tag``, ``txn``
+   * - B REQ
+     - 8
+     - ``op``, ``tag``, ``agent``, ``txn``, ``addr``
+   * - B SNP
+     - 4
+     - ``op``, ``agent``, ``txn``, ``addr``
+   * - B RSP
+     - 16
+     - ``op``, ``tag``, ``agent``, ``trk``
 
 Snoop that finds no copy
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,9 +342,18 @@ Each direction has a line buffer of 64 slots in four fakeregfile_128x64
 macros, each macro holding 64 of the 256 bits of a row. A slot is two rows,
 and row {slot, half} holds the low half of a line at half 0. Both clocks of
 every macro are on ``clk``. A DAT flit is written from the receive register
-into the row that its tag and the slot's half bit select. A drain reads the
-two rows, registers them, and sends two flits through the transmit side.
-Free slots are kept in a map.
+into the row that its tag and the slot's half bit select. Free slots are kept
+in a map.
+
+Drains wait in a queue of four lines, in the order in which they were
+requested. The read register of the macros is the output toward the transmit
+side. The first row of the line at the queue head is read once the line is
+full and the output holds no flit, and each further row as the transmit side takes
+the flit before it, so the two flits of a line can leave in consecutive
+cycles. A flit that the transmit side holds back is read again from its row
+in every cycle until it is taken, and the line leaves the queue with its
+second flit. A flit read at one edge can enter the transmit register at the
+next.
 
 .. list-table::
    :header-rows: 1
@@ -480,8 +524,9 @@ central band. An H-tree in the central band drives one branch to each bank
 group and to the central units, and no clock wire lies inside the notch.
 ``clk_csr`` has a small tree of its own for the register front end.
 
-Clock gates are coarse, one for each queue, bank pipeline or group of
-tracker entries, and all stand at one depth of the tree. Each ungated leaf
+Clock gates are coarse, one for each queue, bank pipeline, group of
+tracker entries or group of registers that load together, and all stand at
+one depth of the tree. Each ungated leaf
 cluster is driven at that depth by a BUFx2 whose delay matches the clock
 gate's, so gated and free branches have nearly the same delay at every
 corner. The leaf buffers are SLVT, which brought a tree of 390 ps with LVT
@@ -551,7 +596,8 @@ SS), so the offset is about 44 ps there, and the paths absorb it at SS.
      - 800 - 44 - 24 (uncertainty) - 50 (setup) - 73 (clock to output
        into 2.9 fF)
      - 609
-   * - macro output to read-data register
+   * - macro output to read-data register (the transmit register for the
+       line buffers)
      - 800 + 44 - 218 - 24 (uncertainty) - 24 (setup)
      - 578
 
