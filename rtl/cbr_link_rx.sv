@@ -178,6 +178,7 @@ module cbr_link_rx #(
       cbr_pkg::hdr_t          head_hdr;
       cbr_pkg::hdr_t          next_hdr;
       logic                   stored;
+      logic                   shown;
       logic [INDEX_WIDTH-1:0] write_index;
       logic [INDEX_WIDTH-1:0] read_index;
       logic [COUNT_WIDTH-1:0] count;
@@ -208,8 +209,8 @@ module cbr_link_rx #(
       // otherwise. When the head leaves in the same cycle the arrival is written to both
       // and the storage skips it, so the write enables never wait for the pop.
       assign push       = in_valid && (in_vc == 2'(v));
-      assign q_valid[v] = stored || (head_valid && (in_head_vc == 2'(v)));
-      assign q_hdr[v]   = stored ? head_hdr : (bypass_hdr & KEEP);
+      assign q_valid[v] = shown || (head_valid && (in_head_vc == 2'(v)));
+      assign q_hdr[v]   = shown ? head_hdr : (bypass_hdr & KEEP);
       assign pop        = q_pop[v] && q_valid[v];
       assign store      = push && stored;
       assign advance    = take_next || (pop && store);
@@ -236,7 +237,7 @@ module cbr_link_rx #(
         logic [5:0] next_folds;
 
         assign next_folds = cbr_pkg::tag_folds(cbr_pkg::line_tag(next_hdr.addr));
-        assign q_folds[v] = stored ? head_folds : in_folds;
+        assign q_folds[v] = shown ? head_folds : in_folds;
 
         assign head_folds_next = take_next ? next_folds : (take_in ? in_folds : head_folds);
 
@@ -245,12 +246,14 @@ module cbr_link_rx #(
         end
       end
 
+      // shown is a copy of stored that selects the outputs alone, to keep that select fast
       always_ff @(posedge clk) begin
         if (rst) begin
           write_index <= '0;
           read_index  <= '0;
           count       <= '0;
           stored      <= 1'b0;
+          shown       <= 1'b0;
           owed        <= COUNT_WIDTH'(DEPTH[v]);
           credit_out  <= 1'b0;
         end else begin
@@ -260,6 +263,7 @@ module cbr_link_rx #(
             read_index <= (read_index == INDEX_WIDTH'(SLOTS - 1)) ? '0 : read_index + 1'b1;
           count      <= count_next;
           stored     <= count_next != '0;
+          shown      <= count_next != '0;
           owed       <= owed + COUNT_WIDTH'(pop) - COUNT_WIDTH'(credit);
           credit_out <= credit;
         end
