@@ -83,12 +83,12 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/final.gds $(BUILD)/stamps/eco.sha256
 # the final layout, at the slow corner, in each mode.
 MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_DIR) SYNTH_NETLIST=$(SYNTH_DIR)/cbr_slice.v
 
-clock-report: $(FLOW_DIR)/final.gds scripts/clock_report.tcl
-	for corner in slow fast; do \
-	    $(MEASURE_ENV) MEASURE_DEF=$(FLOW_DIR)/final.def MEASURE_CORNER=$$corner MEASURE_REPORT=$(FLOW_DIR)/clock_report_$$corner.txt \
-	        $(OPENROAD) -exit -no_splash scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_DIR)/clock_report_$$corner.log; exit 1; }; \
-	done
+clock-report: $(FLOW_DIR)/clock_report_slow.txt $(FLOW_DIR)/clock_report_fast.txt
+$(FLOW_DIR)/clock_report_%.txt: $(FLOW_DIR)/final.gds scripts/clock_report.tcl flow/settings.tcl $(SDC_FILES)
+	$(MEASURE_ENV) MEASURE_DEF=$(FLOW_DIR)/final.def MEASURE_CORNER=$* MEASURE_REPORT=$@.new \
+	    $(OPENROAD) -exit -no_splash scripts/clock_report.tcl > $(FLOW_DIR)/clock_report_$*.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/clock_report_$*.log; exit 1; }
+	mv $@.new $@
 
 measure: $(FLOW_DIR)/final.gds scripts/clock_tree.tcl scripts/cell_mix.tcl scripts/layout_rules.py scripts/route_check.py scripts/gds_rules.py
 	status=0; \

@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+
 # A routed layout is timed with the SPEF that the flow extracted beside its DEF, a
 # placed one with estimates.
 set block [ord::get_db_block]
@@ -34,18 +35,35 @@ proc fail {text} {
     puts "FAIL: $text"
     incr failures
 }
+
 proc spread {pins} {
     set values [lmap pin $pins { get_property $pin arrival_min_rise }]
     if {![llength $values]} { return {- - -} }
-    set sum 0.0
-    foreach value $values { set sum [expr {$sum + $value}] }
-    list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
+    list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]
+}
+
+proc worst {pins property} {
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin $property]
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            fail "[get_full_name $pin] has no $property"
+            continue
+        }
+        lappend values $value
+    }
+    if {![llength $values]} { return - }
+    tcl::mathfunc::min {*}$values
+}
+
+proc number {value} {
+    if {$value eq "-"} { return - }
+    format %.1f $value
 }
 
 # Launch flops feed the macro's address, data and enables, and capture flops take its
 # read data. The cones are traced in the database, through any logic up to a flop, since
-# the timer's own fanout search crashes on this netlist. Arrivals are early ones at this
-# corner, derates included, in ps.
+# the timer's own fanout search crashes on this netlist.
 proc cone_flops {nets forward} {
     set seen {}
     set flops {}
@@ -59,8 +77,7 @@ proc cone_flops {nets forward} {
             set master [$inst getMaster]
             if {[$master isBlock]} continue
             if {[$master isSequential]} {
-                set clock [$inst findITerm CLK]
-                if {$clock ne "NULL"} { dict set flops "[$inst getName]/CLK" 1 }
+                if {[$inst findITerm CLK] ne "NULL"} { dict set flops "[$inst getName]/CLK" 1 }
                 continue
             }
             foreach other [$inst getITerms] {
@@ -68,48 +85,123 @@ proc cone_flops {nets forward} {
             }
         }
     }
-    return [dict keys $flops]
+    lmap pin [dict keys $flops] { get_pins $pin }
 }
-set report [open $::env(MEASURE_REPORT) w]
-puts $report "corner $corner, early clock arrivals in ps; offset is the mean of launch and capture flops less the macro pin"
-puts $report [format "%-48s %-6s %7s  %7s %7s %7s  %7s %7s %7s  %7s" macro pin arrival \
-    launch_min mean max capture_min mean max offset]
+
+# A register file has a write clock (wclk) for the w* pins and a read clock (rclk) for the
+# r* pins. A directory macro clocks every pin on clk.
+proc clock_group {clock_name pin_name} {
+    if {$clock_name eq "clk"} { return 1 }
+    string match [string index $clock_name 0]* $pin_name
+}
+
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+proc group_of {name} {
+    if {[string match u_line_ba.* $name]} { return "line buffer B to A" }
+    if {[string match u_line_ab.* $name]} { return "line buffer A to B" }
+    if {[regexp {g_bank\\?\[([0-9]+)\\?\]} $name -> bank]} {
+        return "banks [expr {$bank / 2 * 2}] and [expr {$bank / 2 * 2 + 1}] ([lindex {NW NE SW SE} [expr {$bank / 2}]])"
+    }
+    return other
+}
+
+set columns {macro pin arrival launch_min mean max capture_min mean max offset setup_in hold_in setup_out hold_out}
+set row_format "%-48s %-5s %7s  %7s %7s %7s  %7s %7s %7s  %7s  %8s %7s %9s %8s"
+set rows {}
+set summary {}
+set tied_pins 0
+set macros {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
-    set outputs {}
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[$iterm getNet] eq "NULL" || [regexp {clk$} $pin]} continue
-        if {[$iterm isOutputSignal]} { lappend outputs [$iterm getNet] } elseif {[$iterm isInputSignal]} { lappend inputs [$iterm getNet] }
-    }
-    set capture [lmap pin [cone_flops $outputs 1] { get_pins $pin }]
-    set launch [lmap pin [cone_flops $inputs 0] { get_pins $pin }]
-    if {![llength $capture]} { fail "$name has no capture flops" }
-    if {![llength $launch]} { fail "$name has no launch flops" }
-    set launch_times [spread $launch]
-    set capture_times [spread $capture]
-    set clock_pins {}
-    foreach iterm [$inst getITerms] {
-        if {[regexp {clk$} [[$iterm getMTerm] getName]]} { lappend clock_pins [get_pins "$name/[[$iterm getMTerm] getName]"] }
-    }
-    if {![llength $clock_pins]} { fail "$name has no clock pin" }
-    foreach clock_pin $clock_pins {
-        set arrival [get_property $clock_pin arrival_min_rise]
-        if {$arrival eq "" || [llength [get_property $clock_pin clocks]] != 1} { fail "[get_full_name $clock_pin] has no clock"; continue }
-        set offset "-"
-        if {[llength $launch] && [llength $capture]} {
-            set offset [format %.1f [expr {([lindex $launch_times 1] + [lindex $capture_times 1]) / 2 - $arrival}]]
+    if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
+}
+foreach name [lsort -dictionary [dict keys $macros]] {
+    set inst [dict get $macros $name]
+    set clock_terms [lsearch -all -inline -regexp [lmap iterm [$inst getITerms] { [$iterm getMTerm] getName }] {clk$}]
+    if {![llength $clock_terms]} { fail "$name has no clock pin" }
+    foreach clock_name $clock_terms {
+        set input_pins {}
+        set output_pins {}
+        set input_nets {}
+        set output_nets {}
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {[$iterm getNet] eq "NULL" || $pin_name in $clock_terms || ![clock_group $clock_name $pin_name]} continue
+            # The register files' write masks are tied high and have no path.
+            if {[tied [$iterm getNet]]} {
+                incr tied_pins
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                lappend output_nets [$iterm getNet]
+                lappend output_pins [get_pins "$name/$pin_name"]
+            } elseif {[$iterm isInputSignal]} {
+                lappend input_nets [$iterm getNet]
+                lappend input_pins [get_pins "$name/$pin_name"]
+            }
         }
-        puts $report [format "%-48s %-6s %7.1f  %7s %7s %7s  %7s %7s %7s  %7s" $name [get_property $clock_pin lib_pin_name] $arrival \
-            {*}[lmap value [concat $launch_times $capture_times] { expr {$value eq "-" ? "-" : [format %.1f $value]} }] $offset]
+        set launch [cone_flops $input_nets 0]
+        set capture [cone_flops $output_nets 1]
+        if {![llength $launch]} { fail "$name/$clock_name has no launch flops" }
+        if {[llength $output_pins] && ![llength $capture]} { fail "$name/$clock_name has no capture flops" }
+
+        set clock_pin [get_pins "$name/$clock_name"]
+        set arrival [get_property $clock_pin arrival_min_rise]
+        if {![string is double -strict $arrival] || [llength [get_property $clock_pin clocks]] != 1} {
+            fail "$name/$clock_name has no clock"
+            continue
+        }
+        set launch_times [spread $launch]
+        set capture_times [spread $capture]
+        set flops [concat $launch $capture]
+        set offset [expr {[tcl::mathop::+ {*}[lmap pin $flops { get_property $pin arrival_min_rise }]] / [llength $flops] - $arrival}]
+        set slacks [list [worst $input_pins slack_max] [worst $input_pins slack_min] \
+            [worst $output_pins slack_max] [worst $output_pins slack_min]]
+        lappend rows [list [string map {\\ ""} $name] $clock_name {*}[lmap value [list $arrival {*}$launch_times {*}$capture_times $offset {*}$slacks] { number $value }]]
+        dict lappend summary [group_of $name] [list $arrival $offset {*}$slacks]
     }
+}
+
+set report [open $::env(MEASURE_REPORT) w]
+puts $report "corner $tag, mode func, routed parasitics, times in ps"
+puts $report "arrivals are early clock arrivals; offset is the mean arrival at the launch and capture flops less that at the macro pin"
+puts $report "setup and hold are the worst slacks of the paths into the macro's pins (in) and out of its read data (out)"
+puts $report "$tied_pins macro inputs tied to a constant are left out"
+puts $report ""
+puts $report [format $row_format {*}$columns]
+foreach row $rows { puts $report [format $row_format {*}$row] }
+
+proc range {values} {
+    if {![llength $values]} { return - }
+    format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+proc least {values} {
+    set values [lsearch -all -inline -not $values -]
+    if {![llength $values]} { return - }
+    format %.1f [tcl::mathfunc::min {*}$values]
+}
+puts $report ""
+set summary_format "%-32s %5s  %-16s %-14s %8s %8s"
+puts $report [format $summary_format group pins arrival offset setup hold]
+foreach group [lsort [dict keys $summary]] {
+    set entries [dict get $summary $group]
+    set setup [concat [lmap entry $entries { lindex $entry 2 }] [lmap entry $entries { lindex $entry 4 }]]
+    set hold [concat [lmap entry $entries { lindex $entry 3 }] [lmap entry $entries { lindex $entry 5 }]]
+    puts $report [format $summary_format $group [llength $entries] \
+        [range [lmap entry $entries { lindex $entry 0 }]] [range [lmap entry $entries { lindex $entry 1 }]] \
+        [least $setup] [least $hold]]
 }
 close $report
 
+set expected [expr {32 + 2 * 8}]
+if {[llength $rows] != $expected} { fail "[llength $rows] macro clock pins reported, not $expected" }
 if {$failures} {
     puts "clock_report: $failures failures"
     exit 1
 }
-puts "clock_report: written to $::env(MEASURE_REPORT)"
+puts "clock_report: [llength $rows] macro clock pins written to $::env(MEASURE_REPORT)"
