@@ -124,18 +124,68 @@ check-floorplan: $(FLOW_DIR)/place.odb scripts/check_floorplan.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(FLOW_DIR)/place.def \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-# hand-off views for chip integration: GDS, abstract LEF, a Liberty model at each corner,
-# netlist, parasitics and the constraints by mode
+# hand-off views for chip integration
+# Each corner's timing model and each mode's constraints are written in a session of their
+# own. Every view is then read back by the reader that an integrator would use and compared
+# with the facts of the routed database.
 VIEW_DIR = $(BUILD)/views
-views: $(VIEW_DIR)/cbr_slice_fast.lib
-$(VIEW_DIR)/cbr_slice_fast.lib: $(FLOW_DIR)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+VIEW_CHECK = $(VIEW_DIR)/check
+VIEW_ENV = $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR)
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_FACTS=$(VIEW_CHECK)/layout.txt
+
+VIEW_FILES = $(addprefix $(VIEW_DIR)/cbr_slice, .odb .gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
+views: $(VIEW_FILES) $(VIEW_CHECK)/abstract.ok $(VIEW_CHECK)/gds.ok $(VIEW_CHECK)/netlist_func.ok $(VIEW_CHECK)/netlist_shift.ok
+
+$(VIEW_DIR)/cbr_slice_%.lib: $(FLOW_DIR)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	mkdir -p $(VIEW_CHECK)
+	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEW_CHECK)/liberty_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/liberty_$*.log; exit 1; }
+
+$(VIEW_DIR)/cbr_slice_%.sdc: $(FLOW_DIR)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	mkdir -p $(VIEW_CHECK)
+	$(VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEW_CHECK)/sdc_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/sdc_$*.log; exit 1; }
+
+# The slow corner's session also writes the whole-die abstract and the notch box.
+$(VIEW_DIR)/cbr_slice.lef: $(VIEW_DIR)/cbr_slice_slow.lib scripts/lef_notch.py
+	python3 scripts/lef_notch.py $(VIEW_CHECK)/cbr_slice_whole.lef $(VIEW_CHECK)/notch.txt $@
+
+$(VIEW_DIR)/cbr_slice.odb: $(FLOW_DIR)/final.gds
 	mkdir -p $(VIEW_DIR)
-	for corner in slow fast; do \
-	    $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
-	done
+	cp $(FLOW_DIR)/final.odb $@
 	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/cbr_slice.gds
 	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/cbr_slice.v
 	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/cbr_slice.spef
-	mkdir -p $(VIEW_DIR)/constraints
-	cp $(SDC_FILES) $(VIEW_DIR)/constraints/
+
+$(VIEW_DIR)/cbr_slice.gds $(VIEW_DIR)/cbr_slice.v $(VIEW_DIR)/cbr_slice.spef: $(VIEW_DIR)/cbr_slice.odb ;
+
+# read-back checks
+$(VIEW_CHECK)/layout.txt: $(VIEW_DIR)/cbr_slice.odb scripts/read_layout.tcl
+	mkdir -p $(VIEW_CHECK)
+	LAYOUT_DB=$< LAYOUT_FACTS=$@.new $(PNR_RUN) scripts/read_layout.tcl > $(VIEW_CHECK)/layout.log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/layout.log; exit 1; }
+	mv $@.new $@
+
+$(VIEW_CHECK)/abstract.ok: $(VIEW_CHECK)/layout.txt $(VIEW_DIR)/cbr_slice.lef $(VIEW_DIR)/cbr_slice_slow.lib $(VIEW_DIR)/cbr_slice_fast.lib scripts/check_abstract.tcl
+	rm -f $@
+	$(CHECK_ENV) VIEW_LEF=$(VIEW_DIR)/cbr_slice.lef VIEW_LIBS="$(VIEW_DIR)/cbr_slice_slow.lib $(VIEW_DIR)/cbr_slice_fast.lib" \
+	    $(OPENROAD) -exit -no_splash scripts/check_abstract.tcl > $(VIEW_CHECK)/abstract.log 2>&1 \
+	    || { grep -E "FAIL|Error" $(VIEW_CHECK)/abstract.log; exit 1; }
+	grep -E "^(abstract|cbr_slice|check_abstract)" $(VIEW_CHECK)/abstract.log
+	grep -q "^check_abstract: abstract and timing models agree" $(VIEW_CHECK)/abstract.log && touch $@
+
+$(VIEW_CHECK)/gds.ok: $(VIEW_CHECK)/layout.txt $(VIEW_DIR)/cbr_slice.gds scripts/check_gds.py
+	rm -f $@
+	python3 scripts/check_gds.py $(VIEW_DIR)/cbr_slice.gds $(VIEW_CHECK)/layout.txt
+	touch $@
+
+# The parasitics are read with the functional mode.
+$(VIEW_CHECK)/netlist_func.ok: VIEW_SPEF_ENV = VIEW_SPEF=$(VIEW_DIR)/cbr_slice.spef
+$(VIEW_CHECK)/netlist_%.ok: $(VIEW_CHECK)/layout.txt $(VIEW_DIR)/cbr_slice_%.sdc $(VIEW_DIR)/cbr_slice.v scripts/check_netlist.tcl scripts/compare_sdc.py
+	rm -f $@
+	$(CHECK_ENV) $(VIEW_SPEF_ENV) VIEW_NETLIST=$(VIEW_DIR)/cbr_slice.v VIEW_SDC=$(VIEW_DIR)/cbr_slice_$*.sdc SDC_READBACK=$(VIEW_CHECK)/$*_readback.sdc \
+	    $(OPENROAD) -exit -no_splash scripts/check_netlist.tcl > $(VIEW_CHECK)/netlist_$*.log 2>&1 \
+	    || { grep -E "FAIL|Error" $(VIEW_CHECK)/netlist_$*.log; exit 1; }
+	grep -E "^(netlist|parasitics|constraints|check_netlist)" $(VIEW_CHECK)/netlist_$*.log
+	python3 scripts/compare_sdc.py $(VIEW_CHECK)/$*_written.sdc $(VIEW_CHECK)/$*_readback.sdc
+	touch $@

@@ -1,15 +1,12 @@
-# hand-off views of the routed block: a Liberty timing model for one corner, and the
-# abstract LEF with the slow corner
-# Each corner is written in a session of its own, since with both corners loaded a model
-# may take the slow corner's clock-to-output for the fast one and hide hold misses at the
-# top. The board driver of the constraints is taken off the inputs, as it would otherwise
-# enter every input arc; the integrating design gives its own drivers.
+# hand-off views of the routed block, one corner or one mode a session
+# With both corners loaded a model may take the slow corner's clock-to-output for the fast
+# one and hide hold misses at the top, so each corner's Liberty is written alone.
 source flow/settings.tcl
 
 set corner $::env(VIEW_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
 set view_dir $::env(VIEW_DIR)
-file mkdir $view_dir
+file mkdir $view_dir/check
 
 foreach vt {L SL} {
     set files [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${tag}_nldm_2201*.lib* $lib_dir/asap7sc7p5t_*_${vt}VT_${tag}_nldm_211120.lib.gz]
@@ -21,8 +18,24 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-# The constraints are read with their board driver left out: set_driving_cell is a no-op
-# while they are read, since a driving cell cannot be taken off a port afterwards.
+
+# resolved constraints of one mode
+# The mode's file sources a helper that the integrator does not have, so the timer writes
+# what it resolved, with the reference pins of the port delays named. The second copy is
+# the reference that the read-back compares against.
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    read_sdc constraints/cbr_slice_$mode.sdc
+    read_spef $build_dir/final.spef
+    write_sdc $view_dir/cbr_slice_$mode.sdc
+    write_sdc $view_dir/check/${mode}_written.sdc
+    exit
+}
+
+# timing model
+# The board driver names a cell of the slow library and would enter every input arc, so
+# set_driving_cell does nothing while the constraints are read. A driving cell can't be
+# taken off a port afterwards. The integrating design gives its own drivers.
 rename set_driving_cell board_driving_cell
 proc set_driving_cell {args} {}
 read_sdc $sdc_func
@@ -33,6 +46,20 @@ read_spef $build_dir/final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name cbr_slice_$corner -cell_name cbr_slice $view_dir/cbr_slice_$corner.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/cbr_slice.lef
+if {$corner ne "slow"} { exit }
+
+# abstract
+# The writer blocks every used layer over the whole die, notch included. The notch box is
+# written beside it so that the obstructions below M8 can be cut back to leave it open.
+write_abstract_lef -bloat_occupied_layers $view_dir/check/cbr_slice_whole.lef
+set block [ord::get_db_block]
+set notch {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M1"} continue
+    lappend notch [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
 }
+if {[llength $notch] != 1} { error "found [llength $notch] notch obstructions on M1, not 1" }
+set file [open $view_dir/check/notch.txt w]
+puts $file [join [lindex $notch 0]]
+close $file
