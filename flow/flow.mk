@@ -20,7 +20,7 @@ route_inputs = flow/route.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES)
 final_inputs = flow/final.tcl flow/gds.py flow/settings.tcl tools/extract.tcl $(SDC_FILES)
 eco_inputs = flow/eco.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan pdn scan place cts route final eco picture check-floorplan check-route check-gds clock-report measure views FORCE
+.PHONY: synth floorplan pdn scan place cts route final eco picture check-floorplan check-route check-gds clock-report measure views views-faults FORCE
 
 synth: $(SYNTH_DIR)/cbr_slice.v
 floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.odb
@@ -189,3 +189,30 @@ $(VIEW_CHECK)/netlist_%.ok: $(VIEW_CHECK)/layout.txt $(VIEW_DIR)/cbr_slice_%.sdc
 	grep -E "^(netlist|parasitics|constraints|check_netlist)" $(VIEW_CHECK)/netlist_$*.log
 	python3 scripts/compare_sdc.py $(VIEW_CHECK)/$*_written.sdc $(VIEW_CHECK)/$*_readback.sdc
 	touch $@
+
+# Each read-back check must fail on a faulty copy of its view.
+VIEW_FAULTS = $(VIEW_CHECK)/faults
+views-faults: views scripts/view_faults.py
+	python3 scripts/view_faults.py $(VIEW_DIR) $(VIEW_FAULTS)
+	status=0; \
+	expect_fail() { \
+	    name=$$1; shift; \
+	    if "$$@" > $(VIEW_FAULTS)/$$name.log 2>&1; then echo "missed: $$name passed"; status=1; \
+	    else echo "caught: $$name"; grep -m3 -E "FAIL|Error" $(VIEW_FAULTS)/$$name.log | sed 's/^/    /'; fi; \
+	}; \
+	expect_fail short_odb env LAYOUT_DB=$(VIEW_FAULTS)/short.odb LAYOUT_FACTS=$(VIEW_FAULTS)/layout.txt $(PNR_RUN) scripts/read_layout.tcl; \
+	expect_fail lef_no_clk env $(CHECK_ENV) VIEW_LEF=$(VIEW_FAULTS)/no_clk.lef VIEW_LIBS=$(VIEW_DIR)/cbr_slice_slow.lib \
+	    $(OPENROAD) -exit -no_splash scripts/check_abstract.tcl; \
+	expect_fail lef_notch_blocked env $(CHECK_ENV) VIEW_LEF=$(VIEW_FAULTS)/whole.lef VIEW_LIBS=$(VIEW_DIR)/cbr_slice_slow.lib \
+	    $(OPENROAD) -exit -no_splash scripts/check_abstract.tcl; \
+	expect_fail lib_scan_en_output env $(CHECK_ENV) VIEW_LEF=$(VIEW_DIR)/cbr_slice.lef VIEW_LIBS=$(VIEW_FAULTS)/scan_en_output.lib \
+	    $(OPENROAD) -exit -no_splash scripts/check_abstract.tcl; \
+	expect_fail gds_no_rst_n_label python3 scripts/check_gds.py $(VIEW_FAULTS)/no_rst_n_label.gds $(VIEW_CHECK)/layout.txt; \
+	expect_fail spef_one_net_less env $(CHECK_ENV) VIEW_NETLIST=$(VIEW_DIR)/cbr_slice.v VIEW_SPEF=$(VIEW_FAULTS)/one_net_less.spef \
+	    VIEW_SDC=$(VIEW_DIR)/cbr_slice_func.sdc SDC_READBACK=$(VIEW_FAULTS)/spef_readback.sdc \
+	    $(OPENROAD) -exit -no_splash scripts/check_netlist.tcl; \
+	expect_fail sdc_no_reset_false_path sh -c 'env $(CHECK_ENV) VIEW_NETLIST=$(VIEW_DIR)/cbr_slice.v \
+	    VIEW_SDC=$(VIEW_FAULTS)/no_reset_false_path.sdc SDC_READBACK=$(VIEW_FAULTS)/sdc_readback.sdc \
+	    $(OPENROAD) -exit -no_splash scripts/check_netlist.tcl \
+	    && python3 scripts/compare_sdc.py $(VIEW_CHECK)/func_written.sdc $(VIEW_FAULTS)/sdc_readback.sdc'; \
+	exit $$status
