@@ -1,6 +1,4 @@
 # openroad -exit scripts/check_abstract.tcl, with VIEW_LEF, VIEW_LIBS (a list) and LAYOUT_FACTS
-# The abstract and the timing models must match the layout in size, pin names, directions
-# and pin shapes, and the abstract must leave the notch open below M8.
 set platform_dir $::env(PLATFORM_DIR)
 set lef_file $::env(VIEW_LEF)
 set lib_files $::env(VIEW_LIBS)

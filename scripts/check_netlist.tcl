@@ -1,7 +1,7 @@
 # openroad -exit scripts/check_netlist.tcl, with VIEW_NETLIST, VIEW_SDC, SDC_READBACK and
 # LAYOUT_FACTS, and VIEW_SPEF where the parasitics are to be read too
-# A fresh session, with no helper of the project's constraints, reads the netlist and one
-# mode's written constraints and writes them again for the comparison.
+# The session must not source the helper of the project's constraints, which the
+# integrator does not have.
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 

@@ -1,6 +1,5 @@
-# layout tool, with LAYOUT_DB and LAYOUT_FACTS
-# Only the layout tool reads its own database. The facts written here are what the other
-# views are compared with.
+# layout tool -exit scripts/read_layout.tcl, with LAYOUT_DB and LAYOUT_FACTS
+# Only the layout tool reads its own database.
 set block_file $::env(LAYOUT_DB)
 set facts_file $::env(LAYOUT_FACTS)
 
