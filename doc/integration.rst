@@ -4,26 +4,132 @@ Bangka-CBR integration notes
 The chip carries four slices of ``cbr_slice``, one for each board-to-board
 link. Each is a hardened block with its own clock tree, power grid and scan
 chains. Port behaviour is given in the Bangka-CBR interface, and the
-derivations behind the figures below in the Bangka-CBR specification.
+derivations behind the figures below in the Bangka-CBR specification. The
+figures of this document come from the routed layout of record r12 (commit
+f369d06), which is also the layout of commit 55a450a.
 
-Outline
--------
+Outline and layers
+------------------
 
-The die is about 218.16 x 282.96 um around a core of 213.84 x 278.64 um,
-taller than wide, at 62% utilization. The figures rest on the estimated cell
-area and are fixed when the outline is frozen. The block uses M1 to M7 for signals and M8 and M9 for its grid, so no
-chip signal may cross it. A notch of 30 x 25 um at the middle of the north
-edge is kept free of cells and signal wires for the chip's PLL. Only the
-block's M8 and M9 straps pass over the notch.
+The die is 224.64 x 291.60 um, taller than wide, around a core of
+220.32 x 287.28 um that is inset by 2.16 um on every side. Utilization is
+67.0%. Signals are routed on M2 to M7. The grid uses the M1 and M2
+rails, M8 straps over the macros and M9 straps over the whole die. The
+abstract blocks M1 to M9 over the die except for the notch below M8, so no
+chip signal can cross the block.
+
+PLL notch
+~~~~~~~~~
+
+The notch is 30 x 25 um at the middle of the north edge, from x = 97.32 to
+127.32 um and from y = 266.60 um to the top edge, in the block's
+coordinates. It holds no cell, no signal wire and no via below V8, and only
+the block's M9 straps cross it (the M8 straps lie over the macros only). The
+abstract leaves M1 to M7 and the device layers open inside the notch and
+blocks M8 and M9 there. The chip's PLL can therefore be placed in the notch
+and wired to from the north on M1 to M7, and it must keep M8 and M9 free.
 
 Clocks
 ------
 
-``clk`` (1.25 GHz) enters on the north edge beside the notch, and the
-block's trunk starts at that pin. The block's constraints allow 24 ps of
-setup and 8 ps of hold uncertainty, which must cover all jitter of the clock
-at the pin. ``clk_csr`` (100 MHz) is asynchronous to ``clk`` and enters on
-the south edge. In scan shift both clocks run at 10 ns.
+``clk`` (1.25 GHz) enters on M7 at x = 129.30 um on the north edge, 2 um east
+of the notch, where the block's trunk starts. The block's constraints allow
+24 ps of setup and 8 ps of hold uncertainty, which must cover all jitter of
+the clock at the pin. The insertion delay from the pin to the flip-flops is
+337.7 ps at SS with 30.4 ps of skew (record r12), and the timing models
+include it, so the chip's tree ends at the ``clk`` pin. ``clk_csr``
+(100 MHz) is asynchronous to ``clk`` and enters on the south edge. In scan
+shift both clocks run at 10 ns.
+
+Macro clock report
+~~~~~~~~~~~~~~~~~~
+
+The macros are clocked earlier than the flip-flops around them, which
+removes hold buffers from their inputs. ``make clock-report`` times the
+routed layout with its parasitics, one corner at a time, and lists every
+macro clock pin with its early arrival beside the arrivals at the flip-flops
+that launch the macro's address, data and enables and at those that capture
+its read data. It also gives the offset (the mean arrival at those
+flip-flops less that at the macro pin) and the worst setup and hold slack
+into the macro's pins and out of its read data. A register file's write
+clock (``wclk``) serves its ``w*`` pins and its read clock (``rclk``) its
+``r*`` pins. The tied write masks (512 pins) have no path and are left out.
+The reports are ``build/flow/clock_report_slow.txt`` and
+``build/flow/clock_report_fast.txt``.
+
+The figures below were produced by commit 8aa139e on the layout of record
+r12. The macros have a typical view only, used unchanged at SS and FF, so
+every slack into or out of a macro is an estimate. The excerpt is from the
+SS report, times in ps::
+
+    macro                                            pin   arrival  launch_min    mean     max  capture_min    mean     max   offset  setup_in hold_in setup_out hold_out
+    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     215.7    294.6   297.7   302.9    295.1   295.8   296.6     81.2      67.0   158.4     147.6     60.6
+    u_line_ab.g_macro[0].u_rf.u_macro                wclk    233.9    281.5   294.7   300.9        -       -       -     60.7      90.9   100.4         -        -
+    u_line_ab.g_macro[0].u_rf.u_macro                rclk    234.1    282.8   292.6   294.8    284.7   294.2   300.3     59.6     148.3   184.6     491.1     90.1
+
+.. list-table:: Macro clock pins by group (ps; slacks are estimates)
+   :header-rows: 1
+
+   * - group
+     - pins
+     - arrival at SS
+     - offset at SS
+     - worst setup at SS
+     - arrival at FF
+     - offset at FF
+     - worst hold at FF
+   * - banks 0 and 1 (NW)
+     - 8
+     - 215.6 to 216.1
+     - 72.4 to 81.3
+     - 59.1
+     - 140.8 to 142.4
+     - 42.4 to 49.2
+     - 39.4
+   * - banks 2 and 3 (NE)
+     - 8
+     - 202.3 to 203.9
+     - 82.9 to 90.1
+     - 63.4
+     - 128.8 to 131.6
+     - 51.4 to 54.9
+     - 55.2
+   * - banks 4 and 5 (SW)
+     - 8
+     - 231.4 to 235.8
+     - 58.4 to 64.8
+     - 80.1
+     - 147.3 to 152.8
+     - 32.9 to 41.1
+     - 36.2
+   * - banks 6 and 7 (SE)
+     - 8
+     - 221.6 to 222.8
+     - 69.0 to 70.8
+     - 69.6
+     - 139.7 to 141.6
+     - 43.6 to 44.5
+     - 39.0
+   * - line buffer A to B (east)
+     - 8
+     - 233.1 to 234.1
+     - 59.2 to 60.7
+     - 90.8
+     - 143.0 to 144.0
+     - 36.7 to 38.8
+     - 30.8
+   * - line buffer B to A (west)
+     - 8
+     - 236.2 to 236.9
+     - 49.0 to 56.0
+     - 144.5
+     - 145.6 to 146.3
+     - 31.1 to 35.3
+     - 24.3
+
+The least hold slack of any macro path is 24.3 ps at FF, at the write inputs
+of the B-to-A line buffer, and the least setup slack is 59.1 ps at SS, into
+bank 0.
 
 Ports and budgets
 -----------------
@@ -36,48 +142,73 @@ port is driven by a BUFx4, and that each such output drives 4 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 14 12 42
+   :widths: 20 8 8 22 10 12 20
 
    * - interface
      - edge
+     - pins
+     - span along the edge
      - layers
      - budget
      - notes
    * - port A (``a_*``)
      - west
+     - 538
+     - y = 88.0 to 202.4 um
      - M4, M6
      - 280 ps
      - A's flit layer abuts the block
    * - port B (``b_*``)
      - east
+     - 538
+     - y = 88.0 to 202.4 um
      - M4, M6
      - 440 ps
      - B's flit layer is across the die, so it must register every signal
        at its own pins as the block does
    * - register port (``csr_*``)
      - south
+     - 79
+     - x = 88.1 to 136.6 um
      - M5, M7
      - 4 ns
      - on ``clk_csr``
    * - test (``scan_*``, ``test_mode``)
      - south
+     - 34
+     - among the register port's
      - M5, M7
      - none
      - held at 0 in functional operation
    * - ``rst_n``, ``rst_csr_n``, ``clk_csr``
      - south
+     - 3
+     - among the register port's
      - M5, M7
      - none
      - resets asserted asynchronously, ``clk_csr`` asynchronous to ``clk``
    * - ``clk``
      - north
+     - 1
+     - x = 129.30 um
      - M7
      - none
      - 2 um east of the notch
+   * - ``VDD``, ``VSS``
+     - top
+     - 40 and 41 straps
+     - the whole height
+     - M9
+     - none
+     - see Power
 
 Flit pins lie in bit order along the central part of the west and east
 edges, with receive and transmit interleaved by byte, so the partner's pins
-should follow the same order.
+should follow the same order. The timing models are written without the
+BUFx4 driver, because the chip's own drivers apply. Without it the worst
+input hold slack is -17.1 ps at SS (``a_rx_flit[199]``) and -1.9 ps at FF
+against the zero minimum delay of the constraints, so the chip's path to
+those pins must take at least that much longer.
 
 Partners
 --------
@@ -130,61 +261,110 @@ covered by scan.
 Power
 -----
 
-The block's supply pins are its M9 straps, VDD and VSS, each 1.2 um wide at
-5.44 um for each net, and the chip's grid must land on them. The block's
-static IR budget is 3% of 0.63 V (18.9 mV) on each net at SS, counted from
-those pins. The drop in the chip's grid up to the pins, including the drop
-along a strap between the chip's feed points, belongs to the chip's share.
-At the estimated current a strap fed at points F um apart drops about
-0.87 uV x F^2 between them (2.2 mV at 50 um, 8.7 mV at 100 um).
+The block's supply pins are its M9 straps, 1.2 um wide at 5.44 um for each
+net, running from y = 2.15 to 289.45 um: 40 of VDD and 41 of VSS. The chip's
+grid must land on them. The block's static IR budget is 3% of 0.63 V
+(18.9 mV) on each net at SS. The sign-off analysis feeds every strap along
+its whole length, so the budget is counted from the straps, and the drop in
+the chip's grid up to them belongs to the chip's share. That includes the
+drop along a strap between the chip's feed points. At the workload's 500 mA
+on each net, a strap carries about 12.5 mA, or 43 uA for each um of its
+length, and with M9 at 0.36 ohm per square it drops about
+1.6 uV x F^2 midway between feed points F um apart (4.1 mV at 50 um,
+16 mV at 100 um).
 
-.. list-table:: Power at SS used for the IR budget
+The block's power comes from the sign-off power check, which takes its
+activity from the testbench's workload run (75,744 ``clk`` cycles at
+0.8 ns). The whole sign-off of record r12 gave 315.0 mW at SS. The split
+below is from the whole sign-off of record r13 (commit cb4a262, the same
+RTL with M5 straps over the macros, since reverted), which gave 315.3 mW.
+
+.. list-table:: Power at SS, workload run
    :header-rows: 1
 
    * - consumer
-     - figure
-   * - fakeram_256x64
-     - 3 mW each, 96 mW for 32
-   * - fakeregfile_128x64
-     - 2 mW each, 16 mW for 8
-   * - cells
-     - 50 mW, an estimate until the sign-off power figure of the sustained
-       workload
-   * - total
-     - about 162 mW, 257 mA on each net
+     - mW
+   * - 32 fakeram_256x64 and 8 fakeregfile_128x64 (estimate, typical views)
+     - 278.6
+   * - clock network
+     - 10.4
+   * - flip-flops
+     - 16.6
+   * - logic
+     - 9.7
+   * - total, 500 mA on each net
+     - 315.3
+
+The static drop of record r12 is 3.67% on VDD and 3.64% on VSS, at the
+line-buffer register files, against 3%. It stays listed as an open item
+until the macro landings are mended.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into build/views, and
-``make signoff`` builds them too.
+``make views`` builds every view from the routed database into
+``build/views``, and ``make signoff`` builds them too. Each view is then
+read back once, by the reader named below, and compared with the facts
+that the layout tool reads out of the copied database (die, notch, every
+port with its direction and pin shapes, and the macro count).
+``make views-faults`` runs each read-back check on a faulty copy of its view
+and passes only when every check fails there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 42 36
 
    * - view
      - content
-   * - GDS
-     - final layout, merged with the cells and macros
-   * - LEF
-     - abstract with outline and pins, and every layer that the layout uses
-       blocked over the whole die
-   * - Liberty
-     - timing of the block at SS and at FF, one file for each corner, each
-       written in a session with only that corner loaded, mode ``func``,
-       with the routed parasitics; the inputs carry no board driver, so
-       the integrating design's own drivers apply
-   * - netlist
+     - read back by, and compared
+   * - ``cbr_slice.odb``
+     - the routed database
+     - the layout tool, which writes the facts for the other checks
+   * - ``cbr_slice.gds``
+     - final layout, merged with the cells; the memories are outlines only
+       and are merged at the chip
+     - KLayout: outline equals the die, a pin shape and label for every
+       port, nothing below M8 in the notch, memories as outlines
+   * - ``cbr_slice.lef``
+     - abstract with outline, pins, every layer blocked over the die and
+       the notch open below M8
+     - OpenROAD's LEF reader: size, pin names, directions and shapes,
+       obstructions
+   * - ``cbr_slice_slow.lib``, ``cbr_slice_fast.lib``
+     - timing of the block at SS and at FF, each written in a session with
+       only that corner loaded, mode ``func``, with the routed parasitics
+       and without the board driver
+     - OpenROAD's timer: pin names and directions, timing arcs present
+   * - ``cbr_slice.v``
      - routed Verilog netlist with the scan chains
-   * - SPEF
-     - parasitics of the routed block, one file read at both corners
-   * - SDC
-     - constraints of modes ``func`` and ``shift``
-   * - clock report
-     - arrival at every macro clock pin beside its launch and capture
-       flip-flops
+     - OpenROAD's timer: ports, directions and macro count
+   * - ``cbr_slice.spef``
+     - parasitics of the routed block, one file for both corners
+     - OpenROAD's timer: every driver with a load is annotated
+   * - ``cbr_slice_func.sdc``, ``cbr_slice_shift.sdc``
+     - each mode's constraints as the timer resolved them at SS, with the
+       reference pin of every port delay named, so they load without the
+       project's helper
+     - a fresh timer session on the netlist: clocks, port delays,
+       exceptions, derates, drivers and loads equal those written
 
-The macros' timing views are typical only and are used unchanged at SS and
-FF, so every figure of the block's Liberty that passes through a macro is an
-estimate.
+The timing models pass through the macros' typical views, so every arc
+through a macro is an estimate. The functional and shift constraints each
+contain 3,592 commands, and both read back unchanged at commit 6d30d98.
+
+Not checked
+-----------
+
+* The timing models were not compared with flat timing of the block in a
+  chip, because no chip netlist exists yet. The models carry no power.
+* The port delays of the written constraints refer to the register nearest
+  the mean clock arrival at SS, as the layout tool's session chose it.
+  Sign-off chooses that register at each corner, and the two choices were
+  not compared.
+* The parasitics come from one extraction with the kit's rules, used at
+  both corners.
+* The abstract has no antenna data, because the kit has no antenna rules.
+* DRC and LVS of the GDS merged with the memories' layouts were not run,
+  because the memories have outlines only.
+* Hold at FF passes by 1.4 ps in record r12, and the static drop of r12
+  fails its budget.
