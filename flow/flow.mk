@@ -143,7 +143,7 @@ $(VIEW_DIR)/cbr_slice_%.lib: $(FLOW_DIR)/final.gds flow/views.tcl flow/settings.
 
 $(VIEW_DIR)/cbr_slice_%.sdc: $(FLOW_DIR)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
 	mkdir -p $(VIEW_CHECK)
-	$(VIEW_ENV) VIEW_CORNER=slow VIEW_MODE=$* $(PNR_RUN) flow/views.tcl > $(VIEW_CHECK)/sdc_$*.log 2>&1 \
+	$(VIEW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD) -exit -no_splash flow/views.tcl > $(VIEW_CHECK)/sdc_$*.log 2>&1 \
 	    || { tail -20 $(VIEW_CHECK)/sdc_$*.log; exit 1; }
 
 # The slow corner's session also writes the whole-die abstract and the notch box.

@@ -16,21 +16,28 @@ read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz]
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
-read_db $build_dir/final.odb
-set ::clock_tree_built 1
-
 # resolved constraints of one mode
 # The mode's file sources a helper that the integrator does not have, so the timer writes
 # what it resolved, with the reference pins of the port delays named. The second copy is
-# the reference that the read-back compares against.
+# the reference that the read-back compares against. OpenROAD writes them from the netlist,
+# because in the layout tool's session the helper chose a reference register 2.2 ps from
+# the mean clock arrival at SS, where sign-off's timer chose one within 0.2 ps.
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
-    read_sdc constraints/cbr_slice_$mode.sdc
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+    read_verilog $build_dir/final.v
+    link_design cbr_slice
     read_spef $build_dir/final.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/cbr_slice_$mode.sdc
     write_sdc $view_dir/cbr_slice_$mode.sdc
     write_sdc $view_dir/check/${mode}_written.sdc
     exit
 }
+
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
 
 # timing model
 # The board driver names a cell of the slow library and would enter every input arc, so
