@@ -342,25 +342,26 @@ and passes only when every check fails there.
      - parasitics of the routed block, one file for both corners
      - OpenROAD's timer: every driver with a load is annotated
    * - ``cbr_slice_func.sdc``, ``cbr_slice_shift.sdc``
-     - each mode's constraints as the timer resolved them at SS, with the
-       reference pin of every port delay named, so they load without the
-       project's helper
+     - each mode's constraints as OpenROAD's timer resolved them at SS
+       from the netlist and parasitics, with the reference pin of every
+       port delay named, so they load without the project's helper
      - a fresh timer session on the netlist: clocks, port delays,
        exceptions, derates, drivers and loads equal those written
 
 The timing models pass through the macros' typical views, so every arc
 through a macro is an estimate. The functional and shift constraints each
-contain 3,592 commands, and both read back unchanged at commit 6d30d98.
+contain 3,592 commands, and both read back unchanged at commit 036e82b. The
+port delays on ``clk`` refer to the clock pin of ``u_b_rx.in_flit[200]`` in
+mode ``func``, the register nearest the mean clock arrival at SS.
 
 Not checked
 -----------
 
 * The timing models were not compared with flat timing of the block in a
   chip, because no chip netlist exists yet. The models carry no power.
-* The port delays of the written constraints refer to the register nearest
-  the mean clock arrival at SS, as the layout tool's session chose it.
-  Sign-off chooses that register at each corner, and the two choices were
-  not compared.
+* Sign-off chooses the reference register of the port delays at each
+  corner. Its choice at FF was not compared with the register of the
+  written constraints, which was chosen at SS.
 * The parasitics come from one extraction with the kit's rules, used at
   both corners.
 * The abstract has no antenna data, because the kit has no antenna rules.
