@@ -53,6 +53,20 @@ read_spef $build_dir/final.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_timing_model -library_name cbr_slice_$corner -cell_name cbr_slice $view_dir/cbr_slice_$corner.lib
+
+# The writer gives the model the area of its instances. The die area is put in its place,
+# so that the chip counts the block at its footprint, as the abstract does.
+set die [[ord::get_db_block] getDieArea]
+set die_area [format %.3f [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]]}]]
+set file [open $view_dir/cbr_slice_$corner.lib]
+set model [read $file]
+close $file
+if {[regsub -line {^(\s*area\s*:\s*)[0-9.]+\s*;} $model "\\1$die_area;" model] != 1} {
+    error "the model of $corner holds no single area"
+}
+set file [open $view_dir/cbr_slice_$corner.lib w]
+puts -nonewline $file $model
+close $file
 if {$corner ne "slow"} { exit }
 
 # abstract

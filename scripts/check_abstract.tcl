@@ -142,6 +142,10 @@ foreach lib_file $lib_files {
     dict for {name direction} $ports {
         if {$direction ne "INOUT" && ![dict exists $found $name]} { fail "[file tail $lib_file]: layout port $name is missing" }
     }
+    set area [get_property $cell area]
+    if {abs($area - $die_width * $die_height) > 0.01} {
+        fail [format "%s: area %.3f um2, the layout's die %.3f um2" [file tail $lib_file] $area [expr {$die_width * $die_height}]]
+    }
     set arcs [llength [$cell timing_arc_sets]]
     if {!$arcs} { fail "[file tail $lib_file] has no timing arcs" }
     puts "[file tail $lib_file]: [dict size $found] pins, $arcs timing arc sets"
