@@ -333,8 +333,9 @@ and passes only when every check fails there.
    * - ``cbr_slice_slow.lib``, ``cbr_slice_fast.lib``
      - timing of the block at SS and at FF, each written in a session with
        only that corner loaded, mode ``func``, with the routed parasitics
-       and without the board driver
-     - OpenROAD's timer: pin names and directions, timing arcs present
+       and without the board driver; the area is that of the die
+     - OpenROAD's timer: pin names and directions, area, timing arcs
+       present
    * - ``cbr_slice.v``
      - routed Verilog netlist with the scan chains
      - OpenROAD's timer: ports, directions and macro count
