@@ -268,10 +268,10 @@ grid must land on them. The block's static IR budget is 3% of 0.63 V
 its whole length, so the budget is counted from the straps, and the drop in
 the chip's grid up to them belongs to the chip's share. That includes the
 drop along a strap between the chip's feed points. At the workload's 500 mA
-on each net, a strap carries about 12.5 mA, or 43 uA for each um of its
-length, and with M9 at 0.36 ohm per square it drops about
-1.6 uV x F^2 midway between feed points F um apart (4.1 mV at 50 um,
-16 mV at 100 um).
+on each net (an estimate, since most of it is the macros'), a strap carries
+about 12.5 mA, or 43 uA for each um of its length at the mean density. With
+M9 at 0.36 ohm per square it then drops about 1.6 uV x F^2 midway between
+feed points F um apart (4.1 mV at 50 um, 16 mV at 100 um).
 
 The block's power comes from the sign-off power check, which takes its
 activity from the testbench's workload run (75,744 ``clk`` cycles at
