@@ -67,9 +67,9 @@
       "+test=credits",
       "+test=errors",
       "+test=timeout",
-      "+test=registers",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=registers +power_up=csr_first +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +power_up=together +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_sweep +power_up=core_first +verilator+rand+reset+2 +verilator+seed+6",
       "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"

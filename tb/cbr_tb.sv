@@ -14,6 +14,7 @@ module cbr_tb;
   localparam int     CSR_ACK_MAX  = 64;
   localparam longint STALL_CYCLES = 20000;
   localparam int     TIMEOUT_SLACK = 8;
+  localparam real    POWER_UP_GAP_NS = 200.0;
 
   logic         clk;
   logic         clk_csr;
@@ -77,6 +78,7 @@ module cbr_tb;
   cbr_random idle_random;
 
   string    test_name;
+  string    power_up;
   int       seed;
   real      period_ns;
   real      csr_period_ns;
@@ -2383,6 +2385,9 @@ module cbr_tb;
     bit        core;
     bit        front;
     bit        done;
+    bit        first;
+    bit [31:0] value;
+    longint    released_at;
     bit [45:0] line;
     limit_cycles = 250000;
     wait_link(INIT_MAX);
@@ -2391,10 +2396,11 @@ module cbr_tb;
     board.pool = pool;
     home.pool  = pool;
     board.set_delay(10, 200);
-    for (int round = 0; round < 9; round++) begin
+    for (int round = 0; round < 12; round++) begin
       kind  = round % 3;
       core  = kind != 1;
       front = kind != 0;
+      first = round >= 9;
       csr_write_reg(REG_TIMEOUT, 32'h0007_1234 + 32'(round));
       csr_write_reg(REG_AGENT_MASK, 32'hFFFF);
       start_traffic(25, 10);
@@ -2403,9 +2409,9 @@ module cbr_tb;
       if (kind == 0)
         csr_write_reg(REG_ERR_INJECT, 32'h1);
 
-      // a register read in flight when the reset comes
+      // a register read in flight when the reset comes, except in the last rounds
       done = 0;
-      fork
+      if (!first) fork
         begin
           bit [31:0] id;
           csr_read(REG_ID, id);
@@ -2421,6 +2427,24 @@ module cbr_tb;
         board.traffic_percent = 0;
       end
       pulse_reset(core, front, RESET_NS);
+      released_at = csr_cycle;
+
+      // Raise the request at the first clk_csr edge after the pin rises, while the synchronizers still hold the
+      // reset, so that the slice must keep it until both ends are released.
+      if (first) begin
+        value = 32'h0007_2345 + 32'(round);
+        fork
+          begin
+            csr_write_reg(REG_TIMEOUT, value);
+            expect_reg(REG_TIMEOUT, value, 32'hFFFF_FFFF, "TIMEOUT written in the first cycle after a reset");
+            done = 1;
+          end
+        join_none
+        while (csr_req !== 1'b1)
+          @(posedge clk);
+        if (csr_cycle != released_at + 1)
+          model.fail("register access after a reset did not start in the first clk_csr cycle");
+      end
       if (core) begin
         // first accesses after the core reset
         line = line_in(round % 8, 90, 1800 + round);
@@ -2435,14 +2459,15 @@ module cbr_tb;
         if (board.first_request_at != board.request_credit_at)
           model.fail("first request after the core reset did not go out in the cycle after its credit");
         home.keep_replies = 0;
-      end else begin
-        // a register access in the first clk_csr cycle after the register reset
+      end else if (!first) begin
+        // a register access right after the register reset, once the read in flight is served
         expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID right after the register reset");
       end
       while (!done)
         @(posedge clk);
       if (core) begin
-        expect_reg(REG_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, "TIMEOUT after a core reset");
+        if (!first)
+          expect_reg(REG_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, "TIMEOUT after a core reset");
         expect_reg(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after a core reset");
         expect_reg(REG_CE_COUNT, 32'h0, 32'hFFFF, "CE_COUNT after a core reset");
         expect_reg(REG_STATUS, STATUS_INIT_DONE, STATUS_INIT_DONE | STATUS_TIMEOUT | STATUS_LATE |
@@ -2519,7 +2544,7 @@ module cbr_tb;
     for (int kind = 0; kind < 3; kind++) begin
       core  = kind != 0;
       front = kind != 1;
-      for (int offset = 0; offset <= length + 6; offset += (core ? 2 * step : step)) begin
+      for (int offset = 0; offset <= length + 6; offset += step) begin
         value = 32'h5_0000 + 32'(offset * 4 + kind);
         done  = 0;
         fork
@@ -2619,6 +2644,8 @@ module cbr_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("power_up=%s", power_up))
+      power_up = "";
     model = new(64'(seed) * 64'h1_0001 + 64'h5A5A);
     home  = new(model, 64'(seed) * 64'h3_0007 + 64'h1234);
     board = new(model, 64'(seed) * 64'h7_000B + 64'h4321);
@@ -2639,6 +2666,9 @@ module cbr_tb;
     csr_busy          = 0;
     csr_cycle         = 0;
     csr_wait          = 0;
+    csr_reset_edges   = 0;
+    reset_cycles      = 0;
+    since_release     = 0;
     core_resets       = 0;
     shadow_ctrl       = 32'h1;
     shadow_mask       = 32'hFFFF;
@@ -2659,10 +2689,37 @@ module cbr_tb;
     b_rx_valid        = 1'b0;
     b_rx_flit         = '0;
     b_tx_credit       = '0;
-    #(RESET_NS + 7.3);
-    running   = 1;
-    rst_n     = 1'b1;
-    rst_csr_n = 1'b1;
+
+    // power-up from a random start: both pins at exactly their minimum, or one of them released later
+    case (power_up)
+      "": begin
+        #(RESET_NS + 7.3);
+        running   = 1;
+        rst_n     = 1'b1;
+        rst_csr_n = 1'b1;
+      end
+      "together": begin
+        #(RESET_NS);
+        running   = 1;
+        rst_n     = 1'b1;
+        rst_csr_n = 1'b1;
+      end
+      "core_first": begin
+        #(RESET_NS);
+        running = 1;
+        rst_n   = 1'b1;
+        #(POWER_UP_GAP_NS);
+        rst_csr_n = 1'b1;
+      end
+      "csr_first": begin
+        #(RESET_NS);
+        running   = 1;
+        rst_csr_n = 1'b1;
+        #(POWER_UP_GAP_NS);
+        rst_n = 1'b1;
+      end
+      default: model.fail($sformatf("unknown power-up order %s", power_up));
+    endcase
     case (test_name)
       "workload":    test_workload();
       "latency":     test_latency();
