@@ -1057,6 +1057,14 @@ module cbr_tb;
     int        met;
     int        met_total;
     longint    sent_at;
+    bit [45:0] probe[8][4];
+    bit [45:0] resident[8][4];
+    int        next_way[8];
+    bit [31:0] config_value;
+    int        entries;
+    bit [127:0] covered_entries;
+    bit [31:0] occupancy;
+    int        absorbed;
     limit_cycles = 200000;
     wait_link(INIT_MAX);
     board.set_delay(20, 80);
@@ -1334,6 +1342,141 @@ module cbr_tb;
     home.keep_replies = 0;
     board.keep_seen   = 0;
     $display("eviction: %0d victims evicted while their owners wrote them back, over 16 sets", met_total);
+
+    // victim order in every bank
+    board.keep_seen = 1;
+    board.set_delay(10, 30);
+    for (int b = 0; b < 8; b++) begin
+      next_way[b] = -1;
+      for (int w = 0; w < 4; w++) begin
+        probe[b][w]    = line_in(b, 61, 5000 + w);
+        resident[b][w] = line_in(b, 60, 5100 + w);
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int b = 0; b < 8; b++) begin
+        acquire(probe[b][w], w, INTENT_SHARE);
+        acquire(resident[b][w], 4 + w, INTENT_SHARE);
+      end
+      settle("sets filled one way at a time");
+    end
+    for (int round = 0; round < 6; round++)
+      for (int b = 0; b < 8; b++) begin
+        int victim_way;
+        int victims_seen;
+        incoming = line_in(b, 60, 5200 + round);
+        board.seen.delete();
+        acquire(incoming, 8 + round % 8, INTENT_SHARE);
+        settle("eviction from a full set");
+        victim_way   = -1;
+        victims_seen = 0;
+        foreach (board.seen[i])
+          if (board.seen[i].trk[6:0] >= 112) begin
+            victims_seen++;
+            for (int w = 0; w < 4; w++)
+              if (board.seen[i].line == resident[b][w])
+                victim_way = w;
+          end
+        if (victims_seen != 1 || victim_way < 0) begin
+          model.fail($sformatf("victim order: %0d eviction snoops in bank %0d round %0d, expected one for a line of the set",
+                               victims_seen, b, round));
+          break;
+        end
+        if (next_way[b] >= 0 && victim_way != next_way[b])
+          model.fail($sformatf("victim order: bank %0d evicted way %0d in round %0d, its pointer names way %0d", b,
+                               victim_way, round, next_way[b]));
+        resident[b][victim_way] = incoming;
+        next_way[b]             = (victim_way + 1) % 4;
+
+        // A lookup of another set of the bank returns a different way, which must not move the pointer.
+        home.add_snoop(probe[b][(next_way[b] + 1) % 4], 0);
+        settle("lookup of another set between evictions");
+      end
+    board.keep_seen = 0;
+    $display("eviction: victims followed each bank's pointer over 48 evictions");
+
+    // A snoop of a full set holds its entry while B's answer waits behind a full RSP queue, which missed snoops
+    // fill after they use up the RSP credits. A request for a fifth line of the set must then evict one of the
+    // other three lines. Snoops of lines that a slow agent shares hold the entries below, with no action pending,
+    // so that the snoop takes each tracker entry in turn. The last entry is left out, because the request needs a
+    // free one.
+    csr_read(REG_CONFIG, config_value);
+    entries = config_value[6:0] != 0 ? int'(config_value[6:0]) : 64;
+    board.keep_percent = 0;
+    board.keep_seen    = 1;
+    board.set_delay(10, 20);
+    board.delay_min[14] = 1500;
+    board.delay_max[14] = 1500;
+    home.hold[VC_RSP] = 1;
+    absorbed  = 0;
+    occupancy = 0;
+    while (occupancy[6:0] == 0 && absorbed < 64) begin
+      home.add_snoop(line_in(absorbed % 8, 79, 6100 + absorbed), 0);
+      absorbed++;
+      cycles(30);
+      csr_read(REG_OCCUPANCY, occupancy);
+    end
+    absorbed--;
+    home.hold[VC_RSP] = 0;
+    settle("replies released after the queue was measured");
+    $display("eviction: the slice takes %0d replies into its RSP credits and queue", absorbed);
+    covered_entries = '0;
+    for (int e = 0; e < entries - 1; e++) begin
+      bit [45:0] target;
+      int        previous;
+      bank   = e % 8;
+      set    = 80 + e / 8;
+      target = line_in(bank, set, 6000);
+      for (int w = 0; w < 4; w++)
+        acquire(line_in(bank, set, 6000 + w), 1 + w, INTENT_SHARE);
+      for (int k = 0; k < e; k++)
+        acquire(line_in(k % 8, 224 + k / 8, 7000 + e), 14, INTENT_SHARE);
+      settle("set of four sharers and the lines of a slow agent");
+
+      home.hold[VC_RSP] = 1;
+      for (int k = 0; k < absorbed; k++)
+        home.add_snoop(line_in(bank, set + 16, 6100 + k), 0);
+      for (int waited = 0; waited < 1000 && !(home.given[VC_RSP] == 0 && home.plan.size() == 0); waited++)
+        @(posedge clk);
+      cycles(30);
+      for (int k = 0; k < e; k++)
+        home.add_snoop(line_in(k % 8, 224 + k / 8, 7000 + e), 0);
+      for (int waited = 0; waited < 1000 && home.plan.size() != 0; waited++)
+        @(posedge clk);
+      cycles(20);
+      board.seen.delete();
+      previous = board.snoops_answered;
+      home.add_snoop(target, 0);
+      for (int waited = 0; waited < 1000 && board.snoops_answered == previous; waited++)
+        @(posedge clk);
+      cycles(40);
+      foreach (board.seen[i])
+        if (board.seen[i].line == target)
+          covered_entries[board.seen[i].trk[6:0]] = 1;
+
+      previous = board.evictions;
+      incoming = line_in(bank, set, 6004);
+      acquire(incoming, 9, INTENT_SHARE);
+      for (int waited = 0; waited < 1000 && board.evictions == previous && model.cache_state(incoming, 9) == CACHE_I;
+           waited++)
+        @(posedge clk);
+      cycles(20);
+      foreach (board.seen[i])
+        if (board.seen[i].line == target && board.seen[i].trk[6:0] >= 112)
+          model.fail($sformatf("set %0d of bank %0d: line %h evicted while the snoop in entry %0d names its way", set,
+                               bank, target, e));
+      if (board.evictions - previous != 1)
+        model.fail($sformatf("set %0d of bank %0d: %0d evictions for a fifth line while a snoop entry names a way",
+                             set, bank, board.evictions - previous));
+      home.hold[VC_RSP] = 0;
+      settle("replies released after the dropped way");
+    end
+    board.keep_seen    = 0;
+    board.keep_percent = 100;
+    board.set_delay(10, 30);
+    if (covered_entries != (128'(1) << (entries - 1)) - 1)
+      model.fail($sformatf("eviction: snoops of full sets came from tracker entries %h, expected all but the last of %0d",
+                           covered_entries, entries));
 
     $display("eviction: %0d eviction snoops seen at port B", board.evictions);
     check_idle("eviction");
