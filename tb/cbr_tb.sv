@@ -1654,15 +1654,15 @@ module cbr_tb;
       check_idle("writeback flood");
     end
 
-    // agent 0 writes back four lines, its WbReqs held on board B until 60 requests for them fill the request
-    // entries and B's REQ queue
+    // Agent 0 writes back four lines, or more with more entries, its WbReqs held on board B until the other 15
+    // agents' requests for them fill the request entries and B's REQ queue.
     lines.delete();
     board.set_delay(5, 20);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < ((entries + 14) / 15 + 1 > 4 ? (entries + 14) / 15 + 1 : 4); i++) begin
       lines.push_back(46'h16_0000 + 46'(i * 9));
       acquire(lines[i], 0, INTENT_OWN);
     end
-    settle("four lines of agent 0");
+    settle("lines of agent 0");
     answers    = board.answers_wb;
     reads      = board.reads_done;
     writebacks = board.writebacks_done;
@@ -1674,7 +1674,8 @@ module cbr_tb;
     for (int a = 1; a < AGENTS; a++)
       foreach (lines[i])
         acquire(lines[i], a, (a + i) % 3 == 0 ? INTENT_OWN : INTENT_SHARE);
-    for (int waited = 0; waited < 3000 && !(board.held.size() == 4 && board.answers_wb - answers == 4 &&
+    for (int waited = 0; waited < 3000 && !(board.held.size() == lines.size() &&
+                                            board.answers_wb - answers == lines.size() &&
                                             board.credit[VC_REQ] == 0); waited++)
       @(posedge clk);
     cycles(500);
@@ -1682,14 +1683,15 @@ module cbr_tb;
     $display("credits: %0d WbReqs held on board B, %0d recalls answered SnpRspIWb, %0d tracker entries in use, %0d B REQ credits, %0d requests waiting on board B",
              board.held.size(), board.answers_wb - answers, occupancy[6:0], board.credit[VC_REQ],
              board.intents.size());
-    if (board.held.size() != 4 || board.answers_wb - answers != 4 || board.credit[VC_REQ] != 0 ||
-        occupancy[6:0] < 7'(entries - 8))
+    if (board.held.size() != lines.size() || board.answers_wb - answers != lines.size() ||
+        board.credit[VC_REQ] != 0 || occupancy[6:0] < 7'(entries - 8))
       model.fail("held writebacks: the requests did not fill the request entries and B's REQ queue");
     board.hold_writebacks = 0;
-    settle("writebacks released behind 60 requests");
-    if (board.reads_done - reads != 60 || board.writebacks_done - writebacks != 4)
-      model.fail($sformatf("held writebacks: %0d of 60 requests and %0d of 4 writebacks completed",
-                           board.reads_done - reads, board.writebacks_done - writebacks));
+    settle("writebacks released behind the requests");
+    if (board.reads_done - reads != 15 * lines.size() || board.writebacks_done - writebacks != lines.size())
+      model.fail($sformatf("held writebacks: %0d of %0d requests and %0d of %0d writebacks completed",
+                           board.reads_done - reads, 15 * lines.size(), board.writebacks_done - writebacks,
+                           lines.size()));
     check_idle("credits");
   endtask
 
