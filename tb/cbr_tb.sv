@@ -1655,7 +1655,8 @@ module cbr_tb;
     end
 
     // Agent 0 writes back four lines, or more with more entries, its WbReqs held on board B until the other 15
-    // agents' requests for them fill the request entries and B's REQ queue.
+    // agents' requests for them fill the request entries and B's REQ queue. Above 56 entries B's 64 data tags
+    // run out first, and the queue keeps a credit.
     lines.delete();
     board.set_delay(5, 20);
     for (int i = 0; i < ((entries + 14) / 15 + 1 > 4 ? (entries + 14) / 15 + 1 : 4); i++) begin
@@ -1676,7 +1677,8 @@ module cbr_tb;
         acquire(lines[i], a, (a + i) % 3 == 0 ? INTENT_OWN : INTENT_SHARE);
     for (int waited = 0; waited < 3000 && !(board.held.size() == lines.size() &&
                                             board.answers_wb - answers == lines.size() &&
-                                            board.credit[VC_REQ] == 0); waited++)
+                                            (board.credit[VC_REQ] == 0 || board.reads.size() >= board.max_reads));
+         waited++)
       @(posedge clk);
     cycles(500);
     csr_read(REG_OCCUPANCY, occupancy);
@@ -1684,7 +1686,7 @@ module cbr_tb;
              board.held.size(), board.answers_wb - answers, occupancy[6:0], board.credit[VC_REQ],
              board.intents.size());
     if (board.held.size() != lines.size() || board.answers_wb - answers != lines.size() ||
-        board.credit[VC_REQ] != 0 || occupancy[6:0] < 7'(entries - 8))
+        (board.credit[VC_REQ] != 0 && board.reads.size() < board.max_reads) || occupancy[6:0] < 7'(entries - 8))
       model.fail("held writebacks: the requests did not fill the request entries and B's REQ queue");
     board.hold_writebacks = 0;
     settle("writebacks released behind the requests");
