@@ -14,6 +14,7 @@ module cbr_tb;
   localparam int     CSR_ACK_MAX  = 64;
   localparam longint STALL_CYCLES = 20000;
   localparam int     TIMEOUT_SLACK = 8;
+  localparam real    POWER_UP_GAP_NS = 200.0;
 
   logic         clk;
   logic         clk_csr;
@@ -77,6 +78,7 @@ module cbr_tb;
   cbr_random idle_random;
 
   string    test_name;
+  string    power_up;
   int       seed;
   real      period_ns;
   real      csr_period_ns;
@@ -1055,6 +1057,14 @@ module cbr_tb;
     int        met;
     int        met_total;
     longint    sent_at;
+    bit [45:0] probe[8][4];
+    bit [45:0] resident[8][4];
+    int        next_way[8];
+    bit [31:0] config_value;
+    int        entries;
+    bit [127:0] covered_entries;
+    bit [31:0] occupancy;
+    int        absorbed;
     limit_cycles = 200000;
     wait_link(INIT_MAX);
     board.set_delay(20, 80);
@@ -1333,6 +1343,141 @@ module cbr_tb;
     board.keep_seen   = 0;
     $display("eviction: %0d victims evicted while their owners wrote them back, over 16 sets", met_total);
 
+    // victim order in every bank
+    board.keep_seen = 1;
+    board.set_delay(10, 30);
+    for (int b = 0; b < 8; b++) begin
+      next_way[b] = -1;
+      for (int w = 0; w < 4; w++) begin
+        probe[b][w]    = line_in(b, 61, 5000 + w);
+        resident[b][w] = line_in(b, 60, 5100 + w);
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int b = 0; b < 8; b++) begin
+        acquire(probe[b][w], w, INTENT_SHARE);
+        acquire(resident[b][w], 4 + w, INTENT_SHARE);
+      end
+      settle("sets filled one way at a time");
+    end
+    for (int round = 0; round < 6; round++)
+      for (int b = 0; b < 8; b++) begin
+        int victim_way;
+        int victims_seen;
+        incoming = line_in(b, 60, 5200 + round);
+        board.seen.delete();
+        acquire(incoming, 8 + round % 8, INTENT_SHARE);
+        settle("eviction from a full set");
+        victim_way   = -1;
+        victims_seen = 0;
+        foreach (board.seen[i])
+          if (board.seen[i].trk[6:0] >= 112) begin
+            victims_seen++;
+            for (int w = 0; w < 4; w++)
+              if (board.seen[i].line == resident[b][w])
+                victim_way = w;
+          end
+        if (victims_seen != 1 || victim_way < 0) begin
+          model.fail($sformatf("victim order: %0d eviction snoops in bank %0d round %0d, expected one for a line of the set",
+                               victims_seen, b, round));
+          break;
+        end
+        if (next_way[b] >= 0 && victim_way != next_way[b])
+          model.fail($sformatf("victim order: bank %0d evicted way %0d in round %0d, its pointer names way %0d", b,
+                               victim_way, round, next_way[b]));
+        resident[b][victim_way] = incoming;
+        next_way[b]             = (victim_way + 1) % 4;
+
+        // A lookup of another set of the bank returns a different way, which must not move the pointer.
+        home.add_snoop(probe[b][(next_way[b] + 1) % 4], 0);
+        settle("lookup of another set between evictions");
+      end
+    board.keep_seen = 0;
+    $display("eviction: victims followed each bank's pointer over 48 evictions");
+
+    // A snoop of a full set holds its entry while B's answer waits behind a full RSP queue, which missed snoops
+    // fill after they use up the RSP credits. A request for a fifth line of the set must then evict one of the
+    // other three lines. Snoops of lines that a slow agent shares hold the entries below, with no action pending,
+    // so that the snoop takes each tracker entry in turn. The last entry is left out, because the request needs a
+    // free one.
+    csr_read(REG_CONFIG, config_value);
+    entries = config_value[6:0] != 0 ? int'(config_value[6:0]) : 64;
+    board.keep_percent = 0;
+    board.keep_seen    = 1;
+    board.set_delay(10, 20);
+    board.delay_min[14] = 1500;
+    board.delay_max[14] = 1500;
+    home.hold[VC_RSP] = 1;
+    absorbed  = 0;
+    occupancy = 0;
+    while (occupancy[6:0] == 0 && absorbed < 64) begin
+      home.add_snoop(line_in(absorbed % 8, 79, 6100 + absorbed), 0);
+      absorbed++;
+      cycles(30);
+      csr_read(REG_OCCUPANCY, occupancy);
+    end
+    absorbed--;
+    home.hold[VC_RSP] = 0;
+    settle("replies released after the queue was measured");
+    $display("eviction: the slice takes %0d replies into its RSP credits and queue", absorbed);
+    covered_entries = '0;
+    for (int e = 0; e < entries - 1; e++) begin
+      bit [45:0] target;
+      int        previous;
+      bank   = e % 8;
+      set    = 80 + e / 8;
+      target = line_in(bank, set, 6000);
+      for (int w = 0; w < 4; w++)
+        acquire(line_in(bank, set, 6000 + w), 1 + w, INTENT_SHARE);
+      for (int k = 0; k < e; k++)
+        acquire(line_in(k % 8, 224 + k / 8, 7000 + e), 14, INTENT_SHARE);
+      settle("set of four sharers and the lines of a slow agent");
+
+      home.hold[VC_RSP] = 1;
+      for (int k = 0; k < absorbed; k++)
+        home.add_snoop(line_in(bank, set + 16, 6100 + k), 0);
+      for (int waited = 0; waited < 1000 && !(home.given[VC_RSP] == 0 && home.plan.size() == 0); waited++)
+        @(posedge clk);
+      cycles(30);
+      for (int k = 0; k < e; k++)
+        home.add_snoop(line_in(k % 8, 224 + k / 8, 7000 + e), 0);
+      for (int waited = 0; waited < 1000 && home.plan.size() != 0; waited++)
+        @(posedge clk);
+      cycles(20);
+      board.seen.delete();
+      previous = board.snoops_answered;
+      home.add_snoop(target, 0);
+      for (int waited = 0; waited < 1000 && board.snoops_answered == previous; waited++)
+        @(posedge clk);
+      cycles(40);
+      foreach (board.seen[i])
+        if (board.seen[i].line == target)
+          covered_entries[board.seen[i].trk[6:0]] = 1;
+
+      previous = board.evictions;
+      incoming = line_in(bank, set, 6004);
+      acquire(incoming, 9, INTENT_SHARE);
+      for (int waited = 0; waited < 1000 && board.evictions == previous && model.cache_state(incoming, 9) == CACHE_I;
+           waited++)
+        @(posedge clk);
+      cycles(20);
+      foreach (board.seen[i])
+        if (board.seen[i].line == target && board.seen[i].trk[6:0] >= 112)
+          model.fail($sformatf("set %0d of bank %0d: line %h evicted while the snoop in entry %0d names its way", set,
+                               bank, target, e));
+      if (board.evictions - previous != 1)
+        model.fail($sformatf("set %0d of bank %0d: %0d evictions for a fifth line while a snoop entry names a way",
+                             set, bank, board.evictions - previous));
+      home.hold[VC_RSP] = 0;
+      settle("replies released after the dropped way");
+    end
+    board.keep_seen    = 0;
+    board.keep_percent = 100;
+    board.set_delay(10, 30);
+    if (covered_entries != (128'(1) << (entries - 1)) - 1)
+      model.fail($sformatf("eviction: snoops of full sets came from tracker entries %h, expected all but the last of %0d",
+                           covered_entries, entries));
+
     $display("eviction: %0d eviction snoops seen at port B", board.evictions);
     check_idle("eviction");
   endtask
@@ -1509,15 +1654,16 @@ module cbr_tb;
       check_idle("writeback flood");
     end
 
-    // agent 0 writes back four lines, its WbReqs held on board B until 60 requests for them fill the request
-    // entries and B's REQ queue
+    // Agent 0 writes back four lines, or more with more entries, its WbReqs held on board B until the other 15
+    // agents' requests for them fill the request entries and B's REQ queue. Above 56 entries B's 64 data tags
+    // run out first, and the queue keeps a credit.
     lines.delete();
     board.set_delay(5, 20);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < ((entries + 14) / 15 + 1 > 4 ? (entries + 14) / 15 + 1 : 4); i++) begin
       lines.push_back(46'h16_0000 + 46'(i * 9));
       acquire(lines[i], 0, INTENT_OWN);
     end
-    settle("four lines of agent 0");
+    settle("lines of agent 0");
     answers    = board.answers_wb;
     reads      = board.reads_done;
     writebacks = board.writebacks_done;
@@ -1529,22 +1675,25 @@ module cbr_tb;
     for (int a = 1; a < AGENTS; a++)
       foreach (lines[i])
         acquire(lines[i], a, (a + i) % 3 == 0 ? INTENT_OWN : INTENT_SHARE);
-    for (int waited = 0; waited < 3000 && !(board.held.size() == 4 && board.answers_wb - answers == 4 &&
-                                            board.credit[VC_REQ] == 0); waited++)
+    for (int waited = 0; waited < 3000 && !(board.held.size() == lines.size() &&
+                                            board.answers_wb - answers == lines.size() &&
+                                            (board.credit[VC_REQ] == 0 || board.reads.size() >= board.max_reads));
+         waited++)
       @(posedge clk);
     cycles(500);
     csr_read(REG_OCCUPANCY, occupancy);
     $display("credits: %0d WbReqs held on board B, %0d recalls answered SnpRspIWb, %0d tracker entries in use, %0d B REQ credits, %0d requests waiting on board B",
              board.held.size(), board.answers_wb - answers, occupancy[6:0], board.credit[VC_REQ],
              board.intents.size());
-    if (board.held.size() != 4 || board.answers_wb - answers != 4 || board.credit[VC_REQ] != 0 ||
-        occupancy[6:0] < 7'(entries - 8))
+    if (board.held.size() != lines.size() || board.answers_wb - answers != lines.size() ||
+        (board.credit[VC_REQ] != 0 && board.reads.size() < board.max_reads) || occupancy[6:0] < 7'(entries - 8))
       model.fail("held writebacks: the requests did not fill the request entries and B's REQ queue");
     board.hold_writebacks = 0;
-    settle("writebacks released behind 60 requests");
-    if (board.reads_done - reads != 60 || board.writebacks_done - writebacks != 4)
-      model.fail($sformatf("held writebacks: %0d of 60 requests and %0d of 4 writebacks completed",
-                           board.reads_done - reads, board.writebacks_done - writebacks));
+    settle("writebacks released behind the requests");
+    if (board.reads_done - reads != 15 * lines.size() || board.writebacks_done - writebacks != lines.size())
+      model.fail($sformatf("held writebacks: %0d of %0d requests and %0d of %0d writebacks completed",
+                           board.reads_done - reads, 15 * lines.size(), board.writebacks_done - writebacks,
+                           lines.size()));
     check_idle("credits");
   endtask
 
@@ -2383,6 +2532,9 @@ module cbr_tb;
     bit        core;
     bit        front;
     bit        done;
+    bit        first;
+    bit [31:0] value;
+    longint    released_at;
     bit [45:0] line;
     limit_cycles = 250000;
     wait_link(INIT_MAX);
@@ -2391,10 +2543,11 @@ module cbr_tb;
     board.pool = pool;
     home.pool  = pool;
     board.set_delay(10, 200);
-    for (int round = 0; round < 9; round++) begin
+    for (int round = 0; round < 12; round++) begin
       kind  = round % 3;
       core  = kind != 1;
       front = kind != 0;
+      first = round >= 9;
       csr_write_reg(REG_TIMEOUT, 32'h0007_1234 + 32'(round));
       csr_write_reg(REG_AGENT_MASK, 32'hFFFF);
       start_traffic(25, 10);
@@ -2403,9 +2556,9 @@ module cbr_tb;
       if (kind == 0)
         csr_write_reg(REG_ERR_INJECT, 32'h1);
 
-      // a register read in flight when the reset comes
+      // a register read in flight when the reset comes, except in the last rounds
       done = 0;
-      fork
+      if (!first) fork
         begin
           bit [31:0] id;
           csr_read(REG_ID, id);
@@ -2421,6 +2574,24 @@ module cbr_tb;
         board.traffic_percent = 0;
       end
       pulse_reset(core, front, RESET_NS);
+      released_at = csr_cycle;
+
+      // Raise the request at the first clk_csr edge after the pin rises, while the synchronizers still hold the
+      // reset, so that the slice must keep it until both ends are released.
+      if (first) begin
+        value = 32'h0007_2345 + 32'(round);
+        fork
+          begin
+            csr_write_reg(REG_TIMEOUT, value);
+            expect_reg(REG_TIMEOUT, value, 32'hFFFF_FFFF, "TIMEOUT written in the first cycle after a reset");
+            done = 1;
+          end
+        join_none
+        while (csr_req !== 1'b1)
+          @(posedge clk);
+        if (csr_cycle != released_at + 1)
+          model.fail("register access after a reset did not start in the first clk_csr cycle");
+      end
       if (core) begin
         // first accesses after the core reset
         line = line_in(round % 8, 90, 1800 + round);
@@ -2435,14 +2606,15 @@ module cbr_tb;
         if (board.first_request_at != board.request_credit_at)
           model.fail("first request after the core reset did not go out in the cycle after its credit");
         home.keep_replies = 0;
-      end else begin
-        // a register access in the first clk_csr cycle after the register reset
+      end else if (!first) begin
+        // a register access right after the register reset, once the read in flight is served
         expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID right after the register reset");
       end
       while (!done)
         @(posedge clk);
       if (core) begin
-        expect_reg(REG_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, "TIMEOUT after a core reset");
+        if (!first)
+          expect_reg(REG_TIMEOUT, TIMEOUT_RESET, 32'hFFFF_FFFF, "TIMEOUT after a core reset");
         expect_reg(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after a core reset");
         expect_reg(REG_CE_COUNT, 32'h0, 32'hFFFF, "CE_COUNT after a core reset");
         expect_reg(REG_STATUS, STATUS_INIT_DONE, STATUS_INIT_DONE | STATUS_TIMEOUT | STATUS_LATE |
@@ -2519,7 +2691,7 @@ module cbr_tb;
     for (int kind = 0; kind < 3; kind++) begin
       core  = kind != 0;
       front = kind != 1;
-      for (int offset = 0; offset <= length + 6; offset += (core ? 2 * step : step)) begin
+      for (int offset = 0; offset <= length + 6; offset += step) begin
         value = 32'h5_0000 + 32'(offset * 4 + kind);
         done  = 0;
         fork
@@ -2619,6 +2791,8 @@ module cbr_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("power_up=%s", power_up))
+      power_up = "";
     model = new(64'(seed) * 64'h1_0001 + 64'h5A5A);
     home  = new(model, 64'(seed) * 64'h3_0007 + 64'h1234);
     board = new(model, 64'(seed) * 64'h7_000B + 64'h4321);
@@ -2639,6 +2813,9 @@ module cbr_tb;
     csr_busy          = 0;
     csr_cycle         = 0;
     csr_wait          = 0;
+    csr_reset_edges   = 0;
+    reset_cycles      = 0;
+    since_release     = 0;
     core_resets       = 0;
     shadow_ctrl       = 32'h1;
     shadow_mask       = 32'hFFFF;
@@ -2659,10 +2836,37 @@ module cbr_tb;
     b_rx_valid        = 1'b0;
     b_rx_flit         = '0;
     b_tx_credit       = '0;
-    #(RESET_NS + 7.3);
-    running   = 1;
-    rst_n     = 1'b1;
-    rst_csr_n = 1'b1;
+
+    // power-up from a random start: both pins at exactly their minimum, or one of them released later
+    case (power_up)
+      "": begin
+        #(RESET_NS + 7.3);
+        running   = 1;
+        rst_n     = 1'b1;
+        rst_csr_n = 1'b1;
+      end
+      "together": begin
+        #(RESET_NS);
+        running   = 1;
+        rst_n     = 1'b1;
+        rst_csr_n = 1'b1;
+      end
+      "core_first": begin
+        #(RESET_NS);
+        running = 1;
+        rst_n   = 1'b1;
+        #(POWER_UP_GAP_NS);
+        rst_csr_n = 1'b1;
+      end
+      "csr_first": begin
+        #(RESET_NS);
+        running   = 1;
+        rst_csr_n = 1'b1;
+        #(POWER_UP_GAP_NS);
+        rst_n = 1'b1;
+      end
+      default: model.fail($sformatf("unknown power-up order %s", power_up));
+    endcase
     case (test_name)
       "workload":    test_workload();
       "latency":     test_latency();
