@@ -203,6 +203,141 @@ entries (the window closes on the eighth later launch from the entry that
 opened it), so that launches that come in bursts do not bias it.
 ``snoop_interval_data`` is measured in the same way with every line owned.
 
+Tracker structure
+-----------------
+
+An entry keeps beside the address match only the fields that are compared
+with every entry in every cycle. The rest of its record is held in arrays
+indexed by entry. Every event that names one entry (a lane result, an
+answer, a reply from A, an action grant) computes the values it writes once,
+outside the entries, and a row takes them through a one-hot row select. No
+entry holds a copy of the logic that merges answers or interprets bank
+results.
+
+Fields beside the match
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 34 36
+
+   * - field
+     - bits
+     - compared with
+     - written by
+   * - ``addr``, ``bank``
+     - 49
+     - both arrivals, lane R set
+     - allocation only
+   * - ``live``, ``tail``, ``allocated``, ``gen``
+     - 4
+     - both arrivals, free choice
+     - allocation, link (tail), free
+   * - ``way_valid``, ``way``
+     - 3
+     - victim reservations of lanes B and R
+     - lane result
+   * - ``pred``, ``block`` and their valid bits
+     - 16
+     - index of every entry that leaves or replies
+     - link at E2, overtaking snoop
+   * - writeback and eviction holds
+     - 10
+     - ``cbr_wbbuf`` free index
+     - link at E2, relink, arriving writeback
+   * - ``slot_ba``, ``slot_ab`` and their valid bits
+     - 14
+     - line buffer fills
+     - lane A result, fan-out accept, reply from A, action port
+   * - ``timer_on``, ``deadline``
+     - 17
+     - ``now``
+     - timer start (fan-out, grant), answer, expiry
+   * - ``state``
+     - 5
+     - action request
+     - entry next-state select
+
+The state is the one field with several write sources. Its next value is
+chosen in the entry from the event strobes, and the values that depend on a
+message are decoded once for each event.
+
+Indexed arrays
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - array and field
+     - bits
+     - read by
+     - write port
+   * - record: ``is_req``, ``op``, ``txn``, ``agent``, ``tag``
+     - 21
+     - action port, answer port
+     - allocation, from A's header when A takes the entry, else from B's
+   * - merge: ``pending``, ``dropped``
+     - 32
+     - action port, answer port
+     - lane result, answer
+   * - merge: ``any_shared``, ``data``, ``timed_out``, ``ack_wait``,
+       ``ack_expired``
+     - 5
+     - action port, answer port
+     - answer, action grant, expiry
+   * - result: ``need_slot``, ``poisoned``, ``copy_lost``,
+       ``allocated_way``, ``grant_data``
+     - 5
+     - action port
+     - lane result, reply from A
+
+A row is cleared by allocation only where a later read could see the old
+value before the first write. A field with a valid bit (``pred``, ``block``,
+the holds and the slots) keeps its old value until that bit is set.
+
+A lane result is decoded from the lane's own context and the bank's result,
+so the three lanes need no read of the array. A directory update of a snoop
+carries the dropped vector with its lowest agent removed in lane R, and the
+result writes that vector back.
+
+Answer merge
+~~~~~~~~~~~~
+
+An answer at the head of B's RSP queue in cycle T reads its row through the
+answer port by the index in ``trk``. The generation bit, the pending and
+dropped vectors, the state and the holds give the merged values and the
+completion decision in cycle T, and the row is written at edge T+1. The
+completion register and the free choice take the decision at the same edge,
+as for a per-entry merge, so the lifetime stays 257 cycles.
+
+The read and the write of the answer port fall in one cycle, so a second
+answer to the same entry in cycle T+1 reads the written row and needs no
+bypass. The cases where another port writes the same row at edge T+1 are
+resolved as follows.
+
+* An action grant of the same entry reads the row at T as it stood before
+  the answer. A reply (``ACT_REPLY``) of a timed-out snoop takes the
+  answer's pending vector through a bypass, so that the last late answer
+  and the reply in one cycle end in ``ST_DONE`` and free the slot.
+* An expiry and an answer in one cycle: the answer is merged first, and the
+  expiry then completes the entry with what it has, as a later expiry would.
+* A lane result never meets an answer, because an entry takes answers only
+  after its lookup result or in ``ST_WAIT_ACK`` and later states, and a
+  request's update result meets only its CompAck, which writes
+  ``ack_wait`` and the timer alone.
+* An answer to an entry that was freed and allocated again carries the old
+  generation bit and is counted as late without a write.
+
+Clock gates
+~~~~~~~~~~~
+
+The entries are clocked in groups of eight through ``cbr_clock_gate``, each
+group enabled while one of its entries is allocated or an arrival waits. The
+record row of every entry has a gate of its own, enabled by its allocation,
+so its flip-flops need no hold multiplexer. All gates take ``clk`` directly
+and stand at the same depth of the tree.
+
 Directory
 ---------
 
