@@ -760,6 +760,43 @@ module cbr_tracker #(
     end
   end
 
+  // what each lane result writes, decoded once for the entry it names
+  logic [2:0] res_lookup;
+  logic [2:0] res_request;
+  logic [2:0] res_update_snoop;
+  logic [2:0] res_fan;
+  logic [2:0] res_need_slot;
+  state_t     res_state [3];
+
+  for (genvar l = 0; l < 3; l++) begin : g_result_write
+    lane_t ctx;
+    logic  update;
+    logic  any_target;
+
+    assign ctx        = lane5[l];
+    assign update     = (ctx.op == DOP_UPD_SHARED) || (ctx.op == DOP_UPD_OWN) || (ctx.op == DOP_UPD_WB);
+    assign any_target = result_targets[l] != '0;
+
+    assign res_lookup[l]       = !update && !(ctx.is_req && dir_result[l].retry);
+    assign res_request[l]      = ctx.is_req;
+    assign res_update_snoop[l] = ctx.op == DOP_UPD_WB;
+    assign res_fan[l]          = (l == LANE_A) && !ctx.is_req && any_target && a_fan_taken;
+    assign res_need_slot[l]    = result_owned[l] && (any_target || !ctx.is_req);
+
+    always_comb begin
+      if (update)
+        res_state[l] = (ctx.op == DOP_UPD_WB) ? ST_REPLY : ST_COMPACK;
+      else if (ctx.is_req)
+        res_state[l] = dir_result[l].retry ? ST_LOOKUP : (any_target ? ST_FANOUT : ST_TO_A);
+      else if (!any_target)
+        res_state[l] = ((l == LANE_A) && a_reply_taken) ? ST_DONE : ST_REPLY;
+      else if ((l == LANE_A) && a_fan_taken)
+        res_state[l] = ST_ANSWERS;
+      else
+        res_state[l] = ST_FANOUT;
+    end
+  end
+
   // writeback buffer lookups and updates
   // Lanes B and R can finish writeback lookups in the same cycle, so each has a port of its own.
   always_comb begin
@@ -944,12 +981,7 @@ module cbr_tracker #(
   logic         answer_iwb;
   logic         answer_compack;
   logic [N-1:0] answer_hit;
-  logic [N-1:0] answer_expected;
-  logic [N-1:0] answer_complete;
-  logic [N-1:0] answer_release;
   logic [N-1:0] answer_free;
-  logic [N-1:0] answer_late;
-  logic [N-1:0] answer_drop;
 
   // The receive queue pops only a valid head, so the pop request needs no valid of its own
   // and stays a short path at the port.
@@ -973,6 +1005,147 @@ module cbr_tracker #(
   assign wb_ack_hdr   = b_rsp_hdr;
 
   assign answer_hit = decode(answer_valid, answer_index);
+
+  // answer port: the row of the answer's entry, read in the cycle of the answer
+  logic [N-1:0] answer_row;
+  logic [N-1:0] e_ack_wait;
+  logic [N-1:0] e_ack_expired;
+  logic [N-1:0] e_holding;
+  logic [N-1:0] e_iwb;
+  logic [N-1:0] e_wb_seen;
+  logic [N-1:0] e_pred_live;
+  state_t       e_state [N];
+
+  logic         ans_allocated;
+  logic         ans_gen;
+  logic [15:0]  ans_pending;
+  logic [15:0]  ans_dropped;
+  logic         ans_ack_wait;
+  logic         ans_ack_expired;
+  logic [3:0]   ans_agent;
+  state_t       ans_state;
+  logic         ans_is_req;
+  logic [1:0]   ans_op;
+  logic         ans_timed_out;
+  logic         ans_holding;
+  logic         ans_iwb;
+  logic         ans_wb_seen;
+  logic         ans_wb_hold_set;
+  logic         ans_way_valid;
+  logic         ans_poisoned;
+  logic         ans_pred_live;
+  logic         ans_data;
+
+  assign answer_row = decode(1'b1, answer_index);
+
+  always_comb begin
+    logic [4:0] state_bits;
+    ans_allocated   = 1'b0;
+    ans_gen         = 1'b0;
+    ans_pending     = '0;
+    ans_dropped     = '0;
+    ans_ack_wait    = 1'b0;
+    ans_ack_expired = 1'b0;
+    ans_agent       = '0;
+    state_bits      = '0;
+    ans_is_req      = 1'b0;
+    ans_op          = '0;
+    ans_timed_out   = 1'b0;
+    ans_holding     = 1'b0;
+    ans_iwb         = 1'b0;
+    ans_wb_seen     = 1'b0;
+    ans_wb_hold_set = 1'b0;
+    ans_way_valid   = 1'b0;
+    ans_poisoned    = 1'b0;
+    ans_pred_live   = 1'b0;
+    ans_data        = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      if (answer_row[e]) begin
+        ans_allocated   = ans_allocated | e_allocated[e];
+        ans_gen         = ans_gen | e_gen[e];
+        ans_pending     = ans_pending | e_pending[e];
+        ans_dropped     = ans_dropped | e_dropped[e];
+        ans_ack_wait    = ans_ack_wait | e_ack_wait[e];
+        ans_ack_expired = ans_ack_expired | e_ack_expired[e];
+        ans_agent       = ans_agent | e_agent[e];
+        state_bits      = state_bits | e_state[e];
+        ans_is_req      = ans_is_req | e_is_req[e];
+        ans_op          = ans_op | e_op[e];
+        ans_timed_out   = ans_timed_out | e_timed_out[e];
+        ans_holding     = ans_holding | e_holding[e];
+        ans_iwb         = ans_iwb | e_iwb[e];
+        ans_wb_seen     = ans_wb_seen | e_wb_seen[e];
+        ans_wb_hold_set = ans_wb_hold_set | wb_hold_set[e];
+        ans_way_valid   = ans_way_valid | e_way_valid[e];
+        ans_poisoned    = ans_poisoned | e_poisoned[e];
+        ans_pred_live   = ans_pred_live | e_pred_live[e];
+        ans_data        = ans_data | e_data[e];
+      end
+    end
+    ans_state = state_t'(state_bits);
+  end
+
+  // merge of the answer into that row
+  logic         ans_snoop;
+  logic         ans_compack;
+  logic         ans_ok;
+  logic [15:0]  ans_pending_after;
+  logic         ans_pending_none;
+  logic         ans_pending_single;
+  logic         ans_dropped_none;
+  logic         ans_last;
+  logic         ans_quarantine_end;
+  logic         ans_data_now;
+  logic         ans_iwb_set;
+  logic         ans_drop_now;
+  logic [15:0]  ans_dropped_after;
+  logic         ans_ready;
+  logic         ans_late;
+  logic         ans_drop;
+  logic         ans_free;
+  logic         ans_merge_end;
+  state_t       ans_merge_state;
+
+  assign ans_snoop          = answer_snoop && ((ans_pending & answer_agent) != '0);
+  assign ans_compack        = answer_compack && ans_ack_wait && (ans_agent == b_rsp_hdr.agent);
+  assign ans_ok             = answer_valid && ans_allocated && (b_rsp_hdr.trk[7] == ans_gen) && (ans_snoop || ans_compack);
+  assign ans_pending_after  = ans_pending & ~(ans_snoop ? answer_agent : 16'd0);
+  // the answer's agent is pending, so the last answer is the one to an entry with a single agent left
+  assign ans_pending_none   = ans_pending == '0;
+  assign ans_pending_single = !ans_pending_none && ((ans_pending & (ans_pending - 16'd1)) == '0);
+  assign ans_dropped_none   = ans_dropped == '0;
+  assign ans_last           = ans_ok && ans_snoop && ans_pending_single;
+  assign ans_quarantine_end = ans_ok && (ans_state == ST_QUARANTINE) && (ans_snoop ? ans_pending_single : ans_pending_none)
+                           && (!ans_ack_wait || ans_compack);
+  assign ans_data_now       = ans_data || (ans_ok && ans_snoop && answer_data);
+  assign ans_iwb_set        = ans_ok && answer_iwb && !ans_wb_seen && !ans_wb_hold_set;
+  assign ans_drop_now       = ans_ok && ans_snoop && !ans_is_req && (ans_op == 2'd1) && !answer_shared;
+  assign ans_dropped_after  = ans_dropped | (ans_drop_now ? answer_agent : 16'd0);
+
+  // a snoop completes on its last answer when nothing holds its reply
+  // the line buffer holds a drain until its line is full, so data need not be in yet
+  assign ans_ready = !ans_is_req && (ans_state == ST_ANSWERS) && !ans_timed_out && ans_last
+                  && !ans_holding && !(ans_iwb || ans_iwb_set)
+                  && ((ans_dropped_none && !ans_drop_now) || !ans_way_valid || ans_poisoned);
+  assign ans_late  = ans_ok && (ans_snoop ? ans_timed_out : ans_ack_expired);
+  assign ans_drop  = ans_ok && ans_timed_out && ans_snoop && answer_data;
+  assign ans_free  = (ans_ready && !ans_pred_live) || ans_quarantine_end;
+
+  // the last answer ends the merge; an entry that is freed now leaves through the free port instead
+  assign ans_merge_end = ans_last && (ans_state == ST_ANSWERS) && !ans_timed_out;
+
+  always_comb begin
+    if (ans_is_req)
+      ans_merge_state = ans_data_now ? ST_RECALL : ST_TO_A;
+    else if (!(ans_dropped_none && !ans_drop_now) && ans_way_valid && !ans_poisoned)
+      ans_merge_state = ST_DROP;
+    else if (!ans_ready)
+      ans_merge_state = ST_REPLY;
+    else
+      ans_merge_state = ST_DONE;
+  end
+
+  assign answer_free = ans_free ? answer_hit : '0;
 
   // replies from A
   logic         a_grant;
@@ -1191,6 +1364,10 @@ module cbr_tracker #(
   // a snoop's directory updates remove its dropped agents one at a time, lowest first
   assign rd_drop_agent = 4'(onehot_index(lowest_one(128'(rd_dropped))));
 
+  logic [15:0] rd_dropped_rest;
+
+  assign rd_dropped_rest = rd_dropped & (rd_dropped - 16'd1);
+
   // read stage outputs
   always_comb begin
     a_rsp_push        = 1'b0;
@@ -1358,19 +1535,19 @@ module cbr_tracker #(
 
   // completion register of the answer path
   assign free0_vec   = answer_free;
-  assign free0_valid = answer_free != '0;
+  assign free0_valid = ans_free;
   assign free0_index = answer_index;
 
   always_ff @(posedge clk) begin
     if (rst)
       comp_valid <= 1'b0;
     else
-      comp_valid <= (answer_complete | answer_release) != '0;
+      comp_valid <= ans_ready || ans_quarantine_end;
   end
 
   always_ff @(posedge clk) begin
     comp_index   <= answer_index;
-    comp_release <= answer_release != '0;
+    comp_release <= ans_quarantine_end;
   end
 
   // free choice for the next cycle
@@ -1410,7 +1587,7 @@ module cbr_tracker #(
   assign leaving1 = free1_vec & ~e_quarantine & ~answer_free;
 
   // late answers; late data is dropped from its slot
-  assign ba_discard_valid = answer_drop != '0;
+  assign ba_discard_valid = ans_drop;
   assign ba_discard_slot  = b_rsp_hdr.tag;
 
   always_ff @(posedge clk) begin
@@ -1418,7 +1595,7 @@ module cbr_tracker #(
       ev_late    <= 1'b0;
       ev_timeout <= 1'b0;
     end else begin
-      ev_late    <= (answer_late != '0) || (answer_valid && (answer_expected == '0));
+      ev_late    <= ans_late || (answer_valid && !ans_ok);
       ev_timeout <= e_expire != '0;
     end
   end
@@ -1499,23 +1676,10 @@ module cbr_tracker #(
     logic        pred_live;
     logic        hold_free;
     logic        hold;
-    logic        ack_here;
-    logic        snoop_answer;
-    logic        compack_answer;
     logic        ack_ok;
-    logic        pending_last;
-    logic        quarantine_end;
     logic        fill_ab;
     logic        fill_ba;
-    logic        data_now;
-    logic        iwb_now;
-    logic        drop_now;
-    logic [15:0] dropped_after;
-    logic        snoop_ready;
     logic        expire;
-    logic [15:0] pending_after;
-    logic        pending_single;
-    logic        pending_none;
     logic        dropped_none;
 
     assign rel_free   = pred_valid && ((free0_seen && (free0_seen_index[INDEX_BITS-1:0] == pred))
@@ -1531,39 +1695,60 @@ module cbr_tracker #(
     assign hold_free = wb_hold && wb_freed(wb_free_valid, wb_free_index, {1'b0, wb_hold_index});
     assign hold      = (wb_hold && !hold_free) || iwb;
 
-    assign ack_here       = answer_hit[e];
-    assign snoop_answer   = answer_snoop && ((pending & answer_agent) != '0);
-    assign compack_answer = answer_compack && ack_wait && (agent == b_rsp_hdr.agent);
-    assign ack_ok         = ack_here && allocated && (b_rsp_hdr.trk[7] == gen) && (snoop_answer || compack_answer);
-    assign pending_after  = pending & ~((ack_ok && snoop_answer) ? answer_agent : 16'd0);
-    // the answer's agent is pending, so the last answer is the one to an entry with a single agent left
-    assign pending_none   = pending == '0;
-    assign pending_single = !pending_none && ((pending & (pending - 16'd1)) == '0);
-    assign dropped_none   = dropped == '0;
-    assign pending_last   = ack_ok && snoop_answer && pending_single;
-    assign quarantine_end = ack_ok && (state == ST_QUARANTINE) && (snoop_answer ? pending_single : pending_none)
-                         && (!ack_wait || compack_answer);
+    assign ack_ok       = answer_hit[e] && ans_ok;
+    assign dropped_none = dropped == '0;
     assign fill_ab        = ab_fill_valid && slot_ab_valid && (ab_fill_slot == slot_ab) && (state == ST_WAIT_A);
     assign fill_ba        = ba_fill_valid && slot_ba_valid && (ba_fill_slot == slot_ba);
-    assign data_now       = data || (ack_ok && snoop_answer && answer_data);
-    assign iwb_now        = iwb || (ack_ok && answer_iwb && !wb_seen && !wb_hold_set[e]);
-    assign drop_now       = ack_ok && snoop_answer && !is_req && (op == 2'd1) && !answer_shared;
-    assign dropped_after  = dropped | (drop_now ? answer_agent : 16'd0);
     assign expire         = timer_on && (now == deadline);
 
-    // a snoop completes on its last answer when nothing holds its reply
-    // the line buffer holds a drain until its line is full, so data need not be in yet
-    assign snoop_ready = !is_req && (state == ST_ANSWERS) && !timed_out && pending_last
-                      && !(wb_hold && !hold_free) && !iwb_now
-                      && ((dropped_none && !drop_now) || !way_valid || poisoned);
+    assign e_expire[e] = expire;
 
-    assign answer_expected[e] = ack_ok;
-    assign answer_late[e]     = ack_ok && (snoop_answer ? timed_out : ack_expired);
-    assign answer_drop[e]     = ack_ok && timed_out && snoop_answer && answer_data;
-    assign answer_complete[e] = snoop_ready;
-    assign answer_release[e]  = quarantine_end;
-    assign answer_free[e]     = (snoop_ready && !pred_live) || quarantine_end;
-    assign e_expire[e]        = expire;
+    // lane result for this entry
+    logic [2:0]  result_sel;
+    logic        result_any;
+    logic        result_lookup;
+    logic        result_request;
+    logic        result_update_snoop;
+    state_t      result_state;
+    logic        result_way_valid;
+    logic [1:0]  result_way;
+    logic        result_poisoned;
+    logic [15:0] result_pending;
+    logic        result_need_slot;
+    logic        result_allocated_way;
+    logic        result_copy_lost_here;
+
+    assign result_sel = {result_hit[2][e], result_hit[1][e], result_hit[0][e]};
+    assign result_any = result_sel != '0;
+
+    always_comb begin
+      result_lookup         = 1'b0;
+      result_request        = 1'b0;
+      result_update_snoop   = 1'b0;
+      result_state          = ST_IDLE;
+      result_way_valid      = 1'b0;
+      result_way            = '0;
+      result_poisoned       = 1'b0;
+      result_pending        = '0;
+      result_need_slot      = 1'b0;
+      result_allocated_way  = 1'b0;
+      result_copy_lost_here = 1'b0;
+      for (int l = 0; l < 3; l++) begin
+        if (result_sel[l]) begin
+          result_lookup         = result_lookup | res_lookup[l];
+          result_request        = result_request | res_request[l];
+          result_update_snoop   = result_update_snoop | res_update_snoop[l];
+          result_state          = state_t'(result_state | res_state[l]);
+          result_way_valid      = result_way_valid | dir_result[l].way_valid;
+          result_way            = result_way | dir_result[l].way;
+          result_poisoned       = result_poisoned | dir_result[l].poisoned;
+          result_pending        = result_pending | result_targets[l];
+          result_need_slot      = result_need_slot | res_need_slot[l];
+          result_allocated_way  = result_allocated_way | dir_result[l].allocated;
+          result_copy_lost_here = result_copy_lost_here | result_copy_lost[l];
+        end
+      end
+    end
 
     // fields written at allocation
     always_ff @(posedge entry_clk) begin
@@ -1706,44 +1891,24 @@ module cbr_tracker #(
         end
 
         // directory results
-        for (int l = 0; l < 3; l++) begin
-          if (result_hit[l][e]) begin
-            if ((state == ST_UPD_INFLIGHT) && is_req) begin
-              state <= ST_COMPACK;
-            end else if (state == ST_UPD_INFLIGHT) begin
-              dropped <= dropped & ~lane_agent[l];
-              state   <= ((dropped & ~lane_agent[l]) != '0) ? ST_DROP : ST_REPLY;
-            end else if (is_req) begin
-              if (dir_result[l].retry) begin
-                state <= ST_LOOKUP;
-              end else begin
-                way_valid     <= dir_result[l].way_valid;
-                way           <= dir_result[l].way;
-                allocated_way <= dir_result[l].allocated;
-                poisoned      <= dir_result[l].poisoned;
-                copy_lost     <= result_copy_lost[l];
-                pending       <= result_targets[l];
-                need_slot     <= result_owned[l] && (result_targets[l] != '0);
-                state         <= (result_targets[l] != '0) ? ST_FANOUT : ST_TO_A;
-              end
-            end else begin
-              poisoned  <= dir_result[l].poisoned;
-              way_valid <= dir_result[l].way_valid;
-              way       <= dir_result[l].way;
-              pending   <= result_targets[l];
-              need_slot <= result_owned[l];
-              if (result_targets[l] == '0) begin
-                state <= ((l == LANE_A) && a_reply_taken) ? ST_DONE : ST_REPLY;
-              end else if ((l == LANE_A) && a_fan_taken) begin
-                state         <= ST_ANSWERS;
-                slot_ba_valid <= result_owned[l];
-                slot_ba       <= fan_slot;
-                timer_on      <= timeout_limit != '0;
-                deadline      <= deadline_next;
-              end else begin
-                state <= ST_FANOUT;
-              end
-            end
+        if (result_any) begin
+          state <= (result_update_snoop && !dropped_none) ? ST_DROP : result_state;
+          if (result_lookup) begin
+            way_valid <= result_way_valid;
+            way       <= result_way;
+            poisoned  <= result_poisoned;
+            pending   <= result_pending;
+            need_slot <= result_need_slot;
+          end
+          if (result_lookup && result_request) begin
+            allocated_way <= result_allocated_way;
+            copy_lost     <= result_copy_lost_here;
+          end
+          if (res_fan[LANE_A] && result_hit[LANE_A][e]) begin
+            slot_ba_valid <= result_owned[LANE_A];
+            slot_ba       <= fan_slot;
+            timer_on      <= timeout_limit != '0;
+            deadline      <= deadline_next;
           end
         end
 
@@ -1758,33 +1923,26 @@ module cbr_tracker #(
 
         // answers
         if (ack_ok) begin
-          pending <= pending_after;
+          pending <= ans_pending_after;
           if (answer_shared)
             any_shared <= 1'b1;
-          if (answer_data && !timed_out)
+          if (answer_data && !ans_timed_out)
             data <= 1'b1;
-          if (answer_drop[e])
+          if (ans_drop)
             slot_ba_valid <= 1'b0;
-          if (answer_iwb && !wb_seen && !wb_hold_set[e])
+          if (ans_iwb_set)
             iwb <= 1'b1;
-          if (drop_now)
-            dropped <= dropped_after;
-          if (compack_answer) begin
+          if (ans_drop_now)
+            dropped <= ans_dropped_after;
+          if (ans_compack) begin
             ack_wait <= 1'b0;
             timer_on <= 1'b0;
-            if (state == ST_WAIT_ACK)
+            if (ans_state == ST_WAIT_ACK)
               state <= ST_UPDATE;
           end
-          if (pending_last && (state == ST_ANSWERS) && !timed_out) begin
+          if (ans_merge_end) begin
             timer_on <= 1'b0;
-            if (is_req)
-              state <= data_now ? ST_RECALL : ST_TO_A;
-            else if (!(dropped_none && !drop_now) && way_valid && !poisoned)
-              state <= ST_DROP;
-            else if (!snoop_ready)
-              state <= ST_REPLY;
-            else if (pred_live)
-              state <= ST_DONE;
+            state    <= ans_merge_state;
           end
         end
         if (fill_ba)
@@ -1861,6 +2019,9 @@ module cbr_tracker #(
           end
           if (((grant_action == ACT_REPLY) || (grant_action == ACT_COMPACK)) && (pending == '0) && !data)
             slot_ba_valid <= 1'b0;
+          // the update now read out removes its agent, so the result only has to test what is left
+          if ((grant_action == ACT_UPDATE) && !is_req)
+            dropped <= rd_dropped_rest;
         end
 
         // leaving the chain; a quarantined entry keeps its place until its late answers
@@ -1938,6 +2099,13 @@ module cbr_tracker #(
     assign a_direct_hold[e] = wb_hold || iwb;
 
     assign e_allocated[e]     = allocated;
+    assign e_ack_wait[e]      = ack_wait;
+    assign e_ack_expired[e]   = ack_expired;
+    assign e_holding[e]       = wb_hold && !hold_free;
+    assign e_iwb[e]           = iwb;
+    assign e_wb_seen[e]       = wb_seen;
+    assign e_pred_live[e]     = pred_live;
+    assign e_state[e]         = state;
     assign e_live[e]          = live;
     assign e_tail[e]          = tail;
     assign e_is_req[e]        = is_req;
