@@ -1750,8 +1750,17 @@ module cbr_tracker #(
       end
     end
 
-    // fields written at allocation
-    always_ff @(posedge entry_clk) begin
+    // record row, written at allocation only
+    logic record_clk;
+
+    cbr_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (alloc_a[e] || alloc_b[e]),
+      .test_enable (test_enable),
+      .gclk        (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
       if (alloc_a[e]) begin
         is_req <= 1'b0;
         op     <= (a_snp_hdr.op == OP_SNP_INV) ? 2'd2 : 2'd1;
@@ -1760,7 +1769,7 @@ module cbr_tracker #(
         agent  <= 4'd0;
         tag    <= a_snp_hdr.tag;
         bank   <= a_bank;
-      end else if (alloc_b[e]) begin
+      end else begin
         is_req <= 1'b1;
         op     <= b_head.op[1:0];
         addr   <= b_head.addr;
@@ -1769,6 +1778,116 @@ module cbr_tracker #(
         tag    <= b_head.tag;
         bank   <= b_bank;
       end
+    end
+
+    // timer row, written with the deadline when the timer starts
+    logic timer_clk;
+    logic timer_start;
+
+    assign timer_start = !rst && allocated && !(alloc_a[e] || alloc_b[e])
+                      && ((res_fan[LANE_A] && result_hit[LANE_A][e]) || fan_accept_hit[e]
+                          || (grant_now[e] && (e_action[e] == ACT_GRANT)));
+
+    cbr_clock_gate u_timer_gate (
+      .clk         (clk),
+      .enable      (timer_start),
+      .test_enable (test_enable),
+      .gclk        (timer_clk)
+    );
+
+    always_ff @(posedge timer_clk)
+      deadline <= deadline_next;
+
+    // rows with one write port each; a row is written only while its entry is held
+    logic row_write;
+    logic read_here;
+    logic merge_write;
+    logic drop_write;
+    logic slot_ba_write;
+    logic slot_ab_write;
+    logic link_write;
+    logic block_write;
+    logic evict_write;
+    logic hold_write;
+
+    assign row_write     = !rst && allocated && !(alloc_a[e] || alloc_b[e]);
+    assign read_here     = read_vec[e] && !comp_valid;
+    assign merge_write   = !rst && ((alloc_a[e] || alloc_b[e]) || (allocated && ((result_any && result_lookup) || ack_ok)));
+    assign drop_write    = !rst && ((alloc_a[e] || alloc_b[e])
+                                    || (allocated && ((ack_ok && ans_drop_now)
+                                                      || (read_here && (grant_action == ACT_UPDATE) && !is_req))));
+    assign slot_ba_write = row_write && ((res_fan[LANE_A] && result_hit[LANE_A][e]) || fan_accept_hit[e]);
+    assign slot_ab_write = row_write && ((arsp_hit[e] && (a_rsp_hdr.op == OP_WB_GO)) || (read_here && (grant_action == ACT_AREQ)));
+    assign link_write    = row_write && (link_a_hit[e] || link_b_hit[e]);
+    assign block_write   = row_write && (link_a_hit[e] || overtake_set[e]);
+    assign evict_write   = row_write && (link_a_hit[e] || link_b_hit[e] || relink_hit[e]);
+    assign hold_write    = row_write && (wb_hold_set[e] || (link_a_hit[e] && hold_a) || (link_b_hit[e] && hold_b));
+
+    logic merge_clk;
+    logic drop_clk;
+    logic slot_ba_clk;
+    logic slot_ab_clk;
+    logic link_clk;
+    logic block_clk;
+    logic evict_clk;
+    logic hold_clk;
+
+    cbr_clock_gate u_merge_gate   (.clk (clk), .enable (merge_write),   .test_enable (test_enable), .gclk (merge_clk));
+    cbr_clock_gate u_drop_gate    (.clk (clk), .enable (drop_write),    .test_enable (test_enable), .gclk (drop_clk));
+    cbr_clock_gate u_slot_ba_gate (.clk (clk), .enable (slot_ba_write), .test_enable (test_enable), .gclk (slot_ba_clk));
+    cbr_clock_gate u_slot_ab_gate (.clk (clk), .enable (slot_ab_write), .test_enable (test_enable), .gclk (slot_ab_clk));
+    cbr_clock_gate u_link_gate    (.clk (clk), .enable (link_write),    .test_enable (test_enable), .gclk (link_clk));
+    cbr_clock_gate u_block_gate   (.clk (clk), .enable (block_write),   .test_enable (test_enable), .gclk (block_clk));
+    cbr_clock_gate u_evict_gate   (.clk (clk), .enable (evict_write),   .test_enable (test_enable), .gclk (evict_clk));
+    cbr_clock_gate u_hold_gate    (.clk (clk), .enable (hold_write),    .test_enable (test_enable), .gclk (hold_clk));
+
+    // a later write port of the same edge wins, as in the entry's own order of events
+    always_ff @(posedge merge_clk) begin
+      if (alloc_a[e] || alloc_b[e])
+        pending <= '0;
+      else if (ack_ok)
+        pending <= ans_pending_after;
+      else
+        pending <= result_pending;
+    end
+
+    always_ff @(posedge drop_clk) begin
+      if (alloc_a[e] || alloc_b[e])
+        dropped <= '0;
+      else if (read_here && (grant_action == ACT_UPDATE) && !is_req)
+        dropped <= rd_dropped_rest;
+      else
+        dropped <= ans_dropped_after;
+    end
+
+    always_ff @(posedge slot_ba_clk)
+      slot_ba <= fan_slot;
+
+    always_ff @(posedge slot_ab_clk)
+      slot_ab <= (read_here && (grant_action == ACT_AREQ)) ? ab_alloc_slot : a_rsp_hdr.tag;
+
+    always_ff @(posedge link_clk)
+      pred <= link_b_hit[e] ? pred_b_index[INDEX_BITS-1:0] : tail_a_index[INDEX_BITS-1:0];
+
+    always_ff @(posedge block_clk)
+      block <= overtake_set[e] ? lane1[LANE_A].index[INDEX_BITS-1:0] : block_a_index[INDEX_BITS-1:0];
+
+    always_ff @(posedge evict_clk) begin
+      if (relink_hit[e])
+        evict_hold_index <= relink_pred[2:0];
+      else if (link_b_hit[e])
+        evict_hold_index <= evict_index_q[LANE_B][2:0];
+      else
+        evict_hold_index <= evict_index_q[LANE_A][2:0];
+    end
+
+    always_ff @(posedge hold_clk) begin
+      if (link_b_hit[e] && hold_b)
+        wb_hold_index <= write_index_q[LANE_B];
+      else if (link_a_hit[e] && hold_a)
+        wb_hold_index <= write_index_q[LANE_A];
+      else
+        wb_hold_index <= lane1[LANE_B].index[2:0];
     end
 
     always_ff @(posedge entry_clk) begin
@@ -1786,17 +1905,11 @@ module cbr_tracker #(
         gen           <= !gen;
         state         <= ST_ARRIVE;
         pred_valid    <= 1'b0;
-        pred          <= '0;
         block_valid   <= 1'b0;
-        block         <= '0;
         evict_hold    <= 1'b0;
-        evict_hold_index <= '0;
         wb_hold       <= 1'b0;
-        wb_hold_index <= '0;
         wb_seen       <= 1'b0;
         iwb           <= 1'b0;
-        pending       <= '0;
-        dropped       <= '0;
         ack_wait      <= 1'b0;
         any_shared    <= 1'b0;
         data          <= 1'b0;
@@ -1821,7 +1934,6 @@ module cbr_tracker #(
           pred_valid <= 1'b0;
         if (wb_hold_set[e]) begin
           wb_hold       <= 1'b1;
-          wb_hold_index <= lane1[LANE_B].index[2:0];
           wb_seen       <= 1'b1;
           iwb           <= 1'b0;
         end else if (hold_free) begin
@@ -1836,14 +1948,10 @@ module cbr_tracker #(
         // link decision at E2
         if (link_a_hit[e]) begin
           pred_valid       <= link_a_tail;
-          pred             <= tail_a_index[INDEX_BITS-1:0];
           block_valid      <= block_a_valid;
-          block            <= block_a_index[INDEX_BITS-1:0];
           evict_hold       <= evict_a;
-          evict_hold_index <= evict_index_q[LANE_A][2:0];
           if (hold_a) begin
             wb_hold       <= 1'b1;
-            wb_hold_index <= write_index_q[LANE_A];
             wb_seen       <= 1'b1;
           end
           if (wait_a)
@@ -1855,12 +1963,9 @@ module cbr_tracker #(
         end
         if (link_b_hit[e]) begin
           pred_valid       <= pred_b_valid;
-          pred             <= pred_b_index[INDEX_BITS-1:0];
           evict_hold       <= evict_b;
-          evict_hold_index <= evict_index_q[LANE_B][2:0];
           if (hold_b) begin
             wb_hold       <= 1'b1;
-            wb_hold_index <= write_index_q[LANE_B];
             wb_seen       <= 1'b1;
           end
           if (wait_b)
@@ -1874,7 +1979,6 @@ module cbr_tracker #(
         // a snoop overtook this request, which now waits for its reply
         if (overtake_set[e]) begin
           block_valid <= 1'b1;
-          block       <= lane1[LANE_A].index[INDEX_BITS-1:0];
         end
 
         // waiting to start: a snoop for what blocks it, a request also for its line and live writebacks
@@ -1886,7 +1990,6 @@ module cbr_tracker #(
         // a delayed lookup met an eviction of its line
         if (relink_hit[e]) begin
           evict_hold       <= 1'b1;
-          evict_hold_index <= relink_pred[2:0];
           state            <= ST_WAIT;
         end
 
@@ -1897,7 +2000,6 @@ module cbr_tracker #(
             way_valid <= result_way_valid;
             way       <= result_way;
             poisoned  <= result_poisoned;
-            pending   <= result_pending;
             need_slot <= result_need_slot;
           end
           if (result_lookup && result_request) begin
@@ -1906,9 +2008,7 @@ module cbr_tracker #(
           end
           if (res_fan[LANE_A] && result_hit[LANE_A][e]) begin
             slot_ba_valid <= result_owned[LANE_A];
-            slot_ba       <= fan_slot;
             timer_on      <= timeout_limit != '0;
-            deadline      <= deadline_next;
           end
         end
 
@@ -1916,14 +2016,11 @@ module cbr_tracker #(
         if (fan_accept_hit[e]) begin
           state         <= ST_ANSWERS;
           slot_ba_valid <= need_slot;
-          slot_ba       <= fan_slot;
           timer_on      <= timeout_limit != '0;
-          deadline      <= deadline_next;
         end
 
         // answers
         if (ack_ok) begin
-          pending <= ans_pending_after;
           if (answer_shared)
             any_shared <= 1'b1;
           if (answer_data && !ans_timed_out)
@@ -1932,8 +2029,6 @@ module cbr_tracker #(
             slot_ba_valid <= 1'b0;
           if (ans_iwb_set)
             iwb <= 1'b1;
-          if (ans_drop_now)
-            dropped <= ans_dropped_after;
           if (ans_compack) begin
             ack_wait <= 1'b0;
             timer_on <= 1'b0;
@@ -1967,7 +2062,6 @@ module cbr_tracker #(
         if (arsp_hit[e]) begin
           if (a_rsp_hdr.op == OP_WB_GO) begin
             got_wbgo <= 1'b1;
-            slot_ab  <= a_rsp_hdr.tag;
           end else if (state == ST_WAIT_A) begin
             grant_data <= 1'b0;
             state      <= ST_GRANT;
@@ -2003,7 +2097,6 @@ module cbr_tracker #(
               state     <= ST_WAIT_ACK;
               ack_wait  <= 1'b1;
               timer_on  <= timeout_limit != '0;
-              deadline  <= deadline_next;
             end
             ACT_COMPACK: state <= ST_ACK_OUT;
             default: begin
@@ -2012,16 +2105,12 @@ module cbr_tracker #(
         end
         if (read_vec[e] && !comp_valid) begin
           if (grant_action == ACT_AREQ) begin
-            slot_ab       <= ab_alloc_slot;
             slot_ab_valid <= 1'b1;
             if (pending == '0)
               slot_ba_valid <= 1'b0;
           end
           if (((grant_action == ACT_REPLY) || (grant_action == ACT_COMPACK)) && (pending == '0) && !data)
             slot_ba_valid <= 1'b0;
-          // the update now read out removes its agent, so the result only has to test what is left
-          if ((grant_action == ACT_UPDATE) && !is_req)
-            dropped <= rd_dropped_rest;
         end
 
         // leaving the chain; a quarantined entry keeps its place until its late answers
