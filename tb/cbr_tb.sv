@@ -1344,6 +1344,8 @@ module cbr_tb;
     bit [31:0] occupancy;
     bit [31:0] config_value;
     int        entries;
+    int        wb_lines;
+    int        spare_credit;
     int        peak;
     int        answers;
     int        reads;
@@ -1509,15 +1511,18 @@ module cbr_tb;
       check_idle("writeback flood");
     end
 
-    // agent 0 writes back four lines, its WbReqs held on board B until 60 requests for them fill the request
-    // entries and B's REQ queue
+    // agent 0 writes back its lines, its WbReqs held on board B until the other agents' requests for them fill the
+    // request entries and B's REQ queue; four lines cover up to 60 entries, and a line more is taken for every 15
+    // Board B has a read tag for each of TAGS reads, so above TAGS entries its last REQ credits stay unused.
+    wb_lines     = entries > 60 ? (entries + AGENTS - 2) / (AGENTS - 1) : 4;
+    spare_credit = entries > TAGS ? entries - TAGS : 0;
     lines.delete();
     board.set_delay(5, 20);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < wb_lines; i++) begin
       lines.push_back(46'h16_0000 + 46'(i * 9));
       acquire(lines[i], 0, INTENT_OWN);
     end
-    settle("four lines of agent 0");
+    settle("lines of agent 0");
     answers    = board.answers_wb;
     reads      = board.reads_done;
     writebacks = board.writebacks_done;
@@ -1529,22 +1534,23 @@ module cbr_tb;
     for (int a = 1; a < AGENTS; a++)
       foreach (lines[i])
         acquire(lines[i], a, (a + i) % 3 == 0 ? INTENT_OWN : INTENT_SHARE);
-    for (int waited = 0; waited < 3000 && !(board.held.size() == 4 && board.answers_wb - answers == 4 &&
-                                            board.credit[VC_REQ] == 0); waited++)
+    for (int waited = 0; waited < 3000 && !(board.held.size() == wb_lines && board.answers_wb - answers == wb_lines &&
+                                            board.credit[VC_REQ] == spare_credit); waited++)
       @(posedge clk);
     cycles(500);
     csr_read(REG_OCCUPANCY, occupancy);
     $display("credits: %0d WbReqs held on board B, %0d recalls answered SnpRspIWb, %0d tracker entries in use, %0d B REQ credits, %0d requests waiting on board B",
              board.held.size(), board.answers_wb - answers, occupancy[6:0], board.credit[VC_REQ],
              board.intents.size());
-    if (board.held.size() != 4 || board.answers_wb - answers != 4 || board.credit[VC_REQ] != 0 ||
+    if (board.held.size() != wb_lines || board.answers_wb - answers != wb_lines || board.credit[VC_REQ] != spare_credit ||
         occupancy[6:0] < 7'(entries - 8))
       model.fail("held writebacks: the requests did not fill the request entries and B's REQ queue");
     board.hold_writebacks = 0;
-    settle("writebacks released behind 60 requests");
-    if (board.reads_done - reads != 60 || board.writebacks_done - writebacks != 4)
-      model.fail($sformatf("held writebacks: %0d of 60 requests and %0d of 4 writebacks completed",
-                           board.reads_done - reads, board.writebacks_done - writebacks));
+    settle("writebacks released behind the requests");
+    if (board.reads_done - reads != wb_lines * (AGENTS - 1) || board.writebacks_done - writebacks != wb_lines)
+      model.fail($sformatf("held writebacks: %0d of %0d requests and %0d of %0d writebacks completed",
+                           board.reads_done - reads, wb_lines * (AGENTS - 1), board.writebacks_done - writebacks,
+                           wb_lines));
     check_idle("credits");
   endtask
 
@@ -2160,7 +2166,9 @@ module cbr_tb;
     board.store_percent = 40;
 
     // late data of a timed-out snoop arrives while snoops of 80 owned lines cycle through the slots
-    csr_write_reg(REG_TIMEOUT, 32'd200);
+    // Above 16 entries the live snoops queue their data on both links for up to about three cycles a snoop, so the
+    // limit grows with the entries to keep their answers in time.
+    csr_write_reg(REG_TIMEOUT, entries > 16 ? 32'(200 + 4 * entries) : 32'd200);
     board.store_percent = 0;
     line = 46'h24_0000;
     acquire(line, 9, INTENT_OWN);
