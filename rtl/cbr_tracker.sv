@@ -1008,81 +1008,64 @@ module cbr_tracker #(
 
   // answer port: the row of the answer's entry, read in the cycle of the answer
   logic [N-1:0] answer_row;
-  logic [N-1:0] e_ack_wait;
   logic [N-1:0] e_ack_expired;
-  logic [N-1:0] e_holding;
-  logic [N-1:0] e_iwb;
   logic [N-1:0] e_wb_seen;
   logic [N-1:0] e_pred_live;
-  state_t       e_state [N];
+  logic [N-1:0] e_merging;
+  logic [N-1:0] e_ack_wait;
+  logic [N-1:0] e_agent_pending;
+  logic [N-1:0] e_rest_none;
+  logic [N-1:0] e_compack_ok;
+  logic [N-1:0] e_accept;
+  logic [N-1:0] e_ready_base;
 
-  logic         ans_allocated;
-  logic         ans_gen;
   logic [15:0]  ans_pending;
   logic [15:0]  ans_dropped;
-  logic         ans_ack_wait;
   logic         ans_ack_expired;
-  logic [3:0]   ans_agent;
-  state_t       ans_state;
+  logic         ans_ready_base;
+  logic         ans_quarantined;
   logic         ans_is_req;
   logic [1:0]   ans_op;
   logic         ans_timed_out;
-  logic         ans_holding;
-  logic         ans_iwb;
   logic         ans_wb_seen;
   logic         ans_wb_hold_set;
   logic         ans_way_valid;
   logic         ans_poisoned;
   logic         ans_pred_live;
-  logic         ans_data;
 
   assign answer_row = decode(1'b1, answer_index);
 
   always_comb begin
-    logic [4:0] state_bits;
-    ans_allocated   = 1'b0;
-    ans_gen         = 1'b0;
     ans_pending     = '0;
     ans_dropped     = '0;
-    ans_ack_wait    = 1'b0;
     ans_ack_expired = 1'b0;
-    ans_agent       = '0;
-    state_bits      = '0;
+    ans_ready_base  = 1'b0;
+    ans_quarantined = 1'b0;
     ans_is_req      = 1'b0;
     ans_op          = '0;
     ans_timed_out   = 1'b0;
-    ans_holding     = 1'b0;
-    ans_iwb         = 1'b0;
     ans_wb_seen     = 1'b0;
     ans_wb_hold_set = 1'b0;
     ans_way_valid   = 1'b0;
     ans_poisoned    = 1'b0;
     ans_pred_live   = 1'b0;
-    ans_data        = 1'b0;
     for (int e = 0; e < N; e++) begin
       if (answer_row[e]) begin
-        ans_allocated   = ans_allocated | e_allocated[e];
-        ans_gen         = ans_gen | e_gen[e];
         ans_pending     = ans_pending | e_pending[e];
         ans_dropped     = ans_dropped | e_dropped[e];
-        ans_ack_wait    = ans_ack_wait | e_ack_wait[e];
         ans_ack_expired = ans_ack_expired | e_ack_expired[e];
-        ans_agent       = ans_agent | e_agent[e];
-        state_bits      = state_bits | e_state[e];
+        ans_ready_base  = ans_ready_base | e_ready_base[e];
+        ans_quarantined = ans_quarantined | e_quarantine[e];
         ans_is_req      = ans_is_req | e_is_req[e];
         ans_op          = ans_op | e_op[e];
         ans_timed_out   = ans_timed_out | e_timed_out[e];
-        ans_holding     = ans_holding | e_holding[e];
-        ans_iwb         = ans_iwb | e_iwb[e];
         ans_wb_seen     = ans_wb_seen | e_wb_seen[e];
         ans_wb_hold_set = ans_wb_hold_set | wb_hold_set[e];
         ans_way_valid   = ans_way_valid | e_way_valid[e];
         ans_poisoned    = ans_poisoned | e_poisoned[e];
         ans_pred_live   = ans_pred_live | e_pred_live[e];
-        ans_data        = ans_data | e_data[e];
       end
     end
-    ans_state = state_t'(state_bits);
   end
 
   // merge of the answer into that row
@@ -1095,7 +1078,6 @@ module cbr_tracker #(
   logic         ans_dropped_none;
   logic         ans_last;
   logic         ans_quarantine_end;
-  logic         ans_data_now;
   logic         ans_iwb_set;
   logic         ans_drop_now;
   logic [15:0]  ans_dropped_after;
@@ -1103,49 +1085,32 @@ module cbr_tracker #(
   logic         ans_late;
   logic         ans_drop;
   logic         ans_free;
-  logic         ans_merge_end;
-  state_t       ans_merge_state;
 
-  assign ans_snoop          = answer_snoop && ((ans_pending & answer_agent) != '0);
-  assign ans_compack        = answer_compack && ans_ack_wait && (ans_agent == b_rsp_hdr.agent);
-  assign ans_ok             = answer_valid && ans_allocated && (b_rsp_hdr.trk[7] == ans_gen) && (ans_snoop || ans_compack);
+  // the acceptance bits are worked out in every entry, so that the answer port only selects one of them
+  assign ans_snoop          = answer_snoop && ((e_agent_pending & answer_row) != '0);
+  assign ans_compack        = answer_compack && ((e_compack_ok & answer_row) != '0);
+  assign ans_ok             = (e_accept & answer_hit) != '0;
   assign ans_pending_after  = ans_pending & ~(ans_snoop ? answer_agent : 16'd0);
-  // the answer's agent is pending, so the last answer is the one to an entry with a single agent left
+  // the answer's agent is pending, so it is the last one when no other agent is left
   assign ans_pending_none   = ans_pending == '0;
-  assign ans_pending_single = !ans_pending_none && ((ans_pending & (ans_pending - 16'd1)) == '0);
+  assign ans_pending_single = (e_rest_none & answer_row) != '0;
   assign ans_dropped_none   = ans_dropped == '0;
   assign ans_last           = ans_ok && ans_snoop && ans_pending_single;
-  assign ans_quarantine_end = ans_ok && (ans_state == ST_QUARANTINE) && (ans_snoop ? ans_pending_single : ans_pending_none)
-                           && (!ans_ack_wait || ans_compack);
-  assign ans_data_now       = ans_data || (ans_ok && ans_snoop && answer_data);
+  assign ans_quarantine_end = ans_ok && ans_quarantined && (ans_snoop ? ans_pending_single : ans_pending_none)
+                           && ((e_ack_wait & answer_row) == '0 || ans_compack);
   assign ans_iwb_set        = ans_ok && answer_iwb && !ans_wb_seen && !ans_wb_hold_set;
   assign ans_drop_now       = ans_ok && ans_snoop && !ans_is_req && (ans_op == 2'd1) && !answer_shared;
   assign ans_dropped_after  = ans_dropped | (ans_drop_now ? answer_agent : 16'd0);
 
   // a snoop completes on its last answer when nothing holds its reply
   // the line buffer holds a drain until its line is full, so data need not be in yet
-  assign ans_ready = !ans_is_req && (ans_state == ST_ANSWERS) && !ans_timed_out && ans_last
-                  && !ans_holding && !(ans_iwb || ans_iwb_set)
+  assign ans_ready = ans_ready_base && ans_last && !ans_iwb_set
                   && ((ans_dropped_none && !ans_drop_now) || !ans_way_valid || ans_poisoned);
   assign ans_late  = ans_ok && (ans_snoop ? ans_timed_out : ans_ack_expired);
   assign ans_drop  = ans_ok && ans_timed_out && ans_snoop && answer_data;
   assign ans_free  = (ans_ready && !ans_pred_live) || ans_quarantine_end;
 
-  // the last answer ends the merge; an entry that is freed now leaves through the free port instead
-  assign ans_merge_end = ans_last && (ans_state == ST_ANSWERS) && !ans_timed_out;
 
-  always_comb begin
-    if (ans_is_req)
-      ans_merge_state = ans_data_now ? ST_RECALL : ST_TO_A;
-    else if (!(ans_dropped_none && !ans_drop_now) && ans_way_valid && !ans_poisoned)
-      ans_merge_state = ST_DROP;
-    else if (!ans_ready)
-      ans_merge_state = ST_REPLY;
-    else
-      ans_merge_state = ST_DONE;
-  end
-
-  assign answer_free = ans_free ? answer_hit : '0;
 
   // replies from A
   logic         a_grant;
@@ -1587,8 +1552,15 @@ module cbr_tracker #(
   assign leaving1 = free1_vec & ~e_quarantine & ~answer_free;
 
   // late answers; late data is dropped from its slot
-  assign ba_discard_valid = ans_drop;
-  assign ba_discard_slot  = b_rsp_hdr.tag;
+  // The discard is registered to keep the answer path inside the tracker. The slot stays out of the free map until
+  // the line buffer releases it, so a cycle later changes nothing but the cycle of that release.
+  always_ff @(posedge clk) begin
+    if (rst)
+      ba_discard_valid <= 1'b0;
+    else
+      ba_discard_valid <= ans_drop;
+    ba_discard_slot <= b_rsp_hdr.tag;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1695,7 +1667,56 @@ module cbr_tracker #(
     assign hold_free = wb_hold && wb_freed(wb_free_valid, wb_free_index, {1'b0, wb_hold_index});
     assign hold      = (wb_hold && !hold_free) || iwb;
 
-    assign ack_ok       = answer_hit[e] && ans_ok;
+    assign ack_ok       = answer_hit[e] && e_accept[e];
+
+    assign e_agent_pending[e] = (pending & answer_agent) != '0;
+    assign e_rest_none[e]     = (pending & ~answer_agent) == '0;
+    assign e_compack_ok[e]    = ack_wait && (agent == b_rsp_hdr.agent);
+    assign e_accept[e]        = allocated && (b_rsp_hdr.trk[7] == gen)
+                             && ((answer_snoop && e_agent_pending[e]) || (answer_compack && e_compack_ok[e]));
+
+    // The control decisions of an answer are made in the entry, and only the merged vectors come through the
+    // answer port, because the free vector feeds the choice of a snoop's blocker in the same cycle.
+    logic answer_snoop_here;
+    logic answer_drop_here;
+    logic answer_ready_here;
+    logic answer_last_here;
+    logic answer_compack_here;
+    logic answer_iwb_here;
+    state_t merge_state;
+
+    assign answer_snoop_here = answer_snoop && e_agent_pending[e];
+    assign answer_drop_here  = answer_snoop_here && !is_req && (op == 2'd1) && !answer_shared;
+    assign answer_last_here    = answer_snoop_here && e_rest_none[e];
+    assign answer_compack_here = answer_compack && e_compack_ok[e];
+    assign answer_iwb_here     = answer_iwb && !wb_seen && !wb_hold_set[e];
+    assign answer_ready_here = e_ready_base[e] && answer_last_here && !answer_iwb_here
+                            && ((dropped_none && !answer_drop_here) || !way_valid || poisoned);
+    assign answer_free[e]    = ack_ok && ((answer_ready_here && !pred_live)
+                                          || ((state == ST_QUARANTINE)
+                                              && (answer_snoop_here ? e_rest_none[e] : (pending == '0))
+                                              && (!ack_wait || answer_compack_here)));
+
+    always_comb begin
+      if (is_req)
+        merge_state = (data || (answer_snoop_here && answer_data)) ? ST_RECALL : ST_TO_A;
+      else if (!(dropped_none && !answer_drop_here) && way_valid && !poisoned)
+        merge_state = ST_DROP;
+      else if (!answer_ready_here)
+        merge_state = ST_REPLY;
+      else
+        merge_state = ST_DONE;
+    end
+
+
+    // An answer merged in the cycle that the entry decides on quarantine is counted, so that the last late
+    // answer and the reply or CompAck in one cycle leave the entry done instead of waiting for an answer that
+    // has already come.
+    logic answers_left;
+    logic ack_left;
+
+    assign answers_left = (pending != '0) && !(ack_ok && answer_last_here);
+    assign ack_left     = ack_wait && !(ack_ok && answer_compack_here);
     assign dropped_none = dropped == '0;
     assign fill_ab        = ab_fill_valid && slot_ab_valid && (ab_fill_slot == slot_ab) && (state == ST_WAIT_A);
     assign fill_ba        = ba_fill_valid && slot_ba_valid && (ba_fill_slot == slot_ba);
@@ -1814,7 +1835,7 @@ module cbr_tracker #(
     assign read_here     = read_vec[e] && !comp_valid;
     assign merge_write   = !rst && ((alloc_a[e] || alloc_b[e]) || (allocated && ((result_any && result_lookup) || ack_ok)));
     assign drop_write    = !rst && ((alloc_a[e] || alloc_b[e])
-                                    || (allocated && ((ack_ok && ans_drop_now)
+                                    || (allocated && ((ack_ok && answer_drop_here)
                                                       || (read_here && (grant_action == ACT_UPDATE) && !is_req))));
     assign slot_ba_write = row_write && ((res_fan[LANE_A] && result_hit[LANE_A][e]) || fan_accept_hit[e]);
     assign slot_ab_write = row_write && ((arsp_hit[e] && (a_rsp_hdr.op == OP_WB_GO)) || (read_here && (grant_action == ACT_AREQ)));
@@ -2023,21 +2044,21 @@ module cbr_tracker #(
         if (ack_ok) begin
           if (answer_shared)
             any_shared <= 1'b1;
-          if (answer_data && !ans_timed_out)
+          if (answer_data && !timed_out)
             data <= 1'b1;
-          if (ans_drop)
+          if (timed_out && answer_snoop_here && answer_data)
             slot_ba_valid <= 1'b0;
-          if (ans_iwb_set)
+          if (answer_iwb_here)
             iwb <= 1'b1;
-          if (ans_compack) begin
+          if (answer_compack_here) begin
             ack_wait <= 1'b0;
             timer_on <= 1'b0;
-            if (ans_state == ST_WAIT_ACK)
+            if (state == ST_WAIT_ACK)
               state <= ST_UPDATE;
           end
-          if (ans_merge_end) begin
+          if (answer_last_here && e_merging[e]) begin
             timer_on <= 1'b0;
-            state    <= ans_merge_state;
+            state    <= merge_state;
           end
         end
         if (fill_ba)
@@ -2074,7 +2095,7 @@ module cbr_tracker #(
 
         // the index is reused only once A has its CompAck
         if (compack_sent_hit[e] && (state == ST_ACK_OUT))
-          state <= ((pending != '0) || ack_wait) ? ST_QUARANTINE : ST_DONE;
+          state <= (answers_left || ack_left) ? ST_QUARANTINE : ST_DONE;
 
         // recalled data has left port A
         if (drain_done_hit[e] && (state == ST_RECALL_DRAIN)) begin
@@ -2089,7 +2110,7 @@ module cbr_tracker #(
             ACT_LOOKUP:  state <= ST_INFLIGHT;
             ACT_UPDATE:  state <= ST_UPD_INFLIGHT;
             ACT_FANOUT:  state <= ST_FANQ;
-            ACT_REPLY:   state <= (pending != '0) ? ST_QUARANTINE : ST_DONE;
+            ACT_REPLY:   state <= answers_left ? ST_QUARANTINE : ST_DONE;
             ACT_WBREQ:   state <= ST_RECALL_GO;
             ACT_DRAIN:   state <= ST_RECALL_DRAIN;
             ACT_AREQ:    state <= ST_WAIT_A;
@@ -2188,13 +2209,13 @@ module cbr_tracker #(
     assign a_direct_hold[e] = wb_hold || iwb;
 
     assign e_allocated[e]     = allocated;
-    assign e_ack_wait[e]      = ack_wait;
     assign e_ack_expired[e]   = ack_expired;
-    assign e_holding[e]       = wb_hold && !hold_free;
-    assign e_iwb[e]           = iwb;
     assign e_wb_seen[e]       = wb_seen;
     assign e_pred_live[e]     = pred_live;
-    assign e_state[e]         = state;
+    // states of the row that the answer port reads, decoded in the entry to keep the answer path short
+    assign e_ack_wait[e]      = ack_wait;
+    assign e_merging[e]       = (state == ST_ANSWERS) && !timed_out;
+    assign e_ready_base[e]    = !is_req && (state == ST_ANSWERS) && !timed_out && !(wb_hold && !hold_free) && !iwb;
     assign e_live[e]          = live;
     assign e_tail[e]          = tail;
     assign e_is_req[e]        = is_req;
