@@ -163,23 +163,17 @@ entry is reused at E258. It therefore holds its entry for
 and N entries sustain one bridged snoop every 257 / N cycles. A snoop to k
 agents holds its entry k - 1 cycles longer.
 
-=============================  =====  ====  ====  ====  ====
-``TRACKER_ENTRIES``              16    32    48    64    80
-cycles per snoop               16.06  8.03  5.35  4.02  3.21
-=============================  =====  ====  ====  ====  ====
+=============================  =====  ====  ====  ====  ====  ====
+``TRACKER_ENTRIES``              16    32    48    64    65    80
+cycles per snoop               16.06  8.03  5.35  4.02  3.95  3.21
+=============================  =====  ====  ====  ====  ====  ====
 
 The goal is 4 cycles (bench figure ``snoop_interval``). Every cycle on the
 snoop path costs N / 257 of a snoop interval, so with the two stages that
-timing closure added the goal needs 65 entries. Below that the goal is missed
-at 257 / N cycles, and that miss is listed rather than the cell count
-padded.
-
-The design is built with ``TRACKER_ENTRIES`` = 16. The first synthesis gave
-about 1,700 cells an entry and about 75,000 cells for the other units, so 16
-is the setting nearest 80,000 cells (104,240 in all) and the only one that
-one sign-off run fits on the machine. The bench measures 16.06 cycles per
-bridged snoop there, and the goal is listed as missed. The synthesis of each
-setting is in runs/ (record r04).
+timing closure added the goal needs 65 entries, and ``TRACKER_ENTRIES`` is
+65. Cycle indices are 7 bits and ``cbr_wbbuf`` entries are named from 112
+up, so 65 entries fit the ``trk`` field. The bench measures 3.95 cycles per
+bridged snoop at 65 entries.
 
 A snoop that may return data also holds a B-to-A slot, from its launch until
 the line's second flit has left port A. With B answering 250 cycles after
@@ -297,29 +291,35 @@ value before the first write. A field with a valid bit (``pred``, ``block``,
 the holds and the slots) keeps its old value until that bit is set.
 
 A lane result is decoded from the lane's own context and the bank's result,
-so the three lanes need no read of the array. A directory update of a snoop
-carries the dropped vector with its lowest agent removed in lane R, and the
-result writes that vector back.
+so the three lanes need no read of the array. When a snoop's directory
+update is read out through the action port, its agent is removed from the
+dropped vector, and the update's result only tests whether an agent is left.
 
 Answer merge
 ~~~~~~~~~~~~
 
 An answer at the head of B's RSP queue in cycle T reads its row through the
 answer port by the index in ``trk``. The generation bit, the pending and
-dropped vectors, the state and the holds give the merged values and the
-completion decision in cycle T, and the row is written at edge T+1. The
-completion register and the free choice take the decision at the same edge,
-as for a per-entry merge, so the lifetime stays 257 cycles.
+dropped vectors and the holds give the merged values and the completion
+decision in cycle T, and the row is written at edge T+1. The states that the
+decision needs (merging, ready but for the last answer, quarantined, waiting
+for CompAck) are decoded in each entry, so that only single bits cross the
+answer port's multiplexer. Because the answer's agent is pending, the answer
+is the last one when no other agent is pending. The completion register and
+the free choice take the decision at edge T+1, so the lifetime stays 257
+cycles. The discard of late data is registered and reaches the B-to-A line
+buffer at T+2, which only moves the release of that slot by a cycle.
 
 The read and the write of the answer port fall in one cycle, so a second
 answer to the same entry in cycle T+1 reads the written row and needs no
-bypass. The cases where another port writes the same row at edge T+1 are
+bypass. The cases where another event changes the same entry at edge T+1 are
 resolved as follows.
 
-* An action grant of the same entry reads the row at T as it stood before
-  the answer. A reply (``ACT_REPLY``) of a timed-out snoop takes the
-  answer's pending vector through a bypass, so that the last late answer
-  and the reply in one cycle end in ``ST_DONE`` and free the slot.
+* A reply (``ACT_REPLY``) granted, or a CompAck sent, in the cycle of the
+  last late answer of a timed-out entry: the entry counts that answer and
+  goes to ``ST_DONE`` instead of ``ST_QUARANTINE``, where no answer would be
+  left to release it. The same holds for a CompAck from B that arrives in
+  the cycle in which the entry's CompAck to A leaves.
 * An expiry and an answer in one cycle: the answer is merged first, and the
   expiry then completes the entry with what it has, as a later expiry would.
 * A lane result never meets an answer, because an entry takes answers only
@@ -333,10 +333,42 @@ Clock gates
 ~~~~~~~~~~~
 
 The entries are clocked in groups of eight through ``cbr_clock_gate``, each
-group enabled while one of its entries is allocated or an arrival waits. The
-record row of every entry has a gate of its own, enabled by its allocation,
-so its flip-flops need no hold multiplexer. All gates take ``clk`` directly
-and stand at the same depth of the tree.
+group enabled while one of its entries is allocated or an arrival waits.
+The kit has no flip-flop with an enable, so every row of an entry that has
+one write port is clocked through a gate of its own, enabled by that port's
+write, and its flip-flops need no hold multiplexer. An entry has ten such
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - row
+     - enabled by
+   * - record
+     - allocation
+   * - ``deadline``
+     - timer start
+   * - ``pending``
+     - allocation, lane result, answer
+   * - ``dropped``
+     - allocation, answer, read of a directory update
+   * - ``slot_ba``
+     - lane A result, fan-out accept
+   * - ``slot_ab``
+     - WbGo, read of a request to A
+   * - ``pred``
+     - link at E2
+   * - ``block``
+     - link at E2, overtaking snoop
+   * - eviction hold index
+     - link at E2, relink
+   * - writeback hold index
+     - link at E2, arriving writeback
+
+All gates take ``clk`` directly and stand at the same depth of the tree.
+At 65 entries that is 650 gates beside the 9 group gates, each driving 1 to
+49 flip-flops.
 
 Directory
 ---------
