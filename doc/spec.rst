@@ -42,10 +42,10 @@ are recorded in runs/ and entered in the last column.
      - 2 x 3,500
      - see runs
    * - ``cbr_tracker``
-     - entries for snoops and for B's requests, address match of two arrivals
-       a cycle, ordering links, answer merge, timers
-     - 28,000
-     - see runs
+     - 65 entries for snoops and for B's requests, address match of two
+       arrivals a cycle, ordering links, answer merge, timers
+     - 41,300 (8,800 shared and 500 an entry)
+     - 91,392 (8,500 shared and 1,275 an entry)
    * - ``cbr_dir`` with 8 ``cbr_dir_bank``
      - bank hash, bank pipelines, SEC-DED, tag compare, victim choice, poison
        tables, initialization sweep
@@ -269,7 +269,7 @@ Indexed arrays
      - write port
    * - record: ``is_req``, ``op``, ``txn``, ``agent``, ``tag``
      - 21
-     - action port, answer port
+     - action port (``agent`` also compared with a CompAck in the entry)
      - allocation, from A's header when A takes the entry, else from B's
    * - merge: ``pending``, ``dropped``
      - 32
@@ -298,16 +298,17 @@ dropped vector, and the update's result only tests whether an agent is left.
 Answer merge
 ~~~~~~~~~~~~
 
-An answer at the head of B's RSP queue in cycle T reads its row through the
-answer port by the index in ``trk``. The generation bit, the pending and
-dropped vectors and the holds give the merged values and the completion
-decision in cycle T, and the row is written at edge T+1. The states that the
-decision needs (merging, ready but for the last answer, quarantined, waiting
-for CompAck) are decoded in each entry, so that only single bits cross the
-answer port's multiplexer. Because the answer's agent is pending, the answer
-is the last one when no other agent is pending. The completion register and
-the free choice take the decision at edge T+1, so the lifetime stays 257
-cycles. The discard of late data is registered and reaches the B-to-A line
+An answer at the head of B's RSP queue in cycle T is tested by every entry
+against its own generation bit, pending vector and state, which gives the
+acceptance, last-answer, free and next-state decisions in the entry. The
+answer port then reads only the pending and dropped vectors and a few flags
+of the answer's row by the index in ``trk``, merges the answer into them and
+writes them back at edge T+1. The decisions stay in the entries because the
+free vector also selects a snoop's blocker in the same cycle, and the
+port's multiplexer would lengthen that path by about 100 ps at 65 entries.
+Because the answer's agent is pending, the answer is the last one when no
+other agent is pending. The completion register and the free choice take
+the decision at edge T+1, so the lifetime stays 257 cycles. The discard of late data is registered and reaches the B-to-A line
 buffer at T+2, which only moves the release of that slot by a cycle.
 
 The read and the write of the answer port fall in one cycle, so a second
@@ -369,6 +370,36 @@ gates.
 All gates take ``clk`` directly and stand at the same depth of the tree.
 At 65 entries that is 650 gates beside the 9 group gates, each driving 1 to
 49 flip-flops.
+
+Area
+~~~~
+
+Unit synthesis at 16 and 65 entries (commit b8e95c2) gives 1,275 cells an
+entry and about 8,500 shared, against 500 an entry planned. An entry holds
+191 flip-flops. The cell mix of the tracker synthesized alone at 8 and 24
+entries puts the cost of an entry roughly as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - cells an entry
+   * - flip-flops and the inverters at their outputs
+     - 360
+   * - two 46-bit address comparators and the set comparators
+     - 150
+   * - read multiplexers of the action and answer ports
+     - 150
+   * - choice of A's or B's header for the record row
+     - 70
+   * - next state, event decoders, wait and timer comparators
+     - 545
+
+The flip-flops that synthesis may use have an inverting output and no
+enable, and latches are not used, so a field costs about two cells a bit
+before it is read or written. 500 cells an entry would leave no room for the control, so the plan
+needs fields removed from the entry rather than moved.
 
 Directory
 ---------
