@@ -42,10 +42,10 @@ are recorded in runs/ and entered in the last column.
      - 2 x 3,500
      - see runs
    * - ``cbr_tracker``
-     - entries for snoops and for B's requests, address match of two arrivals
-       a cycle, ordering links, answer merge, timers
-     - 28,000
-     - see runs
+     - 65 entries for snoops and for B's requests, address match of two
+       arrivals a cycle, ordering links, answer merge, timers
+     - 41,300 (8,800 shared and 500 an entry)
+     - 91,392 (8,500 shared and 1,275 an entry)
    * - ``cbr_dir`` with 8 ``cbr_dir_bank``
      - bank hash, bank pipelines, SEC-DED, tag compare, victim choice, poison
        tables, initialization sweep
@@ -199,23 +199,17 @@ entry is reused at E258. It therefore holds its entry for
 and N entries sustain one bridged snoop every 257 / N cycles. A snoop to k
 agents holds its entry k - 1 cycles longer.
 
-=============================  =====  ====  ====  ====  ====
-``TRACKER_ENTRIES``              16    32    48    64    80
-cycles per snoop               16.06  8.03  5.35  4.02  3.21
-=============================  =====  ====  ====  ====  ====
+=============================  =====  ====  ====  ====  ====  ====
+``TRACKER_ENTRIES``              16    32    48    64    65    80
+cycles per snoop               16.06  8.03  5.35  4.02  3.95  3.21
+=============================  =====  ====  ====  ====  ====  ====
 
 The goal is 4 cycles (bench figure ``snoop_interval``). Every cycle on the
 snoop path costs N / 257 of a snoop interval, so with the two stages that
-timing closure added the goal needs 65 entries. Below that the goal is missed
-at 257 / N cycles, and that miss is listed rather than the cell count
-padded.
-
-The design is built with ``TRACKER_ENTRIES`` = 16. The first synthesis gave
-about 1,700 cells an entry and about 75,000 cells for the other units, so 16
-is the setting nearest 80,000 cells (104,240 in all) and the only one that
-one sign-off run fits on the machine. The bench measures 16.06 cycles per
-bridged snoop there, and the goal is listed as missed. The synthesis of each
-setting is in runs/ (record r04).
+timing closure added the goal needs 65 entries, and ``TRACKER_ENTRIES`` is
+65. Cycle indices are 7 bits and ``cbr_wbbuf`` entries are named from 112
+up, so 65 entries fit the ``trk`` field. The bench measures 3.95 cycles per
+bridged snoop at 65 entries.
 
 A snoop that may return data also holds a B-to-A slot, from its launch until
 the line's second flit has left port A. With B answering 250 cycles after
@@ -238,6 +232,210 @@ after the first 1,000 snoops, over eight whole lifetimes of the tracker
 entries (the window closes on the eighth later launch from the entry that
 opened it), so that launches that come in bursts do not bias it.
 ``snoop_interval_data`` is measured in the same way with every line owned.
+
+Tracker structure
+-----------------
+
+An entry keeps beside the address match only the fields that are compared
+with every entry in every cycle. The rest of its record is held in arrays
+indexed by entry. Every event that names one entry (a lane result, an
+answer, a reply from A, an action grant) computes the values it writes once,
+outside the entries, and a row takes them through a one-hot row select. No
+entry holds a copy of the logic that merges answers or interprets bank
+results.
+
+Fields beside the match
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 34 36
+
+   * - field
+     - bits
+     - compared with
+     - written by
+   * - ``addr``, ``bank``
+     - 49
+     - both arrivals, lane R set
+     - allocation only
+   * - ``live``, ``tail``, ``allocated``, ``gen``
+     - 4
+     - both arrivals, free choice
+     - allocation, link (tail), free
+   * - ``way_valid``, ``way``
+     - 3
+     - victim reservations of lanes B and R
+     - lane result
+   * - ``pred``, ``block`` and their valid bits
+     - 16
+     - index of every entry that leaves or replies
+     - link at E2, overtaking snoop
+   * - writeback and eviction holds
+     - 10
+     - ``cbr_wbbuf`` free index
+     - link at E2, relink, arriving writeback
+   * - ``slot_ba``, ``slot_ab`` and their valid bits
+     - 14
+     - line buffer fills
+     - lane A result, fan-out accept, reply from A, action port
+   * - ``timer_on``, ``deadline``
+     - 17
+     - ``now``
+     - timer start (fan-out, grant), answer, expiry
+   * - ``state``
+     - 5
+     - action request
+     - entry next-state select
+
+The state is the one field with several write sources. Its next value is
+chosen in the entry from the event strobes, and the values that depend on a
+message are decoded once for each event.
+
+Indexed arrays
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - array and field
+     - bits
+     - read by
+     - write port
+   * - record: ``is_req``, ``op``, ``txn``, ``agent``, ``tag``
+     - 21
+     - action port (``agent`` also compared with a CompAck in the entry)
+     - allocation, from A's header when A takes the entry, else from B's
+   * - merge: ``pending``, ``dropped``
+     - 32
+     - action port, answer port
+     - lane result, answer
+   * - merge: ``any_shared``, ``data``, ``timed_out``, ``ack_wait``,
+       ``ack_expired``
+     - 5
+     - action port, answer port
+     - answer, action grant, expiry
+   * - result: ``need_slot``, ``poisoned``, ``copy_lost``,
+       ``allocated_way``, ``grant_data``
+     - 5
+     - action port
+     - lane result, reply from A
+
+A row is cleared by allocation only where a later read could see the old
+value before the first write. A field with a valid bit (``pred``, ``block``,
+the holds and the slots) keeps its old value until that bit is set.
+
+A lane result is decoded from the lane's own context and the bank's result,
+so the three lanes need no read of the array. When a snoop's directory
+update is read out through the action port, its agent is removed from the
+dropped vector, and the update's result only tests whether an agent is left.
+
+Answer merge
+~~~~~~~~~~~~
+
+An answer at the head of B's RSP queue in cycle T is tested by every entry
+against its own generation bit, pending vector and state, which gives the
+acceptance, last-answer, free and next-state decisions in the entry. The
+answer port then reads only the pending and dropped vectors and a few flags
+of the answer's row by the index in ``trk``, merges the answer into them and
+writes them back at edge T+1. The decisions stay in the entries because the
+free vector also selects a snoop's blocker in the same cycle, and the
+port's multiplexer would lengthen that path by about 100 ps at 65 entries.
+Because the answer's agent is pending, the answer is the last one when no
+other agent is pending. The completion register and the free choice take
+the decision at edge T+1, so the lifetime stays 257 cycles. The discard of late data is registered and reaches the B-to-A line
+buffer at T+2, which only moves the release of that slot by a cycle.
+
+The read and the write of the answer port fall in one cycle, so a second
+answer to the same entry in cycle T+1 reads the written row and needs no
+bypass. The cases where another event changes the same entry at edge T+1 are
+resolved as follows.
+
+* A reply (``ACT_REPLY``) granted, or a CompAck sent, in the cycle of the
+  last late answer of a timed-out entry: the entry counts that answer and
+  goes to ``ST_DONE`` instead of ``ST_QUARANTINE``, where no answer would be
+  left to release it. The same holds for a CompAck from B that arrives in
+  the cycle in which the entry's CompAck to A leaves.
+* An expiry and an answer in one cycle: the answer is merged first, and the
+  expiry then completes the entry with what it has, as a later expiry would.
+* A lane result never meets an answer, because an entry takes answers only
+  after its lookup result or in ``ST_WAIT_ACK`` and later states, and a
+  request's update result meets only its CompAck, which writes
+  ``ack_wait`` and the timer alone.
+* An answer to an entry that was freed and allocated again carries the old
+  generation bit and is counted as late without a write.
+
+Clock gates
+~~~~~~~~~~~
+
+The entries are clocked in groups of eight through ``cbr_clock_gate``, each
+group enabled while one of its entries is allocated or an arrival waits.
+The kit has no flip-flop with an enable, so every row of an entry that has
+one write port is clocked through a gate of its own, enabled by that port's
+write, and its flip-flops need no hold multiplexer. An entry has ten such
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - row
+     - enabled by
+   * - record
+     - allocation
+   * - ``deadline``
+     - timer start
+   * - ``pending``
+     - allocation, lane result, answer
+   * - ``dropped``
+     - allocation, answer, read of a directory update
+   * - ``slot_ba``
+     - lane A result, fan-out accept
+   * - ``slot_ab``
+     - WbGo, read of a request to A
+   * - ``pred``
+     - link at E2
+   * - ``block``
+     - link at E2, overtaking snoop
+   * - eviction hold index
+     - link at E2, relink
+   * - writeback hold index
+     - link at E2, arriving writeback
+
+All gates take ``clk`` directly and stand at the same depth of the tree.
+At 65 entries that is 650 gates beside the 9 group gates, each driving 1 to
+49 flip-flops.
+
+Area
+~~~~
+
+Unit synthesis at 16 and 65 entries (commit b8e95c2) gives 1,275 cells an
+entry and about 8,500 shared, against 500 an entry planned. An entry holds
+191 flip-flops. The cell mix of the tracker synthesized alone at 8 and 24
+entries puts the cost of an entry roughly as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - cells an entry
+   * - flip-flops and the inverters at their outputs
+     - 360
+   * - two 46-bit address comparators and the set comparators
+     - 150
+   * - read multiplexers of the action and answer ports
+     - 150
+   * - choice of A's or B's header for the record row
+     - 70
+   * - next state, event decoders, wait and timer comparators
+     - 545
+
+The flip-flops that synthesis may use have an inverting output and no
+enable, and latches are not used, so a field costs about two cells a bit
+before it is read or written. 500 cells an entry would leave no room for the control, so the plan
+needs fields removed from the entry rather than moved.
 
 Directory
 ---------

@@ -760,6 +760,43 @@ module cbr_tracker #(
     end
   end
 
+  // what each lane result writes, decoded once for the entry it names
+  logic [2:0] res_lookup;
+  logic [2:0] res_request;
+  logic [2:0] res_update_snoop;
+  logic [2:0] res_fan;
+  logic [2:0] res_need_slot;
+  state_t     res_state [3];
+
+  for (genvar l = 0; l < 3; l++) begin : g_result_write
+    lane_t ctx;
+    logic  update;
+    logic  any_target;
+
+    assign ctx        = lane5[l];
+    assign update     = (ctx.op == DOP_UPD_SHARED) || (ctx.op == DOP_UPD_OWN) || (ctx.op == DOP_UPD_WB);
+    assign any_target = result_targets[l] != '0;
+
+    assign res_lookup[l]       = !update && !(ctx.is_req && dir_result[l].retry);
+    assign res_request[l]      = ctx.is_req;
+    assign res_update_snoop[l] = ctx.op == DOP_UPD_WB;
+    assign res_fan[l]          = (l == LANE_A) && !ctx.is_req && any_target && a_fan_taken;
+    assign res_need_slot[l]    = result_owned[l] && (any_target || !ctx.is_req);
+
+    always_comb begin
+      if (update)
+        res_state[l] = (ctx.op == DOP_UPD_WB) ? ST_REPLY : ST_COMPACK;
+      else if (ctx.is_req)
+        res_state[l] = dir_result[l].retry ? ST_LOOKUP : (any_target ? ST_FANOUT : ST_TO_A);
+      else if (!any_target)
+        res_state[l] = ((l == LANE_A) && a_reply_taken) ? ST_DONE : ST_REPLY;
+      else if ((l == LANE_A) && a_fan_taken)
+        res_state[l] = ST_ANSWERS;
+      else
+        res_state[l] = ST_FANOUT;
+    end
+  end
+
   // writeback buffer lookups and updates
   // Lanes B and R can finish writeback lookups in the same cycle, so each has a port of its own.
   always_comb begin
@@ -944,12 +981,7 @@ module cbr_tracker #(
   logic         answer_iwb;
   logic         answer_compack;
   logic [N-1:0] answer_hit;
-  logic [N-1:0] answer_expected;
-  logic [N-1:0] answer_complete;
-  logic [N-1:0] answer_release;
   logic [N-1:0] answer_free;
-  logic [N-1:0] answer_late;
-  logic [N-1:0] answer_drop;
 
   // The receive queue pops only a valid head, so the pop request needs no valid of its own
   // and stays a short path at the port.
@@ -973,6 +1005,112 @@ module cbr_tracker #(
   assign wb_ack_hdr   = b_rsp_hdr;
 
   assign answer_hit = decode(answer_valid, answer_index);
+
+  // answer port: the row of the answer's entry, read in the cycle of the answer
+  logic [N-1:0] answer_row;
+  logic [N-1:0] e_ack_expired;
+  logic [N-1:0] e_wb_seen;
+  logic [N-1:0] e_pred_live;
+  logic [N-1:0] e_merging;
+  logic [N-1:0] e_ack_wait;
+  logic [N-1:0] e_agent_pending;
+  logic [N-1:0] e_rest_none;
+  logic [N-1:0] e_compack_ok;
+  logic [N-1:0] e_accept;
+  logic [N-1:0] e_ready_base;
+
+  logic [15:0]  ans_pending;
+  logic [15:0]  ans_dropped;
+  logic         ans_ack_expired;
+  logic         ans_ready_base;
+  logic         ans_quarantined;
+  logic         ans_is_req;
+  logic [1:0]   ans_op;
+  logic         ans_timed_out;
+  logic         ans_wb_seen;
+  logic         ans_wb_hold_set;
+  logic         ans_way_valid;
+  logic         ans_poisoned;
+  logic         ans_pred_live;
+
+  assign answer_row = decode(1'b1, answer_index);
+
+  always_comb begin
+    ans_pending     = '0;
+    ans_dropped     = '0;
+    ans_ack_expired = 1'b0;
+    ans_ready_base  = 1'b0;
+    ans_quarantined = 1'b0;
+    ans_is_req      = 1'b0;
+    ans_op          = '0;
+    ans_timed_out   = 1'b0;
+    ans_wb_seen     = 1'b0;
+    ans_wb_hold_set = 1'b0;
+    ans_way_valid   = 1'b0;
+    ans_poisoned    = 1'b0;
+    ans_pred_live   = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      if (answer_row[e]) begin
+        ans_pending     = ans_pending | e_pending[e];
+        ans_dropped     = ans_dropped | e_dropped[e];
+        ans_ack_expired = ans_ack_expired | e_ack_expired[e];
+        ans_ready_base  = ans_ready_base | e_ready_base[e];
+        ans_quarantined = ans_quarantined | e_quarantine[e];
+        ans_is_req      = ans_is_req | e_is_req[e];
+        ans_op          = ans_op | e_op[e];
+        ans_timed_out   = ans_timed_out | e_timed_out[e];
+        ans_wb_seen     = ans_wb_seen | e_wb_seen[e];
+        ans_wb_hold_set = ans_wb_hold_set | wb_hold_set[e];
+        ans_way_valid   = ans_way_valid | e_way_valid[e];
+        ans_poisoned    = ans_poisoned | e_poisoned[e];
+        ans_pred_live   = ans_pred_live | e_pred_live[e];
+      end
+    end
+  end
+
+  // merge of the answer into that row
+  logic         ans_snoop;
+  logic         ans_compack;
+  logic         ans_ok;
+  logic [15:0]  ans_pending_after;
+  logic         ans_pending_none;
+  logic         ans_pending_single;
+  logic         ans_dropped_none;
+  logic         ans_last;
+  logic         ans_quarantine_end;
+  logic         ans_iwb_set;
+  logic         ans_drop_now;
+  logic [15:0]  ans_dropped_after;
+  logic         ans_ready;
+  logic         ans_late;
+  logic         ans_drop;
+  logic         ans_free;
+
+  // the acceptance bits are worked out in every entry, so that the answer port only selects one of them
+  assign ans_snoop          = answer_snoop && ((e_agent_pending & answer_row) != '0);
+  assign ans_compack        = answer_compack && ((e_compack_ok & answer_row) != '0);
+  assign ans_ok             = (e_accept & answer_hit) != '0;
+  assign ans_pending_after  = ans_pending & ~(ans_snoop ? answer_agent : 16'd0);
+  // the answer's agent is pending, so it is the last one when no other agent is left
+  assign ans_pending_none   = ans_pending == '0;
+  assign ans_pending_single = (e_rest_none & answer_row) != '0;
+  assign ans_dropped_none   = ans_dropped == '0;
+  assign ans_last           = ans_ok && ans_snoop && ans_pending_single;
+  assign ans_quarantine_end = ans_ok && ans_quarantined && (ans_snoop ? ans_pending_single : ans_pending_none)
+                           && ((e_ack_wait & answer_row) == '0 || ans_compack);
+  assign ans_iwb_set        = ans_ok && answer_iwb && !ans_wb_seen && !ans_wb_hold_set;
+  assign ans_drop_now       = ans_ok && ans_snoop && !ans_is_req && (ans_op == 2'd1) && !answer_shared;
+  assign ans_dropped_after  = ans_dropped | (ans_drop_now ? answer_agent : 16'd0);
+
+  // a snoop completes on its last answer when nothing holds its reply
+  // the line buffer holds a drain until its line is full, so data need not be in yet
+  assign ans_ready = ans_ready_base && ans_last && !ans_iwb_set
+                  && ((ans_dropped_none && !ans_drop_now) || !ans_way_valid || ans_poisoned);
+  assign ans_late  = ans_ok && (ans_snoop ? ans_timed_out : ans_ack_expired);
+  assign ans_drop  = ans_ok && ans_timed_out && ans_snoop && answer_data;
+  assign ans_free  = (ans_ready && !ans_pred_live) || ans_quarantine_end;
+
+
 
   // replies from A
   logic         a_grant;
@@ -1191,6 +1329,10 @@ module cbr_tracker #(
   // a snoop's directory updates remove its dropped agents one at a time, lowest first
   assign rd_drop_agent = 4'(onehot_index(lowest_one(128'(rd_dropped))));
 
+  logic [15:0] rd_dropped_rest;
+
+  assign rd_dropped_rest = rd_dropped & (rd_dropped - 16'd1);
+
   // read stage outputs
   always_comb begin
     a_rsp_push        = 1'b0;
@@ -1358,19 +1500,19 @@ module cbr_tracker #(
 
   // completion register of the answer path
   assign free0_vec   = answer_free;
-  assign free0_valid = answer_free != '0;
+  assign free0_valid = ans_free;
   assign free0_index = answer_index;
 
   always_ff @(posedge clk) begin
     if (rst)
       comp_valid <= 1'b0;
     else
-      comp_valid <= (answer_complete | answer_release) != '0;
+      comp_valid <= ans_ready || ans_quarantine_end;
   end
 
   always_ff @(posedge clk) begin
     comp_index   <= answer_index;
-    comp_release <= answer_release != '0;
+    comp_release <= ans_quarantine_end;
   end
 
   // free choice for the next cycle
@@ -1410,15 +1552,22 @@ module cbr_tracker #(
   assign leaving1 = free1_vec & ~e_quarantine & ~answer_free;
 
   // late answers; late data is dropped from its slot
-  assign ba_discard_valid = answer_drop != '0;
-  assign ba_discard_slot  = b_rsp_hdr.tag;
+  // The discard is registered to keep the answer path inside the tracker. The slot stays out of the free map until
+  // the line buffer releases it, so a cycle later changes nothing but the cycle of that release.
+  always_ff @(posedge clk) begin
+    if (rst)
+      ba_discard_valid <= 1'b0;
+    else
+      ba_discard_valid <= ans_drop;
+    ba_discard_slot <= b_rsp_hdr.tag;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_late    <= 1'b0;
       ev_timeout <= 1'b0;
     end else begin
-      ev_late    <= (answer_late != '0) || (answer_valid && (answer_expected == '0));
+      ev_late    <= ans_late || (answer_valid && !ans_ok);
       ev_timeout <= e_expire != '0;
     end
   end
@@ -1499,23 +1648,10 @@ module cbr_tracker #(
     logic        pred_live;
     logic        hold_free;
     logic        hold;
-    logic        ack_here;
-    logic        snoop_answer;
-    logic        compack_answer;
     logic        ack_ok;
-    logic        pending_last;
-    logic        quarantine_end;
     logic        fill_ab;
     logic        fill_ba;
-    logic        data_now;
-    logic        iwb_now;
-    logic        drop_now;
-    logic [15:0] dropped_after;
-    logic        snoop_ready;
     logic        expire;
-    logic [15:0] pending_after;
-    logic        pending_single;
-    logic        pending_none;
     logic        dropped_none;
 
     assign rel_free   = pred_valid && ((free0_seen && (free0_seen_index[INDEX_BITS-1:0] == pred))
@@ -1531,42 +1667,121 @@ module cbr_tracker #(
     assign hold_free = wb_hold && wb_freed(wb_free_valid, wb_free_index, {1'b0, wb_hold_index});
     assign hold      = (wb_hold && !hold_free) || iwb;
 
-    assign ack_here       = answer_hit[e];
-    assign snoop_answer   = answer_snoop && ((pending & answer_agent) != '0);
-    assign compack_answer = answer_compack && ack_wait && (agent == b_rsp_hdr.agent);
-    assign ack_ok         = ack_here && allocated && (b_rsp_hdr.trk[7] == gen) && (snoop_answer || compack_answer);
-    assign pending_after  = pending & ~((ack_ok && snoop_answer) ? answer_agent : 16'd0);
-    // the answer's agent is pending, so the last answer is the one to an entry with a single agent left
-    assign pending_none   = pending == '0;
-    assign pending_single = !pending_none && ((pending & (pending - 16'd1)) == '0);
-    assign dropped_none   = dropped == '0;
-    assign pending_last   = ack_ok && snoop_answer && pending_single;
-    assign quarantine_end = ack_ok && (state == ST_QUARANTINE) && (snoop_answer ? pending_single : pending_none)
-                         && (!ack_wait || compack_answer);
+    assign ack_ok       = answer_hit[e] && e_accept[e];
+
+    assign e_agent_pending[e] = (pending & answer_agent) != '0;
+    assign e_rest_none[e]     = (pending & ~answer_agent) == '0;
+    assign e_compack_ok[e]    = ack_wait && (agent == b_rsp_hdr.agent);
+    assign e_accept[e]        = allocated && (b_rsp_hdr.trk[7] == gen)
+                             && ((answer_snoop && e_agent_pending[e]) || (answer_compack && e_compack_ok[e]));
+
+    // The control decisions of an answer are made in the entry, and only the merged vectors come through the
+    // answer port, because the free vector feeds the choice of a snoop's blocker in the same cycle.
+    logic answer_snoop_here;
+    logic answer_drop_here;
+    logic answer_ready_here;
+    logic answer_last_here;
+    logic answer_compack_here;
+    logic answer_iwb_here;
+    state_t merge_state;
+
+    assign answer_snoop_here = answer_snoop && e_agent_pending[e];
+    assign answer_drop_here  = answer_snoop_here && !is_req && (op == 2'd1) && !answer_shared;
+    assign answer_last_here    = answer_snoop_here && e_rest_none[e];
+    assign answer_compack_here = answer_compack && e_compack_ok[e];
+    assign answer_iwb_here     = answer_iwb && !wb_seen && !wb_hold_set[e];
+    assign answer_ready_here = e_ready_base[e] && answer_last_here && !answer_iwb_here
+                            && ((dropped_none && !answer_drop_here) || !way_valid || poisoned);
+    assign answer_free[e]    = ack_ok && ((answer_ready_here && !pred_live)
+                                          || ((state == ST_QUARANTINE)
+                                              && (answer_snoop_here ? e_rest_none[e] : (pending == '0))
+                                              && (!ack_wait || answer_compack_here)));
+
+    always_comb begin
+      if (is_req)
+        merge_state = (data || (answer_snoop_here && answer_data)) ? ST_RECALL : ST_TO_A;
+      else if (!(dropped_none && !answer_drop_here) && way_valid && !poisoned)
+        merge_state = ST_DROP;
+      else if (!answer_ready_here)
+        merge_state = ST_REPLY;
+      else
+        merge_state = ST_DONE;
+    end
+
+
+    // An answer merged in the cycle that the entry decides on quarantine is counted, so that the last late
+    // answer and the reply or CompAck in one cycle leave the entry done instead of waiting for an answer that
+    // has already come.
+    logic answers_left;
+    logic ack_left;
+
+    assign answers_left = (pending != '0) && !(ack_ok && answer_last_here);
+    assign ack_left     = ack_wait && !(ack_ok && answer_compack_here);
+    assign dropped_none = dropped == '0;
     assign fill_ab        = ab_fill_valid && slot_ab_valid && (ab_fill_slot == slot_ab) && (state == ST_WAIT_A);
     assign fill_ba        = ba_fill_valid && slot_ba_valid && (ba_fill_slot == slot_ba);
-    assign data_now       = data || (ack_ok && snoop_answer && answer_data);
-    assign iwb_now        = iwb || (ack_ok && answer_iwb && !wb_seen && !wb_hold_set[e]);
-    assign drop_now       = ack_ok && snoop_answer && !is_req && (op == 2'd1) && !answer_shared;
-    assign dropped_after  = dropped | (drop_now ? answer_agent : 16'd0);
     assign expire         = timer_on && (now == deadline);
 
-    // a snoop completes on its last answer when nothing holds its reply
-    // the line buffer holds a drain until its line is full, so data need not be in yet
-    assign snoop_ready = !is_req && (state == ST_ANSWERS) && !timed_out && pending_last
-                      && !(wb_hold && !hold_free) && !iwb_now
-                      && ((dropped_none && !drop_now) || !way_valid || poisoned);
+    assign e_expire[e] = expire;
 
-    assign answer_expected[e] = ack_ok;
-    assign answer_late[e]     = ack_ok && (snoop_answer ? timed_out : ack_expired);
-    assign answer_drop[e]     = ack_ok && timed_out && snoop_answer && answer_data;
-    assign answer_complete[e] = snoop_ready;
-    assign answer_release[e]  = quarantine_end;
-    assign answer_free[e]     = (snoop_ready && !pred_live) || quarantine_end;
-    assign e_expire[e]        = expire;
+    // lane result for this entry
+    logic [2:0]  result_sel;
+    logic        result_any;
+    logic        result_lookup;
+    logic        result_request;
+    logic        result_update_snoop;
+    state_t      result_state;
+    logic        result_way_valid;
+    logic [1:0]  result_way;
+    logic        result_poisoned;
+    logic [15:0] result_pending;
+    logic        result_need_slot;
+    logic        result_allocated_way;
+    logic        result_copy_lost_here;
 
-    // fields written at allocation
-    always_ff @(posedge entry_clk) begin
+    assign result_sel = {result_hit[2][e], result_hit[1][e], result_hit[0][e]};
+    assign result_any = result_sel != '0;
+
+    always_comb begin
+      result_lookup         = 1'b0;
+      result_request        = 1'b0;
+      result_update_snoop   = 1'b0;
+      result_state          = ST_IDLE;
+      result_way_valid      = 1'b0;
+      result_way            = '0;
+      result_poisoned       = 1'b0;
+      result_pending        = '0;
+      result_need_slot      = 1'b0;
+      result_allocated_way  = 1'b0;
+      result_copy_lost_here = 1'b0;
+      for (int l = 0; l < 3; l++) begin
+        if (result_sel[l]) begin
+          result_lookup         = result_lookup | res_lookup[l];
+          result_request        = result_request | res_request[l];
+          result_update_snoop   = result_update_snoop | res_update_snoop[l];
+          result_state          = state_t'(result_state | res_state[l]);
+          result_way_valid      = result_way_valid | dir_result[l].way_valid;
+          result_way            = result_way | dir_result[l].way;
+          result_poisoned       = result_poisoned | dir_result[l].poisoned;
+          result_pending        = result_pending | result_targets[l];
+          result_need_slot      = result_need_slot | res_need_slot[l];
+          result_allocated_way  = result_allocated_way | dir_result[l].allocated;
+          result_copy_lost_here = result_copy_lost_here | result_copy_lost[l];
+        end
+      end
+    end
+
+    // record row, written at allocation only
+    logic record_clk;
+
+    cbr_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (alloc_a[e] || alloc_b[e]),
+      .test_enable (test_enable),
+      .gclk        (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
       if (alloc_a[e]) begin
         is_req <= 1'b0;
         op     <= (a_snp_hdr.op == OP_SNP_INV) ? 2'd2 : 2'd1;
@@ -1575,7 +1790,7 @@ module cbr_tracker #(
         agent  <= 4'd0;
         tag    <= a_snp_hdr.tag;
         bank   <= a_bank;
-      end else if (alloc_b[e]) begin
+      end else begin
         is_req <= 1'b1;
         op     <= b_head.op[1:0];
         addr   <= b_head.addr;
@@ -1584,6 +1799,116 @@ module cbr_tracker #(
         tag    <= b_head.tag;
         bank   <= b_bank;
       end
+    end
+
+    // timer row, written with the deadline when the timer starts
+    logic timer_clk;
+    logic timer_start;
+
+    assign timer_start = !rst && allocated && !(alloc_a[e] || alloc_b[e])
+                      && ((res_fan[LANE_A] && result_hit[LANE_A][e]) || fan_accept_hit[e]
+                          || (grant_now[e] && (e_action[e] == ACT_GRANT)));
+
+    cbr_clock_gate u_timer_gate (
+      .clk         (clk),
+      .enable      (timer_start),
+      .test_enable (test_enable),
+      .gclk        (timer_clk)
+    );
+
+    always_ff @(posedge timer_clk)
+      deadline <= deadline_next;
+
+    // rows with one write port each; a row is written only while its entry is held
+    logic row_write;
+    logic read_here;
+    logic merge_write;
+    logic drop_write;
+    logic slot_ba_write;
+    logic slot_ab_write;
+    logic link_write;
+    logic block_write;
+    logic evict_write;
+    logic hold_write;
+
+    assign row_write     = !rst && allocated && !(alloc_a[e] || alloc_b[e]);
+    assign read_here     = read_vec[e] && !comp_valid;
+    assign merge_write   = !rst && ((alloc_a[e] || alloc_b[e]) || (allocated && ((result_any && result_lookup) || ack_ok)));
+    assign drop_write    = !rst && ((alloc_a[e] || alloc_b[e])
+                                    || (allocated && ((ack_ok && answer_drop_here)
+                                                      || (read_here && (grant_action == ACT_UPDATE) && !is_req))));
+    assign slot_ba_write = row_write && ((res_fan[LANE_A] && result_hit[LANE_A][e]) || fan_accept_hit[e]);
+    assign slot_ab_write = row_write && ((arsp_hit[e] && (a_rsp_hdr.op == OP_WB_GO)) || (read_here && (grant_action == ACT_AREQ)));
+    assign link_write    = row_write && (link_a_hit[e] || link_b_hit[e]);
+    assign block_write   = row_write && (link_a_hit[e] || overtake_set[e]);
+    assign evict_write   = row_write && (link_a_hit[e] || link_b_hit[e] || relink_hit[e]);
+    assign hold_write    = row_write && (wb_hold_set[e] || (link_a_hit[e] && hold_a) || (link_b_hit[e] && hold_b));
+
+    logic merge_clk;
+    logic drop_clk;
+    logic slot_ba_clk;
+    logic slot_ab_clk;
+    logic link_clk;
+    logic block_clk;
+    logic evict_clk;
+    logic hold_clk;
+
+    cbr_clock_gate u_merge_gate   (.clk (clk), .enable (merge_write),   .test_enable (test_enable), .gclk (merge_clk));
+    cbr_clock_gate u_drop_gate    (.clk (clk), .enable (drop_write),    .test_enable (test_enable), .gclk (drop_clk));
+    cbr_clock_gate u_slot_ba_gate (.clk (clk), .enable (slot_ba_write), .test_enable (test_enable), .gclk (slot_ba_clk));
+    cbr_clock_gate u_slot_ab_gate (.clk (clk), .enable (slot_ab_write), .test_enable (test_enable), .gclk (slot_ab_clk));
+    cbr_clock_gate u_link_gate    (.clk (clk), .enable (link_write),    .test_enable (test_enable), .gclk (link_clk));
+    cbr_clock_gate u_block_gate   (.clk (clk), .enable (block_write),   .test_enable (test_enable), .gclk (block_clk));
+    cbr_clock_gate u_evict_gate   (.clk (clk), .enable (evict_write),   .test_enable (test_enable), .gclk (evict_clk));
+    cbr_clock_gate u_hold_gate    (.clk (clk), .enable (hold_write),    .test_enable (test_enable), .gclk (hold_clk));
+
+    // a later write port of the same edge wins, as in the entry's own order of events
+    always_ff @(posedge merge_clk) begin
+      if (alloc_a[e] || alloc_b[e])
+        pending <= '0;
+      else if (ack_ok)
+        pending <= ans_pending_after;
+      else
+        pending <= result_pending;
+    end
+
+    always_ff @(posedge drop_clk) begin
+      if (alloc_a[e] || alloc_b[e])
+        dropped <= '0;
+      else if (read_here && (grant_action == ACT_UPDATE) && !is_req)
+        dropped <= rd_dropped_rest;
+      else
+        dropped <= ans_dropped_after;
+    end
+
+    always_ff @(posedge slot_ba_clk)
+      slot_ba <= fan_slot;
+
+    always_ff @(posedge slot_ab_clk)
+      slot_ab <= (read_here && (grant_action == ACT_AREQ)) ? ab_alloc_slot : a_rsp_hdr.tag;
+
+    always_ff @(posedge link_clk)
+      pred <= link_b_hit[e] ? pred_b_index[INDEX_BITS-1:0] : tail_a_index[INDEX_BITS-1:0];
+
+    always_ff @(posedge block_clk)
+      block <= overtake_set[e] ? lane1[LANE_A].index[INDEX_BITS-1:0] : block_a_index[INDEX_BITS-1:0];
+
+    always_ff @(posedge evict_clk) begin
+      if (relink_hit[e])
+        evict_hold_index <= relink_pred[2:0];
+      else if (link_b_hit[e])
+        evict_hold_index <= evict_index_q[LANE_B][2:0];
+      else
+        evict_hold_index <= evict_index_q[LANE_A][2:0];
+    end
+
+    always_ff @(posedge hold_clk) begin
+      if (link_b_hit[e] && hold_b)
+        wb_hold_index <= write_index_q[LANE_B];
+      else if (link_a_hit[e] && hold_a)
+        wb_hold_index <= write_index_q[LANE_A];
+      else
+        wb_hold_index <= lane1[LANE_B].index[2:0];
     end
 
     always_ff @(posedge entry_clk) begin
@@ -1601,17 +1926,11 @@ module cbr_tracker #(
         gen           <= !gen;
         state         <= ST_ARRIVE;
         pred_valid    <= 1'b0;
-        pred          <= '0;
         block_valid   <= 1'b0;
-        block         <= '0;
         evict_hold    <= 1'b0;
-        evict_hold_index <= '0;
         wb_hold       <= 1'b0;
-        wb_hold_index <= '0;
         wb_seen       <= 1'b0;
         iwb           <= 1'b0;
-        pending       <= '0;
-        dropped       <= '0;
         ack_wait      <= 1'b0;
         any_shared    <= 1'b0;
         data          <= 1'b0;
@@ -1636,7 +1955,6 @@ module cbr_tracker #(
           pred_valid <= 1'b0;
         if (wb_hold_set[e]) begin
           wb_hold       <= 1'b1;
-          wb_hold_index <= lane1[LANE_B].index[2:0];
           wb_seen       <= 1'b1;
           iwb           <= 1'b0;
         end else if (hold_free) begin
@@ -1651,14 +1969,10 @@ module cbr_tracker #(
         // link decision at E2
         if (link_a_hit[e]) begin
           pred_valid       <= link_a_tail;
-          pred             <= tail_a_index[INDEX_BITS-1:0];
           block_valid      <= block_a_valid;
-          block            <= block_a_index[INDEX_BITS-1:0];
           evict_hold       <= evict_a;
-          evict_hold_index <= evict_index_q[LANE_A][2:0];
           if (hold_a) begin
             wb_hold       <= 1'b1;
-            wb_hold_index <= write_index_q[LANE_A];
             wb_seen       <= 1'b1;
           end
           if (wait_a)
@@ -1670,12 +1984,9 @@ module cbr_tracker #(
         end
         if (link_b_hit[e]) begin
           pred_valid       <= pred_b_valid;
-          pred             <= pred_b_index[INDEX_BITS-1:0];
           evict_hold       <= evict_b;
-          evict_hold_index <= evict_index_q[LANE_B][2:0];
           if (hold_b) begin
             wb_hold       <= 1'b1;
-            wb_hold_index <= write_index_q[LANE_B];
             wb_seen       <= 1'b1;
           end
           if (wait_b)
@@ -1689,7 +2000,6 @@ module cbr_tracker #(
         // a snoop overtook this request, which now waits for its reply
         if (overtake_set[e]) begin
           block_valid <= 1'b1;
-          block       <= lane1[LANE_A].index[INDEX_BITS-1:0];
         end
 
         // waiting to start: a snoop for what blocks it, a request also for its line and live writebacks
@@ -1701,49 +2011,25 @@ module cbr_tracker #(
         // a delayed lookup met an eviction of its line
         if (relink_hit[e]) begin
           evict_hold       <= 1'b1;
-          evict_hold_index <= relink_pred[2:0];
           state            <= ST_WAIT;
         end
 
         // directory results
-        for (int l = 0; l < 3; l++) begin
-          if (result_hit[l][e]) begin
-            if ((state == ST_UPD_INFLIGHT) && is_req) begin
-              state <= ST_COMPACK;
-            end else if (state == ST_UPD_INFLIGHT) begin
-              dropped <= dropped & ~lane_agent[l];
-              state   <= ((dropped & ~lane_agent[l]) != '0) ? ST_DROP : ST_REPLY;
-            end else if (is_req) begin
-              if (dir_result[l].retry) begin
-                state <= ST_LOOKUP;
-              end else begin
-                way_valid     <= dir_result[l].way_valid;
-                way           <= dir_result[l].way;
-                allocated_way <= dir_result[l].allocated;
-                poisoned      <= dir_result[l].poisoned;
-                copy_lost     <= result_copy_lost[l];
-                pending       <= result_targets[l];
-                need_slot     <= result_owned[l] && (result_targets[l] != '0);
-                state         <= (result_targets[l] != '0) ? ST_FANOUT : ST_TO_A;
-              end
-            end else begin
-              poisoned  <= dir_result[l].poisoned;
-              way_valid <= dir_result[l].way_valid;
-              way       <= dir_result[l].way;
-              pending   <= result_targets[l];
-              need_slot <= result_owned[l];
-              if (result_targets[l] == '0) begin
-                state <= ((l == LANE_A) && a_reply_taken) ? ST_DONE : ST_REPLY;
-              end else if ((l == LANE_A) && a_fan_taken) begin
-                state         <= ST_ANSWERS;
-                slot_ba_valid <= result_owned[l];
-                slot_ba       <= fan_slot;
-                timer_on      <= timeout_limit != '0;
-                deadline      <= deadline_next;
-              end else begin
-                state <= ST_FANOUT;
-              end
-            end
+        if (result_any) begin
+          state <= (result_update_snoop && !dropped_none) ? ST_DROP : result_state;
+          if (result_lookup) begin
+            way_valid <= result_way_valid;
+            way       <= result_way;
+            poisoned  <= result_poisoned;
+            need_slot <= result_need_slot;
+          end
+          if (result_lookup && result_request) begin
+            allocated_way <= result_allocated_way;
+            copy_lost     <= result_copy_lost_here;
+          end
+          if (res_fan[LANE_A] && result_hit[LANE_A][e]) begin
+            slot_ba_valid <= result_owned[LANE_A];
+            timer_on      <= timeout_limit != '0;
           end
         end
 
@@ -1751,40 +2037,28 @@ module cbr_tracker #(
         if (fan_accept_hit[e]) begin
           state         <= ST_ANSWERS;
           slot_ba_valid <= need_slot;
-          slot_ba       <= fan_slot;
           timer_on      <= timeout_limit != '0;
-          deadline      <= deadline_next;
         end
 
         // answers
         if (ack_ok) begin
-          pending <= pending_after;
           if (answer_shared)
             any_shared <= 1'b1;
           if (answer_data && !timed_out)
             data <= 1'b1;
-          if (answer_drop[e])
+          if (timed_out && answer_snoop_here && answer_data)
             slot_ba_valid <= 1'b0;
-          if (answer_iwb && !wb_seen && !wb_hold_set[e])
+          if (answer_iwb_here)
             iwb <= 1'b1;
-          if (drop_now)
-            dropped <= dropped_after;
-          if (compack_answer) begin
+          if (answer_compack_here) begin
             ack_wait <= 1'b0;
             timer_on <= 1'b0;
             if (state == ST_WAIT_ACK)
               state <= ST_UPDATE;
           end
-          if (pending_last && (state == ST_ANSWERS) && !timed_out) begin
+          if (answer_last_here && e_merging[e]) begin
             timer_on <= 1'b0;
-            if (is_req)
-              state <= data_now ? ST_RECALL : ST_TO_A;
-            else if (!(dropped_none && !drop_now) && way_valid && !poisoned)
-              state <= ST_DROP;
-            else if (!snoop_ready)
-              state <= ST_REPLY;
-            else if (pred_live)
-              state <= ST_DONE;
+            state    <= merge_state;
           end
         end
         if (fill_ba)
@@ -1809,7 +2083,6 @@ module cbr_tracker #(
         if (arsp_hit[e]) begin
           if (a_rsp_hdr.op == OP_WB_GO) begin
             got_wbgo <= 1'b1;
-            slot_ab  <= a_rsp_hdr.tag;
           end else if (state == ST_WAIT_A) begin
             grant_data <= 1'b0;
             state      <= ST_GRANT;
@@ -1822,7 +2095,7 @@ module cbr_tracker #(
 
         // the index is reused only once A has its CompAck
         if (compack_sent_hit[e] && (state == ST_ACK_OUT))
-          state <= ((pending != '0) || ack_wait) ? ST_QUARANTINE : ST_DONE;
+          state <= (answers_left || ack_left) ? ST_QUARANTINE : ST_DONE;
 
         // recalled data has left port A
         if (drain_done_hit[e] && (state == ST_RECALL_DRAIN)) begin
@@ -1837,7 +2110,7 @@ module cbr_tracker #(
             ACT_LOOKUP:  state <= ST_INFLIGHT;
             ACT_UPDATE:  state <= ST_UPD_INFLIGHT;
             ACT_FANOUT:  state <= ST_FANQ;
-            ACT_REPLY:   state <= (pending != '0) ? ST_QUARANTINE : ST_DONE;
+            ACT_REPLY:   state <= answers_left ? ST_QUARANTINE : ST_DONE;
             ACT_WBREQ:   state <= ST_RECALL_GO;
             ACT_DRAIN:   state <= ST_RECALL_DRAIN;
             ACT_AREQ:    state <= ST_WAIT_A;
@@ -1845,7 +2118,6 @@ module cbr_tracker #(
               state     <= ST_WAIT_ACK;
               ack_wait  <= 1'b1;
               timer_on  <= timeout_limit != '0;
-              deadline  <= deadline_next;
             end
             ACT_COMPACK: state <= ST_ACK_OUT;
             default: begin
@@ -1854,7 +2126,6 @@ module cbr_tracker #(
         end
         if (read_vec[e] && !comp_valid) begin
           if (grant_action == ACT_AREQ) begin
-            slot_ab       <= ab_alloc_slot;
             slot_ab_valid <= 1'b1;
             if (pending == '0)
               slot_ba_valid <= 1'b0;
@@ -1938,6 +2209,13 @@ module cbr_tracker #(
     assign a_direct_hold[e] = wb_hold || iwb;
 
     assign e_allocated[e]     = allocated;
+    assign e_ack_expired[e]   = ack_expired;
+    assign e_wb_seen[e]       = wb_seen;
+    assign e_pred_live[e]     = pred_live;
+    // states of the row that the answer port reads, decoded in the entry to keep the answer path short
+    assign e_ack_wait[e]      = ack_wait;
+    assign e_merging[e]       = (state == ST_ANSWERS) && !timed_out;
+    assign e_ready_base[e]    = !is_req && (state == ST_ANSWERS) && !timed_out && !(wb_hold && !hold_free) && !iwb;
     assign e_live[e]          = live;
     assign e_tail[e]          = tail;
     assign e_is_req[e]        = is_req;

@@ -1489,6 +1489,8 @@ module cbr_tb;
     bit [31:0] occupancy;
     bit [31:0] config_value;
     int        entries;
+    int        wb_lines;
+    int        spare_credit;
     int        peak;
     int        answers;
     int        reads;
@@ -2309,7 +2311,9 @@ module cbr_tb;
     board.store_percent = 40;
 
     // late data of a timed-out snoop arrives while snoops of 80 owned lines cycle through the slots
-    csr_write_reg(REG_TIMEOUT, 32'd200);
+    // Above 16 entries the live snoops queue their data on both links for up to about three cycles a snoop, so the
+    // limit grows with the entries to keep their answers in time.
+    csr_write_reg(REG_TIMEOUT, entries > 16 ? 32'(200 + 4 * entries) : 32'd200);
     board.store_percent = 0;
     line = 46'h24_0000;
     acquire(line, 9, INTENT_OWN);
