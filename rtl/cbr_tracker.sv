@@ -1553,8 +1553,10 @@ module cbr_tracker #(
 
     // a snoop completes on its last answer when nothing holds its reply
     // the line buffer holds a drain until its line is full, so data need not be in yet
+    // A writeback of the line that links in this cycle holds the reply as well. Its hold is
+    // registered only at the edge, and the SnpRspIWb that arrives with it no longer sets iwb.
     assign snoop_ready = !is_req && (state == ST_ANSWERS) && !timed_out && pending_last
-                      && !(wb_hold && !hold_free) && !iwb_now
+                      && !(wb_hold && !hold_free) && !wb_hold_set[e] && !iwb_now
                       && ((dropped_none && !drop_now) || !way_valid || poisoned);
 
     assign answer_expected[e] = ack_ok;
