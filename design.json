@@ -70,6 +70,7 @@
       "+test=registers",
       "+test=resets",
       "+test=reset_sweep",
+      "+test=races",
       "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"

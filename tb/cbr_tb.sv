@@ -2571,6 +2571,124 @@ module cbr_tb;
   endtask
 
   // random traffic with contention on few sets
+  // events that meet a writeback in one cycle: the owner's answer to A's snoop, and requests for the line
+  task automatic test_races();
+    bit [45:0] line;
+    bit [45:0] incoming;
+    int        owner;
+    int        bank;
+    int        set;
+    int        gap;
+    longint    due;
+    longint    wb_at;
+    longint    answer_at;
+    int        evictions;
+    bit [15:0] covered;
+    limit_cycles     = 400000;
+    home.latency_min = 10;
+    home.latency_max = 10;
+    wait_link(INIT_MAX);
+
+    // The owner's WbReq is held on board B and released from 8 cycles before its SnpRspIWb to 7 after it. A
+    // WbReq one cycle ahead of the answer links at E1 in the cycle the answer arrives, and the reply to A must
+    // still wait for the writeback data.
+    covered = '0;
+    for (int round = 0; round < 32; round++) begin
+      line  = line_in(round % 8, 60 + round, 5000);
+      owner = round % AGENTS;
+      board.delay_min[owner] = 40;
+      board.delay_max[owner] = 40;
+      acquire(line, owner, INTENT_OWN);
+      settle("owner");
+      board.store(owner, line);
+      board.hold_writebacks = 1;
+      board.request(owner, line, INTENT_WRITEBACK);
+      for (int waited = 0; waited < 1000 && board.held.size() == 0; waited++)
+        @(posedge clk);
+      home.add_snoop(line, round >= 16);
+      for (int waited = 0; waited < 1000 && board.snoops.size() == 0; waited++)
+        @(posedge clk);
+      if (board.snoops.size() == 0) begin
+        model.fail($sformatf("races: snoop of line %h did not reach its owner", line));
+        break;
+      end
+      due       = board.snoops[0].due;
+      wb_at     = -1;
+      answer_at = -1;
+      for (int waited = 0; waited < 400 && (wb_at < 0 || answer_at < 0); waited++) begin
+        if (board.now >= due - 8 + round % 16)
+          board.hold_writebacks = 0;
+        @(posedge clk);
+        if (wb_at < 0 && board.held.size() == 0)
+          wb_at = board.now;
+        if (answer_at < 0 && board.snoops.size() == 0)
+          answer_at = board.now;
+      end
+      board.hold_writebacks = 0;
+      gap = int'(answer_at - wb_at);
+      if (gap >= -4 && gap < 12)
+        covered[gap + 4] = 1;
+      settle("writeback around the owner's answer");
+    end
+    if (board.answers_wb < 32)
+      model.fail($sformatf("races: %0d of 32 snoops answered SnpRspIWb", board.answers_wb));
+    // one flit leaves board B in a cycle, so the two never leave together
+    if ((covered & 16'h00EC) != 16'h00EC)
+      model.fail($sformatf("races: SnpRspIWb 4 cycles before to 11 after its WbReq covered as %b", covered));
+    $display("races: SnpRspIWb 4 cycles before to 11 after its WbReq at port B covered as %b", covered);
+    board.set_delay(20, 20);
+
+    // A request for a line whose owner writes it back arrives in every cycle from the WbReq to well after the
+    // writeback entry is released, and must wait for the writeback or see its line settled.
+    for (int offset = 0; offset < 96; offset++) begin
+      line  = line_in(offset % 8, 110 + offset / 8, 5100 + offset);
+      owner = offset % 8;
+      acquire(line, owner, INTENT_OWN);
+      settle("owner");
+      board.store(owner, line);
+      board.request(owner, line, INTENT_WRITEBACK);
+      for (int waited = 0; waited < 1000 && !board.writeback_open(owner, line); waited++)
+        @(posedge clk);
+      cycles(offset);
+      board.request(8 + offset % 8, line, offset % 2 ? INTENT_OWN : INTENT_SHARE);
+      settle("request around the release of a writeback");
+    end
+
+    // A request for a victim arrives in every cycle from the lookup that evicts it to well after the eviction
+    // is released. Requests held at A pin the other three ways of the set.
+    for (int offset = 0; offset < 64; offset++) begin
+      bank     = offset % 8;
+      set      = 130 + offset / 8;
+      line     = line_in(bank, set, 5300);
+      incoming = line_in(bank, set, 5304);
+      acquire(line, 1, INTENT_SHARE);
+      for (int w = 1; w < 4; w++)
+        acquire(line_in(bank, set, 5300 + w), 1 + w, INTENT_SHARE);
+      settle("full set");
+      for (int w = 1; w < 4; w++) begin
+        home.hold_line[line_in(bank, set, 5300 + w)] = 1;
+        acquire(line_in(bank, set, 5300 + w), 5 + w, INTENT_SHARE);
+      end
+      for (int w = 1; w < 4; w++)
+        wait_at_home(line_in(bank, set, 5300 + w), "request held at A");
+      evictions = board.evictions;
+      board.request(9, incoming, INTENT_SHARE);
+      for (int waited = 0; waited < 1000 && !board.pending.exists(board.key(9, incoming)); waited++)
+        @(posedge clk);
+      cycles(offset);
+      board.request(12 + offset % 4, line, offset % 2 ? INTENT_OWN : INTENT_SHARE);
+      wait_read(incoming, 9, "request that evicts a line");
+      for (int w = 1; w < 4; w++)
+        home.hold_line.delete(line_in(bank, set, 5300 + w));
+      settle("request around the release of an eviction");
+      if (board.evictions == evictions)
+        model.fail($sformatf("races: line %h was not evicted from full set %0d of bank %0d", line, set, bank));
+    end
+
+    $display("races: %0d answers SnpRspIWb, %0d eviction snoops", board.answers_wb, board.evictions);
+    check_idle("races");
+  endtask
+
   task automatic test_random();
     bit [45:0] pool[$];
     int        duration;
@@ -2675,6 +2793,7 @@ module cbr_tb;
       "registers":   test_registers();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
+      "races":       test_races();
       "random":      test_random();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
