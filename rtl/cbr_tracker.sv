@@ -2215,7 +2215,10 @@ module cbr_tracker #(
     // states of the row that the answer port reads, decoded in the entry to keep the answer path short
     assign e_ack_wait[e]      = ack_wait;
     assign e_merging[e]       = (state == ST_ANSWERS) && !timed_out;
-    assign e_ready_base[e]    = !is_req && (state == ST_ANSWERS) && !timed_out && !(wb_hold && !hold_free) && !iwb;
+    // A writeback of the line that links in this cycle holds the reply as well. Its hold is registered only at
+    // the edge, and the SnpRspIWb that arrives with it no longer sets iwb.
+    assign e_ready_base[e]    = !is_req && (state == ST_ANSWERS) && !timed_out && !(wb_hold && !hold_free) && !iwb
+                             && !wb_hold_set[e];
     assign e_live[e]          = live;
     assign e_tail[e]          = tail;
     assign e_is_req[e]        = is_req;
