@@ -738,14 +738,12 @@ module cbr_wbbuf (
             update_needed[k] <= 1'b0;
           end
 
-          // leaving the chain, and the entry once its slot is back
+          // A writeback is released only once drained, and its slot went back with the drain,
+          // so the entry is freed as it leaves the chain.
           if (release_now && pick_release[k]) begin
-            live[k] <= 1'b0;
-            if (!slot_valid[k])
-              allocated[k] <= 1'b0;
-          end
-          if (!live[k] && !slot_valid[k])
+            live[k]      <= 1'b0;
             allocated[k] <= 1'b0;
+          end
         end
       end
 
