@@ -397,8 +397,8 @@ The kit has no flip-flop with an enable, so a field that loads on one kind of
 event is clocked through a gate that the event opens, instead of holding its
 value through a multiplexer on every bit. Each writeback entry has one such
 gate, for the fields written at allocation. Each eviction entry has three,
-for the fields written at allocation, at the acceptance of its snoops and by
-the answers. The status bits of every entry stay on the unit clock, which is
+for the fields written at allocation, for those written when its snoops are
+accepted, and for the pending agents, which allocation and answers write. The status bits of every entry stay on the unit clock, which is
 gated while the buffer is empty. The output registers use enables on the free
 clock, because they start paths into the tracker, the fan-out, the transmit
 ports and the drain order, and a gate would delay the launch of those paths.
