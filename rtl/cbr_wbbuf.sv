@@ -265,15 +265,18 @@ module cbr_wbbuf (
   assign victim_entry[1] = victim_valid[0] ? (4'(W) + 4'(evict_second)) : (4'(W) + 4'(evict_first));
 
   // a new victim waits for a live writeback of its line
-  logic [1:0] victim_hold;
-  logic [2:0] victim_hold_index [2];
+  // A writeback that leaves the chain in this cycle is not waited for. The victim's hold is
+  // registered at the edge, after that release has gone by, and would never clear.
+  logic [1:0]   victim_hold;
+  logic [2:0]   victim_hold_index [2];
+  logic [W-1:0] write_leaving;
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
       victim_hold[v]       = 1'b0;
       victim_hold_index[v] = '0;
       for (int k = 0; k < W; k++) begin
-        if (live[k] && (addr[k] == victim[v].addr)) begin
+        if (live[k] && !write_leaving[k] && (addr[k] == victim[v].addr)) begin
           victim_hold[v]       = 1'b1;
           victim_hold_index[v] = 3'(k);
         end
@@ -355,6 +358,7 @@ module cbr_wbbuf (
   // writebacks sit below evictions, so the lowest release is a writeback whenever one is ready
   assign write_release_valid = want_release_write != '0;
   assign write_release_index = 3'(onehot_index(128'(lowest_one(128'(want_release_write)))));
+  assign write_leaving       = write_release_valid ? W'(1 << write_release_index) : '0;
   assign want_release        = {want_release_evict, want_release_write};
 
   always_comb begin
