@@ -1,5 +1,5 @@
 module cbr_slice #(
-  parameter int TRACKER_ENTRIES = 65
+  parameter int TRACKER_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
