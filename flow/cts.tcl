@@ -211,6 +211,67 @@ dict for {tap_name members} $groups {
 puts "clock: $cluster_index ungated clusters behind matched buffers"
 if {[llength [$clk_net getITerms]] != 1} { error "clk still drives [llength [$clk_net getITerms]] pins besides the root" }
 
+# branches
+# A tap drives every gate and matched buffer of its quarter, several hundred with gates
+# for each tracker row, which made its net slow. Each tap's loads are cut into groups of
+# at most clock_branch_fanout by the same k-means and hung behind a branch buffer, so every
+# gate and matched buffer still stands one level further from the root.
+set branch_index 0
+foreach tap $taps {
+    set loads {}
+    foreach iterm [[output_net $tap] getITerms] {
+        if {[$iterm getInst] eq $tap} continue
+        lassign [pin_location $iterm] x y
+        lappend loads [list $iterm $x $y]
+    }
+    set count [expr {max(1, int(ceil(double([llength $loads]) / $clock_branch_fanout)))}]
+    set sorted [lsort -real -index 1 $loads]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        lappend centres [lrange [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]] 1 2]
+    }
+    for {set round 0} {$round < 12} {incr round} {
+        set assigned [lrepeat $count {}]
+        foreach load $loads {
+            lassign $load iterm x y
+            set best 0
+            set best_distance 1e9
+            set k 0
+            foreach middle $centres {
+                lassign $middle middle_x middle_y
+                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+                if {$distance < $best_distance && [llength [lindex $assigned $k]] < $clock_branch_fanout} {
+                    set best $k
+                    set best_distance $distance
+                }
+                incr k
+            }
+            lset assigned $best [concat [lindex $assigned $best] [list $load]]
+        }
+        set centres [lmap group $assigned middle $centres {
+            if {![llength $group]} { set middle } else {
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach load $group { set sum_x [expr {$sum_x + [lindex $load 1]}]; set sum_y [expr {$sum_y + [lindex $load 2]}] }
+                list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            }
+        }]
+    }
+    foreach group $assigned middle $centres {
+        if {![llength $group]} continue
+        lassign [halfway $tap {*}$middle] x y
+        set branch [add_buffer clk_branch_$branch_index $clock_branch_cell $x $y [output_net $tap]]
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect [output_net $branch]
+        }
+        lappend upper $branch
+        incr branch_index
+    }
+}
+puts "clock: $branch_index branch buffers between the taps and the gates"
+
 # macro branches
 # The macros of each bank group and of each line buffer share a branch that leaves the
 # trunk beside the centre tap, one buffer ahead of the H-tree, which is early enough for
@@ -263,8 +324,8 @@ estimate_parasitics -placement
 report_clock_latency -clock clk -scenes slow
 
 # leaf balance
-# The builder balances each listed net alone, so the faster leaf trees get buffers right
-# behind their gate or matched buffer, beside the tree's root, until the mean late arrival
+# The builder balances each listed net alone, so the faster leaf trees get buffers ahead of
+# their gate or right behind their matched buffer, until the mean late arrival
 # of their registers at the slow corner comes within half a buffer of the slowest tree's.
 proc late_arrival {pin} { get_property $pin arrival_max_rise }
 set leaf_drivers [concat [lmap gate $gates { $gate findITerm GCLK }] [lmap net $leaf_nets {
@@ -300,8 +361,19 @@ for {set round 0} {$round < 10} {incr round} {
             set sum_y [expr {$sum_y + $y}]
         }
         set location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-        insert_buffer -buffer_cell $clock_pad_cell -net [[$driver getNet] getName] -location $location \
-            -buffer_name clk_pad_$padding -net_name clk_pad_$padding
+        set driver_inst [$driver getInst]
+        if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+            # A gate is padded ahead of its clock pin, so that its enable is checked against
+            # a clock as late as its registers' and not against the branch.
+            set clock_pin [$driver_inst findITerm CLK]
+            set input [$clock_pin getNet]
+            $clock_pin disconnect
+            set pad [add_buffer clk_pad_$padding $clock_pad_cell {*}[pin_location $clock_pin] $input]
+            $clock_pin connect [output_net $pad]
+        } else {
+            insert_buffer -buffer_cell $clock_pad_cell -net [[$driver getNet] getName] -location $location \
+                -buffer_name clk_pad_$padding -net_name clk_pad_$padding
+        }
         incr padding
         incr added
     }

@@ -79,6 +79,8 @@ set clock_htree_cell BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_trunk_layers M6-M7
 set clock_leaf_cluster 400
+set clock_branch_cell BUFx6f_ASAP7_75t_SL
+set clock_branch_fanout 10
 set clock_max_skew 40
 set clock_pad_cell BUFx2_ASAP7_75t_L
 set clock_pad_threshold 12
