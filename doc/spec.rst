@@ -851,8 +851,7 @@ corner. The leaf buffers are SLVT, which brought a tree of 390 ps with LVT
 leaves to about 354 ps. Every gated
 net is listed to the tree builder, and skew is measured after the tree is
 built and again after routing. The test enable of every gate is
-``scan_en``, except in ``cbr_csr``, which has no ``scan_en`` port and opens
-its gates on ``test_mode`` throughout scan test.
+``scan_en``.
 
 The budgets are 380 ps of insertion delay and 60 ps of skew over all
 flip-flops at the slow corner. The macro clock pins are left out of the skew

@@ -222,52 +222,27 @@ module cbr_csr #(
   assign hash_allowed  = !enable && dir_empty;
   assign sweep_allowed = !enable && slice_idle;
 
-  // clock gates
-  // This unit has no scan_en, so its gates take test_mode, which is 1 through all of scan
-  // test. The registers behind them then load on every edge in test.
-  logic mask_clk;
-  logic timeout_clk;
-  logic ue_clk;
-  logic ce_clk;
-  logic timeout_count_clk;
-  logic late_count_clk;
-  logic read_clk;
-
-  cbr_clock_gate u_mask_gate (
-    .clk         (clk),
-    .enable      (rst || write_agent_mask),
-    .test_enable (test_mode),
-    .gclk        (mask_clk)
-  );
-
-  cbr_clock_gate u_timeout_gate (
-    .clk         (clk),
-    .enable      (rst || write_timeout),
-    .test_enable (test_mode),
-    .gclk        (timeout_clk)
-  );
-
   // control registers
-  always_ff @(posedge mask_clk) begin
-    agent_mask <= rst ? 16'hFFFF : request_wdata[15:0];
-  end
-
-  always_ff @(posedge timeout_clk) begin
-    timeout_limit    <= rst ? 16'h0040 : request_wdata[15:0];
-    timeout_prescale <= rst ? 4'd6 : request_wdata[19:16];
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      enable      <= 1'b1;
-      hash_sel    <= 2'd0;
-      sweep_start <= 1'b0;
-      err_inject  <= 2'd0;
+      enable           <= 1'b1;
+      agent_mask       <= 16'hFFFF;
+      hash_sel         <= 2'd0;
+      timeout_limit    <= 16'h0040;
+      timeout_prescale <= 4'd6;
+      sweep_start      <= 1'b0;
+      err_inject       <= 2'd0;
     end else begin
       if (write_ctrl)
         enable <= request_wdata[0];
+      if (write_agent_mask)
+        agent_mask <= request_wdata[15:0];
       if (write_hash_sel && hash_allowed)
         hash_sel <= request_wdata[1:0];
+      if (write_timeout) begin
+        timeout_limit    <= request_wdata[15:0];
+        timeout_prescale <= request_wdata[19:16];
+      end
       sweep_start <= write_sweep && sweep_allowed;
       if (write_err_inject)
         err_inject <= request_wdata[1:0];
@@ -302,68 +277,36 @@ module cbr_csr #(
   logic [15:0] timeout_count;
   logic [15:0] late_count;
 
-  cbr_clock_gate u_ce_gate (
-    .clk         (clk),
-    .enable      (rst || write_ce_count || (ev_corrected && (ce_count != 16'hFFFF))),
-    .test_enable (test_mode),
-    .gclk        (ce_clk)
-  );
-
-  cbr_clock_gate u_timeout_count_gate (
-    .clk         (clk),
-    .enable      (rst || write_timeout_count || (ev_timeout && (timeout_count != 16'hFFFF))),
-    .test_enable (test_mode),
-    .gclk        (timeout_count_clk)
-  );
-
-  cbr_clock_gate u_late_count_gate (
-    .clk         (clk),
-    .enable      (rst || write_late_count || (ev_late && (late_count != 16'hFFFF))),
-    .test_enable (test_mode),
-    .gclk        (late_count_clk)
-  );
-
-  always_ff @(posedge ce_clk) begin
-    if (rst)
-      ce_count <= '0;
-    else if (write_ce_count)
-      ce_count <= 16'(ev_corrected);
-    else
-      ce_count <= ce_count + 1'b1;
-  end
-
-  always_ff @(posedge timeout_count_clk) begin
-    if (rst)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_count      <= '0;
       timeout_count <= '0;
-    else if (write_timeout_count)
-      timeout_count <= 16'(ev_timeout);
-    else
-      timeout_count <= timeout_count + 1'b1;
-  end
-
-  always_ff @(posedge late_count_clk) begin
-    if (rst)
-      late_count <= '0;
-    else if (write_late_count)
-      late_count <= 16'(ev_late);
-    else
-      late_count <= late_count + 1'b1;
+      late_count    <= '0;
+    end else begin
+      if (write_ce_count)
+        ce_count <= 16'(ev_corrected);
+      else if (ev_corrected && (ce_count != 16'hFFFF))
+        ce_count <= ce_count + 1'b1;
+      if (write_timeout_count)
+        timeout_count <= 16'(ev_timeout);
+      else if (ev_timeout && (timeout_count != 16'hFFFF))
+        timeout_count <= timeout_count + 1'b1;
+      if (write_late_count)
+        late_count <= 16'(ev_late);
+      else if (ev_late && (late_count != 16'hFFFF))
+        late_count <= late_count + 1'b1;
+    end
   end
 
   // first uncorrectable error
   logic [13:0] ue_info;
 
-  cbr_clock_gate u_ue_gate (
-    .clk         (clk),
-    .enable      (rst || write_ue_info || (ev_uncorrectable && !ue_info[0])),
-    .test_enable (test_mode),
-    .gclk        (ue_clk)
-  );
-
-  always_ff @(posedge ue_clk) begin
-    if (!rst && ev_uncorrectable && (write_ue_info || !ue_info[0]))
+  always_ff @(posedge clk) begin
+    if (rst)
+      ue_info <= '0;
+    else if (ev_uncorrectable && (write_ue_info || !ue_info[0]))
       ue_info <= {ue_way, ue_set, ue_bank, 1'b1};
-    else
+    else if (write_ue_info)
       ue_info <= '0;
   end
 
@@ -391,15 +334,9 @@ module cbr_csr #(
     endcase
   end
 
-  cbr_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (request_event),
-    .test_enable (test_mode),
-    .gclk        (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_hold <= read_data;
+  always_ff @(posedge clk) begin
+    if (request_event)
+      read_hold <= read_data;
   end
 
 endmodule
