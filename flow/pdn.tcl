@@ -25,8 +25,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -max_rows 1
 # supply stripes. Both connections take a wider cut pitch than pdngen's default, whose
 # V6 and V8 cuts break the spacing rules. M4 and M8 run in parallel, so a full stack
 # spans the whole stripe, and its M5 and M7 pads are then far wider than those vertical
-# layers allow (480 and 640 nm). Four cuts a stripe keep the pads under 0.38 um, and the
-# single V5 cut of each stack carries the current either way.
+# layers allow (480 and 640 nm). Four cuts a stripe keep the pads under 0.38 um.
 define_pdn_grid -macro -name macros -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch 0.114 -max_columns 4
@@ -117,6 +116,86 @@ foreach net_name {VDD VSS} {
         }
     }
     puts "grid: $net_name, $removed of [llength $stacks] rail stacks removed on straps over macro edges, $spared kept as a row's only feed"
+}
+
+# macro landing stacks
+# The generator's V5 rule allows one cut a stack, and with one stack a stripe the register
+# files lost 3.7% of the supply. Its V5 via in each landing is replaced by a row of six cuts.
+# On the landing_cells macros more stacks of that kind are added along each landed stripe,
+# landing_pitch apart and landing_margin or more inside the macro's ends. Every added M4 pad must lie within the
+# generator's M4 pad along the whole stripe: the GDS draws the macros as outlines, and a
+# lone 366 nm pad would break M4.W.3 there.
+set tech [ord::get_db_tech]
+set cut_centers {-150 -90 -30 30 90 150}
+set landing_v4 [odb::dbVia_create $block macro_landing_v4]
+odb::dbBox_create $landing_v4 [$tech findLayer M4] -183 -48 183 48
+odb::dbBox_create $landing_v4 [$tech findLayer M5] -183 -27 183 27
+set landing_v5 [odb::dbVia_create $block macro_landing_v5]
+odb::dbBox_create $landing_v5 [$tech findLayer M5] -183 -27 183 27
+odb::dbBox_create $landing_v5 [$tech findLayer M6] -198 -27 198 27
+foreach x $cut_centers {
+    odb::dbBox_create $landing_v4 [$tech findLayer V4] [expr {$x - 12}] -12 [expr {$x + 12}] 12
+    odb::dbBox_create $landing_v5 [$tech findLayer V5] [expr {$x - 12}] -16 [expr {$x + 12}] 16
+}
+
+set pitch [ord::microns_to_dbu $landing_pitch]
+set end_margin [ord::microns_to_dbu $landing_margin]
+set pad_reach 198
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_boxes [list [$inst getBBox] [[$inst getMaster] getName]] }
+}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set upper_vias {}
+    set single_cuts {}
+    set stacks {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+            set name [[$box getBlockVia] getName]
+            if {![string match via5_6_* $name] && ![string match via6_7_* $name] && ![string match via7_8_* $name]} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach entry $macro_boxes {
+                lassign $entry macro master
+                if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
+                    if {[string match via5_6_* $name]} {
+                        lappend single_cuts $box
+                    } else {
+                        dict lappend upper_vias "$x,$y" [$box getBlockVia]
+                    }
+                    if {[string match via7_8_* $name] && $master in $landing_cells} { lappend stacks [list $x $y $macro] }
+                    break
+                }
+            }
+        }
+    }
+    foreach box $single_cuts {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $landing_v5 $x $y STRIPE
+    }
+    set added 0
+    foreach stack $stacks {
+        lassign $stack x y macro
+        set vias [dict get $upper_vias "$x,$y"]
+        if {[llength $vias] != 2} continue
+        set low [expr {[$macro xMin] + $end_margin + $pad_reach}]
+        set high [expr {[$macro xMax] - $end_margin - $pad_reach}]
+        foreach direction {-1 1} {
+            set step [expr {$direction * $pitch}]
+            for {set position [expr {$x + $step}]} {$position >= $low && $position <= $high} {incr position $step} {
+                foreach via [list $landing_v4 $landing_v5 {*}$vias] {
+                    odb::dbSBox_create $swire $via $position $y STRIPE
+                }
+                incr added
+            }
+        }
+    }
+    puts "grid: $net_name, $added macro landing stacks added beside [llength $stacks], [llength $single_cuts] single V5 cuts replaced"
 }
 
 check_power_grid -net VDD

@@ -62,6 +62,14 @@ set macro_halo 0.54
 set notch_width 30.0
 set notch_depth 25.0
 
+# power grid
+# Extra supply stacks along each landed stripe of the register files, which draw the most
+# current for the fewest landings. The margin keeps them clear of the signal pins on the
+# macro's edge.
+set landing_cells {fakeregfile_128x64}
+set landing_pitch 2.0
+set landing_margin 1.0
+
 # placement
 set tap_distance 25
 
