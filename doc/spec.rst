@@ -755,16 +755,51 @@ eight landings of each net and a register file six.
 
 A landing runs along the macro's full width (16.6 um on a fakeram). Filled
 with cuts at 0.114 um, about 145 a layer, the 40 ohm of a single-cut M4 to
-M8 stack would become 0.28 ohm, and seven landings in parallel would carry
-4.76 mA with 0.2 mV. A stack that long, however, leaves M5 and M7 pads
-16.55 um wide, where those vertical layers allow 480 and 640 nm. Each
-landing is therefore built as one stack of four cuts, with pads under
-0.38 um. A single cut at each landing would give
-4.76 mA x 40 ohm / 7 = 27 mV, and four cuts about a quarter of the cut
-resistance, so the macro landings now take most of the drop budget. The
-sign-off measured 3.67% on VDD and 3.64% on VSS at the line-buffer register
-files with four cuts (record r12), against 3%, so the landings need several
-such stacks along each stripe.
+M8 stack would become 0.28 ohm. A stack that long, however, leaves M5 and M7
+pads 16.55 um wide, where those vertical layers allow 480 and 640 nm. Each
+landed stripe is therefore fed through short stacks with pads under 0.4 um.
+
+The grid generator puts one stack at the middle of each landed stripe, with
+four cuts on V4, V6 and V7. Its V5 rule allows a single cut, which gave 11.8
+of the stack's 18.9 ohm, and the register files then lost 3.67% of VDD and
+3.64% of VSS in the sign-off (record r12). The flow replaces that via with a
+row of six V5 cuts, which brings the stack to 9.0 ohm. The register files
+draw the most current for the fewest landed stripes, so each of their landed
+stripes also gets two stacks 2 um either side of the middle one, with six
+cuts on V4 and V5 and four on V6 and V7 (8.0 ohm). Every stack stays 1 um or
+more inside the macro's ends, clear of the signal pins. The currents below
+are the sign-off's at the workload (6.49 mW for a fakeram, 8.86 mW for a
+register file), and each stripe is taken to carry an equal share.
+
+.. list-table:: Macro landings
+   :header-rows: 1
+
+   * - macro
+     - current
+     - landed stripes of each net
+     - stacks a stripe
+     - resistance a stripe
+     - drop in the stacks
+   * - fakeram_256x64
+     - 10.3 mA
+     - 14 to 16
+     - 1
+     - 9.0 ohm
+     - 6.6 mV
+   * - fakeregfile_128x64
+     - 14.1 mA
+     - 12 or 13
+     - 3
+     - 2.8 ohm
+     - 3.3 mV
+
+With the single V5 cut the same sum gives 1.17 mA x 18.9 ohm = 22 mV at a
+register file, close to the 23.1 mV that the sign-off found. With the
+landings above, the sign-off measured 1.87% on VDD and 2.24% on VSS, both at
+clock buffers in the channels of the line buffers, and 7.3 mV at the worst
+fakeram (record r14). The other stripes of each net (33 of 45 on a register
+file) lie under no M8 strap of their net and are joined only inside the
+macro.
 
 .. list-table:: Grid
    :header-rows: 1
@@ -791,13 +826,13 @@ such stacks along each stripe.
      - 1.2 um
      - straps and the block's supply pins
 
-The worst paths are then about 1.4 mV for cells and about 1 mV for a
-macro, against 18.9 mV. The rest is kept for density above the assumed peak,
-for the drop inside the macros, which their views do not model, and for the
-drop along the M9 straps between the chip's feed points (Bangka-CBR
-integration notes, Power). The cell current, the peak factor and the cut
-counts are estimates, and the sign-off drop at the workload's power replaces
-them.
+The worst paths are then about 1.4 mV for cells at the budget's currents
+and about 7 mV for a fakeram at the workload's, against 18.9 mV. The rest is
+kept for density above the assumed peak, for the drop inside the macros,
+which their views do not model, and for the drop along the M9 straps
+between the chip's feed points (Bangka-CBR integration notes, Power). The
+cell current, the peak factor and the cut counts are estimates, and the
+sign-off drop at the workload's power replaces them.
 
 Budgets
 -------
