@@ -134,6 +134,17 @@ command's ``--record``.
      - 122,110 placed
      - 17,321
      - r13_macro_straps.rst
+   * - r14
+     - a9918ab
+     - GDS, sign-off drc and ir
+     - +29.5
+     - 0
+     - +7.1
+     - 0 edges short of tracks
+     - 0
+     - not recorded
+     - 42,356 with macros
+     - r14_macro_stacks.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst and r08_bench_review_cases.rst.
