@@ -139,8 +139,17 @@ near the east edge, clear of the macros. Three grids were routed:
      - +7.1 ps
 
 The spread is larger than the pads over the macros can explain, since the
-first two grids have the same pads. The grid with six V5 cuts only was not
-run through the sign-off.
+first two grids have the same pads. The grid with six V5 cuts only
+(``landing_cells`` empty) also went through the sign-off's ir check, on its
+own routed layout::
+
+  pass drop/VDD: 2.24 % (at most 3), 14.1 mV at clkbuf_leaf_6_clk_macro_west_middle_net (42.552, 176.31)
+  pass drop/VSS: 1.9789 % (at most 3), 12.5 mV at clkbuf_leaf_5_clk_macro_east_middle_net (187.758, 142.02)
+
+Its drop is set by the same channel cells, so the register files' extra
+stacks do not change the sign-off figure. That grid loses less setup, but
+its drc and the rest of the sign-off were not run, and the flow still builds
+the grid with the extra stacks.
 
 Not run on this layout: the rest of the sign-off (timing, electrical, power
 at its own check, lvs), ``make measure`` apart from its layer and GDS rules,
