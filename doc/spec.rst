@@ -19,9 +19,11 @@ interface, and the structure behind it in this specification. The design is one 
 Units
 -----
 
-Each unit is one module in one file. The cell counts are estimates for
-``TRACKER_ENTRIES`` = 64. The first synthesis replaces them, and its counts
-are recorded in runs/ and entered in the last column.
+Each unit is one module in one file. The requirements give about 80,000
+cells as an estimate. The planned size below replaces it: it is the size
+that the units reached with their function kept, at 32 tracker entries, and
+the measured column gives the synthesis of each unit kept as a module
+(runs/, record r17).
 
 .. list-table::
    :header-rows: 1
@@ -29,63 +31,67 @@ are recorded in runs/ and entered in the last column.
 
    * - unit
      - content
-     - estimated cells
+     - planned cells
      - measured cells
    * - ``cbr_link_rx`` (A and B)
      - receive register at the pins, a header queue for each of REQ, SNP and
        RSP with the fields that its messages carry, DAT passed straight to a
        line buffer, credit return
-     - 2 x 5,000
-     - see runs
+     - 3,500 and 5,400
+     - 3,453 and 5,382
    * - ``cbr_link_tx`` (A and B)
      - credit counters, channel arbitration, transmit register at the pins
-     - 2 x 3,500
-     - see runs
+     - 2 x 950
+     - 2 x 925
    * - ``cbr_tracker``
-     - 65 entries for snoops and for B's requests, address match of two
+     - 32 entries for snoops and for B's requests, address match of two
        arrivals a cycle, ordering links, answer merge, timers
-     - 41,300 (8,800 shared and 500 an entry)
-     - 91,392 (8,500 shared and 1,275 an entry)
+     - 49,200 (9,100 shared and 1,250 an entry)
+     - 49,111
    * - ``cbr_dir`` with 8 ``cbr_dir_bank``
      - bank hash, bank pipelines, SEC-DED, tag compare, victim choice, poison
        tables, initialization sweep
-     - 18,000
-     - 25,358 (2,670 + 8 x 2,836, unit synthesis at 16 entries, commit
-       a23b3bc)
+     - 25,400
+     - 2,683 + 8 x 2,838
    * - ``cbr_wbbuf``
      - 16 entries, 8 for B's writebacks and 8 for directory evictions, matched
        like tracker entries, with clock gates for the fields of each entry
-     - 4,000
-     - see runs
+     - 13,000
+     - 13,030
    * - ``cbr_fanout``
      - one snoop flit for each agent named by the presence vector and
        ``AGENT_MASK``
-     - 1,500
-     - see runs
+     - 450
+     - 423
    * - ``cbr_line_buf`` (A to B, B to A)
      - four 128x64 macros, 64 line slots, free map, a drain queue of four
        lines read straight into the transmit side
-     - 2 x 1,200
-     - see runs
-   * - ``cbr_csr``
+     - 2 x 2,350
+     - 2 x 2,336
+   * - ``cbr_csr``, ``cbr_drain_order``
      - register front end on ``clk_csr``, request and acknowledgment crossing,
-       registers on ``clk``
-     - 2,500
-     - see runs
-   * - wrappers
+       registers on ``clk``, order of the drains to A
+     - 1,100
+     - 893 and 192
+   * - wrappers and top
      - ``cbr_sram_256x64``, ``cbr_rf_128x64``, ``cbr_clock_gate``,
        ``cbr_sync``, ``cbr_reset_sync``
-     - 500
-     - see runs
+     - 250
+     - 233
    * - total
      -
-     - 74,000
-     - see runs
+     - 105,000
+     - 104,626
 
-A tracker entry is about 400 cells, so 16 entries move the total by about
-6,500. ``TRACKER_ENTRIES`` (16 to 80) is set at the first synthesis to the
-value whose cell count is nearest 80,000. Only the macro wrappers and the
-clock gate wrapper name cells of the kit.
+The flow's synthesis of the whole design, without the unit borders, gives
+about 4% fewer cells. A tracker entry holds 191 flip-flops, and the kit's
+flip-flops have an inverting output and no enable, so an entry costs about
+1,250 cells, against the 400 that the first plan assumed. One sign-off run
+fits about 110,000 cells on the machine that runs it, and placement adds
+about a fifth, so the design is held under 105,000 synthesized cells.
+``TRACKER_ENTRIES`` is the largest setting under that ceiling, 32, which
+misses the throughput goal (see Tracker lifetime and throughput). Only the
+macro wrappers and the clock gate wrapper name cells of the kit.
 
 Pipeline and latency
 --------------------
