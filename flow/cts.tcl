@@ -117,8 +117,8 @@ proc pin_location {iterm} {
 
 # clock gates
 # Every gate hangs on the tap nearest the middle of its registers, so all gates stand at
-# one depth behind taps of equal delay. It is placed halfway from the tap to that middle,
-# which splits the wire between the strong tap and the weak gate.
+# one depth behind taps of equal delay. It is placed at that middle, so that the branch
+# buffer ahead of it drives the long wire and the weak gate only its own tree.
 proc halfway {tap x y} {
     lassign [tap_location $tap] tap_x tap_y
     list [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
@@ -144,8 +144,7 @@ foreach gate $gates {
     set tap [nearest_tap $middle_x $middle_y]
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect [output_net $tap]
-    lassign [halfway $tap $middle_x $middle_y] x y
-    $gate setLocation [um $x] [um $y]
+    $gate setLocation [um $middle_x] [um $middle_y]
     $gate setPlacementStatus PLACED
     lappend leaf_nets [[$gate findITerm GCLK] getNet]
 }
