@@ -71,6 +71,8 @@
       "+test=resets +power_up=together +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep +power_up=core_first +verilator+rand+reset+2 +verilator+seed+6",
       "+test=races",
+      "+test=expiry",
+      "+test=links",
       "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"

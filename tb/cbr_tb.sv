@@ -2863,6 +2863,107 @@ module cbr_tb;
     check_idle("races");
   endtask
 
+  // A single sharer answers from 8 cycles before its entry's expiry to 8 cycles after it. A reply flagged
+  // timeout must leave a late answer behind it, and TIMEOUT_COUNT must count exactly the flagged replies.
+  task automatic test_expiry();
+    bit [45:0] line;
+    bit [31:0] timeouts;
+    bit [31:0] late;
+    int        flagged;
+    int        counted;
+    int        dropped;
+    int        seen_timeout;
+    int        seen_in_time;
+    limit_cycles = 60000;
+    wait_link(INIT_MAX);
+    home.keep_replies  = 1;
+    home.allow_timeout = 1;
+    csr_write_reg(REG_TIMEOUT, 32'd100);
+    seen_timeout = 0;
+    seen_in_time = 0;
+    for (int offset = -8; offset <= 8; offset++) begin
+      line = line_in((offset + 8) % 8, 70 + offset + 8, 1600);
+      acquire(line, 3, INTENT_SHARE);
+      settle("sharer");
+      board.delay_min[3] = 100 + offset;
+      board.delay_max[3] = 100 + offset;
+      home.replies.delete();
+      home.add_snoop(line, offset % 2 != 0);
+      settle("answer around the expiry");
+      csr_read(REG_TIMEOUT_COUNT, timeouts);
+      csr_read(REG_LATE_COUNT, late);
+      counted = int'(timeouts[15:0]) - expect_timeouts;
+      dropped = int'(late[15:0]) - expect_late;
+      flagged = home.replies.size() == 1 && home.replies[0].timeout;
+      $display("expiry: answer %0d cycles from the limit, reply timeout %0d, TIMEOUT_COUNT +%0d, LATE_COUNT +%0d",
+               offset, flagged, counted, dropped);
+      if (home.replies.size() != 1)
+        model.fail($sformatf("expiry: %0d replies for the snoop answered at offset %0d", home.replies.size(), offset));
+      if (flagged != counted || counted != dropped)
+        model.fail($sformatf("expiry: answer at offset %0d gave timeout %0d, TIMEOUT_COUNT +%0d and LATE_COUNT +%0d",
+                             offset, flagged, counted, dropped));
+      if (flagged)
+        seen_timeout++;
+      else
+        seen_in_time++;
+      expect_timeouts += counted;
+      expect_late     += dropped;
+    end
+    if (seen_timeout == 0 || seen_in_time == 0)
+      model.fail($sformatf("expiry: %0d answers in time and %0d timed out, so the expiry was not crossed",
+                           seen_in_time, seen_timeout));
+    check_idle("expiry");
+  endtask
+
+  // A request for a line reaches the match from 12 cycles before to 11 after the last answer of the snoop
+  // that holds the line, so that it links to an entry that is leaving. Then a snoop from A passes a request
+  // that waits at A, and a second request for the line arrives around that snoop.
+  task automatic test_links();
+    bit [45:0] line;
+    longint    due;
+    limit_cycles = 120000;
+    home.latency_min = 10;
+    home.latency_max = 10;
+    wait_link(INIT_MAX);
+    board.set_delay(40, 40);
+
+    // request behind a snoop's last answer
+    for (int offset = 0; offset < 24; offset++) begin
+      line = line_in(offset % 8, 90 + offset, 1700);
+      acquire(line, 2, INTENT_SHARE);
+      settle("sharer");
+      home.add_snoop(line, 0);
+      for (int waited = 0; waited < 1000 && board.snoops.size() == 0; waited++)
+        @(posedge clk);
+      if (board.snoops.size() == 0) begin
+        model.fail($sformatf("links: snoop of line %h did not reach its sharer", line));
+        break;
+      end
+      due = board.snoops[0].due;
+      while (board.now < due - 12 + offset)
+        @(posedge clk);
+      board.request(5 + offset % 4, line, offset % 2 ? INTENT_OWN : INTENT_SHARE);
+      settle("request around the last answer of a snoop");
+    end
+
+    // snoop passing a request held at A, with a second request around it
+    for (int offset = 0; offset < 12; offset++) begin
+      line = line_in(offset % 8, 120 + offset, 1800);
+      acquire(line, 1, INTENT_SHARE);
+      settle("sharer");
+      home.hold_line[line] = 1;
+      board.request(3, line, INTENT_SHARE);
+      wait_at_home(line, "links: request held at A");
+      home.add_snoop(line, 1);
+      cycles(offset);
+      board.request(4 + offset % 4, line, offset % 3 ? INTENT_OWN : INTENT_SHARE);
+      cycles(60);
+      home.hold_line.delete(line);
+      settle("request behind a snoop that passed a request held at A");
+    end
+    check_idle("links");
+  endtask
+
   task automatic test_random();
     bit [45:0] pool[$];
     int        duration;
@@ -3000,6 +3101,8 @@ module cbr_tb;
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
       "races":       test_races();
+      "expiry":      test_expiry();
+      "links":       test_links();
       "random":      test_random();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
