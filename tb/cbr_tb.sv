@@ -2863,8 +2863,9 @@ module cbr_tb;
     check_idle("races");
   endtask
 
-  // A single sharer answers from 8 cycles before its entry's expiry to 8 cycles after it. A reply flagged
-  // timeout must leave a late answer behind it, and TIMEOUT_COUNT must count exactly the flagged replies.
+  // A sharer that has dropped its line answers from 8 cycles before its entry's expiry to 8 cycles after it, so
+  // that a reply counting it as I is right either way. A reply flagged timeout must leave a late answer behind it,
+  // and TIMEOUT_COUNT must count exactly the flagged replies.
   task automatic test_expiry();
     bit [45:0] line;
     bit [31:0] timeouts;
@@ -2885,6 +2886,7 @@ module cbr_tb;
       line = line_in((offset + 8) % 8, 70 + offset + 8, 1600);
       acquire(line, 3, INTENT_SHARE);
       settle("sharer");
+      board.drop(3, line);
       board.delay_min[3] = 100 + offset;
       board.delay_max[3] = 100 + offset;
       home.replies.delete();
@@ -2915,8 +2917,9 @@ module cbr_tb;
     check_idle("expiry");
   endtask
 
-  // A request for a line reaches the match from 12 cycles before to 11 after the last answer of the snoop
-  // that holds the line, so that it links to an entry that is leaving. Then a snoop from A passes a request
+  // A request for a line reaches the match from 12 cycles before to 11 after the last answer of the SnpInv
+  // that holds the line, so that it links to an entry that its answer frees. A SnpInv leaves no directory
+  // update behind, so its answer frees the entry. Then a snoop from A passes a request
   // that waits at A, and a second request for the line arrives around that snoop.
   task automatic test_links();
     bit [45:0] line;
@@ -2932,7 +2935,7 @@ module cbr_tb;
       line = line_in(offset % 8, 90 + offset, 1700);
       acquire(line, 2, INTENT_SHARE);
       settle("sharer");
-      home.add_snoop(line, 0);
+      home.add_snoop(line, 1);
       for (int waited = 0; waited < 1000 && board.snoops.size() == 0; waited++)
         @(posedge clk);
       if (board.snoops.size() == 0) begin
