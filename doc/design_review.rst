@@ -2,8 +2,11 @@ Design review
 =============
 
 Each finding is a failing case worked through the plan step by step. R1 to
-R13 were found in the first plan and S1 to S6 in the revised one. Every fix
-is part of the Bangka-CBR specification, and no requirement was eased. Tests
+R13 were found in the first plan and S1 to S6 in the revised one. T1 to T10
+and the text items after them were found in a review of the tracker
+structure of the specification, and each was then checked against the RTL.
+Every fix is part of the Bangka-CBR specification, and no requirement was
+eased. Tests
 are runs of the testbench (``+test=NAME``) and of the protocol models
 (``make model``).
 
@@ -186,3 +189,119 @@ are runs of the testbench (``+test=NAME``) and of the protocol models
        operation on its set to finish, so no write can fall between a read
        and its correction.
      - ``+test=errors`` (a correction beside a completion write, 28 offsets)
+   * - T1
+     - An arrival matched in cycle c took as its predecessor a tail entry
+       whose last answer came in cycle c+1. The link was written at E2 with
+       its valid bit set after the only strobe that named the leaving entry,
+       so the arrival waited for the next, unrelated use of that index.
+     - high
+     - None needed in the RTL. Links are chosen in the cycle after E1 and
+       written at E2 in both tables. A snoop's blocker skips entries that
+       leave or reply in that cycle, and an entry freed by its last answer is
+       announced to the links one cycle late, in the first cycle of the new
+       link, which then drops its valid bit.
+     - ``+test=links`` (a request in each of 24 cycles around the last
+       answer of a SnpInv). A build copy that announced the free in the
+       cycle of the answer stalled in it
+   * - T2
+     - An answer arrived in the cycle in which its entry's timer expired. The
+       entry was freed with a complete merge, yet its reply carried
+       ``timeout``, ``STATUS.timeout`` and ``TIMEOUT_COUNT`` counted it, and
+       no late answer followed. Read in the RTL but not run: where a
+       predecessor still held the entry the expiry overrode the merge's next
+       state and a second reply followed, and where directory updates were
+       due they were skipped.
+     - high
+     - A last answer or a CompAck merged in the cycle of the expiry masks the
+       expiry. The RTL does not do this yet.
+     - ``+test=expiry``, which fails at the offset where the answer meets the
+       expiry. A build copy with the mask passes it
+   * - T3
+     - A multi-agent snoop to a poisoned way freed its B-to-A slot on the
+       first answer without data. The slot was taken again, and the real
+       owner's data overwrote another line.
+     - high
+     - None needed in the RTL, where answers never free the slot. It is
+       written once and returned once, at the read of the reply with no
+       answer pending and no data announced, or by the line buffer after the
+       drain or the discard. The Line buffers text now says so.
+     - ``+test=errors`` (poisoned replies to every masked agent),
+       ``+test=timeout`` (late data among reused slots). No build copy was
+       made for this case
+   * - T4
+     - Late data reached the slot of a timed-out snoop before its header, and
+       a line buffer that counted fills only after the discard waited for
+       flits that had already come.
+     - medium
+     - None needed in the RTL. The discard returns the slot at once when both
+       flits are in, or else at the second fill, so the flits and the header
+       can come in either order.
+     - ``+test=timeout`` (late data sent before the answer, after it, or
+       none). No build copy was run for this case
+   * - T5
+     - The answer port and the read of a directory update both wrote the
+       dropped vector at one edge, and one of the two changes was lost.
+     - medium
+     - None needed in the RTL. A snoop issues its directory updates only after
+       its last answer, so the two writers never meet. The text states this
+       and the fixed order of the row's writers.
+     - by construction. ``+test=fanout`` (sharers that keep S, none, or
+       some) runs the updates
+   * - T6
+     - A snoop from A passed a request waiting at A, and a request from B for
+       the line arrived in the same cycle. Linked behind the snoop alone it
+       could reach A while the first request was still open there.
+     - medium
+     - None needed in the RTL. The request takes the snoop as its
+       predecessor, and the snoop replies early but leaves the chain only
+       after its own predecessor, so the request waits for both.
+     - ``+test=links`` (a second request 0 to 11 cycles behind a SnpInv that
+       passes a request held at A). No build copy was run for this case
+   * - T7
+     - The unit estimates summed to 87,200 against a total of 74,000, the
+       text said 400 cells an entry against 500 in the table, 65 entries at
+       the measured 1,275 cells an entry gave about 137,000 cells, and the
+       stated 191 flip-flops an entry matched no field table.
+     - medium
+     - The estimate total is 87,200 at 500 cells an entry, the chosen size
+       is 32 entries, and the flip-flop count of 179 at 32 entries is the sum
+       of the field tables, which now list every field.
+     - measured cell counts at 32 entries are entered with the unit table
+   * - T8
+     - The B-to-A slot of a snoop to an owned line was held about 252
+       cycles in the text, which left out the line buffer writes, the drain
+       and the transmit register.
+     - medium
+     - The hold is restated as about 258 cycles, a cap of 4.03 cycles a
+       snoop, and as a bound rather than a goal. In the workload run a slot
+       was held 257 cycles at the least and 258 most often, from the cycle it
+       was taken to the cycle it was released.
+     - ``+test=workload`` (``snoop_interval_data``) and a count of slot hold
+       times in a build copy of the line buffer
+   * - T9
+     - The ``pending`` and ``dropped`` row gates are enabled by the answer
+       decision of the same cycle, while the gate switches about 90 ps ahead
+       of its flip-flops, and the Clocks section called every gate coarse.
+     - medium
+     - The enable of every gate is a setup check of the gate cell in the
+       placed timing analysis. The tracker text names its row gates as an
+       exception to the coarse gating.
+     - timing sign-off of the placed layout, not run in this review
+   * - T10
+     - A SnpRspIWb was the last answer while the owner's WbReq was matched in
+       the same cycle. The entry was freed and the reply I reached A before
+       the writeback's data.
+     - high
+     - Already in the RTL. The entry also tests the hold of a WbReq that links
+       in the cycle of the last answer, and the reply waits for its data.
+     - ``+test=races``
+   * - TL
+     - Text items. A cycle on the snoop path was said to cost N/257 of an
+       interval, ``gen`` to be written at free, gated rows to have one write
+       port, rows on the group clock to need no hold multiplexer, and row
+       gates to drive 1 to 49 flip-flops.
+     - low
+     - 1/257, ``gen`` toggles at allocation only, a gated row takes its
+       writers in a fixed order, the group-clock rows hold through a
+       multiplexer, and row gates drive 3 to 70 flip-flops at 32 entries.
+     - reading of the RTL

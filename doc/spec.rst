@@ -19,9 +19,9 @@ interface, and the structure behind it in this specification. The design is one 
 Units
 -----
 
-Each unit is one module in one file. The cell counts are estimates for
-``TRACKER_ENTRIES`` = 64. The first synthesis replaces them, and its counts
-are recorded in runs/ and entered in the last column.
+Each unit is one module in one file. The estimates were made for 65 tracker
+entries at 500 cells an entry. The first synthesis replaces them, and its
+counts are recorded in runs/ and entered in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ are recorded in runs/ and entered in the last column.
      - 2 x 3,500
      - see runs
    * - ``cbr_tracker``
-     - 65 entries for snoops and for B's requests, address match of two
+     - 32 entries for snoops and for B's requests, address match of two
        arrivals a cycle, ordering links, answer merge, timers
      - 41,300 (8,800 shared and 500 an entry)
      - 91,392 (8,500 shared and 1,275 an entry)
@@ -79,13 +79,13 @@ are recorded in runs/ and entered in the last column.
      - see runs
    * - total
      -
-     - 74,000
+     - 87,200
      - see runs
 
-A tracker entry is about 400 cells, so 16 entries move the total by about
-6,500. ``TRACKER_ENTRIES`` (16 to 80) is set at the first synthesis to the
-value whose cell count is nearest 80,000. Only the macro wrappers and the
-clock gate wrapper name cells of the kit.
+At the planned 500 cells an entry, 16 entries move the total by 8,000.
+``TRACKER_ENTRIES`` can be set from 16 to 80 and is 32, the largest size that
+stays under the cell ceiling at the measured cost of an entry (see Area).
+Only the macro wrappers and the clock gate wrapper name cells of the kit.
 
 Pipeline and latency
 --------------------
@@ -106,12 +106,13 @@ matched at E1.
      - flit captured in the receive register
    * - E1
      - address compared with every valid tracker and ``cbr_wbbuf`` entry and
-       with the other arrival, entry allocated, ordering link set. The bank
+       with the other arrival, match registered, entry allocated. The bank
        and set, whose hash was folded at the receive pins, are registered
        beside the bank. That lookup is speculative and is discarded when the
        match holds the message back.
    * - E2
-     - the four ways read at that set
+     - ordering links written (see Tracker structure), the four ways read at
+       that set
    * - E3
      - read data and its SEC-DED syndromes registered beside the macros
    * - E4
@@ -205,18 +206,24 @@ cycles per snoop               16.06  8.03  5.35  4.02  3.95  3.21
 =============================  =====  ====  ====  ====  ====  ====
 
 The goal is 4 cycles (bench figure ``snoop_interval``). Every cycle on the
-snoop path costs N / 257 of a snoop interval, so with the two stages that
-timing closure added the goal needs 65 entries, and ``TRACKER_ENTRIES`` is
-65. Cycle indices are 7 bits and ``cbr_wbbuf`` entries are named from 112
-up, so 65 entries fit the ``trk`` field. The bench measures 3.95 cycles per
-bridged snoop at 65 entries.
+snoop path costs 1/257 of a snoop interval, so with the two stages that
+timing closure added the goal needs 65 entries. 65 entries do not fit under
+the cell ceiling (see Area), so ``TRACKER_ENTRIES`` is 32, which sustains one
+bridged snoop every 8.03 cycles, and the goal is missed. Tracker indices are
+7 bits and ``cbr_wbbuf`` entries are named from 112 up, so up to 80 entries
+fit the ``trk`` field. The bench measures 8.03 cycles per bridged snoop at 32
+entries (``+test=workload`` on the RTL of commit a1ee7b9).
 
-A snoop that may return data also holds a B-to-A slot, from its launch until
-the line's second flit has left port A. With B answering 250 cycles after
-launch that is about 252 cycles, so the 64 slots, which is all that the
-6-bit DAT tag can name, cap data-returning snoops at one every
-252 / 64 = 3.94 cycles whatever ``TRACKER_ENTRIES`` is. The bench reports
-that case as ``snoop_interval_data``.
+A snoop that may return data also holds a B-to-A slot, from the fan-out that
+takes it until the line's second flit has left port A and the slot is back
+in the free map. With B answering 250 cycles after launch that is about 258
+cycles: the answer at E256, the two flits written at about E258 and E259,
+the drain read and registered, the transmit register, and one more edge for
+the free map. The 64 slots, which is all that the 6-bit DAT tag can name,
+therefore cap data-returning snoops at one every 258 / 64 = 4.03 cycles
+whatever ``TRACKER_ENTRIES`` is. This is a bound and not a goal, and at 32
+entries the tracker binds first. The bench reports the case as
+``snoop_interval_data``.
 
 Requests from B may hold at most ``TRACKER_ENTRIES`` - 8 entries, so that a
 snoop from A always finds one. Writebacks and evictions use ``cbr_wbbuf``
@@ -262,13 +269,13 @@ Fields beside the match
    * - ``live``, ``tail``, ``allocated``, ``gen``
      - 4
      - both arrivals, free choice
-     - allocation, link (tail), free
+     - allocation (``gen`` toggles), link (``tail``), free
    * - ``way_valid``, ``way``
      - 3
      - victim reservations of lanes B and R
      - lane result
    * - ``pred``, ``block`` and their valid bits
-     - 16
+     - 12
      - index of every entry that leaves or replies
      - link at E2, overtaking snoop
    * - writeback and eviction holds
@@ -283,14 +290,41 @@ Fields beside the match
      - 17
      - ``now``
      - timer start (fan-out, grant), answer, expiry
+   * - ``filled``, ``got_wbgo``
+     - 2
+     - recall drain request
+     - B-to-A fill, WbGo
    * - ``state``
      - 5
      - action request
      - entry next-state select
 
-The state is the one field with several write sources. Its next value is
-chosen in the entry from the event strobes, and the values that depend on a
-message are decoded once for each event.
+The index fields are log2 of ``TRACKER_ENTRIES`` bits wide, 5 at 32 entries,
+and the bit counts are given for that size. The state is the one field with
+several write sources. Its next value is chosen in the entry from the event
+strobes, and the values that depend on a message are decoded once for each
+event.
+
+The links of an arrival are chosen in the cycle after E1 from the match
+registered at E1, and are written at E2. An entry that leaves in that cycle
+is still live and can be chosen, so the events of that cycle are handled as
+follows.
+
+* A snoop's blocker is chosen among the matching entries that do not leave
+  and do not send their reply in that cycle.
+* An entry freed by the free arbiter is announced in the cycle before it
+  leaves, and neither the match nor the link choice takes it.
+* An entry freed by its last answer is announced to the links in the cycle
+  after the answer. A link written at E2 to an entry whose last answer came
+  in the cycle before E2 therefore sees the announcement in its first cycle
+  and drops its valid bit.
+
+An entry leaves only when its ``pred`` valid bit is clear. A snoop that
+passes a request waiting at A sends its reply when its answers are in, but
+keeps its place in the chain, so a later arrival that links behind the snoop
+waits for that request as well. Of two arrivals for one line in one cycle
+the snoop from A takes the tail as its predecessor and the request from B
+takes the snoop.
 
 Indexed arrays
 ~~~~~~~~~~~~~~
@@ -322,14 +356,18 @@ Indexed arrays
      - action port
      - lane result, reply from A
 
-A row is cleared by allocation only where a later read could see the old
-value before the first write. A field with a valid bit (``pred``, ``block``,
+A row is cleared by allocation only where a later
+read could see the old value before the first write. A field with a valid bit (``pred``, ``block``,
 the holds and the slots) keeps its old value until that bit is set.
 
 A lane result is decoded from the lane's own context and the bank's result,
-so the three lanes need no read of the array. When a snoop's directory
-update is read out through the action port, its agent is removed from the
-dropped vector, and the update's result only tests whether an agent is left.
+so the three lanes need no read of the array. A SnpShared whose agents
+answered SnpRspI issues their directory updates only after its last answer,
+one agent at a time, lowest first. When an update is read out through the
+action port its agent is removed from the dropped vector, and the update's
+result only tests whether an agent is left. An entry that timed out issues
+no updates, so those agents stay in the presence vector and are snooped
+again.
 
 Answer merge
 ~~~~~~~~~~~~
@@ -357,12 +395,21 @@ resolved as follows.
   goes to ``ST_DONE`` instead of ``ST_QUARANTINE``, where no answer would be
   left to release it. The same holds for a CompAck from B that arrives in
   the cycle in which the entry's CompAck to A leaves.
-* An expiry and an answer in one cycle: the answer is merged first, and the
-  expiry then completes the entry with what it has, as a later expiry would.
+* An expiry and the last answer, or the CompAck, in one cycle: the answer is
+  merged and the expiry is ignored, because nothing is missing. The entry
+  completes as if the timer had not run, with no ``timeout`` flag and no
+  count in ``TIMEOUT_COUNT``. An expiry with other answers still pending
+  merges the answer first and then completes the entry with what it has.
+* A SnpRspIWb, or any other last answer, in the cycle in which a WbReq of the
+  line links to the entry: the WbReq's hold is registered only at the edge,
+  so the entry also tests the hold that is being set in that cycle, and the
+  reply waits for the writeback's data.
 * A lane result never meets an answer, because an entry takes answers only
   after its lookup result or in ``ST_WAIT_ACK`` and later states, and a
   request's update result meets only its CompAck, which writes
-  ``ack_wait`` and the timer alone.
+  ``ack_wait`` and the timer alone. A snoop's directory updates start only
+  after its last answer, so the two writers of the dropped vector never
+  meet either.
 * An answer to an entry that was freed and allocated again carries the old
   generation bit and is counted as late without a write.
 
@@ -371,10 +418,14 @@ Clock gates
 
 The entries are clocked in groups of eight through ``cbr_clock_gate``, each
 group enabled while one of its entries is allocated or an arrival waits.
-The kit has no flip-flop with an enable, so every row of an entry that has
-one write port is clocked through a gate of its own, enabled by that port's
-write, and its flip-flops need no hold multiplexer. An entry has ten such
-gates.
+The kit has no flip-flop with an enable. Every row of an entry that is
+written by a few events is therefore clocked through a gate of its own,
+enabled by any of those events, and needs no hold multiplexer. Where one
+edge can carry two of its events, the row's input takes them in a fixed
+order (allocation, then the answer, then the lane result, and for the
+dropped vector the read of a directory update ahead of the answer). The
+state, the valid bits and the flags stay on the group clock and hold their
+value through a multiplexer. An entry has ten row gates.
 
 .. list-table::
    :header-rows: 1
@@ -404,15 +455,28 @@ gates.
      - link at E2, arriving writeback
 
 All gates take ``clk`` directly and stand at the same depth of the tree.
-At 65 entries that is 650 gates beside the 9 group gates, each driving 1 to
-49 flip-flops.
+At 32 entries that is 320 row gates beside the 4 group gates. A row gate
+drives 3 to 70 flip-flops (the record row holds the address and bank as
+well) and a group gate drives the 33 ungated flip-flops of each of its 8
+entries. With the gates of ``cbr_wbbuf`` these are the exceptions to the
+coarse gating described under Clocks.
+
+The enables of the ``pending`` and ``dropped`` gates come from the answer
+decision of the same cycle, and a gate sits two leaf levels (about 90 ps)
+ahead of its flip-flops. The enable of every gate is checked against the
+gate's own clock pin in the timing analysis of the placed layout, so that
+path is budgeted there with the gate's setup time and no margin of its own.
 
 Area
 ~~~~
 
 Unit synthesis at 16 and 65 entries (commit b8e95c2) gives 1,275 cells an
-entry and about 8,500 shared, against 500 an entry planned. An entry holds
-191 flip-flops. The cell mix of the tracker synthesized alone at 8 and 24
+entry and about 8,500 shared, against 500 an entry planned. At that cost 65
+entries would put the block near 137,000 cells (the 87,200 of the estimates
+with the tracker row at 91,400), above the 110,000 cells that one sign-off
+run fits, so ``TRACKER_ENTRIES`` is 32. An entry holds 179 flip-flops at 32
+entries (183 with the 7-bit indices of 65 entries), the sum of the field
+tables above. The cell mix of the tracker synthesized alone at 8 and 24
 entries puts the cost of an entry roughly as follows.
 
 .. list-table::
@@ -434,8 +498,8 @@ entries puts the cost of an entry roughly as follows.
 
 The flip-flops that synthesis may use have an inverting output and no
 enable, and latches are not used, so a field costs about two cells a bit
-before it is read or written. 500 cells an entry would leave no room for the control, so the plan
-needs fields removed from the entry rather than moved.
+before it is read or written. 500 cells an entry would leave no room for the
+control, so the plan needs fields removed from the entry rather than moved.
 
 Directory
 ---------
@@ -583,19 +647,32 @@ next.
        Grant
    * - B to A
      - a snoop to an owned line (from A, a recall or an eviction), or WbGo
-     - the line's second flit has left port A, or the snoop was answered
-       without data
+     - the line's second flit has left port A, or the entry's last answer
+       came without data
 
 Every slot drains into a port whose partner always accepts DAT, so slots
 always come back. A message that needs a slot while none is free waits.
 
-A reply without data (SnpRspI, SnpRspS, SnpRspIWb) frees the slot that its
-snoop named in the cycle in which it updates the entry. When an entry times
-out, the entry and the slot that its snoop named are held out of use until
-every missing answer, and the data that any of them announces, has arrived,
-or until a core reset. Late data is written into that slot and dropped, so it
-can never land in a slot that holds another line. A held entry takes part in
-no address match, because its reply to A has already been sent.
+An entry names at most one B-to-A slot, written once by the lane A result or
+by the fan-out accept, and all of its agents answer into that slot. Answers
+do not free the slot one by one. It is returned exactly once: through the
+action port when the entry's reply, its request to A or its CompAck is read
+with no answer pending and no answer that announced data (SnpRspI, SnpRspS
+and SnpRspIWb announce none), or by the line buffer once the line's second
+flit has left port A.
+
+When an entry times out, the entry and the slot that its snoop named are
+held out of use until every missing answer, and the data that any of them
+announces, has arrived, or until a core reset. When the last late answer
+has come and none carried data, the slot is released through the action
+port. Late
+data is written into that slot and dropped, so it can never land in a slot
+that holds another line. DAT is not ordered against RSP, so its flits can
+arrive before or after their header. The discard reaches the line buffer two
+cycles after the header was captured and returns the slot at once when both
+flits have been written, or else when the second one is written. A held
+entry takes part in no address match, because its reply to A has already
+been sent.
 
 Writeback buffer
 ----------------
