@@ -227,7 +227,7 @@ are runs of the testbench (``+test=NAME``) and of the protocol models
        drain or the discard. The Line buffers text now says so.
      - ``+test=errors`` (poisoned replies to every masked agent),
        ``+test=timeout`` (late data among reused slots). No build copy was
-       made for this case
+       run for this case
    * - T4
      - Late data reached the slot of a timed-out snoop before its header, and
        a line buffer that counted fills only after the discard waited for
