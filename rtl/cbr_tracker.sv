@@ -1720,7 +1720,10 @@ module cbr_tracker #(
     assign dropped_none = dropped == '0;
     assign fill_ab        = ab_fill_valid && slot_ab_valid && (ab_fill_slot == slot_ab) && (state == ST_WAIT_A);
     assign fill_ba        = ba_fill_valid && slot_ba_valid && (ba_fill_slot == slot_ba);
-    assign expire         = timer_on && (now == deadline);
+    // The last answer or the CompAck in the cycle of the expiry wins, so the entry is not
+    // timed out after all that it waited for has come.
+    assign expire         = timer_on && (now == deadline)
+                         && !(ack_ok && ((answer_last_here && e_merging[e]) || answer_compack_here));
 
     assign e_expire[e] = expire;
 
