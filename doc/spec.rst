@@ -19,17 +19,11 @@ interface, and the structure behind it in this specification. The design is one 
 Units
 -----
 
-<<<<<<< HEAD
 Each unit is one module in one file. The requirements give about 80,000
 cells as an estimate. The planned size below replaces it: it is the size
 that the units reached with their function kept, at 32 tracker entries, and
 the measured column gives the synthesis of each unit kept as a module
 (runs/, record r17).
-=======
-Each unit is one module in one file. The estimates were made for 65 tracker
-entries at 500 cells an entry. The first synthesis replaces them, and its
-counts are recorded in runs/ and entered in the last column.
->>>>>>> h-rev
 
 .. list-table::
    :header-rows: 1
@@ -86,12 +80,11 @@ counts are recorded in runs/ and entered in the last column.
      - 233
    * - total
      -
-<<<<<<< HEAD
      - 105,000
      - 104,626
 
 The flow's synthesis of the whole design, without the unit borders, gives
-about 4% fewer cells. A tracker entry holds 191 flip-flops, and the kit's
+about 4% fewer cells. A tracker entry holds about 190 flip-flops, and the kit's
 flip-flops have an inverting output and no enable, so an entry costs about
 1,250 cells, against the 400 that the first plan assumed. One sign-off run
 fits about 110,000 cells on the machine that runs it, and placement adds
@@ -99,15 +92,6 @@ about a fifth, so the design is held under 105,000 synthesized cells.
 ``TRACKER_ENTRIES`` is the largest setting under that ceiling, 32, which
 misses the throughput goal (see Tracker lifetime and throughput). Only the
 macro wrappers and the clock gate wrapper name cells of the kit.
-=======
-     - 87,200
-     - see runs
-
-At the planned 500 cells an entry, 16 entries move the total by 8,000.
-``TRACKER_ENTRIES`` can be set from 16 to 80 and is 32, the largest size that
-stays under the cell ceiling at the measured cost of an entry (see Area).
-Only the macro wrappers and the clock gate wrapper name cells of the kit.
->>>>>>> h-rev
 
 Pipeline and latency
 --------------------
@@ -496,9 +480,9 @@ Unit synthesis at 16 and 65 entries (commit b8e95c2) gives 1,275 cells an
 entry and about 8,500 shared, against 500 an entry planned. At that cost 65
 entries would put the block near 137,000 cells (the 87,200 of the estimates
 with the tracker row at 91,400), above the 110,000 cells that one sign-off
-run fits, so ``TRACKER_ENTRIES`` is 32. An entry holds 179 flip-flops at 32
-entries (183 with the 7-bit indices of 65 entries), the sum of the field
-tables above. The cell mix of the tracker synthesized alone at 8 and 24
+run fits, so ``TRACKER_ENTRIES`` is 32. The field tables above sum to 179
+flip-flops an entry at 32 entries, and synthesis counts about 190, the rest
+being the entry's share of the gates' and state's registers. The cell mix of the tracker synthesized alone at 8 and 24
 entries puts the cost of an entry roughly as follows.
 
 .. list-table::

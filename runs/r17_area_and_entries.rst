@@ -101,7 +101,7 @@ so the goal is reached in function at 65 entries. That size does not fit the
 105,000-cell ceiling, and 32 entries is the largest that does, so
 ``TRACKER_ENTRIES`` is 32 and the goal stays missed at 8.03 cycles.
 
-An entry keeps 191 flip-flops. The kit's flip-flops have an inverting output
+An entry keeps about 190 flip-flops. The kit's flip-flops have an inverting output
 and no enable, so a stored bit costs about two cells before it is read or
 written, and the flip-flops and their inverters alone come to about 360
 cells an entry. Moving fields into rows indexed by entry removes their
