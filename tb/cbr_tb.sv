@@ -2863,6 +2863,62 @@ module cbr_tb;
     check_idle("races");
   endtask
 
+  task automatic test_victim_iwb();
+    bit [45:0] lines[5];
+    int        bank;
+    int        set;
+    int        evictions;
+    int        answers;
+    int        waited;
+    limit_cycles = 100000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 10);
+
+    // Every line of a full set is dirty and its owner's WbReq is held on board B, so the victim's owner answers
+    // the eviction's SnpInv with SnpRspIWb before the slice has seen that WbReq. Other agents then ask for all
+    // four lines, and must read the written-back values once the WbReqs are released. The line of the new
+    // request can itself be evicted by these reads, so its own read is not awaited.
+    for (int round = 0; round < 8; round++) begin
+      bank = round;
+      set  = 150 + round;
+      for (int w = 0; w < 5; w++)
+        lines[w] = line_in(bank, set, 6000 + w);
+      for (int w = 0; w < 4; w++)
+        acquire(lines[w], 1 + w, INTENT_OWN);
+      settle("owners of a full set");
+      for (int w = 0; w < 4; w++)
+        board.store(1 + w, lines[w]);
+
+      board.hold_writebacks = 1;
+      for (int w = 0; w < 4; w++)
+        board.request(1 + w, lines[w], INTENT_WRITEBACK);
+      for (waited = 0; waited < 1000 && board.held.size() < 4; waited++)
+        @(posedge clk);
+      evictions = board.evictions;
+      answers   = board.answers_wb;
+      board.request(9, lines[4], INTENT_SHARE);
+      for (waited = 0; waited < 2000 && board.answers_wb == answers; waited++)
+        @(posedge clk);
+      if (board.evictions != evictions + 1 || board.answers_wb != answers + 1) begin
+        model.fail($sformatf("victim iwb: set %0d of bank %0d gave %0d evictions and %0d SnpRspIWb, expected one each",
+                             set, bank, board.evictions - evictions, board.answers_wb - answers));
+        board.hold_writebacks = 0;
+        break;
+      end
+
+      for (int w = 0; w < 4; w++)
+        board.request(10 + w, lines[w], INTENT_SHARE);
+      cycles(30 + round);
+      board.hold_writebacks = 0;
+      for (int w = 0; w < 4; w++)
+        wait_read(lines[w], 10 + w, "read of a line written back after SnpRspIWb");
+      settle("victim answered SnpRspIWb");
+    end
+
+    $display("victim iwb: %0d evictions, %0d answers SnpRspIWb", board.evictions, board.answers_wb);
+    check_idle("victim iwb");
+  endtask
+
   task automatic test_random();
     bit [45:0] pool[$];
     int        duration;
@@ -3001,6 +3057,7 @@ module cbr_tb;
       "reset_sweep": test_reset_sweep();
       "races":       test_races();
       "random":      test_random();
+      "victim_iwb":  test_victim_iwb();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
