@@ -2919,6 +2919,65 @@ module cbr_tb;
     check_idle("victim iwb");
   endtask
 
+  task automatic test_hash_victims();
+    bit [45:0] lines[5];
+    bit [34:0] tag;
+    int        evictions;
+    int        evicted;
+    int        victim;
+    limit_cycles = 100000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+
+    // the folded bank hash, selected while the slice is disabled and its directory empty after reset
+    for (int waited = 0; waited < 200 && !credits_full(); waited++)
+      @(posedge clk);
+    hold_credit_check = 1;
+    csr_write_reg(REG_CTRL, 32'h0);
+    csr_write_reg(REG_HASH_SEL, 32'h3);
+    expect_reg(REG_HASH_SEL, 32'h3, 32'h3, "HASH_SEL written while disabled and empty");
+    shadow_hash = 32'h3;
+    csr_write_reg(REG_CTRL, 32'h1);
+    hold_credit_check = 0;
+
+    // Tags use all 35 bits, the top three among them, so that every tag bit enters the fold that names a
+    // victim's bank. Each owned victim must be snooped at its own address and read back afterwards.
+    for (int round = 0; round < 16; round++) begin
+      for (int w = 0; w < 5; w++) begin
+        tag = {3'(model.random.below(8)), 32'(model.random.below(32'h4000_0000)) << 2, 2'(w)};
+        tag[32 + round % 3] = w[0];
+        lines[w] = line_at(3'(round % 8), 8'(200 + round), tag, shadow_hash[1:0]);
+      end
+      for (int w = 0; w < 4; w++)
+        acquire(lines[w], 1 + w, INTENT_OWN);
+      settle("owners of a full set under the folded hash");
+      for (int w = 0; w < 4; w++)
+        board.store(1 + w, lines[w]);
+      evictions = board.evictions;
+      board.request(9, lines[4], INTENT_OWN);
+      wait_read(lines[4], 9, "request that evicts under the folded hash");
+      settle("eviction under the folded hash");
+      evicted = 0;
+      victim  = -1;
+      for (int w = 0; w < 4; w++)
+        if (model.cache_state(lines[w], 1 + w) == CACHE_I) begin
+          evicted++;
+          victim = w;
+        end
+      if (board.evictions != evictions + 1 || evicted != 1) begin
+        model.fail($sformatf("hash victims: set %0d of bank %0d gave %0d eviction snoops and %0d lines lost",
+                             200 + round, round % 8, board.evictions - evictions, evicted));
+        break;
+      end
+      board.request(10, lines[victim], INTENT_SHARE);
+      wait_read(lines[victim], 10, "read of a victim under the folded hash");
+      settle("victim read back");
+    end
+
+    $display("hash victims: %0d evictions under HASH_SEL 3", board.evictions);
+    check_idle("hash victims");
+  endtask
+
   task automatic test_random();
     bit [45:0] pool[$];
     int        duration;
@@ -3058,6 +3117,7 @@ module cbr_tb;
       "races":       test_races();
       "random":      test_random();
       "victim_iwb":  test_victim_iwb();
+      "hash_victims": test_hash_victims();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
