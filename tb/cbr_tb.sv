@@ -84,6 +84,7 @@ module cbr_tb;
   real      csr_period_ns;
   longint   cycle;
   longint   limit_cycles;
+  longint   phase_start = 0;
   bit       failed;
   bit       running;
   bit       keep_going;
@@ -231,7 +232,8 @@ module cbr_tb;
       model.fail("no progress while transactions are open");
       bench_fail(model.first_error);
     end
-    if (running && cycle > limit_cycles) begin
+    // each phase of a run has the cycle limit that its task sets
+    if (running && cycle - phase_start > limit_cycles) begin
       model.fail($sformatf("watchdog: run exceeded %0d cycles", limit_cycles));
       bench_fail(model.first_error);
     end
@@ -2967,6 +2969,121 @@ module cbr_tb;
     check_idle("links");
   endtask
 
+  task automatic test_victim_iwb();
+    bit [45:0] lines[5];
+    int        bank;
+    int        set;
+    int        evictions;
+    int        answers;
+    int        waited;
+    limit_cycles = 100000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 10);
+
+    // Every line of a full set is dirty and its owner's WbReq is held on board B, so the victim's owner answers
+    // the eviction's SnpInv with SnpRspIWb before the slice has seen that WbReq. Other agents then ask for all
+    // four lines, and must read the written-back values once the WbReqs are released. The line of the new
+    // request can itself be evicted by these reads, so its own read is not awaited.
+    for (int round = 0; round < 8; round++) begin
+      bank = round;
+      set  = 150 + round;
+      for (int w = 0; w < 5; w++)
+        lines[w] = line_in(bank, set, 6000 + w);
+      for (int w = 0; w < 4; w++)
+        acquire(lines[w], 1 + w, INTENT_OWN);
+      settle("owners of a full set");
+      for (int w = 0; w < 4; w++)
+        board.store(1 + w, lines[w]);
+
+      board.hold_writebacks = 1;
+      for (int w = 0; w < 4; w++)
+        board.request(1 + w, lines[w], INTENT_WRITEBACK);
+      for (waited = 0; waited < 1000 && board.held.size() < 4; waited++)
+        @(posedge clk);
+      evictions = board.evictions;
+      answers   = board.answers_wb;
+      board.request(9, lines[4], INTENT_SHARE);
+      for (waited = 0; waited < 2000 && board.answers_wb == answers; waited++)
+        @(posedge clk);
+      if (board.evictions != evictions + 1 || board.answers_wb != answers + 1) begin
+        model.fail($sformatf("victim iwb: set %0d of bank %0d gave %0d evictions and %0d SnpRspIWb, expected one each",
+                             set, bank, board.evictions - evictions, board.answers_wb - answers));
+        board.hold_writebacks = 0;
+        break;
+      end
+
+      for (int w = 0; w < 4; w++)
+        board.request(10 + w, lines[w], INTENT_SHARE);
+      cycles(30 + round);
+      board.hold_writebacks = 0;
+      for (int w = 0; w < 4; w++)
+        wait_read(lines[w], 10 + w, "read of a line written back after SnpRspIWb");
+      settle("victim answered SnpRspIWb");
+    end
+
+    $display("victim iwb: %0d evictions, %0d answers SnpRspIWb", board.evictions, board.answers_wb);
+    check_idle("victim iwb");
+  endtask
+
+  task automatic test_hash_victims();
+    bit [45:0] lines[5];
+    bit [34:0] tag;
+    int        evictions;
+    int        evicted;
+    int        victim;
+    limit_cycles = 100000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+
+    // the folded bank hash, selected while the slice is disabled and its directory empty after reset
+    for (int waited = 0; waited < 200 && !credits_full(); waited++)
+      @(posedge clk);
+    hold_credit_check = 1;
+    csr_write_reg(REG_CTRL, 32'h0);
+    csr_write_reg(REG_HASH_SEL, 32'h3);
+    expect_reg(REG_HASH_SEL, 32'h3, 32'h3, "HASH_SEL written while disabled and empty");
+    shadow_hash = 32'h3;
+    csr_write_reg(REG_CTRL, 32'h1);
+    hold_credit_check = 0;
+
+    // Tags use all 35 bits, the top three among them, so that every tag bit enters the fold that names a
+    // victim's bank. Each owned victim must be snooped at its own address and read back afterwards.
+    for (int round = 0; round < 16; round++) begin
+      for (int w = 0; w < 5; w++) begin
+        tag = {3'(model.random.below(8)), 32'(model.random.below(32'h4000_0000)) << 2, 2'(w)};
+        tag[32 + round % 3] = w[0];
+        lines[w] = line_at(3'(round % 8), 8'(200 + round), tag, shadow_hash[1:0]);
+      end
+      for (int w = 0; w < 4; w++)
+        acquire(lines[w], 1 + w, INTENT_OWN);
+      settle("owners of a full set under the folded hash");
+      for (int w = 0; w < 4; w++)
+        board.store(1 + w, lines[w]);
+      evictions = board.evictions;
+      board.request(9, lines[4], INTENT_OWN);
+      wait_read(lines[4], 9, "request that evicts under the folded hash");
+      settle("eviction under the folded hash");
+      evicted = 0;
+      victim  = -1;
+      for (int w = 0; w < 4; w++)
+        if (model.cache_state(lines[w], 1 + w) == CACHE_I) begin
+          evicted++;
+          victim = w;
+        end
+      if (board.evictions != evictions + 1 || evicted != 1) begin
+        model.fail($sformatf("hash victims: set %0d of bank %0d gave %0d eviction snoops and %0d lines lost",
+                             200 + round, round % 8, board.evictions - evictions, evicted));
+        break;
+      end
+      board.request(10, lines[victim], INTENT_SHARE);
+      wait_read(lines[victim], 10, "read of a victim under the folded hash");
+      settle("victim read back");
+    end
+
+    $display("hash victims: %0d evictions under HASH_SEL 3", board.evictions);
+    check_idle("hash victims");
+  endtask
+
   task automatic test_random();
     bit [45:0] pool[$];
     int        duration;
@@ -3094,12 +3211,31 @@ module cbr_tb;
     case (test_name)
       "workload":    test_workload();
       "latency":     test_latency();
-      "fanout":      test_fanout();
-      "crossing":    test_crossing();
-      "eviction":    test_eviction();
+      // the hash is chosen while the directory is empty, so hash_victims goes first
+      "fanout": begin
+        test_hash_victims();
+        phase_start = cycle;
+        test_fanout();
+        phase_start = cycle;
+        test_links();
+      end
+      "crossing": begin
+        test_crossing();
+        phase_start = cycle;
+        test_races();
+      end
+      "eviction": begin
+        test_eviction();
+        phase_start = cycle;
+        test_victim_iwb();
+      end
       "credits":     test_credits();
       "errors":      test_errors();
-      "timeout":     test_timeout();
+      "timeout": begin
+        test_timeout();
+        phase_start = cycle;
+        test_expiry();
+      end
       "registers":   test_registers();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
@@ -3107,6 +3243,8 @@ module cbr_tb;
       "expiry":      test_expiry();
       "links":       test_links();
       "random":      test_random();
+      "victim_iwb":  test_victim_iwb();
+      "hash_victims": test_hash_victims();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
