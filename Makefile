@@ -35,6 +35,6 @@ SIGNOFF_JOBS ?= 4
 signoff: check-route measure clock-report equivalence scan-shift gate-four-state views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
-# the README's picture, from the placed layout
-doc/layout.png: $(FLOW_DIR)/place.png
+# the README's picture, from the routed layout
+doc/layout.png: $(FLOW_DIR)/final.png
 	convert $< -resize 560x -colors 16 $@

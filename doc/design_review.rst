@@ -200,7 +200,7 @@ are runs of the testbench (``+test=NAME``) and of the protocol models
        leave or reply in that cycle, and an entry freed by its last answer is
        announced to the links one cycle late, in the first cycle of the new
        link, which then drops its valid bit.
-     - ``+test=links`` (a request in each of 24 cycles around the last
+     - ``+test=fanout`` (links phase) (a request in each of 24 cycles around the last
        answer of a SnpInv). A build copy that announced the free in the
        cycle of the answer stalled in it
    * - T2
@@ -213,9 +213,10 @@ are runs of the testbench (``+test=NAME``) and of the protocol models
        due they were skipped.
      - high
      - A last answer or a CompAck merged in the cycle of the expiry masks the
-       expiry. The RTL does not do this yet.
-     - ``+test=expiry``, which fails at the offset where the answer meets the
-       expiry. A build copy with the mask passes it
+       expiry, so the entry completes on its merge.
+     - ``+test=timeout`` (expiry phase), which failed at the offset where the
+       answer meets the expiry before the mask and passes with it. The
+       predecessor and directory-update cases have no directed test
    * - T3
      - A multi-agent snoop to a poisoned way freed its B-to-A slot on the
        first answer without data. The slot was taken again, and the real
@@ -255,7 +256,7 @@ are runs of the testbench (``+test=NAME``) and of the protocol models
      - None needed in the RTL. The request takes the snoop as its
        predecessor, and the snoop replies early but leaves the chain only
        after its own predecessor, so the request waits for both.
-     - ``+test=links`` (a second request 0 to 11 cycles behind a SnpInv that
+     - ``+test=fanout`` (links phase) (a second request 0 to 11 cycles behind a SnpInv that
        passes a request held at A). No build copy was run for this case
    * - T7
      - The unit estimates summed to 87,200 against a total of 74,000, the
@@ -294,7 +295,7 @@ are runs of the testbench (``+test=NAME``) and of the protocol models
      - high
      - Already in the RTL. The entry also tests the hold of a WbReq that links
        in the cycle of the last answer, and the reply waits for its data.
-     - ``+test=races``
+     - ``+test=crossing`` (races phase)
    * - TL
      - Text items. A cycle on the snoop path was said to cost N/257 of an
        interval, ``gen`` to be written at free, gated rows to have one write

@@ -923,18 +923,22 @@ central band. An H-tree in the central band drives one branch to each bank
 group and to the central units, and no clock wire lies inside the notch.
 ``clk_csr`` has a small tree of its own for the register front end.
 
-Clock gates are coarse, one for each queue, bank pipeline, group of
-tracker entries or group of registers that load together. ``cbr_wbbuf`` is
-the exception, with one gate for each writeback entry and three for each
-eviction entry (see Writeback buffer). All gates stand at one depth of the
-tree. Each ungated leaf
-cluster is driven at that depth by a BUFx2 whose delay matches the clock
-gate's, so gated and free branches have nearly the same delay at every
-corner. The leaf buffers are SLVT, which brought a tree of 390 ps with LVT
-leaves to about 354 ps. Every gated
-net is listed to the tree builder, and skew is measured after the tree is
-built and again after routing. The test enable of every gate is
-``scan_en``.
+Clock gates stand one for each queue, bank pipeline and group of eight
+tracker entries, one for each group of fields of a tracker entry that load
+together (about ten an entry, see Tracker structure), and one for each
+writeback entry and three for each eviction entry (see Writeback buffer),
+about 380 gates at 32 entries. Each tap of the H-tree drives branch buffers
+of at most ten loads each, and every gate and every ungated leaf cluster
+hangs on a branch, so all of them stand at one depth of the tree. A gate is
+placed at the middle of its registers, so that the strong branch buffer
+drives the long wire. Each ungated leaf cluster is driven by a BUFx2 whose
+delay matches the clock gate's, so gated and free branches have nearly the
+same delay at every corner. The leaf buffers are SLVT. The faster leaf trees
+are padded up to the slowest, a gate's padding ahead of its clock pin, so
+that the gate's enable is checked against a clock as late as that of its
+registers and not against the branch. Every gated net is listed to the tree
+builder, and skew is measured after the tree is built and again after
+routing. The test enable of every gate is ``scan_en``.
 
 The budgets are 380 ps of insertion delay and 60 ps of skew over all
 flip-flops at the slow corner. The macro clock pins are left out of the skew
@@ -948,10 +952,15 @@ level (estimate at SS)                                          delay (ps)
 input buffer at the pin                                                 45
 trunk driver and about 150 um of M7 and M6 to the centre tap            55
 H-tree, three levels                                                   135
+branch buffer                                                           35
 clock gate or matched ICG                                               45
 leaf clusters, two levels                                               90
-total, against 380                                                     370
+total, against 380                                                     405
 ==============================================================  ==========
+
+The branch level that the row gates of the tracker need puts the estimate
+25 ps over the budget. The routed layout of record r18 measures 410 ps of
+insertion with 53 ps of skew, so the insertion budget is missed and listed.
 
 Macro clock tap
 ~~~~~~~~~~~~~~~

@@ -147,4 +147,6 @@ command's ``--record``.
      - r14_macro_stacks.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
-r05_bench_and_mutants.rst and r08_bench_review_cases.rst.
+r05_bench_and_mutants.rst, r08_bench_review_cases.rst,
+r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst and
+r17_area_and_entries.rst.

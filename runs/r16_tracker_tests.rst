@@ -4,9 +4,11 @@ r16: tests for the 32-entry tracker and writeback buffer
 The sign-off's lock, design, bench, coverage and mutant checks were run with
 ``--only`` on a1ee7b9 (``TRACKER_ENTRIES`` = 32). Two runs were then added to
 the testbench, ``test=victim_iwb`` and ``test=hash_victims``. They are not in
-``runs.txt`` or ``design.json``, so the sign-off has not run them, and the
-figures after come from the bench script and from copies of the RTL with one
-fault each, built beside the bench and not committed.
+``runs.txt`` or ``design.json`` at first, so the figures after come from the
+bench script and from copies of the RTL with one fault each, built beside the
+bench and not committed. They now run as phases of the eviction and fanout
+runs (see the testbench README), and the whole sign-off of record r18 runs
+them.
 
 Sign-off on a1ee7b9
 -------------------

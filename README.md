@@ -10,54 +10,44 @@ and forwards B's requests and writebacks to A. The block is one flat ASAP7
 level clocked at 1.25 GHz, with 32 directory SRAMs (fakeram_256x64) and 8
 line-buffer register files (fakeregfile_128x64).
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture is the placed layout of commit 03e0dd0, drawn by flow/picture.tcl
-and scaled by `make doc/layout.png`.
+The picture is the routed layout of commit @COMMIT@ (record r18), drawn by
+flow/picture.tcl and scaled by `make doc/layout.png`.
 
-The design is **not signed off**. The whole sign-off of commit f369d06
-(record r12) passes 26 checks, fails the static IR drop (3.67% against 3%),
-and leaves the throughput goal open. The RTL is frozen at d2f3e31. A grid
-with M5 straps over the macros met the IR drop in a whole sign-off (record
-r13, 2.49%), but it puts supply wires on M5, which the layer target forbids,
-and it was reverted; the layout built from this commit is that of r12. Figures
-below come from the commits named in the last column; runs/ has the records
-and runs/signoff.csv the recorded sign-off figures.
+@STATUS@
 
 | target (specification) | measured | state | run, commit |
 |---|---|---|---|
-| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack +49.6 ps (sign-off, func, SS) | met | r12, f369d06 |
-| register clock 100 MHz, asynchronous; crossings | setup and hold met, crossings check passes | met | r12, f369d06 |
-| hold at FF, 8 ps uncertainty | +1.4 ps (sign-off) | met, no margin | r12, f369d06 |
-| skew 60 ps, insertion 380 ps at SS | 30.4 ps, 337.7 ps (`make measure`, routed) | met | r12, f369d06 |
-| hold buffers under 7% of cell area | 3.50% | met | r12, f369d06 |
-| outline 1.3:1 at 62% starting utilization | core 220.32 x 287.28 um (1.30:1), die 224.64 x 291.60 um (65,505 um2), 61.2% at the floorplan, 67.0% final | met | r12, f369d06 |
-| PLL notch 30 x 25 um: no cells or signal wires | no cell or signal wire inside (own check) | met | r12, f369d06 |
-| signals M1 to M7, power M8 and M9 | router and sign-off drc clean, layer rule met | met | r12, f369d06 |
-| static IR within 3% per rail | 3.67% VDD, 3.64% VSS at the line-buffer register files | missed, listed | r12, f369d06 |
-| SLVT at most 28% of cells | 18.4% | met | r12, f369d06 |
-| snoop with no copy on B answered within 8 cycles | 7 cycles (`snoop_miss_latency`) | met | r12, f369d06 |
-| one bridged snoop every 4 cycles | 16.06 cycles at 16 entries (257 / N; 65 entries would be needed) | missed, listed | r12, f369d06 |
-| about 80,000 cells | 103,344 synthesized cells at 16 tracker entries | missed, listed | r12, f369d06 |
-| mutants (sign-off bars 26 of 30 and 14 of 20) | 29 of 30, 18 of 20 in control | met | r12, f369d06 |
-| RTL coverage 90% of lines and branches | 99.4% and 98.5% | met | r12, f369d06 |
-| equivalence, scan shift, four-state reset (own checks in CI) | synthesized and routed netlists equal to the RTL, all 16 chains shift, no unknown control output | met | clean-clone CI run, f369d06 |
+@TABLE@
 
-`TRACKER_ENTRIES` is 16, the setting nearest 80,000 cells, which misses the
-throughput goal (runs/, record r04). Every open item stands in
-signoff/pending with its figure. The locked planned size of 160,000 cells is
-twice the specification's 80,000 and is listed there as well. The design is
-flat, so flat timing across a hierarchy does not apply.
+`TRACKER_ENTRIES` is 32. An entry costs about 1,250 cells, because it keeps
+about 190 flip-flops and the kit's flip-flops have no enable, so 32 is the
+largest setting under the 105,000 synthesized cells that one sign-off run
+fits (record r17). The bench measured the throughput goal met at 65 entries
+(3.95 cycles), which would take about 145,000 cells. Every open item stands
+in signoff/pending with its figure, and the own checks that miss are listed
+above. The locked planned size of 160,000 cells is twice the requirements'
+80,000 and is listed in signoff/pending as well. The design is flat, so flat
+timing across a hierarchy does not apply.
 
-Known weaknesses that no run shows yet: at 64 entries one seed in about
-forty of the random run stopped with a snoop and a request open at A and a
-read held at B (not seen in 60 seeds at 16 entries); the snoop that meets a request
+Known weaknesses that no failing run shows: the snoop that meets a request
 waiting for A is ordered after it only because A completes the request after
 the snoop's reply, not by an interlock in the slice; a single-bit error is
 not written back when its operation writes another way of the set, so a
-second flip before the next read of that set is uncorrectable; three mutants
-survive, each argued to change only the victim policy or nothing (record
-r08); hold at the fast corner has 1.4 ps to spare.
+second flip before the next read of that set is uncorrectable; a timer
+expiry in the cycle of the last answer is now masked, but the cases where a
+predecessor still holds the entry or directory updates are due at that
+moment have no directed test (design review T2); the lane R relink in the
+cycle an eviction is released and a new victim whose writeback leaves in the
+same cycle were found by random seeds and fixed, but no directed run holds
+them; the RSP receive queues are never filled to their depth by the bench;
+the bench takes about 90 s under the sign-off against the 40 s it asks for.
+The random stop at 64 entries that earlier records left unexplained had
+three causes, two fixed in 03e0dd0 and one in this release of the writeback
+buffer (a new victim skipping a writeback of its line that leaves in the
+same cycle), and a further race at 16 entries (an owner's WbReq linking in
+the cycle of its SnpRspIWb) is fixed and covered by the crossing run.
 
 Documents
 ---------
@@ -88,8 +78,8 @@ build folder; it may be a link to a larger disk.
 | `make model` | runs the two protocol models (outside CI, needs the Debian package rumur) |
 | `make synth`, `make floorplan`, `make place` | the flow up to detailed placement; each stage keeps its database and is redone only when the content of its inputs changes |
 | `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutant checks, the flow through routing and the GDS, the sign-off's early checks on the placed DEF, the floorplan and scan check, the route check (router violations, unrouted nets, unlisted negative slack), equivalence of the synthesized and routed netlists to the RTL, scan shift through every chain and a four-state reset run |
-| `make cts route final eco`, `make measure clock-report` | the clock tree, routing, GDS and ECO stages (the ECO stage has not been needed yet) and the own measurements of skew, insertion, the SRAM clock report, hold-buffer area, SLVT share, notch keep-out, layer and GDS rules |
-| `make views` | the hand-off views in build/views: GDS, abstract LEF, a Liberty timing model at SS and at FF (each written in a session of its own, without the board driver), netlist, SPEF and the constraints |
+| `make cts route final eco`, `make measure clock-report` | the clock tree, routing, GDS and ECO stages (the ECO stage has not been needed yet) and the own measurements of skew, insertion, the SRAM clock report with the slack of every macro path, hold-buffer area, SLVT share, notch keep-out, layer and GDS rules |
+| `make views`, `make views-faults` | the hand-off views in build/views, each read back against the layout: the routed database, GDS, abstract LEF with the PLL notch open below M8, a Liberty timing model at SS and at FF (each written in a session of its own, without the board driver), netlist, SPEF and each mode's resolved constraints; `views-faults` shows every read-back check failing on a faulty view |
 | `make signoff` | rebuilds to the GDS, runs the own measurements and gate-level checks, writes the hand-off views, then the whole sign-off (outside CI) |
 
 `.ci/run` installs what the build needs and runs `make ci`.
