@@ -284,10 +284,13 @@ are runs of the testbench (``+test=NAME``) and of the protocol models
        decision of the same cycle, while the gate switches about 90 ps ahead
        of its flip-flops, and the Clocks section called every gate coarse.
      - medium
-     - The enable of every gate is a setup check of the gate cell in the
-       placed timing analysis. The tracker text names its row gates as an
-       exception to the coarse gating.
-     - timing sign-off of the placed layout, not run in this review
+     - The enable of every gate is a setup check of the gate cell. The first
+       routed layout missed it by 9 ps at a timer row gate, because the
+       gate's clock came straight from its branch. The clock tree now pads a
+       gate ahead of its clock pin, so its enable is checked against a clock
+       as late as its registers'. The Clocks section names the row gates.
+     - routed layout and whole sign-off of record r18 (timing in ``func`` at
+       SS)
    * - T10
      - A SnpRspIWb was the last answer while the owner's WbReq was matched in
        the same cycle. The entry was freed and the reply I reached A before
