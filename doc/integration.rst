@@ -5,24 +5,25 @@ The chip carries four slices of ``cbr_slice``, one for each board-to-board
 link. Each is a hardened block with its own clock tree, power grid and scan
 chains. Port behaviour is given in the Bangka-CBR interface, and the
 derivations behind the figures below in the Bangka-CBR specification. The
-figures of this document come from the routed layout of record r12 (commit
-f369d06), which is also the layout of commit 55a450a.
+figures of this document come from the routed layout of record r18 (commit
+084436e), with 32 tracker entries, unless a figure names another record.
 
 Outline and layers
 ------------------
 
-The die is 224.64 x 291.60 um, taller than wide, around a core of
-220.32 x 287.28 um that is inset by 2.16 um on every side. Utilization is
-67.0%. Signals are routed on M2 to M7. The grid uses the M1 and M2
-rails, M8 straps over the macros and M9 straps over the whole die. The
-abstract blocks M1 to M9 over the die except for the notch below M8, so no
-chip signal can cross the block.
+The die is 226.80 x 293.76 um, taller than wide, around a core of
+222.48 x 289.44 um that is inset by 2.16 um on every side. Utilization is
+68.2% (43,931 um2 of cells and macros in the final report). Signals are
+routed on M2 to M7. The grid uses the M1 and M2 rails, M8 straps over the
+macros and M9 straps over the whole die. The abstract blocks M1 to M9 over
+the die except for the notch below M8, so no chip signal can cross the
+block.
 
 PLL notch
 ~~~~~~~~~
 
-The notch is 30 x 25 um at the middle of the north edge, from x = 97.32 to
-127.32 um and from y = 266.60 um to the top edge, in the block's
+The notch is 30 x 25 um at the middle of the north edge, from x = 98.40 to
+128.40 um and from y = 268.76 um to the top edge, in the block's
 coordinates. It holds no cell, no signal wire and no via below V8, and only
 the block's M9 straps cross it (the M8 straps lie over the macros only). The
 abstract leaves M1 to M7 and the device layers open inside the notch and
@@ -32,11 +33,13 @@ and wired to from the north on M1 to M7, and it must keep M8 and M9 free.
 Clocks
 ------
 
-``clk`` (1.25 GHz) enters on M7 at x = 129.30 um on the north edge, 2 um east
+``clk`` (1.25 GHz) enters on M7 at x = 130.38 um on the north edge, 2 um east
 of the notch, where the block's trunk starts. The block's constraints allow
 24 ps of setup and 8 ps of hold uncertainty, which must cover all jitter of
-the clock at the pin. The insertion delay from the pin to the flip-flops is
-337.7 ps at SS with 30.4 ps of skew (record r12), and the timing models
+the clock at the pin. The tree drives 376 clock gates and the ungated leaf
+clusters through branch buffers. The insertion delay from the pin to the
+flip-flops is 410.1 ps at SS with 52.7 ps of skew, over the block's budget of
+380 ps (see the Bangka-CBR specification, Distribution). The timing models
 include it, so the chip's tree ends at the ``clk`` pin. ``clk_csr``
 (100 MHz) is asynchronous to ``clk`` and enters on the south edge. In scan
 shift both clocks run at 10 ns.
@@ -57,15 +60,15 @@ clock (``wclk``) serves its ``w*`` pins and its read clock (``rclk``) its
 The reports are ``build/flow/clock_report_slow.txt`` and
 ``build/flow/clock_report_fast.txt``.
 
-The figures below were produced by commit 8aa139e on the layout of record
-r12. The macros have a typical view only, used unchanged at SS and FF, so
-every slack into or out of a macro is an estimate. The excerpt is from the
+The figures below come from the reports of the routed layout of record r18
+(commit 084436e). The macros have a typical view only, used unchanged at SS
+and FF, so every slack into or out of a macro is an estimate. The excerpt is from the
 SS report, times in ps::
 
     macro                                            pin   arrival  launch_min    mean     max  capture_min    mean     max   offset  setup_in hold_in setup_out hold_out
-    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     215.7    294.6   297.7   302.9    295.1   295.8   296.6     81.2      67.0   158.4     147.6     60.6
-    u_line_ab.g_macro[0].u_rf.u_macro                wclk    233.9    281.5   294.7   300.9        -       -       -     60.7      90.9   100.4         -        -
-    u_line_ab.g_macro[0].u_rf.u_macro                rclk    234.1    282.8   292.6   294.8    284.7   294.2   300.3     59.6     148.3   184.6     491.1     90.1
+    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     265.7    324.6   326.3   341.7    325.3   326.3   327.2     60.6      57.2   123.2     159.0     72.7
+    u_line_ab.g_macro[0].u_rf.u_macro                wclk    281.7    332.8   341.4   348.8        -       -       -     59.7     126.3    90.1         -        -
+    u_line_ab.g_macro[0].u_rf.u_macro                rclk    282.2    333.1   341.2   367.0    333.9   342.0   349.8     59.3      50.2   111.5     345.4     92.5
 
 .. list-table:: Macro clock pins by group (ps; slacks are estimates)
    :header-rows: 1
@@ -80,56 +83,56 @@ SS report, times in ps::
      - worst hold at FF
    * - banks 0 and 1 (NW)
      - 8
-     - 215.6 to 216.1
-     - 72.4 to 81.3
-     - 59.1
-     - 140.8 to 142.4
-     - 42.4 to 49.2
-     - 39.4
+     - 265.7 to 281.1
+     - 45.2 to 74.6
+     - 50.5
+     - 174.8 to 185.5
+     - 20.8 to 40.3
+     - 27.8
    * - banks 2 and 3 (NE)
      - 8
-     - 202.3 to 203.9
-     - 82.9 to 90.1
-     - 63.4
-     - 128.8 to 131.6
-     - 51.4 to 54.9
-     - 55.2
+     - 284.0 to 289.7
+     - 59.9 to 75.7
+     - 39.1
+     - 180.9 to 186.2
+     - 44.3 to 49.5
+     - 41.5
    * - banks 4 and 5 (SW)
      - 8
-     - 231.4 to 235.8
-     - 58.4 to 64.8
-     - 80.1
-     - 147.3 to 152.8
-     - 32.9 to 41.1
-     - 36.2
+     - 272.0 to 296.6
+     - 46.1 to 72.8
+     - 52.1
+     - 174.8 to 191.9
+     - 29.2 to 45.3
+     - 25.3
    * - banks 6 and 7 (SE)
      - 8
-     - 221.6 to 222.8
-     - 69.0 to 70.8
-     - 69.6
-     - 139.7 to 141.6
-     - 43.6 to 44.5
-     - 39.0
+     - 292.4 to 293.3
+     - 43.5 to 52.8
+     - 52.2
+     - 186.0 to 188.0
+     - 30.5 to 38.1
+     - 26.0
    * - line buffer A to B (east)
      - 8
-     - 233.1 to 234.1
-     - 59.2 to 60.7
-     - 90.8
-     - 143.0 to 144.0
-     - 36.7 to 38.8
-     - 30.8
+     - 281.7 to 294.6
+     - 41.0 to 59.7
+     - 50.2
+     - 178.5 to 187.7
+     - 24.3 to 37.1
+     - 22.0
    * - line buffer B to A (west)
      - 8
-     - 236.2 to 236.9
-     - 49.0 to 56.0
-     - 144.5
-     - 145.6 to 146.3
-     - 31.1 to 35.3
-     - 24.3
+     - 264.1 to 281.1
+     - 53.9 to 78.2
+     - 56.0
+     - 166.8 to 178.1
+     - 32.0 to 48.9
+     - 21.1
 
-The least hold slack of any macro path is 24.3 ps at FF, at the write inputs
-of the B-to-A line buffer, and the least setup slack is 59.1 ps at SS, into
-bank 0.
+The least hold slack of any macro path is 21.1 ps at FF, at the write inputs
+of the B-to-A line buffer, and the least setup slack is 39.1 ps at SS, into
+bank 2.
 
 Ports and budgets
 -----------------
@@ -154,14 +157,14 @@ port is driven by a BUFx4, and that each such output drives 4 fF.
    * - port A (``a_*``)
      - west
      - 538
-     - y = 88.0 to 202.4 um
+     - y = 88.0 to 204.6 um
      - M4, M6
      - 280 ps
      - A's flit layer abuts the block
    * - port B (``b_*``)
      - east
      - 538
-     - y = 88.0 to 202.4 um
+     - y = 88.0 to 204.6 um
      - M4, M6
      - 440 ps
      - B's flit layer is across the die, so it must register every signal
@@ -169,34 +172,34 @@ port is driven by a BUFx4, and that each such output drives 4 fF.
    * - register port (``csr_*``)
      - south
      - 79
-     - x = 88.1 to 136.6 um
+     - x = 89.0 to 123.3 um
      - M5, M7
      - 4 ns
      - on ``clk_csr``
    * - test (``scan_*``, ``test_mode``)
      - south
      - 34
-     - among the register port's
+     - x = 124.2 to 138.7 um
      - M5, M7
      - none
      - held at 0 in functional operation
    * - ``rst_n``, ``rst_csr_n``, ``clk_csr``
      - south
      - 3
-     - among the register port's
+     - x = 88.1, 88.5 and 123.7 um
      - M5, M7
      - none
      - resets asserted asynchronously, ``clk_csr`` asynchronous to ``clk``
    * - ``clk``
      - north
      - 1
-     - x = 129.30 um
+     - x = 130.38 um
      - M7
      - none
      - 2 um east of the notch
    * - ``VDD``, ``VSS``
      - top
-     - 40 and 41 straps
+     - 41 straps each
      - the whole height
      - M9
      - none
@@ -206,9 +209,9 @@ Flit pins lie in bit order along the central part of the west and east
 edges, with receive and transmit interleaved by byte, so the partner's pins
 should follow the same order. The timing models are written without the
 BUFx4 driver, because the chip's own drivers apply. Without it the worst
-input hold slack is -17.1 ps at SS (``a_rx_flit[199]``) and -1.9 ps at FF
-against the zero minimum delay of the constraints, so the chip's path to
-those pins must take at least that much longer.
+hold slack of the block, inputs included, is +14.0 ps at SS and +1.1 ps at FF
+against the zero minimum delay of the constraints. The chip's path to the
+inputs therefore needs no added delay, but the margin at FF is small.
 
 Partners
 --------
@@ -262,22 +265,32 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 1.2 um wide at 5.44 um for each
-net, running from y = 2.15 to 289.45 um: 40 of VDD and 41 of VSS. The chip's
+net, running from y = 2.15 to 291.61 um: 41 of VDD and 41 of VSS. The chip's
 grid must land on them. The block's static IR budget is 3% of 0.63 V
 (18.9 mV) on each net at SS. The sign-off analysis feeds every strap along
 its whole length, so the budget is counted from the straps, and the drop in
 the chip's grid up to them belongs to the chip's share. That includes the
-drop along a strap between the chip's feed points. At the workload's 500 mA
-on each net (an estimate, since most of it is the macros'), a strap carries
-about 12.5 mA, or 43 uA for each um of its length at the mean density. With
+drop along a strap between the chip's feed points. At the 500 mA on each net
+of record r12 (an estimate, since most of it is the macros'), a strap carries
+about 12.2 mA, or 42 uA for each um of its length at the mean density. With
 M9 at 0.36 ohm per square it then drops about 1.6 uV x F^2 midway between
-feed points F um apart (4.1 mV at 50 um, 16 mV at 100 um).
+feed points F um apart (4.0 mV at 50 um, 16 mV at 100 um).
+
+Each M4 stripe of a macro lands on the M8 straps through stacks with six V5
+cuts, and each landed stripe of a register file has two more stacks beside
+the first (record r14). The sign-off ir check of record r14 (commit a9918ab,
+the 16-entry design on the same grid) gave a static drop of 1.87% on VDD and
+2.24% on VSS against 3%, at clock buffers in the channels of the line
+buffers. These are estimates, because the macros' share of the current comes
+from their typical views. The drop of the layout of record r18 was not read for these notes.
 
 The block's power comes from the sign-off power check, which takes its
-activity from the testbench's workload run (75,744 ``clk`` cycles at
-0.8 ns). The whole sign-off of record r12 gave 315.0 mW at SS. The split
-below is from the whole sign-off of record r13 (commit cb4a262, the same
-RTL with M5 straps over the macros, since reverted), which gave 315.3 mW.
+activity from the testbench's workload run. The power of the layout of
+record r18 was not read for these notes, so the figures below belong to the
+16-entry design. The whole sign-off of record r12 gave 315.0 mW at SS, from
+a workload run of 75,744 ``clk`` cycles at 0.8 ns. The split below is from
+the whole sign-off of record r13 (commit cb4a262, the same RTL with M5
+straps over the macros, since reverted), which gave 315.3 mW.
 
 .. list-table:: Power at SS, workload run
    :header-rows: 1
@@ -294,10 +307,6 @@ RTL with M5 straps over the macros, since reverted), which gave 315.3 mW.
      - 9.7
    * - total, 500 mA on each net
      - 315.3
-
-The static drop of record r12 is 3.67% on VDD and 3.64% on VSS, at the
-line-buffer register files, against 3%. It stays listed as an open item
-until the macro landings are mended.
 
 Hand-off views
 --------------
@@ -351,9 +360,10 @@ and passes only when every check fails there.
 
 The timing models pass through the macros' typical views, so every arc
 through a macro is an estimate. The functional and shift constraints each
-contain 3,592 commands, and both read back unchanged at commit 036e82b. The
-port delays on ``clk`` refer to the clock pin of ``u_b_rx.in_flit[200]`` in
-mode ``func``, the register nearest the mean clock arrival at SS.
+contain 3,592 commands, and both read back unchanged. The port delays on
+``clk`` refer to the clock pin of ``u_dir.g_bank[1].u_bank.s2_data[3][26]``
+in mode ``func``, the register nearest the mean clock arrival at SS, and
+those on ``clk_csr`` to that of ``u_csr.csr_rdata[4]``.
 
 Not checked
 -----------
@@ -368,5 +378,6 @@ Not checked
 * The abstract has no antenna data, because the kit has no antenna rules.
 * DRC and LVS of the GDS merged with the memories' layouts were not run,
   because the memories have outlines only.
-* Hold at FF passes by 1.4 ps in record r12, and the static drop of r12
-  fails its budget.
+* Hold at FF passes by 7.2 ps in the sign-off timing of record r18 (mode
+  ``func``). Setup at SS, the static drop and the power of r18 were not read.
+* The clock insertion delay of record r18 misses its budget by 30 ps.
