@@ -62,8 +62,8 @@ The reports are ``build/flow/clock_report_slow.txt`` and
 
 The figures below come from the reports of the routed layout of record r18
 (commit 084436e). The macros have a typical view only, used unchanged at SS
-and FF, so every slack into or out of a macro is an estimate. The excerpt is from the
-SS report, times in ps::
+and FF, so every slack into or out of a macro is an estimate. The excerpt is
+from the SS report, times in ps::
 
     macro                                            pin   arrival  launch_min    mean     max  capture_min    mean     max   offset  setup_in hold_in setup_out hold_out
     u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     265.7    324.6   326.3   341.7    325.3   326.3   327.2     60.6      57.2   123.2     159.0     72.7
@@ -282,7 +282,8 @@ the first (record r14). The sign-off ir check of record r14 (commit a9918ab,
 the 16-entry design on the same grid) gave a static drop of 1.87% on VDD and
 2.24% on VSS against 3%, at clock buffers in the channels of the line
 buffers. These are estimates, because the macros' share of the current comes
-from their typical views. The drop of the layout of record r18 was not read for these notes.
+from their typical views. The drop of the layout of record r18 was not read
+for these notes.
 
 The block's power comes from the sign-off power check, which takes its
 activity from the testbench's workload run. The power of the layout of
