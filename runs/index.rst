@@ -145,6 +145,17 @@ command's ``--record``.
      - not recorded
      - 42,356 with macros
      - r14_macro_stacks.rst
+   * - r18
+     - 084436e
+     - whole sign-off at 32 entries, recorded
+     - +30.1
+     - 0
+     - +7.2
+     - 0 edges short of tracks
+     - 0
+     - 133,602 placed
+     - 18,891
+     - r18_layout_32_entries.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst, r08_bench_review_cases.rst,

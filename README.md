@@ -12,14 +12,39 @@ line-buffer register files (fakeregfile_128x64).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of commit @COMMIT@ (record r18), drawn by
+The picture is the routed layout of commit 084436e (record r18), drawn by
 flow/picture.tcl and scaled by `make doc/layout.png`.
 
-@STATUS@
+The design is **not signed off**. The whole sign-off of commit 084436e
+(record r18, recorded) passes 26 checks, fails `electrical` on two scan-enable
+pins of tracker clock gates (slew 0.327 ns against 0.32 ns), and leaves the
+throughput goal open (8.03 cycles per bridged snoop against 4.0 at 32 tracker
+entries). The RTL is frozen at 084436e with the outline that the table gives.
+The flow's own clock measurement misses the insertion budget, and the own
+equivalence proof is undecided. Figures below come from the commits named in
+the last column; runs/ has the records and runs/signoff.csv the recorded
+sign-off figures. Later commits change documents and records only.
 
 | target (specification) | measured | state | run, commit |
 |---|---|---|---|
-@TABLE@
+| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack +30.1 ps (sign-off, func, SS) | met | r18, 084436e |
+| register clock 100 MHz, asynchronous; crossings | setup and hold met, crossings check passes | met | r18, 084436e |
+| hold at FF, 8 ps uncertainty | +7.2 ps (sign-off, func and shift) | met | r18, 084436e |
+| slew, capacitance, fanout | 2 scan-enable pins at 0.327 ns against 0.32 ns (sign-off `electrical`) | missed, listed | r18, 084436e |
+| skew 60 ps, insertion 380 ps at SS | 52.7 ps, 410.1 ps (`make measure`, routed) | skew met, insertion missed, listed | r18, 084436e |
+| hold buffers under 7% of cell area | 4.97% | met | r18, 084436e |
+| outline 1.3:1 at 62% starting utilization | core 222.48 x 289.44 um (1.30:1), die 226.80 x 293.76 um (66,625 um2), 60.9% at the floorplan, 68.2% final | met | r18, 084436e |
+| PLL notch 30 x 25 um: no cells or signal wires | no cell or signal wire inside (own check) | met | r18, 084436e |
+| signals M1 to M7, power M8 and M9 | router, sign-off drc and lvs clean, layer rule met | met | r18, 084436e |
+| static IR within 3% per rail | 2.01% VDD, 2.25% VSS (sign-off `ir`) | met | r18, 084436e |
+| SLVT at most 28% of cells | 26.2% | met | r18, 084436e |
+| snoop with no copy on B answered within 8 cycles | 7 cycles (`snoop_miss_latency`) | met | r18, 084436e |
+| one bridged snoop every 4 cycles | 8.03 cycles at 32 entries (257 / N; 3.95 measured at 65 entries) | missed, listed | r18, 084436e |
+| about 80,000 cells | 103,987 synthesized cells at 32 tracker entries (planned size now 105,000, record r17) | missed, listed | r18, 084436e |
+| mutants (sign-off bars 85% and 70%) | 27 of 30, 17 of 20 in control | met | r18, 084436e |
+| RTL coverage 90% of lines and branches | 99.7% and 98.9% | met | r18, 084436e |
+| scan shift, four-state reset (own checks in CI) | all 16 chains shift, no unknown control output | met | clean-clone trial of the flow, 3cfb37a |
+| equivalence of the synthesized and routed netlists (own check) | undecided at the 900 s budget; the sign-off's `equiv` and `rtl` checks pass | open, listed | r18, 084436e |
 
 `TRACKER_ENTRIES` is 32. An entry costs about 1,250 cells, because it keeps
 about 190 flip-flops and the kit's flip-flops have no enable, so 32 is the
