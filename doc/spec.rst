@@ -1071,10 +1071,15 @@ the outline is frozen.
      -
 
 The core is rounded up to a grid of 2.16 um (eight rows, forty sites), which
-gives 213.84 x 278.64 um and 61.6% utilization, and the die adds 2.16 um on
-every side (218.16 x 282.96 um). The notch takes 750 um2, so the usable area
-is 62.4% full. The outline is taller than wide so that the flit ports have
-the long edges.
+gives 213.84 x 278.64 um and 61.6% utilization on the estimate, and the die
+adds 2.16 um on every side. The notch takes 750 um2. The outline is taller
+than wide so that the flit ports have the long edges.
+
+The flow derives the outline from the synthesized area in the same way. The
+RTL is frozen at commit 084436e (32 tracker entries, 103,987 synthesized
+cells, 39,187 um2 of cells and macros), and its outline is frozen with it:
+core 222.48 x 289.44 um (1.30:1, 60.9% at the floorplan), die
+226.80 x 293.76 um, 66,625 um2 (runs/, record r18).
 
 Macro bands
 ~~~~~~~~~~~
@@ -1095,9 +1100,8 @@ apart, under a placement blockage, because abutted banks lost supply stacks
 at their shared edge. The north row needs four columns, the two gaps, the
 notch and 2 um on each side of it, 4 x 41.85 + 2 x 2.16 + 30 + 4 = 205.7 um,
 which fits the
-core width of 220.32 um that 62% utilization gives at 16 tracker entries
-(runs/, record r06). The gap between the north groups is then 48.6 um, 9.3
-um on each side of the notch, so the groups stay two rows deep. The south
+frozen core width of 222.48 um. The gap between the north groups is then
+about 50.8 um, about 10.4 um on each side of the notch, so the groups stay two rows deep. The south
 row holds the same four columns, and its middle carries the register port,
 reset and scan pins.
 
