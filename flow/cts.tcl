@@ -129,6 +129,78 @@ foreach iterm [$clk_net getITerms] {
     set inst [$iterm getInst]
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
+
+# gate clones
+# A gate with more registers than clock_gate_split is cloned, and its registers are shared
+# among the clones by location. The largest gated and ungated trees had taken about 150 ps
+# below their root, against about 50 for a tracker row, and every other tree was padded up
+# to them.
+proc split_by_location {members count} {
+    set limit [expr {int(ceil(1.1 * [llength $members] / $count))}]
+    set sorted [lsort -real -index 1 $members]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        lappend centres [lrange [lindex $sorted [expr {int(($k + 0.5) * [llength $sorted] / $count)}]] 1 2]
+    }
+    for {set round 0} {$round < 12} {incr round} {
+        set assigned [lrepeat $count {}]
+        foreach member $members {
+            lassign $member iterm x y
+            set best -1
+            set best_distance 1e9
+            set k 0
+            foreach middle $centres {
+                lassign $middle middle_x middle_y
+                set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+                if {$distance < $best_distance && [llength [lindex $assigned $k]] < $limit} {
+                    set best $k
+                    set best_distance $distance
+                }
+                incr k
+            }
+            lset assigned $best [concat [lindex $assigned $best] [list $member]]
+        }
+        set centres [lmap group $assigned middle $centres {
+            if {![llength $group]} { set middle } else {
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach member $group { set sum_x [expr {$sum_x + [lindex $member 1]}]; set sum_y [expr {$sum_y + [lindex $member 2]}] }
+                list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            }
+        }]
+    }
+    return $assigned
+}
+set clones {}
+foreach gate $gates {
+    set members {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lappend members [list $iterm {*}[pin_location $iterm]]
+    }
+    set count [expr {int(ceil(double([llength $members]) / $clock_gate_split))}]
+    if {$count < 2} continue
+    set index 0
+    foreach group [lrange [split_by_location $members $count] 1 end] {
+        if {![llength $group]} continue
+        incr index
+        set name [$gate getName]_clone$index
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set output [odb::dbNet_create $block ${name}_gclk]
+        $output setSigType CLOCK
+        [$clone findITerm GCLK] connect $output
+        foreach member $group {
+            set iterm [lindex $member 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend clones $clone
+    }
+}
+set gates [concat $gates $clones]
+puts "clock: [llength $clones] gate clones"
+
 foreach gate $gates {
     set sum_x 0.0
     set sum_y 0.0
@@ -347,7 +419,12 @@ for {set round 0} {$round < 10} {incr round} {
         foreach pin $pins { set sum [expr {$sum + [late_arrival $pin]}] }
         dict set means $driver [expr {$sum / max(1, [llength $pins])}]
     }
-    if {$round == 0} { set slowest [tcl::mathfunc::max {*}[dict values $means]] }
+    if {$round == 0} {
+        set slowest [tcl::mathfunc::max {*}[dict values $means]]
+        foreach {driver mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {
+            puts [format "clock: leaf tree of %s, %d registers, %.1f ps" [[$driver getInst] getName] [llength [dict get $leaf_sinks $driver]] $mean]
+        }
+    }
     set added 0
     dict for {driver mean} $means {
         if {$slowest - $mean <= $clock_pad_threshold} continue
@@ -472,6 +549,11 @@ while {[llength $queue]} {
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
+
+# The gates moved to their registers after placement had built the scan-enable trees, so
+# those trees are repaired again. Sign-off's maximum-RC extraction read slews at the far
+# ends of such nets about a fifth above this stage's estimate.
+repair_design -case_ports -slew_margin $drv_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

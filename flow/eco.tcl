@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 read_libraries
-read_db $build_dir/final.odb
+read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
@@ -15,9 +15,9 @@ set spef_file $build_dir/eco_before.spef
 source $extract_hook
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_drv_before.rpt
 
-# cells as routed
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -26,9 +26,11 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_design -case_ports -slew_margin $drv_slew_margin
+# Timing is repaired only where it fails, since hold repair also spends buffers on
+# ends that already meet.
+if {[worst_slack -max] < 0} { repair_timing -setup -setup_margin 0 }
+if {[worst_slack -min] < 0} { repair_timing -hold -hold_margin 0 }
 
 # Cells that kept their master are locked, so legalizing moves only new and resized ones.
 set changed {}
@@ -67,8 +69,8 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+# The database goes out before extraction, which drops the router's patches.
 write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
 
 set spef_file $build_dir/eco.spef
 source $extract_hook

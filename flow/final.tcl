@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 read_libraries
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl

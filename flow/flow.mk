@@ -65,7 +65,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(BUILD)/stamps/route.sha256
 # The layout tool writes the final database, DEF and reports, and KLayout merges the
 # cells' layouts into the GDS.
 KLAYOUT ?= klayout
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb $(BUILD)/stamps/final.sha256
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/eco.odb $(BUILD)/stamps/final.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || { tail -20 $(FLOW_DIR)/final.log; exit 1; }
 	$(KLAYOUT) -zz -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@.new \
 	    -r flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
@@ -75,7 +75,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/route.odb $(BUILD)/stamps/final.sha256
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.gds ;
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/final.gds $(BUILD)/stamps/eco.sha256
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(BUILD)/stamps/eco.sha256
 	$(LAYOUT_ENV) $(PNR_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/eco.log; exit 1; }
 
 # own measurements

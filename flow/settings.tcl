@@ -86,7 +86,8 @@ set clock_trunk_cell BUFx16f_ASAP7_75t_SL
 set clock_htree_cell BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_trunk_layers M6-M7
-set clock_leaf_cluster 400
+set clock_leaf_cluster 100
+set clock_gate_split 60
 set clock_branch_cell BUFx6f_ASAP7_75t_SL
 set clock_branch_fanout 10
 set clock_max_skew 40
@@ -100,6 +101,7 @@ set macro_clock_cell BUFx12f_ASAP7_75t_L
 # margin and 8 ps for the spread of the taps, and gives the rest back to the paths into the macros.
 set macro_clock_offset 25
 set hold_margin 10
+set drv_slew_margin 20
 set setup_margin 0
 
 # routing
