@@ -12,8 +12,9 @@ here. Neither fits, and neither is adopted: the RTL of 084436e stays as it is.
 Every figure below is from unit synthesis with ``tools/unit_cells.tcl`` (the
 flow's settings, each unit kept as a module) under the functional
 constraints, with its thread count set to 4 in a copy outside the repository
-(the netlist does not depend on the thread count). The estimate is the one
-that synthesis reports for the whole design (the FLOW-040 note).
+(the netlist does not depend on the thread count). The timing figure is
+synthesis's estimate of the worst setup slack of the whole design, with the
+wires, clock tree and port buffers estimated.
 
 Where an entry's cells go
 -------------------------
