@@ -6,7 +6,7 @@ bridged snoop) or 65 (3.95). Synthesized by unit at 64 entries on the RTL of
 084436e, the units other than the tracker come to 55,154 cells, so under the
 105,000-cell ceiling the tracker must come to about 49,800 cells at 64
 entries, or about 640 cells an entry with the shared part near 8,900. Record
-r17 was the first attempt. Two more were made on branch h-trk2 and measured
+r17 was the first attempt. Two more were made as patches on that RTL and measured
 here. Neither fits, and neither is adopted: the RTL of 084436e stays as it is.
 
 Every figure below is from unit synthesis with ``tools/unit_cells.tcl`` (the
