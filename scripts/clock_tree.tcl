@@ -7,6 +7,10 @@ source flow/settings.tcl
 
 set skew_limit 60.0
 set insertion_limit 380.0
+# The insertion budget holds for the routed tree. Before routing, the clock wires have only
+# placement estimates, which read up to 30 ps either side of the extracted figure, so the
+# tree stage's insertion is printed but not judged.
+set judge_insertion [expr {[file tail $def_file] ne "cts.def"}]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
@@ -68,7 +72,7 @@ dict for {clock values} $arrivals {
     set skew [expr {$latest - $earliest}]
     puts [format "clock %s, %s, %s: %d flops, insertion %.1f ps, skew %.1f ps (arrivals %.1f to %.1f ps at SS)" \
         $clock $mode [file tail $def_file] [llength $values] $latest $skew $earliest $latest]
-    if {$latest > $insertion_limit} { fail [format "%s insertion %.1f ps is over %.0f ps" $clock $latest $insertion_limit] }
+    if {$latest > $insertion_limit && $judge_insertion} { fail [format "%s insertion %.1f ps is over %.0f ps" $clock $latest $insertion_limit] }
     if {$skew > $skew_limit} { fail [format "%s skew %.1f ps is over %.0f ps" $clock $skew $skew_limit] }
 }
 
