@@ -16,7 +16,9 @@ source $extract_hook
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_drv_before.rpt
+read_sdc $sdc_func
 
 set before {}
 foreach inst [$block getInsts] {
@@ -26,7 +28,12 @@ foreach inst [$block getInsts] {
 # repair
 remove_fillers
 global_route -start_incremental
+# The scan-enable and test-mode trees are constant under the mode's case analysis, so the
+# timer passes no slew along them below their first buffer and repair leaves them as they
+# are. Sign-off judges their slews, so the case analysis is lifted for this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports -slew_margin $drv_slew_margin
+read_sdc $sdc_func
 # Timing is repaired only where it fails, since hold repair also spends buffers on
 # ends that already meet.
 if {[worst_slack -max] < 0} { repair_timing -setup -setup_margin 0 }
@@ -78,4 +85,5 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_drv.rpt
