@@ -927,18 +927,22 @@ Clock gates stand one for each queue, bank pipeline and group of eight
 tracker entries, one for each group of fields of a tracker entry that load
 together (about ten an entry, see Tracker structure), and one for each
 writeback entry and three for each eviction entry (see Writeback buffer),
-about 380 gates at 32 entries. Each tap of the H-tree drives branch buffers
-of at most ten loads each, and every gate and every ungated leaf cluster
-hangs on a branch, so all of them stand at one depth of the tree. A gate is
-placed at the middle of its registers, so that the strong branch buffer
-drives the long wire. Each ungated leaf cluster is driven by a BUFx2 whose
-delay matches the clock gate's, so gated and free branches have nearly the
-same delay at every corner. The leaf buffers are SLVT. The faster leaf trees
-are padded up to the slowest, a gate's padding ahead of its clock pin, so
-that the gate's enable is checked against a clock as late as that of its
-registers and not against the branch. Every gated net is listed to the tree
-builder, and skew is measured after the tree is built and again after
-routing. The test enable of every gate is ``scan_en``.
+about 380 gates at 32 entries. A gate with more than 60 registers is cloned
+in the layout, and its registers are shared among the clones by location,
+so that no gated tree is deeper or wider than the tracker's rows need. The
+flip-flops without a gate are cut into leaf clusters of at most 100 by
+location. Each tap of the H-tree drives branch buffers of at most ten loads
+each, and every gate and every ungated leaf cluster hangs on a branch, so
+all of them stand at one depth of the tree. A gate is placed at the middle
+of its registers, so that the strong branch buffer drives the long wire.
+Each ungated leaf cluster is driven by a BUFx2 whose delay matches the clock
+gate's, so gated and free branches have nearly the same delay at every
+corner. The leaf buffers are SLVT. The faster leaf trees are padded up to
+the slowest, a gate's padding ahead of its clock pin, so that the gate's
+enable is checked against a clock as late as that of its registers and not
+against the branch. Every gated net is listed to the tree builder, and skew
+is measured after the tree is built and again after routing. The test
+enable of every gate is ``scan_en``.
 
 The budgets are 380 ps of insertion delay and 60 ps of skew over all
 flip-flops at the slow corner. The macro clock pins are left out of the skew
@@ -958,9 +962,12 @@ leaf clusters, two levels                                               90
 total, against 380                                                     405
 ==============================================================  ==========
 
-The branch level that the row gates of the tracker need puts the estimate
-25 ps over the budget. The routed layout of record r18 measures 410 ps of
-insertion with 53 ps of skew, so the insertion budget is missed and listed.
+The estimate is 25 ps over the budget. Padding sets the insertion at the
+slowest leaf tree, and with one gate for each bank pipeline and clusters of
+400 flops the widest trees took about 150 ps below their root where a tracker
+row takes about 50, so the routed layout of record r18 measured 410 ps.
+With the clones and the smaller clusters the slowest tree is a two-level
+one, and the routed layout measures about 370 ps (record r20).
 
 Macro clock tap
 ~~~~~~~~~~~~~~~
