@@ -40,11 +40,20 @@ EQ_SYNTH_NETLIST ?= $(CHECK_SYNTH_NETLIST)
 EQ_LAYOUT_NETLIST ?= $(LAYOUT_NETLIST)
 EQ_BUDGET_S ?= 900
 
-$(EQ_REFERENCE): $(RTL_FILES) tools/checks.mk
+# The synthesis job takes an x of the reference as don't-care, so the x that the source
+# holds are listed in EQ_UNKNOWNS, and a reference with any other stops the check.
+EQ_UNKNOWNS ?= tools/equivalence_x.txt
+
+$(EQ_REFERENCE): $(RTL_FILES) tools/checks.mk $(EQ_UNKNOWNS)
 	@mkdir -p $(@D)
 	@echo "equivalence: reference from the source, log in $(@D)/ref.log"
 	@$(SYNTH) ref --top cbr_slice $(addprefix --lib ,$(CHECK_LIBERTY)) --remove-port scan_out \
-	    --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	    --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; rm -f $@; exit 1; }
+	@grep -E "^(x|z|undriven|full_case|parallel_case) " $(@D)/findings.txt | sort > $(@D)/unknowns.txt; \
+	if ! diff $(EQ_UNKNOWNS) $(@D)/unknowns.txt > $(@D)/unknowns.diff; then \
+	    cat $(@D)/unknowns.diff; rm -f $@; \
+	    echo "equivalence: the reference holds other x than $(EQ_UNKNOWNS) lists" | tee -a $(@D)/unknowns.diff >&2; exit 1; \
+	fi
 
 # $(call equivalence_job,NAME,NETLIST)
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so each
@@ -137,6 +146,8 @@ check-faults: $(CHECK_SYNTH_NETLIST) $(LAYOUT_NETLIST) $(SCAN_CHAINS)
 	first=$$(awk '$$1 == 3 {name[n++] = $$2} END {print name[int(n / 2)]}' $(SCAN_CHAINS)); \
 	second=$$(awk '$$1 == 4 {name[n++] = $$2} END {print name[int(n / 2)]}' $(SCAN_CHAINS)); \
 	python3 scripts/netlist_fault.py swap $(LAYOUT_NETLIST) $(FAULT_DIR)/layout_scan.v "$$first" "$$second" SI
+	tail -n +2 $(EQ_UNKNOWNS) > $(FAULT_DIR)/unknowns.txt
+	$(call expect_failure,$(FAULT_DIR)/unknowns/reference/cbr_slice.v,EQ_DIR=$(FAULT_DIR)/unknowns EQ_UNKNOWNS=$(FAULT_DIR)/unknowns.txt,$(FAULT_DIR)/unknowns/reference/unknowns.diff,holds other x)
 	$(call expect_failure,equivalence-synth,EQ_DIR=$(FAULT_DIR)/equivalence EQ_SYNTH_NETLIST=$(FAULT_DIR)/synth_gate.v,$(FAULT_DIR)/equivalence/synth/run.log,Verdict: NOT-EQUIVALENT)
 	$(call expect_failure,equivalence-layout,EQ_DIR=$(FAULT_DIR)/equivalence EQ_LAYOUT_NETLIST=$(FAULT_DIR)/layout_gate.v,$(FAULT_DIR)/equivalence/layout/run.log,Verdict: NOT-EQUIVALENT)
 	$(call expect_failure,scan-shift,SCAN_NETLIST=$(FAULT_DIR)/layout_scan.v SCAN_SHIFT_DIR=$(FAULT_DIR)/scan_shift,$(FAULT_DIR)/scan_shift/sim.log,SCAN SHIFT FAIL)
