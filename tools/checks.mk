@@ -34,6 +34,8 @@ $(LAYOUT_NETLIST): $(LAYOUT_DB) scripts/write_layout_netlist.tcl
 	    || { tail -20 $@.log; rm -f $@; exit 1; }
 
 # equivalence
+# The source is proved against the synthesized netlist, and that netlist against the layout
+# netlist, whose registers keep the names of synthesis.
 EQ_DIR ?= $(BUILD)/equivalence
 EQ_REFERENCE = $(EQ_DIR)/reference/cbr_slice.v
 EQ_SYNTH_NETLIST ?= $(CHECK_SYNTH_NETLIST)
@@ -55,21 +57,24 @@ $(EQ_REFERENCE): $(RTL_FILES) tools/checks.mk $(EQ_UNKNOWNS)
 	    echo "equivalence: the reference holds other x than $(EQ_UNKNOWNS) lists" | tee -a $(@D)/unknowns.diff >&2; exit 1; \
 	fi
 
-# $(call equivalence_job,NAME,NETLIST)
+# $(call equivalence_inputs,NAME,NETLIST)
 # eqcheck refuses a path through a symbolic link and inputs in its working folder, so each
 # job runs in the real path of its folder with the inputs in in/. The chain ends on scan_out
-# are not in the source, so the port leaves both designs, and scan is held off.
-define equivalence_job
+# are not in the source, so the port leaves every design, and scan is held off.
+define equivalence_inputs
 	@test -s $(2) || { echo "equivalence $(1): no netlist $(2)" >&2; exit 1; }
-	@test -d $(CHECK_STAGES) || { echo "equivalence $(1): no stages folder $(CHECK_STAGES)" >&2; exit 1; }
 	@rm -rf $(EQ_DIR)/$(1) && mkdir -p $(EQ_DIR)/$(1)/in
-	@cp $(EQ_REFERENCE) $(EQ_DIR)/$(1)/in/reference.v
-	@cp $(EQ_REFERENCE).boxes $(EQ_DIR)/$(1)/in/reference.v.boxes
 	@python3 scripts/drop_outputs.py $(2) $(EQ_DIR)/$(1)/in/netlist.v scan_out
+endef
+
+# $(call equivalence_run,NAME,JOB)
+define equivalence_run
 	@sed -e "s|@LIBERTY@|$(CHECK_LIBERTY_LIST)|" -e "s|@HINTS@|$(realpath $(CHECK_STAGES))|" \
-	    -e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(CHECK_THREADS)|" tools/equivalence.yaml > $(EQ_DIR)/$(1)/job.yaml
-	@echo "equivalence $(1): $(2) against the source, job in $(EQ_DIR)/$(1)"
-	@cd "$$(realpath $(EQ_DIR)/$(1))" && { $(EQ_RUN) job.yaml > run.log 2>&1; status=$$?; \
+	    -e "s|@BUDGET@|$(EQ_BUDGET_S)|" -e "s|@THREADS@|$(CHECK_THREADS)|" $(2) > $(EQ_DIR)/$(1)/job.yaml
+	@echo "equivalence $(1): job in $(EQ_DIR)/$(1)"
+	@cd "$$(realpath $(EQ_DIR)/$(1))" && { start=$$(date +%s); \
+	    timeout $$(( $(EQ_BUDGET_S) + 300 )) $(EQ_RUN) job.yaml > run.log 2>&1; status=$$?; \
+	    echo "equivalence $(1): eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
 	    grep -h "Verdict:" run.log; \
 	    if [ $$status -ne 0 ] || ! grep -q "Verdict: EQUIVALENT (exit 0)" run.log; then \
 	        tail -n 12 run.log; echo "equivalence $(1): FAIL, eqcheck exit $$status" >&2; exit 1; \
@@ -80,10 +85,19 @@ endef
 equivalence: equivalence-synth equivalence-layout
 
 equivalence-synth: $(EQ_REFERENCE) $(EQ_SYNTH_NETLIST)
-	$(call equivalence_job,synth,$(EQ_SYNTH_NETLIST))
+	@test -d $(CHECK_STAGES) || { echo "equivalence synth: no stages folder $(CHECK_STAGES)" >&2; exit 1; }
+	$(call equivalence_inputs,synth,$(EQ_SYNTH_NETLIST))
+	@cp $(EQ_REFERENCE) $(EQ_DIR)/synth/in/reference.v
+	@cp $(EQ_REFERENCE).boxes $(EQ_DIR)/synth/in/reference.v.boxes
+	@echo "equivalence synth: $(EQ_SYNTH_NETLIST) against the source"
+	$(call equivalence_run,synth,tools/equivalence.yaml)
 
-equivalence-layout: $(EQ_REFERENCE) $(EQ_LAYOUT_NETLIST)
-	$(call equivalence_job,layout,$(EQ_LAYOUT_NETLIST))
+equivalence-layout: $(EQ_SYNTH_NETLIST) $(EQ_LAYOUT_NETLIST)
+	$(call equivalence_inputs,layout,$(EQ_LAYOUT_NETLIST))
+	@test -s $(EQ_SYNTH_NETLIST) || { echo "equivalence layout: no netlist $(EQ_SYNTH_NETLIST)" >&2; exit 1; }
+	@python3 scripts/drop_outputs.py $(EQ_SYNTH_NETLIST) $(EQ_DIR)/layout/in/golden.v scan_out
+	@echo "equivalence layout: $(EQ_LAYOUT_NETLIST) against $(EQ_SYNTH_NETLIST)"
+	$(call equivalence_run,layout,tools/equivalence_layout.yaml)
 
 # gate-level simulation
 # The kit models RVT cells alone, and scripts/cell_models.py writes them under every
@@ -141,14 +155,18 @@ endef
 check-faults: $(CHECK_SYNTH_NETLIST) $(LAYOUT_NETLIST) $(SCAN_CHAINS)
 	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
 	gate=$$(grep -m 1 -o "^ *$(FAULT_CELL) [^ ]*" $(CHECK_SYNTH_NETLIST) | awk '{print $$2}'); \
+	echo "$$gate" > $(FAULT_DIR)/gate.txt; \
 	python3 scripts/netlist_fault.py cell $(CHECK_SYNTH_NETLIST) $(FAULT_DIR)/synth_gate.v "$$gate" $(FAULT_CELL_NEW) && \
 	python3 scripts/netlist_fault.py cell $(LAYOUT_NETLIST) $(FAULT_DIR)/layout_gate.v "$$gate" $(FAULT_CELL_NEW)
 	first=$$(awk '$$1 == 3 {name[n++] = $$2} END {print name[int(n / 2)]}' $(SCAN_CHAINS)); \
 	second=$$(awk '$$1 == 4 {name[n++] = $$2} END {print name[int(n / 2)]}' $(SCAN_CHAINS)); \
 	python3 scripts/netlist_fault.py swap $(LAYOUT_NETLIST) $(FAULT_DIR)/layout_scan.v "$$first" "$$second" SI
+	gates=$$(grep -o "^ *ICG[^ ]* [^ ]*_clone1 " $(LAYOUT_NETLIST) | awk 'NR <= 2 {print $$2}'); \
+	python3 scripts/netlist_fault.py swap $(LAYOUT_NETLIST) $(FAULT_DIR)/layout_clone.v $$gates ENA
 	tail -n +2 $(EQ_UNKNOWNS) > $(FAULT_DIR)/unknowns.txt
 	$(call expect_failure,$(FAULT_DIR)/unknowns/reference/cbr_slice.v,EQ_DIR=$(FAULT_DIR)/unknowns EQ_UNKNOWNS=$(FAULT_DIR)/unknowns.txt,$(FAULT_DIR)/unknowns/reference/unknowns.diff,holds other x)
-	$(call expect_failure,equivalence-synth,EQ_DIR=$(FAULT_DIR)/equivalence EQ_SYNTH_NETLIST=$(FAULT_DIR)/synth_gate.v,$(FAULT_DIR)/equivalence/synth/run.log,Verdict: NOT-EQUIVALENT)
-	$(call expect_failure,equivalence-layout,EQ_DIR=$(FAULT_DIR)/equivalence EQ_LAYOUT_NETLIST=$(FAULT_DIR)/layout_gate.v,$(FAULT_DIR)/equivalence/layout/run.log,Verdict: NOT-EQUIVALENT)
+	$(call expect_failure,equivalence-synth,EQ_DIR=$(FAULT_DIR)/equivalence EQ_SYNTH_NETLIST=$(FAULT_DIR)/synth_gate.v,$(FAULT_DIR)/equivalence/synth/run.log,suspect: $$(cat $(FAULT_DIR)/gate.txt) )
+	$(call expect_failure,equivalence-layout,EQ_DIR=$(FAULT_DIR)/equivalence EQ_LAYOUT_NETLIST=$(FAULT_DIR)/layout_gate.v,$(FAULT_DIR)/equivalence/layout/run.log,suspect: $$(cat $(FAULT_DIR)/gate.txt) )
+	$(call expect_failure,equivalence-layout,EQ_DIR=$(FAULT_DIR)/clone EQ_LAYOUT_NETLIST=$(FAULT_DIR)/layout_clone.v,$(FAULT_DIR)/clone/layout/run.log,INCONCLUSIVE (exit 2): unmatched-registers)
 	$(call expect_failure,scan-shift,SCAN_NETLIST=$(FAULT_DIR)/layout_scan.v SCAN_SHIFT_DIR=$(FAULT_DIR)/scan_shift,$(FAULT_DIR)/scan_shift/sim.log,SCAN SHIFT FAIL)
 	$(call expect_failure,gate-four-state,FOUR_STATE_ARGS=+reset_ns=5 FOUR_STATE_DIR=$(FAULT_DIR)/four_state,$(FAULT_DIR)/four_state/sim.log,GATE FOUR-STATE FAIL)
