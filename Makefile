@@ -20,9 +20,7 @@ sim:
 	sh tb/run.sh
 
 # per-landing checks
-# Equivalence is left to make signoff while its proof of the 32-entry netlists stays
-# undecided within its budget (see the README).
-ci: function place early check-floorplan check-route scan-shift gate-four-state
+ci: function place early check-floorplan check-route equivalence scan-shift gate-four-state
 
 # coverage is held from the RTL freeze on
 function:
