@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""python3 scripts/route_check.py FLOW_DIR [PENDING]: overflow, router violations, antennas, unrouted nets and slack."""
+"""python3 scripts/route_check.py FLOW_DIR [PENDING]: overflow, router violations of the route and ECO stages, antennas, unrouted nets and slack."""
 import collections
 import os
 import re
@@ -39,7 +39,7 @@ def global_route(log):
         print("global route: no edge over the adjusted capacity")
 
 
-def violations(report):
+def violations(report, name):
     counts = collections.Counter()
     kind = None
     for number, line in enumerate(report.splitlines(), 1):
@@ -57,13 +57,13 @@ def violations(report):
             counts[(kind, match.group(1))] += 1
             kind = None
             continue
-        fail("route_drc.rpt line %d is not understood: %s" % (number, text))
+        fail("%s line %d is not understood: %s" % (name, number, text))
     total = sum(counts.values())
     for (kind, layer), count in sorted(counts.items(), key=lambda item: -item[1]):
-        print("router violations: %d %s on %s" % (count, kind, layer))
-    print("router violations: %d in all" % total)
+        print("router violations, %s: %d %s on %s" % (name, count, kind, layer))
+    print("router violations, %s: %d in all" % (name, total))
     if total:
-        fail("%d router violations" % total)
+        fail("%d router violations in %s" % (total, name))
 
 
 def antennas(log):
@@ -106,13 +106,15 @@ def slack(log, pending_file):
 
 def main(flow_dir, pending_file=None):
     log = read(os.path.join(flow_dir, "route.log"))
-    report = read(os.path.join(flow_dir, "route_drc.rpt"))
+    # the ECO stage routes its nets again after the route stage
+    reports = {name: read(os.path.join(flow_dir, name)) for name in ("route_drc.rpt", "eco_drc.rpt")}
     final_log = read(os.path.join(flow_dir, "final.log"))
     if log is not None:
         global_route(log)
         antennas(log)
-    if report is not None:
-        violations(report)
+    for name, report in reports.items():
+        if report is not None:
+            violations(report, name)
     if final_log is not None:
         unrouted(final_log)
         slack(final_log, pending_file)
