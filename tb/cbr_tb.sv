@@ -1742,18 +1742,21 @@ module cbr_tb;
     expect_reg(REG_VALID_WAYS, 32'd12, 32'h3FFF, "VALID_WAYS after an eviction");
     board.store_percent = 40;
 
-    // single-bit error in every way
+    // Single-bit error in every way. The injection flips data bit 0, the low bit of the owner, so it is stored by
+    // the Upgrade that makes agent 6 the owner, and the next request must recall agent 6.
     for (int bank = 0; bank < 8; bank++)
       for (int w = 0; w < 4; w++) begin
         for (int k = 0; k < w; k++)
           acquire(line_in(bank, 34 + w, 1270 + k), 5, INTENT_SHARE);
-        settle("clean ways");
-        csr_write_reg(REG_ERR_INJECT, 32'h1);
         line = line_in(bank, 34 + w, 1274);
         acquire(line, 6, INTENT_SHARE);
-        settle("line stored with one flipped bit");
-        home.add_snoop(line, 0);
-        settle("snoop reads the flipped bit");
+        settle("clean ways");
+        csr_write_reg(REG_ERR_INJECT, 32'h1);
+        acquire(line, 6, INTENT_OWN);
+        settle("owner stored with one flipped bit");
+        board.store(6, line);
+        acquire(line, 8, INTENT_SHARE);
+        settle("recall reads the flipped bit");
         expect_reg(REG_CE_COUNT, 32'(bank * 4 + w + 1), 32'hFFFF,
                    $sformatf("CE_COUNT after a single-bit error in way %0d of bank %0d", w, bank));
         if (bank == 0) begin
