@@ -69,6 +69,7 @@ package cbr_board_pkg;
     bit [45:0] line;
     bit [5:0]  request_op;
     bit [5:0]  op;
+    bit [7:0]  trk;
     longint    at;
   } grant_t;
 
@@ -217,6 +218,15 @@ package cbr_board_pkg;
     function bit quiet();
       return snoops.size() == 0 && reads.size() == 0 && writebacks.size() == 0 && intents.size() == 0 &&
              acks.size() == 0 && dat_queue.size() == 0 && strays.size() == 0 && held.size() == 0;
+    endfunction
+
+    // quiet but for snoops that wait at silent agents
+    function bit quiet_past_silent();
+      foreach (snoops[i])
+        if (!dead[snoops[i].agent])
+          return 0;
+      return reads.size() == 0 && writebacks.size() == 0 && intents.size() == 0 && acks.size() == 0 &&
+             dat_queue.size() == 0 && strays.size() == 0 && held.size() == 0;
     endfunction
 
     function string status();
@@ -450,6 +460,7 @@ package cbr_board_pkg;
         entry.line       = h.addr;
         entry.request_op = reads[tag].op;
         entry.op         = h.op;
+        entry.trk        = h.trk;
         entry.at         = now - 1;
         grants.push_back(entry);
       end

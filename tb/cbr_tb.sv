@@ -389,7 +389,7 @@ module cbr_tb;
     end
   endtask
 
-  task automatic wait_quiet(int limit, string what);
+  task automatic wait_quiet(int limit, string what, bit past_silent = 0);
     int waited;
     int calm;
     waited = 0;
@@ -397,7 +397,7 @@ module cbr_tb;
     while (calm < 4) begin
       @(posedge clk);
       waited++;
-      calm = (home.quiet() && board.quiet()) ? calm + 1 : 0;
+      calm = (home.quiet() && (past_silent ? board.quiet_past_silent() : board.quiet())) ? calm + 1 : 0;
       if (waited > limit) begin
         home.dump();
         board.dump();
@@ -2922,6 +2922,165 @@ module cbr_tb;
     check_idle("expiry");
   endtask
 
+  // Timed-out snoops of a silent agent hold the lowest entries, one more after each step, so that every scenario
+  // below runs in each tracker entry in turn: a request whose CompAck comes after its timer, then a snoop of its
+  // line; a snoop from A behind a request that still settles the line among B's agents, while a miss passes
+  // through lane A; a request linked behind an Upgrade held at A, whose recall meets the owner's held WbReq.
+  task automatic test_entries();
+    bit [45:0]  fillers[$];
+    bit [45:0]  line;
+    bit [31:0]  data;
+    bit [127:0] granted;
+    bit [127:0] blocked;
+    bit [127:0] linked;
+    longint     reached;
+    int         entries;
+    int         answers;
+    int         replies;
+    int         owner;
+    int         requester;
+    bit         replied;
+    limit_cycles = 60000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_percent  = 100;
+    board.store_percent = 0;
+    board.keep_seen     = 1;
+    board.keep_grants   = 1;
+    home.keep_replies   = 1;
+    home.allow_timeout  = 1;
+    csr_write_reg(REG_TIMEOUT, 32'd50);
+    csr_read(REG_CONFIG, data);
+    entries = data[6:0] != 0 ? int'(data[6:0]) : 64;
+
+    // lines of the silent agent, and the sharers of every step
+    for (int i = 0; i < entries - 1; i++) begin
+      fillers.push_back(46'h2C_0000 + 46'(i));
+      acquire(fillers[i], 9, INTENT_SHARE);
+      acquire(line_in(i % 8, 192 + i, 1960), 2, INTENT_SHARE);
+      acquire(line_in(i % 8, 224 + i, 1970), 4 + i % 4, INTENT_SHARE);
+    end
+    settle("lines of the agent that falls silent and sharers");
+    foreach (fillers[i])
+      board.drop(9, fillers[i]);
+    board.dead[9] = 1;
+
+    granted = '0;
+    blocked = '0;
+    linked  = '0;
+    for (int held = 0; held < entries; held++) begin
+      // CompAck after the timer, then a snoop that needs the directory update
+      line = line_in(held % 8, 160 + held, 1950);
+      owner = 1 + held % 8;
+      board.ack_delay_min = 90;
+      board.ack_delay_max = 90;
+      board.grants.delete();
+      acquire(line, owner, INTENT_OWN);
+      wait_quiet(40000, "request whose CompAck comes after the timer", 1);
+      board.ack_delay_min = 4;
+      board.ack_delay_max = 8;
+      foreach (board.grants[i])
+        if (board.grants[i].line == line)
+          granted[board.grants[i].trk[6:0]] = 1;
+      expect_timeouts++;
+      expect_late++;
+      expect_reg(REG_TIMEOUT_COUNT, 32'(expect_timeouts), 32'hFFFF,
+                 $sformatf("TIMEOUT_COUNT after a CompAck later than the timer in entry %0d", held));
+      board.store(owner, line);
+      home.add_snoop(line, held % 2);
+      wait_quiet(40000, "snoop of a line granted after an expired CompAck wait", 1);
+
+      if (held + 1 < entries) begin
+        // snoop behind a request that settles the line
+        line = line_in(held % 8, 192 + held, 1960);
+        board.delay_min[2] = 36;
+        board.delay_max[2] = 36;
+        board.seen.delete();
+        board.request(3, line, INTENT_OWN);
+        for (int waited = 0; waited < 1000 && board.seen.size() == 0; waited++)
+          @(posedge clk);
+        home.replies.delete();
+        home.add_snoop(line, held % 2);
+        cycles(8);
+        home.add_snoop(line_in((held + 4) % 8, 192 + held, 1961), 0);
+        reached = 0;
+        replied = 0;
+        for (int waited = 0; waited < 1000 && !replied; waited++) begin
+          @(posedge clk);
+          if (reached == 0 && home.line_request.exists(line))
+            reached = cycle;
+          foreach (home.replies[i])
+            if (home.replies[i].line == line)
+              replied = 1;
+        end
+        if (!replied)
+          model.fail($sformatf("entries: no reply to the snoop waiting in entry %0d behind a settling request",
+                               held + 1));
+        else if (reached == 0)
+          model.fail($sformatf("entries: snoop in entry %0d answered before the request ahead of it reached A",
+                               held + 1));
+        wait_quiet(40000, "snoop behind a settling request", 1);
+        foreach (board.seen[i])
+          if (board.seen[i].line == line && board.seen[i].trk[6:0] != 7'(held))
+            blocked[board.seen[i].trk[6:0]] = 1;
+        board.delay_min[2] = 10;
+        board.delay_max[2] = 20;
+
+        // request linked behind an Upgrade held at A, recalling an owner whose WbReq board B holds
+        line      = line_in(held % 8, 224 + held, 1970);
+        owner     = 4 + held % 4;
+        requester = 10 + held % 4;
+        home.hold_line[line] = 1;
+        board.request(owner, line, INTENT_OWN);
+        wait_at_home(line, "entries: Upgrade held at A");
+        board.request(requester, line, INTENT_OWN);
+        cycles(20);
+        answers = board.answers_wb;
+        board.seen.delete();
+        board.writeback_on_snoop = 1;
+        board.hold_writebacks    = 1;
+        home.hold_line.delete(line);
+        for (int waited = 0; waited < 1000 && model.cache_state(line, owner) < CACHE_E; waited++)
+          @(posedge clk);
+        board.store(owner, line);
+        for (int waited = 0; waited < 1000 && board.answers_wb == answers; waited++)
+          @(posedge clk);
+        if (board.answers_wb == answers)
+          model.fail($sformatf("entries: the owner recalled from entry %0d did not answer SnpRspIWb", held + 1));
+        foreach (board.seen[i])
+          if (board.seen[i].line == line && int'(board.seen[i].agent) == owner)
+            linked[board.seen[i].trk[6:0]] = 1;
+        cycles(40);
+        board.hold_writebacks    = 0;
+        board.writeback_on_snoop = 0;
+        wait_quiet(40000, "request linked behind an Upgrade, recalling an owner that writes back", 1);
+      end
+
+      // one more entry held
+      if (held + 1 < entries) begin
+        replies = home.replies_timeout;
+        home.add_snoop(fillers[held], 0);
+        for (int waited = 0; waited < 500 && home.replies_timeout == replies; waited++)
+          @(posedge clk);
+        if (home.replies_timeout == replies)
+          model.fail($sformatf("entries: no reply with timeout for the snoop that is to hold entry %0d", held));
+        expect_timeouts++;
+      end
+    end
+    if (granted != (128'(1) << entries) - 1)
+      model.fail($sformatf("entries: requests granted from entries %h, expected all %0d", granted, entries));
+    if (blocked != (128'(1) << entries) - 2)
+      model.fail($sformatf("entries: blocked snoops seen at B from entries %h, expected 1 to %0d", blocked,
+                           entries - 1));
+    if (linked != (128'(1) << entries) - 2)
+      model.fail($sformatf("entries: linked recalls from entries %h, expected 1 to %0d", linked, entries - 1));
+
+    board.dead[9] = 0;
+    settle("late answers of the silent agent");
+    expect_late += entries - 1;
+    check_idle("entries");
+  endtask
+
   // A request for a line reaches the match from 12 cycles before to 11 after the last answer of the SnpInv
   // that holds the line, so that it links to an entry that its answer frees. A SnpInv leaves no directory
   // update behind, so its answer frees the entry. Then a snoop from A passes a request
@@ -3238,12 +3397,15 @@ module cbr_tb;
         test_timeout();
         phase_start = cycle;
         test_expiry();
+        phase_start = cycle;
+        test_entries();
       end
       "registers":   test_registers();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
       "races":       test_races();
       "expiry":      test_expiry();
+      "entries":     test_entries();
       "links":       test_links();
       "random":      test_random();
       "victim_iwb":  test_victim_iwb();
