@@ -5,8 +5,9 @@ The chip carries four slices of ``cbr_slice``, one for each board-to-board
 link. Each is a hardened block with its own clock tree, power grid and scan
 chains. Port behaviour is given in the Bangka-CBR interface, and the
 derivations behind the figures below in the Bangka-CBR specification. The
-figures of this document come from the routed layout of record r18 (commit
-084436e), with 32 tracker entries, unless a figure names another record.
+figures of this document come from the routed layout of records r20 and r21
+(RTL of commit 084436e, flow of commit 086bee9), with 32 tracker entries,
+unless a figure names another record.
 
 Outline and layers
 ------------------
@@ -36,10 +37,11 @@ Clocks
 ``clk`` (1.25 GHz) enters on M7 at x = 130.38 um on the north edge, 2 um east
 of the notch, where the block's trunk starts. The block's constraints allow
 24 ps of setup and 8 ps of hold uncertainty, which must cover all jitter of
-the clock at the pin. The tree drives 376 clock gates and the ungated leaf
-clusters through branch buffers. The insertion delay from the pin to the
-flip-flops is 410.1 ps at SS with 52.7 ps of skew, over the block's budget of
-380 ps (see the Bangka-CBR specification, Distribution). The timing models
+the clock at the pin. The tree drives 510 clock gates (the 376 of the netlist and
+clones of the larger ones) and 67 ungated leaf clusters through branch
+buffers. The insertion delay from the pin to the flip-flops is 369.5 ps at SS
+with 53.6 ps of skew, within the block's budgets of 380 ps and 60 ps (see the
+Bangka-CBR specification, Distribution). The timing models
 include it, so the chip's tree ends at the ``clk`` pin. ``clk_csr``
 (100 MHz) is asynchronous to ``clk`` and enters on the south edge. In scan
 shift both clocks run at 10 ns.
@@ -60,15 +62,15 @@ clock (``wclk``) serves its ``w*`` pins and its read clock (``rclk``) its
 The reports are ``build/flow/clock_report_slow.txt`` and
 ``build/flow/clock_report_fast.txt``.
 
-The figures below come from the reports of the routed layout of record r18
-(commit 084436e). The macros have a typical view only, used unchanged at SS
-and FF, so every slack into or out of a macro is an estimate. The excerpt is
-from the SS report, times in ps::
+The figures below come from the reports of the routed layout of records r20
+and r21 (flow of commit 086bee9). The macros have a typical view only, used
+unchanged at SS and FF, so every slack into or out of a macro is an estimate.
+The excerpt is from the SS report, times in ps::
 
     macro                                            pin   arrival  launch_min    mean     max  capture_min    mean     max   offset  setup_in hold_in setup_out hold_out
-    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     265.7    324.6   326.3   341.7    325.3   326.3   327.2     60.6      57.2   123.2     159.0     72.7
-    u_line_ab.g_macro[0].u_rf.u_macro                wclk    281.7    332.8   341.4   348.8        -       -       -     59.7     126.3    90.1         -        -
-    u_line_ab.g_macro[0].u_rf.u_macro                rclk    282.2    333.1   341.2   367.0    333.9   342.0   349.8     59.3      50.2   111.5     345.4     92.5
+    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     222.6    289.8   298.4   320.7    305.4   306.8   309.2     79.5      70.9   141.6     177.4     54.8
+    u_line_ab.g_macro[0].u_rf.u_macro                wclk    239.5    294.7   304.0   316.0        -       -       -     64.5     102.0    93.0         -        -
+    u_line_ab.g_macro[0].u_rf.u_macro                rclk    240.2    294.9   307.9   313.7    296.6   306.6   319.2     67.2      59.0   122.7     344.2     84.3
 
 .. list-table:: Macro clock pins by group (ps; slacks are estimates)
    :header-rows: 1
@@ -83,56 +85,55 @@ from the SS report, times in ps::
      - worst hold at FF
    * - banks 0 and 1 (NW)
      - 8
-     - 265.7 to 281.1
-     - 45.2 to 74.6
-     - 50.5
-     - 174.8 to 185.5
-     - 20.8 to 40.3
-     - 27.8
+     - 222.2 to 223.0
+     - 77.1 to 84.0
+     - 61.0
+     - 146.2 to 147.9
+     - 39.9 to 42.8
+     - 36.9
    * - banks 2 and 3 (NE)
      - 8
-     - 284.0 to 289.7
-     - 59.9 to 75.7
-     - 39.1
-     - 180.9 to 186.2
-     - 44.3 to 49.5
-     - 41.5
+     - 227.4 to 229.3
+     - 72.9 to 81.7
+     - 57.1
+     - 148.1 to 151.3
+     - 38.2 to 47.7
+     - 33.5
    * - banks 4 and 5 (SW)
      - 8
-     - 272.0 to 296.6
-     - 46.1 to 72.8
-     - 52.1
-     - 174.8 to 191.9
-     - 29.2 to 45.3
-     - 25.3
+     - 225.5 to 228.5
+     - 74.9 to 77.6
+     - 57.4
+     - 146.7 to 151.4
+     - 38.5 to 42.9
+     - 27.5
    * - banks 6 and 7 (SE)
      - 8
-     - 292.4 to 293.3
-     - 43.5 to 52.8
-     - 52.2
-     - 186.0 to 188.0
-     - 30.5 to 38.1
-     - 26.0
+     - 231.7 to 232.5
+     - 69.1 to 73.7
+     - 50.9
+     - 147.2 to 149.1
+     - 39.5 to 45.1
+     - 30.7
    * - line buffer A to B (east)
      - 8
-     - 281.7 to 294.6
-     - 41.0 to 59.7
-     - 50.2
-     - 178.5 to 187.7
-     - 24.3 to 37.1
-     - 22.0
+     - 239.5 to 248.0
+     - 50.8 to 67.2
+     - 59.0
+     - 150.2 to 156.5
+     - 29.4 to 40.3
+     - 24.2
    * - line buffer B to A (west)
      - 8
-     - 264.1 to 281.1
-     - 53.9 to 78.2
-     - 56.0
-     - 166.8 to 178.1
-     - 32.0 to 48.9
-     - 21.1
+     - 221.8 to 247.2
+     - 60.5 to 84.3
+     - 67.9
+     - 138.8 to 154.3
+     - 36.7 to 51.3
+     - 23.3
 
-The least hold slack of any macro path is 21.1 ps at FF, at the write inputs
-of the B-to-A line buffer, and the least setup slack is 39.1 ps at SS, into
-bank 2.
+The least hold slack of any macro path is 23.3 ps at FF, at the B-to-A line
+buffer, and the least setup slack is 50.9 ps at SS, into banks 6 and 7.
 
 Ports and budgets
 -----------------
@@ -278,36 +279,30 @@ feed points F um apart (4.0 mV at 50 um, 16 mV at 100 um).
 
 Each M4 stripe of a macro lands on the M8 straps through stacks with six V5
 cuts, and each landed stripe of a register file has two more stacks beside
-the first (record r14). The sign-off ir check of record r14 (commit a9918ab,
-the 16-entry design on the same grid) gave a static drop of 1.87% on VDD and
-2.24% on VSS against 3%, at clock buffers in the channels of the line
-buffers. These are estimates, because the macros' share of the current comes
-from their typical views. The drop of the layout of record r18 was not read
-for these notes.
+the first (record r14). The sign-off ir check of record r21 gave a static
+drop of 2.65% on VDD and 2.68% on VSS against 3%, at clock buffers near the
+line buffers and at the north edge. These are estimates, because the
+macros' share of the current comes from their typical views.
 
 The block's power comes from the sign-off power check, which takes its
-activity from the testbench's workload run. The power of the layout of
-record r18 was not read for these notes, so the figures below belong to the
-16-entry design. The whole sign-off of record r12 gave 315.0 mW at SS, from
-a workload run of 75,744 ``clk`` cycles at 0.8 ns. The split below is from
-the whole sign-off of record r13 (commit cb4a262, the same RTL with M5
-straps over the macros, since reverted), which gave 315.3 mW.
+activity from the testbench's workload run. The whole sign-off of record r21
+gave 321.9 mW at SS, most of it the macros' (estimate, typical views).
 
-.. list-table:: Power at SS, workload run
+.. list-table:: Power at SS, workload run (record r21)
    :header-rows: 1
 
    * - consumer
      - mW
    * - 32 fakeram_256x64 and 8 fakeregfile_128x64 (estimate, typical views)
-     - 278.6
+     - 278.7
    * - clock network
-     - 10.4
+     - 15.5
    * - flip-flops
-     - 16.6
+     - 14.3
    * - logic
-     - 9.7
-   * - total, 500 mA on each net
-     - 315.3
+     - 13.4
+   * - total, about 511 mA on each net
+     - 321.9
 
 Hand-off views
 --------------
@@ -362,9 +357,9 @@ and passes only when every check fails there.
 The timing models pass through the macros' typical views, so every arc
 through a macro is an estimate. The functional and shift constraints each
 contain 3,592 commands, and both read back unchanged. The port delays on
-``clk`` refer to the clock pin of ``u_dir.g_bank[1].u_bank.s2_data[3][26]``
+``clk`` refer to the clock pin of ``u_tracker.g_entry[20].pending[0]``
 in mode ``func``, the register nearest the mean clock arrival at SS, and
-those on ``clk_csr`` to that of ``u_csr.csr_rdata[4]``.
+those on ``clk_csr`` to that of ``u_csr.csr_rdata[3]``.
 
 Not checked
 -----------
@@ -379,6 +374,6 @@ Not checked
 * The abstract has no antenna data, because the kit has no antenna rules.
 * DRC and LVS of the GDS merged with the memories' layouts were not run,
   because the memories have outlines only.
-* Hold at FF passes by 7.2 ps in the sign-off timing of record r18 (mode
-  ``func``). Setup at SS, the static drop and the power of r18 were not read.
-* The clock insertion delay of record r18 misses its budget by 30 ps.
+* Hold at FF passes by 4.1 ps in the sign-off timing of record r21, so a
+  chip tree that adds skew at the ``clk`` pin beyond the constraints'
+  uncertainty takes it from that margin.

@@ -156,8 +156,30 @@ command's ``--record``.
      - 133,602 placed
      - 18,891
      - r18_layout_32_entries.rst
+   * - r20
+     - 086bee9
+     - routed with clock gate clones and the ECO stage
+     - +30.0 (ECO stage)
+     - 0
+     - +7.0
+     - 0 edges short of tracks
+     - 0
+     - 133,109 placed
+     - 18,970
+     - r20_clock_gates_and_eco.rst
+   * - r21
+     - 086bee9
+     - whole sign-off with gate clones and the ECO stage, recorded
+     - +30.3
+     - 0
+     - +4.1
+     - 0 edges short of tracks
+     - 0
+     - 133,109 placed
+     - 18,970
+     - r21_signoff_clones_and_eco.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst, r08_bench_review_cases.rst,
-r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst and
-r17_area_and_entries.rst.
+r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst,
+r17_area_and_entries.rst and r19_tracker_attempts.rst.

@@ -76,26 +76,39 @@ hand (``drv_slew_margin``).
 An ECO stage (``flow/eco.tcl``) now stands between routing and the final
 stage. It extracts the routed database, repairs slew and capacitance with
 the same margin, repairs setup or hold only where they fail, legalizes the
-new and resized cells alone and routes again the nets it touched. On the
-last layout it found the scan-enable nets of the bank gates' clones, whose
-wires the router had drawn after the repair, far over the limit (962.8 ps
-at ``u_dir.g_bank[7].u_bank.u_gate.u_gate_clone7/SE``), and repaired them
-with 14 buffers and 3 resized cells on 3 nets::
+new and resized cells alone and routes again the nets it touched. A first
+version also repaired hold with no margin on ends that met, and put in 314
+hold buffers for nothing, so it now repairs timing only where the worst
+slack is negative.
 
-    [INFO RSZ-0034] Found 3 slew violations.
-    [INFO RSZ-0039] Resized 3 instances.
-    [INFO RSZ-0038] Inserted 14 buffers in 3 nets.
-    eco: 17 cells new or resized
-    eco: 20 nets to route again
+The layout with clones above 60 still failed sign-off's electrical check
+(``--only slack,electrical,clocks``) on one scan-enable net of 31 loads::
 
-A first version of the stage also repaired hold with no margin on ends that
-met, and put in 314 hold buffers for nothing; it now repairs timing only
-where the worst slack is negative.
+    fail slew/func/SS: 31 pins over; worst load_slew52962/A 0.4909 ns (at most 0.32),
+        u_tracker.g_entry[19].u_record_gate.u_gate_clone1/SE 0.4903 ns (at most 0.32)
+
+Under the mode's case analysis the scan-enable tree is constant below its
+first buffer, so the timer passes no slew along it and neither the flow's
+repair nor its report saw the net, while sign-off judges it. The ECO stage
+now lifts the case analysis on ``scan_en`` and ``test_mode`` for its repair
+and its reports. On the last layout it found 18 slew violations, all on
+those trees, and mended them with 39 buffers and 18 resized cells on 19
+nets::
+
+    [INFO RSZ-0034] Found 18 slew violations.
+    [INFO RSZ-0039] Resized 18 instances.
+    [INFO RSZ-0038] Inserted 39 buffers in 19 nets.
+    eco: 51 cells new or resized
+    eco: 62 nets to route again
+
+The earlier tree stage and route stage repairs still run with the case
+analysis in place, so the ECO stage carries these repairs on every layout.
 
 Sign-off of the electrical and timing checks
 --------------------------------------------
 
 ``signoff run --only slack,electrical`` on the layout with clones above 120
-passed both checks (setup +23.9 ps, hold +5.6 ps), and the electrical check
-found nothing under its pending row, which was removed. The whole sign-off of
-the last layout is record r21.
+passed both checks (setup +23.9 ps, hold +5.6 ps). On the layout with clones
+above 60, before the case analysis was lifted in the ECO stage, slack passed
+and electrical failed as above. The whole sign-off of the last layout is
+record r21.
