@@ -5,7 +5,9 @@ Release 1.0 of ``cbr_slice`` is the commit that adds this document. It holds
 the RTL frozen at commit 084436e (32 tracker entries) and the flow of commit
 086bee9, whose layout was signed off with ``--record`` in record r21. The
 release bars (``signoff run signoff/cbr_slice.toml --release``) were run on
-the release commit from a clean clone, and their verdict is in record r22.
+the release commit from a clean clone (record r22) and gave SIGNOFF FAIL:
+28 checks passed, and the goal ``bench_snoop_interval`` failed, because the
+release bars count an open item as a failure.
 
 The design is not signed off. The whole sign-off of record r21 leaves one
 item open, the throughput goal, and the release bars, which allow no open
@@ -40,7 +42,8 @@ faults and record had nothing to judge. Its main figures are in
    * - hold buffers, SLVT share (own measurement)
      - 4.09%, 27.36%
    * - mutants caught, all and control
-     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20 (29 of 30 and 18 of 20 in the release run, whose
+       bench holds the new tests)
    * - coverage, lines and branches
      - 99.7%, 98.9%
 
@@ -93,6 +96,11 @@ Open items
    * - bench time
      - about 86 s of runs against the 40 s the sign-off asks for
      - the runs that the review cases and the mutant tests added
+   * - mutant survivors 27, 101 and 110
+     - 29 of 30 and 18 of 20 caught
+     - 27 and 101 are caught on copies mutated by hand but survive the
+       sign-off's mutation, for a reason not found; 110 cannot change an
+       output and was proved equivalent in record r21
    * - error correction test
      - one bit position of 64
      - the register port injects an error into data bit 0 only

@@ -178,6 +178,17 @@ command's ``--record``.
      - 133,109 placed
      - 18,970
      - r21_signoff_clones_and_eco.rst
+   * - r22
+     - 7cbc534
+     - release bars on a clean clone, layout of r21
+     - +30.3
+     - 0
+     - +4.1
+     - 0 edges short of tracks
+     - 0
+     - 133,109 placed
+     - 18,970
+     - r22_release.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst, r08_bench_review_cases.rst,

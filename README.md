@@ -19,7 +19,8 @@ The design is **not signed off**. The whole sign-off of commit 086bee9
 (record r21, recorded) passes 27 checks and leaves one item open, the
 throughput goal (8.03 cycles per bridged snoop against 4.0 at 32 tracker
 entries), so its verdict is SIGNOFF OPEN. The release bars of release 1.0
-(doc/release.rst, record r22) allow no open item. The RTL is frozen at
+(doc/release.rst, record r22, commit 7cbc534) allow no open item and give
+SIGNOFF FAIL on that goal alone, with 28 checks passed. The RTL is frozen at
 084436e with the outline that the table gives. Figures below come from the
 commits named in the last column; runs/ has the records and runs/signoff.csv
 the recorded sign-off figures.
@@ -40,7 +41,7 @@ the recorded sign-off figures.
 | snoop with no copy on B answered within 8 cycles | 7 cycles (`snoop_miss_latency`) | met | r21, 086bee9 |
 | one bridged snoop every 4 cycles | 8.03 cycles at 32 entries (257 / N; 3.95 measured at 65 entries) | missed, listed | r21, 086bee9 |
 | about 80,000 cells | 103,947 synthesized cells at 32 tracker entries (planned size now 105,000, records r17 and r19) | missed, listed | r21, 086bee9 |
-| mutants (sign-off bars 85% and 70%) | 27 of 30, 18 of 20 in control | met | r21, 086bee9 |
+| mutants (sign-off bars 85% and 70%) | 29 of 30, 18 of 20 in control (survivors 27, 101, 110, see doc/release.rst) | met | r22, 7cbc534 |
 | RTL coverage 90% of lines and branches | 99.7% and 98.9% | met | r21, 086bee9 |
 | scan shift, four-state reset (own checks in CI) | all 16 chains shift, no unknown control output | met | r21 layout, 086bee9 |
 | equivalence of the synthesized and routed netlists (own check in CI) | both proofs EQUIVALENT, in 40 s and 5 s | met | r21 layout, 0639c16 |
@@ -69,7 +70,9 @@ test (design review T2); the lane R relink in the cycle an eviction is
 released and a new victim whose writeback leaves in the same cycle were
 found by random seeds and fixed, but no directed run holds them; the RSP
 receive queues are never filled to their depth by the bench; the bench takes
-about 86 s under the sign-off against the 40 s it asks for. Mutant 110 of
+about 89 s under the sign-off against the 40 s it asks for; mutants 27
+and 101 survive the sign-off although the entries phase catches them on
+copies mutated by hand. Mutant 110 of
 the sign-off's draw cannot change an output (the answer row select is one-hot)
 and the sign-off proves it equivalent.
 
