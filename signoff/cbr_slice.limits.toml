@@ -69,3 +69,7 @@ max = 4.0
 [[goal]]
 figure = "bench_snoop_miss_latency"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 66625
