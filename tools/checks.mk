@@ -45,12 +45,13 @@ EQ_BUDGET_S ?= 900
 # The synthesis job takes an x of the reference as don't-care, so the x that the source
 # holds are listed in EQ_UNKNOWNS, and a reference with any other stops the check.
 EQ_UNKNOWNS ?= tools/equivalence_x.txt
+EQ_RTL_FILES ?= $(RTL_FILES)
 
-$(EQ_REFERENCE): $(RTL_FILES) tools/checks.mk $(EQ_UNKNOWNS)
+$(EQ_REFERENCE): $(EQ_RTL_FILES) tools/checks.mk $(EQ_UNKNOWNS)
 	@mkdir -p $(@D)
 	@echo "equivalence: reference from the source, log in $(@D)/ref.log"
 	@$(SYNTH) ref --top cbr_slice $(addprefix --lib ,$(CHECK_LIBERTY)) --remove-port scan_out \
-	    --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; rm -f $@; exit 1; }
+	    --findings $(@D)/findings.txt -o $@ $(EQ_RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; rm -f $@; exit 1; }
 	@grep -E "^(x|z|undriven|full_case|parallel_case) " $(@D)/findings.txt | sort > $(@D)/unknowns.txt; \
 	if ! diff $(EQ_UNKNOWNS) $(@D)/unknowns.txt > $(@D)/unknowns.diff; then \
 	    cat $(@D)/unknowns.diff; rm -f $@; \

@@ -12,6 +12,9 @@ EQ ?= eqcheck
 # synthesis: $(SYNTH_RUN) OUT_DIR SDC SOURCES..
 SYNTH_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) tools/synth.tcl
 
+# ECO logic alone: $(ECO_SYNTH_RUN) NETLIST TOP SDC SOURCES..
+ECO_SYNTH_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH) tools/eco_synth.tcl
+
 # layout: $(PNR_RUN) SCRIPT, with the stage's settings in the environment
 PNR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) -exit -no_splash -threads $(THREADS)
 
