@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""python3 scripts/route_check.py FLOW_DIR [PENDING]: overflow, router violations of the route and ECO stages, antennas, unrouted nets and slack."""
+"""python3 scripts/route_check.py FLOW_DIR [PENDING]: overflow, router violations of the route and ECO stages, antennas, unrouted nets and slack, of the flow or of a functional ECO."""
 import collections
 import os
 import re
@@ -105,10 +105,16 @@ def slack(log, pending_file):
 
 
 def main(flow_dir, pending_file=None):
-    log = read(os.path.join(flow_dir, "route.log"))
-    # the ECO stage routes its nets again after the route stage
-    reports = {name: read(os.path.join(flow_dir, name)) for name in ("route_drc.rpt", "eco_drc.rpt")}
-    final_log = read(os.path.join(flow_dir, "final.log"))
+    if os.path.isfile(os.path.join(flow_dir, "functional_eco.log")):
+        # A functional ECO's folder holds one log for its routes and its final reports.
+        log = read(os.path.join(flow_dir, "functional_eco.log"))
+        final_log = log
+        reports = {"eco_drc.rpt": read(os.path.join(flow_dir, "eco_drc.rpt"))}
+    else:
+        log = read(os.path.join(flow_dir, "route.log"))
+        # the ECO stage routes its nets again after the route stage
+        reports = {name: read(os.path.join(flow_dir, name)) for name in ("route_drc.rpt", "eco_drc.rpt")}
+        final_log = read(os.path.join(flow_dir, "final.log"))
     if log is not None:
         global_route(log)
         antennas(log)
