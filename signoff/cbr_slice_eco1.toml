@@ -12,17 +12,15 @@ gds = "build/eco1/final.gds"
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-# The new registers join the clock tree as sinks of the leaf nets of their neighbours:
-# each bank's write-back stages, pending sets and latched correction flags under the bank's
-# gate, each bank's copy of the injection positions and the register block's position
-# fields on the free clock. No tree cell is added, moved or resized.
+# The new registers join the clock tree as sinks of the leaf nets of their neighbours, four
+# at most on a leaf: each bank's pass stages, pending sets, pass address, correction flags
+# and injection state under the bank's gate, and the register block's position fields on
+# the core clock. No tree cell is added, moved or resized.
 except = [
     "u_dir.g_bank*.u_bank.s3_fixable*",
-    "u_dir.g_bank*.u_bank.fix_pending*",
-    "u_dir.g_bank*.u_bank.fix_set*",
-    "u_dir.g_bank*.u_bank.fix_s*_valid*",
-    "u_dir.g_bank*.u_bank.inject_first*",
-    "u_dir.g_bank*.u_bank.inject_second*",
+    "u_dir.g_bank*.u_bank.fix_*",
+    "u_dir.g_bank*.u_bank.pass_set*",
+    "u_dir.g_bank*.u_bank.inject_*",
     "u_csr.err_inject_first*",
     "u_csr.err_inject_second*",
 ]
