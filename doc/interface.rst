@@ -521,9 +521,21 @@ it. Each such entry stays in use until its agent answers, so software
 clears a silent agent's bit in ``AGENT_MASK`` after a timeout.
 
 The directory is protected by a (64,57) SEC-DED code. A single-bit error is
-corrected, counted in ``CE_COUNT`` and written back by the operation that
-read it, unless that operation writes another way of the set. The word is
-then corrected and counted again by the next operation that reads the set. A double-bit error
+corrected for the operation that reads it, and every way of the set that
+held one is written back corrected before any later operation can read that
+set. ``CE_COUNT`` counts one for each corrected word that is written back, so
+an error counts once, however often the set is read afterwards. The
+operation's own write of a way stores the corrected word, an eviction's clear
+of a faulty victim counts as its write-back, and the other faulty ways are
+written back by passes of the bank, during which the bank takes no new
+operation. An operation that its lane cancels writes and counts nothing, and
+the next operation on the set corrects and counts the error. A sweep or a
+core reset drops the write-backs that are still pending, uncounted, since the
+sweep writes every word. ``corrected`` in ``STATUS`` and ``CE_COUNT`` see one
+event a cycle, so write-backs of two banks in the same cycle count once.
+Release 1.0 wrote back at most one way for each operation, and none when the
+operation wrote another way, so the next operation counted the error again.
+A double-bit error
 poisons that set and way: the way then counts as a hit for every address of
 its set, with every agent of the present-agent mask, it is never written or
 chosen as a victim again, and ``UE_INFO`` records it. Snoop replies for a
@@ -618,8 +630,11 @@ drops it.
      - ``ERR_INJECT``
      - RW
      - 0
-     - bits 1:0: 1 flips one bit, 2 flips two bits of the next directory
-       write that stores a line; clears itself after that write
+     - bits 1:0 ``mode``: 1 or 3 flips one bit, 2 flips two bits of the
+       next line that a directory bank stores, then clears itself; bits
+       13:8 ``first``, the bit of the stored word that a single error flips,
+       and the first of a double error; bits 19:14 ``second``, the second bit
+       of a double error. ``first`` and ``second`` keep their values.
    * - 0x034
      - ``OCCUPANCY``
      - RO
@@ -638,6 +653,19 @@ the tag that ``HASH_SEL`` selects: 0, none; 1, bits 19:17; 2, bits 19:17 and
 while ``enable`` is 0 and ``dir_empty`` is 1, and ``SWEEP`` can be started
 only while ``enable`` is 0 and no transaction is in flight. A write at any
 other time is ignored and sets ``hash_rejected`` or ``sweep_rejected``.
+
+``ERR_INJECT`` takes effect on the first line that a directory bank stores
+after the register is written: a request's allocation or a completion write
+that leaves the way valid, not an eviction's clear or a sweep. When several
+banks store a line in that cycle, the lowest bank takes the error. The
+positions count bits of the 64-bit word of the Bangka-CBR specification,
+Directory (data bits 56:0, check bits 62:57, parity bit 63). A double error
+with ``first`` equal to ``second`` flips one bit. The line is stored
+correctly and then written again with the flipped bits before any operation
+can read the set, so the error is seen as stored. ``mode`` clears in the
+second cycle after that store, and a line stored in the cycle in between is
+stored without an error. Release 1.0 flipped bit 0, or bits 0 and 1, and
+also flipped those bits of a line stored in that cycle in between.
 While ``enable`` is 0 the slice returns no credit on A's SNP, B's REQ and
 B's SNP, so it takes no new transaction, and it finishes those in flight.
 A flit sent on a credit that was returned before ``enable`` fell is taken

@@ -574,7 +574,9 @@ enters the bank (see Ordering).
 The arbiter compares the set of each request with those of the issue
 register, the macro read, the decision register and the result register of
 the requested bank. The stage between E3 and E4 already holds every issue to
-its bank, so its set is not compared.
+its bank, so its set is not compared. A pass of the bank (see Errors) holds
+every issue to its bank as well, through a register of its own that the
+arbiter reads beside E3's valid bit.
 
 Victim choice
 ~~~~~~~~~~~~~
@@ -604,12 +606,38 @@ register.
 Errors
 ~~~~~~
 
-A single-bit error is corrected in E4 and counted in ``CE_COUNT``. The
-corrected word is written back to its way in the next cycle, before the set
-is released, so no later lookup reads the faulty word. One way is corrected
-for each operation, and none when the operation writes another way of the
-set, since the bank writes one word a cycle. The next operation on the set
-then finds the error again.
+A single-bit error is corrected in E4 for the operation that read it. The
+bank writes one word a cycle. In the operation's E5 cycle it writes the
+operation's own word, which is built from the corrected word, or else the
+first faulty way in order 0 to 3. Each faulty way that is still unwritten
+after that puts the set on a stack of three entries, and the bank runs a
+write-back pass for it: the pass reads the set again from its own address
+register, registers the words as an operation does and writes the first
+faulty way that it finds. A set that still holds a faulty way goes back on
+the stack. Only the operations already in the bank can add to the stack once
+it holds a set, since the bank takes no new operation from the cycle after
+the first entry until the last pass has written, so three entries suffice.
+A pass starts when E3 and E4 hold no operation and no other pass is in
+flight, so its read and write meet no other access at the macros, and it
+takes five cycles. It produces no result, victim, poison or uncorrectable
+event, and it takes no poison from the table: a way with an even number of
+flipped bits is never faulty in the single-bit sense, so it is never written.
+
+``CE_COUNT`` counts one in the cycle after each write that stores a
+corrected word: the operation's own write of a faulty way, an eviction's
+clear of a faulty victim, the first-way write and every pass. A cancelled
+operation writes and counts nothing. A sweep or a core reset clears the
+stack and the pass in flight, uncounted. Release 1.0 wrote one way for each
+operation and none when the operation wrote another way, so the next
+operation found the error again and counted it again.
+
+An injected error of ``ERR_INJECT`` is written by a pass as well. The
+operation stores its word correctly, and the bank, holding new operations as
+for a write-back, reads the set again and writes that way with the bits of
+``first`` and ``second`` flipped. The choice of the injecting bank is late in
+E4, and the pass takes the flips from registers instead, so the write data
+keeps its timing. The injection pass goes before pending write-back passes,
+and it counts no correction.
 
 A double-bit error poisons that set and way in the bank's poison table, which
 holds four entries. A poisoned way counts as a hit for every address of its
