@@ -83,6 +83,9 @@ module bank_patch (
   logic [FIX_SETS-1:0] fix_pending;
   logic [7:0]          fix_set [FIX_SETS];
   logic [7:0]          fix_start_set;
+  logic [3:0]          fix_ways [FIX_SETS];
+  logic [3:0]          fix_start_ways;
+  logic [3:0]          pass_ways;
   logic [3:0]          fix_written;
   logic                fix_arm;
   logic                fix_start;
@@ -115,10 +118,13 @@ module bank_patch (
                       && !fix_s0_valid && !fix_s1_valid && !fix_s2_valid && !fix_s3_valid;
 
   always_comb begin
-    fix_start_set = fix_set[0];
+    fix_start_set  = fix_set[0];
+    fix_start_ways = fix_ways[0];
     for (int p = 1; p < FIX_SETS; p++) begin
-      if (fix_pending[p])
-        fix_start_set = fix_set[p];
+      if (fix_pending[p]) begin
+        fix_start_set  = fix_set[p];
+        fix_start_ways = fix_ways[p];
+      end
     end
   end
 
@@ -136,15 +142,20 @@ module bank_patch (
   end
 
   always_ff @(posedge clk) begin
-    if (fix_start || inject_start)
-      pass_set <= inject_start ? inject_set : fix_start_set;
+    if (fix_start || inject_start) begin
+      pass_set  <= inject_start ? inject_set : fix_start_set;
+      pass_ways <= inject_start ? 4'(1) << inject_way : fix_start_ways;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (fix_arm) begin
-      fix_set[0] <= fix_s3_valid ? pass_set : s3_set;
-      for (int p = 1; p < FIX_SETS; p++)
-        fix_set[p] <= fix_set[p-1];
+      fix_set[0]  <= fix_s3_valid ? pass_set : s3_set;
+      fix_ways[0] <= s3_fixable & ~fix_written;
+      for (int p = 1; p < FIX_SETS; p++) begin
+        fix_set[p]  <= fix_set[p-1];
+        fix_ways[p] <= fix_ways[p-1];
+      end
     end
   end
 
@@ -207,7 +218,7 @@ module bank_patch (
 
   // changed inputs of release 1.0 registers, macros and clock gate
   assign address_eco       = (fix_s0_valid || fix_s3_valid) ? pass_set : address_old;
-  assign table_next        = fix_s1_valid ? 4'd0 : table_old;
+  assign table_next        = fix_s1_valid ? ~pass_ways : table_old;
   assign parity_next       = inject_s1 ? ~(4'(1) << inject_way) : parity_old;
   assign s2_op_next        = fix_s1_valid ? DOP_WB : issue_op;
   assign s3_fix_write_next = fix_write_old || (!rst && !sweep_active && fix_s2_valid && (fixable != '0));

@@ -149,3 +149,22 @@ reason = "A's home sends no request to the slice, so port A's REQ channel return
 what = "unread_input"
 names = ["b_tx_credit[0]", "csr_addr[0]", "csr_addr[1]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "the slice sends no request to B, register addresses are word-aligned, and no register field lies above bit 19"
+
+# the ECO's own targets, from its plan (record r24): the patch cells with their tap and
+# pin buffers (about 4,700), repair and hold buffers for at most as many again, no cell of
+# release 1.0 resized or moved, and the nets of the new cells with the router's detours
+[[goal]]
+figure = "cells_added"
+max = 9500
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 25000
