@@ -5,6 +5,9 @@ Each finding is a failing case worked through the plan step by step. R1 to
 R13 were found in the first plan and S1 to S6 in the revised one. T1 to T10
 and the text items after them were found in a review of the tracker
 structure of the specification, and each was then checked against the RTL.
+E1 to E9 and EL were found in a review of release 1.1's change to the
+directory banks (Directory, Errors), from the requirements and the patched
+specification alone.
 Every fix is part of the Bangka-CBR specification, and no requirement was
 eased. Tests
 are runs of the testbench (``+test=NAME``) and of the protocol models
@@ -309,3 +312,86 @@ are runs of the testbench (``+test=NAME``) and of the protocol models
        writers in a fixed order, the group-clock rows hold through a
        multiplexer, and row gates drive 3 to 70 flip-flops at 32 entries.
      - reading of the RTL
+   * - E1
+     - Two banks write back corrected words in the same cycle. ``CE_COUNT``
+       takes one event a cycle from the directory, so it counts one for two
+       errors.
+     - high
+     - None in release 1.1. The count has one event a cycle since release
+       1.0, and an adder across the banks is a change to the register block
+       and the directory beyond this ECO. The interface states the limit, and
+       it is listed as open.
+     - not covered; no run puts two banks' write-backs in one cycle
+   * - E2
+     - Way 0 holds a stuck bit and way 1 a soft error. Each pass wrote the
+       first faulty way that its read found, way 0 again, and put the set
+       back on the stack, so way 1 was never written and the bank held its
+       issues for ever.
+     - high
+     - Each pending set carries the ways that its operation left unwritten,
+       and a pass sees only those as correctable, through the poison inputs
+       of its E3 register. A set is on the stack once, and takes at most
+       three passes.
+     - equivalence of the ECO's netlist with the release 1.1 source; no run,
+       since the bench cannot make a bit stick
+   * - E3
+     - The cycles from the operation's write to the first pass, and the
+       hold's first and last cycle, were not given, so a lookup could be read
+       as entering in between.
+     - medium
+     - The specification gives them: the set is held by the E4 and E5 set
+       checks in the operation's own write cycle and the next, and the hold
+       register holds the bank from then until the cycle after the last
+       pass's write.
+     - ``+test=errors`` (write-back phase)
+   * - E4
+     - "Each faulty way puts the set on the stack" allowed six entries into
+       three places from three operations in flight.
+     - medium
+     - An operation puts its set on the stack once, with its ways (E2).
+     - reading of the RTL
+   * - E5
+     - A write-back pass of a set that also held an injected line corrected
+       and counted the injected error before any operation read it.
+     - medium
+     - A pass writes only its entry's ways, which never include the injected
+       way, and the injection pass goes first.
+     - reading of the RTL; no directed run
+   * - E6
+     - Where a pending injection waits, and whether it can overflow the
+       stack, was not stated.
+     - medium
+     - An injection waits in a register of its own beside the stack, with
+       its set, way and positions.
+     - reading of the RTL
+   * - E7
+     - A write of ``ERR_INJECT`` in the cycle that the register clears
+       itself, and new positions written while an injection is pending.
+     - medium
+     - The write wins over the self-clear, as in release 1.0, and the bank
+       takes the positions when the line is stored.
+     - reading of the RTL; no directed run
+   * - E8
+     - A register-port reset in the middle of a register write makes the
+       write take effect twice.
+     - medium
+     - None: the register port's handshake is release 1.0's and the
+       interface's Registers section defines it; out of this change.
+     - not covered
+   * - E9
+     - A double error injected into a request's allocation: what the
+       completion write of that request then sees.
+     - medium
+     - As in release 1.0: the way is poisoned, the completion finds it
+       poisoned and does not write it, and the line is treated as held by
+       every agent until the recovery sweep.
+     - ``+test=errors`` (double errors)
+   * - EL
+     - Text items. The operation's own write was said to store the corrected
+       word also for an allocation and a clear, the first-way write was left
+       out, and a sweep dropping pending write-backs left an error never
+       reported.
+     - low
+     - Worded as the write of the operation's word; the first-way write is
+       named; the dropped write-backs are stated as uncounted.
+     - reading of the specification

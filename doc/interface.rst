@@ -525,10 +525,11 @@ corrected for the operation that reads it, and every way of the set that
 held one is written back corrected before any later operation can read that
 set. ``CE_COUNT`` counts one for each corrected word that is written back, so
 an error counts once, however often the set is read afterwards. The
-operation's own write of a way stores the corrected word, an eviction's clear
-of a faulty victim counts as its write-back, and the other faulty ways are
-written back by passes of the bank, during which the bank takes no new
-operation. An operation that its lane cancels writes and counts nothing, and
+operation's write of its own word, which is built from the corrected words,
+counts for its way, and an eviction's clear of a faulty victim counts as its
+write-back. An operation with no write of its own writes back the first
+faulty way, and the other faulty ways are written back by passes of the
+bank, during which the bank takes no new operation. An operation that its lane cancels writes and counts nothing, and
 the next operation on the set corrects and counts the error. A sweep or a
 core reset drops the write-backs that are still pending, uncounted, since the
 sweep writes every word. ``corrected`` in ``STATUS`` and ``CE_COUNT`` see one

@@ -608,36 +608,45 @@ Errors
 
 A single-bit error is corrected in E4 for the operation that read it. The
 bank writes one word a cycle. In the operation's E5 cycle it writes the
-operation's own word, which is built from the corrected word, or else the
-first faulty way in order 0 to 3. Each faulty way that is still unwritten
-after that puts the set on a stack of three entries, and the bank runs a
-write-back pass for it: the pass reads the set again from its own address
-register, registers the words as an operation does and writes the first
-faulty way that it finds. A set that still holds a faulty way goes back on
-the stack. Only the operations already in the bank can add to the stack once
-it holds a set, since the bank takes no new operation from the cycle after
-the first entry until the last pass has written, so three entries suffice.
-A pass starts when E3 and E4 hold no operation and no other pass is in
-flight, so its read and write meet no other access at the macros, and it
-takes five cycles. It produces no result, victim, poison or uncorrectable
-event, and it takes no poison from the table: a way with an even number of
-flipped bits is never faulty in the single-bit sense, so it is never written.
+operation's own word, which is built from the corrected words, or else the
+first faulty way in order 0 to 3. An operation that leaves faulty ways
+unwritten puts its set on a stack of three entries, once, with those ways.
+Only the operations already in the bank can add to the stack once it holds
+a set, so three entries suffice. While the operation stands in the decision
+register and then in the result register, the arbiter's set checks of those
+registers hold the set, and from the cycle after the decision register a
+hold register of the bank holds every issue to the bank, until the cycle
+after the last pass has written.
+
+A write-back pass starts when E3 and E4 hold no operation and no other pass
+is in flight, so its read and write meet no other access at the macros. It
+reads the set from its own address register, registers the words as an
+operation does, and sees only its entry's ways as correctable, through the
+poison inputs of its E3 register. It writes the first of them, and a set with
+ways left goes back on the stack with those ways, so a set takes at most
+three passes. A way that stays faulty after its write, such as a stuck bit,
+is therefore not taken again. A pass takes five cycles and produces no
+result, victim, poison or uncorrectable event.
 
 ``CE_COUNT`` counts one in the cycle after each write that stores a
 corrected word: the operation's own write of a faulty way, an eviction's
-clear of a faulty victim, the first-way write and every pass. A cancelled
-operation writes and counts nothing. A sweep or a core reset clears the
-stack and the pass in flight, uncounted. Release 1.0 wrote one way for each
-operation and none when the operation wrote another way, so the next
-operation found the error again and counted it again.
+clear of a faulty victim, the first-way write and every pass. The directory
+gives the register one event a cycle, so write-backs of two banks in the same
+cycle count once. A cancelled operation writes and counts nothing. A sweep or
+a core reset clears the stack and the pass in flight, and those errors are
+not counted. Release 1.0 wrote one way for each operation and none when the
+operation wrote another way, so the next operation found the error again and
+counted it again.
 
-An injected error of ``ERR_INJECT`` is written by a pass as well. The
-operation stores its word correctly, and the bank, holding new operations as
-for a write-back, reads the set again and writes that way with the bits of
-``first`` and ``second`` flipped. The choice of the injecting bank is late in
-E4, and the pass takes the flips from registers instead, so the write data
-keeps its timing. The injection pass goes before pending write-back passes,
-and it counts no correction.
+An injected error of ``ERR_INJECT`` is written by a pass as well. The bank
+that stores the injected line writes its word correctly and keeps the set,
+the way, the mode and the two positions in an injection register beside the
+stack. Holding new operations as for a write-back, it reads the set again and
+writes that way with the bits of ``first`` and ``second`` flipped. The
+injection pass goes before pending write-back passes, and it counts no
+correction. The choice of the injecting bank is late in E4, and the pass
+takes the flips from registers instead, so the write data keeps its timing.
+A write of ``ERR_INJECT`` in the cycle that the register clears itself wins.
 
 A double-bit error poisons that set and way in the bank's poison table, which
 holds four entries. A poisoned way counts as a hit for every address of its
