@@ -7,10 +7,10 @@ runs. They were run once against release 1.0's RTL (the files in ``rtl/``)
 with ``sh tb/run.sh``. Four runs fail there, each first on the new fields of
 ``ERR_INJECT``, which release 1.0 reads as 0::
 
-    test=latency    FAIL  register 030 (ERR_INJECT positions written with mode 0) reads 00000000, expected 000fff00
-    test=errors     FAIL  register 030 (ERR_INJECT after a single-bit error at bit 0) reads 00000000, expected ...
-    test=registers  FAIL  register 030 (ERR_INJECT positions without a mode) reads 00000000, expected ...
-    test=resets     FAIL  register 030 (ERR_INJECT positions after the register reset) reads 00000000, expected ...
+    test=latency    FAIL  register 030 (ERR_INJECT positions written with mode 0) reads 00000000, expected 000fff00 under mask ffffffff
+    test=errors     FAIL  register 030 (ERR_INJECT after a single-bit error at bit 0) reads 00000000, expected 000fc000 under mask ffffffff
+    test=registers  FAIL  register 030 (ERR_INJECT positions without a mode) reads 00000000, expected 00005300 under mask ffffffff
+    test=resets     FAIL  register 030 (ERR_INJECT positions after the register reset) reads 00000000, expected 000ec700 under mask ffffffff
 
 The behaviour behind the register shows with ``+keep_going`` and in the
 write-back phase run alone (``+test=write_back``):
