@@ -95,6 +95,7 @@ module bank_patch (
   logic                fix_s3_valid;
   logic                write_pending;
   logic                inject_arm;
+  logic                inject_busy;
   logic                inject_start;
   logic                inject_pending;
   logic [7:0]          inject_set;
@@ -184,7 +185,7 @@ module bank_patch (
   end
 
   always_ff @(posedge clk) begin
-    if (inject_arm) begin
+    if (!inject_busy) begin
       inject_set      <= s3_set;
       inject_way      <= s3_write_way;
       inject_double   <= inject_mode == 2'd2;
@@ -241,7 +242,8 @@ module bank_patch (
   assign inject_done   = !inject_done_n;
   assign line_write    = s3_op_write && !s3_clear && (state != 2'd0) && !sweep_active;
   assign inject_enable = line_write && (lower_line_write == '0) && (inject_mode != 2'd0);
-  assign inject_arm    = inject_enable && !sweep_write && !inject_done;
+  assign inject_busy   = inject_pending || inject_s0 || inject_s1 || inject_s2 || inject_s3;
+  assign inject_arm    = inject_enable && !sweep_write && !inject_done && !inject_busy;
 
   always_comb begin
     flip = '0;

@@ -70,8 +70,17 @@ proc join_net {iterm net} {
 }
 
 # a buffer from a net to pins that it takes over, placed at the pins
+# The write data's last gate, an XOR, ends a path that release 1.0 left with little
+# slack, so it takes the largest size of its kind.
 proc drive_pins {pins net name} {
     global block db
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[regexp {^(XN?OR2)x[0-9p]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] all kind vt]} {
+            $driver swapMaster [$db findMaster ${kind}x2_ASAP7_75t_$vt]
+        }
+    }
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_SL] $name]
     set output [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm A] connect $net
