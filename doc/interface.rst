@@ -665,7 +665,8 @@ with ``first`` equal to ``second`` flips one bit. The line is stored
 correctly and then written again with the flipped bits before any operation
 can read the set, so the error is seen as stored. ``mode`` clears in the
 second cycle after that store, and a line stored in the cycle in between is
-stored without an error. Release 1.0 flipped bit 0, or bits 0 and 1, and
+stored without an error, as is a line that the same bank stores within about
+six cycles after the injected one, while its injection pass is pending. Release 1.0 flipped bit 0, or bits 0 and 1, and
 also flipped those bits of a line stored in that cycle in between.
 While ``enable`` is 0 the slice returns no credit on A's SNP, B's REQ and
 B's SNP, so it takes no new transaction, and it finishes those in flight.

@@ -647,6 +647,10 @@ injection pass goes before pending write-back passes, and it counts no
 correction. The choice of the injecting bank is late in E4, and the pass
 takes the flips from registers instead, so the write data keeps its timing.
 A write of ``ERR_INJECT`` in the cycle that the register clears itself wins.
+A line that the same bank stores while its injection is still pending or in
+flight takes no error, and ``mode`` clears all the same. The injection
+register follows every stored line until an injection is taken, so that the
+late choice reaches only the arm.
 
 A double-bit error poisons that set and way in the bank's poison table, which
 holds four entries. A poisoned way counts as a hit for every address of its
