@@ -228,10 +228,14 @@ ECO_PATCH = eco/release_1_1.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_LOGIC = $(ECO_DIR)/logic/bank_patch.v $(ECO_DIR)/logic/csr_patch.v $(ECO_DIR)/logic/dir_patch.v
 
+# The patched source, the ECO logic and release 1.1's register names are hashed after they
+# are made, so a change of the patch that leaves the RTL as it was, or a synthesis that
+# writes the same netlist again, redoes nothing after it.
 eco1_source_inputs = $(ECO_PATCH) $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.txt tb/*.sh tb/models/*.v tb/gate/*.sv))
-eco1_synth_inputs = $(ECO_PATCH) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+eco1_synth_inputs = $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl
 eco1_logic_inputs = eco/bank_patch.sv eco/csr_patch.sv eco/dir_patch.sv constraints/eco_patch.sdc tools/eco_synth.tcl
-eco1_layout_inputs = flow/eco_functional.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES)
+eco1_layout_inputs = flow/eco_functional.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES) $(ECO_LOGIC) \
+    $(ECO_DIR)/synth/registers.txt
 
 .PHONY: eco1 eco1-source eco1-synth check-route-eco1 measure-eco1
 
@@ -245,20 +249,25 @@ $(ECO_SRC)/applied: $(BUILD)/stamps/eco1_source.sha256
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
 	touch $@
 
-$(ECO_DIR)/synth/cbr_slice.v: $(ECO_SRC)/applied $(BUILD)/stamps/eco1_synth.sha256
+$(BUILD)/stamps/eco1_synth.sha256: | $(ECO_SRC)/applied
+$(BUILD)/stamps/eco1_layout.sha256: | $(ECO_LOGIC) $(ECO_DIR)/synth/cbr_slice.v
+
+$(ECO_DIR)/synth/registers.txt: $(ECO_DIR)/synth/cbr_slice.v ;
+
+$(ECO_DIR)/synth/cbr_slice.v: $(BUILD)/stamps/eco1_synth.sha256
 	@mkdir -p $(@D)
 	$(SYNTH_RUN) $(@D) constraints/cbr_slice_func.sdc $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
-$(ECO_DIR)/logic/%.v: eco/%.sv $(BUILD)/stamps/eco1_logic.sha256
+$(ECO_DIR)/logic/%.v: $(BUILD)/stamps/eco1_logic.sha256
 	@mkdir -p $(@D)
-	$(ECO_SYNTH_RUN) $@ $* constraints/eco_patch.sdc $< > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	$(ECO_SYNTH_RUN) $@ $* constraints/eco_patch.sdc eco/$*.sv > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
 ECO_ENV = FLOW_BUILD=$(ECO_DIR) SYNTH_NETLIST=$(ECO_DIR)/synth/cbr_slice.v ECO_START=$(FLOW_DIR)/final.odb \
     ECO_BANK_PATCH=$(ECO_DIR)/logic/bank_patch.v ECO_CSR_PATCH=$(ECO_DIR)/logic/csr_patch.v \
     ECO_DIR_PATCH=$(ECO_DIR)/logic/dir_patch.v \
     ECO_REGISTERS=$(ECO_DIR)/synth/registers.txt
 
-$(ECO_DIR)/final.gds: $(FLOW_DIR)/final.gds $(ECO_LOGIC) $(ECO_DIR)/synth/cbr_slice.v $(BUILD)/stamps/eco1_layout.sha256
+$(ECO_DIR)/final.gds: $(FLOW_DIR)/final.gds $(BUILD)/stamps/eco1_layout.sha256
 	$(ECO_ENV) $(PNR_RUN) flow/eco_functional.tcl > $(ECO_DIR)/functional_eco.log 2>&1 || { tail -20 $(ECO_DIR)/functional_eco.log; exit 1; }
 	$(KLAYOUT) -zz -rd platform_dir=$(PLATFORM_DIR) -rd def_file=$(ECO_DIR)/final.def -rd gds_file=$@.new \
 	    -r flow/gds.py > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
