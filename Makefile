@@ -44,5 +44,5 @@ signoff: check-route measure clock-report equivalence scan-shift gate-four-state
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 
 # the README's picture, from the routed layout
-doc/layout.png: $(FLOW_DIR)/final.png
+doc/layout.png: $(BUILD)/eco1/final.png
 	convert $< -resize 560x -colors 16 $@
