@@ -1,7 +1,89 @@
-Bangka-CBR release 1.0
-======================
+Bangka-CBR releases
+===================
 
-Release 1.0 of ``cbr_slice`` is the commit that adds this document. It holds
+Release 1.1
+-----------
+
+Release 1.1 of ``cbr_slice`` is release 1.0 with a functional ECO of its
+directory and register block, made on release 1.0's routed database after
+the layout was frozen (record r24). Every directory word that a lookup
+corrects is now written back before any later lookup of its set can read it,
+so ``CE_COUNT`` counts each single-bit error once, and ``ERR_INJECT`` gains
+two bit positions, so that an injected error can take any bit of the stored
+word, also as the second bit of a double error. The Bangka-CBR specification
+(Directory, Errors) and interface (the SEC-DED paragraph and ``ERR_INJECT``)
+describe release 1.1. The change passed a design review (Bangka-CBR design
+review, E1 to E9).
+
+The RTL and tests of release 1.1 are ``eco/release_1_1.patch``, which make
+applies to a copy in ``build/eco1/src``; ``rtl/`` and ``tb/`` stay release
+1.0's, so make rebuilds release 1.0 unchanged. ``flow/eco_functional.tcl``
+copies the synthesized ECO logic into release 1.0's routed database, places
+and routes only the new cells and changed nets, and writes the database,
+DEF, GDS, netlist and SPEF into ``build/eco1``. No macro, pin, grid shape or
+outline changes, and no cell of release 1.0 moves or changes size.
+
+The release is the commit that adds this section. Its sign-off configuration
+``signoff/cbr_slice_eco1.toml`` includes the locked limits, points the design
+and the bench at the patched copy, and holds release 1.0's layout frozen
+(``[frozen]``, with the new flip-flops as the clock tree's only changes) with
+goals on the ECO's size.
+
+Sign-off
+~~~~~~~~
+
+@@R25_TEXT@@
+
+Equivalence
+~~~~~~~~~~~
+
+The own proofs ran on the ECO's layout: release 1.1's synthesis is
+EQUIVALENT to its RTL (41 s), and the ECO's routed netlist is EQUIVALENT to
+that synthesis register by register (48 s). A direct proof of the routed
+netlist against the RTL, without the synthesis' record of its stages, found
+no relation between the registers and ended inconclusive, so the ECO's
+netlist is proved against the RTL through its synthesis. The sign-off's
+``equiv`` and ``rtl`` checks judge the same pairs.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - item
+     - figure
+     - cause
+   * - throughput goal ``bench_snoop_interval``
+     - 8.03 cycles against 4.0
+     - as in release 1.0: 32 tracker entries
+   * - tracker fault, ``+test=second_writeback``
+     - fails on releases 1.0 and 1.1
+     - a request waiting behind a writeback is sent to A before a second
+       writeback of its line (record r23); the tracker is unchanged by the ECO
+   * - ``CE_COUNT`` of two banks in one cycle
+     - one count for two write-backs
+     - the register takes one event a cycle (design review E1)
+   * - cell count
+     - @@CELLS11@@ synthesized cells against about 80,000
+     - as in release 1.0, with the write-back and injection passes
+   * - scan of the ECO's flip-flops
+     - 588 flip-flops in no chain
+     - the ECO leaves release 1.0's chains as they are
+   * - bench time
+     - 1.8% more cycles than release 1.0's bench, itself about 89 s against
+       the 40 s asked
+     - the double errors that put every bit position first
+   * - hand-off views
+     - release 1.0's
+     - ``make views`` builds from release 1.0's layout; the ECO's database,
+       GDS, netlist and SPEF are in ``build/eco1``, with release 1.0's pins
+
+Release 1.0
+-----------
+
+Release 1.0 of ``cbr_slice`` is the commit that added this document, 7cbc534. It holds
 the RTL frozen at commit 084436e (32 tracker entries) and the flow of commit
 086bee9, whose layout was signed off with ``--record`` in record r21. The
 release bars (``signoff run signoff/cbr_slice.toml --release``) were run on
@@ -14,7 +96,7 @@ item open, the throughput goal, and the release bars, which allow no open
 item, therefore fail on it.
 
 Sign-off
---------
+~~~~~~~~
 
 The whole sign-off of commit 086bee9 (record r21) took 2 hours 6 minutes
 with four jobs and gave SIGNOFF OPEN: 27 checks passed, the goal
@@ -48,7 +130,7 @@ faults and record had nothing to judge. Its main figures are in
      - 99.7%, 98.9%
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` builds the views from the routed database into
 ``build/views`` and reads each one back against the layout, and
@@ -71,8 +153,25 @@ To rebuild the release from a clean checkout::
 A clean clone of 086bee9's successor d6b3942 rebuilt the synthesized netlist
 and the final DEF bit for bit in 11 minutes at 8 threads.
 
+Equivalence
+~~~~~~~~~~~
+
+The sign-off's ``rtl`` check of records r21 and r22 proved all outputs, all
+clocks and resets and 3,464 of the 3,568 macro inputs, and left 316 of 61,697
+compare points to 64 random runs of 20,000 cycles, which found no difference:
+the next states of the 170 syndrome and 32 parity registers of the banks'
+E3 stage (``s2_syndrome_n``, ``s2_parity_n``), of 10 bits of the tracker's
+occupancy counters (``used_count``, ``request_count``), and the 104 check and
+parity bits of the banks' write data at the macros (``wd_in`` 57, 58, 59 and
+63 of every way, for example bank 7's way 3). Each of these is an exclusive-OR
+tree over up to 64 bits, or a counter, which synthesis rebuilt with full
+adders and another grouping, and the check's proof did not decide them within
+its time. The project's own proof
+(``make equivalence``) runs with the synthesis' record of its stages and
+decides every point, and it runs in CI.
+
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
