@@ -69,7 +69,7 @@ Open items
      - @@CELLS11@@ synthesized cells against about 80,000
      - as in release 1.0, with the write-back and injection passes
    * - scan of the ECO's flip-flops
-     - 588 flip-flops in no chain
+     - 716 flip-flops in no chain
      - the ECO leaves release 1.0's chains as they are
    * - bench time
      - 1.8% more cycles than release 1.0's bench, itself about 89 s against

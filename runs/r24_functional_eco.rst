@@ -34,8 +34,11 @@ The changed units were synthesized alone before and after the patch, with
      - 946
      - +45
 
-The whole design synthesizes to 106,252 cells in release 1.1, against
-103,947 in release 1.0 (the flow's synthesis, ``build/eco1/synth``).
+The unit figures are of the RTL before the pending sets took their ways and
+the injection fields their early load (design review E2), which add about 90
+cells to a bank. The flow's synthesis gives 106,315 cells for release 1.1
+(``build/eco1/synth``) against 103,987 for release 1.0, as the synthesis
+report counts them.
 
 Plan
 ----
@@ -45,7 +48,7 @@ The new logic of each bank is written as a module of its own,
 routed netlist, found by query: register outputs as their flops drive them
 (the complement), and the nets that the ECO cuts open. It is synthesized
 alone (``tools/eco_synth.tcl``, constraints ``constraints/eco_patch.sdc``)
-into 466 cells with 72 flip-flops. The register block gets
+into 542 cells with 88 flip-flops. The register block gets
 ``eco/csr_patch.sv`` (57 cells, 12 flip-flops) and the directory
 ``eco/dir_patch.sv`` (3 cells).
 
@@ -62,7 +65,8 @@ into 466 cells with 72 flip-flops. The register block gets
      - ``addr_in`` of the four macros, through a buffer
    * - a pass reads without issue
      - ``ce_in`` of each macro
-   * - a pass is a writeback lookup, with no poison from the table
+   * - a pass is a writeback lookup that sees only its entry's ways as
+       correctable, through the poison inputs
      - D of ``s2_cmd[44:42]`` and of ``s2_table_poisoned``
    * - an injection pass presents only the injected way as correctable
      - D of ``s2_parity_n``
@@ -90,7 +94,7 @@ release 1.0's paths from that register keep their load. The new flip-flops
 take the clock net of the nearest register of their bank under the same
 gate (the register block's core-clock registers for ``u_csr``), four at most
 on one leaf. They join no scan chain: release 1.0's chains, their order and
-lengths, and the scan shift test stay as they are, and the 588 new
+lengths, and the scan shift test stay as they are, and the 716 new
 flip-flops are left untested by scan. No macro, pin, grid shape or outline
 changes, and no cell of release 1.0 moves or changes size.
 
@@ -110,38 +114,76 @@ it later and take hold margin from the paths into it.
 .. list-table::
    :header-rows: 1
 
-   * - round
+   * - stage (clean clone of the release 1.1 commit, 8 threads)
      - setup WNS (ps)
      - setup TNS (ps)
      - hold (ps)
-     - cells added
+     - hold buffers
    * - release 1.0 in the same timer
      - +28.4
      - 0
      - +7.0
      -
-   * - after the first route
-     - -1151.7
-     - -299,971
-     - +3.3
-     - 4,682
-   * - round 1 (2,868 hold buffers)
-     - -150.5
-     - -63,967
-     - +11.1
+   * - after the first route, 5,290 cells added
+     - -998.8
+     - -207,925
+     - -0.3
      -
+   * - round 1
+     - -29.8
+     - -2,806
+     - +11.0
+     - 2,880
    * - round 2
-     - -11.4
-     - -398
-     - +11.1
-     -
+     - -1.6
+     - -3.0
+     - +10.7
+     - 487
    * - round 3
-     - +6.6
+     - -0.9
+     - -1.7
+     - +11.3
+     - 135
+   * - round 4, final
+     - +1.1
      - 0
-     - +11.1
-     - 8,861
+     - +10.2
+     - 35
 
-The first route's setup misses come from the patch's placement-blind sizing;
-repair sized and buffered them. Of the 8,861 cells added, about 3,500 are
-hold buffers, nearly all on release 1.0's paths into leaves that took new
-sinks.
+The ECO ran in about 18 minutes at 8 threads, five detailed routes of the
+changed nets among them, each clean (0 router violations at its end). The
+final layout has 9,383 cells more than release 1.0, none of release 1.0's
+moved or resized, 45,025 um2 of cells (70% utilization), no unrouted net and
+81 global-route edges over the adjusted capacity, all with free tracks::
+
+    eco: 9383 cells added, 0 resized, 0 moved
+    worst slack max 1.1
+    worst slack min 10.2
+    unrouted nets: 0
+    route_check: passed
+
+Own checks on the ECO's layout (``make check-route-eco1 measure-eco1
+equivalence-eco1 scan-shift-eco1 gate-four-state-eco1``)::
+
+    clock clk, func, final.def: 19827 flops, insertion 371.5 ps, skew 52.7 ps (arrivals 318.8 to 371.5 ps at SS)
+    equivalence synth: eqcheck exit 0 after 41 s ... Verdict: EQUIVALENT (exit 0)
+    equivalence layout: eqcheck exit 0 after 48 s ... Verdict: EQUIVALENT (exit 0) ... register by register
+    chain 14: 1274 flops on     clk,  257 bits checked,    0 wrong
+    SCAN SHIFT PASS
+    GATE FOUR-STATE PASS
+
+The first route's setup misses came from the patch's sizing, which knows no
+wires; repair sized and buffered them on the ECO's own cells. Of the 9,383
+cells added, 3,537 are hold buffers, nearly all on release 1.0's paths into
+leaves that took new sinks, since release 1.0's least hold margin in this
+timer, 7.0 ps, is the floor that the ECO keeps.
+
+Earlier trials of the same plan, on the way to this one, decided its
+structure: the injection's flips at the store, where they hung on the late
+choice of the injecting bank, missed setup by 240 to 1,200 ps and became
+the injection pass; a multiplexer in front of the bank's issue register took
+40 ps from the arbiter's paths and became the pass's own address at the
+macros; the hold of the arbiter, at first an OR of the pass state, became a
+register of its own; and copying ERR_INJECT's positions into every bank at
+the register write put a late strobe on every bank's clock gate, so the
+banks take the positions when the line is stored.

@@ -80,7 +80,7 @@ the snoop's reply, not by an interlock in the slice; write-backs of two
 directory banks in the same cycle count once in `CE_COUNT` (design review
 E1); a way that stays faulty while another way of its set waits is written
 back once only, which no run can show, since the bench cannot make a bit
-stick; the 588 flip-flops that the ECO added join no scan chain; a timer
+stick; the 716 flip-flops that the ECO added join no scan chain; a timer
 expiry in the cycle of the last answer is masked, but the cases where a
 predecessor still holds the entry or directory updates are due at that
 moment have no directed test (design review T2); the lane R relink in the
