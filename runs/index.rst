@@ -189,8 +189,32 @@ command's ``--record``.
      - 133,109 placed
      - 18,970
      - r22_release.rst
+   * - r24
+     - @@C24@@
+     - functional ECO of release 1.1 on r21's routed database, clean clone
+     - +1.1
+     - 0
+     - +10.2
+     - 0 edges short of tracks
+     - 0
+     - +9,383 added, 0 moved or resized
+     - 45,025 (all cells)
+     - r24_functional_eco.rst
+   * - r25
+     - @@C25@@
+     - whole sign-off of release 1.1's configuration, recorded
+     - @@R25_SETUP@@
+     - 0
+     - @@R25_HOLD@@
+     - 0 edges short of tracks
+     - 0
+     - @@R25_PLACED@@ placed
+     - @@R25_AREA@@
+     - r25_release_1_1_signoff.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst, r08_bench_review_cases.rst,
 r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst,
-r17_area_and_entries.rst and r19_tracker_attempts.rst.
+r17_area_and_entries.rst, r19_tracker_attempts.rst and
+r23_release_1_1_tests.rst. Slacks of r24 are the ECO's own timer's, as the
+flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there.
