@@ -9,6 +9,16 @@ figures of this document come from the routed layout of records r20 and r21
 (RTL of commit 084436e, flow of commit 086bee9), with 32 tracker entries,
 unless a figure names another record.
 
+Release 1.1 is a functional ECO on that layout (record r24). Its pins, pin
+order, outline, macros, grid and the placement of every release 1.0 cell are
+those of release 1.0, so the abstract LEF and the floorplan figures below hold
+for it unchanged. Its routed database, DEF, GDS, netlist and SPEF are in
+``build/eco1`` after ``make eco1``. The timing models and resolved
+constraints of ``make views`` are still built from release 1.0's layout; the
+sign-off timing of release 1.1 (record r25) reads @@R25_SETUP@@ ps of setup
+slack at SS and @@R25_HOLD@@ ps of hold at FF, and ``make measure-eco1`` an
+insertion delay of 371.5 ps and a skew of 52.7 ps at SS.
+
 Outline and layers
 ------------------
 
