@@ -661,18 +661,18 @@ that leaves the way valid, not an eviction's clear or a sweep. When several
 banks store a line in that cycle, the lowest bank takes the error. The
 positions count bits of the 64-bit word of the Bangka-CBR specification,
 Directory (data bits 56:0, check bits 62:57, parity bit 63). A double error
-with ``first`` equal to ``second`` flips one bit. The line is stored
-correctly and then written again with the flipped bits before any operation
-can read the set, so the error is seen as stored. ``mode`` clears in the
-second cycle after that store, and a line stored in the cycle in between is
-stored without an error, as is a line that the same bank stores within about
-six cycles after the injected one, while its injection pass is pending. Release 1.0 flipped bit 0, or bits 0 and 1, and
-also flipped those bits of a line stored in that cycle in between.
-While ``enable`` is 0 the slice returns no credit on A's SNP, B's REQ and
-B's SNP, so it takes no new transaction, and it finishes those in flight.
-A flit sent on a credit that was returned before ``enable`` fell is taken
-as usual.
-Writing ``enable`` back to 1 returns the credits that were held back.
+with ``first`` equal to ``second`` flips one bit. The line is stored correctly
+and then written again with the flipped bits before any operation can read the
+set, so the error is seen as stored. ``mode`` clears in the second cycle after
+that store, and a line stored in the cycle in between is stored without an
+error, as is a line that the same bank stores within about six cycles after
+the injected one, while its injection pass is pending. Release 1.0 flipped bit
+0, or bits 0 and 1, and also flipped those bits of a line stored in that cycle
+in between. While ``enable`` is 0 the slice returns no credit on A's SNP, B's
+REQ and B's SNP, so it takes no new transaction, and it finishes those in
+flight. A flit sent on a credit that was returned before ``enable`` fell is
+taken as usual. Writing ``enable`` back to 1 returns the credits that were
+held back.
 
 Resets
 ------
