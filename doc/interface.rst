@@ -654,25 +654,25 @@ the tag that ``HASH_SEL`` selects: 0, none; 1, bits 19:17; 2, bits 19:17 and
 while ``enable`` is 0 and ``dir_empty`` is 1, and ``SWEEP`` can be started
 only while ``enable`` is 0 and no transaction is in flight. A write at any
 other time is ignored and sets ``hash_rejected`` or ``sweep_rejected``.
+While ``enable`` is 0 the slice returns no credit on A's SNP, B's REQ and B's
+SNP, so it takes no new transaction, and it finishes those in flight. A flit
+sent on a credit that was returned before ``enable`` fell is taken as usual.
+Writing ``enable`` back to 1 returns the credits that were held back.
 
 ``ERR_INJECT`` takes effect on the first line that a directory bank stores
-after the register is written: a request's allocation or a completion write
-that leaves the way valid, not an eviction's clear or a sweep. When several
-banks store a line in that cycle, the lowest bank takes the error. The
-positions count bits of the 64-bit word of the Bangka-CBR specification,
-Directory (data bits 56:0, check bits 62:57, parity bit 63). A double error
-with ``first`` equal to ``second`` flips one bit. The line is stored correctly
-and then written again with the flipped bits before any operation can read the
-set, so the error is seen as stored. ``mode`` clears in the second cycle after
-that store, and a line stored in the cycle in between is stored without an
-error, as is a line that the same bank stores within about six cycles after
-the injected one, while its injection pass is pending. Release 1.0 flipped bit
-0, or bits 0 and 1, and also flipped those bits of a line stored in that cycle
-in between. While ``enable`` is 0 the slice returns no credit on A's SNP, B's
-REQ and B's SNP, so it takes no new transaction, and it finishes those in
-flight. A flit sent on a credit that was returned before ``enable`` fell is
-taken as usual. Writing ``enable`` back to 1 returns the credits that were
-held back.
+after the register is written: an operation's write of a word that leaves its
+way valid, such as a completion write or the downgrade of a snoop, not an
+invalidation, an eviction's clear, a pass or a sweep. When several banks store
+a line in that cycle, the lowest bank takes the error. The positions count
+bits of the 64-bit word of the Bangka-CBR specification, Directory (data bits
+56:0, check bits 62:57, parity bit 63). A double error with ``first`` equal to
+``second`` flips one bit. The line is stored correctly and then written again
+with the flipped bits before any operation can read the set, so the error is
+seen as stored. ``mode`` clears in the second cycle after that store, and a
+line stored in the cycle in between is stored without an error, as is a line
+that the same bank stores within about six cycles after the injected one,
+while its injection pass is pending. Release 1.0 flipped bit 0, or bits 0 and
+1, and also flipped those bits of a line stored in that cycle in between.
 
 Resets
 ------
