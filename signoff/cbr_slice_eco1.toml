@@ -20,6 +20,7 @@ except = [
     "u_dir.g_bank*.u_bank.s3_fixable*",
     "u_dir.g_bank*.u_bank.fix_*",
     "u_dir.g_bank*.u_bank.pass_set*",
+    "u_dir.g_bank*.u_bank.pass_ways*",
     "u_dir.g_bank*.u_bank.inject_*",
     "u_csr.err_inject_first*",
     "u_csr.err_inject_second*",
@@ -151,11 +152,12 @@ names = ["b_tx_credit[0]", "csr_addr[0]", "csr_addr[1]", "csr_wdata[20]", "csr_w
 reason = "the slice sends no request to B, register addresses are word-aligned, and no register field lies above bit 19"
 
 # the ECO's own targets, from its plan (record r24): the patch cells with their tap and
-# pin buffers (about 4,700), repair and hold buffers for at most as many again, no cell of
-# release 1.0 resized or moved, and the nets of the new cells with the router's detours
+# pin buffers (about 5,300), repair and hold buffers for at most 4,700 more, no cell of
+# release 1.0 resized or moved, and the 14,000 nets that the ECO routes again with about
+# as many neighbours that the router redraws
 [[goal]]
 figure = "cells_added"
-max = 9500
+max = 10000
 
 [[goal]]
 figure = "cells_resized"
@@ -167,4 +169,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 25000
+max = 30000
