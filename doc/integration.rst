@@ -15,8 +15,8 @@ those of release 1.0, so the abstract LEF and the floorplan figures below hold
 for it unchanged. Its routed database, DEF, GDS, netlist and SPEF are in
 ``build/eco1`` after ``make eco1``. The timing models and resolved
 constraints of ``make views`` are still built from release 1.0's layout; the
-sign-off timing of release 1.1 (record r25) reads @@R25_SETUP@@ ps of setup
-slack at SS and @@R25_HOLD@@ ps of hold at FF, and ``make measure-eco1`` an
+sign-off timing of release 1.1 (record r25) reads +15.3 ps of setup
+slack at SS and +8.1 ps of hold at FF, and ``make measure-eco1`` an
 insertion delay of 371.5 ps and a skew of 52.7 ps at SS.
 
 Outline and layers

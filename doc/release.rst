@@ -32,7 +32,60 @@ goals on the ECO's size.
 Sign-off
 ~~~~~~~~
 
-@@R25_TEXT@@
+The whole sign-off of the release 1.1 configuration ran with ``--record`` on
+a clean clone of commit 5166308 (record r25) and gave SIGNOFF FAIL: 26 checks
+passed, ``clocks`` failed, and ``equiv`` and ``goals`` are open. ``clocks``
+finds a clock slew of 73.9 ps at TT, against 60, at 15 of the 716 flip-flops
+that the ECO added, whose leaf wires run to flops that legalization placed
+away from their leaf; it is listed as open, and the fix is to take each new
+flop onto a leaf near it. ``equiv`` leaves four bits of a tracker counter
+undecided, which the own proof decides (a ``tool:`` row), and ``goals`` holds
+the throughput goal, open as in release 1.0. ``frozen`` passes: no cell of
+release 1.0 moved, was resized or removed, the pins, pin order, outline and
+M8 and M9 are unchanged, and the clock tree changed only by the new sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (r25)
+     - release 1.0 (r21)
+   * - worst setup slack at SS, worst hold slack at FF
+     - +15.3 ps, +8.1 ps
+     - +30.3 ps, +4.1 ps
+   * - static IR drop, VDD and VSS (limit 3%)
+     - 2.65%, 2.68%
+     - 2.65%, 2.68%
+   * - power at the workload, SS
+     - 322.9 mW
+     - 321.9 mW
+   * - synthesized cells, placed cells, cell area
+     - 106,275, 142,503, 19,985 um2
+     - 103,947, 133,109, 18,970 um2
+   * - cells added, resized, moved, removed; nets rerouted
+     - 9,394, 0, 0, 0; 25,725
+     -
+   * - clock insertion and skew at SS (own measurement)
+     - 371.5 ps, 52.7 ps
+     - 369.5 ps, 53.6 ps
+   * - hold buffers, SLVT share (own measurement)
+     - 5.19%, 27.11%
+     - 4.09%, 27.36%
+   * - mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20 (r22)
+   * - coverage, lines and branches
+     - 99.8%, 99.2%
+     - 99.7%, 98.9%
+
+The mutants that survive are 25 and 101 of the tracker, the single-entry
+mutants of record r23 (25 is the fix of the tracker fault at one entry; 101
+holds ``way_valid`` of entry 24 at 0 in its allocation branch, and a copy
+mutated that way by hand is caught by four runs, so why the sign-off's copy
+survives was not found), and 105, which removes the check that no pass is at
+E4 from the start of a write-back pass in bank 5. No run holds two pending sets
+of one bank at that moment, so 105 needs a directed test of back-to-back
+passes, which is open.
 
 Equivalence
 ~~~~~~~~~~~
@@ -66,7 +119,7 @@ Open items
      - one count for two write-backs
      - the register takes one event a cycle (design review E1)
    * - cell count
-     - @@CELLS11@@ synthesized cells against about 80,000
+     - 106,275 synthesized cells against about 80,000
      - as in release 1.0, with the write-back and injection passes
    * - scan of the ECO's flip-flops
      - 716 flip-flops in no chain

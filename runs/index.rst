@@ -190,7 +190,7 @@ command's ``--record``.
      - 18,970
      - r22_release.rst
    * - r24
-     - @@C24@@
+     - ee8376f
      - functional ECO of release 1.1 on r21's routed database, clean clone
      - +1.1
      - 0
@@ -201,15 +201,15 @@ command's ``--record``.
      - 45,025 (all cells)
      - r24_functional_eco.rst
    * - r25
-     - @@C25@@
+     - 5166308
      - whole sign-off of release 1.1's configuration, recorded
-     - @@R25_SETUP@@
+     - +15.3
      - 0
-     - @@R25_HOLD@@
+     - +8.1
      - 0 edges short of tracks
      - 0
-     - @@R25_PLACED@@ placed
-     - @@R25_AREA@@
+     - 142,503 placed
+     - 19,985
      - r25_release_1_1_signoff.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,

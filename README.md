@@ -26,30 +26,31 @@ routed database: every corrected word is written back, and `ERR_INJECT` can
 flip any bit. Its RTL and tests are the patch eco/release_1_1.patch, which
 make applies to a copy, so make still rebuilds release 1.0 unchanged and the
 ECO from it. The whole sign-off of release 1.1's configuration
-(signoff/cbr_slice_eco1.toml, record r25, recorded) gives @@R25_VERDICT@@.
+(signoff/cbr_slice_eco1.toml, record r25, recorded) gives SIGNOFF FAIL: 26 checks pass, the goal `bench_snoop_interval` is open as in release 1.0, the sign-off's `equiv` leaves four counter bits undecided that the own proof decides (a `tool:` row), and `clocks` fails on the clock slew at 15 of the flip-flops that the ECO added (73.9 ps against 60 at TT), which is listed as open and is the next fix.
 Figures below come from the records and commits named in the last column;
 runs/ has the records and runs/signoff.csv the recorded sign-off figures of
 both configurations.
 
 | target (specification) | measured | state | run, release |
 |---|---|---|---|
-| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack @@R25_SETUP@@ ps (sign-off, SS); release 1.0 +30.3 ps | met | r25, 1.1 |
-| register clock 100 MHz, asynchronous; crossings | setup and hold met, crossings check passes | @@R25_CROSS@@ | r25, 1.1 |
-| hold at FF, 8 ps uncertainty, no less margin than release 1.0's +4.1 ps | @@R25_HOLD@@ ps (sign-off, func and shift) | met | r25, 1.1 |
+| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack +15.3 ps (sign-off, SS); release 1.0 +30.3 ps | met | r25, 1.1 |
+| register clock 100 MHz, asynchronous; crossings | setup and hold met, crossings check passes | met | r25, 1.1 |
+| hold at FF, 8 ps uncertainty, no less margin than release 1.0's +4.1 ps | +8.1 ps (sign-off, func and shift) | met | r25, 1.1 |
 | slew, capacitance, fanout | sign-off `electrical` passes | met | r25, 1.1 |
+| clock slew at most 60 ps (sign-off `clocks`) | 73.9 ps at TT at 15 of the 716 flip-flops that the ECO added; release 1.0 met it | missed, listed | r25, 1.1 |
 | skew 60 ps, insertion 380 ps at SS | 52.7 ps, 371.5 ps (`make measure-eco1`, routed); release 1.0 53.6 ps, 369.5 ps | met | r24, 1.1 |
-| hold buffers under 7% of cell area | @@HOLDBUF@@ | met | r24, 1.1 |
-| outline 1.3:1 at 62% starting utilization | die 226.80 x 293.76 um (66,625 um2, the frozen outline), 68.3% final in release 1.0, @@UTIL@@ in release 1.1 | met | r24, 1.1 |
-| frozen outline, pins and placement of release 1.0 | sign-off `frozen` passes: 0 cells of release 1.0 moved or resized, @@ADDED@@ added, @@REROUTED@@ nets rerouted | @@FROZEN@@ | r25, 1.1 |
+| hold buffers under 7% of cell area | 5.19% (release 1.0 4.09%) | met | r24, 1.1 |
+| outline 1.3:1 at 62% starting utilization | die 226.80 x 293.76 um (66,625 um2, the frozen outline), 68.3% final in release 1.0, 69.9% in release 1.1 | met | r24, 1.1 |
+| frozen outline, pins and placement of release 1.0 | sign-off `frozen` passes: 0 cells of release 1.0 moved or resized, 9,394 added, 25,725 nets rerouted | met | r25, 1.1 |
 | PLL notch 30 x 25 um: no cells or signal wires | no cell or signal wire inside (own check) | met | r24, 1.1 |
 | signals M1 to M7, power M8 and M9 | router, sign-off drc and lvs clean, layer rule met, M8 and M9 unchanged by the ECO | met | r25, 1.1 |
-| static IR within 3% per rail | @@R25_IR@@ (sign-off `ir`) | met | r25, 1.1 |
-| SLVT at most 28% of cells | @@SLVT@@ | met | r24, 1.1 |
+| static IR within 3% per rail | 2.65% VDD, 2.68% VSS (sign-off `ir`) | met | r25, 1.1 |
+| SLVT at most 28% of cells | 27.11% of 142,503 cells (release 1.0 27.36%) | met | r24, 1.1 |
 | snoop with no copy on B answered within 8 cycles | 7 cycles (`snoop_miss_latency`) | met | r25, 1.1 |
 | one bridged snoop every 4 cycles | 8.03 cycles at 32 entries (257 / N; 3.95 measured at 65 entries) | missed, listed | r25, 1.1 |
-| about 80,000 cells | @@CELLS11@@ synthesized cells in release 1.1 and 103,947 in release 1.0, at 32 tracker entries (planned size now 105,000, records r17 and r19) | missed, listed | r25, 1.1 |
-| mutants (sign-off bars 85% and 70%) | @@R25_MUTANTS@@ | @@MUT_STATE@@ | r25, 1.1 |
-| RTL coverage 90% of lines and branches | @@R25_COV@@ | met | r25, 1.1 |
+| about 80,000 cells | 106,275 synthesized cells in release 1.1 and 103,947 in release 1.0, at 32 tracker entries (planned size now 105,000, records r17 and r19) | missed, listed | r25, 1.1 |
+| mutants (sign-off bars 85% and 70%) | 29 of 30, 18 of 20 in control (survivors 25 and 101 in the tracker, 105 in the new pass start, see doc/release.rst) | met | r25, 1.1 |
+| RTL coverage 90% of lines and branches | 99.8% and 99.2% | met | r25, 1.1 |
 | every corrected directory word written back, each error counted once | tests of the errors run, which release 1.0 fails (record r23) | met | r23, 1.1 |
 | error injection at any of the 64 bit positions | every position injected as a single and a double error (record r23) | met | r23, 1.1 |
 | scan shift, four-state reset (own checks) | all 16 chains shift, no unknown control output, on the ECO's netlist | met | r24, 1.1 |
