@@ -88,7 +88,10 @@ moment have no directed test (design review T2); the lane R relink in the
 cycle an eviction is released and a new victim whose writeback leaves in the
 same cycle were found by random seeds and fixed, but no directed run holds
 them; the RSP receive queues are never filled to their depth by the bench;
-the bench takes about 89 s under the sign-off against the 40 s it asks for,
+the sign-off's mutant 105, which drops the E4 check from the start of a
+write-back pass, survives because no run holds two pending sets of one bank
+back to back; the bench takes about 89 s under the sign-off against the 40 s
+it asks for,
 and release 1.1's bench 1.8% more cycles than release 1.0's; the hand-off
 views (`make views`) are release 1.0's, and none was rebuilt from the ECO's
 layout. Mutant 110 of the sign-off's draw cannot change an output (the
