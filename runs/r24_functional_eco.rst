@@ -166,8 +166,8 @@ Own checks on the ECO's layout (``make check-route-eco1 measure-eco1
 equivalence-eco1 scan-shift-eco1 gate-four-state-eco1``)::
 
     clock clk, func, final.def: 19827 flops, insertion 371.5 ps, skew 52.7 ps (arrivals 318.8 to 371.5 ps at SS)
-    equivalence synth: eqcheck exit 0 after 41 s ... Verdict: EQUIVALENT (exit 0)
-    equivalence layout: eqcheck exit 0 after 48 s ... Verdict: EQUIVALENT (exit 0) ... register by register
+    equivalence synth: EQUIVALENT, release 1.1's synthesis against its RTL, 41 s
+    equivalence layout: EQUIVALENT, the ECO's netlist against that synthesis, register by register, 48 s
     chain 14: 1274 flops on     clk,  257 bits checked,    0 wrong
     SCAN SHIFT PASS
     GATE FOUR-STATE PASS
