@@ -39,7 +39,7 @@ early: $(FLOW_DIR)/place.odb
 # Four jobs keep the whole run within this machine's memory at this size.
 SIGNOFF_JOBS ?= 4
 signoff: check-route measure clock-report equivalence scan-shift gate-four-state views \
-    measure-eco1 equivalence-eco1 scan-shift-eco1 gate-four-state-eco1
+    measure-eco1 equivalence-eco1 scan-shift-eco1 gate-four-state-eco1 views-eco1
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS)
 

@@ -128,20 +128,22 @@ check-floorplan: $(FLOW_DIR)/place.odb scripts/check_floorplan.tcl
 # Each corner's timing model and each mode's constraints are written in a session of their
 # own. Every view is then read back by the reader that an integrator would use and compared
 # with the facts of the routed database.
+# VIEW_SRC names the routed layout: release 1.0's by default, and the ECO's for views-eco1.
+VIEW_SRC = $(FLOW_DIR)
 VIEW_DIR = $(BUILD)/views
 VIEW_CHECK = $(VIEW_DIR)/check
-VIEW_ENV = $(LAYOUT_ENV) VIEW_DIR=$(VIEW_DIR)
+VIEW_ENV = $(LAYOUT_ENV) FLOW_BUILD=$(VIEW_SRC) VIEW_DIR=$(VIEW_DIR)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_FACTS=$(VIEW_CHECK)/layout.txt
 
 VIEW_FILES = $(addprefix $(VIEW_DIR)/cbr_slice, .odb .gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
 views: $(VIEW_FILES) $(VIEW_CHECK)/abstract.ok $(VIEW_CHECK)/gds.ok $(VIEW_CHECK)/netlist_func.ok $(VIEW_CHECK)/netlist_shift.ok
 
-$(VIEW_DIR)/cbr_slice_%.lib: $(FLOW_DIR)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+$(VIEW_DIR)/cbr_slice_%.lib: $(VIEW_SRC)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
 	mkdir -p $(VIEW_CHECK)
 	$(VIEW_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEW_CHECK)/liberty_$*.log 2>&1 \
 	    || { tail -20 $(VIEW_CHECK)/liberty_$*.log; exit 1; }
 
-$(VIEW_DIR)/cbr_slice_%.sdc: $(FLOW_DIR)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
+$(VIEW_DIR)/cbr_slice_%.sdc: $(VIEW_SRC)/final.gds flow/views.tcl flow/settings.tcl $(SDC_FILES)
 	mkdir -p $(VIEW_CHECK)
 	$(VIEW_ENV) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD) -exit -no_splash flow/views.tcl > $(VIEW_CHECK)/sdc_$*.log 2>&1 \
 	    || { tail -20 $(VIEW_CHECK)/sdc_$*.log; exit 1; }
@@ -150,12 +152,12 @@ $(VIEW_DIR)/cbr_slice_%.sdc: $(FLOW_DIR)/final.gds flow/views.tcl flow/settings.
 $(VIEW_DIR)/cbr_slice.lef: $(VIEW_DIR)/cbr_slice_slow.lib scripts/lef_notch.py
 	python3 scripts/lef_notch.py $(VIEW_CHECK)/cbr_slice_whole.lef $(VIEW_CHECK)/notch.txt $@
 
-$(VIEW_DIR)/cbr_slice.odb: $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/cbr_slice.odb: $(VIEW_SRC)/final.gds
 	mkdir -p $(VIEW_DIR)
-	cp $(FLOW_DIR)/final.odb $@
-	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/cbr_slice.gds
-	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/cbr_slice.v
-	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/cbr_slice.spef
+	cp $(VIEW_SRC)/final.odb $@
+	cp $(VIEW_SRC)/final.gds $(VIEW_DIR)/cbr_slice.gds
+	cp $(VIEW_SRC)/final.v $(VIEW_DIR)/cbr_slice.v
+	cp $(VIEW_SRC)/final.spef $(VIEW_DIR)/cbr_slice.spef
 
 $(VIEW_DIR)/cbr_slice.gds $(VIEW_DIR)/cbr_slice.v $(VIEW_DIR)/cbr_slice.spef: $(VIEW_DIR)/cbr_slice.odb ;
 
@@ -299,6 +301,11 @@ scan-shift-eco1: $(ECO_DIR)/final.gds
 
 gate-four-state-eco1: $(ECO_DIR)/final.gds
 	$(MAKE) --no-print-directory gate-four-state $(ECO_CHECK_VARS)
+
+# release 1.1's hand-off views, written from the ECO's layout and read back as release 1.0's
+.PHONY: views-eco1
+views-eco1: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory views VIEW_SRC=$(ECO_DIR) VIEW_DIR=$(ECO_DIR)/views
 
 # own measurements on the ECO's layout, as on release 1.0's
 measure-eco1: $(ECO_DIR)/final.gds scripts/clock_tree.tcl scripts/cell_mix.tcl scripts/layout_rules.py scripts/route_check.py scripts/gds_rules.py
