@@ -607,8 +607,8 @@ hold_release 1
 detailed_placement
 check_placement
 
-# New registers take the clock net of the nearest register under the same gate: the
-# bank's own registers, or the register block's core-clock registers.
+# New registers take a leaf of the gate that clocks their neighbours: the bank's own
+# registers, or the register block's core-clock registers.
 set neighbours {}
 dict for {register flop} $registers {
     if {[regexp {^(u_dir\.g_bank\[[0-9]\]\.u_bank\.)} $register all scope]} {
@@ -620,10 +620,36 @@ dict for {register flop} $registers {
     }
     dict lappend neighbours $scope $flop
 }
+# Each new register joins the leaf whose buffer is nearest to it, so that its clock wire
+# stays short: a leaf's wire runs from its buffer, and a sink far from the buffer lengthens
+# it for every sink of the leaf (release 1.1's first layout joined the nearest register's
+# leaf, whose buffer stood up to 95 um away, and broke the clock slew limit on 15 pins).
 # A leaf takes a few new sinks at most, so that no leaf's latency grows by more than a
-# few picoseconds against its neighbours.
+# few picoseconds against its neighbours, and only a leaf whose slowest sink has headroom
+# under the clock slew limit in release 1.0's own parasitics.
 set leaf_new_sinks 4
+set leaf_slew_headroom 58.0
+set leaf_reach 20000
+set clock_slew_limit 68.0
+source flow/clock_slew.tcl
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "eco: clock net [$net getName] has no driver"
+}
+set leaves {}
+dict for {scope flops} $neighbours {
+    set nets {}
+    foreach flop $flops { dict set nets [[pin_net $flop CLK] getName] [pin_net $flop CLK] }
+    dict for {name net} $nets {
+        lassign [[leaf_driver $net] getLocation] dx dy
+        dict set leaves $scope $name [list $net $dx $dy [leaf_slew $net]]
+    }
+}
 set leaf_sinks {}
+set joined {}
+set relocated {}
 foreach inst $added {
     if {![[$inst getMaster] isSequential]} continue
     set name [plain [$inst getName]]
@@ -631,18 +657,51 @@ foreach inst $added {
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 1e12
-    foreach flop [dict get $neighbours $scope] {
-        set leaf [pin_net $flop CLK]
-        if {[dict exists $leaf_sinks $leaf] && [dict get $leaf_sinks $leaf] >= $leaf_new_sinks} continue
-        lassign [$flop getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$distance < $best_distance} { set best_distance $distance; set best $flop }
+    foreach pass {headroom any} {
+        dict for {leaf entry} [dict get $leaves $scope] {
+            lassign $entry net dx dy slew
+            if {[dict exists $leaf_sinks $leaf] && [dict get $leaf_sinks $leaf] >= $leaf_new_sinks} continue
+            if {$pass eq "headroom" && $slew > $leaf_slew_headroom} continue
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance < $best_distance} { set best_distance $distance; set best $leaf }
+        }
+        if {$best ne ""} break
     }
-    if {$best eq ""} { error "eco: no clocked neighbour for $name" }
-    set leaf [pin_net $best CLK]
-    dict incr leaf_sinks $leaf
-    move_load $inst CLK $leaf
+    if {$best eq ""} { error "eco: no clock leaf for $name" }
+    dict incr leaf_sinks $best
+    set net [lindex [dict get $leaves $scope $best] 0]
+    dict set joined $best $net
+    # A register far from every leaf with room moves beside that leaf's registers: its data
+    # wires grow instead, which timing repair can buffer, while a long leaf wire slows every
+    # clock pin of the leaf.
+    if {$best_distance > $leaf_reach} {
+        set sum_x 0; set sum_y 0; set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] sx sy
+            incr sum_x $sx; incr sum_y $sy; incr count
+        }
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        lappend relocated $inst
+    }
+    move_load $inst CLK $net
+    puts [format "eco: %s joins %s, %.1f um from its buffer" $name $best [expr {$best_distance / 1000.0}]]
 }
+if {[llength $relocated] > 0} {
+    detailed_placement
+    check_placement
+}
+# distances from the leaf buffers as placed
+set reach_worst 0
+foreach inst $added {
+    if {![[$inst getMaster] isSequential]} continue
+    lassign [[leaf_driver [pin_net $inst CLK]] getLocation] dx dy
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance > $reach_worst} { set reach_worst $distance }
+}
+puts [format "eco: %d new registers moved beside their leaves, the farthest now %.1f um from its leaf buffer" \
+    [llength $relocated] [expr {$reach_worst / 1000.0}]]
 
 # Every net of a new or resized cell, and every net cut open, loses its wires and is
 # routed again.
@@ -681,6 +740,7 @@ proc extract_and_report {} {
 
 route_touched
 extract_and_report
+check_leaf_slew [dict values $joined] $clock_slew_limit $build_dir/clock_slew_first.rpt
 
 # repair on extracted wires
 # Setup is repaired on the ECO's own cells and nets. Hold is repaired wherever it fell
@@ -736,6 +796,9 @@ foreach net [$block getNets] {
 puts "unrouted nets: $unrouted"
 
 extract_and_report
+if {[check_leaf_slew [dict values $joined] $clock_slew_limit $build_dir/clock_slew.rpt] > 0} {
+    error "eco: clock slew over $clock_slew_limit ps on a joined leaf, see clock_slew.rpt"
+}
 report_design_area
 foreach scene {slow fast} {
     report_checks -path_delay max -scenes $scene -format end -group_path_count 1
