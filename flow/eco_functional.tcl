@@ -632,6 +632,7 @@ set leaf_slew_headroom 58.0
 set leaf_reach 20000
 set clock_slew_limit 68.0
 source flow/clock_slew.tcl
+source flow/drv_check.tcl
 proc leaf_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -747,9 +748,13 @@ check_leaf_slew [dict values $joined] $clock_slew_limit $build_dir/clock_slew_fi
 # below release 1.0's own least margin in this timer: new sinks on a leaf make it later,
 # which takes hold margin from release 1.0's paths into that leaf.
 # Setup is aimed a few picoseconds past zero, since each route moves the slack by that much.
+# A round also follows while a pin is over its slew or capacitance limit: the router can
+# draw a repair buffer's wire much longer than its estimate (record r26: a 225 um detour).
 set eco_setup_margin 5
-for {set round 1} {$round <= 4} {incr round} {
-    if {[worst_slack -max] >= 0 && [worst_slack -min] >= $release_hold} break
+for {set round 1} {$round <= 6} {incr round} {
+    set drv [drv_violations]
+    puts "eco: before round $round, $drv pins over their maximum slew or capacitance"
+    if {[worst_slack -max] >= 0 && [worst_slack -min] >= $release_hold && $drv == 0} break
     global_route -start_incremental
     repair_design -slew_margin $drv_slew_margin
     if {[worst_slack -max] < $eco_setup_margin} { repair_timing -setup -setup_margin $eco_setup_margin }
@@ -808,3 +813,4 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $build_dir/final_hold.rpt
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_drv.rpt
+check_drv $build_dir/final_drv_limits.rpt

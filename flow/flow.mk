@@ -236,7 +236,7 @@ ECO_LOGIC = $(ECO_DIR)/logic/bank_patch.v $(ECO_DIR)/logic/csr_patch.v $(ECO_DIR
 eco1_source_inputs = $(ECO_PATCH) $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.txt tb/*.sh tb/models/*.v tb/gate/*.sv))
 eco1_synth_inputs = $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl
 eco1_logic_inputs = eco/bank_patch.sv eco/csr_patch.sv eco/dir_patch.sv constraints/eco_patch.sdc tools/eco_synth.tcl
-eco1_layout_inputs = flow/eco_functional.tcl flow/clock_slew.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES) $(ECO_LOGIC) \
+eco1_layout_inputs = flow/eco_functional.tcl flow/clock_slew.tcl flow/drv_check.tcl flow/settings.tcl tools/extract.tcl $(SDC_FILES) $(ECO_LOGIC) \
     $(ECO_DIR)/synth/registers.txt
 
 .PHONY: eco1 eco1-source eco1-synth check-route-eco1 measure-eco1
