@@ -9,15 +9,18 @@ figures of this document come from the routed layout of records r20 and r21
 (RTL of commit 084436e, flow of commit 086bee9), with 32 tracker entries,
 unless a figure names another record.
 
-Release 1.1 is a functional ECO on that layout (record r24). Its pins, pin
-order, outline, macros, grid and the placement of every release 1.0 cell are
-those of release 1.0, so the abstract LEF and the floorplan figures below hold
-for it unchanged. Its routed database, DEF, GDS, netlist and SPEF are in
-``build/eco1`` after ``make eco1``. The timing models and resolved
-constraints of ``make views`` are still built from release 1.0's layout; the
-sign-off timing of release 1.1 (record r25) reads +15.3 ps of setup
-slack at SS and +8.1 ps of hold at FF, and ``make measure-eco1`` an
-insertion delay of 371.5 ps and a skew of 52.7 ps at SS.
+Release 1.1 is a functional ECO on that layout (records r24 and r27). Its
+pins, pin order, outline, macros, grid and the placement of every release 1.0
+cell are those of release 1.0, so the abstract LEF and the floorplan figures
+below hold for it unchanged. Its routed database, DEF, GDS, netlist and SPEF
+are in ``build/eco1`` after ``make eco1``, and ``make views-eco1`` writes its
+hand-off views into ``build/eco1/views`` by the rules of the views section
+below, read back against the ECO's layout. Its timing models and resolved
+constraints differ from release 1.0's, and its port delays name other
+reference registers (Bangka-CBR releases, Release 1.1, Hand-off views). The
+sign-off timing of release 1.1 (record r27) reads +20.8 ps of setup slack at
+SS and +10.9 ps of hold at FF, and ``make measure-eco1`` an insertion delay of
+371.7 ps and a skew of 53.2 ps at SS.
 
 Outline and layers
 ------------------
@@ -384,6 +387,7 @@ Not checked
 * The abstract has no antenna data, because the kit has no antenna rules.
 * DRC and LVS of the GDS merged with the memories' layouts were not run,
   because the memories have outlines only.
-* Hold at FF passes by 4.1 ps in the sign-off timing of record r21, so a
+* Hold at FF passes by 4.1 ps in the sign-off timing of record r21
+  (release 1.0) and by +10.9 ps in that of record r27 (release 1.1), so a
   chip tree that adds skew at the ``clk`` pin beyond the constraints'
   uncertainty takes it from that margin.

@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 of ``cbr_slice`` is release 1.0 with a functional ECO of its
 directory and register block, made on release 1.0's routed database after
-the layout was frozen (record r24). Every directory word that a lookup
+the layout was frozen (records r24, r26 and r27). Every directory word that a lookup
 corrects is now written back before any later lookup of its set can read it,
 so ``CE_COUNT`` counts each single-bit error once, and ``ERR_INJECT`` gains
 two bit positions, so that an injected error can take any bit of the stored
@@ -23,7 +23,9 @@ and routes only the new cells and changed nets, and writes the database,
 DEF, GDS, netlist and SPEF into ``build/eco1``. No macro, pin, grid shape or
 outline changes, and no cell of release 1.0 moves or changes size.
 
-The release is the commit that adds this section. Its sign-off configuration
+The release is the commit that records the sign-off of record r27 in this
+section; its RTL patch, ECO script and configuration are those of commit
+ebb790d, on which that sign-off ran. Its sign-off configuration
 ``signoff/cbr_slice_eco1.toml`` includes the locked limits, points the design
 and the bench at the patched copy, and holds release 1.0's layout frozen
 (``[frozen]``, with the new flip-flops as the clock tree's only changes) with
@@ -33,70 +35,113 @@ Sign-off
 ~~~~~~~~
 
 The whole sign-off of the release 1.1 configuration ran with ``--record`` on
-a clean clone of commit 5166308 (record r25) and gave SIGNOFF FAIL: 26 checks
-passed, ``clocks`` failed, and ``equiv`` and ``goals`` are open. ``clocks``
-finds a clock slew of 73.9 ps at TT, against 60, at 15 of the 716 flip-flops
-that the ECO added, whose leaf wires run to flops that legalization placed
-away from their leaf; it is listed as open, and the fix is to take each new
-flop onto a leaf near it. ``equiv`` leaves four bits of a tracker counter
-undecided, which the own proof decides (a ``tool:`` row), and ``goals`` holds
-the throughput goal, open as in release 1.0. ``frozen`` passes: no cell of
-release 1.0 moved, was resized or removed, the pins, pin order, outline and
-M8 and M9 are unchanged, and the clock tree changed only by the new sinks.
+a clean clone of commit ebb790d (record r27) and gave SIGNOFF OPEN:
+27 checks passed, and ``equiv`` and ``goals`` are open. ``equiv`` leaves
+four bits of a tracker counter undecided, which the own proof decides (a
+``tool:`` row), and ``goals`` holds the throughput goal, open as in release
+1.0. ``frozen`` passes: no cell of release 1.0 moved, was resized or removed,
+the pins, pin order, outline and M8 and M9 are unchanged, and the clock tree
+changed only by the new sinks. Two earlier runs of this configuration
+failed, each on one check that the ECO then fixed: ``clocks`` in record r25
+(73.9 ps of clock slew at TT at new flip-flops, fixed by joining each to a
+near leaf with room, record r26), and ``electrical`` in record r26 (one pin
+of the ECO's logic at 391 ps of slew at SS against 320, fixed by repair
+rounds that go on until no pin is over its limit, record r27).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.1 (r25)
+     - release 1.1 (r27)
      - release 1.0 (r21)
    * - worst setup slack at SS, worst hold slack at FF
-     - +15.3 ps, +8.1 ps
+     - +20.8 ps, +10.9 ps
      - +30.3 ps, +4.1 ps
+   * - worst clock slew at TT, skew and port skew at SS (sign-off)
+     - 26.3 ps, 52.9 ps, 20.2 ps
+     - within the limits
    * - static IR drop, VDD and VSS (limit 3%)
-     - 2.65%, 2.68%
+     - 2.65% VDD, 2.68% VSS
      - 2.65%, 2.68%
    * - power at the workload, SS
      - 322.9 mW
      - 321.9 mW
    * - synthesized cells, placed cells, cell area
-     - 106,275, 142,503, 19,985 um2
+     - 106,275, 142,635, 20,001 um2
      - 103,947, 133,109, 18,970 um2
    * - cells added, resized, moved, removed; nets rerouted
-     - 9,394, 0, 0, 0; 25,725
+     - 9,526, 0, 0, 0; 26,662
      -
    * - clock insertion and skew at SS (own measurement)
-     - 371.5 ps, 52.7 ps
+     - 371.7 ps, 53.2 ps
      - 369.5 ps, 53.6 ps
    * - hold buffers, SLVT share (own measurement)
-     - 5.19%, 27.11%
+     - 5.14%, 27.32%
      - 4.09%, 27.36%
    * - mutants caught, all and control
-     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20 in control
      - 29 of 30, 18 of 20 (r22)
    * - coverage, lines and branches
-     - 99.8%, 99.2%
+     - 99.8% and 99.2%
      - 99.7%, 98.9%
 
 The mutants that survive are 25 and 101 of the tracker, the single-entry
-mutants of record r23 (25 is the fix of the tracker fault at one entry; 101
-holds ``way_valid`` of entry 24 at 0 in its allocation branch, and a copy
-mutated that way by hand is caught by four runs, so why the sign-off's copy
-survives was not found), and 105, which removes the check that no pass is at
-E4 from the start of a write-back pass in bank 5. No run holds two pending sets
-of one bank at that moment, so 105 needs a directed test of back-to-back
-passes, which is open.
+mutants of record r23. 25 is the fix of the tracker fault at one entry
+(``+test=second_writeback``, listed below). The sign-off's 101 holds
+``way_valid`` of entry 24 at 0 in its ``else if (allocated)`` branch. In the
+synthesized netlist that branch's hold of the register is the path taken
+while the entry is not allocated (the register keeps its value then and
+takes the directory's result only while allocated), so the mutant clears a
+stale ``way_valid`` between the entry's lifetimes, and allocation clears it
+again. Every reader of ``way_valid`` is gated by ``live`` (which implies
+``allocated``), by the entry's state or by an answer accepted for the entry,
+so by that reasoning no output can see the mutant; this is reasoning from
+the RTL and the netlist, not a proof. The copy mutated by hand in record r23
+changed the branch that takes the result, which is why it was caught.
+Mutant 105, which drops the check that no pass is at E4 from the start of a
+write-back pass in bank 5, survived record r25 and is caught since record
+r26 by a phase of ``test=errors`` that makes two sets of one bank wait for a
+pass at once.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views-eco1`` builds release 1.1's hand-off views from the ECO's
+routed database into ``build/eco1/views``, by the same rules as release
+1.0's (each timing model and each mode's constraints written in a session of
+their own, the timing models without the board driver), and reads each back
+against the ECO's layout; ``make signoff`` builds them. On the layout of
+record r27 every read-back check passed: the abstract (226.80 x 293.76 um,
+1,195 pins, the notch open below M8) and the SS and FF timing models (1,193
+pins, 2,354 timing arc sets each) agree with the layout, the GDS agrees with
+it, the netlist holds 1,193 ports, 40 macros and 718,560 instances, and each
+mode's 3,592 constraints read back unchanged. The port delays of ``clk``
+refer to the clock pin of ``u_b_rx.g_queue[2].g_fifo.entry[1][1]`` in mode
+``func`` and of ``u_wbbuf.replay_addr[34]`` in mode ``shift``, and those of
+``clk_csr`` to ``u_csr.u_csr_reset.sync_stage1``, the registers that the
+constraints chose in the ECO's layout; release 1.0's views name other
+registers.
 
 Equivalence
 ~~~~~~~~~~~
 
-The own proofs ran on the ECO's layout: release 1.1's synthesis is
-EQUIVALENT to its RTL (41 s), and the ECO's routed netlist is EQUIVALENT to
-that synthesis register by register (48 s). A direct proof of the routed
-netlist against the RTL, without the synthesis' record of its stages, found
-no relation between the registers and ended inconclusive, so the ECO's
-netlist is proved against the RTL through its synthesis. The sign-off's
-``equiv`` and ``rtl`` checks judge the same pairs.
+The own proofs ran on the ECO's layout of record r27: release 1.1's
+synthesis is EQUIVALENT to its RTL (36 s), and the ECO's routed netlist is
+EQUIVALENT to that synthesis register by register (24 s). A direct proof of
+the routed netlist against the RTL, without the synthesis' record of its
+stages, found no relation between the registers and ended inconclusive, so
+the ECO's netlist is proved against the RTL through its synthesis. The
+sign-off's ``equiv`` and ``rtl`` checks judge the same pairs. ``equiv``
+leaves the next state of ``u_tracker.request_count[4:1]`` undecided: the ECO
+kept release 1.0's gates for that counter, and release 1.1's synthesis
+rebuilt it in another form. An undecided point fails ``equiv``, so the item
+stands in ``signoff/pending`` as a ``tool:`` row, with the own proof, which
+decides every point and runs in CI, in its place. The sign-off's ``rtl``
+check passes and leaves 320 of 63,845 compare points to random runs, which found
+no difference: the same kinds as in release 1.0 (exclusive-OR trees of the
+syndromes, parity and check bits, among them the write data of bank 7's
+way 3 at bits 58, 59 and 63, and the tracker's counters; see Release 1.0,
+Equivalence), with the ECO's check bits of the pass writes added.
 
 Open items
 ~~~~~~~~~~
@@ -125,13 +170,13 @@ Open items
      - 716 flip-flops in no chain
      - the ECO leaves release 1.0's chains as they are
    * - bench time
-     - 1.8% more cycles than release 1.0's bench, itself about 89 s against
-       the 40 s asked
-     - the double errors that put every bit position first
-   * - hand-off views
-     - release 1.0's
-     - ``make views`` builds from release 1.0's layout; the ECO's database,
-       GDS, netlist and SPEF are in ``build/eco1``, with release 1.0's pins
+     - 90 s (record r26) and 104 s on a loaded machine (record r27) of runs
+       under the sign-off, against the 40 s asked
+     - the double errors that put every bit position first, and the phases
+       of the review cases and mutant tests
+   * - ``equiv`` of the sign-off
+     - 4 of 19,901 next states undecided
+     - ``tool:`` row; the own proof decides them (see Equivalence)
 
 Release 1.0
 -----------

@@ -211,10 +211,33 @@ command's ``--record``.
      - 142,503 placed
      - 19,985
      - r25_release_1_1_signoff.rst
+   * - r26
+     - a2e0861
+     - functional ECO with the new flip-flops on near clock leaves, clean clone from an empty build; whole sign-off of release 1.1's configuration, recorded (FAIL: electrical, one pin)
+     - +21.6
+     - 0
+     - +10.9
+     - 0 edges short of tracks
+     - 0
+     - 142,574 placed
+     - 19,996
+     - r26_release_1_1_clock_leaves.rst
+   * - r27
+     - ebb790d
+     - functional ECO with its electrical limits checked; whole sign-off of release 1.1's configuration, recorded
+     - +20.8
+     - 0
+     - +10.9
+     - 0 edges short of tracks
+     - 0
+     - 142,635 placed
+     - 20,001
+     - r27_release_1_1_electrical.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst, r08_bench_review_cases.rst,
 r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst,
 r17_area_and_entries.rst, r19_tracker_attempts.rst and
 r23_release_1_1_tests.rst. Slacks of r24 are the ECO's own timer's, as the
-flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there.
+flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r27 give
+the sign-off's slacks, and r27's cell count is the own measurement's.
