@@ -22,6 +22,8 @@ module cbr_csr #(
   output logic [3:0]  timeout_prescale,
   output logic        sweep_start,
   output logic [1:0]  err_inject,
+  output logic [5:0]  err_inject_first,
+  output logic [5:0]  err_inject_second,
   input  logic        err_inject_done,
 
   input  logic        init_done,
@@ -232,6 +234,8 @@ module cbr_csr #(
       timeout_prescale <= 4'd6;
       sweep_start      <= 1'b0;
       err_inject       <= 2'd0;
+      err_inject_first  <= 6'd0;
+      err_inject_second <= 6'd0;
     end else begin
       if (write_ctrl)
         enable <= request_wdata[0];
@@ -244,9 +248,11 @@ module cbr_csr #(
         timeout_prescale <= request_wdata[19:16];
       end
       sweep_start <= write_sweep && sweep_allowed;
-      if (write_err_inject)
-        err_inject <= request_wdata[1:0];
-      else if (err_inject_done)
+      if (write_err_inject) begin
+        err_inject        <= request_wdata[1:0];
+        err_inject_first  <= request_wdata[13:8];
+        err_inject_second <= request_wdata[19:14];
+      end else if (err_inject_done)
         err_inject <= 2'd0;
     end
   end
@@ -327,7 +333,7 @@ module cbr_csr #(
       UE_INFO:       read_data = {18'd0, ue_info};
       TIMEOUT_COUNT: read_data = {16'd0, timeout_count};
       LATE_COUNT:    read_data = {16'd0, late_count};
-      ERR_INJECT:    read_data = {30'd0, err_inject};
+      ERR_INJECT:    read_data = {12'd0, err_inject_second, err_inject_first, 6'd0, err_inject};
       OCCUPANCY:     read_data = {9'd0, slot_used, 3'd0, wbbuf_used, 1'd0, tracker_used};
       CONFIG:        read_data = 32'(TRACKER_ENTRIES);
       default:       read_data = '0;

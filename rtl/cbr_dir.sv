@@ -31,6 +31,8 @@ module cbr_dir (
 
   // error injection and events
   input  logic [1:0]              err_inject,
+  input  logic [5:0]              err_inject_first,
+  input  logic [5:0]              err_inject_second,
   output logic                    err_inject_done,
   output logic                    ev_corrected,
   output logic                    ev_uncorrectable,
@@ -169,6 +171,9 @@ module cbr_dir (
       .line_write        (line_write[b]),
       .inject_enable     (inject_enable[b]),
       .inject_mode       (err_inject),
+      .inject_first      (err_inject_first),
+      .inject_second     (err_inject_second),
+      .inject_done       (err_inject_done),
       .way_added         (way_added[b]),
       .way_removed       (way_removed[b]),
       .corrected         (corrected[b]),

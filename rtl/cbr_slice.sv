@@ -89,6 +89,8 @@ module cbr_slice #(
   logic [3:0]  timeout_prescale;
   logic        sweep_start;
   logic [1:0]  err_inject;
+  logic [5:0]  err_inject_first;
+  logic [5:0]  err_inject_second;
   logic        err_inject_done;
   logic        init_done;
   logic        dir_empty;
@@ -130,6 +132,8 @@ module cbr_slice #(
     .timeout_prescale (timeout_prescale),
     .sweep_start      (sweep_start),
     .err_inject       (err_inject),
+    .err_inject_first  (err_inject_first),
+    .err_inject_second (err_inject_second),
     .err_inject_done  (err_inject_done),
     .init_done        (init_done),
     .dir_empty        (dir_empty),
@@ -346,6 +350,8 @@ module cbr_slice #(
     .dir_empty        (dir_empty),
     .valid_ways       (valid_ways),
     .err_inject       (err_inject),
+    .err_inject_first  (err_inject_first),
+    .err_inject_second (err_inject_second),
     .err_inject_done  (err_inject_done),
     .ev_corrected     (ev_corrected),
     .ev_uncorrectable (ev_uncorrectable),

@@ -44,6 +44,7 @@ package cbr_ref_pkg;
 
   localparam bit [31:0] ID_VALUE      = 32'h4342_5201;
   localparam bit [31:0] TIMEOUT_RESET = 32'h0006_0040;
+  localparam bit [31:0] INJECT_FIELDS = 32'h000F_FF00;
 
   localparam bit [31:0] STATUS_INIT_DONE      = 32'h01;
   localparam bit [31:0] STATUS_DIR_EMPTY      = 32'h02;

@@ -114,6 +114,7 @@ module cbr_tb;
   bit [31:0] shadow_mask;
   bit [31:0] shadow_hash;
   bit [31:0] shadow_timeout;
+  bit [31:0] shadow_inject;
 
   // register host
   bit        csr_busy;
@@ -279,6 +280,7 @@ module cbr_tb;
     shadow_mask    = 32'hFFFF;
     shadow_hash    = 32'h0;
     shadow_timeout = TIMEOUT_RESET;
+    shadow_inject  = 32'h0;
     board.mask     = 16'hFFFF;
     home.mask      = 16'hFFFF;
     expect_timeouts = 0;
@@ -349,6 +351,7 @@ module cbr_tb;
       REG_CTRL:       shadow_ctrl    = data & 32'h1;
       REG_AGENT_MASK: shadow_mask    = data & 32'hFFFF;
       REG_TIMEOUT:    shadow_timeout = data & 32'hF_FFFF;
+      REG_ERR_INJECT: shadow_inject  = data & INJECT_FIELDS;
       default: ;
     endcase
   endtask
@@ -359,6 +362,19 @@ module cbr_tb;
     if ((data & mask) != (expected & mask))
       model.fail($sformatf("register %h (%s) reads %h, expected %h under mask %h", addr, what, data, expected,
                            mask));
+  endtask
+
+  // ERR_INJECT positions stay after the injection, MODE clears itself
+  function automatic bit [31:0] inject_value(int mode, int first, int second);
+    return {12'h0, 6'(second), 6'(first), 6'h0, 2'(mode)};
+  endfunction
+
+  task automatic inject(int mode, int first, int second);
+    csr_write_reg(REG_ERR_INJECT, inject_value(mode, first, second));
+  endtask
+
+  task automatic expect_injected(string what);
+    expect_reg(REG_ERR_INJECT, shadow_inject, 32'hFFFF_FFFF, what);
   endtask
 
   task automatic set_mask(bit [15:0] value);
@@ -698,6 +714,9 @@ module cbr_tb;
     csr_write_reg(REG_TIMEOUT, TIMEOUT_RESET);
     csr_write_reg(REG_CTRL, 32'hFFFF_FFFF);
     expect_reg(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL");
+    csr_write_reg(REG_ERR_INJECT, 32'hFFFF_FFFC);
+    expect_reg(REG_ERR_INJECT, INJECT_FIELDS, 32'hFFFF_FFFF, "ERR_INJECT positions written with mode 0");
+    csr_write_reg(REG_ERR_INJECT, 32'h0);
 
     // snoops that find no copy on B
     worst = 0;
@@ -1705,10 +1724,12 @@ module cbr_tb;
     bit [45:0] other;
     bit [45:0] far;
     bit [45:0] lower;
+    bit [45:0] poisoned;
     bit [45:0] lines[5];
     bit [31:0] data;
     int        count;
     int        evictions;
+    int        position;
     limit_cycles = 150000;
     wait_link(INIT_MAX);
     board.set_delay(10, 40);
@@ -1742,24 +1763,39 @@ module cbr_tb;
     expect_reg(REG_VALID_WAYS, 32'd12, 32'h3FFF, "VALID_WAYS after an eviction");
     board.store_percent = 40;
 
-    // Single-bit error in every way. The injection flips data bit 0, the low bit of the owner, so it is stored by
-    // the Upgrade that makes agent 6 the owner, and the next request must recall agent 6.
+    // Single-bit error in every way, at bit positions 0 to 31 of the stored word, with SECOND set and ignored. The
+    // Upgrade that makes agent 6 the owner stores it, so the next request must find agent 6 in the corrected word
+    // and recall it.
     for (int bank = 0; bank < 8; bank++)
       for (int w = 0; w < 4; w++) begin
-        for (int k = 0; k < w; k++)
-          acquire(line_in(bank, 34 + w, 1270 + k), 5, INTENT_SHARE);
+        position = bank * 4 + w;
         line = line_in(bank, 34 + w, 1274);
-        acquire(line, 6, INTENT_SHARE);
-        settle("clean ways");
-        csr_write_reg(REG_ERR_INJECT, 32'h1);
+        fork
+          if (position > 4)
+            expect_reg(REG_CE_COUNT, 32'(position), 32'hFFFF,
+                       $sformatf("CE_COUNT after a single-bit error in way %0d of bank %0d", (position - 1) % 4,
+                                 (position - 1) / 4));
+          begin
+            for (int k = 0; k < w; k++)
+              acquire(line_in(bank, 34 + w, 1270 + k), 5, INTENT_SHARE);
+            acquire(line, 6, INTENT_SHARE);
+            settle("clean ways");
+          end
+        join
+        inject(w % 2 ? 3 : 1, position, 63 - position);
         acquire(line, 6, INTENT_OWN);
         settle("owner stored with one flipped bit");
-        board.store(6, line);
-        acquire(line, 8, INTENT_SHARE);
-        settle("recall reads the flipped bit");
-        expect_reg(REG_CE_COUNT, 32'(bank * 4 + w + 1), 32'hFFFF,
-                   $sformatf("CE_COUNT after a single-bit error in way %0d of bank %0d", w, bank));
+        fork
+          expect_injected($sformatf("ERR_INJECT after a single-bit error at bit %0d", position));
+          begin
+            board.store(6, line);
+            acquire(line, 8, INTENT_SHARE);
+            settle("recall reads the flipped bit");
+          end
+        join
         if (bank == 0) begin
+          expect_reg(REG_CE_COUNT, 32'(position + 1), 32'hFFFF,
+                     $sformatf("CE_COUNT after a single-bit error in way %0d of bank 0", w));
           expect_reg(REG_STATUS, STATUS_CORRECTED, STATUS_CORRECTED | STATUS_UNCORRECTABLE, "STATUS corrected");
           csr_write_reg(REG_STATUS, STATUS_CORRECTED);
           home.add_snoop(line, 0);
@@ -1768,15 +1804,16 @@ module cbr_tb;
           expect_reg(REG_STATUS, 32'h0, STATUS_CORRECTED, "corrected after the corrected word was read again");
         end
       end
+    expect_reg(REG_CE_COUNT, 32'd32, 32'hFFFF, "CE_COUNT after a single-bit error in way 3 of bank 7");
     csr_write_reg(REG_CE_COUNT, 32'h0);
 
-    // single-bit error
-    csr_write_reg(REG_ERR_INJECT, 32'h1);
-    expect_reg(REG_ERR_INJECT, 32'h1, 32'h3, "ERR_INJECT armed");
+    // a double-bit error whose two positions are equal flips one bit
+    inject(2, 47, 47);
+    expect_reg(REG_ERR_INJECT, inject_value(2, 47, 47), 32'hFFFF_FFFF, "ERR_INJECT armed");
     line = line_in(2, 33, 1300);
     acquire(line, 3, INTENT_SHARE);
     settle("line stored with one flipped bit");
-    expect_reg(REG_ERR_INJECT, 32'h0, 32'h3, "ERR_INJECT after the write");
+    expect_injected("ERR_INJECT after the write");
     home.add_snoop(line, 0);
     settle("snoop reads the flipped bit");
     expect_reg(REG_CE_COUNT, 32'h1, 32'hFFFF, "CE_COUNT after one single-bit error");
@@ -1790,8 +1827,8 @@ module cbr_tb;
     expect_reg(REG_CE_COUNT, 32'h0, 32'hFFFF, "CE_COUNT after a write");
 
     // A lookup that corrects a way must not write an older word over the completion write of that way. Way 0 also
-    // holds an error, so the request's own lookup corrects way 0 and way 1 is still faulty when the completion
-    // reads it.
+    // holds an error, so both ways are faulty when the completion of way 0 reads the set, and each error must be
+    // counted once. The rounds place the single-bit errors at bit positions 32 to 63.
     board.ack_delay_min = 4;
     board.ack_delay_max = 4;
     home.latency_min    = 6;
@@ -1800,32 +1837,44 @@ module cbr_tb;
       lower = line_in(offset % 8, 100 + offset, 3100);
       line  = line_in(offset % 8, 100 + offset, 3101);
       other = line_in(offset % 8, 100 + offset, 3102);
-      acquire(lower, 5, INTENT_SHARE);
-      settle("line in way 0");
-      acquire(line, 1, INTENT_SHARE);
-      settle("line in way 1");
+      fork
+        if (offset > 0)
+          expect_reg(REG_CE_COUNT, 32'(2 * offset), 32'hFFFF,
+                     $sformatf("CE_COUNT after two single-bit errors in one set, round %0d", offset - 1));
+        begin
+          acquire(lower, 5, INTENT_SHARE);
+          settle("line in way 0");
+          acquire(line, 1, INTENT_SHARE);
+          settle("line in way 1");
+        end
+      join
 
       // way 1 takes a flipped bit from a completion whose lookup found the set clean
       home.hold_line[lower] = 1;
       acquire(lower, 6, INTENT_SHARE);
       wait_at_home(lower, "request held at A");
-      csr_write_reg(REG_ERR_INJECT, 32'h1);
+      position = 32 + (2 * offset) % 32;
+      inject(1, position, offset);
       acquire(line, 2, INTENT_SHARE);
       wait_read(line, 2, "completion that stores a flipped bit");
       cycles(20);
-      expect_reg(REG_ERR_INJECT, 32'h0, 32'h3, "ERR_INJECT after the completion write of way 1");
+      expect_injected("ERR_INJECT after the completion write of way 1");
 
       // way 0 takes one from the completion that was held at A
-      csr_write_reg(REG_ERR_INJECT, 32'h1);
+      inject(3, position + 1, offset);
       home.hold_line.delete(lower);
       settle("completion write of way 0");
-      expect_reg(REG_ERR_INJECT, 32'h0, 32'h3, "ERR_INJECT after the completion write of way 0");
 
       // A completes agent 3's request while a snoop of another line of the set looks it up
-      home.hold_line[line] = 1;
-      acquire(line, 3, INTENT_SHARE);
-      wait_at_home(line, "request held at A");
-      cycles(20);
+      fork
+        expect_injected("ERR_INJECT after the completion write of way 0");
+        begin
+          home.hold_line[line] = 1;
+          acquire(line, 3, INTENT_SHARE);
+          wait_at_home(line, "request held at A");
+          cycles(20);
+        end
+      join
       home.hold_line.delete(line);
       cycles(offset);
       home.add_snoop(other, offset % 2);
@@ -1838,6 +1887,7 @@ module cbr_tb;
         model.fail($sformatf("completion write beside a lookup: agents %b keep line %h after SnpInv",
                              model.holders(line), line));
     end
+    expect_reg(REG_CE_COUNT, 32'd56, 32'hFFFF, "CE_COUNT after two single-bit errors in one set, round 27");
     board.ack_delay_min = 4;
     board.ack_delay_max = 20;
     home.latency_min    = 6;
@@ -1849,9 +1899,10 @@ module cbr_tb;
     line  = line_in(5, 44, 1400);
     other = line_in(5, 44, 1401);
     far   = line_in(5, 45, 1402);
-    csr_write_reg(REG_ERR_INJECT, 32'h2);
+    inject(2, 32, 33);
     acquire(line, 4, INTENT_SHARE);
     settle("line stored with two flipped bits");
+    expect_injected("ERR_INJECT after a double-bit error at bits 32 and 33");
     home.allow_poison = 1;
     home.replies.delete();
     board.seen.delete();
@@ -1886,6 +1937,54 @@ module cbr_tb;
       model.fail($sformatf("double-bit error: snoop under mask 00FF reached %0d agents", count));
     set_mask(16'hFFFF);
 
+    // double-bit errors from bit 33 on, in way 0 of sets of their own, until every poison table is full
+    csr_write_reg(REG_UE_INFO, 32'h0);
+    position = 33;
+    for (int bank = 0; bank < 8; bank++)
+      for (int k = 0; k < (bank == 5 ? 3 : 4); k++) begin
+        poisoned = line_in(bank, 60 + k, 1410);
+        inject(2, position, (position + 1) % 64);
+        fork
+          if (position > 33)
+            csr_write_reg(REG_UE_INFO, 32'h0);
+          begin
+            acquire(poisoned, 2 + k, INTENT_SHARE);
+            settle("line stored with two flipped bits");
+          end
+        join
+        home.replies.delete();
+        board.seen.delete();
+        fork
+          expect_injected($sformatf("ERR_INJECT after a double-bit error at bits %0d and %0d", position,
+                                    (position + 1) % 64));
+          begin
+            home.add_snoop(poisoned, k % 2);
+            settle("snoop of the poisoned line");
+          end
+        join
+        count = 0;
+        foreach (board.seen[i])
+          if (board.seen[i].line == poisoned)
+            count++;
+        if (home.replies.size() != 1 || !home.replies[0].poison || count != AGENTS)
+          model.fail($sformatf("double-bit error at bits %0d and %0d: reply poison %0d, snoops to %0d agents",
+                               position, (position + 1) % 64, home.replies.size() != 0 ? home.replies[0].poison : 0,
+                               count));
+        expect_reg(REG_UE_INFO, {18'h0, 2'd0, 8'(60 + k), 3'(bank), 1'b1}, 32'hFFFF_FFFF,
+                   $sformatf("UE_INFO after a double-bit error at bits %0d and %0d", position, (position + 1) % 64));
+        position++;
+      end
+    csr_write_reg(REG_UE_INFO, 32'h0);
+
+    // a faulty way beside a line that B then drops
+    lines[0] = line_in(6, 146, 3260);
+    lines[1] = line_in(6, 146, 3261);
+    acquire(lines[0], 6, INTENT_SHARE);
+    settle("line in way 0");
+    inject(1, 30, 0);
+    acquire(lines[1], 7, INTENT_SHARE);
+    settle("line in way 1 with one flipped bit");
+
     // recovery: flush B, disable, sweep
     foreach (model.lines[address])
       for (int a = 0; a < AGENTS; a++)
@@ -1911,6 +2010,13 @@ module cbr_tb;
     expect_reg(REG_HASH_SEL, 32'h0, 32'h3, "HASH_SEL written while the directory holds lines");
     expect_reg(REG_STATUS, STATUS_HASH_REJECTED, STATUS_HASH_REJECTED | STATUS_DIR_EMPTY,
                "hash_rejected while not empty");
+
+    // The SnpInv, on a credit that A kept, corrects way 1 just ahead of the sweep, which starts only once the slice
+    // is idle. The sweep must leave neither line behind.
+    home.add_snoop(lines[0], 1);
+    settle("SnpInv beside a faulty way ahead of the sweep");
+    expect_reg(REG_CE_COUNT, 32'h1, 32'hFFFF, "CE_COUNT after a correction ahead of the sweep");
+    csr_write_reg(REG_CE_COUNT, 32'h0);
     csr_write_reg(REG_SWEEP, 32'h1);
     count = 0;
     do begin
@@ -1937,6 +2043,8 @@ module cbr_tb;
     board.seen.delete();
     home.add_snoop(other, 0);
     home.add_snoop(line, 1);
+    home.add_snoop(lines[0], 0);
+    home.add_snoop(lines[1], 1);
     board.request(6, far, INTENT_SHARE);
     settle("first accesses after the sweep");
     foreach (board.seen[i])
@@ -1958,24 +2066,40 @@ module cbr_tb;
     if (board.evictions != evictions)
       model.fail("hash 3: eviction among lines that the hash places in different banks");
 
-    // double-bit error in every way
+    // double-bit error in every way, at bit positions 0 to 31
     home.allow_poison = 1;
     csr_write_reg(REG_UE_INFO, 32'h0);
     for (int bank = 0; bank < 8; bank++)
       for (int w = 0; w < 4; w++) begin
-        for (int k = 0; k < w; k++)
-          acquire(line_in(bank, 50 + w, 1280 + k), 5, INTENT_SHARE);
-        settle("clean ways");
-        csr_write_reg(REG_ERR_INJECT, 32'h2);
+        position = bank * 4 + w;
+        fork
+          if (position > 0)
+            csr_write_reg(REG_UE_INFO, 32'h0);
+          begin
+            for (int k = 0; k < w; k++)
+              acquire(line_in(bank, 50 + w, 1280 + k), 5, INTENT_SHARE);
+            settle("clean ways");
+          end
+        join
+        inject(2, position, position + 1);
         line = line_in(bank, 50 + w, 1284);
         acquire(line, 6 + w, INTENT_SHARE);
         settle("line stored with two flipped bits");
-        if (w == 1)
+        if (w == 1) begin
+          expect_injected($sformatf("ERR_INJECT after a double-bit error at bits %0d and %0d", position, position + 1));
           set_mask(16'h5A5A | (16'h1 << (6 + w)));
+        end
         home.replies.delete();
         board.seen.delete();
-        home.add_snoop(line, w % 2);
-        settle("snoop of the poisoned line");
+        fork
+          if (w != 1)
+            expect_injected($sformatf("ERR_INJECT after a double-bit error at bits %0d and %0d", position,
+                                      position + 1));
+          begin
+            home.add_snoop(line, w % 2);
+            settle("snoop of the poisoned line");
+          end
+        join
         count = 0;
         foreach (board.seen[i])
           if (board.seen[i].line == line)
@@ -1985,7 +2109,6 @@ module cbr_tb;
                                w, bank, home.replies.size() != 0 ? home.replies[0].poison : 0, count, board.mask));
         expect_reg(REG_UE_INFO, {18'h0, 2'(w), 8'(50 + w), 3'(bank), 1'b1}, 32'hFFFF_FFFF,
                    $sformatf("UE_INFO after a double-bit error in way %0d of bank %0d", w, bank));
-        csr_write_reg(REG_UE_INFO, 32'h0);
         if (w == 1)
           set_mask(16'hFFFF);
 
@@ -1997,10 +2120,279 @@ module cbr_tb;
             model.fail("request into a poisoned set did not complete");
         end
       end
+    csr_write_reg(REG_UE_INFO, 32'h0);
     expect_reg(REG_STATUS, STATUS_UNCORRECTABLE, STATUS_UNCORRECTABLE | STATUS_CORRECTED, "STATUS uncorrectable");
     expect_reg(REG_CE_COUNT, 32'h0, 32'hFFFF, "CE_COUNT after double-bit errors");
     home.allow_poison = 0;
     check_idle("errors");
+  endtask
+
+  // the agents that a snoop of the line reached at port B, from the snoops kept since the last clear
+  function automatic bit [15:0] seen_agents(bit [45:0] line);
+    bit [15:0] agents;
+    agents = '0;
+    foreach (board.seen[i])
+      if (board.seen[i].line == line)
+        agents[board.seen[i].agent] = 1;
+    return agents;
+  endfunction
+
+  // Write-back of corrected directory words: an operation that writes one way of a set also writes back every
+  // other way whose word it corrected, so a single-bit error is counted once, however often the set is read.
+  task automatic test_write_back();
+    bit [45:0] lines[5];
+    int        corrected;
+    int        count;
+    limit_cycles = 40000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 40);
+    board.keep_percent   = 100;
+    board.store_percent  = 0;
+    board.follow_victims = 0;
+    board.keep_seen      = 1;
+    home.keep_replies    = 1;
+    csr_write_reg(REG_CE_COUNT, 32'h0);
+    corrected = 0;
+    home.precise = 2;
+
+    // SnpInv of way 0 beside a faulty way 1
+    lines[0] = line_in(1, 140, 3200);
+    lines[1] = line_in(1, 140, 3201);
+    acquire(lines[0], 4, INTENT_SHARE);
+    settle("line in way 0");
+    inject(1, 9, 0);
+    acquire(lines[1], 5, INTENT_OWN);
+    settle("line in way 1 with one flipped bit");
+    board.store(5, lines[1]);
+    home.add_snoop(lines[0], 1);
+    settle("SnpInv of way 0 beside a faulty way 1");
+    corrected++;
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after a SnpInv of another way of a faulty set");
+    home.add_snoop(lines[1], 0);
+    settle("snoop of the written-back way");
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after a snoop of the written-back way");
+
+    // SnpShared that takes way 0 from owned to S beside a faulty way 1
+    lines[0] = line_in(2, 141, 3210);
+    lines[1] = line_in(2, 141, 3211);
+    acquire(lines[0], 6, INTENT_OWN);
+    settle("owned line in way 0");
+    board.store(6, lines[0]);
+    inject(3, 21, 0);
+    acquire(lines[1], 7, INTENT_SHARE);
+    settle("line in way 1 with one flipped bit");
+    home.add_snoop(lines[0], 0);
+    settle("SnpShared of the owner of way 0");
+    corrected++;
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after a SnpShared of another way of a faulty set");
+    home.add_snoop(lines[1], 1);
+    settle("SnpInv of the written-back way");
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after a SnpInv of the written-back way");
+
+    // A request evicts way 0 while way 3 is faulty, and then completes into way 0. The victim pointer of bank 4 is
+    // still at way 0.
+    for (int k = 0; k < 4; k++)
+      lines[k] = line_in(4, 142, 3220 + k);
+    lines[4] = line_in(4, 142, 3224);
+    for (int k = 0; k < 3; k++)
+      acquire(lines[k], 8 + k, INTENT_SHARE);
+    settle("three lines of one set");
+    inject(1, 40, 0);
+    acquire(lines[3], 11, INTENT_SHARE);
+    settle("fourth line with one flipped bit");
+    board.seen.delete();
+    acquire(lines[4], 12, INTENT_SHARE);
+    settle("fifth line evicts way 0");
+    corrected++;
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF,
+               "CE_COUNT after an eviction and a completion beside a faulty way");
+    count = 0;
+    for (int k = 0; k < 3; k++)
+      if (seen_agents(lines[k]) == 16'(1) << (8 + k))
+        count++;
+    if (count != 1 || board.seen.size() != 1)
+      model.fail($sformatf("write-back: %0d snoops for the eviction in bank 4, expected one to a clean line's holder",
+                           board.seen.size()));
+    home.add_snoop(lines[3], 1);
+    settle("SnpInv of the written-back way");
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after a SnpInv of the written-back way of bank 4");
+
+    // Way 1 is still faulty when a SnpShared stores way 0 with another flipped bit. Way 1 is written back and
+    // counted, and the injected error of way 0 stays as stored until the next lookup of the set writes it back.
+    lines[0] = line_in(6, 143, 3230);
+    lines[1] = line_in(6, 143, 3231);
+    acquire(lines[0], 13, INTENT_OWN);
+    settle("owned line in way 0");
+    board.store(13, lines[0]);
+    inject(1, 2, 0);
+    acquire(lines[1], 14, INTENT_SHARE);
+    settle("line in way 1 with one flipped bit");
+    inject(3, 58, 5);
+    home.add_snoop(lines[0], 0);
+    settle("SnpShared that stores way 0 with one flipped bit");
+    corrected++;
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after the faulty way beside an injected store");
+    home.add_snoop(lines[1], 1);
+    home.add_snoop(lines[0], 1);
+    settle("SnpInv of both ways");
+    corrected++;
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after SnpInv of both ways");
+
+    // The faulty way is the victim, and its clear counts the correction. The flipped bit is agent 1's presence, so
+    // the eviction snoop reaches agent 1 only through the corrected word.
+    lines[0] = line_in(7, 144, 3240);
+    acquire(lines[0], 1, INTENT_OWN);
+    settle("owned line in way 0");
+    for (int k = 1; k < 4; k++) begin
+      lines[k] = line_in(7, 144, 3240 + k);
+      acquire(lines[k], 1 + k, INTENT_SHARE);
+    end
+    lines[4] = line_in(7, 144, 3244);
+    settle("three more lines of the set");
+    board.store(1, lines[0]);
+    inject(1, 5, 0);
+    home.add_snoop(lines[0], 0);
+    settle("SnpShared that stores way 0 with one flipped bit");
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after a faulty way was stored");
+    board.seen.delete();
+    acquire(lines[4], 5, INTENT_SHARE);
+    settle("fifth line evicts the faulty way");
+    corrected++;
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after the faulty way was evicted");
+    if (seen_agents(lines[0]) != 16'h0002 || board.seen.size() != 1)
+      model.fail($sformatf("write-back: the eviction in bank 7 snooped agents %b of line %h and %0d snoops in all",
+                           seen_agents(lines[0]), lines[0], board.seen.size()));
+
+    // a register reset while a write-back is due leaves the banks alone
+    lines[0] = line_in(0, 145, 3250);
+    lines[1] = line_in(0, 145, 3251);
+    acquire(lines[0], 2, INTENT_SHARE);
+    settle("line in way 0");
+    inject(1, 0, 17);
+    acquire(lines[1], 3, INTENT_SHARE);
+    settle("line in way 1 with one flipped bit");
+    home.add_snoop(lines[0], 1);
+    while (home.plan.size() != 0)
+      @(posedge clk);
+    cycles(2);
+    pulse_reset(0, 1, RESET_NS);
+    settle("SnpInv of way 0 across a register reset");
+    corrected++;
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after a write-back across a register reset");
+    expect_injected("ERR_INJECT after a register reset");
+    home.add_snoop(lines[1], 1);
+    settle("SnpInv of the written-back way");
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF,
+               "CE_COUNT after a SnpInv of the way written back across a register reset");
+    // Two sets of bank 5, each with a faulty way 1, whose SnpInvs of way 0 reach the bank back to back: both sets
+    // wait for a write-back pass at once. The second pass may start only once the first has written, since its
+    // read shares the macro's one port with that write; each faulty way is then counted once and keeps its holder.
+    lines[0] = line_in(5, 146, 3260);
+    lines[1] = line_in(5, 146, 3261);
+    lines[2] = line_in(5, 147, 3262);
+    lines[3] = line_in(5, 147, 3263);
+    acquire(lines[0], 4, INTENT_SHARE);
+    acquire(lines[2], 6, INTENT_SHARE);
+    settle("lines in way 0 of two sets");
+    inject(1, 11, 0);
+    acquire(lines[1], 5, INTENT_SHARE);
+    settle("line in way 1 of the first set with one flipped bit");
+    inject(1, 50, 0);
+    acquire(lines[3], 7, INTENT_SHARE);
+    settle("line in way 1 of the second set with one flipped bit");
+    home.add_snoop(lines[0], 1);
+    home.add_snoop(lines[2], 1);
+    settle("SnpInvs of way 0 of two faulty sets, back to back");
+    corrected += 2;
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after two write-back passes in one bank");
+    board.seen.delete();
+    home.add_snoop(lines[1], 1);
+    home.add_snoop(lines[3], 1);
+    settle("SnpInv of both written-back ways");
+    expect_reg(REG_CE_COUNT, 32'(corrected), 32'hFFFF, "CE_COUNT after SnpInvs of two written-back ways");
+    if (seen_agents(lines[1]) != 16'(1) << 5 || seen_agents(lines[3]) != 16'(1) << 7)
+      model.fail($sformatf("write-back: SnpInvs of the written-back ways of bank 5 reached agents %b and %b",
+                           seen_agents(lines[1]), seen_agents(lines[3])));
+    check_idle("write_back");
+  endtask
+
+  // A request that waited behind a live writeback of its line, and behind another request for it, recalls that
+  // requester, which answers SnpRspIWb because it writes the line back again. The request must wait for the second
+  // writeback before it goes to A. Snoops of a slow sharer hold the entries below, so that the request takes each
+  // tracker entry from 1 up in turn.
+  task automatic test_second_writeback();
+    bit [45:0]  fillers[$];
+    bit [45:0]  line;
+    bit [31:0]  data;
+    bit [127:0] reached;
+    int         entries;
+    int         answers;
+    limit_cycles = 80000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_percent  = 100;
+    board.store_percent = 0;
+    board.keep_seen     = 1;
+    board.keep_grants   = 1;
+    csr_read(REG_CONFIG, data);
+    entries = data[6:0] != 0 ? int'(data[6:0]) : 64;
+    for (int i = 0; i < entries - 2; i++) begin
+      fillers.push_back(line_in(i % 8, 96 + i / 8, 5100 + i));
+      acquire(fillers[i], 15, INTENT_SHARE);
+    end
+    settle("lines of the slow sharer");
+    board.delay_min[15] = 600;
+    board.delay_max[15] = 600;
+
+    reached = '0;
+    for (int entry = 1; entry < entries; entry++) begin
+      line = line_in(entry % 8, 40 + entry, 5000);
+      acquire(line, 1, INTENT_OWN);
+      settle("owner of the line");
+      board.store(1, line);
+
+      // snoops that wait for the slow sharer hold the entries below
+      board.seen.delete();
+      for (int i = 0; i < entry - 1; i++)
+        home.add_snoop(fillers[i], 0);
+      for (int waited = 0; waited < 1000 && board.seen.size() < entry - 1; waited++)
+        @(posedge clk);
+
+      // the first writeback waits at A while two requests for the line arrive behind it
+      home.hold_writeback[line] = 1;
+      board.request(1, line, INTENT_WRITEBACK);
+      for (int waited = 0; waited < 1000 && !home.line_writeback.exists(line); waited++)
+        @(posedge clk);
+      board.grants.delete();
+      board.request(2, line, INTENT_OWN);
+      cycles(20);
+      board.request(3, line, INTENT_OWN);
+      cycles(20);
+
+      // agent 2 gets the line, stores it and writes it back as agent 3's recall reaches it
+      answers = board.answers_wb;
+      board.writeback_on_snoop = 1;
+      board.hold_writebacks    = 1;
+      home.hold_writeback.delete(line);
+      for (int waited = 0; waited < 1000 && model.cache_state(line, 2) < CACHE_E; waited++)
+        @(posedge clk);
+      board.store(2, line);
+      for (int waited = 0; waited < 1000 && board.answers_wb == answers; waited++)
+        @(posedge clk);
+      if (board.answers_wb == answers)
+        model.fail($sformatf("second writeback: agent 2 did not answer SnpRspIWb in round %0d", entry));
+      cycles(40);
+      board.hold_writebacks    = 0;
+      board.writeback_on_snoop = 0;
+      settle("request behind a second writeback");
+      foreach (board.grants[i])
+        if (board.grants[i].line == line && board.grants[i].agent == 4'd3)
+          reached[board.grants[i].trk[6:0]] = 1;
+    end
+    if (reached != (128'(1) << entries) - 2)
+      model.fail($sformatf("second writeback: requests granted from entries %h, expected 1 to %0d", reached,
+                           entries - 1));
+    check_idle("second_writeback");
   endtask
 
   // a silent agent, its timeout, late and stray answers, and the mask
@@ -2507,8 +2899,11 @@ module cbr_tb;
         end
         7: begin
           expect_reg(12'h03C + 12'(4 * model.random.below(900)), 32'h0, 32'hFFFF_FFFF, "unused address");
-          csr_write_reg(REG_ERR_INJECT, 32'h0);
-          expect_reg(REG_ERR_INJECT, 32'h0, 32'h3, "ERR_INJECT");
+          // mode 0, so that nothing is injected into the traffic, and random bits in the unused fields
+          value = (32'(model.random.next()) & ~(INJECT_FIELDS | 32'h3))
+                | inject_value(0, model.random.range(1, 63), model.random.range(1, 63));
+          csr_write_reg(REG_ERR_INJECT, value);
+          expect_reg(REG_ERR_INJECT, value & INJECT_FIELDS, 32'hFFFF_FFFF, "ERR_INJECT positions without a mode");
         end
         default: begin
           // disable: no new transaction, and those in flight finish
@@ -2558,10 +2953,16 @@ module cbr_tb;
       csr_write_reg(REG_TIMEOUT, 32'h0007_1234 + 32'(round));
       csr_write_reg(REG_AGENT_MASK, 32'hFFFF);
       start_traffic(25, 10);
-      cycles(model.random.range(300, 2500));
+      fork
+        if (kind == 1)
+          inject(0, 4 * round + 3, 60 - round);
+        cycles(model.random.range(300, 2500));
+      join
 
+      // An injection armed before a core reset may meet a write-back pass in flight, and the reset clears the
+      // positions with it. A register reset alone keeps them.
       if (kind == 0)
-        csr_write_reg(REG_ERR_INJECT, 32'h1);
+        inject(round % 2 ? 3 : 1, 5 * round + 7, 63 - round);
 
       // a register read in flight when the reset comes, except in the last rounds
       done = 0;
@@ -2635,7 +3036,11 @@ module cbr_tb;
         expect_reg(REG_ERR_INJECT, 32'h0, 32'hFFFF_FFFF, "ERR_INJECT after a core reset");
       end else
         check_kept_values("after the register reset");
-      cycles(model.random.range(100, 800));
+      fork
+        if (kind == 1)
+          expect_reg(REG_ERR_INJECT, shadow_inject, 32'hFFFF_FFFF, "ERR_INJECT positions after the register reset");
+        cycles(model.random.range(100, 800));
+      join
     end
     pause_traffic();
     settle("traffic after the resets");
@@ -3324,6 +3729,7 @@ module cbr_tb;
     shadow_mask       = 32'hFFFF;
     shadow_hash       = 32'h0;
     shadow_timeout    = TIMEOUT_RESET;
+    shadow_inject     = 32'h0;
     rst_n             = 1'b0;
     rst_csr_n         = 1'b0;
     csr_req           = 1'b0;
@@ -3392,7 +3798,11 @@ module cbr_tb;
         test_victim_iwb();
       end
       "credits":     test_credits();
-      "errors":      test_errors();
+      "errors": begin
+        test_errors();
+        phase_start = cycle;
+        test_write_back();
+      end
       "timeout": begin
         test_timeout();
         phase_start = cycle;
@@ -3410,6 +3820,8 @@ module cbr_tb;
       "random":      test_random();
       "victim_iwb":  test_victim_iwb();
       "hash_victims": test_hash_victims();
+      "write_back":  test_write_back();
+      "second_writeback": test_second_writeback();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
