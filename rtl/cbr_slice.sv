@@ -152,7 +152,8 @@ module cbr_slice #(
     .ue_way           (ue_way)
   );
 
-  // credits are held until the sweep is done, and new work while disabled
+  // Credits are held until the sweep is done, and new work while disabled. B's writebacks
+  // come in while disabled, since a snoop in flight can wait for one.
   logic new_work_hold;
 
   assign new_work_hold = !init_done || !enable || sweep_busy;
@@ -207,7 +208,7 @@ module cbr_slice #(
     .rx_valid    (b_rx_valid),
     .rx_flit     (b_rx_flit),
     .rx_credit   (b_rx_credit),
-    .credit_hold ({!init_done, !init_done, new_work_hold, new_work_hold}),
+    .credit_hold ({!init_done, !init_done, !init_done || sweep_busy, new_work_hold}),
     .q_valid     (b_q_valid),
     .q_hdr       (b_q_hdr),
     .q_folds     (b_q_folds),

@@ -162,11 +162,13 @@ module cbr_tracker #(
     ST_FANQ,
     ST_ANSWERS,
     ST_REPLY,
+    ST_REPLY_OUT,
     ST_RECALL,
     ST_RECALL_GO,
     ST_RECALL_DRAIN,
     ST_TO_A,
     ST_WAIT_A,
+    ST_GRANT_HOLD,
     ST_GRANT,
     ST_WAIT_ACK,
     ST_UPDATE,
@@ -244,6 +246,13 @@ module cbr_tracker #(
   action_t       e_action [N];
   logic [N-1:0]  e_free_ready;
   logic [N-1:0]  e_expire;
+  logic [N-1:0] e_late_open;
+  logic [N-1:0] e_pred_live;
+  logic [N-1:0] e_pred_held;
+  logic [N-1:0] e_keep;
+  logic [N-1:0] e_at_a;
+  logic [N-1:0] e_ack_open;
+  logic [INDEX_BITS-1:0] e_pred [N];
 
   // arrivals
   logic        a_take;
@@ -264,7 +273,30 @@ module cbr_tracker #(
   logic [N-1:0] alloc_a;
   logic [N-1:0] alloc_b;
 
-  assign b_is_wb      = b_wb_valid && wb_alloc_ready;
+  // A writeback waits while the agent's own request for the line has CompAck still to send to
+  // A. The check is registered, so the head of the queue is held for a cycle before it can be
+  // taken; a request is granted several cycles before its agent can send a writeback. Only
+  // part of the address is compared, since a false match only delays the writeback until
+  // that CompAck has left.
+  logic         wb_checked;
+  logic         wb_conflict;
+  logic [N-1:0] wb_own_open;
+
+  for (genvar e = 0; e < N; e++) begin : g_wb_own
+    assign wb_own_open[e] = e_ack_open[e] && (e_agent[e] == b_wb_hdr.agent) && (e_addr[e][15:0] == b_wb_hdr.addr[15:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_checked  <= 1'b0;
+      wb_conflict <= 1'b0;
+    end else begin
+      wb_checked  <= b_wb_valid && !b_wb_pop;
+      wb_conflict <= wb_own_open != '0;
+    end
+  end
+
+  assign b_is_wb      = b_wb_valid && wb_alloc_ready && wb_checked && !wb_conflict;
   assign b_head       = b_is_wb ? b_wb_hdr : b_req_hdr;
   assign b_head_valid = b_is_wb || b_req_valid;
   // A copy of the hash setting sits beside the match logic. The setting is written only while
@@ -606,6 +638,9 @@ module cbr_tracker #(
   logic         direct_event_valid;
   logic [6:0]   direct_event_index;
   logic [N-1:0] released_now;
+  logic         sent_event_valid;
+  logic [6:0]   sent_event_index;
+  logic [N-1:0] reply_sent_hit;
 
   // ordering links (E1 to E2)
   logic [N-1:0] tail_a;
@@ -649,11 +684,34 @@ module cbr_tracker #(
   assign released_now = free0_vec | free1_vec | decode(reply_event_valid, reply_event_index)
                       | decode(direct_event_valid, direct_event_index);
 
+  // A snoop that leaves ahead of its predecessor hands its place in the chain to it, so that
+  // requests behind the snoop still wait for the ones before it.
+  logic                  free1_relink;
+  logic [INDEX_BITS-1:0] free1_pred;
+  logic                  free1_tail;
+  logic [N-1:0]          tail_handover;
+
   always_comb begin
-    tail_a        = match_a_q & e_tail & e_live & ~free1_vec;
-    tail_b        = match_b_q & e_tail & e_live & ~free1_vec;
+    free1_relink = 1'b0;
+    free1_pred   = '0;
+    free1_tail   = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      if (free1_vec[e]) begin
+        free1_relink = free1_relink | e_pred_held[e];
+        free1_pred   = free1_pred | e_pred[e];
+        free1_tail   = free1_tail | e_tail[e];
+      end
+    end
+  end
+
+  assign tail_handover = decode(free1_valid && free1_relink && free1_tail, 7'(free1_pred));
+
+  // a snoop passes requests that have not started and requests waiting for A
+  always_comb begin
+    tail_a        = match_a_q & ((e_tail & e_live & ~free1_vec) | tail_handover);
+    tail_b        = match_b_q & ((e_tail & e_live & ~free1_vec) | tail_handover);
     blocking_a    = match_a_q & e_blocking & ~released_now;
-    overtaken_a   = match_a_q & e_unstarted & ~free1_vec;
+    overtaken_a   = match_a_q & (e_unstarted | e_at_a) & ~free1_vec;
     tail_a_index  = onehot_index(128'(tail_a));
     tail_b_index  = onehot_index(128'(tail_b));
     block_a_index = onehot_index(lowest_one(128'(blocking_a)));
@@ -910,11 +968,16 @@ module cbr_tracker #(
   hdr_t       a_rsp_head;
   logic       a_rsp_queue_valid;
   logic       a_rsp_queue_pop;
+  logic       a_rsp_in_reply;
+  logic       a_rsp_head_reply;
+  logic [6:0] a_rsp_head_index;
 
-  cbr_tracker_queue #(.WIDTH($bits(hdr_t)), .DEPTH(OUT_DEPTH)) u_a_rsp_queue (
+  // a snoop reply carries its entry, which is released when the reply leaves port A
+  cbr_tracker_queue #(.WIDTH($bits(hdr_t) + 8), .DEPTH(OUT_DEPTH)) u_a_rsp_queue (
     .clk (clk), .rst (rst),
-    .push (a_rsp_push), .push_data (a_rsp_in),
-    .pop (a_rsp_queue_pop), .head_valid (a_rsp_queue_valid), .head_data (a_rsp_head),
+    .push (a_rsp_push), .push_data ({a_rsp_in_reply, read_index, a_rsp_in}),
+    .pop (a_rsp_queue_pop), .head_valid (a_rsp_queue_valid),
+    .head_data ({a_rsp_head_reply, a_rsp_head_index, a_rsp_head}),
     .count (a_rsp_count)
   );
 
@@ -966,6 +1029,10 @@ module cbr_tracker #(
 
   assign compack_sent_hit = decode(a_rsp_queue_pop && (a_rsp_head.op == OP_COMP_ACK), a_rsp_head.txn[6:0]);
 
+  assign sent_event_valid = a_rsp_queue_pop && a_rsp_head_reply;
+  assign sent_event_index = a_rsp_head_index;
+  assign reply_sent_hit   = decode(sent_event_valid, sent_event_index);
+
   // answers from B (captured at T, entry updated at T+1)
   logic         comp_valid;
   logic [6:0]   comp_index;
@@ -1010,7 +1077,6 @@ module cbr_tracker #(
   logic [N-1:0] answer_row;
   logic [N-1:0] e_ack_expired;
   logic [N-1:0] e_wb_seen;
-  logic [N-1:0] e_pred_live;
   logic [N-1:0] e_merging;
   logic [N-1:0] e_ack_wait;
   logic [N-1:0] e_agent_pending;
@@ -1024,6 +1090,7 @@ module cbr_tracker #(
   logic         ans_ack_expired;
   logic         ans_ready_base;
   logic         ans_quarantined;
+  logic         ans_in_quarantine;
   logic         ans_is_req;
   logic [1:0]   ans_op;
   logic         ans_timed_out;
@@ -1041,6 +1108,7 @@ module cbr_tracker #(
     ans_ack_expired = 1'b0;
     ans_ready_base  = 1'b0;
     ans_quarantined = 1'b0;
+    ans_in_quarantine = 1'b0;
     ans_is_req      = 1'b0;
     ans_op          = '0;
     ans_timed_out   = 1'b0;
@@ -1055,7 +1123,8 @@ module cbr_tracker #(
         ans_dropped     = ans_dropped | e_dropped[e];
         ans_ack_expired = ans_ack_expired | e_ack_expired[e];
         ans_ready_base  = ans_ready_base | e_ready_base[e];
-        ans_quarantined = ans_quarantined | e_quarantine[e];
+        ans_quarantined = ans_quarantined | e_late_open[e];
+        ans_in_quarantine = ans_in_quarantine | e_quarantine[e];
         ans_is_req      = ans_is_req | e_is_req[e];
         ans_op          = ans_op | e_op[e];
         ans_timed_out   = ans_timed_out | e_timed_out[e];
@@ -1099,7 +1168,7 @@ module cbr_tracker #(
   assign ans_quarantine_end = ans_ok && ans_quarantined && (ans_snoop ? ans_pending_single : ans_pending_none)
                            && ((e_ack_wait & answer_row) == '0 || ans_compack);
   assign ans_iwb_set        = ans_ok && answer_iwb && !ans_wb_seen && !ans_wb_hold_set;
-  assign ans_drop_now       = ans_ok && ans_snoop && !ans_is_req && (ans_op == 2'd1) && !answer_shared;
+  assign ans_drop_now       = ans_ok && ans_snoop && !ans_is_req && (ans_op == 2'd1) && !answer_shared && !ans_timed_out;
   assign ans_dropped_after  = ans_dropped | (ans_drop_now ? answer_agent : 16'd0);
 
   // a snoop completes on its last answer when nothing holds its reply
@@ -1108,7 +1177,9 @@ module cbr_tracker #(
                   && ((ans_dropped_none && !ans_drop_now) || !ans_way_valid || ans_poisoned);
   assign ans_late  = ans_ok && (ans_snoop ? ans_timed_out : ans_ack_expired);
   assign ans_drop  = ans_ok && ans_timed_out && ans_snoop && answer_data;
-  assign ans_free  = (ans_ready && !ans_pred_live) || ans_quarantine_end;
+  // a ready snoop leaves once its reply has left port A, and a quarantined one on its last late answer,
+  // but never ahead of its predecessor
+  assign ans_free  = ans_quarantine_end && ans_in_quarantine && !ans_pred_live;
 
 
 
@@ -1143,7 +1214,7 @@ module cbr_tracker #(
   assign read_vec = decode(read_valid, read_index);
 
   // a request that goes to A releases the snoops behind it when its read is done
-  assign reply_event_valid  = read_valid && ((read_action == ACT_REPLY) || (read_action == ACT_AREQ));
+  assign reply_event_valid  = read_valid && (read_action == ACT_AREQ);
   assign reply_event_index  = read_index;
   assign direct_event_valid = a_reply_taken;
   assign direct_event_index = lane5[LANE_A].index;
@@ -1337,6 +1408,7 @@ module cbr_tracker #(
   always_comb begin
     a_rsp_push        = 1'b0;
     a_rsp_in          = '0;
+    a_rsp_in_reply    = 1'b0;
     a_req_push        = 1'b0;
     a_req_in          = '0;
     a_snp_push        = 1'b0;
@@ -1362,6 +1434,7 @@ module cbr_tracker #(
       case (read_action)
         ACT_REPLY: begin
           a_rsp_push       = 1'b1;
+          a_rsp_in_reply   = 1'b1;
           a_rsp_in.addr    = rd_addr;
           a_rsp_in.txn     = rd_txn;
           a_rsp_in.timeout = rd_timed_out;
@@ -1549,7 +1622,7 @@ module cbr_tracker #(
   end
 
   assign leaving0 = answer_free;
-  assign leaving1 = free1_vec & ~e_quarantine & ~answer_free;
+  assign leaving1 = free1_vec & ~e_keep & ~answer_free;
 
   // late answers; late data is dropped from its slot
   // The discard is registered to keep the answer path inside the tracker. The slot stays out of the free map until
@@ -1643,6 +1716,7 @@ module cbr_tracker #(
 
     // events for this entry
     logic        rel_free;
+    logic        relink_now;
     logic        block_free;
     logic        evict_free;
     logic        pred_live;
@@ -1653,12 +1727,14 @@ module cbr_tracker #(
     logic        fill_ba;
     logic        expire;
     logic        dropped_none;
+    logic        snoop_open;
 
     assign rel_free   = pred_valid && ((free0_seen && (free0_seen_index[INDEX_BITS-1:0] == pred))
                                        || (free1_valid && (free1_index[INDEX_BITS-1:0] == pred)));
-    // a predecessor leaving now, or freed by its answer last cycle, ends the wait here
-    assign pred_live  = pred_valid && !(free1_valid && (free1_index[INDEX_BITS-1:0] == pred))
-                                   && !(free0_seen && (free0_seen_index[INDEX_BITS-1:0] == pred));
+    assign relink_now = pred_valid && free1_valid && (free1_index[INDEX_BITS-1:0] == pred) && free1_relink
+                     && !(free0_seen && (free0_seen_index[INDEX_BITS-1:0] == pred));
+    // a predecessor leaving now, or freed by its answer last cycle, ends the wait here, unless it hands its place on
+    assign pred_live  = pred_valid && (!rel_free || relink_now);
     assign block_free = block_valid && ((free0_seen && (free0_seen_index[INDEX_BITS-1:0] == block))
                                         || (free1_valid && (free1_index[INDEX_BITS-1:0] == block))
                                         || (reply_event_valid && (reply_event_index[INDEX_BITS-1:0] == block))
@@ -1666,6 +1742,7 @@ module cbr_tracker #(
     assign evict_free = evict_hold && wb_freed(wb_free_valid, wb_free_index, {1'b1, evict_hold_index});
     assign hold_free = wb_hold && wb_freed(wb_free_valid, wb_free_index, {1'b0, wb_hold_index});
     assign hold      = (wb_hold && !hold_free) || iwb;
+    assign snoop_open = (block_valid && !block_free) || overtake_set[e];
 
     assign ack_ok       = answer_hit[e] && e_accept[e];
 
@@ -1686,16 +1763,15 @@ module cbr_tracker #(
     state_t merge_state;
 
     assign answer_snoop_here = answer_snoop && e_agent_pending[e];
-    assign answer_drop_here  = answer_snoop_here && !is_req && (op == 2'd1) && !answer_shared;
+    assign answer_drop_here  = answer_snoop_here && !is_req && (op == 2'd1) && !answer_shared && !timed_out;
     assign answer_last_here    = answer_snoop_here && e_rest_none[e];
     assign answer_compack_here = answer_compack && e_compack_ok[e];
     assign answer_iwb_here     = answer_iwb && !wb_seen && !wb_hold_set[e];
     assign answer_ready_here = e_ready_base[e] && answer_last_here && !answer_iwb_here
                             && ((dropped_none && !answer_drop_here) || !way_valid || poisoned);
-    assign answer_free[e]    = ack_ok && ((answer_ready_here && !pred_live)
-                                          || ((state == ST_QUARANTINE)
-                                              && (answer_snoop_here ? e_rest_none[e] : (pending == '0))
-                                              && (!ack_wait || answer_compack_here)));
+    assign answer_free[e]    = ack_ok && !pred_live && (state == ST_QUARANTINE)
+                            && (answer_snoop_here ? e_rest_none[e] : (pending == '0))
+                            && (!ack_wait || answer_compack_here);
 
     always_comb begin
       if (is_req)
@@ -1705,7 +1781,7 @@ module cbr_tracker #(
       else if (!answer_ready_here)
         merge_state = ST_REPLY;
       else
-        merge_state = ST_DONE;
+        merge_state = ST_REPLY_OUT;
     end
 
 
@@ -1726,6 +1802,11 @@ module cbr_tracker #(
                          && !(ack_ok && ((answer_last_here && e_merging[e]) || answer_compack_here));
 
     assign e_expire[e] = expire;
+
+    // on expiry a snoop counts its missing agents as I, in the directory as in its reply
+    logic expire_drop;
+
+    assign expire_drop = expire && (state == ST_ANSWERS) && !is_req && (op == 2'd1);
 
     // lane result for this entry
     logic [2:0]  result_sel;
@@ -1838,11 +1919,11 @@ module cbr_tracker #(
     assign read_here     = read_vec[e] && !comp_valid;
     assign merge_write   = !rst && ((alloc_a[e] || alloc_b[e]) || (allocated && ((result_any && result_lookup) || ack_ok)));
     assign drop_write    = !rst && ((alloc_a[e] || alloc_b[e])
-                                    || (allocated && ((ack_ok && answer_drop_here)
+                                    || (allocated && ((ack_ok && answer_drop_here) || expire_drop
                                                       || (read_here && (grant_action == ACT_UPDATE) && !is_req))));
     assign slot_ba_write = row_write && ((res_fan[LANE_A] && result_hit[LANE_A][e]) || fan_accept_hit[e]);
     assign slot_ab_write = row_write && ((arsp_hit[e] && (a_rsp_hdr.op == OP_WB_GO)) || (read_here && (grant_action == ACT_AREQ)));
-    assign link_write    = row_write && (link_a_hit[e] || link_b_hit[e]);
+    assign link_write    = row_write && (link_a_hit[e] || link_b_hit[e] || relink_now);
     assign block_write   = row_write && (link_a_hit[e] || overtake_set[e]);
     assign evict_write   = row_write && (link_a_hit[e] || link_b_hit[e] || relink_hit[e]);
     assign hold_write    = row_write && (wb_hold_set[e] || (link_a_hit[e] && hold_a) || (link_b_hit[e] && hold_b));
@@ -1880,6 +1961,8 @@ module cbr_tracker #(
         dropped <= '0;
       else if (read_here && (grant_action == ACT_UPDATE) && !is_req)
         dropped <= rd_dropped_rest;
+      else if (expire_drop)
+        dropped <= (ack_ok ? (ans_dropped_after | ans_pending_after) : (dropped | pending));
       else
         dropped <= ans_dropped_after;
     end
@@ -1890,8 +1973,14 @@ module cbr_tracker #(
     always_ff @(posedge slot_ab_clk)
       slot_ab <= (read_here && (grant_action == ACT_AREQ)) ? ab_alloc_slot : a_rsp_hdr.tag;
 
-    always_ff @(posedge link_clk)
-      pred <= link_b_hit[e] ? pred_b_index[INDEX_BITS-1:0] : tail_a_index[INDEX_BITS-1:0];
+    always_ff @(posedge link_clk) begin
+      if (link_b_hit[e])
+        pred <= pred_b_index[INDEX_BITS-1:0];
+      else if (link_a_hit[e])
+        pred <= tail_a_index[INDEX_BITS-1:0];
+      else
+        pred <= free1_pred;
+    end
 
     always_ff @(posedge block_clk)
       block <= overtake_set[e] ? lane1[LANE_A].index[INDEX_BITS-1:0] : block_a_index[INDEX_BITS-1:0];
@@ -1952,9 +2041,11 @@ module cbr_tracker #(
         timer_on      <= 1'b0;
       end else if (allocated) begin
         // chain and writeback holds
+        if (tail_handover[e])
+          tail <= 1'b1;
         if (tail_clear[e])
           tail <= 1'b0;
-        if (rel_free)
+        if (rel_free && !relink_now)
           pred_valid <= 1'b0;
         if (wb_hold_set[e]) begin
           wb_hold       <= 1'b1;
@@ -2008,7 +2099,7 @@ module cbr_tracker #(
         // waiting to start: a snoop for what blocks it, a request also for its line and live writebacks
         if ((state == ST_WAIT) && !overtake_set[e]
             && !(block_valid && !block_free) && !(evict_hold && !evict_free)
-            && !(is_req && ((pred_valid && !rel_free) || (wb_hold && !hold_free))))
+            && !(is_req && (pred_live || (wb_hold && !hold_free))))
           state <= ST_LOOKUP;
 
         // a delayed lookup met an eviction of its line
@@ -2019,7 +2110,12 @@ module cbr_tracker #(
 
         // directory results
         if (result_any) begin
-          state <= (result_update_snoop && !dropped_none) ? ST_DROP : result_state;
+          if (result_update_snoop && !dropped_none)
+            state <= ST_DROP;
+          else if (result_update_snoop && timed_out)
+            state <= answers_left ? ST_QUARANTINE : ST_DONE;
+          else
+            state <= result_state;
           if (result_lookup) begin
             way_valid <= result_way_valid;
             way       <= result_way;
@@ -2045,7 +2141,7 @@ module cbr_tracker #(
 
         // answers
         if (ack_ok) begin
-          if (answer_shared)
+          if (answer_shared && !timed_out)
             any_shared <= 1'b1;
           if (answer_data && !timed_out)
             data <= 1'b1;
@@ -2082,18 +2178,29 @@ module cbr_tracker #(
           end
         end
 
-        // replies from A
+        // replies from A; a snoop that passed the request is answered before the agent is granted
         if (arsp_hit[e]) begin
           if (a_rsp_hdr.op == OP_WB_GO) begin
             got_wbgo <= 1'b1;
           end else if (state == ST_WAIT_A) begin
             grant_data <= 1'b0;
-            state      <= ST_GRANT;
+            state      <= snoop_open ? ST_GRANT_HOLD : ST_GRANT;
           end
         end
         if (fill_ab) begin
           grant_data <= 1'b1;
-          state      <= ST_GRANT;
+          state      <= snoop_open ? ST_GRANT_HOLD : ST_GRANT;
+        end
+        if ((state == ST_GRANT_HOLD) && !snoop_open)
+          state <= ST_GRANT;
+
+        // a snoop's successors wait until its reply has left port A
+        // after a timeout the agents counted as I leave the directory once the reply is out
+        if (reply_sent_hit[e] && (state == ST_REPLY_OUT)) begin
+          if (timed_out && !dropped_none && way_valid && !poisoned)
+            state <= ST_DROP;
+          else
+            state <= answers_left ? ST_QUARANTINE : ST_DONE;
         end
 
         // the index is reused only once A has its CompAck
@@ -2110,10 +2217,13 @@ module cbr_tracker #(
         // actions taken
         if (grant_now[e]) begin
           case (e_action[e])
-            ACT_LOOKUP:  state <= ST_INFLIGHT;
+            ACT_LOOKUP: begin
+              state   <= ST_INFLIGHT;
+              wb_seen <= wb_hold && !hold_free;
+            end
             ACT_UPDATE:  state <= ST_UPD_INFLIGHT;
             ACT_FANOUT:  state <= ST_FANQ;
-            ACT_REPLY:   state <= answers_left ? ST_QUARANTINE : ST_DONE;
+            ACT_REPLY:   state <= ST_REPLY_OUT;
             ACT_WBREQ:   state <= ST_RECALL_GO;
             ACT_DRAIN:   state <= ST_RECALL_DRAIN;
             ACT_AREQ:    state <= ST_WAIT_A;
@@ -2136,11 +2246,14 @@ module cbr_tracker #(
           if (((grant_action == ACT_REPLY) || (grant_action == ACT_COMPACK)) && (pending == '0) && !data)
             slot_ba_valid <= 1'b0;
         end
+        if (read_vec[e] && comp_valid && comp_release && !data)
+          slot_ba_valid <= 1'b0;
 
         // leaving the chain; a quarantined entry keeps its place until its late answers
         if (free1_vec[e]) begin
-          live <= 1'b0;
-          if (state != ST_QUARANTINE) begin
+          live       <= 1'b0;
+          pred_valid <= 1'b0;
+          if (!e_keep[e]) begin
             allocated <= 1'b0;
             state     <= ST_IDLE;
           end
@@ -2204,8 +2317,11 @@ module cbr_tracker #(
     end
 
     assign e_quarantine[e] = state == ST_QUARANTINE;
+    assign e_late_open[e]  = (state == ST_QUARANTINE) || (state == ST_REPLY_OUT) || ((state == ST_DROP) && timed_out);
+    assign e_keep[e]       = (state == ST_QUARANTINE) && (answers_left || ack_left);
 
-    assign e_free_ready[e] = allocated && live && !pred_valid
+    // a snoop that has replied leaves at once and hands its place on; a request leaves as the head
+    assign e_free_ready[e] = allocated && live && (!pred_valid || !is_req)
                           && ((state == ST_DONE) || (state == ST_QUARANTINE));
 
     // registered state only: a hold that ends this cycle sends the reply through the queue
@@ -2228,6 +2344,13 @@ module cbr_tracker #(
     assign e_blocking[e]      = live && (is_req ? !((state == ST_ARRIVE) || (state == ST_WAIT) || (state == ST_WAIT_A))
                                             : !((state == ST_DONE) || (state == ST_QUARANTINE)));
     assign e_unstarted[e]     = live && is_req && ((state == ST_ARRIVE) || (state == ST_WAIT));
+    assign e_at_a[e]          = live && is_req && (state == ST_WAIT_A);
+    // granted, with CompAck to A still to leave
+    assign e_ack_open[e]      = is_req && ((state == ST_WAIT_ACK) || (state == ST_UPDATE) || (state == ST_UPD_INFLIGHT)
+                                           || (state == ST_COMPACK) || (state == ST_ACK_OUT));
+    assign e_pred[e]          = pred;
+    // the leaving entry's own predecessor is never the one leaving, so its free event is left out here
+    assign e_pred_held[e]     = pred_valid && !(free0_seen && (free0_seen_index[INDEX_BITS-1:0] == pred));
     assign e_way_valid[e]     = way_valid;
     assign e_gen[e]           = gen;
     assign e_way[e]           = way;
