@@ -108,6 +108,9 @@ Ports
 Every output is driven from a flip-flop. Every flit input and credit input
 is captured in a flip-flop before any logic. ``scan_en`` and ``test_mode``
 are held at 0 in functional operation, and ``scan_out`` is then undefined.
+``clk_csr`` may be stopped outside a reset once ``csr_req`` has been low for
+a cycle after the last ``csr_ack``, until the next request. Traffic on
+``clk`` does not depend on it.
 
 Flits and credits
 -----------------
@@ -228,8 +231,13 @@ Header fields
      - on a snoop response to A: the directory entry was uncorrectable
 
 Every other payload bit is 0 when the slice sends, and is ignored when it
-receives. A ``trk`` index below ``TRACKER_ENTRIES`` names a tracker entry,
-and index 112 plus k names writeback buffer entry k (0 to 15). The slice's
+receives. A field that an opcode does not use in its direction has no
+meaning and is ignored by the receiver. The slice sends such a field as 0,
+except ``agent`` in the RdShared, RdOwn, Upgrade, WbReq and CompAck that it
+sends to A. There it names the requesting agent, or for the WbReq of a
+writeback the agent that wrote back and for that of an eviction the victim's
+owner. A ``trk`` index below ``TRACKER_ENTRIES`` names a tracker entry, and
+index 112 plus k names writeback buffer entry k (0 to 15). The slice's
 ``txn`` toward A is the tracker index, or 128 plus the writeback buffer
 entry.
 
@@ -340,7 +348,10 @@ data. The slice looks the line up in its directory.
 
 * No B agent holds the line: SnpRspI goes to A. With no contention it is on
   the ``a_tx`` pins at most 8 cycles after the snoop was on the ``a_rx``
-  pins.
+  pins. Contention is another operation or a pass in the snoop's directory
+  bank, another flit for port A, or an RSP credit that A holds back. Eight
+  such snoops into different sets of one bank on consecutive cycles take 7,
+  7, 7, 15, 18, 21, 7 and 7 cycles.
 * B agents hold it: one snoop of the same kind goes to each agent that the
   directory names and that the present-agent mask enables, one a cycle.
   When the line is owned, the snoop names a slot of the B-to-A line buffer
@@ -422,8 +433,11 @@ These rules bind A's home and B's agents. The slice relies on them.
        slice's copy since the slice last got the line
    * - A home
      - takes the data of a writeback for which it has sent WbGo before it
-       completes a snoop of that line or serves a request for it, since DAT
-       is not ordered against the headers
+       completes a snoop of that line or serves a request for it, and the
+       data that a snoop reply announces (SnpRspIData, SnpRspSData) before
+       it serves a request for that line, since DAT is not ordered
+       against the headers and a request that the snoop passed can arrive
+       between the reply and its data
    * - A home and B agents
      - reset their credit state with ``rst_n``, and return no credit to the
        slice on a port before the slice's first credit on that port has been
@@ -504,21 +518,30 @@ exchanges meet.
 Timeouts and errors
 -------------------
 
-Each tracker entry that waits for B agents has a timer, which starts when
-the entry sends its first snoop to B and counts in ticks. When it expires
-the entry completes toward A with what it has merged, counts each missing
-agent as I, and sets ``timeout`` in its reply and in ``STATUS``. The
-entry stays out of use until the missing answers arrive, and any slot that
-its snoop named until the late data has arrived as well, or until a core
-reset. Such a late answer, and any
-answer whose ``trk`` names an idle entry or the wrong generation, is
-dropped and counted in ``LATE_COUNT``. The generation is one bit, so an
-answer is of the wrong generation when its bit differs from the entry's. An
-answer two uses old cannot occur, because an entry is not used again until
-every answer that it expects has arrived. An entry held after a timeout takes
-part in no address match, so later messages for its line do not wait for
-it. Each such entry stays in use until its agent answers, so software
-clears a silent agent's bit in ``AGENT_MASK`` after a timeout.
+Each tracker entry that waits for B agents has a timer, which counts in
+ticks. It starts when the entry sends its first snoop to B, and again when
+the entry sends Grant or GrantData and waits for the agent's CompAck. An
+expiry during snoops completes the entry toward A with what it has merged,
+counts each missing agent as I, and sets ``timeout`` in its reply. An expiry
+while the entry waits for CompAck writes the directory as the CompAck would
+have, and CompAck goes to A without the agent's. The snoops of an eviction
+have the same timer in their writeback buffer entry, and its expiry counts
+each missing agent as I, so the eviction completes with what it has merged.
+Every expiry sets ``timeout`` in ``STATUS`` and counts in ``TIMEOUT_COUNT``.
+Expiries in one cycle count once, and timers that started in the same tick
+expire in the same cycle. The entry stays out of use until the missing
+answers or CompAck arrive, and any slot that its snoop named until the late
+data has arrived as well, or until a core reset. Such a late answer or
+CompAck, and any answer whose ``trk`` names an idle entry or the wrong
+generation, is dropped and counted in ``LATE_COUNT``. The generation is one
+bit, so an answer is of the wrong generation when its bit differs from the
+entry's. An answer two uses old cannot occur, because an entry is not used
+again until every answer that it expects has arrived. An entry held after a
+timeout takes part in no address match, so later messages for its line do
+not wait for it. Each such entry stays in use until its agent answers, so
+software clears a silent agent's bit in ``AGENT_MASK`` after a timeout. An
+agent whose bit is clear must send no request or writeback, because the
+slice serves them as usual but sends that agent no snoop.
 
 The directory is protected by a (64,57) SEC-DED code. A single-bit error is
 corrected for the operation that reads it, and every way of the set that
@@ -540,7 +563,12 @@ A double-bit error
 poisons that set and way: the way then counts as a hit for every address of
 its set, with every agent of the present-agent mask, it is never written or
 chosen as a victim again, and ``UE_INFO`` records it. Snoop replies for a
-poisoned way carry ``poison``. Recovery is a flush of B and a sweep with the
+poisoned way carry ``poison``. A request from B whose set holds a poisoned
+way, and in which no other way hits, invalidates every other agent that
+``AGENT_MASK`` enables, writes an owner's data back to A as a recall does,
+and then goes to A, an Upgrade as RdOwn. It writes nothing to the
+directory, and the poisoned way, which names every agent, covers the
+requester's copy. Recovery is a flush of B and a sweep with the
 slice disabled.
 
 Registers
@@ -549,10 +577,11 @@ Registers
 A request is ``csr_req`` high with ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` stable. The host holds them until ``csr_ack`` is high, for one
 ``clk_csr`` cycle, and ``csr_rdata`` is valid in that cycle. The host lowers
-``csr_req`` in the next cycle and keeps it low for at least one cycle
-before the next request. ``csr_addr`` is a byte address; bits 1:0 are
-ignored. A read of an unused address returns 0, and a write to it or to a
-read-only field has no effect. Every request is acknowledged, unless a reset
+``csr_req`` in the next cycle and keeps it low for at least one cycle before
+the next request. ``csr_addr`` is a byte address; bits 1:0 are ignored. A
+read of an unused address returns 0, and a write to it or to a read-only
+field has no effect. Bits outside the named fields of a register read 0, and
+writes to them have no effect. Every request is acknowledged, unless a reset
 drops it.
 
 .. list-table::
@@ -588,7 +617,9 @@ drops it.
      - RW
      - 0x6_0040
      - bits 15:0 ``limit`` in ticks (0 disables), bits 19:16 ``prescale``:
-       a tick is 2 to the power ``prescale`` cycles
+       a tick is 2 to the power ``prescale`` cycles. Ticks come from a
+       free-running counter, so an entry expires more than ``limit`` - 1
+       and at most ``limit`` ticks after its timer starts.
    * - 0x014
      - ``SWEEP``
      - W, RO
@@ -605,7 +636,9 @@ drops it.
      - ``VALID_WAYS``
      - RO
      - 0
-     - bits 13:0, directory ways that hold a line
+     - bits 13:0, directory ways that hold a line. A line that a request
+       adds is counted from the directory write that follows the agent's
+       CompAck, or the expiry of the wait for it.
    * - 0x020
      - ``CE_COUNT``
      - RO, write clears
@@ -660,19 +693,21 @@ sent on a credit that was returned before ``enable`` fell is taken as usual.
 Writing ``enable`` back to 1 returns the credits that were held back.
 
 ``ERR_INJECT`` takes effect on the first line that a directory bank stores
-after the register is written: an operation's write of a word that leaves its
-way valid, such as a completion write or the downgrade of a snoop, not an
-invalidation, an eviction's clear, a pass or a sweep. When several banks store
-a line in that cycle, the lowest bank takes the error. The positions count
-bits of the 64-bit word of the Bangka-CBR specification, Directory (data bits
-56:0, check bits 62:57, parity bit 63). A double error with ``first`` equal to
-``second`` flips one bit. The line is stored correctly and then written again
-with the flipped bits before any operation can read the set, so the error is
-seen as stored. ``mode`` clears in the second cycle after that store, and a
-line stored in the cycle in between is stored without an error, as is a line
-that the same bank stores within about six cycles after the injected one,
-while its injection pass is pending. Release 1.0 flipped bit 0, or bits 0 and
-1, and also flipped those bits of a line stored in that cycle in between.
+after the register is written: an operation's write of a word that leaves
+its way valid, such as a completion write or the downgrade of a snoop, not
+an invalidation, an eviction's clear, a pass or a sweep. A request that
+misses stores nothing when it reserves its way, so it takes the error at its
+completion write. When several banks store a line in that cycle, the lowest
+bank takes the error. The positions count bits of the 64-bit word of the
+Bangka-CBR specification, Directory (data bits 56:0, check bits 62:57,
+parity bit 63). A double error with ``first`` equal to ``second`` flips one
+bit. The line is stored correctly and then written again with the flipped
+bits before any operation can read the set, so the error is seen as stored.
+``mode`` clears in the second cycle after that store, and a line stored in
+the cycle in between is stored without an error, as is a line that the same
+bank stores within about six cycles after the injected one, while its
+injection pass is pending. Release 1.0 flipped bit 0, or bits 0 and 1, and
+also flipped those bits of a line stored in that cycle in between.
 
 Resets
 ------

@@ -239,7 +239,9 @@ The sustained workload that measures ``snoop_interval`` first lets B's agents
 read a set of lines, so that each line is held by exactly one agent, half of
 them owned and half shared. A's home then keeps its SNP channel supplied with
 SnpShared and SnpInv in equal numbers to those lines, and board B answers
-every snoop 250 cycles after its launch, with data for an owned line. The
+every snoop 250 cycles after its launch, with data for an owned line.
+Every agent keeps its copy on SnpShared (SnpRspS, or SnpRspSData when it
+owns the line), so no snoop needs a directory update. The
 figure is the mean spacing of snoop launches on the ``b_tx`` pins, taken
 after the first 1,000 snoops, over eight whole lifetimes of the tracker
 entries (the window closes on the eighth later launch from the entry that
