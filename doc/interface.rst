@@ -469,18 +469,21 @@ exchanges meet.
    * - case
      - outcome
    * - snoop from A, then a request from B for the line
-     - the request waits until the snoop's reply to A has been sent
+     - the request waits until the snoop's reply has left port A
    * - request from B waiting for its turn or its lookup, then a snoop from
        A for the line
      - the snoop passes the request, and the request starts after the
-       snoop's reply to A has been sent
+       snoop's reply has left port A; requests that arrive after the snoop
+       still wait behind the passed request
    * - request from B still settling among B's agents, then a snoop from A
      - the snoop waits until the request has been sent to A, and is then
        answered from the directory as it stands
    * - request from B waiting for A, then a snoop from A
      - the snoop does not wait: it is answered from the directory as it
-       stands, which may invalidate the requester's S copy; A then
-       completes the request with the line
+       stands, which may invalidate the requester's S copy. A completion
+       of the request that arrives before the snoop's reply has left port
+       A is held until then, so the agent answers the snoop before its
+       Grant or GrantData, and the completion then installs it
    * - request from B completed by A, then a snoop from A before the
        agent's CompAck
      - the snoop waits for the CompAck, so no line has two owners
@@ -522,7 +525,9 @@ Each tracker entry that waits for B agents has a timer, which counts in
 ticks. It starts when the entry sends its first snoop to B, and again when
 the entry sends Grant or GrantData and waits for the agent's CompAck. An
 expiry during snoops completes the entry toward A with what it has merged,
-counts each missing agent as I, and sets ``timeout`` in its reply. An expiry
+counts each missing agent as I, and sets ``timeout`` in its reply. A
+SnpShared also removes its missing agents from the directory once that
+reply has left port A, before a later message for the line is looked up. An expiry
 while the entry waits for CompAck writes the directory as the CompAck would
 have, and CompAck goes to A without the agent's. The snoops of an eviction
 have the same timer in their writeback buffer entry, and its expiry counts
@@ -687,8 +692,10 @@ the tag that ``HASH_SEL`` selects: 0, none; 1, bits 19:17; 2, bits 19:17 and
 while ``enable`` is 0 and ``dir_empty`` is 1, and ``SWEEP`` can be started
 only while ``enable`` is 0 and no transaction is in flight. A write at any
 other time is ignored and sets ``hash_rejected`` or ``sweep_rejected``.
-While ``enable`` is 0 the slice returns no credit on A's SNP, B's REQ and B's
-SNP, so it takes no new transaction, and it finishes those in flight. A flit
+While ``enable`` is 0 the slice returns no credit on A's SNP and B's REQ, so
+it takes no new snoop or request, and it finishes those in flight. Credits of
+B's SNP, which carries only writebacks, are still returned, because a snoop
+in flight can wait for an agent's WbReq. A flit
 sent on a credit that was returned before ``enable`` fell is taken as usual.
 Writing ``enable`` back to 1 returns the credits that were held back.
 

@@ -189,36 +189,40 @@ an owned line), because the entry holds every later message for the line
 until the merge ends.
 
 An answer captured at edge T updates its entry by tracker index at T+1. On
-the last answer the merged reply is queued for port A and the entry is freed
-at T+1. The allocator sees the entry free in the next cycle, so it can be
-used again at T+2.
+the last answer the merged reply is queued for port A, carrying the entry's
+index. The entry waits in ``ST_REPLY_OUT`` until its reply leaves port A,
+because the requests and snoops behind it must not start before that, and
+the free arbiter then releases it.
 
 Tracker lifetime and throughput
 -------------------------------
 
 The round trip through board B is 250 cycles, counted at the port B pins from
 a snoop's launch to the capture of its answer. A single-agent snoop is
-allocated at E1, launched at E6, answered at E256 and freed at E257, and its
-entry is reused at E258. It therefore holds its entry for
+allocated at E1, launched at E6 and answered at E256. Its reply is read at
+E257 and leaves port A one cycle later, and the free arbiter releases the
+entry over the next three edges, so it is reused at E262. It therefore holds
+its entry for
 
-  (6 + 250 + 2) - 1 = 257 cycles,
+  (6 + 250 + 6) - 1 = 261 cycles,
 
-and N entries sustain one bridged snoop every 257 / N cycles. A snoop to k
+and N entries sustain one bridged snoop every 261 / N cycles. A snoop to k
 agents holds its entry k - 1 cycles longer.
 
 =============================  =====  ====  ====  ====  ====  ====
-``TRACKER_ENTRIES``              16    32    48    64    65    80
-cycles per snoop               16.06  8.03  5.35  4.02  3.95  3.21
+``TRACKER_ENTRIES``              16    32    48    64    66    80
+cycles per snoop               16.31  8.16  5.44  4.08  3.95  3.26
 =============================  =====  ====  ====  ====  ====  ====
 
 The goal is 4 cycles (bench figure ``snoop_interval``). Every cycle on the
-snoop path costs 1/257 of a snoop interval, so with the two stages that
-timing closure added the goal needs 65 entries. 65 entries do not fit under
-the cell ceiling (see Area), so ``TRACKER_ENTRIES`` is 32, which sustains one
-bridged snoop every 8.03 cycles, and the goal is missed. Tracker indices are
+snoop path costs 1/261 of a snoop interval, so with the two stages that
+timing closure added and the wait for the reply to leave port A the goal
+needs 66 entries. 66 entries do not fit under the cell ceiling (see Area),
+so ``TRACKER_ENTRIES`` is 32, which sustains one bridged snoop every 8.16
+cycles, and the goal is missed. Tracker indices are
 7 bits and ``cbr_wbbuf`` entries are named from 112 up, so up to 80 entries
-fit the ``trk`` field. The bench measures 8.03 cycles per bridged snoop at 32
-entries (``+test=workload`` on the RTL of commit a1ee7b9).
+fit the ``trk`` field. The bench measures 8.16 cycles per bridged snoop at 32
+entries (``+test=workload`` on the RTL of commit ecdc3b2).
 
 A snoop that may return data also holds a B-to-A slot, from the fan-out that
 takes it until the line's second flit has left port A and the slot is back
@@ -327,10 +331,14 @@ follows.
   in the cycle before E2 therefore sees the announcement in its first cycle
   and drops its valid bit.
 
-An entry leaves only when its ``pred`` valid bit is clear. A snoop that
-passes a request waiting at A sends its reply when its answers are in, but
-keeps its place in the chain, so a later arrival that links behind the snoop
-waits for that request as well. Of two arrivals for one line in one cycle
+A request leaves only when its ``pred`` valid bit is clear. A snoop that
+passes a request sends its reply when its answers are in and leaves once the
+reply has left port A, whether its predecessor has left or not, so passed
+snoops never hold the entries kept for snoops. It hands its place in the
+chain to its predecessor: every entry linked behind it takes that
+predecessor, and when the snoop was the tail the predecessor becomes the
+tail again. A later arrival therefore still waits for the passed request. A
+late answer frees a quarantined entry only when its predecessor has left. Of two arrivals for one line in one cycle
 the snoop from A takes the tail as its predecessor and the request from B
 takes the snoop.
 
@@ -390,7 +398,7 @@ free vector also selects a snoop's blocker in the same cycle, and the
 port's multiplexer would lengthen that path by about 100 ps at 65 entries.
 Because the answer's agent is pending, the answer is the last one when no
 other agent is pending. The completion register and the free choice take
-the decision at edge T+1, so the lifetime stays 257 cycles. The discard of late data is registered and reaches the B-to-A line
+the decision at edge T+1, so the answer adds no cycle to the lifetime. The discard of late data is registered and reaches the B-to-A line
 buffer at T+2, which only moves the release of that slot by a cycle.
 
 The read and the write of the answer port fall in one cycle, so a second
@@ -398,8 +406,8 @@ answer to the same entry in cycle T+1 reads the written row and needs no
 bypass. The cases where another event changes the same entry at edge T+1 are
 resolved as follows.
 
-* A reply (``ACT_REPLY``) granted, or a CompAck sent, in the cycle of the
-  last late answer of a timed-out entry: the entry counts that answer and
+* A reply leaving port A, or a CompAck sent, in the cycle of the last late
+  answer of a timed-out entry: the entry counts that answer and
   goes to ``ST_DONE`` instead of ``ST_QUARANTINE``, where no answer would be
   left to release it. The same holds for a CompAck from B that arrives in
   the cycle in which the entry's CompAck to A leaves.
@@ -841,14 +849,18 @@ These rules are checked by the message model and the pipeline model
    recalls it with SnpInv, and the owner's data is written back to A. Data
    never passes from one B agent to another inside the slice.
 4. A snoop that meets B's request while that request waits for A's answer is
-   answered from the directory as it stands. Once A's data has been accepted,
-   a snoop waits for the agent's CompAck.
+   answered from the directory as it stands, and A's completion of the
+   request is held until the snoop's reply has left port A, so the agent
+   answers the snoop before it is granted. Once A's completion has been
+   taken and no such snoop is open, a snoop waits for the agent's CompAck.
 5. A line in eviction is matched like any other, and a request for it waits
    until the eviction completes.
 6. Requests hold at most ``TRACKER_ENTRIES`` - 8 entries. Writebacks and
    evictions have their own entries, and no reply needs a new one.
 7. On timeout the entry completes toward A with what it has merged, counts
-   the missing agents as I, and flags the reply and ``STATUS``. The
+   the missing agents as I, and flags the reply and ``STATUS``. A late
+   answer changes neither the reply nor the directory, and a SnpShared
+   removes its missing agents from the directory after its reply. The
    generation bit in ``trk`` drops an answer to a reused entry.
 
 The following decisions complete the rules.
@@ -879,8 +891,8 @@ rules close them. Each counterexample is kept as a test case.
 * A snoop from A waits behind a request for its line only while that request
   settles the line among B's agents, or after A's completion has been taken.
   It passes a request that waits for A's answer or has not yet started its
-  lookup, and such a request starts only after the snoop's reply has been
-  sent.
+  lookup, and such a request starts, or is granted after A's completion,
+  only after the snoop's reply has left port A.
 * A WbReq from an agent whose own request for the line still holds a tracker
   entry is taken only after that entry has sent CompAck to A.
 * A snoop's reply to A waits until every writeback of its line in

@@ -3786,6 +3786,8 @@ module cbr_tb;
         test_fanout();
         phase_start = cycle;
         test_links();
+        phase_start = cycle;
+        test_second_writeback();
       end
       "crossing": begin
         test_crossing();
