@@ -99,6 +99,7 @@ package cbr_home_pkg;
     bit         hold_line[bit [45:0]];
     bit         hold_writeback[bit [45:0]];
     bit         requests_wait_snoops;
+    bit         replies_before_requests;
 
     int         snoop_percent;
     int         snoop_inv_percent;
@@ -145,6 +146,7 @@ package cbr_home_pkg;
       keep_replies      = 0;
       keep_answers      = 0;
       requests_wait_snoops = 0;
+      replies_before_requests = 0;
       reset();
     endfunction
 
@@ -306,6 +308,11 @@ package cbr_home_pkg;
         model.fail($sformatf("port A: unknown request opcode %h", h.op));
         return;
       end
+      // set only while every request for the line has arrived at the slice behind A's snoop of it
+      if (replies_before_requests && line_snoop.exists(h.addr))
+        if (!snoops[line_snoop[h.addr]].replied)
+          model.fail($sformatf("port A: %s for line %h before the reply to A's snoop that it waits for",
+                               op_name(VC_REQ, h.op), h.addr));
       if (txn >= 128)
         model.fail($sformatf("port A: %s for line %h carries txn %0d, not a tracker index", op_name(VC_REQ, h.op),
                              h.addr, txn));

@@ -3273,6 +3273,59 @@ module cbr_tb;
     check_idle("races");
   endtask
 
+  // The slice has no RSP credit toward A while a snoop from A is answered, so its reply waits at port A. A request
+  // from B for the line arrives just behind the snoop, and must reach A only after the reply has left.
+  task automatic test_reply_first();
+    bit [45:0] line;
+    int        owner;
+    int        requester;
+    int        spare;
+    int        waited;
+    limit_cycles = 20000;
+    home.latency_min = 10;
+    home.latency_max = 10;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    for (int round = 0; round < 3; round++) begin
+      line      = line_in(round + 3, 236 + round, 7000);
+      owner     = 4 + round;
+      requester = 14 - round;
+      acquire(line, owner, round == 2 ? INTENT_SHARE : INTENT_OWN);
+      if (round == 2)
+        acquire(line, owner + 4, INTENT_SHARE);
+      settle("holders of the line");
+      board.store(owner, line);
+
+      // misses spend every RSP credit, and A returns none
+      home.hold[VC_RSP] = 1;
+      cycles(4);
+      spare = home.given[VC_RSP];
+      for (int k = 0; k < spare; k++)
+        home.add_snoop(line_in(k % 8, 244 + round, 7010 + k), 0);
+      for (waited = 0; waited < 2000 && (home.given[VC_RSP] != 0 || home.plan.size() != 0 || home.snoops.size() != 0);
+           waited++)
+        @(posedge clk);
+      if (home.given[VC_RSP] != 0)
+        model.fail($sformatf("reply first: the slice still holds %0d RSP credits toward A", home.given[VC_RSP]));
+
+      // snoop, then the request two cycles behind it
+      home.replies_before_requests = 1;
+      home.add_snoop(line, round != 1);
+      for (waited = 0; waited < 1000 && !home.line_snoop.exists(line); waited++)
+        @(posedge clk);
+      cycles(2);
+      board.request(requester, line, round == 1 ? INTENT_SHARE : INTENT_OWN);
+      cycles(200);
+      if (home.line_snoop.exists(line) && home.snoops[home.line_snoop[line]].replied)
+        model.fail($sformatf("reply first: reply for line %h did not wait for an RSP credit", line));
+      home.hold[VC_RSP] = 0;
+      settle("request behind a reply that waited for a credit");
+      wait_read(line, requester, "reply first");
+      home.replies_before_requests = 0;
+    end
+    check_idle("reply first");
+  endtask
+
   // A sharer that has dropped its line answers from 8 cycles before its entry's expiry to 8 cycles after it, so
   // that a reply counting it as I is right either way. A reply flagged timeout must leave a late answer behind it,
   // and TIMEOUT_COUNT must count exactly the flagged replies.
@@ -3791,6 +3844,8 @@ module cbr_tb;
         test_crossing();
         phase_start = cycle;
         test_races();
+        phase_start = cycle;
+        test_reply_first();
       end
       "eviction": begin
         test_eviction();
@@ -3822,6 +3877,7 @@ module cbr_tb;
       "hash_victims": test_hash_victims();
       "write_back":  test_write_back();
       "second_writeback": test_second_writeback();
+      "reply_first": test_reply_first();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
