@@ -100,6 +100,7 @@ package cbr_home_pkg;
     bit         hold_writeback[bit [45:0]];
     bit         requests_wait_snoops;
     bit         replies_before_requests;
+    int         request_order[bit [45:0]][$];
 
     int         snoop_percent;
     int         snoop_inv_percent;
@@ -172,6 +173,7 @@ package cbr_home_pkg;
       line_blocked.delete();
       hold_line.delete();
       hold_writeback.delete();
+      request_order.delete();
       request_queue.delete();
       writeback_queue.delete();
       rsp_queue.delete();
@@ -307,6 +309,14 @@ package cbr_home_pkg;
       if (h.op != OP_RD_SHARED && h.op != OP_RD_OWN && h.op != OP_UPGRADE) begin
         model.fail($sformatf("port A: unknown request opcode %h", h.op));
         return;
+      end
+      // agents whose requests for the line a run expects at A in this order
+      if (request_order.exists(h.addr) && request_order[h.addr].size() != 0) begin
+        if (request_order[h.addr][0] != int'(h.agent))
+          model.fail($sformatf("port A: %s of agent %0d for line %h overtook the earlier request of agent %0d",
+                               op_name(VC_REQ, h.op), h.agent, h.addr, request_order[h.addr][0]));
+        else
+          void'(request_order[h.addr].pop_front());
       end
       // set only while every request for the line has arrived at the slice behind A's snoop of it
       if (replies_before_requests && line_snoop.exists(h.addr))

@@ -3326,6 +3326,84 @@ module cbr_tb;
     check_idle("reply first");
   endtask
 
+  // Agent 8's RdOwn times out on a slow sharer while four more requests wait behind it and a SnpInv from A passes
+  // them. The snoop then times out on the same sharer, a fifth request links behind it, and the sharer's late
+  // answer arrives while agent 8's request is still held at A. The requests must reach A in their order of arrival.
+  task automatic test_chain_order();
+    bit [45:0] line;
+    int        agents[$];
+    int        launches;
+    int        replies;
+    int        waited;
+    limit_cycles = 20000;
+    home.latency_min = 10;
+    home.latency_max = 10;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_seen    = 1;
+    home.allow_timeout = 1;
+    csr_write_reg(REG_TIMEOUT, (32'd1 << 16) | 32'd49);
+    line   = line_in(5, 98, 7200);
+    agents = '{8, 9, 14, 13, 3, 15};
+    acquire(line, 11, INTENT_SHARE);
+    settle("slow sharer");
+    board.delay_min[11] = 130;
+    board.delay_max[11] = 130;
+    board.seen.delete();
+    home.request_order[line] = agents;
+
+    // agent 8 settles on the slow sharer, four requests queue behind it
+    board.request(agents[0], line, INTENT_OWN);
+    for (waited = 0; waited < 1000 && board.seen.size() == 0; waited++)
+      @(posedge clk);
+    for (int i = 1; i < 5; i++) begin
+      cycles(10);
+      board.request(agents[i], line, i % 2 ? INTENT_OWN : INTENT_SHARE);
+    end
+
+    // A's SnpInv passes them, and A holds agent 8's request once it arrives
+    home.hold_line[line] = 1;
+    cycles(10);
+    home.add_snoop(line, 1);
+    wait_at_home(line, "chain order: request of agent 8");
+
+    // the snoop reaches the slow sharer, and agent 15 links behind it
+    launches = 0;
+    for (waited = 0; waited < 1000 && launches < 2; waited++) begin
+      @(posedge clk);
+      launches = 0;
+      foreach (board.seen[i])
+        if (board.seen[i].line == line && board.seen[i].agent == 4'd11)
+          launches++;
+    end
+    if (launches < 2)
+      model.fail("chain order: A's snoop did not reach the slow sharer");
+    replies = home.replies_timeout;
+    cycles(40);
+    board.request(agents[5], line, INTENT_SHARE);
+
+    // the reply with timeout, then the late answer while agent 8's request is held
+    for (waited = 0; waited < 1000 && home.replies_timeout == replies; waited++)
+      @(posedge clk);
+    if (home.replies_timeout == replies)
+      model.fail("chain order: A's snoop was not answered with timeout");
+    for (waited = 0; waited < 1000 && board.snoops.size() != 0; waited++)
+      @(posedge clk);
+    cycles(60);
+    home.hold_line.delete(line);
+    settle("requests behind a timed-out snoop");
+    if (home.request_order[line].size() != 0)
+      model.fail($sformatf("chain order: %0d requests for line %h did not reach A", home.request_order[line].size(),
+                           line));
+    home.request_order.delete(line);
+    expect_timeouts += 2;
+    expect_late     += 2;
+    check_idle("chain order");
+    csr_write_reg(REG_TIMEOUT, TIMEOUT_RESET);
+    home.allow_timeout = 0;
+    board.keep_seen    = 0;
+  endtask
+
   // A sharer that has dropped its line answers from 8 cycles before its entry's expiry to 8 cycles after it, so
   // that a reply counting it as I is right either way. A reply flagged timeout must leave a late answer behind it,
   // and TIMEOUT_COUNT must count exactly the flagged replies.
@@ -3846,6 +3924,8 @@ module cbr_tb;
         test_races();
         phase_start = cycle;
         test_reply_first();
+        phase_start = cycle;
+        test_chain_order();
       end
       "eviction": begin
         test_eviction();
@@ -3878,6 +3958,7 @@ module cbr_tb;
       "write_back":  test_write_back();
       "second_writeback": test_second_writeback();
       "reply_first": test_reply_first();
+      "chain_order": test_chain_order();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
