@@ -99,6 +99,8 @@ package cbr_home_pkg;
     bit         hold_line[bit [45:0]];
     bit         hold_writeback[bit [45:0]];
     bit         requests_wait_snoops;
+    bit         replies_before_requests;
+    int         request_order[bit [45:0]][$];
 
     int         snoop_percent;
     int         snoop_inv_percent;
@@ -145,6 +147,7 @@ package cbr_home_pkg;
       keep_replies      = 0;
       keep_answers      = 0;
       requests_wait_snoops = 0;
+      replies_before_requests = 0;
       reset();
     endfunction
 
@@ -170,6 +173,7 @@ package cbr_home_pkg;
       line_blocked.delete();
       hold_line.delete();
       hold_writeback.delete();
+      request_order.delete();
       request_queue.delete();
       writeback_queue.delete();
       rsp_queue.delete();
@@ -306,6 +310,19 @@ package cbr_home_pkg;
         model.fail($sformatf("port A: unknown request opcode %h", h.op));
         return;
       end
+      // agents whose requests for the line a run expects at A in this order
+      if (request_order.exists(h.addr) && request_order[h.addr].size() != 0) begin
+        if (request_order[h.addr][0] != int'(h.agent))
+          model.fail($sformatf("port A: %s of agent %0d for line %h overtook the earlier request of agent %0d",
+                               op_name(VC_REQ, h.op), h.agent, h.addr, request_order[h.addr][0]));
+        else
+          void'(request_order[h.addr].pop_front());
+      end
+      // set only while every request for the line has arrived at the slice behind A's snoop of it
+      if (replies_before_requests && line_snoop.exists(h.addr))
+        if (!snoops[line_snoop[h.addr]].replied)
+          model.fail($sformatf("port A: %s for line %h before the reply to A's snoop that it waits for",
+                               op_name(VC_REQ, h.op), h.addr));
       if (txn >= 128)
         model.fail($sformatf("port A: %s for line %h carries txn %0d, not a tracker index", op_name(VC_REQ, h.op),
                              h.addr, txn));
