@@ -1718,6 +1718,65 @@ module cbr_tb;
     check_idle("credits");
   endtask
 
+  // Requests from B fill their share, one of each line held at A with the others behind it. A snoop of each line
+  // passes the held request, and a SnpInv that follows must still find a tracker entry.
+  task automatic test_snoop_room();
+    bit [45:0] lines[$];
+    bit [31:0] data;
+    bit [31:0] occupancy;
+    int        entries;
+    int        requests;
+    int        done;
+    int        waited;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    csr_read(REG_CONFIG, data);
+    entries  = data[6:0] != 0 ? int'(data[6:0]) : 64;
+    requests = entries - 8 < TAGS ? entries - 8 : TAGS;
+
+    // one line for each entry left over by the requests
+    for (int i = 0; i < entries - requests; i++) begin
+      lines.push_back(line_in(i % 8, 60 + i / 8, 2200));
+      home.hold_line[lines[i]] = 1;
+    end
+    for (int r = 0; r < requests; r++)
+      board.request(1 + r / lines.size(), lines[r % lines.size()], INTENT_SHARE);
+    for (waited = 0; waited < 2000 && !(home.requests.size() == lines.size() && board.intents.size() == 0);
+         waited++)
+      @(posedge clk);
+    cycles(100);
+    csr_read(REG_OCCUPANCY, occupancy);
+    $display("snoop room: %0d requests for %0d lines, %0d held at A, %0d tracker entries in use", requests,
+             lines.size(), home.requests.size(), occupancy[6:0]);
+    if (home.requests.size() != lines.size() || occupancy[6:0] != 7'(requests))
+      model.fail("snoop room: the requests did not fill their share of the tracker");
+
+    // snoops that pass the held requests
+    done = home.snoops_done;
+    foreach (lines[i])
+      home.add_snoop(lines[i], 0);
+    for (waited = 0; waited < 2000 && home.snoops_done - done < lines.size(); waited++)
+      @(posedge clk);
+    if (home.snoops_done - done != lines.size())
+      model.fail($sformatf("snoop room: %0d of %0d snoops passing a request held at A answered",
+                           home.snoops_done - done, lines.size()));
+    csr_read(REG_OCCUPANCY, occupancy);
+    $display("snoop room: %0d tracker entries in use after the replies", occupancy[6:0]);
+
+    done = home.snoops_done;
+    home.add_snoop(lines[0], 1);
+    for (waited = 0; waited < 400 && home.snoops_done == done; waited++)
+      @(posedge clk);
+    if (home.snoops_done == done)
+      model.fail($sformatf("snoop room: SnpInv of line %h found no tracker entry in %0d cycles, with requests at their limit",
+                           lines[0], waited));
+
+    home.hold_line.delete();
+    settle("requests released behind the passing snoops");
+    check_idle("snoop room");
+  endtask
+
   // single- and double-bit errors in the directory, recovery by sweep, and the bank hash
   task automatic test_errors();
     bit [45:0] line;
@@ -3797,7 +3856,11 @@ module cbr_tb;
         phase_start = cycle;
         test_victim_iwb();
       end
-      "credits":     test_credits();
+      "credits": begin
+        test_credits();
+        phase_start = cycle;
+        test_snoop_room();
+      end
       "errors": begin
         test_errors();
         phase_start = cycle;
@@ -3822,6 +3885,7 @@ module cbr_tb;
       "hash_victims": test_hash_victims();
       "write_back":  test_write_back();
       "second_writeback": test_second_writeback();
+      "snoop_room":  test_snoop_room();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
