@@ -133,6 +133,7 @@ package cbr_board_pkg;
     bit         keep_seen;
     grant_t     grants[$];
     bit         keep_grants;
+    bit         grant_after_snoop;
 
     bit         hold_writebacks;
     bit [263:0] held[$];
@@ -175,6 +176,7 @@ package cbr_board_pkg;
       log_launches       = 0;
       keep_seen          = 0;
       keep_grants        = 0;
+      grant_after_snoop  = 0;
       hold_writebacks    = 0;
       writeback_on_snoop = 0;
       follow_victims     = 0;
@@ -454,6 +456,11 @@ package cbr_board_pkg;
       if (h.op == OP_GRANT_DATA && h.tag != tag)
         model.fail($sformatf("port B: GrantData for line %h names tag %0d, the request named %0d", h.addr, h.tag,
                              tag));
+      if (grant_after_snoop)
+        foreach (snoops[i])
+          if (snoops[i].line == h.addr && snoops[i].agent == h.agent)
+            model.fail($sformatf("port B: %s for line %h to agent %0d before it answered its snoop of the line",
+                                 op_name(VC_RSP, h.op), h.addr, h.agent));
       if (keep_grants) begin
         grant_t entry;
         entry.agent      = h.agent;

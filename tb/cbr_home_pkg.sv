@@ -99,6 +99,8 @@ package cbr_home_pkg;
     bit         hold_line[bit [45:0]];
     bit         hold_writeback[bit [45:0]];
     bit         requests_wait_snoops;
+    bit         complete_during_snoop;
+    bit         completed_in_snoop[bit [45:0]];
 
     int         snoop_percent;
     int         snoop_inv_percent;
@@ -145,6 +147,7 @@ package cbr_home_pkg;
       keep_replies      = 0;
       keep_answers      = 0;
       requests_wait_snoops = 0;
+      complete_during_snoop = 0;
       reset();
     endfunction
 
@@ -170,6 +173,7 @@ package cbr_home_pkg;
       line_blocked.delete();
       hold_line.delete();
       hold_writeback.delete();
+      completed_in_snoop.delete();
       request_queue.delete();
       writeback_queue.delete();
       rsp_queue.delete();
@@ -461,9 +465,13 @@ package cbr_home_pkg;
       snoop_t    snoop;
       bit        shared;
       bit        data;
+      bit        completed;
       bit [15:0] answers;
       reply_t    reply;
       snoop  = snoops[txn];
+      // a completion sent while the snoop was open follows it in A's order, so the reply leaves A's view alone
+      completed = completed_in_snoop.exists(snoop.line);
+      completed_in_snoop.delete(snoop.line);
       shared = snoop.reply_op == OP_RSP_S || snoop.reply_op == OP_RSP_S_DATA;
       data   = snoop.reply_op == OP_RSP_I_DATA || snoop.reply_op == OP_RSP_S_DATA;
       if (data && snoop.has_tag) begin
@@ -482,8 +490,10 @@ package cbr_home_pkg;
       if (precise == 1 && (model.holders_at_snoop(snoop.line) & mask & ~model.snooped_agents(snoop.line)) != 0)
         model.fail($sformatf("fan-out: snoop of line %h missed holders %b", snoop.line,
                              model.holders_at_snoop(snoop.line) & mask & ~model.snooped_agents(snoop.line)));
-      model.set_view(snoop.line, shared ? VIEW_S : VIEW_I, "snoop reply at A");
-      model.check_memory(snoop.line, "snoop reply at A");
+      if (!completed) begin
+        model.set_view(snoop.line, shared ? VIEW_S : VIEW_I, "snoop reply at A");
+        model.check_memory(snoop.line, "snoop reply at A");
+      end
       if (snoop.has_tag)
         tag_kind[snoop.tag] = 0;
       model.a_snoop_end(snoop.line);
@@ -504,7 +514,7 @@ package cbr_home_pkg;
       end
       snoops.delete(txn);
       snoops_done++;
-      if (snoop.invalidate && !shared && random.chance(a_write_percent))
+      if (snoop.invalidate && !shared && !completed && random.chance(a_write_percent))
         model.write_by_a(snoop.line);
     endfunction
 
@@ -526,12 +536,19 @@ package cbr_home_pkg;
       for (int i = 0; i < request_queue.size(); i++) begin
         int       txn;
         request_t request;
+        bit       open_snoop;
+        bit       grant_only;
         txn     = request_queue[i];
         request = requests[txn];
-        if (request.due > now || line_snoop.exists(request.line) || hold_line.exists(request.line))
+        open_snoop = line_snoop.exists(request.line);
+        if (request.due > now || (open_snoop && !complete_during_snoop) || hold_line.exists(request.line))
           continue;
         model.check_memory(request.line, "A completes a request");
-        if (request.op == OP_UPGRADE && model.view(request.line) != VIEW_I) begin
+        // an open SnpInv has already invalidated the slice in A's order
+        grant_only = request.op == OP_UPGRADE && model.view(request.line) != VIEW_I;
+        if (open_snoop)
+          grant_only = grant_only && !snoops[line_snoop[request.line]].invalidate;
+        if (grant_only) begin
           header_t h;
           h     = make_header(VC_RSP, OP_GRANT, request.line);
           h.txn = 8'(txn);
@@ -547,11 +564,13 @@ package cbr_home_pkg;
           entry.line      = request.line;
           entry.op        = request.op;
           entry.agent     = request.agent;
-          entry.with_data = !(request.op == OP_UPGRADE && model.view(request.line) != VIEW_I);
+          entry.with_data = !grant_only;
           entry.at        = now;
           answered.push_back(entry);
         end
         model.set_view(request.line, request.op == OP_RD_SHARED ? VIEW_S : VIEW_OWNED, "A completes a request");
+        if (open_snoop)
+          completed_in_snoop[request.line] = 1;
         requests[txn].answered   = 1;
         line_blocked[request.line] = 1;
         request_queue.delete(i);

@@ -1777,6 +1777,43 @@ module cbr_tb;
     check_idle("snoop room");
   endtask
 
+  // A completes an Upgrade held at A a few cycles after its own SnpInv of the line, which the slice passes on to
+  // the requester. The requester must answer that snoop before its grant.
+  task automatic test_grant_order();
+    bit [45:0] line;
+    int        waited;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.grant_after_snoop    = 1;
+    home.complete_during_snoop = 1;
+    home.latency_min           = 1;
+    home.latency_max           = 1;
+    for (int offset = 0; offset < 12; offset++) begin
+      line = line_in(offset % 8, 70 + offset, 2300);
+      acquire(line, 8, INTENT_SHARE);
+      settle("sharer");
+      board.delay_min[8] = 40;
+      board.delay_max[8] = 40;
+      home.hold_line[line] = 1;
+      board.request(8, line, INTENT_OWN);
+      wait_at_home(line, "grant order: Upgrade held at A");
+      home.add_snoop(line, 1);
+      for (waited = 0; waited < 1000 && !home.line_snoop.exists(line); waited++)
+        @(posedge clk);
+      cycles(offset);
+      home.hold_line.delete(line);
+      settle("completion behind a snoop of the requester");
+      board.delay_min[8] = 10;
+      board.delay_max[8] = 20;
+    end
+    board.grant_after_snoop    = 0;
+    home.complete_during_snoop = 0;
+    home.latency_min           = 6;
+    home.latency_max           = 30;
+    check_idle("grant order");
+  endtask
+
   // single- and double-bit errors in the directory, recovery by sweep, and the bank hash
   task automatic test_errors();
     bit [45:0] line;
@@ -3860,6 +3897,8 @@ module cbr_tb;
         test_credits();
         phase_start = cycle;
         test_snoop_room();
+        phase_start = cycle;
+        test_grant_order();
       end
       "errors": begin
         test_errors();
@@ -3886,6 +3925,7 @@ module cbr_tb;
       "write_back":  test_write_back();
       "second_writeback": test_second_writeback();
       "snoop_room":  test_snoop_room();
+      "grant_order": test_grant_order();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
