@@ -1814,6 +1814,54 @@ module cbr_tb;
     check_idle("grant order");
   endtask
 
+  // An owner writes its line back 1 to 8 cycles after the CompAck of the request that brought it, while the
+  // slice may still owe A that CompAck.
+  task automatic test_writeback_order();
+    bit [45:0] line;
+    int        agent;
+    int        done;
+    int        waited;
+    bit        going;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.ack_delay_min = 2;
+    board.ack_delay_max = 2;
+    for (int offset = 0; offset < 8; offset++) begin
+      line  = line_in(offset % 8, 90 + offset, 2400);
+      agent = 2 + offset % 4;
+      done  = board.writebacks_done;
+      board.request(agent, line, INTENT_OWN);
+      for (waited = 0; waited < 3000 && model.cache_state(line, agent) < CACHE_E; waited++)
+        @(posedge clk);
+
+      // the WbReq leaves right after the CompAck, or later
+      if (offset > 0) begin
+        while (board.pending.exists(board.key(agent, line)))
+          @(posedge clk);
+        cycles(offset - 1);
+      end
+      board.request(agent, line, INTENT_WRITEBACK);
+      for (waited = 0; waited < 1000 && board.writebacks_done == done; waited++) begin
+        @(posedge clk);
+        going = 0;
+        foreach (board.writebacks[txn])
+          if (board.writebacks[txn].line == line && board.writebacks[txn].go)
+            going = 1;
+        if (home.line_request.exists(line) && home.line_writeback.exists(line))
+          model.fail($sformatf("writeback order: WbReq for line %h reached A before the CompAck of agent %0d's request",
+                               line, agent));
+        if (home.line_request.exists(line) && going)
+          model.fail($sformatf("writeback order: WbGo for line %h to agent %0d before the CompAck of its request reached A",
+                               line, agent));
+      end
+      settle("writeback behind the CompAck of its own request");
+    end
+    board.ack_delay_min = 4;
+    board.ack_delay_max = 20;
+    check_idle("writeback order");
+  endtask
+
   // single- and double-bit errors in the directory, recovery by sweep, and the bank hash
   task automatic test_errors();
     bit [45:0] line;
@@ -3899,6 +3947,8 @@ module cbr_tb;
         test_snoop_room();
         phase_start = cycle;
         test_grant_order();
+        phase_start = cycle;
+        test_writeback_order();
       end
       "errors": begin
         test_errors();
@@ -3926,6 +3976,7 @@ module cbr_tb;
       "second_writeback": test_second_writeback();
       "snoop_room":  test_snoop_room();
       "grant_order": test_grant_order();
+      "writeback_order": test_writeback_order();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
