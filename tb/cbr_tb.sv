@@ -1718,6 +1718,150 @@ module cbr_tb;
     check_idle("credits");
   endtask
 
+  // Requests from B fill their share, one of each line held at A with the others behind it. A snoop of each line
+  // passes the held request, and a SnpInv that follows must still find a tracker entry.
+  task automatic test_snoop_room();
+    bit [45:0] lines[$];
+    bit [31:0] data;
+    bit [31:0] occupancy;
+    int        entries;
+    int        requests;
+    int        done;
+    int        waited;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    csr_read(REG_CONFIG, data);
+    entries  = data[6:0] != 0 ? int'(data[6:0]) : 64;
+    requests = entries - 8 < TAGS ? entries - 8 : TAGS;
+
+    // one line for each entry left over by the requests
+    for (int i = 0; i < entries - requests; i++) begin
+      lines.push_back(line_in(i % 8, 60 + i / 8, 2200));
+      home.hold_line[lines[i]] = 1;
+    end
+    for (int r = 0; r < requests; r++)
+      board.request(1 + r / lines.size(), lines[r % lines.size()], INTENT_SHARE);
+    for (waited = 0; waited < 2000 && !(home.requests.size() == lines.size() && board.intents.size() == 0);
+         waited++)
+      @(posedge clk);
+    cycles(100);
+    csr_read(REG_OCCUPANCY, occupancy);
+    $display("snoop room: %0d requests for %0d lines, %0d held at A, %0d tracker entries in use", requests,
+             lines.size(), home.requests.size(), occupancy[6:0]);
+    if (home.requests.size() != lines.size() || occupancy[6:0] != 7'(requests))
+      model.fail("snoop room: the requests did not fill their share of the tracker");
+
+    // snoops that pass the held requests
+    done = home.snoops_done;
+    foreach (lines[i])
+      home.add_snoop(lines[i], 0);
+    for (waited = 0; waited < 2000 && home.snoops_done - done < lines.size(); waited++)
+      @(posedge clk);
+    if (home.snoops_done - done != lines.size())
+      model.fail($sformatf("snoop room: %0d of %0d snoops passing a request held at A answered",
+                           home.snoops_done - done, lines.size()));
+    csr_read(REG_OCCUPANCY, occupancy);
+    $display("snoop room: %0d tracker entries in use after the replies", occupancy[6:0]);
+
+    done = home.snoops_done;
+    home.add_snoop(lines[0], 1);
+    for (waited = 0; waited < 400 && home.snoops_done == done; waited++)
+      @(posedge clk);
+    if (home.snoops_done == done)
+      model.fail($sformatf("snoop room: SnpInv of line %h found no tracker entry in %0d cycles, with requests at their limit",
+                           lines[0], waited));
+
+    home.hold_line.delete();
+    settle("requests released behind the passing snoops");
+    check_idle("snoop room");
+  endtask
+
+  // A completes an Upgrade held at A a few cycles after its own SnpInv of the line, which the slice passes on to
+  // the requester. The requester must answer that snoop before its grant.
+  task automatic test_grant_order();
+    bit [45:0] line;
+    int        waited;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.grant_after_snoop    = 1;
+    home.complete_during_snoop = 1;
+    home.latency_min           = 1;
+    home.latency_max           = 1;
+    for (int offset = 0; offset < 12; offset++) begin
+      line = line_in(offset % 8, 70 + offset, 2300);
+      acquire(line, 8, INTENT_SHARE);
+      settle("sharer");
+      board.delay_min[8] = 40;
+      board.delay_max[8] = 40;
+      home.hold_line[line] = 1;
+      board.request(8, line, INTENT_OWN);
+      wait_at_home(line, "grant order: Upgrade held at A");
+      home.add_snoop(line, 1);
+      for (waited = 0; waited < 1000 && !home.line_snoop.exists(line); waited++)
+        @(posedge clk);
+      cycles(offset);
+      home.hold_line.delete(line);
+      settle("completion behind a snoop of the requester");
+      board.delay_min[8] = 10;
+      board.delay_max[8] = 20;
+    end
+    board.grant_after_snoop    = 0;
+    home.complete_during_snoop = 0;
+    home.latency_min           = 6;
+    home.latency_max           = 30;
+    check_idle("grant order");
+  endtask
+
+  // An owner writes its line back 1 to 8 cycles after the CompAck of the request that brought it, while the
+  // slice may still owe A that CompAck.
+  task automatic test_writeback_order();
+    bit [45:0] line;
+    int        agent;
+    int        done;
+    int        waited;
+    bit        going;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.ack_delay_min = 2;
+    board.ack_delay_max = 2;
+    for (int offset = 0; offset < 8; offset++) begin
+      line  = line_in(offset % 8, 90 + offset, 2400);
+      agent = 2 + offset % 4;
+      done  = board.writebacks_done;
+      board.request(agent, line, INTENT_OWN);
+      for (waited = 0; waited < 3000 && model.cache_state(line, agent) < CACHE_E; waited++)
+        @(posedge clk);
+
+      // the WbReq leaves right after the CompAck, or later
+      if (offset > 0) begin
+        while (board.pending.exists(board.key(agent, line)))
+          @(posedge clk);
+        cycles(offset - 1);
+      end
+      board.request(agent, line, INTENT_WRITEBACK);
+      for (waited = 0; waited < 1000 && board.writebacks_done == done; waited++) begin
+        @(posedge clk);
+        going = 0;
+        foreach (board.writebacks[txn])
+          if (board.writebacks[txn].line == line && board.writebacks[txn].go)
+            going = 1;
+        if (home.line_request.exists(line) && home.line_writeback.exists(line))
+          model.fail($sformatf("writeback order: WbReq for line %h reached A before the CompAck of agent %0d's request",
+                               line, agent));
+        if (home.line_request.exists(line) && going)
+          model.fail($sformatf("writeback order: WbGo for line %h to agent %0d before the CompAck of its request reached A",
+                               line, agent));
+      end
+      settle("writeback behind the CompAck of its own request");
+    end
+    board.ack_delay_min = 4;
+    board.ack_delay_max = 20;
+    check_idle("writeback order");
+  endtask
+
   // single- and double-bit errors in the directory, recovery by sweep, and the bank hash
   task automatic test_errors();
     bit [45:0] line;
@@ -3934,7 +4078,15 @@ module cbr_tb;
         phase_start = cycle;
         test_victim_iwb();
       end
-      "credits":     test_credits();
+      "credits": begin
+        test_credits();
+        phase_start = cycle;
+        test_snoop_room();
+        phase_start = cycle;
+        test_grant_order();
+        phase_start = cycle;
+        test_writeback_order();
+      end
       "errors": begin
         test_errors();
         phase_start = cycle;
@@ -3961,6 +4113,9 @@ module cbr_tb;
       "second_writeback": test_second_writeback();
       "reply_first": test_reply_first();
       "chain_order": test_chain_order();
+      "snoop_room":  test_snoop_room();
+      "grant_order": test_grant_order();
+      "writeback_order": test_writeback_order();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
