@@ -135,6 +135,7 @@ package cbr_board_pkg;
     bit         keep_grants;
 
     bit         hold_writebacks;
+    bit         queue_writebacks;
     bit [263:0] held[$];
     bit         writeback_on_snoop;
     longint     last_request_at;
@@ -176,6 +177,7 @@ package cbr_board_pkg;
       keep_seen          = 0;
       keep_grants        = 0;
       hold_writebacks    = 0;
+      queue_writebacks   = 0;
       writeback_on_snoop = 0;
       follow_victims     = 0;
       withhold_lost      = 0;
@@ -812,6 +814,12 @@ package cbr_board_pkg;
       if (!link_up)
         return;
       random_traffic();
+      // the agent issues its WbReq at once, and board B keeps it until an SNP credit comes
+      if (queue_writebacks && !hold_writebacks && credit[VC_SNP] == 0) begin
+        hold_writebacks = 1;
+        void'(next_request(VC_SNP, flit));
+        hold_writebacks = 0;
+      end
       sent = 0;
       if (credit[VC_RSP] > 0 && next_response(flit)) begin
         credit[VC_RSP]--;

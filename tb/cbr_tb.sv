@@ -3486,6 +3486,69 @@ module cbr_tb;
     check_idle("entries");
   endtask
 
+  // A SnpInv taken while enable is 0 reaches a slow owner, four other agents' WbReqs use B's SNP credits, and then
+  // the owner writes the line back. Its WbReq waits on board B for a credit, and the snoop must still finish.
+  task automatic test_disabled_writeback();
+    bit [45:0] line;
+    bit [45:0] others[4];
+    bit [31:0] occupancy;
+    longint    disabled_at;
+    bit        queued;
+    limit_cycles = 20000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.store_percent = 0;
+    home.allow_timeout  = 0;
+    csr_write_reg(REG_TIMEOUT, TIMEOUT_RESET);
+
+    // owners
+    line = line_in(0, 130, 2130);
+    acquire(line, 0, INTENT_OWN);
+    for (int i = 0; i < 4; i++) begin
+      others[i] = line_in(i + 1, 130, 2130);
+      acquire(others[i], i + 1, INTENT_OWN);
+    end
+    settle("owners");
+    board.store(0, line);
+
+    // snoop on a credit returned before enable fell
+    csr_write_reg(REG_CTRL, 32'h0);
+    disabled_at = cycle;
+    board.delay_min[0] = 400;
+    board.delay_max[0] = 400;
+    home.add_snoop(line, 1);
+    for (int waited = 0; waited < 500 && (model.snooped_agents(line) & 16'h1) == 0; waited++)
+      @(posedge clk);
+
+    // four writebacks take the SNP credits, then the owner writes back
+    board.queue_writebacks = 1;
+    for (int i = 0; i < 4; i++)
+      board.request(i + 1, others[i], INTENT_WRITEBACK);
+    for (int waited = 0; waited < 500 && board.intents.size() != 0; waited++)
+      @(posedge clk);
+    board.request(0, line, INTENT_WRITEBACK);
+    queued = 0;
+    while (!(home.quiet() && board.quiet()) && cycle - disabled_at < 3000) begin
+      @(posedge clk);
+      if (board.held.size() != 0)
+        queued = 1;
+    end
+    csr_read(REG_OCCUPANCY, occupancy);
+    for (int attempt = 0; attempt < 8 && occupancy != 0; attempt++)
+      csr_read(REG_OCCUPANCY, occupancy);
+    $display("disabled_writeback: WbReq waited on board B %0d, OCCUPANCY %h %0d cycles after enable fell", queued,
+             occupancy, cycle - disabled_at);
+    if (!(home.quiet() && board.quiet()) || occupancy != 0)
+      model.fail($sformatf("disabled_writeback: SnpInv of line %h open and OCCUPANCY %h %0d cycles after enable fell, work in flight must finish while enable is 0",
+                           line, occupancy, cycle - disabled_at));
+
+    csr_write_reg(REG_CTRL, 32'h1);
+    board.queue_writebacks = 0;
+    board.set_delay(10, 20);
+    settle("writebacks after enable rose");
+    check_idle("disabled_writeback");
+  endtask
+
   // A request for a line reaches the match from 12 cycles before to 11 after the last answer of the SnpInv
   // that holds the line, so that it links to an entry that its answer frees. A SnpInv leaves no directory
   // update behind, so its answer frees the entry. Then a snoop from A passes a request
@@ -3809,6 +3872,8 @@ module cbr_tb;
         test_expiry();
         phase_start = cycle;
         test_entries();
+        phase_start = cycle;
+        test_disabled_writeback();
       end
       "registers":   test_registers();
       "resets":      test_resets();
@@ -3822,6 +3887,7 @@ module cbr_tb;
       "hash_victims": test_hash_victims();
       "write_back":  test_write_back();
       "second_writeback": test_second_writeback();
+      "disabled_writeback": test_disabled_writeback();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
