@@ -280,10 +280,11 @@ package cbr_board_pkg;
     endfunction
 
     // owned clean line lost by a silent agent, answered later with data, the data sent at once when early is set
-    function void lose(int agent, bit [45:0] line, bit early = 0);
+    // and the line's value in SnpRspSData when shared is set
+    function void lose(int agent, bit [45:0] line, bit early = 0, bit shared = 0);
       if (model.cache_state(line, agent) >= CACHE_E) begin
         model.set_cache(line, agent, CACHE_I, "line lost by a silent agent");
-        lost[key(agent, line)] = early ? 2 : 1;
+        lost[key(agent, line)] = shared ? 3 : (early ? 2 : 1);
       end
     endfunction
 
@@ -588,8 +589,14 @@ package cbr_board_pkg;
             withheld.push_back(high);
           end
         end
+        op = OP_RSP_I_DATA;
+        if (lost[key(agent, snoop.line)] == 3) begin
+          queue_data(snoop.tag, model.value(snoop.line), now, -1);
+          op = OP_RSP_S_DATA;
+        end
+        model.b_answered(snoop.line, agent, op);
         lost.delete(key(agent, snoop.line));
-        h       = make_header(VC_RSP, OP_RSP_I_DATA, snoop.line);
+        h       = make_header(VC_RSP, op, snoop.line);
         h.trk   = snoop.trk;
         h.agent = snoop.agent;
         h.tag   = snoop.tag;

@@ -110,6 +110,7 @@ package cbr_home_pkg;
 
     bit         allow_timeout;
     bit         allow_poison;
+    bit         allow_late_shared;
     int         precise;
     bit [15:0]  mask;
 
@@ -140,6 +141,7 @@ package cbr_home_pkg;
       max_snoops        = 200;
       allow_timeout     = 0;
       allow_poison      = 0;
+      allow_late_shared = 0;
       precise           = 0;
       mask              = 16'hFFFF;
       keep_replies      = 0;
@@ -474,7 +476,8 @@ package cbr_home_pkg;
       answers = model.shared_answers(snoop.line);
       if (shared && answers == 0)
         model.fail($sformatf("port A: reply S for line %h although no agent kept S", snoop.line));
-      if (!shared && answers != 0)
+      // a timed-out reply counts a late answer as I, even one that kept S
+      if (!shared && answers != 0 && !(snoop.timeout && allow_late_shared))
         model.fail($sformatf("port A: reply I for line %h although agents %b kept S", snoop.line, answers));
       if (precise == 2 && model.snooped_agents(snoop.line) != (model.holders_at_snoop(snoop.line) & mask))
         model.fail($sformatf("fan-out: snoop of line %h reached agents %b, the holders were %b", snoop.line,

@@ -3549,6 +3549,74 @@ module cbr_tb;
     check_idle("disabled_writeback");
   endtask
 
+  // An owner loses its clean line and answers SnpShared with SnpRspSData from 6 cycles before the expiry of its
+  // entry's timer to 6 after it. A reply with timeout has dropped that answer, so it must say I.
+  task automatic test_late_shared();
+    bit [45:0] line;
+    bit [31:0] timeouts;
+    bit [31:0] late;
+    int        flagged;
+    int        counted;
+    int        dropped;
+    int        seen_timeout;
+    int        seen_in_time;
+    limit_cycles = 20000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_percent     = 100;
+    board.store_percent    = 0;
+    home.keep_replies      = 1;
+    home.allow_timeout     = 1;
+    home.allow_late_shared = 1;
+    csr_write_reg(REG_TIMEOUT, TIMEOUT_RESET);
+    for (int delay = 18; delay <= 30; delay++)
+      acquire(line_in(delay % 8, 100 + delay, 2110), 6, INTENT_OWN);
+    settle("owner");
+
+    // the short limit comes after the CompAcks, which it would also time
+    csr_write_reg(REG_TIMEOUT, 32'd24);
+    seen_timeout = 0;
+    seen_in_time = 0;
+    for (int delay = 18; delay <= 30; delay++) begin
+      line = line_in(delay % 8, 100 + delay, 2110);
+      board.lose(6, line, 0, 1);
+      board.delay_min[6] = delay;
+      board.delay_max[6] = delay;
+      home.replies.delete();
+      home.add_snoop(line, 0);
+      settle("SnpRspSData around the expiry");
+      csr_read(REG_TIMEOUT_COUNT, timeouts);
+      csr_read(REG_LATE_COUNT, late);
+      counted = int'(timeouts[15:0]) - expect_timeouts;
+      dropped = int'(late[15:0]) - expect_late;
+      flagged = home.replies.size() == 1 && home.replies[0].timeout;
+      $display("late_shared: SnpRspSData %0d cycles after the snoop, reply %s timeout %0d, TIMEOUT_COUNT +%0d, LATE_COUNT +%0d",
+               delay, home.replies.size() == 1 ? op_name(VC_RSP, home.replies[0].op) : "none", flagged, counted,
+               dropped);
+      if (home.replies.size() != 1)
+        model.fail($sformatf("late_shared: %0d replies for the snoop answered after %0d cycles", home.replies.size(),
+                             delay));
+      else if (flagged && home.replies[0].op != OP_RSP_I)
+        model.fail($sformatf("late_shared: reply %s with timeout for line %h, whose only agent answered late, a late answer is dropped and its agent counts as I",
+                             op_name(VC_RSP, home.replies[0].op), line));
+      if (flagged != counted || counted != dropped)
+        model.fail($sformatf("late_shared: answer after %0d cycles gave timeout %0d, TIMEOUT_COUNT +%0d and LATE_COUNT +%0d",
+                             delay, flagged, counted, dropped));
+      if (flagged)
+        seen_timeout++;
+      else
+        seen_in_time++;
+      expect_timeouts += counted;
+      expect_late     += dropped;
+    end
+    if (seen_timeout == 0 || seen_in_time == 0)
+      model.fail($sformatf("late_shared: %0d answers in time and %0d timed out, so the expiry was not crossed",
+                           seen_in_time, seen_timeout));
+    home.allow_late_shared = 0;
+    board.set_delay(10, 20);
+    check_idle("late_shared");
+  endtask
+
   // A request for a line reaches the match from 12 cycles before to 11 after the last answer of the SnpInv
   // that holds the line, so that it links to an entry that its answer frees. A SnpInv leaves no directory
   // update behind, so its answer frees the entry. Then a snoop from A passes a request
@@ -3874,6 +3942,8 @@ module cbr_tb;
         test_entries();
         phase_start = cycle;
         test_disabled_writeback();
+        phase_start = cycle;
+        test_late_shared();
       end
       "registers":   test_registers();
       "resets":      test_resets();
@@ -3888,6 +3958,7 @@ module cbr_tb;
       "write_back":  test_write_back();
       "second_writeback": test_second_writeback();
       "disabled_writeback": test_disabled_writeback();
+      "late_shared": test_late_shared();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
