@@ -120,6 +120,7 @@ package cbr_board_pkg;
     bit         check_mask;
 
     int         keep_percent;
+    bit [15:0]  give_up;
     int         traffic_percent;
     bit [45:0]  pool[$];
     bit [15:0]  active;
@@ -178,6 +179,7 @@ package cbr_board_pkg;
       keep_grants        = 0;
       hold_writebacks    = 0;
       queue_writebacks   = 0;
+      give_up            = '0;
       writeback_on_snoop = 0;
       follow_victims     = 0;
       withhold_lost      = 0;
@@ -609,13 +611,13 @@ package cbr_board_pkg;
       end else
         case (state)
           CACHE_S:
-            if (!snoop.invalidate && random.chance(keep_percent)) begin
+            if (!snoop.invalidate && !give_up[agent] && random.chance(keep_percent)) begin
               op   = OP_RSP_S;
               next = CACHE_S;
             end else
               op = OP_RSP_I;
           CACHE_E, CACHE_M:
-            if (!snoop.invalidate && random.chance(keep_percent)) begin
+            if (!snoop.invalidate && !give_up[agent] && random.chance(keep_percent)) begin
               op   = OP_RSP_S_DATA;
               next = CACHE_S;
             end else

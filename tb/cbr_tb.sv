@@ -3617,6 +3617,79 @@ module cbr_tb;
     check_idle("late_shared");
   endtask
 
+  // Agents 5 and 13 share a line. Agent 5 sends Upgrade while A's SnpShared is open and gives its copy up in an
+  // answer after the expiry, well before the Upgrade can leave, so the Upgrade must reach A as RdOwn.
+  task automatic test_late_upgrade();
+    bit [45:0] line;
+    int        reads;
+    int        upgrades;
+    limit_cycles = 20000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_percent  = 100;
+    board.store_percent = 0;
+    board.keep_grants   = 1;
+    home.keep_replies   = 1;
+    home.keep_answers   = 1;
+    home.allow_timeout  = 1;
+    csr_write_reg(REG_TIMEOUT, TIMEOUT_RESET);
+    for (int round = 0; round < 3; round++) begin
+      acquire(line_in(round + 2, 140 + round, 2140), 5, INTENT_SHARE);
+      acquire(line_in(round + 2, 140 + round, 2140), 13, INTENT_SHARE);
+    end
+    settle("sharers");
+
+    // the Upgrade's CompAck must come well inside the short limit
+    board.ack_delay_min = 4;
+    board.ack_delay_max = 8;
+    csr_write_reg(REG_TIMEOUT, 32'd30);
+    for (int round = 0; round < 3; round++) begin
+      line = line_in(round + 2, 140 + round, 2140);
+
+      // agent 13 answers in time, agent 5 late and with I
+      board.delay_min[13] = 24;
+      board.delay_max[13] = 24;
+      board.delay_min[5]  = 36 + 4 * round;
+      board.delay_max[5]  = 36 + 4 * round;
+      board.give_up[5]    = 1'b1;
+      board.grants.delete();
+      home.replies.delete();
+      home.answered.delete();
+      home.add_snoop(line, 0);
+      for (int waited = 0; waited < 500 && (model.snooped_agents(line) & 16'h0020) == 0; waited++)
+        @(posedge clk);
+      board.request(5, line, INTENT_OWN);
+      settle("Upgrade behind a snoop that times out");
+      board.give_up[5] = 1'b0;
+
+      if (home.replies.size() != 1 || !home.replies[0].timeout || home.replies[0].op != OP_RSP_S)
+        model.fail($sformatf("late_upgrade: the snoop of line %h did not end in SnpRspS with timeout", line));
+      reads    = 0;
+      upgrades = 0;
+      foreach (home.answered[i])
+        if (home.answered[i].line == line) begin
+          if (home.answered[i].op == OP_RD_OWN)
+            reads++;
+          else if (home.answered[i].op == OP_UPGRADE)
+            upgrades++;
+        end
+      if (upgrades != 0)
+        model.fail($sformatf("late_upgrade: agent 5 gave line %h up in a late SnpRspI and its Upgrade reached A as Upgrade, not RdOwn",
+                             line));
+      else if (reads != 1)
+        model.fail($sformatf("late_upgrade: %0d RdOwn for line %h reached A, expected one", reads, line));
+      foreach (board.grants[i])
+        if (board.grants[i].line == line && int'(board.grants[i].agent) == 5 && board.grants[i].op != OP_GRANT_DATA)
+          model.fail($sformatf("late_upgrade: agent 5 got %s for line %h after it gave the line up",
+                               op_name(VC_RSP, board.grants[i].op), line));
+      expect_timeouts++;
+      expect_late++;
+    end
+    home.keep_answers = 0;
+    board.set_delay(10, 20);
+    check_idle("late_upgrade");
+  endtask
+
   // A request for a line reaches the match from 12 cycles before to 11 after the last answer of the SnpInv
   // that holds the line, so that it links to an entry that its answer frees. A SnpInv leaves no directory
   // update behind, so its answer frees the entry. Then a snoop from A passes a request
@@ -3944,6 +4017,8 @@ module cbr_tb;
         test_disabled_writeback();
         phase_start = cycle;
         test_late_shared();
+        phase_start = cycle;
+        test_late_upgrade();
       end
       "registers":   test_registers();
       "resets":      test_resets();
@@ -3959,6 +4034,7 @@ module cbr_tb;
       "second_writeback": test_second_writeback();
       "disabled_writeback": test_disabled_writeback();
       "late_shared": test_late_shared();
+      "late_upgrade": test_late_upgrade();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
