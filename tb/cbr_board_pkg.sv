@@ -120,6 +120,7 @@ package cbr_board_pkg;
     bit         check_mask;
 
     int         keep_percent;
+    bit [15:0]  give_up;
     int         traffic_percent;
     bit [45:0]  pool[$];
     bit [15:0]  active;
@@ -136,6 +137,7 @@ package cbr_board_pkg;
     bit         grant_after_snoop;
 
     bit         hold_writebacks;
+    bit         queue_writebacks;
     bit [263:0] held[$];
     bit         writeback_on_snoop;
     longint     last_request_at;
@@ -178,6 +180,8 @@ package cbr_board_pkg;
       keep_grants        = 0;
       grant_after_snoop  = 0;
       hold_writebacks    = 0;
+      queue_writebacks   = 0;
+      give_up            = '0;
       writeback_on_snoop = 0;
       follow_victims     = 0;
       withhold_lost      = 0;
@@ -280,10 +284,11 @@ package cbr_board_pkg;
     endfunction
 
     // owned clean line lost by a silent agent, answered later with data, the data sent at once when early is set
-    function void lose(int agent, bit [45:0] line, bit early = 0);
+    // and the line's value in SnpRspSData when shared is set
+    function void lose(int agent, bit [45:0] line, bit early = 0, bit shared = 0);
       if (model.cache_state(line, agent) >= CACHE_E) begin
         model.set_cache(line, agent, CACHE_I, "line lost by a silent agent");
-        lost[key(agent, line)] = early ? 2 : 1;
+        lost[key(agent, line)] = shared ? 3 : (early ? 2 : 1);
       end
     endfunction
 
@@ -593,8 +598,14 @@ package cbr_board_pkg;
             withheld.push_back(high);
           end
         end
+        op = OP_RSP_I_DATA;
+        if (lost[key(agent, snoop.line)] == 3) begin
+          queue_data(snoop.tag, model.value(snoop.line), now, -1);
+          op = OP_RSP_S_DATA;
+        end
+        model.b_answered(snoop.line, agent, op);
         lost.delete(key(agent, snoop.line));
-        h       = make_header(VC_RSP, OP_RSP_I_DATA, snoop.line);
+        h       = make_header(VC_RSP, op, snoop.line);
         h.trk   = snoop.trk;
         h.agent = snoop.agent;
         h.tag   = snoop.tag;
@@ -607,13 +618,13 @@ package cbr_board_pkg;
       end else
         case (state)
           CACHE_S:
-            if (!snoop.invalidate && random.chance(keep_percent)) begin
+            if (!snoop.invalidate && !give_up[agent] && random.chance(keep_percent)) begin
               op   = OP_RSP_S;
               next = CACHE_S;
             end else
               op = OP_RSP_I;
           CACHE_E, CACHE_M:
-            if (!snoop.invalidate && random.chance(keep_percent)) begin
+            if (!snoop.invalidate && !give_up[agent] && random.chance(keep_percent)) begin
               op   = OP_RSP_S_DATA;
               next = CACHE_S;
             end else
@@ -819,6 +830,12 @@ package cbr_board_pkg;
       if (!link_up)
         return;
       random_traffic();
+      // the agent issues its WbReq at once, and board B keeps it until an SNP credit comes
+      if (queue_writebacks && !hold_writebacks && credit[VC_SNP] == 0) begin
+        hold_writebacks = 1;
+        void'(next_request(VC_SNP, flit));
+        hold_writebacks = 0;
+      end
       sent = 0;
       if (credit[VC_RSP] > 0 && next_response(flit)) begin
         credit[VC_RSP]--;

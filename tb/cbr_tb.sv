@@ -3761,6 +3761,210 @@ module cbr_tb;
     check_idle("entries");
   endtask
 
+  // A SnpInv taken while enable is 0 reaches a slow owner, four other agents' WbReqs use B's SNP credits, and then
+  // the owner writes the line back. Its WbReq waits on board B for a credit, and the snoop must still finish.
+  task automatic test_disabled_writeback();
+    bit [45:0] line;
+    bit [45:0] others[4];
+    bit [31:0] occupancy;
+    longint    disabled_at;
+    bit        queued;
+    limit_cycles = 20000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.store_percent = 0;
+    home.allow_timeout  = 0;
+    csr_write_reg(REG_TIMEOUT, TIMEOUT_RESET);
+
+    // owners
+    line = line_in(0, 130, 2130);
+    acquire(line, 0, INTENT_OWN);
+    for (int i = 0; i < 4; i++) begin
+      others[i] = line_in(i + 1, 130, 2130);
+      acquire(others[i], i + 1, INTENT_OWN);
+    end
+    settle("owners");
+    board.store(0, line);
+
+    // snoop on a credit returned before enable fell
+    csr_write_reg(REG_CTRL, 32'h0);
+    disabled_at = cycle;
+    board.delay_min[0] = 400;
+    board.delay_max[0] = 400;
+    home.add_snoop(line, 1);
+    for (int waited = 0; waited < 500 && (model.snooped_agents(line) & 16'h1) == 0; waited++)
+      @(posedge clk);
+
+    // four writebacks take the SNP credits, then the owner writes back
+    board.queue_writebacks = 1;
+    for (int i = 0; i < 4; i++)
+      board.request(i + 1, others[i], INTENT_WRITEBACK);
+    for (int waited = 0; waited < 500 && board.intents.size() != 0; waited++)
+      @(posedge clk);
+    board.request(0, line, INTENT_WRITEBACK);
+    queued = 0;
+    while (!(home.quiet() && board.quiet()) && cycle - disabled_at < 3000) begin
+      @(posedge clk);
+      if (board.held.size() != 0)
+        queued = 1;
+    end
+    csr_read(REG_OCCUPANCY, occupancy);
+    for (int attempt = 0; attempt < 8 && occupancy != 0; attempt++)
+      csr_read(REG_OCCUPANCY, occupancy);
+    $display("disabled_writeback: WbReq waited on board B %0d, OCCUPANCY %h %0d cycles after enable fell", queued,
+             occupancy, cycle - disabled_at);
+    if (!(home.quiet() && board.quiet()) || occupancy != 0)
+      model.fail($sformatf("disabled_writeback: SnpInv of line %h open and OCCUPANCY %h %0d cycles after enable fell, work in flight must finish while enable is 0",
+                           line, occupancy, cycle - disabled_at));
+
+    csr_write_reg(REG_CTRL, 32'h1);
+    board.queue_writebacks = 0;
+    board.set_delay(10, 20);
+    settle("writebacks after enable rose");
+    check_idle("disabled_writeback");
+  endtask
+
+  // An owner loses its clean line and answers SnpShared with SnpRspSData from 6 cycles before the expiry of its
+  // entry's timer to 6 after it. A reply with timeout has dropped that answer, so it must say I.
+  task automatic test_late_shared();
+    bit [45:0] line;
+    bit [31:0] timeouts;
+    bit [31:0] late;
+    int        flagged;
+    int        counted;
+    int        dropped;
+    int        seen_timeout;
+    int        seen_in_time;
+    limit_cycles = 20000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_percent     = 100;
+    board.store_percent    = 0;
+    home.keep_replies      = 1;
+    home.allow_timeout     = 1;
+    home.allow_late_shared = 1;
+    csr_write_reg(REG_TIMEOUT, TIMEOUT_RESET);
+    for (int delay = 18; delay <= 30; delay++)
+      acquire(line_in(delay % 8, 100 + delay, 2110), 6, INTENT_OWN);
+    settle("owner");
+
+    // the short limit comes after the CompAcks, which it would also time
+    csr_write_reg(REG_TIMEOUT, 32'd24);
+    seen_timeout = 0;
+    seen_in_time = 0;
+    for (int delay = 18; delay <= 30; delay++) begin
+      line = line_in(delay % 8, 100 + delay, 2110);
+      board.lose(6, line, 0, 1);
+      board.delay_min[6] = delay;
+      board.delay_max[6] = delay;
+      home.replies.delete();
+      home.add_snoop(line, 0);
+      settle("SnpRspSData around the expiry");
+      csr_read(REG_TIMEOUT_COUNT, timeouts);
+      csr_read(REG_LATE_COUNT, late);
+      counted = int'(timeouts[15:0]) - expect_timeouts;
+      dropped = int'(late[15:0]) - expect_late;
+      flagged = home.replies.size() == 1 && home.replies[0].timeout;
+      $display("late_shared: SnpRspSData %0d cycles after the snoop, reply %s timeout %0d, TIMEOUT_COUNT +%0d, LATE_COUNT +%0d",
+               delay, home.replies.size() == 1 ? op_name(VC_RSP, home.replies[0].op) : "none", flagged, counted,
+               dropped);
+      if (home.replies.size() != 1)
+        model.fail($sformatf("late_shared: %0d replies for the snoop answered after %0d cycles", home.replies.size(),
+                             delay));
+      else if (flagged && home.replies[0].op != OP_RSP_I)
+        model.fail($sformatf("late_shared: reply %s with timeout for line %h, whose only agent answered late, a late answer is dropped and its agent counts as I",
+                             op_name(VC_RSP, home.replies[0].op), line));
+      if (flagged != counted || counted != dropped)
+        model.fail($sformatf("late_shared: answer after %0d cycles gave timeout %0d, TIMEOUT_COUNT +%0d and LATE_COUNT +%0d",
+                             delay, flagged, counted, dropped));
+      if (flagged)
+        seen_timeout++;
+      else
+        seen_in_time++;
+      expect_timeouts += counted;
+      expect_late     += dropped;
+    end
+    if (seen_timeout == 0 || seen_in_time == 0)
+      model.fail($sformatf("late_shared: %0d answers in time and %0d timed out, so the expiry was not crossed",
+                           seen_in_time, seen_timeout));
+    home.allow_late_shared = 0;
+    board.set_delay(10, 20);
+    check_idle("late_shared");
+  endtask
+
+  // Agents 5 and 13 share a line. Agent 5 sends Upgrade while A's SnpShared is open and gives its copy up in an
+  // answer after the expiry, well before the Upgrade can leave, so the Upgrade must reach A as RdOwn.
+  task automatic test_late_upgrade();
+    bit [45:0] line;
+    int        reads;
+    int        upgrades;
+    limit_cycles = 20000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_percent  = 100;
+    board.store_percent = 0;
+    board.keep_grants   = 1;
+    home.keep_replies   = 1;
+    home.keep_answers   = 1;
+    home.allow_timeout  = 1;
+    csr_write_reg(REG_TIMEOUT, TIMEOUT_RESET);
+    for (int round = 0; round < 3; round++) begin
+      acquire(line_in(round + 2, 140 + round, 2140), 5, INTENT_SHARE);
+      acquire(line_in(round + 2, 140 + round, 2140), 13, INTENT_SHARE);
+    end
+    settle("sharers");
+
+    // the Upgrade's CompAck must come well inside the short limit
+    board.ack_delay_min = 4;
+    board.ack_delay_max = 8;
+    csr_write_reg(REG_TIMEOUT, 32'd30);
+    for (int round = 0; round < 3; round++) begin
+      line = line_in(round + 2, 140 + round, 2140);
+
+      // agent 13 answers in time, agent 5 late and with I
+      board.delay_min[13] = 24;
+      board.delay_max[13] = 24;
+      board.delay_min[5]  = 36 + 4 * round;
+      board.delay_max[5]  = 36 + 4 * round;
+      board.give_up[5]    = 1'b1;
+      board.grants.delete();
+      home.replies.delete();
+      home.answered.delete();
+      home.add_snoop(line, 0);
+      for (int waited = 0; waited < 500 && (model.snooped_agents(line) & 16'h0020) == 0; waited++)
+        @(posedge clk);
+      board.request(5, line, INTENT_OWN);
+      settle("Upgrade behind a snoop that times out");
+      board.give_up[5] = 1'b0;
+
+      if (home.replies.size() != 1 || !home.replies[0].timeout || home.replies[0].op != OP_RSP_S)
+        model.fail($sformatf("late_upgrade: the snoop of line %h did not end in SnpRspS with timeout", line));
+      reads    = 0;
+      upgrades = 0;
+      foreach (home.answered[i])
+        if (home.answered[i].line == line) begin
+          if (home.answered[i].op == OP_RD_OWN)
+            reads++;
+          else if (home.answered[i].op == OP_UPGRADE)
+            upgrades++;
+        end
+      if (upgrades != 0)
+        model.fail($sformatf("late_upgrade: agent 5 gave line %h up in a late SnpRspI and its Upgrade reached A as Upgrade, not RdOwn",
+                             line));
+      else if (reads != 1)
+        model.fail($sformatf("late_upgrade: %0d RdOwn for line %h reached A, expected one", reads, line));
+      foreach (board.grants[i])
+        if (board.grants[i].line == line && int'(board.grants[i].agent) == 5 && board.grants[i].op != OP_GRANT_DATA)
+          model.fail($sformatf("late_upgrade: agent 5 got %s for line %h after it gave the line up",
+                               op_name(VC_RSP, board.grants[i].op), line));
+      expect_timeouts++;
+      expect_late++;
+    end
+    home.keep_answers = 0;
+    board.set_delay(10, 20);
+    check_idle("late_upgrade");
+  endtask
+
   // A request for a line reaches the match from 12 cycles before to 11 after the last answer of the SnpInv
   // that holds the line, so that it links to an entry that its answer frees. A SnpInv leaves no directory
   // update behind, so its answer frees the entry. Then a snoop from A passes a request
@@ -4098,6 +4302,12 @@ module cbr_tb;
         test_expiry();
         phase_start = cycle;
         test_entries();
+        phase_start = cycle;
+        test_disabled_writeback();
+        phase_start = cycle;
+        test_late_shared();
+        phase_start = cycle;
+        test_late_upgrade();
       end
       "registers":   test_registers();
       "resets":      test_resets();
@@ -4116,6 +4326,9 @@ module cbr_tb;
       "snoop_room":  test_snoop_room();
       "grant_order": test_grant_order();
       "writeback_order": test_writeback_order();
+      "disabled_writeback": test_disabled_writeback();
+      "late_shared": test_late_shared();
+      "late_upgrade": test_late_upgrade();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
