@@ -205,9 +205,9 @@ module cbr_tb;
           model.fail("unknown bits in a flit on a_tx");
         if (b_tx_valid === 1'b1 && $isunknown(b_tx_flit))
           model.fail("unknown bits in a flit on b_tx");
-        if (hold_credit_check && (a_rx_credit[VC_SNP] === 1'b1 || b_rx_credit[VC_REQ] === 1'b1 ||
-                                  b_rx_credit[VC_SNP] === 1'b1))
-          model.fail("credit returned on A SNP, B REQ or B SNP while enable is 0");
+        // B's SNP carries writebacks, whose credits come back while disabled
+        if (hold_credit_check && (a_rx_credit[VC_SNP] === 1'b1 || b_rx_credit[VC_REQ] === 1'b1))
+          model.fail("credit returned on A SNP or B REQ while enable is 0");
         home.sample(a_tx_valid === 1'b1, a_tx_flit, a_rx_credit);
         board.sample(b_tx_valid === 1'b1, b_tx_flit, b_rx_credit);
         home.step();
