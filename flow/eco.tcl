@@ -11,6 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set spef_file $build_dir/eco_before.spef
 source $extract_hook
 report_worst_slack -max -digits 1
@@ -24,6 +25,50 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# threshold recovery
+# Synthesis and repair spend SLVT wherever it helps, and its share of the cells has a
+# budget of 28%. The SLVT data cells with the most setup slack go back to their LVT twins,
+# which have the same pins, so their wires stay as routed. The target leaves room for the
+# cells that repair adds.
+set slvt_target_pct 27.3
+set slvt_recovery_slack 100
+proc setup_slack {inst} {
+    set worst 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set counted 0
+set slvt_count 0
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match FILLER* $name] || [string match TAPCELL* $name] || [string match DECAP* $name]} continue
+    incr counted
+    if {![string match *_ASAP7_75t_SL $name]} continue
+    incr slvt_count
+    if {[$inst isDoNotTouch]} continue
+    set twin [$db findMaster [string map {_ASAP7_75t_SL _ASAP7_75t_L} $name]]
+    if {$twin eq "NULL"} continue
+    set slack [setup_slack $inst]
+    if {$slack < $slvt_recovery_slack || $slack > 1e8} continue
+    lappend candidates [list $inst $twin $slack]
+}
+set excess [expr {$slvt_count - int(floor($slvt_target_pct / 100.0 * $counted))}]
+set swapped 0
+foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+    if {$swapped >= $excess} break
+    lassign $candidate inst twin
+    $inst swapMaster $twin
+    incr swapped
+}
+puts [format "eco: %d SLVT cells back to LVT, SLVT %.2f%% of %d cells (%d candidates)" $swapped \
+    [expr {100.0 * ($slvt_count - $swapped) / $counted}] $counted [llength $candidates]]
 
 # repair
 remove_fillers
@@ -39,12 +84,14 @@ read_sdc $sdc_func
 if {[worst_slack -max] < 0} { repair_timing -setup -setup_margin 0 }
 if {[worst_slack -min] < 0} { repair_timing -hold -hold_margin 0 }
 
-# Cells that kept their master are locked, so legalizing moves only new and resized ones.
+# Cells that kept their master, or only changed its threshold, are locked, so legalizing moves
+# only new and resized ones.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    set master [string map {_ASAP7_75t_SL _ASAP7_75t_L} [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [string map {_ASAP7_75t_SL _ASAP7_75t_L} [lindex [dict get $before $name] 0]] eq $master} {
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED; lappend locked $inst }
     } else {
         lappend changed $inst
