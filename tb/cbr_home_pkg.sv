@@ -68,6 +68,7 @@ package cbr_home_pkg;
     int         owed[4];
     int         grant[4];
     bit [3:0]   hold;
+    int         pass_credits[4];
     bit         link_up;
     longint     snoop_credit_at;
 
@@ -161,6 +162,7 @@ package cbr_home_pkg;
         credit[vc] = 0;
         given[vc]  = 0;
         owed[vc]   = 0;
+        pass_credits[vc] = 0;
       end
       given_last      = '0;
       link_up         = 0;
@@ -324,7 +326,7 @@ package cbr_home_pkg;
         else
           void'(request_order[h.addr].pop_front());
       end
-      // set only while every request for the line has arrived at the slice behind A's snoop of it
+      // set only while every request for the line arrived behind A's snoop of it or was passed by it
       if (replies_before_requests && line_snoop.exists(h.addr))
         if (!snoops[line_snoop[h.addr]].replied)
           model.fail($sformatf("port A: %s for line %h before the reply to A's snoop that it waits for",
@@ -724,10 +726,13 @@ package cbr_home_pkg;
         progress_at = now;
         model.note($sformatf("A  -> %s", describe(flit)));
       end
+      // pass_credits lets single credits through a held VC
       for (int vc = 0; vc < 4; vc++)
-        if (!hold[vc] && owed[vc] > 0) begin
+        if ((!hold[vc] || pass_credits[vc] > 0) && owed[vc] > 0) begin
           out_credit[vc] = 1;
           owed[vc]--;
+          if (hold[vc])
+            pass_credits[vc]--;
         end
       given_last = out_credit;
     endfunction

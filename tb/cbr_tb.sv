@@ -3470,6 +3470,117 @@ module cbr_tb;
     check_idle("reply first");
   endtask
 
+  // Requests from B fill their share of the tracker, held at A, and a request for the line waits in B's REQ queue
+  // when A's snoop of the line passes it. The slice has no RSP credit toward A, and a CompAck waits in front of the
+  // snoop's reply. A then returns one credit, so that the CompAck frees an entry for the waiting request, after the
+  // snoop's reply was queued (round 0) or while the snoop still waits for its owner (round 1). The request must
+  // reach A only after the reply has left port A.
+  task automatic test_reply_first_queued();
+    bit [45:0] fillers[$];
+    bit [45:0] line;
+    bit [31:0] data;
+    bit [31:0] occupancy;
+    int        entries;
+    int        owner;
+    int        requester;
+    int        spare;
+    int        waited;
+    limit_cycles = 20000;
+    home.latency_min = 10;
+    home.latency_max = 10;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    csr_read(REG_CONFIG, data);
+    entries = data[6:0] != 0 ? int'(data[6:0]) : 64;
+    for (int round = 0; round < 2; round++) begin
+      line      = line_in(round + 2, 210 + round, 7300);
+      owner     = 4 + round;
+      requester = 14 - round;
+      acquire(line, owner, INTENT_OWN);
+      settle("owner of the line");
+      board.store(owner, line);
+      board.delay_min[owner] = round == 0 ? 20 : 150;
+      board.delay_max[owner] = board.delay_min[owner];
+
+      // requests held at A fill their share
+      fillers.delete();
+      for (int k = 0; k < entries - 8; k++) begin
+        fillers.push_back(line_in(k % 8, 200 + k / 8, 7310 + round));
+        home.hold_line[fillers[k]] = 1;
+        board.request(k % AGENTS, fillers[k], INTENT_SHARE);
+      end
+      for (waited = 0; waited < 2000 && home.requests.size() != fillers.size(); waited++)
+        @(posedge clk);
+      csr_read(REG_OCCUPANCY, occupancy);
+      if (home.requests.size() != fillers.size() || occupancy[6:0] != 7'(fillers.size()))
+        model.fail($sformatf("reply first queued: %0d requests at A and %0d entries in use, expected %0d",
+                             home.requests.size(), occupancy[6:0], fillers.size()));
+
+      // the request for the line waits in B's REQ queue
+      board.request(requester, line, INTENT_OWN);
+      for (waited = 0; waited < 1000 && board.intents.size() != 0; waited++)
+        @(posedge clk);
+      cycles(40);
+      if (board.credit[VC_REQ] != b_rx_credits(VC_REQ) - 1 || home.line_request.exists(line))
+        model.fail($sformatf("reply first queued: request for line %h did not wait in B's REQ queue", line));
+
+      // misses spend every RSP credit, and A returns none
+      home.hold[VC_RSP] = 1;
+      cycles(4);
+      spare = home.given[VC_RSP];
+      for (int k = 0; k < spare; k++)
+        home.add_snoop(line_in(k % 8, 220 + round, 7320 + k), 0);
+      for (waited = 0; waited < 2000 && (home.given[VC_RSP] != 0 || home.plan.size() != 0 || home.snoops.size() != 0);
+           waited++)
+        @(posedge clk);
+      if (home.given[VC_RSP] != 0)
+        model.fail($sformatf("reply first queued: the slice still holds %0d RSP credits toward A",
+                             home.given[VC_RSP]));
+
+      // one completion, whose CompAck then waits for a credit
+      home.hold_line.delete(fillers[0]);
+      for (waited = 0; waited < 1000 && board.pending.exists(board.key(0, fillers[0])); waited++)
+        @(posedge clk);
+      cycles(20);
+      if (board.pending.exists(board.key(0, fillers[0])) || !home.line_request.exists(fillers[0]))
+        model.fail($sformatf("reply first queued: CompAck for line %h did not wait for an RSP credit", fillers[0]));
+
+      // the snoop passes the waiting request
+      home.replies_before_requests = 1;
+      home.add_snoop(line, 1);
+      for (waited = 0; waited < 1000 && board.snoops.size() == 0; waited++)
+        @(posedge clk);
+      if (board.snoops.size() == 0)
+        model.fail($sformatf("reply first queued: SnpInv of line %h did not reach its owner", line));
+      if (round == 0) begin
+        for (waited = 0; waited < 1000 && board.snoops.size() != 0; waited++)
+          @(posedge clk);
+        cycles(40);
+      end
+
+      // one credit takes the CompAck out, and its entry goes to the waiting request
+      home.pass_credits[VC_RSP] = 1;
+      for (waited = 0; waited < 200 && board.credit[VC_REQ] != b_rx_credits(VC_REQ); waited++)
+        @(posedge clk);
+      if (board.credit[VC_REQ] != b_rx_credits(VC_REQ))
+        model.fail($sformatf("reply first queued: request for line %h was not taken after the CompAck left", line));
+      cycles(200);
+      // the simulator may evaluate both operands, and a read of a missing key adds it
+      if (!home.line_snoop.exists(line))
+        model.fail($sformatf("reply first queued: reply for line %h did not wait for an RSP credit", line));
+      else if (home.snoops[home.line_snoop[line]].replied)
+        model.fail($sformatf("reply first queued: reply for line %h did not wait for an RSP credit", line));
+
+      home.hold[VC_RSP] = 0;
+      home.hold_line.delete();
+      settle("queued request behind a reply that waited for a credit");
+      wait_read(line, requester, "reply first queued");
+      home.replies_before_requests = 0;
+      board.set_delay(10, 20);
+    end
+    check_idle("reply first queued");
+  endtask
+
   // Agent 8's RdOwn times out on a slow sharer while four more requests wait behind it and a SnpInv from A passes
   // them. The snoop then times out on the same sharer, a fifth request links behind it, and the sharer's late
   // answer arrives while agent 8's request is still held at A. The requests must reach A in their order of arrival.
@@ -4275,6 +4386,8 @@ module cbr_tb;
         phase_start = cycle;
         test_reply_first();
         phase_start = cycle;
+        test_reply_first_queued();
+        phase_start = cycle;
         test_chain_order();
       end
       "eviction": begin
@@ -4322,6 +4435,7 @@ module cbr_tb;
       "write_back":  test_write_back();
       "second_writeback": test_second_writeback();
       "reply_first": test_reply_first();
+      "reply_first_queued": test_reply_first_queued();
       "chain_order": test_chain_order();
       "snoop_room":  test_snoop_room();
       "grant_order": test_grant_order();
