@@ -3460,7 +3460,11 @@ module cbr_tb;
       cycles(2);
       board.request(requester, line, round == 1 ? INTENT_SHARE : INTENT_OWN);
       cycles(200);
-      if (home.line_snoop.exists(line) && home.snoops[home.line_snoop[line]].replied)
+      // The snoop leaves A's table once replied. A missing key is not read, since reading adds it and
+      // the simulator may evaluate both operands of a logical operator.
+      if (!home.line_snoop.exists(line))
+        model.fail($sformatf("reply first: reply for line %h did not wait for an RSP credit", line));
+      else if (home.snoops[home.line_snoop[line]].replied)
         model.fail($sformatf("reply first: reply for line %h did not wait for an RSP credit", line));
       home.hold[VC_RSP] = 0;
       settle("request behind a reply that waited for a credit");
