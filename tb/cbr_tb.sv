@@ -3965,6 +3965,236 @@ module cbr_tb;
     check_idle("late_upgrade");
   endtask
 
+  // Two agents that have dropped a line are still named by the directory when A's SnpInv reaches them. One
+  // answers from before the expiry to well after the reply, so that in some round its answer meets the entry's
+  // choice between ST_QUARANTINE and ST_DONE, and the other answers only after OCCUPANCY has been read, which must
+  // still count the entry. Timed-out snoops of a silent agent hold the entries below, so every round runs in
+  // entry 22.
+  task automatic test_late_pair();
+    bit [45:0] fillers[$];
+    bit [45:0] line;
+    bit [31:0] data;
+    bit [31:0] timeouts;
+    bit [31:0] late;
+    longint    launched;
+    longint    offset;
+    longint    first_offset;
+    longint    last_offset;
+    int        entries;
+    int        entry;
+    int        delay;
+    int        replies;
+    int        counted;
+    int        dropped;
+    limit_cycles = 40000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_percent  = 100;
+    board.store_percent = 0;
+    board.keep_seen     = 1;
+    board.ack_delay_min = 4;
+    board.ack_delay_max = 8;
+    home.keep_replies   = 1;
+    home.allow_timeout  = 1;
+    csr_write_reg(REG_TIMEOUT, 32'd60);
+    csr_read(REG_CONFIG, data);
+    entries = data[6:0] != 0 ? int'(data[6:0]) : 64;
+    entry   = entries > 22 ? 22 : entries / 2;
+
+    // sharers of every round, and lines of the agent that falls silent
+    for (int round = 0; round < 28; round++) begin
+      acquire(line_in(round % 8, 40 + round, 2200), 3, INTENT_SHARE);
+      acquire(line_in(round % 8, 40 + round, 2200), 4, INTENT_SHARE);
+    end
+    for (int i = 0; i < entry; i++) begin
+      fillers.push_back(46'h2E_0000 + 46'(i));
+      acquire(fillers[i], 9, INTENT_SHARE);
+    end
+    settle("sharers and lines of the agent that falls silent");
+    foreach (fillers[i])
+      board.drop(9, fillers[i]);
+    board.dead[9] = 1;
+
+    // entries below held
+    foreach (fillers[i]) begin
+      replies = home.replies_timeout;
+      home.add_snoop(fillers[i], 0);
+      for (int waited = 0; waited < 500 && home.replies_timeout == replies; waited++)
+        @(posedge clk);
+      if (home.replies_timeout == replies)
+        model.fail($sformatf("late_pair: no reply with timeout for the snoop that is to hold entry %0d", i));
+      expect_timeouts++;
+    end
+    expect_reg(REG_OCCUPANCY, 32'(entry), 32'h7F, "late_pair: entries held by the silent agent");
+
+    first_offset = 0;
+    last_offset  = 0;
+    for (int round = 0; round < 28; round++) begin
+      line  = line_in(round % 8, 40 + round, 2200);
+      delay = 56 + round;
+      board.drop(3, line);
+      board.drop(4, line);
+      board.delay_min[3] = delay;
+      board.delay_max[3] = delay;
+      board.dead[4] = 1;
+      board.seen.delete();
+      home.replies.delete();
+      home.add_snoop(line, 1);
+      for (int waited = 0; waited < 500 && home.replies.size() == 0; waited++)
+        @(posedge clk);
+
+      launched = -1;
+      foreach (board.seen[i])
+        if (board.seen[i].line == line && board.seen[i].agent == 4'd3) begin
+          launched = board.seen[i].launched;
+          if (int'(board.seen[i].trk[6:0]) != entry)
+            model.fail($sformatf("late_pair: the snoop of line %h took entry %0d, not %0d", line,
+                                 board.seen[i].trk[6:0], entry));
+        end
+      if (home.replies.size() != 1 || !home.replies[0].timeout || launched < 0) begin
+        model.fail($sformatf("late_pair: the SnpInv of line %h did not end in one reply with timeout", line));
+        offset = 0;
+      end else begin
+        // the first answer is in and the second still owed
+        offset = launched + delay - home.replies[0].replied_at;
+        while (cycle < launched + delay + 20)
+          @(posedge clk);
+        expect_reg(REG_OCCUPANCY, 32'(entry + 1), 32'h7F,
+                   $sformatf("late_pair: OCCUPANCY with an answer still owed, the first answer %0d cycles from the reply",
+                             offset));
+      end
+      board.dead[4] = 0;
+      wait_quiet(5000, "late answer of the second agent", 1);
+
+      csr_read(REG_TIMEOUT_COUNT, timeouts);
+      csr_read(REG_LATE_COUNT, late);
+      counted = int'(timeouts[15:0]) - expect_timeouts;
+      dropped = int'(late[15:0]) - expect_late;
+      $display("late_pair: first answer %0d cycles after the snoop, %0d from the reply, TIMEOUT_COUNT +%0d, LATE_COUNT +%0d",
+               delay, offset, counted, dropped);
+      if (counted != 1 || dropped < 1 || dropped > 2 || (offset > 0 && dropped != 2))
+        model.fail($sformatf("late_pair: answer %0d cycles from the reply gave TIMEOUT_COUNT +%0d and LATE_COUNT +%0d",
+                             offset, counted, dropped));
+      expect_timeouts += counted;
+      expect_late     += dropped;
+      if (round == 0)
+        first_offset = offset;
+      last_offset = offset;
+    end
+    if (first_offset > -2 || last_offset < 8)
+      model.fail($sformatf("late_pair: first answers from %0d to %0d cycles around the reply, so the reply was not crossed",
+                           first_offset, last_offset));
+
+    board.dead[9] = 0;
+    wait_quiet(5000, "late answers of the silent agent", 1);
+    expect_late += entry;
+    board.set_delay(10, 20);
+    check_idle("late_pair");
+  endtask
+
+  // The agent of a RdOwn sends its CompAck from before the expiry of the entry's timer to well after the slice's
+  // own CompAck to A, first in entry 0 and then in entry 29 behind timed-out snoops of a silent agent. Every round
+  // must leave its entry free for the next request.
+  task automatic test_late_compack();
+    bit [45:0] fillers[$];
+    bit [45:0] line;
+    bit [31:0] data;
+    bit [31:0] timeouts;
+    bit [31:0] late;
+    int        entries;
+    int        entry;
+    int        replies;
+    int        counted;
+    int        dropped;
+    int        seen_timeout;
+    int        seen_in_time;
+    int        trk;
+    limit_cycles = 60000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_percent  = 100;
+    board.store_percent = 0;
+    board.keep_grants   = 1;
+    home.keep_replies   = 1;
+    home.allow_timeout  = 1;
+    csr_write_reg(REG_TIMEOUT, 32'd40);
+    csr_read(REG_CONFIG, data);
+    entries = data[6:0] != 0 ? int'(data[6:0]) : 64;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      entry = pass == 0 ? 0 : (entries > 29 ? 29 : entries / 2);
+
+      // entries below held
+      if (entry > 0) begin
+        board.ack_delay_min = 4;
+        board.ack_delay_max = 8;
+        for (int i = 0; i < entry; i++) begin
+          fillers.push_back(46'h2F_0000 + 46'(i));
+          acquire(fillers[i], 9, INTENT_SHARE);
+        end
+        settle("lines of the agent that falls silent");
+        foreach (fillers[i])
+          board.drop(9, fillers[i]);
+        board.dead[9] = 1;
+        foreach (fillers[i]) begin
+          replies = home.replies_timeout;
+          home.add_snoop(fillers[i], 0);
+          for (int waited = 0; waited < 500 && home.replies_timeout == replies; waited++)
+            @(posedge clk);
+          if (home.replies_timeout == replies)
+            model.fail($sformatf("late_compack: no reply with timeout for the snoop that is to hold entry %0d", i));
+          expect_timeouts++;
+        end
+      end
+
+      seen_timeout = 0;
+      seen_in_time = 0;
+      for (int delay = 28; delay <= 64; delay++) begin
+        line = line_in(delay % 8, 80 + delay, 2300 + pass);
+        board.ack_delay_min = delay;
+        board.ack_delay_max = delay;
+        board.grants.delete();
+        acquire(line, 1 + delay % 8, INTENT_OWN);
+        wait_quiet(5000, "request whose CompAck comes around the slice's own", 1);
+        trk = -1;
+        foreach (board.grants[i])
+          if (board.grants[i].line == line)
+            trk = int'(board.grants[i].trk[6:0]);
+        if (trk != entry)
+          model.fail($sformatf("late_compack: the request for line %h was granted from entry %0d, not %0d", line, trk,
+                               entry));
+
+        csr_read(REG_TIMEOUT_COUNT, timeouts);
+        csr_read(REG_LATE_COUNT, late);
+        counted = int'(timeouts[15:0]) - expect_timeouts;
+        dropped = int'(late[15:0]) - expect_late;
+        $display("late_compack: entry %0d, CompAck %0d cycles after the line, TIMEOUT_COUNT +%0d, LATE_COUNT +%0d",
+                 entry, delay, counted, dropped);
+        if (counted > 1 || dropped != counted)
+          model.fail($sformatf("late_compack: CompAck %0d cycles after the line gave TIMEOUT_COUNT +%0d and LATE_COUNT +%0d",
+                               delay, counted, dropped));
+        if (counted == 1)
+          seen_timeout++;
+        else
+          seen_in_time++;
+        expect_timeouts += counted;
+        expect_late     += dropped;
+        expect_reg(REG_OCCUPANCY, 32'(entry), 32'h7F,
+                   $sformatf("late_compack: OCCUPANCY after a CompAck %0d cycles after the line", delay));
+      end
+      if (seen_timeout == 0 || seen_in_time == 0)
+        model.fail($sformatf("late_compack: %0d CompAcks in time and %0d after the expiry in entry %0d", seen_in_time,
+                             seen_timeout, entry));
+    end
+
+    board.dead[9] = 0;
+    wait_quiet(5000, "late answers of the silent agent", 1);
+    expect_late += fillers.size();
+    board.ack_delay_min = 4;
+    board.ack_delay_max = 20;
+    check_idle("late_compack");
+  endtask
+
   // A request for a line reaches the match from 12 cycles before to 11 after the last answer of the SnpInv
   // that holds the line, so that it links to an entry that its answer frees. A SnpInv leaves no directory
   // update behind, so its answer frees the entry. Then a snoop from A passes a request
@@ -4308,6 +4538,10 @@ module cbr_tb;
         test_late_shared();
         phase_start = cycle;
         test_late_upgrade();
+        phase_start = cycle;
+        test_late_pair();
+        phase_start = cycle;
+        test_late_compack();
       end
       "registers":   test_registers();
       "resets":      test_resets();
@@ -4329,6 +4563,8 @@ module cbr_tb;
       "disabled_writeback": test_disabled_writeback();
       "late_shared": test_late_shared();
       "late_upgrade": test_late_upgrade();
+      "late_pair":   test_late_pair();
+      "late_compack": test_late_compack();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
