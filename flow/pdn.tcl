@@ -40,6 +40,7 @@ pdngen
 # Those stacks are removed where the row keeps another stack of its net, which the channel
 # width guarantees, since each channel is crossed in full by a strap of each net.
 set block [ord::get_db_block]
+set feed_reach 4.0
 set margin [ord::microns_to_dbu 0.6]
 set slack [ord::microns_to_dbu 0.06]
 set macros {}
@@ -116,6 +117,40 @@ foreach net_name {VDD VSS} {
         }
     }
     puts "grid: $net_name, $removed of [llength $stacks] rail stacks removed on straps over macro edges, $spared kept as a row's only feed"
+
+    # rail ends without a feed
+    # Below a macro that reaches the core's edge the rail keeps no stack between the last
+    # channel and its end, and cells there drew up to 32 mV over 20 um of M1 and M2. Where a
+    # rail runs on more than twice feed_reach past its last stack, the rows on it get a
+    # placement blockage from feed_reach past that stack to the rail's end.
+    set feeds {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via8_9_*_1_1_* [[$box getBlockVia] getName]]} continue
+            dict lappend feeds [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set reach [ord::microns_to_dbu $feed_reach]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set blocked 0
+    dict for {y ranges} $rails {
+        foreach range $ranges {
+            lassign $range x0 x1
+            set inside {}
+            if {[dict exists $feeds $y]} {
+                foreach x [dict get $feeds $y] { if {$x >= $x0 && $x <= $x1} { lappend inside $x } }
+            }
+            if {![llength $inside]} continue
+            set first [tcl::mathfunc::min {*}$inside]
+            set last [tcl::mathfunc::max {*}$inside]
+            foreach {from to} [list $x0 [expr {$first - $reach}] [expr {$last + $reach}] $x1] {
+                if {$to - $from < $reach} continue
+                odb::dbBlockage_create $block $from [expr {$y - $row_height}] $to [expr {$y + $row_height}]
+                incr blocked
+            }
+        }
+    }
+    puts "grid: $net_name, $blocked rail ends blocked beyond $feed_reach um from their last stack"
 }
 
 # macro landing stacks
