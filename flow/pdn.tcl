@@ -131,6 +131,10 @@ foreach net_name {VDD VSS} {
         }
     }
     set reach [ord::microns_to_dbu $feed_reach]
+    set fixed_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} { lappend fixed_cells $inst }
+    }
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set blocked 0
     dict for {y ranges} $rails {
@@ -145,12 +149,32 @@ foreach net_name {VDD VSS} {
             set last [tcl::mathfunc::max {*}$inside]
             foreach {from to} [list $x0 [expr {$first - $reach}] [expr {$last + $reach}] $x1] {
                 if {$to - $from < $reach} continue
-                odb::dbBlockage_create $block $from [expr {$y - $row_height}] $to [expr {$y + $row_height}]
-                incr blocked
+                # end caps and taps are fixed, so the blockage leaves them out
+                set bottom [expr {$y - $row_height}]
+                set top [expr {$y + $row_height}]
+                set cuts {}
+                foreach inst $fixed_cells {
+                    set box [$inst getBBox]
+                    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $from || [$box xMin] >= $to} continue
+                    lappend cuts [list [$box xMin] [$box xMax]]
+                }
+                set start $from
+                foreach cut [lsort -integer -index 0 $cuts] {
+                    lassign $cut cut_left cut_right
+                    if {$cut_left - $start >= $row_height} {
+                        odb::dbBlockage_create $block $start $bottom $cut_left $top
+                        incr blocked
+                    }
+                    set start [expr {max($start, $cut_right)}]
+                }
+                if {$to - $start >= $row_height} {
+                    odb::dbBlockage_create $block $start $bottom $to $top
+                    incr blocked
+                }
             }
         }
     }
-    puts "grid: $net_name, $blocked rail ends blocked beyond $feed_reach um from their last stack"
+    puts "grid: $net_name, $blocked blockages on rail ends beyond $feed_reach um from their last stack"
 }
 
 # macro landing stacks
