@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
 set grid 2.16
 set core_width [expr {ceil(sqrt($cell_area / $utilization / $aspect) / $grid) * $grid}]
 set core_height [expr {ceil($core_width * $aspect / $grid) * $grid}]
+puts [format "outline: the area gives a core of %.2f x %.2f um" $core_width $core_height]
+
+# The outline was frozen with the RTL of 084436e, and later releases keep it.
+set core_width 222.48
+set core_height 289.44
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells and macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
