@@ -5,29 +5,19 @@ The chip carries four slices of ``cbr_slice``, one for each board-to-board
 link. Each is a hardened block with its own clock tree, power grid and scan
 chains. Port behaviour is given in the Bangka-CBR interface, and the
 derivations behind the figures below in the Bangka-CBR specification. The
-figures of this document come from the routed layout of records r20 and r21
-(RTL of commit 084436e, flow of commit 086bee9), with 32 tracker entries,
-unless a figure names another record.
-
-Release 1.1 is a functional ECO on that layout (records r24 and r27). Its
-pins, pin order, outline, macros, grid and the placement of every release 1.0
-cell are those of release 1.0, so the abstract LEF and the floorplan figures
-below hold for it unchanged. Its routed database, DEF, GDS, netlist and SPEF
-are in ``build/eco1`` after ``make eco1``, and ``make views-eco1`` writes its
-hand-off views into ``build/eco1/views`` by the rules of the views section
-below, read back against the ECO's layout. Its timing models and resolved
-constraints differ from release 1.0's, and its port delays name other
-reference registers (Bangka-CBR releases, Release 1.1, Hand-off views). The
-sign-off timing of release 1.1 (record r27) reads +20.8 ps of setup slack at
-SS and +10.9 ps of hold at FF, and ``make measure-eco1`` an insertion delay of
-371.7 ps and a skew of 53.2 ps at SS.
+figures of this document come from the routed layout of release 1.2
+(commit 4c0d414), with 32 tracker entries, unless a figure names
+another record. Release 1.2 is a new layout from the source at the outline
+frozen with release 1.0, whose pins, notch and macro places it keeps.
 
 Outline and layers
 ------------------
 
 The die is 226.80 x 293.76 um, taller than wide, around a core of
-222.48 x 289.44 um that is inset by 2.16 um on every side. Utilization is
-68.2% (43,931 um2 of cells and macros in the final report). Signals are
+222.48 x 289.44 um that is inset by 2.16 um on every side. The outline was
+derived from the synthesized area at 62% starting utilization and an aspect
+of 1.3 when the RTL was frozen, and later releases keep it. Utilization is
+70% (45,151 um2 of cells and macros in the final report). Signals are
 routed on M2 to M7. The grid uses the M1 and M2 rails, M8 straps over the
 macros and M9 straps over the whole die. The abstract blocks M1 to M9 over
 the die except for the notch below M8, so no chip signal can cross the
@@ -50,10 +40,10 @@ Clocks
 ``clk`` (1.25 GHz) enters on M7 at x = 130.38 um on the north edge, 2 um east
 of the notch, where the block's trunk starts. The block's constraints allow
 24 ps of setup and 8 ps of hold uncertainty, which must cover all jitter of
-the clock at the pin. The tree drives 510 clock gates (the 376 of the netlist and
-clones of the larger ones) and 67 ungated leaf clusters through branch
-buffers. The insertion delay from the pin to the flip-flops is 369.5 ps at SS
-with 53.6 ps of skew, within the block's budgets of 380 ps and 60 ps (see the
+the clock at the pin. The tree drives 526 clock gates (the 376 of the netlist and
+150 clones of the larger ones) and 68 ungated leaf clusters through branch
+buffers. The insertion delay from the pin to the flip-flops is 355.3 ps at SS
+with 35.7 ps of skew, within the block's budgets of 380 ps and 60 ps (see the
 Bangka-CBR specification, Distribution). The timing models
 include it, so the chip's tree ends at the ``clk`` pin. ``clk_csr``
 (100 MHz) is asynchronous to ``clk`` and enters on the south edge. In scan
@@ -75,15 +65,15 @@ clock (``wclk``) serves its ``w*`` pins and its read clock (``rclk``) its
 The reports are ``build/flow/clock_report_slow.txt`` and
 ``build/flow/clock_report_fast.txt``.
 
-The figures below come from the reports of the routed layout of records r20
-and r21 (flow of commit 086bee9). The macros have a typical view only, used
-unchanged at SS and FF, so every slack into or out of a macro is an estimate.
-The excerpt is from the SS report, times in ps::
+The figures below come from the reports of the final layout of release 1.2
+(commit 4c0d414), which ``make signoff`` writes. The macros have a typical
+view only, used unchanged at SS and FF, so every slack into or out of a
+macro is an estimate. The excerpt is from the SS report, times in ps::
 
     macro                                            pin   arrival  launch_min    mean     max  capture_min    mean     max   offset  setup_in hold_in setup_out hold_out
-    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     222.6    289.8   298.4   320.7    305.4   306.8   309.2     79.5      70.9   141.6     177.4     54.8
-    u_line_ab.g_macro[0].u_rf.u_macro                wclk    239.5    294.7   304.0   316.0        -       -       -     64.5     102.0    93.0         -        -
-    u_line_ab.g_macro[0].u_rf.u_macro                rclk    240.2    294.9   307.9   313.7    296.6   306.6   319.2     67.2      59.0   122.7     344.2     84.3
+    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     223.1    292.7   299.0   302.8    298.8   302.2   308.2     77.0      71.8   127.0     145.8     55.6
+    u_line_ab.g_macro[0].u_rf.u_macro                wclk    239.0    294.5   304.9   320.7        -       -       -     65.9     121.6   110.3         -        -
+    u_line_ab.g_macro[0].u_rf.u_macro                rclk    239.6    299.3   305.9   313.0    293.7   307.9   321.1     67.0      54.8   109.2     330.4     83.9
 
 .. list-table:: Macro clock pins by group (ps; slacks are estimates)
    :header-rows: 1
@@ -98,55 +88,55 @@ The excerpt is from the SS report, times in ps::
      - worst hold at FF
    * - banks 0 and 1 (NW)
      - 8
-     - 222.2 to 223.0
-     - 77.1 to 84.0
-     - 61.0
-     - 146.2 to 147.9
-     - 39.9 to 42.8
-     - 36.9
+     - 223.0 to 223.4
+     - 73.5 to 77.5
+     - 61.2
+     - 147.4 to 148.9
+     - 38.4 to 40.5
+     - 34.8
    * - banks 2 and 3 (NE)
      - 8
-     - 227.4 to 229.3
-     - 72.9 to 81.7
-     - 57.1
-     - 148.1 to 151.3
-     - 38.2 to 47.7
-     - 33.5
+     - 220.4 to 222.0
+     - 82.2 to 88.3
+     - 54.4
+     - 143.2 to 146.3
+     - 44.6 to 52.6
+     - 47.5
    * - banks 4 and 5 (SW)
      - 8
-     - 225.5 to 228.5
-     - 74.9 to 77.6
-     - 57.4
-     - 146.7 to 151.4
-     - 38.5 to 42.9
-     - 27.5
+     - 217.8 to 220.5
+     - 80.2 to 87.0
+     - 48.1
+     - 140.8 to 144.8
+     - 46.4 to 50.0
+     - 40.1
    * - banks 6 and 7 (SE)
      - 8
-     - 231.7 to 232.5
-     - 69.1 to 73.7
-     - 50.9
-     - 147.2 to 149.1
-     - 39.5 to 45.1
-     - 30.7
+     - 231.4 to 232.5
+     - 69.8 to 72.8
+     - 49.0
+     - 147.7 to 150.1
+     - 40.1 to 42.2
+     - 37.3
    * - line buffer A to B (east)
      - 8
-     - 239.5 to 248.0
-     - 50.8 to 67.2
-     - 59.0
-     - 150.2 to 156.5
-     - 29.4 to 40.3
-     - 24.2
+     - 239.0 to 265.6
+     - 35.2 to 67.4
+     - 54.8
+     - 149.5 to 166.4
+     - 21.4 to 40.8
+     - 24.3
    * - line buffer B to A (west)
      - 8
-     - 221.8 to 247.2
-     - 60.5 to 84.3
-     - 67.9
-     - 138.8 to 154.3
-     - 36.7 to 51.3
-     - 23.3
+     - 240.6 to 241.7
+     - 58.9 to 66.6
+     - 74.7
+     - 149.9 to 151.0
+     - 35.8 to 40.2
+     - 29.5
 
-The least hold slack of any macro path is 23.3 ps at FF, at the B-to-A line
-buffer, and the least setup slack is 50.9 ps at SS, into banks 6 and 7.
+The least hold slack of any macro path is 24.3 ps at FF, at the A-to-B line
+buffer, and the least setup slack is 48.1 ps at SS, into banks 4 and 5.
 
 Ports and budgets
 -----------------
@@ -200,7 +190,7 @@ port is driven by a BUFx4, and that each such output drives 4 fF.
    * - ``rst_n``, ``rst_csr_n``, ``clk_csr``
      - south
      - 3
-     - x = 88.1, 88.5 and 123.7 um
+     - x = 123.7, 88.5 and 88.1 um
      - M5, M7
      - none
      - resets asserted asynchronously, ``clk_csr`` asynchronous to ``clk``
@@ -223,9 +213,9 @@ Flit pins lie in bit order along the central part of the west and east
 edges, with receive and transmit interleaved by byte, so the partner's pins
 should follow the same order. The timing models are written without the
 BUFx4 driver, because the chip's own drivers apply. Without it the worst
-hold slack of the block, inputs included, is +14.0 ps at SS and +1.1 ps at FF
-against the zero minimum delay of the constraints. The chip's path to the
-inputs therefore needs no added delay, but the margin at FF is small.
+hold slack of the block, inputs included, is +4.0 ps at SS and +5.0 ps at
+FF against the zero minimum delay of the constraints. The chip's path to the
+inputs therefore needs no added delay, but the margin is small.
 
 Partners
 --------
@@ -292,16 +282,22 @@ feed points F um apart (4.0 mV at 50 um, 16 mV at 100 um).
 
 Each M4 stripe of a macro lands on the M8 straps through stacks with six V5
 cuts, and each landed stripe of a register file has two more stacks beside
-the first (record r14). The sign-off ir check of record r21 gave a static
-drop of 2.65% on VDD and 2.68% on VSS against 3%, at clock buffers near the
-line buffers and at the north edge. These are estimates, because the
-macros' share of the current comes from their typical views.
+the first (record r14). The sign-off ir check of the final layout of
+release 1.2 (record r29) gave a static drop of 2.40% on VDD and 2.37% on VSS
+against 3%, at leaf buffers of the macro clock branches beside the line
+buffers. These are estimates, because the macros' share of the current
+comes from their typical views. Rows at the end of a rail that keeps no
+supply stack, below a macro that reaches the core's edge, are kept free of
+cells, since a clock buffer and four clock gates there had drawn 5.1% on
+VSS in record r28.
 
 The block's power comes from the sign-off power check, which takes its
-activity from the testbench's workload run. The whole sign-off of record r21
-gave 321.9 mW at SS, most of it the macros' (estimate, typical views).
+activity from the testbench's workload run. The whole sign-off of the first
+layout of release 1.2 (record r28, same RTL) gave 324.1 mW at SS, most of it
+the macros' (estimate, typical views). The check passed on the final layout
+as well (record r29), whose figure was not read.
 
-.. list-table:: Power at SS, workload run (record r21)
+.. list-table:: Power at SS, workload run (record r28)
    :header-rows: 1
 
    * - consumer
@@ -309,13 +305,13 @@ gave 321.9 mW at SS, most of it the macros' (estimate, typical views).
    * - 32 fakeram_256x64 and 8 fakeregfile_128x64 (estimate, typical views)
      - 278.7
    * - clock network
-     - 15.5
+     - 15.9
    * - flip-flops
-     - 14.3
+     - 14.6
    * - logic
-     - 13.4
-   * - total, about 511 mA on each net
-     - 321.9
+     - 14.9
+   * - total, about 515 mA on each net
+     - 324.1
 
 Hand-off views
 --------------
@@ -370,9 +366,10 @@ and passes only when every check fails there.
 The timing models pass through the macros' typical views, so every arc
 through a macro is an estimate. The functional and shift constraints each
 contain 3,592 commands, and both read back unchanged. The port delays on
-``clk`` refer to the clock pin of ``u_tracker.g_entry[20].pending[0]``
-in mode ``func``, the register nearest the mean clock arrival at SS, and
-those on ``clk_csr`` to that of ``u_csr.csr_rdata[3]``.
+``clk`` refer to the clock pin of ``u_tracker.g_entry[28].iwb`` in mode
+``func`` and of ``u_a_rx.in_flit[120]`` in mode ``shift``, the registers
+that the constraints chose near the mean clock arrival at SS, and those on
+``clk_csr`` to that of ``u_csr.request_wdata[7]``.
 
 Not checked
 -----------
@@ -387,7 +384,8 @@ Not checked
 * The abstract has no antenna data, because the kit has no antenna rules.
 * DRC and LVS of the GDS merged with the memories' layouts were not run,
   because the memories have outlines only.
-* Hold at FF passes by 4.1 ps in the sign-off timing of record r21
-  (release 1.0) and by +10.9 ps in that of record r27 (release 1.1), so a
-  chip tree that adds skew at the ``clk`` pin beyond the constraints'
-  uncertainty takes it from that margin.
+* Hold at FF passes by +3.7 ps in the sign-off timing of the final layout
+  of release 1.2 (record r29), so a chip tree that adds skew at the ``clk``
+  pin beyond the constraints' uncertainty takes it from that margin.
+* The whole sign-off of the final layout was not run (Bangka-CBR releases,
+  Release 1.2).

@@ -1,6 +1,188 @@
 Bangka-CBR releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``cbr_slice`` is a new layout of the source by the flow. Its
+RTL is release 1.1's (the directory's error correction and injection
+positions, folded into ``rtl/`` from ``eco/release_1_1.patch``) with nine
+changes to the tracker and the link control, each of which puts right an
+order or a liveness rule of the Bangka-CBR interface that release 1.1 broke
+at its ports:
+
+* a snoop's entry, and the requests behind it, wait until its reply has left
+  port A, not only until it has been queued;
+* a recalled owner's second writeback holds the waiting request, because a
+  writeback counts as seen only when it is live at the request's lookup;
+* a snoop that has replied leaves the chain at once and hands its place to
+  its predecessor, so passed snoops keep no entry of the eight kept for
+  snoops, and a timed-out snoop freed by a late answer no longer lets later
+  requests start beside earlier ones;
+* A's completion of a request that a snoop passed is held until the snoop's
+  reply has left port A, so the agent answers the snoop before its grant;
+* a WbReq is taken only after the agent's own request for the line has sent
+  CompAck to A;
+* B's SNP credits, which carry only writebacks, come back while ``enable`` is
+  0, so a snoop in flight that waits for a writeback finishes;
+* a late answer sets neither S nor data in a timed-out reply, and a timed-out
+  SnpShared removes its missing agents from the directory after its reply,
+  so an Upgrade from such an agent goes to A as RdOwn.
+
+The Bangka-CBR interface (Same line, same resource, Timeouts and errors,
+Registers) and specification (Tracker lifetime and throughput, Ordering)
+describe release 1.2. Each change has a phase of the testbench that fails on
+release 1.1 (record r28). An entry now lives 261 cycles for a single-agent
+snoop, so 32 entries sustain one bridged snoop every 8.16 cycles.
+
+The layout is the flow's, from synthesis to the GDS, with the outline, pins,
+macro places and power grid of release 1.0. The ECO stage now also returns
+SLVT cells with ample setup slack to LVT, which keeps the SLVT share within
+its budget, the floorplan keeps the outline frozen with release 1.0, and the
+grid stage blocks the rows at rail ends that keep no supply stack (record
+r28). Release 1.1's functional ECO (``eco/``,
+``eco/release_1_1.mk``, ``flow/eco_functional.tcl``,
+``signoff/cbr_slice_eco1.toml``) is no longer built; it runs at commit
+88cf242. ``make signoff`` builds release 1.2 to the GDS, runs the own
+measurements, the macro clock report at SS and FF, the gate-level checks and
+the hand-off views, and then the whole sign-off of
+``signoff/cbr_slice.toml``. CI runs the sign-off's lock, design, bench,
+coverage and mutant checks on this RTL.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off of ``signoff/cbr_slice.toml`` ran with ``--record`` on a
+clean clone of commit 656ee1a (record r28) and gave SIGNOFF FAIL: 26 checks
+passed, ``ir`` failed with a drop of 5.12% on the VSS rail at the end of one
+row below bank 3, and ``goals`` failed on the die area (the floorplan stage
+had grown the outline past the frozen one) and on the throughput goal. The
+release's layout is that of commit 4c0d414, which keeps the frozen outline
+and blocks the rows at rail ends that keep no supply stack. The sign-off's
+layout, timing and power checks ran on it with ``--only`` (record r29):
+lock, size, design, structure, placement, crossings, grid, bench, lvs, macros, electrical, parasitics, slack, corners, power, ir (2.40% VDD, 2.37% VSS) and drc passed, and clocks, sdc, constrained, exceptions, routing and goals had not finished when the run was stopped at the end of the session. The sign-off's ``equiv``, ``rtl``, ``gatesim``, ``coverage``
+and ``mutants`` were not run on that layout; its RTL and tests passed
+``coverage`` and ``mutants`` in the CI trial of commit 1cfbed2, and the own
+equivalence proofs, scan shift and four-state run passed on its netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, final layout (r29)
+     - release 1.2, first layout (r28)
+     - release 1.1 (r27)
+   * - worst setup slack at SS, worst hold slack at FF
+     - +31.4 ps, +3.7 ps
+     - +30.6 ps, +8.2 ps
+     - +20.8 ps, +10.9 ps
+   * - worst clock slew at TT, skew and port skew at SS (sign-off)
+     - not judged (run stopped)
+     - 24.2 ps, 37.0 ps, 17.3 ps
+     - 26.3 ps, 52.9 ps, 20.2 ps
+   * - static IR drop, worst net (limit 3%)
+     - 2.40% VDD, 2.37% VSS
+     - 5.12% (VSS), 1.76% VDD
+     - 2.68% (VSS)
+   * - power at the workload, SS
+     - not read (run stopped)
+     - 324.1 mW
+     - 322.9 mW
+   * - die
+     - 226.80 x 293.76 um
+     - 228.96 x 298.08 um
+     - 226.80 x 293.76 um
+   * - synthesized cells, placed cells, cell area
+     - 110,614, 142,598, 20,111 um2
+     - 110,614, 143,340, 20,182 um2
+     - 106,275, 142,635, 20,001 um2
+   * - clock insertion and skew at SS (own measurement)
+     - 355.3 ps, 35.7 ps
+     - 370.9 ps, 46.6 ps
+     - 371.7 ps, 53.2 ps
+   * - hold buffers, SLVT share (own measurement)
+     - 3.70%, 27.30%
+     - 3.82%, 27.22%
+     - 5.14%, 27.32%
+   * - mutants caught, all and control
+     - 30 of 30, 17 of 20 (CI trial of 1cfbed2)
+     - 30 of 30, 16 of 20
+     - 29 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.8%, 99.0% (CI trial of 1cfbed2)
+     - 99.8%, 99.0%
+     - 99.8%, 99.2%
+
+The sign-off's mutation draw changed with the RTL. Of its survivors in
+record r28, mutant 98 (entry 22 taking an answer in the cycle of its reply
+as its last) is caught since by the phase ``late_pair`` of ``test=timeout``.
+Mutants 101 and 108 ignore a CompAck from B that comes in the cycle in which
+the entry decides between ``ST_QUARANTINE`` and ``ST_DONE``; the same
+CompAck clears ``ack_wait`` at that edge, so the entry waits for nothing and
+behaves as in ``ST_DONE``, and the phase ``late_compack``, which sweeps the
+CompAck across both decisions, runs cycle for cycle alike on the mutants and
+the design. Mutant 106 holds ``way_valid`` of entry 24 in the branch that
+keeps it while the entry is not allocated, as release 1.1's mutant 101 did.
+These three are taken as equivalent by that reasoning, which is not a proof.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` builds the views from the routed database into
+``build/views`` by the rules of release 1.0 and reads each back against the
+layout, and ``make clock-report`` writes the macro clock report at SS and at
+FF; ``make signoff`` runs both. On the final layout every read-back check
+passed: the abstract (226.80 x 293.76 um, 1,195 pins, the notch open below M8) and the SS and FF timing models (1,193 pins, 2,354 timing arc sets each) agree with the layout, the GDS agrees with it, the netlist holds 1,193 ports, 40 macros and 714,769 instances, and each mode's 3,592 constraints read back unchanged. The Bangka-CBR integration notes give the figures
+of the views and of the clock report.
+
+To rebuild the release from a clean checkout::
+
+    make final          # synthesis, layout, ECO stage, GDS
+    make measure clock-report equivalence scan-shift gate-four-state views
+    signoff run signoff/cbr_slice.toml -j 4
+
+Equivalence
+~~~~~~~~~~~
+
+The sign-off's ``equiv`` and ``rtl`` checks pass on the first layout (record
+r28), so the ``tool:`` row of release 1.1 is closed. The own proofs ran on
+the final layout: the synthesis is EQUIVALENT to the RTL (39 s) and the
+routed netlist to the synthesis register by register (5 s).
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - item
+     - figure
+     - cause
+   * - whole sign-off of the final layout
+     - not run
+     - the layout checks ran alone (record r29); the function checks ran in
+       CI and in record r28 on the same RTL
+   * - throughput goal ``bench_snoop_interval``
+     - 8.16 cycles against 4.0
+     - 32 tracker entries; an entry lives 261 cycles, so the goal needs 66
+   * - ``CE_COUNT`` of two banks in one cycle
+     - one count for two write-backs
+     - the register takes one event a cycle (design review E1)
+   * - cell count
+     - 110,614 synthesized cells against about 80,000
+     - the tracker's entry cost (records r17 and r19), and the fixes
+   * - locked planned size
+     - 160,000 cells in the locked limits against 80,000
+     - the limits file is locked and kept unchanged
+   * - bench time
+     - 99 s (record r28) and 117 s (CI trial of 1cfbed2) of runs under the
+       sign-off, against the 40 s asked
+     - the phases of the review cases, the mutant tests and the fixes
+   * - mutant survivors 101, 106 and 108
+     - 17 of 20 caught in control
+     - equivalent by reasoning (see above), not proved
+
 Release 1.1
 -----------
 

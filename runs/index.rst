@@ -233,11 +233,33 @@ command's ``--record``.
      - 142,635 placed
      - 20,001
      - r27_release_1_1_electrical.rst
+   * - r28
+     - 656ee1a
+     - new layout of release 1.2 (tracker fixes, threshold recovery); whole sign-off, recorded: SIGNOFF FAIL on ir and the die-area goal
+     - +30.6
+     - 0
+     - +8.2
+     - 4,093 edges over adjusted capacity
+     - 0
+     - 143,340 placed
+     - 20,182
+     - r28_release_1_2.rst
+   * - r29
+     - 4c0d414
+     - release 1.2 at the frozen outline with rail-end blockages; layout, timing and power checks of the sign-off (``--only``)
+     - +31.4
+     - 0
+     - +3.7
+     - 4,359 edges over adjusted capacity
+     - 0
+     - 142,598 placed
+     - 20,111
+     - r28_release_1_2.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst, r08_bench_review_cases.rst,
 r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst,
 r17_area_and_entries.rst, r19_tracker_attempts.rst and
 r23_release_1_1_tests.rst. Slacks of r24 are the ECO's own timer's, as the
-flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r27 give
-the sign-off's slacks, and r27's cell count is the own measurement's.
+flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r29 give
+the sign-off's slacks, and the cell counts of r27 to r29 are the own measurement's.
