@@ -135,6 +135,7 @@ package cbr_board_pkg;
     grant_t     grants[$];
     bit         keep_grants;
     bit         grant_after_snoop;
+    bit         grant_after_reply;
 
     bit         hold_writebacks;
     bit         queue_writebacks;
@@ -179,6 +180,7 @@ package cbr_board_pkg;
       keep_seen          = 0;
       keep_grants        = 0;
       grant_after_snoop  = 0;
+      grant_after_reply  = 0;
       hold_writebacks    = 0;
       queue_writebacks   = 0;
       give_up            = '0;
@@ -466,6 +468,10 @@ package cbr_board_pkg;
           if (snoops[i].line == h.addr && snoops[i].agent == h.agent)
             model.fail($sformatf("port B: %s for line %h to agent %0d before it answered its snoop of the line",
                                  op_name(VC_RSP, h.op), h.addr, h.agent));
+      // the reply without data ends A's snoop in the model, so an open snoop means the reply has not left port A
+      if (grant_after_reply && model.a_snooping(h.addr))
+        model.fail($sformatf("port B: %s for line %h to agent %0d before the reply to A's snoop of the line left port A",
+                             op_name(VC_RSP, h.op), h.addr, h.agent));
       if (keep_grants) begin
         grant_t entry;
         entry.agent      = h.agent;

@@ -1814,6 +1814,102 @@ module cbr_tb;
     check_idle("grant order");
   endtask
 
+  // A's SnpInv of a line reaches the slice while a RdOwn or Upgrade from one of three sharers still invalidates the
+  // other two, and A completes the request as soon as it arrives. The completion must wait for the snoop's reply, so
+  // the requester answers the snoop without data and only then becomes the owner.
+  task automatic test_settling_snoop();
+    bit [45:0] line;
+    int        waited;
+    int        grants;
+    int        replies;
+    longint    granted_at;
+    longint    replied_at;
+    bit [5:0]  reply_op;
+    limit_cycles = 40000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_seen            = 1;
+    board.keep_grants          = 1;
+    board.grant_after_snoop    = 1;
+    board.grant_after_reply    = 1;
+    home.keep_replies          = 1;
+    home.complete_during_snoop = 1;
+    home.latency_min           = 1;
+    home.latency_max           = 1;
+    for (int offset = 0; offset < 16; offset++) begin
+      line = line_in(offset % 8, 130 + offset, 2500);
+      acquire(line, 5, INTENT_SHARE);
+      acquire(line, 13, INTENT_SHARE);
+      acquire(line, 15, INTENT_SHARE);
+      settle("three sharers");
+
+      // the requester sends RdOwn in odd rounds, having dropped its copy silently, and Upgrade in even ones
+      if (offset % 2)
+        board.drop(15, line);
+      board.delay_min[5]  = 30;
+      board.delay_max[5]  = 30;
+      board.delay_min[13] = 30;
+      board.delay_max[13] = 30;
+      board.seen.delete();
+      board.grants.delete();
+      home.replies.delete();
+      board.request(15, line, INTENT_OWN);
+      for (waited = 0; waited < 1000 && (seen_agents(line) & 16'h2020) != 16'h2020; waited++)
+        @(posedge clk);
+      if ((seen_agents(line) & 16'h2020) != 16'h2020) begin
+        model.fail($sformatf("settling snoop: the request for line %h did not invalidate agents 5 and 13", line));
+        break;
+      end
+
+      // A's snoop while the two sharers still owe their answers
+      cycles(offset);
+      home.add_snoop(line, 1);
+      for (waited = 0; waited < 1000 && !home.line_snoop.exists(line); waited++)
+        @(posedge clk);
+      if (!home.line_snoop.exists(line) || home.line_request.exists(line) || board.snoops.size() < 2)
+        model.fail($sformatf("settling snoop: A's snoop of line %h did not meet the request while it settled (offset %0d)",
+                             line, offset));
+      settle("completion of a request that a snoop met while it settled");
+
+      grants  = 0;
+      replies = 0;
+      foreach (board.grants[i])
+        if (board.grants[i].line == line && board.grants[i].agent == 4'd15) begin
+          grants++;
+          granted_at = board.grants[i].at;
+        end
+      foreach (home.replies[i])
+        if (home.replies[i].line == line) begin
+          replies++;
+          replied_at = home.replies[i].replied_at;
+          reply_op   = home.replies[i].op;
+        end
+      if (grants != 1 || replies != 1)
+        model.fail($sformatf("settling snoop: %0d grants to agent 15 and %0d replies to A for line %h, expected one each",
+                             grants, replies, line));
+      else begin
+        if (reply_op != OP_RSP_I)
+          model.fail($sformatf("settling snoop: A's SnpInv of line %h got %s, expected SnpRspI", line,
+                               op_name(VC_RSP, reply_op)));
+        if (granted_at <= replied_at)
+          model.fail($sformatf("settling snoop: grant for line %h at cycle %0d, the reply left port A at cycle %0d",
+                               line, granted_at, replied_at));
+      end
+      if (model.cache_state(line, 15) < CACHE_E)
+        model.fail($sformatf("settling snoop: agent 15 does not own line %h after its completion", line));
+      board.set_delay(10, 20);
+    end
+    board.keep_seen            = 0;
+    board.keep_grants          = 0;
+    board.grant_after_snoop    = 0;
+    board.grant_after_reply    = 0;
+    home.keep_replies          = 0;
+    home.complete_during_snoop = 0;
+    home.latency_min           = 6;
+    home.latency_max           = 30;
+    check_idle("settling snoop");
+  endtask
+
   // An owner writes its line back 1 to 8 cycles after the CompAck of the request that brought it, while the
   // slice may still owe A that CompAck.
   task automatic test_writeback_order();
@@ -4636,6 +4732,8 @@ module cbr_tb;
         phase_start = cycle;
         test_grant_order();
         phase_start = cycle;
+        test_settling_snoop();
+        phase_start = cycle;
         test_writeback_order();
       end
       "errors": begin
@@ -4677,6 +4775,7 @@ module cbr_tb;
       "chain_order": test_chain_order();
       "snoop_room":  test_snoop_room();
       "grant_order": test_grant_order();
+      "settling_snoop": test_settling_snoop();
       "writeback_order": test_writeback_order();
       "disabled_writeback": test_disabled_writeback();
       "late_shared": test_late_shared();
