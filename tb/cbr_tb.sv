@@ -2635,6 +2635,58 @@ module cbr_tb;
     check_idle("second_writeback");
   endtask
 
+  // A RdOwn waits behind another agent's RdOwn of the line, and that agent writes the line back 0 to 10 cycles after
+  // its CompAck. The slice takes the WbReq only once its own CompAck has left for A, which is also when the waiting
+  // request looks the line up, so some offset puts both in one cycle. The waiting request must go to A after the
+  // writeback and be granted in every round.
+  task automatic test_writeback_lookup();
+    bit [45:0] line;
+    int        written;
+    int        waited;
+    limit_cycles = 60000;
+    home.latency_min = 10;
+    home.latency_max = 10;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.ack_delay_min = 3;
+    board.ack_delay_max = 3;
+    for (int offset = 0; offset <= 10; offset++) begin
+      line    = line_in(offset % 8, 140 + offset, 5200);
+      written = home.writebacks_done;
+      board.wb_data_delay = 15 + offset * 5 / 2;
+      board.request(11, line, INTENT_OWN);
+      cycles(2);
+      board.request(7, line, INTENT_OWN);
+      for (waited = 0; waited < 3000 && model.cache_state(line, 11) < CACHE_E; waited++)
+        @(posedge clk);
+      if (model.cache_state(line, 11) < CACHE_E) begin
+        model.fail($sformatf("writeback lookup: RdOwn of agent 11 for line %h was not granted", line));
+        break;
+      end
+      board.store(11, line);
+
+      // WbReq after the agent's CompAck has left board B
+      for (waited = 0; waited < 1000 && board.pending.exists(board.key(11, line)); waited++)
+        @(posedge clk);
+      cycles(offset);
+      board.request(11, line, INTENT_WRITEBACK);
+
+      wait_read(line, 7, $sformatf("writeback lookup, WbReq %0d cycles after the CompAck", offset));
+      if (model.errors > 0)
+        break;
+      settle("request behind a writeback of the line");
+      if (home.writebacks_done != written + 1)
+        model.fail($sformatf("writeback lookup: %0d writebacks of line %h reached A, expected one",
+                             home.writebacks_done - written, line));
+      check_idle($sformatf("writeback lookup, WbReq %0d cycles after the CompAck", offset));
+    end
+    board.ack_delay_min = 4;
+    board.ack_delay_max = 20;
+    board.wb_data_delay = 0;
+    home.latency_min    = 6;
+    home.latency_max    = 30;
+  endtask
+
   // a silent agent, its timeout, late and stray answers, and the mask
   // snoop to one silent sharer, timed from its launch at port B
   task automatic silent_reply(bit [45:0] line, int agent, bit invalidate, output int found, output longint launched,
@@ -4708,6 +4760,8 @@ module cbr_tb;
         test_links();
         phase_start = cycle;
         test_second_writeback();
+        phase_start = cycle;
+        test_writeback_lookup();
       end
       "crossing": begin
         test_crossing();
@@ -4770,6 +4824,7 @@ module cbr_tb;
       "hash_victims": test_hash_victims();
       "write_back":  test_write_back();
       "second_writeback": test_second_writeback();
+      "writeback_lookup": test_writeback_lookup();
       "reply_first": test_reply_first();
       "reply_first_queued": test_reply_first_queued();
       "chain_order": test_chain_order();
