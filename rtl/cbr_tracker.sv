@@ -638,9 +638,9 @@ module cbr_tracker #(
   logic         direct_event_valid;
   logic [6:0]   direct_event_index;
   logic [N-1:0] released_now;
-  logic         sent_event_valid;
-  logic [6:0]   sent_event_index;
-  logic [N-1:0] reply_sent_hit;
+  logic         replies_queued;
+  logic         guard_b_q;
+  logic         guard_a_q;
 
   // ordering links (E1 to E2)
   logic [N-1:0] tail_a;
@@ -683,6 +683,15 @@ module cbr_tracker #(
   // chosen: that one would release the snoop next cycle, ahead of a blocker that still holds.
   assign released_now = free0_vec | free1_vec | decode(reply_event_valid, reply_event_index)
                       | decode(direct_event_valid, direct_event_index);
+
+  // A snoop that waited for a request settling its line is released by the request's read toward A,
+  // and the request then holds A's completion until that snoop's reply has left port A.
+  logic [N-1:0] e_areq_release;
+  logic         areq_release_any;
+  logic [6:0]   areq_release_index;
+
+  assign areq_release_any   = e_areq_release != '0;
+  assign areq_release_index = onehot_index(lowest_one(128'(e_areq_release)));
 
   // A snoop that leaves ahead of its predecessor hands its place in the chain to it, so that
   // requests behind the snoop still wait for the ones before it.
@@ -734,7 +743,7 @@ module cbr_tracker #(
   // a request waits behind its line, and behind a live writeback or eviction
   assign pred_b_valid = match_ab_q || link_b_tail;
   assign pred_b_index = match_ab_q ? lane1[LANE_A].index : tail_b_index;
-  assign wait_b       = lane1[LANE_B].valid && !lane1[LANE_B].owner_wb && (pred_b_valid || evict_b || hold_b);
+  assign wait_b       = lane1[LANE_B].valid && !lane1[LANE_B].owner_wb && (pred_b_valid || evict_b || hold_b || guard_b_q);
 
   assign lane_cancel_now[LANE_A] = wait_a;
   assign lane_cancel_now[LANE_B] = wait_b;
@@ -891,7 +900,8 @@ module cbr_tracker #(
   logic [N-1:0] a_direct_hold;
 
   assign a_direct       = result_use[LANE_A];
-  assign a_direct_reply = a_direct && (result_targets[LANE_A] == '0) && ((a_direct_hold & result_hit[LANE_A]) == '0);
+  assign a_direct_reply = a_direct && (result_targets[LANE_A] == '0) && ((a_direct_hold & result_hit[LANE_A]) == '0)
+                       && !guard_a_q;
   assign a_direct_fan   = a_direct && (result_targets[LANE_A] != '0);
 
   always_comb begin
@@ -924,7 +934,8 @@ module cbr_tracker #(
     .clk (clk), .rst (rst),
     .push (job_push), .push_data (job_in),
     .pop (job_pop), .head_valid (job_valid), .head_data (job_head),
-    .count (job_count)
+    .count (job_count),
+    .slot_valid (), .slot_data ()
   );
 
   assign fan_valid      = a_direct_fan || job_valid;
@@ -970,36 +981,40 @@ module cbr_tracker #(
   logic       a_rsp_queue_pop;
   logic       a_rsp_in_reply;
   logic       a_rsp_head_reply;
-  logic [6:0] a_rsp_head_index;
+  logic [OUT_DEPTH-1:0] a_rsp_slot_valid;
+  logic [$bits(hdr_t):0] a_rsp_slot [OUT_DEPTH];
 
-  // a snoop reply carries its entry, which is released when the reply leaves port A
-  cbr_tracker_queue #(.WIDTH($bits(hdr_t) + 8), .DEPTH(OUT_DEPTH)) u_a_rsp_queue (
+  cbr_tracker_queue #(.WIDTH($bits(hdr_t) + 1), .DEPTH(OUT_DEPTH)) u_a_rsp_queue (
     .clk (clk), .rst (rst),
-    .push (a_rsp_push), .push_data ({a_rsp_in_reply, read_index, a_rsp_in}),
+    .push (a_rsp_push), .push_data ({a_rsp_in_reply, a_rsp_in}),
     .pop (a_rsp_queue_pop), .head_valid (a_rsp_queue_valid),
-    .head_data ({a_rsp_head_reply, a_rsp_head_index, a_rsp_head}),
-    .count (a_rsp_count)
+    .head_data ({a_rsp_head_reply, a_rsp_head}),
+    .count (a_rsp_count),
+    .slot_valid (a_rsp_slot_valid), .slot_data (a_rsp_slot)
   );
 
   cbr_tracker_queue #(.WIDTH($bits(hdr_t)), .DEPTH(OUT_DEPTH)) u_a_req_queue (
     .clk (clk), .rst (rst),
     .push (a_req_push), .push_data (a_req_in),
     .pop (a_req_valid && a_req_ready), .head_valid (a_req_valid), .head_data (a_req_hdr),
-    .count (a_req_count)
+    .count (a_req_count),
+    .slot_valid (), .slot_data ()
   );
 
   cbr_tracker_queue #(.WIDTH($bits(hdr_t)), .DEPTH(OUT_DEPTH)) u_a_snp_queue (
     .clk (clk), .rst (rst),
     .push (a_snp_push), .push_data (a_snp_in),
     .pop (a_snp_out_valid && a_snp_out_ready), .head_valid (a_snp_out_valid), .head_data (a_snp_out_hdr),
-    .count (a_snp_count)
+    .count (a_snp_count),
+    .slot_valid (), .slot_data ()
   );
 
   cbr_tracker_queue #(.WIDTH($bits(hdr_t)), .DEPTH(OUT_DEPTH)) u_b_rsp_queue (
     .clk (clk), .rst (rst),
     .push (b_rsp_push), .push_data (b_rsp_in),
     .pop (b_rsp_out_valid && b_rsp_out_ready), .head_valid (b_rsp_out_valid), .head_data (b_rsp_out_hdr),
-    .count (b_rsp_count)
+    .count (b_rsp_count),
+    .slot_valid (), .slot_data ()
   );
 
   cbr_tracker_queue #(.WIDTH(19), .DEPTH(OUT_DEPTH)) u_ba_drain_queue (
@@ -1007,7 +1022,8 @@ module cbr_tracker #(
     .push (ba_drain_push), .push_data ({ba_drain_owner_in, ba_drain_slot_in, ba_drain_tag_in}),
     .pop (ba_drain_valid && ba_drain_ready), .head_valid (ba_drain_valid),
     .head_data ({ba_drain_owner, ba_drain_slot, ba_drain_tag}),
-    .count (ba_drain_count)
+    .count (ba_drain_count),
+    .slot_valid (), .slot_data ()
   );
 
   cbr_tracker_queue #(.WIDTH(12), .DEPTH(OUT_DEPTH)) u_ab_drain_queue (
@@ -1015,7 +1031,8 @@ module cbr_tracker #(
     .push (ab_drain_push), .push_data ({ab_drain_slot_in, ab_drain_tag_in}),
     .pop (ab_drain_valid && ab_drain_ready), .head_valid (ab_drain_valid),
     .head_data ({ab_drain_slot, ab_drain_tag}),
-    .count (ab_drain_count)
+    .count (ab_drain_count),
+    .slot_valid (), .slot_data ()
   );
 
   // the miss reply from lane A goes ahead of queued replies
@@ -1029,9 +1046,43 @@ module cbr_tracker #(
 
   assign compack_sent_hit = decode(a_rsp_queue_pop && (a_rsp_head.op == OP_COMP_ACK), a_rsp_head.txn[6:0]);
 
-  assign sent_event_valid = a_rsp_queue_pop && a_rsp_head_reply;
-  assign sent_event_index = a_rsp_head_index;
-  assign reply_sent_hit   = decode(sent_event_valid, sent_event_index);
+  // A snoop leaves its entry once its reply is queued, so what follows it on the line waits for
+  // the queued reply instead. While a snoop reply is queued, a request does not start and a
+  // request that a snoop passed is not granted, and a later snoop of the same line gives no
+  // miss reply around it.
+  logic [OUT_DEPTH-1:0] reply_slot;
+  hdr_t                 reply_slot_hdr [OUT_DEPTH];
+  logic                 guard_b;
+  logic                 guard_a;
+
+  logic read_reply;
+
+  assign read_reply = read_valid && (read_action == ACT_REPLY);
+
+  always_comb begin
+    guard_b = read_reply && (rd_addr == b_head.addr);
+    guard_a = read_reply && (rd_addr == lane4[LANE_A].addr);
+    for (int slot = 0; slot < OUT_DEPTH; slot++) begin
+      reply_slot[slot]     = a_rsp_slot_valid[slot] && a_rsp_slot[slot][$bits(hdr_t)];
+      reply_slot_hdr[slot] = hdr_t'(a_rsp_slot[slot][$bits(hdr_t)-1:0]);
+      guard_b = guard_b | (reply_slot[slot] && (reply_slot_hdr[slot].addr == b_head.addr));
+      guard_a = guard_a | (reply_slot[slot] && (reply_slot_hdr[slot].addr == lane4[LANE_A].addr));
+    end
+  end
+
+  assign replies_queued = read_reply || (reply_slot != '0);
+
+  // taken with the lane stage, since a reply of the line queued after this match would come
+  // from an entry that the message already waits for
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      guard_b_q <= 1'b0;
+      guard_a_q <= 1'b0;
+    end else begin
+      guard_b_q <= guard_b;
+      guard_a_q <= guard_a;
+    end
+  end
 
   // answers from B (captured at T, entry updated at T+1)
   logic         comp_valid;
@@ -1177,9 +1228,9 @@ module cbr_tracker #(
                   && ((ans_dropped_none && !ans_drop_now) || !ans_way_valid || ans_poisoned);
   assign ans_late  = ans_ok && (ans_snoop ? ans_timed_out : ans_ack_expired);
   assign ans_drop  = ans_ok && ans_timed_out && ans_snoop && answer_data;
-  // a ready snoop leaves once its reply has left port A, and a quarantined one on its last late answer,
-  // but never ahead of its predecessor
-  assign ans_free  = ans_quarantine_end && ans_in_quarantine && !ans_pred_live;
+  // a ready snoop leaves on its last answer, and a quarantined one on its last late answer, but never
+  // ahead of its predecessor
+  assign ans_free  = (ans_ready || (ans_quarantine_end && ans_in_quarantine)) && !ans_pred_live;
 
 
 
@@ -1684,6 +1735,7 @@ module cbr_tracker #(
     logic        pred_valid;
     logic [INDEX_BITS-1:0] pred;
     logic        block_valid;
+    logic        snoop_seen;
     logic [INDEX_BITS-1:0] block;
     logic        evict_hold;
     logic [2:0]  evict_hold_index;
@@ -1742,7 +1794,10 @@ module cbr_tracker #(
     assign evict_free = evict_hold && wb_freed(wb_free_valid, wb_free_index, {1'b1, evict_hold_index});
     assign hold_free = wb_hold && wb_freed(wb_free_valid, wb_free_index, {1'b0, wb_hold_index});
     assign hold      = (wb_hold && !hold_free) || iwb;
-    assign snoop_open = (block_valid && !block_free) || overtake_set[e];
+    assign snoop_open = (block_valid && !block_free) || overtake_set[e] || (snoop_seen && replies_queued);
+
+    assign e_areq_release[e] = block_valid && !is_req && reply_event_valid
+                            && (reply_event_index[INDEX_BITS-1:0] == block);
 
     assign ack_ok       = answer_hit[e] && e_accept[e];
 
@@ -1769,9 +1824,11 @@ module cbr_tracker #(
     assign answer_iwb_here     = answer_iwb && !wb_seen && !wb_hold_set[e];
     assign answer_ready_here = e_ready_base[e] && answer_last_here && !answer_iwb_here
                             && ((dropped_none && !answer_drop_here) || !way_valid || poisoned);
-    assign answer_free[e]    = ack_ok && !pred_live && (state == ST_QUARANTINE)
-                            && (answer_snoop_here ? e_rest_none[e] : (pending == '0))
-                            && (!ack_wait || answer_compack_here);
+    assign answer_free[e]    = ack_ok && !pred_live
+                            && (answer_ready_here
+                                || ((state == ST_QUARANTINE)
+                                    && (answer_snoop_here ? e_rest_none[e] : (pending == '0))
+                                    && (!ack_wait || answer_compack_here)));
 
     always_comb begin
       if (is_req)
@@ -1914,9 +1971,11 @@ module cbr_tracker #(
     logic block_write;
     logic evict_write;
     logic hold_write;
+    logic areq_mark;
 
     assign row_write     = !rst && allocated && !(alloc_a[e] || alloc_b[e]);
     assign read_here     = read_vec[e] && !comp_valid;
+    assign areq_mark     = read_here && (grant_action == ACT_AREQ) && areq_release_any;
     assign merge_write   = !rst && ((alloc_a[e] || alloc_b[e]) || (allocated && ((result_any && result_lookup) || ack_ok)));
     assign drop_write    = !rst && ((alloc_a[e] || alloc_b[e])
                                     || (allocated && ((ack_ok && answer_drop_here) || expire_drop
@@ -1924,7 +1983,7 @@ module cbr_tracker #(
     assign slot_ba_write = row_write && ((res_fan[LANE_A] && result_hit[LANE_A][e]) || fan_accept_hit[e]);
     assign slot_ab_write = row_write && ((arsp_hit[e] && (a_rsp_hdr.op == OP_WB_GO)) || (read_here && (grant_action == ACT_AREQ)));
     assign link_write    = row_write && (link_a_hit[e] || link_b_hit[e] || relink_now);
-    assign block_write   = row_write && (link_a_hit[e] || overtake_set[e]);
+    assign block_write   = row_write && (link_a_hit[e] || overtake_set[e] || areq_mark);
     assign evict_write   = row_write && (link_a_hit[e] || link_b_hit[e] || relink_hit[e]);
     assign hold_write    = row_write && (wb_hold_set[e] || (link_a_hit[e] && hold_a) || (link_b_hit[e] && hold_b));
 
@@ -1982,8 +2041,14 @@ module cbr_tracker #(
         pred <= free1_pred;
     end
 
-    always_ff @(posedge block_clk)
-      block <= overtake_set[e] ? lane1[LANE_A].index[INDEX_BITS-1:0] : block_a_index[INDEX_BITS-1:0];
+    always_ff @(posedge block_clk) begin
+      if (overtake_set[e])
+        block <= lane1[LANE_A].index[INDEX_BITS-1:0];
+      else if (areq_mark)
+        block <= areq_release_index[INDEX_BITS-1:0];
+      else
+        block <= block_a_index[INDEX_BITS-1:0];
+    end
 
     always_ff @(posedge evict_clk) begin
       if (relink_hit[e])
@@ -2019,6 +2084,7 @@ module cbr_tracker #(
         state         <= ST_ARRIVE;
         pred_valid    <= 1'b0;
         block_valid   <= 1'b0;
+        snoop_seen    <= 1'b0;
         evict_hold    <= 1'b0;
         wb_hold       <= 1'b0;
         wb_seen       <= 1'b0;
@@ -2094,12 +2160,13 @@ module cbr_tracker #(
         // a snoop overtook this request, which now waits for its reply
         if (overtake_set[e]) begin
           block_valid <= 1'b1;
+          snoop_seen  <= 1'b1;
         end
 
         // waiting to start: a snoop for what blocks it, a request also for its line and live writebacks
         if ((state == ST_WAIT) && !overtake_set[e]
             && !(block_valid && !block_free) && !(evict_hold && !evict_free)
-            && !(is_req && (pred_live || (wb_hold && !hold_free))))
+            && !(is_req && (pred_live || (wb_hold && !hold_free) || replies_queued)))
           state <= ST_LOOKUP;
 
         // a delayed lookup met an eviction of its line
@@ -2194,9 +2261,9 @@ module cbr_tracker #(
         if ((state == ST_GRANT_HOLD) && !snoop_open)
           state <= ST_GRANT;
 
-        // a snoop's successors wait until its reply has left port A
-        // after a timeout the agents counted as I leave the directory once the reply is out
-        if (reply_sent_hit[e] && (state == ST_REPLY_OUT)) begin
+        // the entry is done once its reply is queued for port A
+        // after a timeout the agents counted as I leave the directory after the reply
+        if (read_vec[e] && (read_action == ACT_REPLY) && (state == ST_REPLY_OUT)) begin
           if (timed_out && !dropped_none && way_valid && !poisoned)
             state <= ST_DROP;
           else
@@ -2219,7 +2286,7 @@ module cbr_tracker #(
           case (e_action[e])
             ACT_LOOKUP: begin
               state   <= ST_INFLIGHT;
-              wb_seen <= wb_hold && !hold_free;
+              wb_seen <= (wb_hold && !hold_free) || wb_hold_set[e];
             end
             ACT_UPDATE:  state <= ST_UPD_INFLIGHT;
             ACT_FANOUT:  state <= ST_FANQ;
@@ -2240,6 +2307,10 @@ module cbr_tracker #(
         if (read_vec[e] && !comp_valid) begin
           if (grant_action == ACT_AREQ) begin
             slot_ab_valid <= 1'b1;
+            if (areq_release_any) begin
+              block_valid <= 1'b1;
+              snoop_seen  <= 1'b1;
+            end
             if (pending == '0)
               slot_ba_valid <= 1'b0;
           end

@@ -9,7 +9,9 @@ module cbr_tracker_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic [2:0]       count
+  output logic [2:0]       count,
+  output logic [DEPTH-1:0] slot_valid,
+  output logic [WIDTH-1:0] slot_data [DEPTH]
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -20,6 +22,15 @@ module cbr_tracker_queue #(
 
   assign head_valid = count != '0;
   assign head_data  = storage[read_index];
+
+  // every slot, for matching against what waits in the queue
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic [INDEX_WIDTH-1:0] distance;
+
+    assign distance         = INDEX_WIDTH'(slot) - read_index;
+    assign slot_valid[slot] = 3'(distance) < count;
+    assign slot_data[slot]  = storage[slot];
+  end
 
   always_ff @(posedge clk) begin
     if (push)
