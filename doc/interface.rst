@@ -477,7 +477,10 @@ exchanges meet.
        still wait behind the passed request
    * - request from B still settling among B's agents, then a snoop from A
      - the snoop waits until the request has been sent to A, and is then
-       answered from the directory as it stands
+       answered from the directory as it stands. A completion of the
+       request that arrives before the snoop's reply has left port A is
+       held until then, so the agent answers the snoop before its Grant or
+       GrantData, and the completion then installs it
    * - request from B waiting for A, then a snoop from A
      - the snoop does not wait: it is answered from the directory as it
        stands, which may invalidate the requester's S copy. A completion
@@ -526,8 +529,8 @@ ticks. It starts when the entry sends its first snoop to B, and again when
 the entry sends Grant or GrantData and waits for the agent's CompAck. An
 expiry during snoops completes the entry toward A with what it has merged,
 counts each missing agent as I, and sets ``timeout`` in its reply. A
-SnpShared also removes its missing agents from the directory once that
-reply has left port A, before a later message for the line is looked up. An expiry
+SnpShared also removes its missing agents from the directory after that
+reply, before a later message for the line is looked up. An expiry
 while the entry waits for CompAck writes the directory as the CompAck would
 have, and CompAck goes to A without the agent's. The snoops of an eviction
 have the same timer in their writeback buffer entry, and its expiry counts

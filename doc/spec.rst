@@ -189,40 +189,47 @@ an owned line), because the entry holds every later message for the line
 until the merge ends.
 
 An answer captured at edge T updates its entry by tracker index at T+1. On
-the last answer the merged reply is queued for port A, carrying the entry's
-index. The entry waits in ``ST_REPLY_OUT`` until its reply leaves port A,
-because the requests and snoops behind it must not start before that, and
-the free arbiter then releases it.
+the last answer the entry is freed, and the merged reply is read from it in
+the next cycle, before the entry can be reused, and queued for port A. A
+snoop whose reply is held, or whose predecessor is still live, reads its
+reply through the action port and is then released by the free arbiter.
+
+The requests behind a snoop must not start before its reply has left port
+A, and its entry may be gone by then. While a snoop reply is being read or
+waits in the A reply queue, a request therefore does not leave ``ST_WAIT``,
+and a request that a snoop passed or released is not granted. The match
+also compares each arrival with the replies in the queue and in the read
+stage. A request for such a line waits in ``ST_WAIT`` as well, and a snoop
+for it gets no miss reply around the queued one, so it is answered through
+the queue.
 
 Tracker lifetime and throughput
 -------------------------------
 
 The round trip through board B is 250 cycles, counted at the port B pins from
 a snoop's launch to the capture of its answer. A single-agent snoop is
-allocated at E1, launched at E6 and answered at E256. Its reply is read at
-E257 and leaves port A one cycle later, and the free arbiter releases the
-entry over the next three edges, so it is reused at E262. It therefore holds
+allocated at E1, launched at E6, answered at E256 and freed at E257. Its
+reply is read at E257, and the entry is reused at E258. It therefore holds
 its entry for
 
-  (6 + 250 + 6) - 1 = 261 cycles,
+  (6 + 250 + 2) - 1 = 257 cycles,
 
-and N entries sustain one bridged snoop every 261 / N cycles. A snoop to k
+and N entries sustain one bridged snoop every 257 / N cycles. A snoop to k
 agents holds its entry k - 1 cycles longer.
 
 =============================  =====  ====  ====  ====  ====  ====
-``TRACKER_ENTRIES``              16    32    48    64    66    80
-cycles per snoop               16.31  8.16  5.44  4.08  3.95  3.26
+``TRACKER_ENTRIES``              16    32    48    64    65    80
+cycles per snoop               16.06  8.03  5.35  4.02  3.95  3.21
 =============================  =====  ====  ====  ====  ====  ====
 
 The goal is 4 cycles (bench figure ``snoop_interval``). Every cycle on the
-snoop path costs 1/261 of a snoop interval, so with the two stages that
-timing closure added and the wait for the reply to leave port A the goal
-needs 66 entries. 66 entries do not fit under the cell ceiling (see Area),
-so ``TRACKER_ENTRIES`` is 32, which sustains one bridged snoop every 8.16
-cycles, and the goal is missed. Tracker indices are
+snoop path costs 1/257 of a snoop interval, so with the two stages that
+timing closure added the goal needs 65 entries. 65 entries do not fit under
+the cell ceiling (see Area), so ``TRACKER_ENTRIES`` is 32, which sustains one
+bridged snoop every 8.03 cycles, and the goal is missed. Tracker indices are
 7 bits and ``cbr_wbbuf`` entries are named from 112 up, so up to 80 entries
-fit the ``trk`` field. The bench measures 8.16 cycles per bridged snoop at 32
-entries (``+test=workload`` on the RTL of commit ecdc3b2).
+fit the ``trk`` field. The bench measures 8.03 cycles per bridged snoop at 32
+entries (``+test=workload`` on the RTL of commit 0bd1b4a).
 
 A snoop that may return data also holds a B-to-A slot, from the fan-out that
 takes it until the line's second flit has left port A and the slot is back
@@ -333,7 +340,7 @@ follows.
 
 A request leaves only when its ``pred`` valid bit is clear. A snoop that
 passes a request sends its reply when its answers are in and leaves once the
-reply has left port A, whether its predecessor has left or not, so passed
+reply has been read out, whether its predecessor has left or not, so passed
 snoops never hold the entries kept for snoops. It hands its place in the
 chain to its predecessor: every entry linked behind it takes that
 predecessor, and when the snoop was the tail the predecessor becomes the
@@ -848,10 +855,11 @@ These rules are checked by the message model and the pipeline model
    Grant or GrantData. A request that finds the line owned by another agent
    recalls it with SnpInv, and the owner's data is written back to A. Data
    never passes from one B agent to another inside the slice.
-4. A snoop that meets B's request while that request waits for A's answer is
-   answered from the directory as it stands, and A's completion of the
-   request is held until the snoop's reply has left port A, so the agent
-   answers the snoop before it is granted. Once A's completion has been
+4. A snoop that meets B's request while that request waits for A's answer,
+   or that waited while the request settled the line and is released when
+   the request goes to A, is answered from the directory as it stands, and
+   A's completion of the request is held until the snoop's reply has left
+   port A, so the agent answers the snoop before it is granted. Once A's completion has been
    taken and no such snoop is open, a snoop waits for the agent's CompAck.
 5. A line in eviction is matched like any other, and a request for it waits
    until the eviction completes.
