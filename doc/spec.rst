@@ -388,9 +388,8 @@ so the three lanes need no read of the array. A SnpShared whose agents
 answered SnpRspI issues their directory updates only after its last answer,
 one agent at a time, lowest first. When an update is read out through the
 action port its agent is removed from the dropped vector, and the update's
-result only tests whether an agent is left. An entry that timed out issues
-no updates, so those agents stay in the presence vector and are snooped
-again.
+result only tests whether an agent is left. A SnpShared that timed out issues the same updates for
+its missing agents after its reply.
 
 Answer merge
 ~~~~~~~~~~~~
