@@ -116,6 +116,9 @@ module cbr_tb;
   bit [31:0] shadow_timeout;
   bit [31:0] shadow_inject;
 
+  // lines that the workload leaves shared, one agent each
+  bit [45:0] workload_shared[$];
+
   // register host
   bit        csr_busy;
   longint    csr_cycle;
@@ -569,16 +572,21 @@ module cbr_tb;
     return 0;
   endfunction
 
-  task automatic measure_launches(string figure, int skip, int periods, int limit);
-    int     count;
-    longint span;
-    bit     closed;
+  task automatic wait_window(int skip, int periods, int limit, output bit closed, output int count,
+                             output longint span);
     closed = 0;
     for (int waited = 0; waited < limit && !closed; waited += 16) begin
       cycles(16);
       if (board.launches.size() > skip)
         closed = launch_window(skip, periods, count, span);
     end
+  endtask
+
+  task automatic measure_launches(string figure, int skip, int periods, int limit);
+    int     count;
+    longint span;
+    bit     closed;
+    wait_window(skip, periods, limit, closed, count, span);
     if (!closed) begin
       model.fail($sformatf("workload: no window of %0d entry cycles after %0d launches for %s", periods, skip,
                            figure));
@@ -650,6 +658,111 @@ module cbr_tb;
     $display("workload: %0d replies with data", home.replies_with_data);
     settle("data snoops");
     check_idle("workload");
+  endtask
+
+  // sustained SnpShared of shared lines, every entry reused within its lifetime
+  task automatic test_entry_lifetime();
+    // single-agent snoop, allocation to reuse (specification, Tracker lifetime and throughput)
+    localparam int  LIFETIME = 257;
+    localparam int  LINES    = 200;
+    localparam int  WARM     = 2;
+    localparam int  PERIODS  = 4;
+    localparam real MARGIN   = 0.005;
+    bit [31:0] data;
+    int        entries;
+    int        skip;
+    int        count;
+    longint    span;
+    bit        closed;
+    longint    last[int];
+    longint    longest[int];
+    longint    shortest;
+    longint    worst;
+    int        worst_entry;
+    real       interval;
+    real       bound;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    csr_read(REG_CONFIG, data);
+    entries = data[6:0] != 0 ? int'(data[6:0]) : 64;
+    if (entries < 16 || entries > 80) begin
+      model.fail($sformatf("entry_lifetime: CONFIG reads %h, no tracker size from 16 to 80", data));
+      return;
+    end
+
+    // own preload when the workload has not run first
+    if (workload_shared.size() == 0) begin
+      home.latency_min = 8;
+      home.latency_max = 16;
+      board.set_delay(20, 40);
+      for (int i = 0; i < LINES; i++) begin
+        workload_shared.push_back(46'h50_0000 + 46'(i));
+        acquire(workload_shared[i], i % AGENTS, INTENT_SHARE);
+      end
+      settle("entry_lifetime preload");
+    end
+
+    // snoops for the warm-up, the window and two rounds beyond it
+    board.set_delay(250, 250);
+    board.keep_percent  = 100;
+    home.writeback_tags = 0;
+    for (int i = 0; i < (WARM + PERIODS + 2) * entries; i++)
+      home.add_snoop(workload_shared[i % workload_shared.size()], 0);
+    board.launches.delete();
+    board.launch_entries.delete();
+    board.log_launches = 1;
+    skip = WARM * entries;
+    wait_window(skip, PERIODS, 20000, closed, count, span);
+    if (!closed) begin
+      model.fail($sformatf("entry_lifetime: no window of %0d entry cycles after %0d launches", PERIODS, skip));
+      return;
+    end
+    if (home.plan.size() == 0) begin
+      model.fail("entry_lifetime: the snoops ran out before the window closed");
+      return;
+    end
+
+    // launch to launch of each entry inside the window
+    for (int i = skip; i <= skip + count; i++) begin
+      int entry;
+      entry = int'(board.launch_entries[i]);
+      if (last.exists(entry) && (!longest.exists(entry) || board.launches[i] - last[entry] > longest[entry]))
+        longest[entry] = board.launches[i] - last[entry];
+      last[entry] = board.launches[i];
+    end
+    for (int entry = 0; entry < entries; entry++)
+      if (!longest.exists(entry)) begin
+        model.fail($sformatf("entry_lifetime: tracker entry %0d was not reused within %0d entry cycles", entry,
+                             PERIODS));
+        return;
+      end
+    shortest    = longest[0];
+    worst       = longest[0];
+    worst_entry = 0;
+    foreach (longest[entry]) begin
+      if (longest[entry] < shortest)
+        shortest = longest[entry];
+      if (longest[entry] > worst) begin
+        worst       = longest[entry];
+        worst_entry = entry;
+      end
+    end
+    interval = real'(span) / real'(count);
+    bound    = real'(LIFETIME) / real'(entries);
+    $display("entry_lifetime: %0d bridged snoops in %0d cycles at %0d entries, %0.3f cycles per snoop", count, span,
+             entries, interval);
+    $display("entry_lifetime: every entry reused after %0d to %0d cycles", shortest, worst);
+    $display("FIGURE entry_lifetime %0d", worst);
+    if (worst > LIFETIME)
+      model.fail({$sformatf("entry_lifetime: tracker entry %0d reused after %0d cycles, above the lifetime of %0d, ",
+                            worst_entry, worst, LIFETIME),
+                  $sformatf("snoop interval %0.3f cycles against %0d / %0d = %0.3f", interval, LIFETIME, entries,
+                            bound)});
+    else if (interval > bound + MARGIN)
+      model.fail($sformatf("entry_lifetime: snoop interval %0.3f cycles, above %0d / %0d = %0.3f", interval,
+                           LIFETIME, entries, bound));
+    settle("entry_lifetime snoops");
+    check_idle("entry_lifetime");
   endtask
 
   // snoop that finds no copy on B, and the first accesses after reset
@@ -4683,6 +4796,7 @@ module cbr_tb;
       "late_upgrade": test_late_upgrade();
       "late_pair":   test_late_pair();
       "late_compack": test_late_compack();
+      "entry_lifetime": test_entry_lifetime();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(2);
