@@ -658,6 +658,7 @@ module cbr_tb;
     $display("workload: %0d replies with data", home.replies_with_data);
     settle("data snoops");
     check_idle("workload");
+    workload_shared = shared;
   endtask
 
   // sustained SnpShared of shared lines, every entry reused within its lifetime
@@ -4714,7 +4715,11 @@ module cbr_tb;
       default: model.fail($sformatf("unknown power-up order %s", power_up));
     endcase
     case (test_name)
-      "workload":    test_workload();
+      "workload": begin
+        test_workload();
+        phase_start = cycle;
+        test_entry_lifetime();
+      end
       "latency":     test_latency();
       // the hash is chosen while the directory is empty, so hash_victims goes first
       "fanout": begin
