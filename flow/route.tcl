@@ -14,6 +14,22 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
+# notch margin
+# The router keeps a wire's edge only its spacing away from an obstruction, so the notch is
+# blocked 0.1 um wider on the signal layers as well. No signal wire then runs along its edge.
+set block [ord::get_db_block]
+set notch_margin 0.1
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M1"} continue
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {[$box xMin] - [ord::microns_to_dbu $notch_margin]}] \
+            [expr {[$box yMin] - [ord::microns_to_dbu $notch_margin]}] \
+            [expr {[$box xMax] + [ord::microns_to_dbu $notch_margin]}] [$box yMax]
+    }
+}
+
 # global route
 # Overflow stops the run here, before the long detailed route.
 global_route -guide_file $build_dir/route.guide -congestion_report_file $build_dir/congestion.rpt
