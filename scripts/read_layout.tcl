@@ -25,20 +25,27 @@ set facts [open $facts_file w]
 set die [$block getDieArea]
 puts $facts "die [microns [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]"
 
-# the notch obstructions below M8
+# the notch obstructions below M8, and on the signal layers the routing margin around them
 set notch {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    dict lappend notch [[$box getTechLayer] getName] [microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    dict lappend notch [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    if {![dict exists $notch $layer] || [llength [dict get $notch $layer]] != 1} {
-        fail "layer $layer has no single notch obstruction"
-    } elseif {[dict get $notch $layer] ne [dict get $notch M1]} {
-        fail "the notch obstruction on $layer differs from that on M1"
+if {![dict exists $notch M1] || [llength [dict get $notch M1]] != 1} {
+    fail "layer M1 has no single notch obstruction"
+} else {
+    set notch_box [lindex [dict get $notch M1] 0]
+    set reach [ord::microns_to_dbu 0.1]
+    lassign $notch_box left bottom right top
+    set margin_box [list [expr {$left - $reach}] [expr {$bottom - $reach}] [expr {$right + $reach}] $top]
+    puts $facts "notch [microns $notch_box]"
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        set boxes [expr {[dict exists $notch $layer] ? [dict get $notch $layer] : {}}]
+        if {[lsort $boxes] ne [lsort [list $notch_box $margin_box]]} {
+            fail "layer $layer has obstructions {[lmap box $boxes { microns $box }]}, not the notch and its routing margin"
+        }
     }
 }
-if {[dict exists $notch M1]} { puts $facts "notch [lindex [dict get $notch M1] 0]" }
 foreach layer {M8 M9} {
     if {[dict exists $notch $layer]} { fail "the notch is obstructed on $layer" }
 }
