@@ -3847,6 +3847,103 @@ module cbr_tb;
     check_idle("reply first queued");
   endtask
 
+  // A snoop leaves its entry on its last answer, while its reply waits at port A for an RSP credit. A request for
+  // the line then arrives from B and must wait for the queued reply, and a request for the line that differs from it
+  // only in address bit 33 must not. The reply goes to each of the four slots of A's reply queue in turn, once for
+  // lines with bit 33 clear and once for lines with it set. The write pointer of that queue is read inside the slice
+  // to steer the reply into its slot, because the slice's direct miss replies bypass the queue and leave no trace
+  // of the pointer at the pins.
+  task automatic test_queued_reply();
+    bit [45:0] line;
+    bit [45:0] partner;
+    bit [34:0] tag;
+    bit [31:0] occupancy;
+    bit [1:0]  slot;
+    bit [7:0]  covered;
+    int        owner;
+    int        requester;
+    int        other;
+    int        spare;
+    int        steps;
+    int        waited;
+    bit        invalidate;
+    limit_cycles = 60000;
+    home.latency_min = 10;
+    home.latency_max = 10;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    covered = '0;
+    for (int round = 0; round < 8; round++) begin
+      tag        = 35'(7500 + round) | (35'(round / 4) << 22) | (35'(round % 3) << 29);
+      line       = line_at(3'(round), 8'(170 + round), tag, shadow_hash[1:0]);
+      partner    = line_at(3'(round), 8'(170 + round), tag ^ (35'(1) << 22), shadow_hash[1:0]);
+      owner      = round % 8;
+      requester  = 8 + (round + 3) % 8;
+      other      = 8 + (round + 5) % 8;
+      invalidate = round % 4 != 1;
+      acquire(line, owner, INTENT_OWN);
+      settle("owner of the line");
+      board.store(owner, line);
+
+      // each CompAck moves the queue's write pointer on by one
+      steps = 0;
+      while (dut.u_tracker.u_a_rsp_queue.write_index != 2'(round) && steps < 8) begin
+        acquire(line_in(steps % 8, 180 + round, 7520 + steps), (round + 4) % 8, INTENT_SHARE);
+        settle("read that moves the reply queue");
+        steps++;
+      end
+      if (dut.u_tracker.u_a_rsp_queue.write_index != 2'(round))
+        model.fail($sformatf("queued reply: reply queue write pointer at %0d, expected slot %0d",
+                             dut.u_tracker.u_a_rsp_queue.write_index, round % 4));
+
+      // misses spend every RSP credit, and A returns none
+      home.hold[VC_RSP] = 1;
+      cycles(4);
+      spare = home.given[VC_RSP];
+      for (int k = 0; k < spare; k++)
+        home.add_snoop(line_in(k % 8, 190 + round, 7540 + k), 0);
+      for (waited = 0; waited < 2000 && (home.given[VC_RSP] != 0 || home.plan.size() != 0 || home.snoops.size() != 0);
+           waited++)
+        @(posedge clk);
+      if (home.given[VC_RSP] != 0)
+        model.fail($sformatf("queued reply: the slice still holds %0d RSP credits toward A", home.given[VC_RSP]));
+
+      // the owner answers, and the entry is freed with the reply queued
+      home.replies_before_requests = 1;
+      home.add_snoop(line, invalidate);
+      for (waited = 0; waited < 1000 && board.snoops.size() == 0; waited++)
+        @(posedge clk);
+      for (waited = 0; waited < 1000 && board.snoops.size() != 0; waited++)
+        @(posedge clk);
+      cycles(20);
+      csr_read(REG_OCCUPANCY, occupancy);
+      if (occupancy[6:0] != 0)
+        model.fail($sformatf("queued reply: %0d entries in use after the answer for line %h", occupancy[6:0], line));
+      slot = dut.u_tracker.u_a_rsp_queue.write_index - 2'd1;
+      covered[{round / 4 == 1, slot}] = 1;
+
+      // requests for the line and for its partner
+      board.request(requester, line, invalidate ? INTENT_OWN : INTENT_SHARE);
+      board.request(other, partner, INTENT_OWN);
+      wait_at_home(partner, "queued reply: request for the partner line");
+      cycles(100);
+      if (!home.line_snoop.exists(line))
+        model.fail($sformatf("queued reply: reply for line %h did not wait for an RSP credit", line));
+      else if (home.snoops[home.line_snoop[line]].replied)
+        model.fail($sformatf("queued reply: reply for line %h did not wait for an RSP credit", line));
+
+      home.hold[VC_RSP] = 0;
+      settle("request behind a queued reply");
+      wait_read(line, requester, "queued reply");
+      wait_read(partner, other, "queued reply: partner line");
+      home.replies_before_requests = 0;
+      check_idle($sformatf("queued reply round %0d", round));
+    end
+    if (covered != 8'hFF)
+      model.fail($sformatf("queued reply: reply queue slots covered as %b, bit 33 set in the upper four", covered));
+    $display("queued reply: reply queue slots covered as %b", covered);
+  endtask
+
   // Agent 8's RdOwn times out on a slow sharer while four more requests wait behind it and a SnpInv from A passes
   // them. The snoop then times out on the same sharer, a fifth request links behind it, and the sharer's late
   // answer arrives while agent 8's request is still held at A. The requests must reach A in their order of arrival.
@@ -4890,6 +4987,8 @@ module cbr_tb;
         phase_start = cycle;
         test_reply_first_queued();
         phase_start = cycle;
+        test_queued_reply();
+        phase_start = cycle;
         test_chain_order();
       end
       "eviction": begin
@@ -4945,6 +5044,7 @@ module cbr_tb;
       "writeback_lookup": test_writeback_lookup();
       "reply_first": test_reply_first();
       "reply_first_queued": test_reply_first_queued();
+      "queued_reply": test_queued_reply();
       "chain_order": test_chain_order();
       "snoop_room":  test_snoop_room();
       "grant_order": test_grant_order();
