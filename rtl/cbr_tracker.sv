@@ -1796,7 +1796,7 @@ module cbr_tracker #(
     assign hold      = (wb_hold && !hold_free) || iwb;
     assign snoop_open = (block_valid && !block_free) || overtake_set[e] || (snoop_seen && replies_queued);
 
-    assign e_areq_release[e] = block_valid && !is_req && reply_event_valid
+    assign e_areq_release[e] = allocated && block_valid && !is_req && reply_event_valid
                             && (reply_event_index[INDEX_BITS-1:0] == block);
 
     assign ack_ok       = answer_hit[e] && e_accept[e];
