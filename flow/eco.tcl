@@ -79,10 +79,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports -slew_margin $drv_slew_margin
 read_sdc $sdc_func
-# Timing is repaired only where it fails, since hold repair also spends buffers on
-# ends that already meet.
+# Setup is repaired only where it fails. Hold is repaired with the route stage's margin,
+# because the final stage's extraction has read up to 8 ps less hold slack on a port path
+# than this stage's.
 if {[worst_slack -max] < 0} { repair_timing -setup -setup_margin 0 }
-if {[worst_slack -min] < 0} { repair_timing -hold -hold_margin 0 }
+if {[worst_slack -min] < $hold_margin} { repair_timing -hold -hold_margin $hold_margin }
 
 # Cells that kept their master, or only changed its threshold, are locked, so legalizing moves
 # only new and resized ones.
