@@ -5,9 +5,9 @@ The chip carries four slices of ``cbr_slice``, one for each board-to-board
 link. Each is a hardened block with its own clock tree, power grid and scan
 chains. Port behaviour is given in the Bangka-CBR interface, and the
 derivations behind the figures below in the Bangka-CBR specification. The
-figures of this document come from the routed layout of release 1.2
-(commit 4c0d414), with 32 tracker entries, unless a figure names
-another record. Release 1.2 is a new layout from the source at the outline
+figures of this document come from the routed layout of release 1.3
+(commit ff98bad), with 32 tracker entries, unless a figure names
+another record. Release 1.3 is a new layout from the source at the outline
 frozen with release 1.0, whose pins, notch and macro places it keeps.
 
 Outline and layers
@@ -17,7 +17,7 @@ The die is 226.80 x 293.76 um, taller than wide, around a core of
 222.48 x 289.44 um that is inset by 2.16 um on every side. The outline was
 derived from the synthesized area at 62% starting utilization and an aspect
 of 1.3 when the RTL was frozen, and later releases keep it. Utilization is
-70% (45,151 um2 of cells and macros in the final report). Signals are
+71% (45,744 um2 of cells and macros in the final report). Signals are
 routed on M2 to M7. The grid uses the M1 and M2 rails, M8 straps over the
 macros and M9 straps over the whole die. The abstract blocks M1 to M9 over
 the die except for the notch below M8, so no chip signal can cross the
@@ -28,7 +28,8 @@ PLL notch
 
 The notch is 30 x 25 um at the middle of the north edge, from x = 98.40 to
 128.40 um and from y = 268.76 um to the top edge, in the block's
-coordinates. It holds no cell, no signal wire and no via below V8, and only
+coordinates. It holds no cell, no signal wire and no via below V8, the
+router keeps every signal wire at least 0.1 um clear of it, and only
 the block's M9 straps cross it (the M8 straps lie over the macros only). The
 abstract leaves M1 to M7 and the device layers open inside the notch and
 blocks M8 and M9 there. The chip's PLL can therefore be placed in the notch
@@ -65,15 +66,15 @@ clock (``wclk``) serves its ``w*`` pins and its read clock (``rclk``) its
 The reports are ``build/flow/clock_report_slow.txt`` and
 ``build/flow/clock_report_fast.txt``.
 
-The figures below come from the reports of the final layout of release 1.2
-(commit 4c0d414), which ``make signoff`` writes. The macros have a typical
+The figures below come from the reports of the final layout of release 1.3
+(commit ff98bad), which ``make signoff`` writes. The macros have a typical
 view only, used unchanged at SS and FF, so every slack into or out of a
 macro is an estimate. The excerpt is from the SS report, times in ps::
 
     macro                                            pin   arrival  launch_min    mean     max  capture_min    mean     max   offset  setup_in hold_in setup_out hold_out
-    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     223.1    292.7   299.0   302.8    298.8   302.2   308.2     77.0      71.8   127.0     145.8     55.6
-    u_line_ab.g_macro[0].u_rf.u_macro                wclk    239.0    294.5   304.9   320.7        -       -       -     65.9     121.6   110.3         -        -
-    u_line_ab.g_macro[0].u_rf.u_macro                rclk    239.6    299.3   305.9   313.0    293.7   307.9   321.1     67.0      54.8   109.2     330.4     83.9
+    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     248.9    321.1   334.0   342.4    331.9   337.2   343.5     86.3      61.2   122.5     120.9     40.8
+    u_line_ab.g_macro[0].u_rf.u_macro                wclk    275.2    322.5   332.0   348.6        -       -       -     56.8      91.9    83.0         -        -
+    u_line_ab.g_macro[0].u_rf.u_macro                rclk    275.2    322.6   335.8   344.4    328.9   338.1   347.6     61.3      46.8   131.7     363.3     91.8
 
 .. list-table:: Macro clock pins by group (ps; slacks are estimates)
    :header-rows: 1
@@ -88,55 +89,55 @@ macro is an estimate. The excerpt is from the SS report, times in ps::
      - worst hold at FF
    * - banks 0 and 1 (NW)
      - 8
-     - 223.0 to 223.4
-     - 73.5 to 77.5
-     - 61.2
-     - 147.4 to 148.9
-     - 38.4 to 40.5
-     - 34.8
+     - 248.5 to 249.0
+     - 83.4 to 90.2
+     - 50.2
+     - 163.9 to 165.4
+     - 44.5 to 47.6
+     - 33.2
    * - banks 2 and 3 (NE)
      - 8
-     - 220.4 to 222.0
-     - 82.2 to 88.3
-     - 54.4
-     - 143.2 to 146.3
-     - 44.6 to 52.6
-     - 47.5
+     - 242.2 to 245.2
+     - 86.7 to 88.4
+     - 41.8
+     - 156.3 to 159.7
+     - 46.8 to 50.0
+     - 36.6
    * - banks 4 and 5 (SW)
      - 8
-     - 217.8 to 220.5
-     - 80.2 to 87.0
-     - 48.1
-     - 140.8 to 144.8
-     - 46.4 to 50.0
-     - 40.1
+     - 261.2 to 264.9
+     - 65.6 to 78.8
+     - 48.8
+     - 167.7 to 171.7
+     - 35.6 to 44.0
+     - 32.5
    * - banks 6 and 7 (SE)
      - 8
-     - 231.4 to 232.5
-     - 69.8 to 72.8
-     - 49.0
-     - 147.7 to 150.1
-     - 40.1 to 42.2
-     - 37.3
+     - 251.4 to 252.0
+     - 82.8 to 85.7
+     - 31.3
+     - 160.1 to 161.7
+     - 47.9 to 50.2
+     - 37.0
    * - line buffer A to B (east)
      - 8
-     - 239.0 to 265.6
-     - 35.2 to 67.4
-     - 54.8
-     - 149.5 to 166.4
-     - 21.4 to 40.8
-     - 24.3
+     - 275.2 to 275.7
+     - 53.9 to 61.3
+     - 41.2
+     - 170.0 to 170.5
+     - 35.1 to 37.9
+     - 25.2
    * - line buffer B to A (west)
      - 8
-     - 240.6 to 241.7
-     - 58.9 to 66.6
-     - 74.7
-     - 149.9 to 151.0
-     - 35.8 to 40.2
-     - 29.5
+     - 251.9 to 280.6
+     - 55.5 to 87.0
+     - 45.9
+     - 160.2 to 179.7
+     - 27.7 to 49.1
+     - 34.4
 
-The least hold slack of any macro path is 24.3 ps at FF, at the A-to-B line
-buffer, and the least setup slack is 48.1 ps at SS, into banks 4 and 5.
+The least hold slack of any macro path is 25.2 ps at FF, at the A-to-B line
+buffer, and the least setup slack is 31.3 ps at SS, into banks 6 and 7.
 
 Ports and budgets
 -----------------
@@ -282,22 +283,22 @@ feed points F um apart (4.0 mV at 50 um, 16 mV at 100 um).
 
 Each M4 stripe of a macro lands on the M8 straps through stacks with six V5
 cuts, and each landed stripe of a register file has two more stacks beside
-the first (record r14). The sign-off ir check of the final layout of
-release 1.2 (record r29) gave a static drop of 2.40% on VDD and 2.37% on VSS
-against 3%, at leaf buffers of the macro clock branches beside the line
-buffers. These are estimates, because the macros' share of the current
+the first (record r14). The sign-off ir check of release 1.3's first full
+layout (record r30, commit 86fac56) gave a static drop of 1.92% on VDD, at a
+leaf buffer of the east macro clock branch, and 2.31% on VSS against 3%. It
+was not run on the release's layout. These are estimates, because the macros' share of the current
 comes from their typical views. Rows at the end of a rail that keeps no
 supply stack, below a macro that reaches the core's edge, are kept free of
 cells, since a clock buffer and four clock gates there had drawn 5.1% on
 VSS in record r28.
 
 The block's power comes from the sign-off power check, which takes its
-activity from the testbench's workload run. The whole sign-off of the first
-layout of release 1.2 (record r28, same RTL) gave 324.1 mW at SS, most of it
-the macros' (estimate, typical views). The check passed on the final layout
-as well (record r29), whose figure was not read.
+activity from the testbench's workload run. The whole sign-off of release
+1.3's first full layout (record r30, commit 86fac56) gave 324.3 mW at SS,
+most of it the macros' (estimate, typical views). It was not run on the
+release's layout, whose RTL differs by one gate term in each tracker entry.
 
-.. list-table:: Power at SS, workload run (record r28)
+.. list-table:: Power at SS, workload run (record r30)
    :header-rows: 1
 
    * - consumer
@@ -305,13 +306,13 @@ as well (record r29), whose figure was not read.
    * - 32 fakeram_256x64 and 8 fakeregfile_128x64 (estimate, typical views)
      - 278.7
    * - clock network
-     - 15.9
+     - 16.5
    * - flip-flops
      - 14.6
    * - logic
-     - 14.9
+     - 14.5
    * - total, about 515 mA on each net
-     - 324.1
+     - 324.3
 
 Hand-off views
 --------------
@@ -366,10 +367,11 @@ and passes only when every check fails there.
 The timing models pass through the macros' typical views, so every arc
 through a macro is an estimate. The functional and shift constraints each
 contain 3,592 commands, and both read back unchanged. The port delays on
-``clk`` refer to the clock pin of ``u_tracker.g_entry[28].iwb`` in mode
-``func`` and of ``u_a_rx.in_flit[120]`` in mode ``shift``, the registers
-that the constraints chose near the mean clock arrival at SS, and those on
-``clk_csr`` to that of ``u_csr.request_wdata[7]``.
+``clk`` refer to the clock pin of ``u_tracker.u_job_queue.storage[1][68]``
+in mode ``func`` and of ``u_b_rx.g_queue[0].g_fifo.entry[1][23]`` in mode
+``shift``, the registers that the constraints chose near the mean clock
+arrival at SS, and those on ``clk_csr`` to that of
+``u_csr.request_wdata[16]``.
 
 Not checked
 -----------
@@ -384,8 +386,9 @@ Not checked
 * The abstract has no antenna data, because the kit has no antenna rules.
 * DRC and LVS of the GDS merged with the memories' layouts were not run,
   because the memories have outlines only.
-* Hold at FF passes by +3.7 ps in the sign-off timing of the final layout
-  of release 1.2 (record r29), so a chip tree that adds skew at the ``clk``
-  pin beyond the constraints' uncertainty takes it from that margin.
-* The whole sign-off of the final layout was not run (Bangka-CBR releases,
-  Release 1.2).
+* Hold at FF passes by +4.9 ps and setup at SS by +1.5 ps in the sign-off
+  timing of release 1.3's first full layout (record r30), so a chip tree
+  that adds skew at the ``clk`` pin beyond the constraints' uncertainty
+  takes it from those margins.
+* The whole sign-off of the release's layout was not run (Bangka-CBR
+  releases, Release 1.3).

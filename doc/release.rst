@@ -1,6 +1,175 @@
 Bangka-CBR releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 of ``cbr_slice`` is a new layout of the source by the flow,
+commit ff98bad. Its RTL is release 1.2's with three changes to the tracker,
+each of which puts right a fault that release 1.2 shows at its ports:
+
+* a snoop that waited while a request settled its line, and that the
+  request's read toward A released, is recorded as the request's blocker,
+  so A's completion of the request is held until the snoop's reply has left
+  port A and the agent answers the snoop before its grant;
+* a WbReq of the line that links in the cycle in which a waiting request's
+  lookup is issued counts as seen by that request, so the owner's
+  SnpRspIWb no longer leaves the request waiting for a further writeback;
+* a ready snoop leaves its entry on its last answer again, and what follows
+  it on the line waits for its queued reply instead: while a snoop reply is
+  being read or waits in the A reply queue, no request leaves its wait and
+  no request that a snoop passed or released is granted, an arriving
+  request whose line has a queued reply waits, and a later snoop of that
+  line is answered through the queue. An entry again lives 257 cycles for a
+  single-agent snoop, so 32 entries sustain one bridged snoop every 8.03
+  cycles.
+
+The Bangka-CBR interface (Same line, same resource, Timeouts and errors)
+and specification (Ordering, Bridged snoop, Tracker lifetime and throughput)
+describe release 1.3. Each change has a phase of the testbench that fails on
+release 1.2 (record r30): ``settling_snoop`` in ``test=credits``,
+``writeback_lookup`` in ``test=fanout`` and ``entry_lifetime`` in
+``test=workload``. A fourth change leaves idle entries, whose state is not
+reset, out of the first fix's release vector; the gate-level simulation of
+the whole sign-off found it with random power-up state, and the fanout run
+of the bench now starts from such a state as well. The phase
+``queued_reply`` of ``test=crossing`` checks the order at each slot of the
+A reply queue.
+
+The layout is the flow's, from synthesis to the GDS, at the outline, pins,
+macro places and power grid of release 1.0. The route stage now blocks the
+notch 0.1 um wider on the signal layers, because the first layout of this
+source had a wire along the notch's edge within the reach of the own layout
+check, and the ECO stage repairs hold with a margin of 10 ps, because the
+final stage's extraction read less hold slack than its own (record r30). Release 1.1's functional ECO stays outside the build
+and runs at commit 88cf242. ``make signoff`` builds release 1.3 to the GDS,
+runs the own measurements, the macro clock report at SS and FF, the
+gate-level checks and the hand-off views, and then the whole sign-off of
+``signoff/cbr_slice.toml``.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off of ``signoff/cbr_slice.toml`` ran with ``--record`` on a
+clean clone of commit 86fac56 (record r30) and gave SIGNOFF FAIL: 22
+checks passed, ``gatesim`` failed because a request could wait forever for
+an idle entry whose state was not reset (random power-up state, 17 of 24
+runs), the four timing audits (``clocks``, ``sdc``, ``constrained``,
+``exceptions``) did not finish within the sign-off's 60 minutes while other
+runs loaded the machine, and ``goals`` stayed open on the throughput goal. The cause
+is fixed in commit 73c2e88, one gate term in every entry, and the release's
+layout is that of commit ff98bad, made by the same flow with the ECO
+stage's hold margin. On that layout the own checks pass except the clock
+insertion, 393.3 ps against 380 ps, and the sign-off's gatesim, slack,
+electrical, corners and parasitics checks were started alone and had not
+finished when this was written (record r30). The whole sign-off of that
+layout was not run,
+because it takes over three hours and the fault came to light at the end of
+the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3, 86fac56 (r30)
+     - release 1.2, final layout (r29)
+   * - worst setup slack at SS, worst hold slack at FF
+     - +1.5 ps, +4.9 ps
+     - +31.4 ps, +3.7 ps
+   * - worst clock slew at TT, skew and port skew at SS (sign-off)
+     - not judged (audit unfinished)
+     - not judged (run stopped)
+   * - static IR drop (limit 3%)
+     - 1.92% VDD, 2.31% VSS
+     - 2.40% VDD, 2.37% VSS
+   * - power at the workload, SS
+     - 324.3 mW
+     - not read (run stopped)
+   * - synthesized cells, placed cells, cell area
+     - 114,771, 150,144, 20,636 um2
+     - 110,614, 142,598, 20,111 um2
+   * - clock insertion and skew at SS (own measurement)
+     - 372.6 ps, 36.2 ps
+     - 355.3 ps, 35.7 ps
+   * - hold buffers, SLVT share (own measurement)
+     - 4.24%, 27.30%
+     - 3.70%, 27.30%
+   * - mutants caught, all and control
+     - 28 of 30, 17 of 20
+     - 30 of 30, 17 of 20 (CI trial of 1cfbed2)
+   * - coverage, lines and branches
+     - 99.7%, 99.0%
+     - 99.8%, 99.0% (CI trial of 1cfbed2)
+   * - cycles per bridged snoop at 32 entries
+     - 8.03
+     - 8.16
+
+Of the mutation run's survivors, mutant 5 (address bit 33 of the A reply
+queue's slot 2 inverted where arrivals are matched against queued replies)
+is caught since by the phase ``queued_reply`` of ``test=crossing``, on a
+hand-mutated copy. Mutant 26 clears ``wb_seen`` where a request links
+behind a live writeback; every such request waits and takes ``wb_seen``
+again when its lookup is issued, so it is taken as equivalent by that
+reasoning. Mutants 101, 106 and 108 are release 1.2's, equivalent by the
+reasoning given there.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` and ``make clock-report`` build the views and the macro clock
+report from the routed database by the rules of release 1.0. On the
+layout of ff98bad every read-back check passed: the abstract (226.80 x
+293.76 um, 1,195 pins, the notch open below M8) and the SS and FF timing
+models (1,193 pins, 2,354 timing arc sets each) agree with the layout, the
+GDS agrees with it, the netlist holds 1,193 ports, 40 macros and 701,733
+instances, and each mode's 3,592 constraints read back unchanged. The
+Bangka-CBR integration notes give the figures of the views and of the clock
+report.
+
+To rebuild the release from a clean checkout::
+
+    make final          # synthesis, layout, ECO stage, GDS
+    make measure clock-report equivalence scan-shift gate-four-state views
+    signoff run signoff/cbr_slice.toml -j 4
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - item
+     - figure
+     - cause
+   * - whole sign-off of the release's layout
+     - not run on ff98bad
+     - the sign-off of 86fac56 (record r30) found the idle-entry fault at
+       its end; on ff98bad only the checks of record r30's last section ran
+   * - timing audits ``clocks``, ``sdc``, ``constrained``, ``exceptions``
+     - unfinished in record r30
+     - OpenROAD's audit run did not end within 60 minutes on a loaded
+       machine; it passed in record r28
+   * - throughput goal ``bench_snoop_interval``
+     - 8.03 cycles against 4.0
+     - 32 tracker entries; an entry lives 257 cycles, so the goal needs 65
+   * - ``CE_COUNT`` of two banks in one cycle
+     - one count for two write-backs
+     - the register takes one event a cycle (design review E1)
+   * - cell count
+     - 114,771 synthesized cells against about 80,000
+     - the tracker's entry cost (records r17 and r19), and the fixes
+   * - locked planned size
+     - 160,000 cells in the locked limits against 80,000
+     - the limits file is locked and kept unchanged
+   * - bench time
+     - 126 s of runs under the sign-off (record r30), against the 40 s asked
+     - the phases of the review cases, the mutant tests and the fixes
+   * - mutant survivors 26, 101, 106 and 108
+     - 28 of 30 and 17 of 20 caught in record r30
+     - equivalent by reasoning (see above), not proved
+
+
 Release 1.2
 -----------
 

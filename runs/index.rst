@@ -255,11 +255,33 @@ command's ``--record``.
      - 142,598 placed
      - 20,111
      - r28_release_1_2.rst
+   * - r30
+     - 86fac56
+     - new layout of release 1.3 (three tracker fixes, notch margin); whole sign-off, recorded: SIGNOFF FAIL on gatesim (idle-entry hang) and four unfinished timing audits
+     - +1.5
+     - 0
+     - +4.9
+     - 4,641 edges over adjusted capacity
+     - 0
+     - 150,144 placed
+     - 20,636
+     - r30_release_1_3.rst
+   * - r31
+     - ff98bad
+     - release 1.3's layout (idle entries out of the release vector, ECO hold margin); own checks and gatesim, slack, electrical of the sign-off (``--only``)
+     - +8.2
+     - 0
+     - +6.5
+     - 5,146 edges over adjusted capacity
+     - 0
+     - 149,801 placed
+     - 20,705
+     - r30_release_1_3.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst, r08_bench_review_cases.rst,
 r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst,
 r17_area_and_entries.rst, r19_tracker_attempts.rst and
 r23_release_1_1_tests.rst. Slacks of r24 are the ECO's own timer's, as the
-flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r29 give
-the sign-off's slacks, and the cell counts of r27 to r29 are the own measurement's.
+flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r30 give
+the sign-off's slacks and r31 the layout timer's, and the cell counts of r27 to r31 are the own measurement's.

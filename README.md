@@ -12,67 +12,72 @@ line-buffer register files (fakeregfile_128x64).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.2 (commit 4c0d414), drawn by
+The picture is the routed layout of release 1.3 (commit ff98bad), drawn by
 flow/picture.tcl and scaled by `make doc/layout.png`.
 
-The design is **not signed off**. Release 1.2 (doc/release.rst) is a new
-layout of the source at the frozen outline: release 1.1's RTL, whose
-directory writes back every corrected word and whose `ERR_INJECT` can flip
-any bit, with nine fixes of the tracker and link control that restore the
-orders and liveness rules of the interface (a request waits until a snoop's
-reply has left port A, grants and writebacks wait for open snoops and
-CompAcks, passed snoops keep no entry, B's writeback credits return while
-disabled, and late answers after a timeout change nothing). The whole
-sign-off of its first layout (record r28, recorded, commit 656ee1a) gave
-SIGNOFF FAIL: 26 checks passed, and `ir` (5.12% on one VSS rail end) and
-the goals (the die had grown past the frozen outline, and the throughput
-goal) failed. Both layout causes are fixed in commit 4c0d414, whose layout
-the sign-off's layout and timing checks judged again (record r29, a run
-with `--only` of 23 checks): 17 of them passed (among them ir at 2.40% VDD and 2.37% VSS, drc, lvs, slack, electrical, power and placement), and clocks, sdc, constrained, exceptions, routing and goals had not finished when the run was stopped at the end of the session, so they are not judged on this layout. The whole sign-off of that
-layout was not run. The RTL and tests are those of the CI trial of commit
-1cfbed2, whose bench, coverage and mutant checks passed. The throughput goal
-is missed as in every release: 8.16 cycles per bridged snoop against 4.0 at
-32 tracker entries. Releases 1.0 (record r21) and 1.1 (a functional ECO on
-release 1.0's layout, record r27) gave SIGNOFF OPEN on that goal alone.
-Release 1.1's ECO scripts stay in eco/ and flow/eco_functional.tcl, outside
-the build and CI, and run at commit 88cf242.
+The design is **not signed off**. Release 1.3 (doc/release.rst) is a new
+layout of the source at the frozen outline: release 1.2's RTL with three
+tracker fixes. A snoop that waited while a request settled its line now
+holds A's completion of that request until its reply has left port A, a
+WbReq that links in the cycle of a waiting request's lookup no longer leaves
+that request hung, and a ready snoop again leaves its entry on its last
+answer, while the requests behind it wait for its queued reply, so an entry
+lives 257 cycles again. The whole sign-off of its first full layout (record
+r30, recorded, commit 86fac56) gave SIGNOFF FAIL: 22 checks passed,
+`gatesim` failed (a request could wait forever for an idle entry whose state
+is not reset, seen only with random power-up state), and the four timing
+audits did not finish within the sign-off's 60 minutes on a loaded machine.
+The fault is fixed in commit 73c2e88, and the release's layout is that of
+commit ff98bad, which also repairs hold with a margin in the ECO stage. Its
+own checks and the sign-off's gatesim and timing checks ran alone (record
+r30, last section): the route check, the layout, notch and GDS rules,
+both equivalence proofs, scan shift, the four-state run and every view's
+read-back pass, the routed clock insertion of 393.3 ps misses its 380 ps
+budget, and the sign-off's gatesim, slack and electrical checks had not
+finished when this was written. The whole sign-off of that layout was not
+run. The throughput goal is missed as in every release: 8.03 cycles per
+bridged snoop against 4.0 at 32 tracker entries.
+Releases 1.0 (record r21) and 1.1 (record r27) gave SIGNOFF OPEN on that
+goal alone, and release 1.2 (records r28 and r29) was not signed off as a
+whole. Release 1.1's ECO scripts stay in eco/ and flow/eco_functional.tcl,
+outside the build and CI, and run at commit 88cf242.
 Figures below come from the records and commits named in the last column;
 runs/ has the records and runs/signoff.csv the recorded figures of the
-whole sign-off of record r28.
+whole sign-off of record r30.
 
 | target (specification) | measured | state | run, release |
 |---|---|---|---|
-| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack +31.4 ps (sign-off, SS) | met | r29, 1.2 |
-| register clock 100 MHz, asynchronous; crossings | setup and hold met, crossings check passes | met | r29, 1.2 |
-| hold at FF, 8 ps uncertainty | +3.7 ps (sign-off, func and shift) | met | r29, 1.2 |
-| slew, capacitance, fanout | sign-off `electrical` passes | met | r29, 1.2 |
-| clock slew at most 60 ps (sign-off `clocks`) | not judged on the final layout (the run was stopped); clock pins at most 32.3 ps at SS in the own measurement; 24.2 ps at TT in record r28 | open | r29, 1.2 |
-| skew 60 ps, insertion 380 ps at SS | 35.7 ps, 355.3 ps (`make measure`, routed) | met | r29, 1.2 |
-| hold buffers under 7% of cell area | 3.70% | met | r29, 1.2 |
-| outline 1.3:1 at 62% starting utilization, frozen | die 226.80 x 293.76 um (66,625 um2), the outline frozen with release 1.0; 70% final (the die-area goal failed on the grown die of record r28 and did not finish on the final layout) | met | r29, 1.2 |
-| PLL notch 30 x 25 um: no cells or signal wires | no cell or signal wire inside (own check) | met | r29, 1.2 |
-| signals M1 to M7, power M8 and M9 | router clean, sign-off drc and lvs pass, layer rule met | met | r29, 1.2 |
-| static IR within 3% per rail | 2.40% VDD, 2.37% VSS (sign-off `ir`); 5.12% on VSS in record r28 before the rail-end blockages | met | r29, 1.2 |
-| SLVT at most 28% of cells | 27.30% of 142,598 cells, after the ECO stage's threshold recovery (28.12% without it, record r28) | met | r29, 1.2 |
-| snoop with no copy on B answered within 8 cycles | 7 cycles (`snoop_miss_latency`) | met | r28, 1.2 |
-| one bridged snoop every 4 cycles | 8.16 cycles at 32 entries (261 / N; 66 entries needed) | missed, listed | r28, 1.2 |
-| about 80,000 cells | 110,614 synthesized cells at 32 tracker entries (planned size 105,000, records r17 and r19) | missed, listed | r28, 1.2 |
-| mutants (sign-off bars 85% and 70%) | 30 of 30, 17 of 20 in control (CI trial of 1cfbed2; survivors 101, 106 and 108 of the tracker, equivalent by reasoning, see doc/release.rst); 16 of 20 in record r28, before the phase that catches mutant 98 | met | r28, 1.2 |
-| RTL coverage 90% of lines and branches | 99.8% and 99.0% | met | r28, 1.2 |
-| orders and liveness of the interface (same-line table, timeouts, registers) | ten phases, each failing on release 1.1 and passing on release 1.2 | met | r28, 1.2 |
-| every corrected directory word written back, each error counted once | tests of the errors run, which release 1.0 fails (record r23) | met | r28, 1.2 |
-| error injection at any of the 64 bit positions | every position injected as a single and a double error (record r23) | met | r28, 1.2 |
-| scan shift, four-state reset (own checks) | all 16 chains shift, no unknown control output, on the routed netlist | met | r29, 1.2 |
-| equivalence (own check in CI; sign-off `equiv` and `rtl`) | synthesis EQUIVALENT to the RTL (39 s), routed netlist EQUIVALENT to the synthesis (5 s); sign-off `equiv` and `rtl` pass in record r28 and were not run on the final layout | met | r29, 1.2 |
-| hand-off views and macro clock report (own read-back) | every view of `make views` agrees with the layout; `make clock-report` at SS and FF (figures in doc/integration.rst) | met | r29, 1.2 |
+| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack +1.5 ps (sign-off, SS, 86fac56); +8.2 ps in the layout timer on ff98bad | met | r30, 1.3 |
+| register clock 100 MHz, asynchronous; crossings | setup and hold met, crossings check passes | met | r30, 1.3 |
+| hold at FF, 8 ps uncertainty | +4.9 ps (sign-off, func and shift, 86fac56); +6.5 ps in the layout timer on ff98bad | met | r30, 1.3 |
+| slew, capacitance, fanout | sign-off `electrical` passes | met | r30, 1.3 |
+| clock slew at most 60 ps (sign-off `clocks`) | not judged: the sign-off's timing audit did not finish (record r30); clock pins at most 32.1 ps at SS in the own measurement; 24.2 ps at TT in record r28 | open | r30, 1.3 |
+| skew 60 ps, insertion 380 ps at SS | 40.0 ps, 393.3 ps on ff98bad (`make measure`, routed), 13 ps over; 36.2 ps and 372.6 ps on 86fac56 | missed, listed | r31, 1.3 |
+| hold buffers under 7% of cell area | 5.28% on ff98bad (4.24% on 86fac56) | met | r31, 1.3 |
+| outline 1.3:1 at 62% starting utilization, frozen | die 226.80 x 293.76 um (66,625 um2), the outline frozen with release 1.0; 71% final; the die-area goal passes in record r30 | met | r30, 1.3 |
+| PLL notch 30 x 25 um: no cells or signal wires | no cell or signal wire inside or within 0.1 um of it (own check on ff98bad); the route stage blocks it 0.1 um wider | met | r31, 1.3 |
+| signals M1 to M7, power M8 and M9 | router clean, sign-off drc and lvs pass, layer rule met | met | r30, 1.3 |
+| static IR within 3% per rail | 1.92% VDD, 2.31% VSS (sign-off `ir`, 86fac56) | met | r30, 1.3 |
+| SLVT at most 28% of cells | 26.70% of 149,801 cells on ff98bad, after the ECO stage's threshold recovery | met | r31, 1.3 |
+| snoop with no copy on B answered within 8 cycles | 7 cycles (`snoop_miss_latency`) | met | r30, 1.3 |
+| one bridged snoop every 4 cycles | 8.03 cycles at 32 entries (257 / N; 65 entries needed) | missed, listed | r30, 1.3 |
+| about 80,000 cells | 114,771 synthesized cells at 32 tracker entries (planned size 105,000, records r17 and r19) | missed, listed | r30, 1.3 |
+| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 in control; survivor 5 is caught since by the phase queued_reply, survivors 26, 101, 106 and 108 are equivalent by reasoning (see doc/release.rst) | met | r30, 1.3 |
+| RTL coverage 90% of lines and branches | 99.7% and 99.0% | met | r30, 1.3 |
+| orders and liveness of the interface (same-line table, timeouts, registers) | thirteen phases, ten failing on release 1.1 and three on release 1.2, all passing on release 1.3 | met | r30, 1.3 |
+| every corrected directory word written back, each error counted once | tests of the errors run, which release 1.0 fails (record r23) | met | r30, 1.3 |
+| error injection at any of the 64 bit positions | every position injected as a single and a double error (record r23) | met | r30, 1.3 |
+| scan shift, four-state reset (own checks) | all 16 chains shift, no unknown control output, on the routed netlist | met | r30, 1.3 |
+| equivalence (own check in CI; sign-off `equiv` and `rtl`) | synthesis EQUIVALENT to the RTL (34 s), routed netlist EQUIVALENT to the synthesis; sign-off `equiv` and `rtl` pass (86fac56) | met | r30, 1.3 |
+| hand-off views and macro clock report (own read-back) | every view of `make views` agrees with the layout; `make clock-report` at SS and FF (figures in doc/integration.rst) | met | r30, 1.3 |
 
 `TRACKER_ENTRIES` is 32. An entry costs about 1,250 cells, because it keeps
 about 190 flip-flops, the kit's flip-flops have no enable, and its address
 match, wait indices and next-state logic are needed in every entry. Three
 attempts to shrink it (records r17 and r19) left 64 entries at about 143,000
 cells, well above the size that one sign-off run fits, so 32 is the largest
-setting that fits. An entry lives 261 cycles for a single-agent snoop, so the
-goal needs 66 entries. Every open item stands in signoff/pending with its
+setting that fits. An entry lives 257 cycles for a single-agent snoop, so the
+goal needs 65 entries. Every open item stands in signoff/pending with its
 figure, and the locked planned size of 160,000 cells, twice the
 requirements' 80,000, is listed there as well. The design is flat, so flat
 timing across a hierarchy does not apply.
@@ -84,7 +89,15 @@ only, which no run can show, since the bench cannot make a bit stick; a
 snoop from A that arrives after A's completion of a request that it should
 precede (A's SNP and RSP VCs are not ordered) meets the request as
 completed, so the interface's partner rule that A sends no snoop between its
-completion and the CompAck is what keeps the order; quarantined snoops of an
+completion and the CompAck is what keeps the order; if A sent two snoops of
+one line that both waited for the same settling request, the request would
+hold A's completion for the lower-numbered entry's snoop only (the bench's
+home, like a home agent, snoops a line once at a time, and the interface
+states no such rule); a request does not leave its wait while any snoop
+reply is queued for port A, whatever its line, which delays it by the
+queue's drain time; the phase `writeback_lookup` cannot tell from the pins
+that it hit the same-cycle case on the fixed RTL (on release 1.2 it hangs at
+three of its eleven offsets); quarantined snoops of an
 agent that never answers still hold their entries, which count against no
 limit, until `AGENT_MASK` removes the agent; the directory updates that a
 timed-out SnpShared issues after its reply have no phase that sweeps a late
@@ -92,9 +105,8 @@ answer across their end; the lane R relink in the cycle an eviction is
 released and a new victim whose writeback leaves in the same cycle were
 found by random seeds and fixed, but no directed run holds them; the RSP
 receive queues are never filled to their depth by the bench; the protocol
-models (`make model`) were not updated for release 1.2 and were not run;
-the bench takes 99 s under the sign-off (record r28) and 117 s with the
-later mutant phases (CI trial of 1cfbed2) against the 40 s it asks for.
+models (`make model`) were not updated for releases 1.2 and 1.3 and were not run;
+the bench takes 126 s under the sign-off (record r30) against the 40 s it asks for; the RTL bench starts only four runs from a random power-up state.
 
 Documents
 ---------
@@ -105,7 +117,7 @@ Documents
 | doc/interface.rst | ports, flits, opcodes, registers and resets, and the outcome wherever two exchanges meet |
 | doc/design_review.rst | the review findings, their fixes and the tests that cover them |
 | doc/integration.rst | what chip integration needs |
-| doc/release.rst | releases 1.0 to 1.2: their sign-off, hand-off views, equivalence and open items |
+| doc/release.rst | releases 1.0 to 1.3: their sign-off, hand-off views, equivalence and open items |
 | model/README.rst | the two protocol models and what they found |
 | tb/README.rst | the testbench and its runs |
 | runs/ | the table of runs and a record of each run that decided something |
