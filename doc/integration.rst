@@ -386,9 +386,9 @@ Not checked
 * The abstract has no antenna data, because the kit has no antenna rules.
 * DRC and LVS of the GDS merged with the memories' layouts were not run,
   because the memories have outlines only.
-* Hold at FF passes by +4.9 ps and setup at SS by +1.5 ps in the sign-off
-  timing of release 1.3's first full layout (record r30), so a chip tree
-  that adds skew at the ``clk`` pin beyond the constraints' uncertainty
-  takes it from those margins.
+* Hold at FF passes by +6.9 ps and setup at SS by +12.4 ps in the sign-off
+  timing of the release's layout (record r30), so a chip tree that adds
+  skew at the ``clk`` pin beyond the constraints' uncertainty takes it from
+  those margins.
 * The whole sign-off of the release's layout was not run (Bangka-CBR
   releases, Release 1.3).

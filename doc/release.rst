@@ -60,9 +60,10 @@ runs loaded the machine, and ``goals`` stayed open on the throughput goal. The c
 is fixed in commit 73c2e88, one gate term in every entry, and the release's
 layout is that of commit ff98bad, made by the same flow with the ECO
 stage's hold margin. On that layout the own checks pass except the clock
-insertion, 393.3 ps against 380 ps, and the sign-off's gatesim, slack,
-electrical, corners and parasitics checks were started alone and had not
-finished when this was written (record r30). The whole sign-off of that
+insertion, 393.3 ps against 380 ps. The sign-off's slack (+12.4 ps setup at
+SS, +6.9 ps hold at FF), electrical, corners and parasitics checks ran alone
+on it and pass, and its gatesim had not finished when this was written (41
+runs passed and 0 failed by then, record r30). The whole sign-off of that
 layout was not run,
 because it takes over three hours and the fault came to light at the end of
 the first.

@@ -268,10 +268,10 @@ command's ``--record``.
      - r30_release_1_3.rst
    * - r31
      - ff98bad
-     - release 1.3's layout (idle entries out of the release vector, ECO hold margin); own checks and gatesim, slack, electrical of the sign-off (``--only``)
-     - +8.2
+     - release 1.3's layout (idle entries out of the release vector, ECO hold margin); own checks, and slack, electrical and an unfinished gatesim of the sign-off (``--only``)
+     - +12.4
      - 0
-     - +6.5
+     - +6.9
      - 5,146 edges over adjusted capacity
      - 0
      - 149,801 placed
@@ -283,5 +283,5 @@ r05_bench_and_mutants.rst, r08_bench_review_cases.rst,
 r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst,
 r17_area_and_entries.rst, r19_tracker_attempts.rst and
 r23_release_1_1_tests.rst. Slacks of r24 are the ECO's own timer's, as the
-flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r30 give
-the sign-off's slacks and r31 the layout timer's, and the cell counts of r27 to r31 are the own measurement's.
+flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r31 give
+the sign-off's slacks, and the cell counts of r27 to r31 are the own measurement's.

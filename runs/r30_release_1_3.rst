@@ -244,10 +244,17 @@ build/signoff/partial -j 3``, not recorded)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 69 s
+    PASS  electrical   13 of 13 items passed, 3078 s
+    PASS  parasitics   3 of 3 items passed, 3082 s
+    PASS  slack        36 of 36 items passed, 3085 s
+    PASS  corners      11 of 11 items passed, 3085 s
 
-The other checks (``gatesim``, ``slack``, ``electrical``, ``corners``,
-``parasitics``) had not finished when this record was written, at the end
-of the session, and are not judged on this layout.
+Setup slack is +12.4 ps at SS and hold +6.9 ps at FF (worst slack of the
+sign-off's reports). ``gatesim`` had not finished when this record was
+written, at the end of the session, so it is not judged. Of its runs that
+had ended, 41 passed and 0 failed, among them the workload and latency
+runs with random power-up seeds 1 to 3 on both netlists, which hung on
+86fac56.
 
 A clean clone of 86fac56 passed ``.ci/run`` with an empty HOME in 57.5
 minutes and rebuilt the synthesized netlist and the final DEF bit for bit.

@@ -33,8 +33,9 @@ own checks and the sign-off's gatesim and timing checks ran alone (record
 r30, last section): the route check, the layout, notch and GDS rules,
 both equivalence proofs, scan shift, the four-state run and every view's
 read-back pass, the routed clock insertion of 393.3 ps misses its 380 ps
-budget, and the sign-off's gatesim, slack and electrical checks had not
-finished when this was written. The whole sign-off of that layout was not
+budget, the sign-off's slack (+12.4 ps setup, +6.9 ps hold), electrical,
+corners and parasitics checks pass, and its gatesim had not finished (41
+runs passed and 0 failed by then). The whole sign-off of that layout was not
 run. The throughput goal is missed as in every release: 8.03 cycles per
 bridged snoop against 4.0 at 32 tracker entries.
 Releases 1.0 (record r21) and 1.1 (record r27) gave SIGNOFF OPEN on that
@@ -47,10 +48,10 @@ whole sign-off of record r30.
 
 | target (specification) | measured | state | run, release |
 |---|---|---|---|
-| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack +1.5 ps (sign-off, SS, 86fac56); +8.2 ps in the layout timer on ff98bad | met | r30, 1.3 |
+| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack +12.4 ps (sign-off, SS, ff98bad); +1.5 ps on 86fac56 | met | r31, 1.3 |
 | register clock 100 MHz, asynchronous; crossings | setup and hold met, crossings check passes | met | r30, 1.3 |
-| hold at FF, 8 ps uncertainty | +4.9 ps (sign-off, func and shift, 86fac56); +6.5 ps in the layout timer on ff98bad | met | r30, 1.3 |
-| slew, capacitance, fanout | sign-off `electrical` passes | met | r30, 1.3 |
+| hold at FF, 8 ps uncertainty | +6.9 ps (sign-off, func and shift, ff98bad); +4.9 ps on 86fac56 | met | r31, 1.3 |
+| slew, capacitance, fanout | sign-off `electrical` passes (86fac56 and ff98bad) | met | r31, 1.3 |
 | clock slew at most 60 ps (sign-off `clocks`) | not judged: the sign-off's timing audit did not finish (record r30); clock pins at most 32.1 ps at SS in the own measurement; 24.2 ps at TT in record r28 | open | r30, 1.3 |
 | skew 60 ps, insertion 380 ps at SS | 40.0 ps, 393.3 ps on ff98bad (`make measure`, routed), 13 ps over; 36.2 ps and 372.6 ps on 86fac56 | missed, listed | r31, 1.3 |
 | hold buffers under 7% of cell area | 5.28% on ff98bad (4.24% on 86fac56) | met | r31, 1.3 |
