@@ -171,17 +171,48 @@ proc split_by_location {members count} {
     }
     return $assigned
 }
+# A group whose registers spread wider than clock_gate_span (half-perimeter) is split again
+# by location until each part fits. On release 1.3's first layout the 40 poison registers
+# of one bank, below the size limit but spread over 226 um, took the slowest tree, 348.5 ps
+# against 326.5 ps for the next, and every other tree was padded up to it.
+proc spread {group} {
+    set xs [lmap member $group { lindex $member 1 }]
+    set ys [lmap member $group { lindex $member 2 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc split_by_spread {group} {
+    global clock_gate_span
+    if {[llength $group] < 2 || [spread $group] <= $clock_gate_span} { return [list $group] }
+    set parts [expr {min([llength $group], int(ceil([spread $group] / $clock_gate_span)))}]
+    set result {}
+    foreach part [split_by_location $group $parts] {
+        if {![llength $part]} continue
+        if {[llength $part] == [llength $group]} { return [list $group] }
+        lappend result {*}[split_by_spread $part]
+    }
+    return $result
+}
 set clones {}
+set spread_splits 0
 foreach gate $gates {
     set members {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm getInst] eq $gate} continue
         lappend members [list $iterm {*}[pin_location $iterm]]
     }
+    if {![llength $members]} continue
     set count [expr {int(ceil(double([llength $members]) / $clock_gate_split))}]
-    if {$count < 2} continue
+    set groups [expr {$count < 2 ? [list $members] : [split_by_location $members $count]}]
+    set parts {}
+    foreach group $groups {
+        if {![llength $group]} continue
+        set split [split_by_spread $group]
+        if {[llength $split] > 1} { incr spread_splits }
+        lappend parts {*}$split
+    }
+    if {[llength $parts] < 2} continue
     set index 0
-    foreach group [lrange [split_by_location $members $count] 1 end] {
+    foreach group [lrange $parts 1 end] {
         if {![llength $group]} continue
         incr index
         set name [$gate getName]_clone$index
@@ -199,7 +230,7 @@ foreach gate $gates {
     }
 }
 set gates [concat $gates $clones]
-puts "clock: [llength $clones] gate clones"
+puts "clock: [llength $clones] gate clones, $spread_splits groups split for their spread"
 
 foreach gate $gates {
     set sum_x 0.0

@@ -88,6 +88,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_trunk_layers M6-M7
 set clock_leaf_cluster 100
 set clock_gate_split 60
+set clock_gate_span 120
 set clock_branch_cell BUFx6f_ASAP7_75t_SL
 set clock_branch_fanout 10
 set clock_max_skew 40
