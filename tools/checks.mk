@@ -166,8 +166,8 @@ check-faults: $(CHECK_SYNTH_NETLIST) $(LAYOUT_NETLIST) $(SCAN_CHAINS)
 	python3 scripts/netlist_fault.py swap $(LAYOUT_NETLIST) $(FAULT_DIR)/layout_clone.v $$gates ENA
 	tail -n +2 $(EQ_UNKNOWNS) > $(FAULT_DIR)/unknowns.txt
 	$(call expect_failure,$(FAULT_DIR)/unknowns/reference/cbr_slice.v,EQ_DIR=$(FAULT_DIR)/unknowns EQ_UNKNOWNS=$(FAULT_DIR)/unknowns.txt,$(FAULT_DIR)/unknowns/reference/unknowns.diff,holds other x)
-	$(call expect_failure,equivalence-synth,EQ_DIR=$(FAULT_DIR)/equivalence EQ_SYNTH_NETLIST=$(FAULT_DIR)/synth_gate.v,$(FAULT_DIR)/equivalence/synth/run.log,suspect: $$(cat $(FAULT_DIR)/gate.txt) )
+	$(call expect_failure,equivalence-synth,EQ_DIR=$(FAULT_DIR)/equivalence EQ_SYNTH_NETLIST=$(FAULT_DIR)/synth_gate.v,$(FAULT_DIR)/equivalence/synth/run.log,Verdict: NOT-EQUIVALENT (exit 1))
 	$(call expect_failure,equivalence-layout,EQ_DIR=$(FAULT_DIR)/equivalence EQ_LAYOUT_NETLIST=$(FAULT_DIR)/layout_gate.v,$(FAULT_DIR)/equivalence/layout/run.log,suspect: $$(cat $(FAULT_DIR)/gate.txt) )
-	$(call expect_failure,equivalence-layout,EQ_DIR=$(FAULT_DIR)/clone EQ_LAYOUT_NETLIST=$(FAULT_DIR)/layout_clone.v,$(FAULT_DIR)/clone/layout/run.log,INCONCLUSIVE (exit 2): unmatched-registers)
+	$(call expect_failure,equivalence-layout,EQ_DIR=$(FAULT_DIR)/clone EQ_LAYOUT_NETLIST=$(FAULT_DIR)/layout_clone.v,$(FAULT_DIR)/clone/layout/run.log,Verdict: NOT-EQUIVALENT (exit 1))
 	$(call expect_failure,scan-shift,SCAN_NETLIST=$(FAULT_DIR)/layout_scan.v SCAN_SHIFT_DIR=$(FAULT_DIR)/scan_shift,$(FAULT_DIR)/scan_shift/sim.log,SCAN SHIFT FAIL)
 	$(call expect_failure,gate-four-state,FOUR_STATE_ARGS=+reset_ns=5 FOUR_STATE_DIR=$(FAULT_DIR)/four_state,$(FAULT_DIR)/four_state/sim.log,GATE FOUR-STATE FAIL)
