@@ -6,7 +6,7 @@ link. Each is a hardened block with its own clock tree, power grid and scan
 chains. Port behaviour is given in the Bangka-CBR interface, and the
 derivations behind the figures below in the Bangka-CBR specification. The
 figures of this document come from the routed layout of release 1.3
-(commit ff98bad), with 32 tracker entries, unless a figure names
+(commit 9bb16b8), with 32 tracker entries, unless a figure names
 another record. Release 1.3 is a new layout from the source at the outline
 frozen with release 1.0, whose pins, notch and macro places it keeps.
 
@@ -17,7 +17,7 @@ The die is 226.80 x 293.76 um, taller than wide, around a core of
 222.48 x 289.44 um that is inset by 2.16 um on every side. The outline was
 derived from the synthesized area at 62% starting utilization and an aspect
 of 1.3 when the RTL was frozen, and later releases keep it. Utilization is
-71% (45,744 um2 of cells and macros in the final report). Signals are
+71% (45,636 um2 of cells and macros in the final report). Signals are
 routed on M2 to M7. The grid uses the M1 and M2 rails, M8 straps over the
 macros and M9 straps over the whole die. The abstract blocks M1 to M9 over
 the die except for the notch below M8, so no chip signal can cross the
@@ -41,11 +41,12 @@ Clocks
 ``clk`` (1.25 GHz) enters on M7 at x = 130.38 um on the north edge, 2 um east
 of the notch, where the block's trunk starts. The block's constraints allow
 24 ps of setup and 8 ps of hold uncertainty, which must cover all jitter of
-the clock at the pin. The tree drives 526 clock gates (the 376 of the netlist and
-150 clones of the larger ones) and 68 ungated leaf clusters through branch
-buffers. The insertion delay from the pin to the flip-flops is 355.3 ps at SS
-with 35.7 ps of skew, within the block's budgets of 380 ps and 60 ps (see the
-Bangka-CBR specification, Distribution). The timing models
+the clock at the pin. The tree drives 534 clock gates (the 376 of the netlist and
+158 clones of the larger or wider ones) and 68 ungated leaf clusters through
+branch buffers. The insertion delay from the pin to the flip-flops is 368.7 ps
+at SS with 42.1 ps of skew (own measurement of the routed layout), within
+the block's budgets of 380 ps and 60 ps (see the Bangka-CBR specification,
+Distribution). The timing models
 include it, so the chip's tree ends at the ``clk`` pin. ``clk_csr``
 (100 MHz) is asynchronous to ``clk`` and enters on the south edge. In scan
 shift both clocks run at 10 ns.
@@ -67,14 +68,14 @@ The reports are ``build/flow/clock_report_slow.txt`` and
 ``build/flow/clock_report_fast.txt``.
 
 The figures below come from the reports of the final layout of release 1.3
-(commit ff98bad), which ``make signoff`` writes. The macros have a typical
+(commit 9bb16b8), which ``make signoff`` writes. The macros have a typical
 view only, used unchanged at SS and FF, so every slack into or out of a
 macro is an estimate. The excerpt is from the SS report, times in ps::
 
     macro                                            pin   arrival  launch_min    mean     max  capture_min    mean     max   offset  setup_in hold_in setup_out hold_out
-    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     248.9    321.1   334.0   342.4    331.9   337.2   343.5     86.3      61.2   122.5     120.9     40.8
-    u_line_ab.g_macro[0].u_rf.u_macro                wclk    275.2    322.5   332.0   348.6        -       -       -     56.8      91.9    83.0         -        -
-    u_line_ab.g_macro[0].u_rf.u_macro                rclk    275.2    322.6   335.8   344.4    328.9   338.1   347.6     61.3      46.8   131.7     363.3     91.8
+    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     230.8    306.8   312.4   320.6    310.0   315.9   320.6     82.9      55.1   125.8     131.2     49.1
+    u_line_ab.g_macro[0].u_rf.u_macro                wclk    243.4    303.9   311.4   317.7        -       -       -     68.0     128.0    97.1         -        -
+    u_line_ab.g_macro[0].u_rf.u_macro                rclk    243.5    303.3   313.8   319.2    301.6   307.7   321.8     68.3      54.6   160.3     375.8     97.6
 
 .. list-table:: Macro clock pins by group (ps; slacks are estimates)
    :header-rows: 1
@@ -89,55 +90,55 @@ macro is an estimate. The excerpt is from the SS report, times in ps::
      - worst hold at FF
    * - banks 0 and 1 (NW)
      - 8
-     - 248.5 to 249.0
-     - 83.4 to 90.2
-     - 50.2
-     - 163.9 to 165.4
-     - 44.5 to 47.6
-     - 33.2
+     - 230.4 to 230.9
+     - 78.0 to 82.9
+     - 46.4
+     - 153.3 to 154.8
+     - 41.4 to 44.4
+     - 33.8
    * - banks 2 and 3 (NE)
      - 8
-     - 242.2 to 245.2
-     - 86.7 to 88.4
-     - 41.8
-     - 156.3 to 159.7
-     - 46.8 to 50.0
-     - 36.6
+     - 228.3 to 231.7
+     - 72.5 to 78.8
+     - 57.1
+     - 149.6 to 153.2
+     - 39.1 to 44.4
+     - 38.4
    * - banks 4 and 5 (SW)
      - 8
-     - 261.2 to 264.9
-     - 65.6 to 78.8
-     - 48.8
-     - 167.7 to 171.7
-     - 35.6 to 44.0
-     - 32.5
+     - 229.7 to 232.7
+     - 74.0 to 81.4
+     - 51.4
+     - 150.8 to 155.0
+     - 39.2 to 45.6
+     - 40.7
    * - banks 6 and 7 (SE)
      - 8
-     - 251.4 to 252.0
-     - 82.8 to 85.7
-     - 31.3
-     - 160.1 to 161.7
-     - 47.9 to 50.2
-     - 37.0
+     - 236.2 to 237.0
+     - 69.6 to 74.0
+     - 48.2
+     - 152.0 to 153.7
+     - 38.9 to 43.3
+     - 31.1
    * - line buffer A to B (east)
      - 8
-     - 275.2 to 275.7
-     - 53.9 to 61.3
-     - 41.2
-     - 170.0 to 170.5
-     - 35.1 to 37.9
-     - 25.2
+     - 243.4 to 244.1
+     - 64.9 to 68.8
+     - 53.9
+     - 152.4 to 153.1
+     - 40.8 to 43.4
+     - 26.4
    * - line buffer B to A (west)
      - 8
-     - 251.9 to 280.6
-     - 55.5 to 87.0
-     - 45.9
-     - 160.2 to 179.7
-     - 27.7 to 49.1
-     - 34.4
+     - 215.4 to 243.7
+     - 68.3 to 98.6
+     - 49.4
+     - 138.4 to 157.6
+     - 36.8 to 57.8
+     - 47.5
 
-The least hold slack of any macro path is 25.2 ps at FF, at the A-to-B line
-buffer, and the least setup slack is 31.3 ps at SS, into banks 6 and 7.
+The least hold slack of any macro path is 26.4 ps at FF, at the A-to-B line
+buffer, and the least setup slack is 46.4 ps at SS, at banks 0 and 1.
 
 Ports and budgets
 -----------------
@@ -214,8 +215,8 @@ Flit pins lie in bit order along the central part of the west and east
 edges, with receive and transmit interleaved by byte, so the partner's pins
 should follow the same order. The timing models are written without the
 BUFx4 driver, because the chip's own drivers apply. Without it the worst
-hold slack of the block, inputs included, is +4.0 ps at SS and +5.0 ps at
-FF against the zero minimum delay of the constraints. The chip's path to the
+hold slack of the block, inputs included, is +17.4 ps at SS and +6.0 ps at
+FF (the timing runs that write the views) against the zero minimum delay of the constraints. The chip's path to the
 inputs therefore needs no added delay, but the margin is small.
 
 Partners
@@ -283,22 +284,21 @@ feed points F um apart (4.0 mV at 50 um, 16 mV at 100 um).
 
 Each M4 stripe of a macro lands on the M8 straps through stacks with six V5
 cuts, and each landed stripe of a register file has two more stacks beside
-the first (record r14). The sign-off ir check of release 1.3's first full
-layout (record r30, commit 86fac56) gave a static drop of 1.92% on VDD, at a
-leaf buffer of the east macro clock branch, and 2.31% on VSS against 3%. It
-was not run on the release's layout. These are estimates, because the macros' share of the current
-comes from their typical views. Rows at the end of a rail that keeps no
+the first (record r14). The sign-off ir check of release 1.3's layout
+(record r32, commit 9bb16b8) gave a static drop of 2.19% on VDD, at a leaf
+buffer of the east macro clock branch, and 1.94% on VSS, at one of the west
+macro clock branch, against 3%. These are estimates, because the macros'
+share of the current comes from their typical views. Rows at the end of a rail that keeps no
 supply stack, below a macro that reaches the core's edge, are kept free of
 cells, since a clock buffer and four clock gates there had drawn 5.1% on
 VSS in record r28.
 
 The block's power comes from the sign-off power check, which takes its
 activity from the testbench's workload run. The whole sign-off of release
-1.3's first full layout (record r30, commit 86fac56) gave 324.3 mW at SS,
-most of it the macros' (estimate, typical views). It was not run on the
-release's layout, whose RTL differs by one gate term in each tracker entry.
+1.3's layout (record r32, commit 9bb16b8) gave 323.6 mW at SS, most of it
+the macros' (estimate, typical views).
 
-.. list-table:: Power at SS, workload run (record r30)
+.. list-table:: Power at SS, workload run (record r32)
    :header-rows: 1
 
    * - consumer
@@ -306,13 +306,13 @@ release's layout, whose RTL differs by one gate term in each tracker entry.
    * - 32 fakeram_256x64 and 8 fakeregfile_128x64 (estimate, typical views)
      - 278.7
    * - clock network
-     - 16.5
+     - 15.6
    * - flip-flops
-     - 14.6
-   * - logic
      - 14.5
-   * - total, about 515 mA on each net
-     - 324.3
+   * - logic
+     - 14.7
+   * - total, about 514 mA on each net
+     - 323.6
 
 Hand-off views
 --------------
@@ -367,11 +367,11 @@ and passes only when every check fails there.
 The timing models pass through the macros' typical views, so every arc
 through a macro is an estimate. The functional and shift constraints each
 contain 3,592 commands, and both read back unchanged. The port delays on
-``clk`` refer to the clock pin of ``u_tracker.u_job_queue.storage[1][68]``
-in mode ``func`` and of ``u_b_rx.g_queue[0].g_fifo.entry[1][23]`` in mode
+``clk`` refer to the clock pin of ``u_tracker.g_entry[29].addr[22]``
+in mode ``func`` and of ``u_tracker.u_a_req_queue.storage[2][14]`` in mode
 ``shift``, the registers that the constraints chose near the mean clock
 arrival at SS, and those on ``clk_csr`` to that of
-``u_csr.request_wdata[16]``.
+``u_csr.request_index[3]``.
 
 Not checked
 -----------
@@ -386,9 +386,7 @@ Not checked
 * The abstract has no antenna data, because the kit has no antenna rules.
 * DRC and LVS of the GDS merged with the memories' layouts were not run,
   because the memories have outlines only.
-* Hold at FF passes by +6.9 ps and setup at SS by +12.4 ps in the sign-off
-  timing of the release's layout (record r30), so a chip tree that adds
+* Hold at FF passes by +5.8 ps and setup at SS by +23.6 ps in the sign-off
+  timing of the release's layout (record r32), so a chip tree that adds
   skew at the ``clk`` pin beyond the constraints' uncertainty takes it from
   those margins.
-* The whole sign-off of the release's layout was not run (Bangka-CBR
-  releases, Release 1.3).

@@ -5,7 +5,7 @@ Release 1.3
 -----------
 
 Release 1.3 of ``cbr_slice`` is a new layout of the source by the flow,
-commit ff98bad. Its RTL is release 1.2's with three changes to the tracker,
+commit 9bb16b8. Its RTL is release 1.2's with three changes to the tracker,
 each of which puts right a fault that release 1.2 shows at its ports:
 
 * a snoop that waited while a request settled its line, and that the
@@ -41,8 +41,11 @@ macro places and power grid of release 1.0. The route stage now blocks the
 notch 0.1 um wider on the signal layers, because the first layout of this
 source had a wire along the notch's edge within the reach of the own layout
 check, and the ECO stage repairs hold with a margin of 10 ps, because the
-final stage's extraction read less hold slack than its own (record r30). Release 1.1's functional ECO stays outside the build
-and runs at commit 88cf242. ``make signoff`` builds release 1.3 to the GDS,
+final stage's extraction read less hold slack than its own (record r30).
+The clock tree stage splits again every clock gate group whose registers
+spread over 120 um, because one such group of 40 registers had set the
+insertion of the whole tree 13 ps over its budget (record r32). Release
+1.1's functional ECO stays outside the build and runs at commit 88cf242. ``make signoff`` builds release 1.3 to the GDS,
 runs the own measurements, the macro clock report at SS and FF, the
 gate-level checks and the hand-off views, and then the whole sign-off of
 ``signoff/cbr_slice.toml``.
@@ -51,64 +54,64 @@ Sign-off
 ~~~~~~~~
 
 The whole sign-off of ``signoff/cbr_slice.toml`` ran with ``--record`` on a
-clean clone of commit 86fac56 (record r30) and gave SIGNOFF FAIL: 22
-checks passed, ``gatesim`` failed because a request could wait forever for
-an idle entry whose state was not reset (random power-up state, 17 of 24
-runs), the four timing audits (``clocks``, ``sdc``, ``constrained``,
-``exceptions``) did not finish within the sign-off's 60 minutes while other
-runs loaded the machine, and ``goals`` stayed open on the throughput goal. The cause
-is fixed in commit 73c2e88, one gate term in every entry, and the release's
-layout is that of commit ff98bad, made by the same flow with the ECO
-stage's hold margin. On that layout the own checks pass except the clock
-insertion, 393.3 ps against 380 ps. The sign-off's slack (+12.4 ps setup at
-SS, +6.9 ps hold at FF), electrical, corners and parasitics checks ran alone
-on it and pass, and its gatesim had not finished when this was written (41
-runs passed and 0 failed by then, record r30). The whole sign-off of that
-layout was not run,
-because it takes over three hours and the fault came to light at the end of
-the first.
+clean clone of the release's commit 9bb16b8 (record r32) and gave SIGNOFF
+OPEN: all 27 checks that apply passed, among them the 24 gate-level runs
+with and without random power-up state and the four timing audits, and only
+``goals`` stayed open, on the throughput goal, which is on the pending list.
+The first whole sign-off of release 1.3's source, on commit 86fac56
+(record r30), had failed ``gatesim`` on a request that waited forever for an
+idle entry whose state is not reset; commit 73c2e88 fixes it with one gate
+term in every entry. Its timing audits had not finished on a loaded machine.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.3, 86fac56 (r30)
-     - release 1.2, final layout (r29)
+     - release 1.3, 9bb16b8 (r32)
+     - release 1.3's first layout, 86fac56 (r30)
    * - worst setup slack at SS, worst hold slack at FF
+     - +23.6 ps, +5.8 ps
      - +1.5 ps, +4.9 ps
-     - +31.4 ps, +3.7 ps
-   * - worst clock slew at TT, skew and port skew at SS (sign-off)
+   * - worst clock slew at TT, port skew at SS (sign-off)
+     - 39.8 ps, 11.3 ps
      - not judged (audit unfinished)
-     - not judged (run stopped)
    * - static IR drop (limit 3%)
+     - 2.19% VDD, 1.94% VSS
      - 1.92% VDD, 2.31% VSS
-     - 2.40% VDD, 2.37% VSS
    * - power at the workload, SS
+     - 323.6 mW
      - 324.3 mW
-     - not read (run stopped)
    * - synthesized cells, placed cells, cell area
-     - 114,771, 150,144, 20,636 um2
-     - 110,614, 142,598, 20,111 um2
+     - 112,247, 148,247, 20,596 um2
+     - 114,731, 150,144, 20,636 um2
    * - clock insertion and skew at SS (own measurement)
+     - 368.7 ps, 42.1 ps
      - 372.6 ps, 36.2 ps
-     - 355.3 ps, 35.7 ps
    * - hold buffers, SLVT share (own measurement)
+     - 4.82%, 26.70%
      - 4.24%, 27.30%
-     - 3.70%, 27.30%
    * - mutants caught, all and control
+     - 29 of 30, 17 of 20
      - 28 of 30, 17 of 20
-     - 30 of 30, 17 of 20 (CI trial of 1cfbed2)
    * - coverage, lines and branches
      - 99.7%, 99.0%
-     - 99.8%, 99.0% (CI trial of 1cfbed2)
+     - 99.7%, 99.0%
+   * - bench runs under the sign-off
+     - 94 s
+     - 126 s
    * - cycles per bridged snoop at 32 entries
      - 8.03
-     - 8.16
+     - 8.03
 
-Of the mutation run's survivors, mutant 5 (address bit 33 of the A reply
-queue's slot 2 inverted where arrivals are matched against queued replies)
-is caught since by the phase ``queued_reply`` of ``test=crossing``, on a
-hand-mutated copy. Mutant 26 clears ``wb_seen`` where a request links
+Synthesized cells are the sign-off's count; the synthesis report counts
+112,287 on 9bb16b8. The layout of ff98bad, the flow's layout of the same
+source before the clock tree fix, routed the clock with 393.3 ps of
+insertion against 380 ps and was not signed off as a whole (record r30).
+
+Mutant 5 of record r30 (address bit 33 of the A reply queue's slot 2
+inverted where arrivals are matched against queued replies) is caught by
+the phase ``queued_reply`` of ``test=crossing``, and record r32's mutation
+run caught it. Mutant 26 clears ``wb_seen`` where a request links
 behind a live writeback; every such request waits and takes ``wb_seen``
 again when its lookup is issued, so it is taken as equivalent by that
 reasoning. Mutants 101, 106 and 108 are release 1.2's, equivalent by the
@@ -119,10 +122,10 @@ Hand-off views
 
 ``make views`` and ``make clock-report`` build the views and the macro clock
 report from the routed database by the rules of release 1.0. On the
-layout of ff98bad every read-back check passed: the abstract (226.80 x
+layout of 9bb16b8 every read-back check passed: the abstract (226.80 x
 293.76 um, 1,195 pins, the notch open below M8) and the SS and FF timing
 models (1,193 pins, 2,354 timing arc sets each) agree with the layout, the
-GDS agrees with it, the netlist holds 1,193 ports, 40 macros and 701,733
+GDS agrees with it, the netlist holds 1,193 ports, 40 macros and 704,052
 instances, and each mode's 3,592 constraints read back unchanged. The
 Bangka-CBR integration notes give the figures of the views and of the clock
 report.
@@ -143,14 +146,6 @@ Open items
    * - item
      - figure
      - cause
-   * - whole sign-off of the release's layout
-     - not run on ff98bad
-     - the sign-off of 86fac56 (record r30) found the idle-entry fault at
-       its end; on ff98bad only the checks of record r30's last section ran
-   * - timing audits ``clocks``, ``sdc``, ``constrained``, ``exceptions``
-     - unfinished in record r30
-     - OpenROAD's audit run did not end within 60 minutes on a loaded
-       machine; it passed in record r28
    * - throughput goal ``bench_snoop_interval``
      - 8.03 cycles against 4.0
      - 32 tracker entries; an entry lives 257 cycles, so the goal needs 65
@@ -158,16 +153,16 @@ Open items
      - one count for two write-backs
      - the register takes one event a cycle (design review E1)
    * - cell count
-     - 114,771 synthesized cells against about 80,000
+     - 112,287 synthesized cells against about 80,000
      - the tracker's entry cost (records r17 and r19), and the fixes
    * - locked planned size
      - 160,000 cells in the locked limits against 80,000
      - the limits file is locked and kept unchanged
    * - bench time
-     - 126 s of runs under the sign-off (record r30), against the 40 s asked
+     - 94 s of runs under the sign-off (record r32), against the 40 s asked
      - the phases of the review cases, the mutant tests and the fixes
    * - mutant survivors 26, 101, 106 and 108
-     - 28 of 30 and 17 of 20 caught in record r30
+     - 29 of 30 and 17 of 20 caught in record r32
      - equivalent by reasoning (see above), not proved
 
 

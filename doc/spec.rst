@@ -991,7 +991,10 @@ together (about ten an entry, see Tracker structure), and one for each
 writeback entry and three for each eviction entry (see Writeback buffer),
 about 380 gates at 32 entries. A gate with more than 60 registers is cloned
 in the layout, and its registers are shared among the clones by location,
-so that no gated tree is deeper or wider than the tracker's rows need. The
+so that no gated tree is deeper or wider than the tracker's rows need. A
+group whose registers spread over more than 120 um (half-perimeter) is split
+again by location, since a small group placed far apart takes a slow tree
+under its one gate. The
 flip-flops without a gate are cut into leaf clusters of at most 100 by
 location. Each tap of the H-tree drives branch buffers of at most ten loads
 each, and every gate and every ungated leaf cluster hangs on a branch, so
@@ -1029,7 +1032,8 @@ slowest leaf tree, and with one gate for each bank pipeline and clusters of
 400 flops the widest trees took about 150 ps below their root where a tracker
 row takes about 50, so the routed layout of record r18 measured 410 ps.
 With the clones and the smaller clusters the slowest tree is a two-level
-one, and the routed layout measures about 370 ps (record r20).
+one, and the routed layout measures about 370 ps (record r20); release 1.3's
+measures 368.7 ps with the wide groups split (record r32).
 
 Macro clock tap
 ~~~~~~~~~~~~~~~

@@ -277,11 +277,22 @@ command's ``--record``.
      - 149,801 placed
      - 20,705
      - r30_release_1_3.rst
+   * - r32
+     - 9bb16b8
+     - release 1.3's layout with wide clock gate groups split again (insertion 368.7 ps); whole sign-off, recorded: SIGNOFF OPEN on the throughput goal alone
+     - +23.6
+     - 0
+     - +5.8
+     - 5,204 edges over adjusted capacity
+     - 0
+     - 148,247 placed
+     - 20,596
+     - r32_release_1_3_clock.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst, r08_bench_review_cases.rst,
 r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst,
 r17_area_and_entries.rst, r19_tracker_attempts.rst and
 r23_release_1_1_tests.rst. Slacks of r24 are the ECO's own timer's, as the
-flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r31 give
-the sign-off's slacks, and the cell counts of r27 to r31 are the own measurement's.
+flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r32 give
+the sign-off's slacks, and the cell counts of r27 to r32 are the own measurement's.

@@ -12,65 +12,62 @@ line-buffer register files (fakeregfile_128x64).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of release 1.3 (commit ff98bad), drawn by
+The picture is the routed layout of release 1.3 (commit 9bb16b8), drawn by
 flow/picture.tcl and scaled by `make doc/layout.png`.
 
-The design is **not signed off**. Release 1.3 (doc/release.rst) is a new
-layout of the source at the frozen outline: release 1.2's RTL with three
-tracker fixes. A snoop that waited while a request settled its line now
-holds A's completion of that request until its reply has left port A, a
-WbReq that links in the cycle of a waiting request's lookup no longer leaves
-that request hung, and a ready snoop again leaves its entry on its last
-answer, while the requests behind it wait for its queued reply, so an entry
-lives 257 cycles again. The whole sign-off of its first full layout (record
-r30, recorded, commit 86fac56) gave SIGNOFF FAIL: 22 checks passed,
-`gatesim` failed (a request could wait forever for an idle entry whose state
-is not reset, seen only with random power-up state), and the four timing
-audits did not finish within the sign-off's 60 minutes on a loaded machine.
-The fault is fixed in commit 73c2e88, and the release's layout is that of
-commit ff98bad, which also repairs hold with a margin in the ECO stage. Its
-own checks and the sign-off's gatesim and timing checks ran alone (record
-r30, last section): the route check, the layout, notch and GDS rules,
-both equivalence proofs, scan shift, the four-state run and every view's
-read-back pass, the routed clock insertion of 393.3 ps misses its 380 ps
-budget, the sign-off's slack (+12.4 ps setup, +6.9 ps hold), electrical,
-corners and parasitics checks pass, and its gatesim had not finished (41
-runs passed and 0 failed by then). The whole sign-off of that layout was not
-run. The throughput goal is missed as in every release: 8.03 cycles per
-bridged snoop against 4.0 at 32 tracker entries.
-Releases 1.0 (record r21) and 1.1 (record r27) gave SIGNOFF OPEN on that
+The design is **not signed off**: the whole sign-off of release 1.3's
+layout gives SIGNOFF OPEN, with every check passed except the throughput
+goal, which is missed as in every release: 8.03 cycles per bridged snoop
+against 4.0 at 32 tracker entries (record r32, recorded, commit 9bb16b8).
+Release 1.3 (doc/release.rst) is a new layout of the source at the frozen
+outline: release 1.2's RTL with three tracker fixes. A snoop that waited
+while a request settled its line now holds A's completion of that request
+until its reply has left port A, a WbReq that links in the cycle of a
+waiting request's lookup no longer leaves that request hung, and a ready
+snoop again leaves its entry on its last answer, while the requests behind
+it wait for its queued reply, so an entry lives 257 cycles again. The whole
+sign-off of its first layout (record r30, commit 86fac56) found a request
+that could wait forever for an idle entry whose state is not reset, seen
+only with random power-up state; commit 73c2e88 fixes it. The release's
+layout is made by the flow of commit 9bb16b8, whose clock tree stage splits
+clock gate groups spread over more than 120 um, which brought the clock
+insertion from 393.3 ps (commit ff98bad) to 368.7 ps against the 380 ps
+budget (record r32). Its own checks pass: route check, layout, notch and GDS
+rules, both equivalence proofs, scan shift, the four-state run and every
+view's read-back.
+Releases 1.0 (record r21) and 1.1 (record r27) gave SIGNOFF OPEN on the same
 goal alone, and release 1.2 (records r28 and r29) was not signed off as a
 whole. Release 1.1's ECO scripts stay in eco/ and flow/eco_functional.tcl,
 outside the build and CI, and run at commit 88cf242.
 Figures below come from the records and commits named in the last column;
 runs/ has the records and runs/signoff.csv the recorded figures of the
-whole sign-off of record r30.
+whole sign-off of record r32.
 
 | target (specification) | measured | state | run, release |
 |---|---|---|---|
-| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack +12.4 ps (sign-off, SS, ff98bad); +1.5 ps on 86fac56 | met | r31, 1.3 |
-| register clock 100 MHz, asynchronous; crossings | setup and hold met, crossings check passes | met | r30, 1.3 |
-| hold at FF, 8 ps uncertainty | +6.9 ps (sign-off, func and shift, ff98bad); +4.9 ps on 86fac56 | met | r31, 1.3 |
-| slew, capacitance, fanout | sign-off `electrical` passes (86fac56 and ff98bad) | met | r31, 1.3 |
-| clock slew at most 60 ps (sign-off `clocks`) | not judged: the sign-off's timing audit did not finish (record r30); clock pins at most 32.1 ps at SS in the own measurement; 24.2 ps at TT in record r28 | open | r30, 1.3 |
-| skew 60 ps, insertion 380 ps at SS | 40.0 ps, 393.3 ps on ff98bad (`make measure`, routed), 13 ps over; 36.2 ps and 372.6 ps on 86fac56 | missed, listed | r31, 1.3 |
-| hold buffers under 7% of cell area | 5.28% on ff98bad (4.24% on 86fac56) | met | r31, 1.3 |
-| outline 1.3:1 at 62% starting utilization, frozen | die 226.80 x 293.76 um (66,625 um2), the outline frozen with release 1.0; 71% final; the die-area goal passes in record r30 | met | r30, 1.3 |
-| PLL notch 30 x 25 um: no cells or signal wires | no cell or signal wire inside or within 0.1 um of it (own check on ff98bad); the route stage blocks it 0.1 um wider | met | r31, 1.3 |
-| signals M1 to M7, power M8 and M9 | router clean, sign-off drc and lvs pass, layer rule met | met | r30, 1.3 |
-| static IR within 3% per rail | 1.92% VDD, 2.31% VSS (sign-off `ir`, 86fac56) | met | r30, 1.3 |
-| SLVT at most 28% of cells | 26.70% of 149,801 cells on ff98bad, after the ECO stage's threshold recovery | met | r31, 1.3 |
-| snoop with no copy on B answered within 8 cycles | 7 cycles (`snoop_miss_latency`) | met | r30, 1.3 |
-| one bridged snoop every 4 cycles | 8.03 cycles at 32 entries (257 / N; 65 entries needed) | missed, listed | r30, 1.3 |
-| about 80,000 cells | 114,771 synthesized cells at 32 tracker entries (planned size 105,000, records r17 and r19) | missed, listed | r30, 1.3 |
-| mutants (sign-off bars 85% and 70%) | 28 of 30, 17 of 20 in control; survivor 5 is caught since by the phase queued_reply, survivors 26, 101, 106 and 108 are equivalent by reasoning (see doc/release.rst) | met | r30, 1.3 |
-| RTL coverage 90% of lines and branches | 99.7% and 99.0% | met | r30, 1.3 |
+| core clock 1.25 GHz (0.8 ns) at SS 0.63 V 100 C, 24 ps setup uncertainty, 5% OCV | worst setup slack +23.6 ps (sign-off, SS) | met | r32, 1.3 |
+| register clock 100 MHz, asynchronous; crossings | setup and hold met, crossings check passes | met | r32, 1.3 |
+| hold at FF, 8 ps uncertainty | +5.8 ps (sign-off, func and shift) | met | r32, 1.3 |
+| slew, capacitance, fanout | sign-off `electrical` passes | met | r32, 1.3 |
+| clock slew at most 60 ps, port skew at most 40 ps (sign-off `clocks`) | 39.8 ps at TT; port skew 11.3 ps at SS | met | r32, 1.3 |
+| skew 60 ps, insertion 380 ps at SS | 42.1 ps and 368.7 ps (`make measure`, routed); sign-off clock skew 47.6 ps; 393.3 ps on ff98bad before the clock tree fix | met | r32, 1.3 |
+| hold buffers under 7% of cell area | 4.82% | met | r32, 1.3 |
+| outline 1.3:1 at 62% starting utilization, frozen | die 226.80 x 293.76 um (66,625 um2), the outline frozen with release 1.0; 70.9% final; the die-area goal passes | met | r32, 1.3 |
+| PLL notch 30 x 25 um: no cells or signal wires | no cell or signal wire inside or within 0.1 um of it (own check); the route stage blocks it 0.1 um wider | met | r32, 1.3 |
+| signals M1 to M7, power M8 and M9 | router clean, sign-off drc, lvs and routing pass | met | r32, 1.3 |
+| static IR within 3% per rail | 2.19% VDD, 1.94% VSS (sign-off `ir`) | met | r32, 1.3 |
+| SLVT at most 28% of cells | 26.70% of 148,247 cells, after the ECO stage's threshold recovery | met | r32, 1.3 |
+| snoop with no copy on B answered within 8 cycles | 7 cycles (`snoop_miss_latency`) | met | r32, 1.3 |
+| one bridged snoop every 4 cycles | 8.03 cycles at 32 entries (257 / N; 65 entries needed) | missed, listed | r32, 1.3 |
+| about 80,000 cells | 112,287 synthesized cells at 32 tracker entries (sign-off count 112,247; planned size 105,000, records r17 and r19) | missed, listed | r32, 1.3 |
+| mutants (sign-off bars 85% and 70%) | 29 of 30, 17 of 20 in control; survivors 26, 101, 106 and 108 are equivalent by reasoning (see doc/release.rst) | met | r32, 1.3 |
+| RTL coverage 90% of lines and branches | 99.7% and 99.0% | met | r32, 1.3 |
 | orders and liveness of the interface (same-line table, timeouts, registers) | thirteen phases, ten failing on release 1.1 and three on release 1.2, all passing on release 1.3 | met | r30, 1.3 |
 | every corrected directory word written back, each error counted once | tests of the errors run, which release 1.0 fails (record r23) | met | r30, 1.3 |
 | error injection at any of the 64 bit positions | every position injected as a single and a double error (record r23) | met | r30, 1.3 |
-| scan shift, four-state reset (own checks) | all 16 chains shift, no unknown control output, on the routed netlist | met | r30, 1.3 |
-| equivalence (own check in CI; sign-off `equiv` and `rtl`) | synthesis EQUIVALENT to the RTL (34 s), routed netlist EQUIVALENT to the synthesis; sign-off `equiv` and `rtl` pass (86fac56) | met | r30, 1.3 |
-| hand-off views and macro clock report (own read-back) | every view of `make views` agrees with the layout; `make clock-report` at SS and FF (figures in doc/integration.rst) | met | r30, 1.3 |
+| scan shift, four-state reset (own checks) | all 16 chains shift, no unknown control output, on the routed netlist | met | r32, 1.3 |
+| equivalence (own check in CI; sign-off `equiv` and `rtl`) | synthesis EQUIVALENT to the RTL, routed netlist EQUIVALENT to the synthesis with clock gates read as enables (tools/README.rst); sign-off `equiv` and `rtl` pass | met | r32, 1.3 |
+| hand-off views and macro clock report (own read-back) | every view of `make views` agrees with the layout; `make clock-report` at SS and FF (figures in doc/integration.rst) | met | r32, 1.3 |
 
 `TRACKER_ENTRIES` is 32. An entry costs about 1,250 cells, because it keeps
 about 190 flip-flops, the kit's flip-flops have no enable, and its address
@@ -107,7 +104,7 @@ released and a new victim whose writeback leaves in the same cycle were
 found by random seeds and fixed, but no directed run holds them; the RSP
 receive queues are never filled to their depth by the bench; the protocol
 models (`make model`) were not updated for releases 1.2 and 1.3 and were not run;
-the bench takes 126 s under the sign-off (record r30) against the 40 s it asks for; the RTL bench starts only four runs from a random power-up state.
+the bench takes 94 s under the sign-off (record r32) against the 40 s it asks for; the RTL bench starts only four runs from a random power-up state.
 
 Documents
 ---------
