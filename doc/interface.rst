@@ -461,7 +461,9 @@ Same line, same resource
 Messages for one line are taken in the order in which they arrive, a
 snoop from A ahead of a request from B that arrives in the same cycle,
 with the exceptions below. The table gives the outcome wherever two
-exchanges meet.
+exchanges meet. Where it holds a completion until a snoop's reply has left
+port A, it holds it for every snoop of the line that arrived before the
+completion, including one still waiting in the SNP receive queue.
 
 .. list-table::
    :header-rows: 1
@@ -470,6 +472,11 @@ exchanges meet.
      - outcome
    * - snoop from A, then a request from B for the line
      - the request waits until the snoop's reply has left port A
+   * - snoop from A, then another snoop from A for the line
+     - the later snoop waits until the earlier one's reply has left port A,
+       and for whatever the earlier one waits for, and is then answered from
+       the directory as the earlier one left it. Replies of one line leave
+       port A in the order of their snoops
    * - request from B waiting for its turn or its lookup, then a snoop from
        A for the line
      - the snoop passes the request, and the request starts after the

@@ -297,6 +297,14 @@ Fields beside the match
      - 12
      - index of every entry that leaves or replies
      - link at E2, overtaking snoop
+   * - snoop's ``wait`` vector
+     - 32
+     - every entry that leaves or replies
+     - link at E2
+   * - request's ``hold`` and its valid bit, receive queue mark
+     - 11
+     - index of every entry that leaves or replies, snoops taken
+     - snoop linked before the grant, A's completion
    * - writeback and eviction holds
      - 10
      - ``cbr_wbbuf`` free index
@@ -329,8 +337,8 @@ registered at E1, and are written at E2. An entry that leaves in that cycle
 is still live and can be chosen, so the events of that cycle are handled as
 follows.
 
-* A snoop's blocker is chosen among the matching entries that do not leave
-  and do not send their reply in that cycle.
+* A snoop's wait vector takes the matching entries that block it and do
+  not leave or send their reply in that cycle.
 * An entry freed by the free arbiter is announced in the cycle before it
   leaves, and neither the match nor the link choice takes it.
 * An entry freed by its last answer is announced to the links in the cycle
@@ -400,7 +408,7 @@ acceptance, last-answer, free and next-state decisions in the entry. The
 answer port then reads only the pending and dropped vectors and a few flags
 of the answer's row by the index in ``trk``, merges the answer into them and
 writes them back at edge T+1. The decisions stay in the entries because the
-free vector also selects a snoop's blocker in the same cycle, and the
+free vector also enters a snoop's wait vector in the same cycle, and the
 port's multiplexer would lengthen that path by about 100 ps at 65 entries.
 Because the answer's agent is pending, the answer is the last one when no
 other agent is pending. The completion register and the free choice take
@@ -845,7 +853,9 @@ These rules are checked by the message model and the pipeline model
 (``make model``) and by the testbench.
 
 1. A later message for a line waits behind the entry of an earlier one,
-   linked at the match, except as below.
+   linked at the match, except as below. A snoop waits for every entry of
+   its line that blocks it, so the snoops of one line reply in the order in
+   which they arrived.
 2. A writeback is never held behind a snoop. An agent snooped while its own
    writeback is in flight answers SnpRspIWb, and the reply to A is then held
    until that writeback's data has left port A.
@@ -856,10 +866,13 @@ These rules are checked by the message model and the pipeline model
    never passes from one B agent to another inside the slice.
 4. A snoop that meets B's request while that request waits for A's answer,
    or that waited while the request settled the line and is released when
-   the request goes to A, is answered from the directory as it stands, and
-   A's completion of the request is held until the snoop's reply has left
-   port A, so the agent answers the snoop before it is granted. Once A's completion has been
-   taken and no such snoop is open, a snoop waits for the agent's CompAck.
+   the request goes to A, is answered from the directory as it stands. A's
+   completion of the request is held until the reply of the last such snoop
+   has left port A, so the agent answers the snoops before it is granted. A
+   snoop that is still in the SNP receive queue when the completion is taken
+   counts as such a snoop, since A's home sends no snoop of the line after
+   its completion. Once A's completion has been taken and no such snoop is
+   open, a snoop waits for the agent's CompAck.
 5. A line in eviction is matched like any other, and a request for it waits
    until the eviction completes.
 6. Requests hold at most ``TRACKER_ENTRIES`` - 8 entries. Writebacks and
@@ -896,8 +909,8 @@ The protocol models found further orders that the plan left open, and these
 rules close them. Each counterexample is kept as a test case.
 
 * A snoop from A waits behind a request for its line only while that request
-  settles the line among B's agents, or after A's completion has been taken.
-  It passes a request that waits for A's answer or has not yet started its
+  settles the line among B's agents, or after A's completion has been taken
+  and is no longer held for an earlier snoop. It passes a request that waits for A's answer or has not yet started its
   lookup, and such a request starts, or is granted after A's completion,
   only after the snoop's reply has left port A.
 * A WbReq from an agent whose own request for the line still holds a tracker

@@ -16,6 +16,7 @@ module cbr_link_rx #(
   output cbr_pkg::hdr_t [2:0]   q_hdr,
   output logic [2:0][5:0]       q_folds,
   input  logic [2:0]            q_pop,
+  output logic [4:0]            snp_held,
 
   output logic                  dat_valid,
   output logic [5:0]            dat_tag,
@@ -158,6 +159,9 @@ module cbr_link_rx #(
   // which are worked out again as an entry moves up to the head.
   for (genvar v = 0; v < 3; v++) begin : g_queue
     if (DEPTH[v] == 0) begin : g_none
+      if (v == cbr_pkg::VC_SNP) begin : g_held
+        assign snp_held = '0;
+      end
       assign q_valid[v]   = 1'b0;
       assign q_hdr[v]     = '0;
       assign q_folds[v]   = '0;
@@ -270,6 +274,11 @@ module cbr_link_rx #(
       end
 
       assign rx_credit[v] = credit_out;
+
+      // snoops not yet taken, the one arriving now included
+      if (v == cbr_pkg::VC_SNP) begin : g_held
+        assign snp_held = 5'(count) + 5'(push);
+      end
     end
   end
 

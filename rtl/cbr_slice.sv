@@ -163,6 +163,7 @@ module cbr_slice #(
   hdr_t [2:0]   a_q_hdr;
   logic [2:0][5:0] a_q_folds;
   logic [2:0]   a_q_pop;
+  logic [4:0]   a_snp_held;
   logic         a_dat_valid;
   logic [5:0]   a_dat_tag;
   logic [255:0] a_dat_data;
@@ -183,6 +184,7 @@ module cbr_slice #(
     .q_hdr       (a_q_hdr),
     .q_folds     (a_q_folds),
     .q_pop       (a_q_pop),
+    .snp_held    (a_snp_held),
     .dat_valid   (a_dat_valid),
     .dat_tag     (a_dat_tag),
     .dat_data    (a_dat_data)
@@ -213,6 +215,7 @@ module cbr_slice #(
     .q_hdr       (b_q_hdr),
     .q_folds     (b_q_folds),
     .q_pop       (b_q_pop),
+    .snp_held    (),
     .dat_valid   (b_dat_valid),
     .dat_tag     (b_dat_tag),
     .dat_data    (b_dat_data)
@@ -460,6 +463,7 @@ module cbr_slice #(
     .a_snp_hdr           (a_q_hdr[VC_SNP]),
     .a_snp_folds         (a_q_folds[VC_SNP]),
     .a_snp_pop           (a_q_pop[VC_SNP]),
+    .a_snp_held          (a_snp_held),
     .b_req_valid         (b_q_valid[VC_REQ]),
     .b_req_hdr           (b_q_hdr[VC_REQ]),
     .b_req_folds         (b_q_folds[VC_REQ]),

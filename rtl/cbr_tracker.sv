@@ -19,6 +19,7 @@ module cbr_tracker #(
   input  cbr_pkg::hdr_t         a_snp_hdr,
   input  logic [5:0]            a_snp_folds,
   output logic                  a_snp_pop,
+  input  logic [4:0]            a_snp_held,
   input  logic                  b_req_valid,
   input  cbr_pkg::hdr_t         b_req_hdr,
   input  logic [5:0]            b_req_folds,
@@ -652,7 +653,6 @@ module cbr_tracker #(
   logic [6:0]   tail_a_index;
   logic [6:0]   tail_b_index;
   logic         block_a_valid;
-  logic [6:0]   block_a_index;
   logic         evict_a;
   logic         evict_b;
   logic         hold_a;
@@ -679,19 +679,25 @@ module cbr_tracker #(
     return valid && (index == target);
   endfunction
 
-  // A snoop records only its lowest blocker, so an entry that its answer frees now must not be
-  // chosen: that one would release the snoop next cycle, ahead of a blocker that still holds.
+  // A snoop waits for every blocker of its line. An entry released in this cycle is left out,
+  // since no later event would clear it.
+  logic [N-1:0] release_vec;
+
   assign released_now = free0_vec | free1_vec | decode(reply_event_valid, reply_event_index)
                       | decode(direct_event_valid, direct_event_index);
+  assign release_vec  = decode(free0_seen, free0_seen_index) | free1_vec
+                      | decode(reply_event_valid, reply_event_index)
+                      | decode(direct_event_valid, direct_event_index);
 
-  // A snoop that waited for a request settling its line is released by the request's read toward A,
-  // and the request then holds A's completion until that snoop's reply has left port A.
-  logic [N-1:0] e_areq_release;
-  logic         areq_release_any;
-  logic [6:0]   areq_release_index;
+  // snoops taken from the receive queue, for the completions that wait for those queued before them
+  logic [3:0] snoops_taken;
 
-  assign areq_release_any   = e_areq_release != '0;
-  assign areq_release_index = onehot_index(lowest_one(128'(e_areq_release)));
+  always_ff @(posedge clk) begin
+    if (rst)
+      snoops_taken <= '0;
+    else if (a_take)
+      snoops_taken <= snoops_taken + 4'd1;
+  end
 
   // A snoop that leaves ahead of its predecessor hands its place in the chain to it, so that
   // requests behind the snoop still wait for the ones before it.
@@ -723,7 +729,6 @@ module cbr_tracker #(
     overtaken_a   = match_a_q & (e_unstarted | e_at_a) & ~free1_vec;
     tail_a_index  = onehot_index(128'(tail_a));
     tail_b_index  = onehot_index(128'(tail_b));
-    block_a_index = onehot_index(lowest_one(128'(blocking_a)));
     link_a_tail   = tail_a != '0;
     link_b_tail   = tail_b != '0;
     block_a_valid = blocking_a != '0;
@@ -1737,6 +1742,11 @@ module cbr_tracker #(
     logic        block_valid;
     logic        snoop_seen;
     logic [INDEX_BITS-1:0] block;
+    logic [N-1:0] wait_vec;
+    logic        hold_valid;
+    logic [INDEX_BITS-1:0] hold_snoop;
+    logic        queue_wait;
+    logic [3:0]  queue_mark;
     logic        evict_hold;
     logic [2:0]  evict_hold_index;
     logic        wb_hold;
@@ -1780,6 +1790,12 @@ module cbr_tracker #(
     logic        expire;
     logic        dropped_none;
     logic        snoop_open;
+    logic        snoop_waits;
+    logic        before_grant;
+    logic        hold_link;
+    logic        hold_end;
+    logic        queue_open;
+    logic        completion;
 
     assign rel_free   = pred_valid && ((free0_seen && (free0_seen_index[INDEX_BITS-1:0] == pred))
                                        || (free1_valid && (free1_index[INDEX_BITS-1:0] == pred)));
@@ -1794,10 +1810,22 @@ module cbr_tracker #(
     assign evict_free = evict_hold && wb_freed(wb_free_valid, wb_free_index, {1'b1, evict_hold_index});
     assign hold_free = wb_hold && wb_freed(wb_free_valid, wb_free_index, {1'b0, wb_hold_index});
     assign hold      = (wb_hold && !hold_free) || iwb;
-    assign snoop_open = (block_valid && !block_free) || overtake_set[e] || (snoop_seen && replies_queued);
+    assign snoop_waits = (wait_vec & ~release_vec) != '0;
 
-    assign e_areq_release[e] = allocated && block_valid && !is_req && reply_event_valid
-                            && (reply_event_index[INDEX_BITS-1:0] == block);
+    // A request holds A's completion for the last snoop of its line that arrived before it. Snoops of a
+    // line reply in order, so that one's reply leaving means every earlier one has left too.
+    assign before_grant = is_req && ((state == ST_ARRIVE) || (state == ST_WAIT) || (state == ST_LOOKUP)
+                                     || (state == ST_INFLIGHT) || (state == ST_FANOUT) || (state == ST_FANQ)
+                                     || (state == ST_ANSWERS) || (state == ST_RECALL) || (state == ST_RECALL_GO)
+                                     || (state == ST_RECALL_DRAIN) || (state == ST_TO_A) || (state == ST_WAIT_A)
+                                     || (state == ST_GRANT_HOLD));
+    assign hold_link  = lane1[LANE_A].valid && match_a_q[e] && !free1_vec[e] && before_grant;
+    assign hold_end   = hold_valid && release_vec[hold_snoop];
+    // A's home sends no snoop of the line after its completion, so a snoop of the line still in the receive
+    // queue was sent before it. The completion waits until those queued then have been taken and linked.
+    assign queue_open = queue_wait && (snoops_taken != queue_mark);
+    assign snoop_open = (hold_valid && !hold_end) || hold_link || (snoop_seen && replies_queued) || queue_open;
+    assign completion = (arsp_hit[e] && (a_rsp_hdr.op != OP_WB_GO) && (state == ST_WAIT_A)) || fill_ab;
 
     assign ack_ok       = answer_hit[e] && e_accept[e];
 
@@ -1971,11 +1999,9 @@ module cbr_tracker #(
     logic block_write;
     logic evict_write;
     logic hold_write;
-    logic areq_mark;
 
     assign row_write     = !rst && allocated && !(alloc_a[e] || alloc_b[e]);
     assign read_here     = read_vec[e] && !comp_valid;
-    assign areq_mark     = read_here && (grant_action == ACT_AREQ) && areq_release_any;
     assign merge_write   = !rst && ((alloc_a[e] || alloc_b[e]) || (allocated && ((result_any && result_lookup) || ack_ok)));
     assign drop_write    = !rst && ((alloc_a[e] || alloc_b[e])
                                     || (allocated && ((ack_ok && answer_drop_here) || expire_drop
@@ -1983,7 +2009,7 @@ module cbr_tracker #(
     assign slot_ba_write = row_write && ((res_fan[LANE_A] && result_hit[LANE_A][e]) || fan_accept_hit[e]);
     assign slot_ab_write = row_write && ((arsp_hit[e] && (a_rsp_hdr.op == OP_WB_GO)) || (read_here && (grant_action == ACT_AREQ)));
     assign link_write    = row_write && (link_a_hit[e] || link_b_hit[e] || relink_now);
-    assign block_write   = row_write && (link_a_hit[e] || overtake_set[e] || areq_mark);
+    assign block_write   = row_write && overtake_set[e];
     assign evict_write   = row_write && (link_a_hit[e] || link_b_hit[e] || relink_hit[e]);
     assign hold_write    = row_write && (wb_hold_set[e] || (link_a_hit[e] && hold_a) || (link_b_hit[e] && hold_b));
 
@@ -2041,13 +2067,17 @@ module cbr_tracker #(
         pred <= free1_pred;
     end
 
-    always_ff @(posedge block_clk) begin
-      if (overtake_set[e])
-        block <= lane1[LANE_A].index[INDEX_BITS-1:0];
-      else if (areq_mark)
-        block <= areq_release_index[INDEX_BITS-1:0];
+    always_ff @(posedge block_clk)
+      block <= lane1[LANE_A].index[INDEX_BITS-1:0];
+
+    // every blocker that a snoop found at its link
+    always_ff @(posedge entry_clk) begin
+      if (alloc_a[e] || alloc_b[e])
+        wait_vec <= '0;
+      else if (link_a_hit[e])
+        wait_vec <= blocking_a;
       else
-        block <= block_a_index[INDEX_BITS-1:0];
+        wait_vec <= wait_vec & ~release_vec;
     end
 
     always_ff @(posedge evict_clk) begin
@@ -2085,6 +2115,8 @@ module cbr_tracker #(
         pred_valid    <= 1'b0;
         block_valid   <= 1'b0;
         snoop_seen    <= 1'b0;
+        hold_valid    <= 1'b0;
+        queue_wait    <= 1'b0;
         evict_hold    <= 1'b0;
         wb_hold       <= 1'b0;
         wb_seen       <= 1'b0;
@@ -2129,7 +2161,6 @@ module cbr_tracker #(
         // link decision at E2
         if (link_a_hit[e]) begin
           pred_valid       <= link_a_tail;
-          block_valid      <= block_a_valid;
           evict_hold       <= evict_a;
           if (hold_a) begin
             wb_hold       <= 1'b1;
@@ -2165,7 +2196,7 @@ module cbr_tracker #(
 
         // waiting to start: a snoop for what blocks it, a request also for its line and live writebacks
         if ((state == ST_WAIT) && !overtake_set[e]
-            && !(block_valid && !block_free) && !(evict_hold && !evict_free)
+            && !(block_valid && !block_free) && !snoop_waits && !(evict_hold && !evict_free)
             && !(is_req && (pred_live || (wb_hold && !hold_free) || replies_queued)))
           state <= ST_LOOKUP;
 
@@ -2245,18 +2276,28 @@ module cbr_tracker #(
           end
         end
 
-        // replies from A; a snoop that passed the request is answered before the agent is granted
-        if (arsp_hit[e]) begin
-          if (a_rsp_hdr.op == OP_WB_GO) begin
-            got_wbgo <= 1'b1;
-          end else if (state == ST_WAIT_A) begin
-            grant_data <= 1'b0;
-            state      <= snoop_open ? ST_GRANT_HOLD : ST_GRANT;
-          end
+        // snoops of the line that the completion must follow
+        if (hold_link) begin
+          hold_valid <= 1'b1;
+          hold_snoop <= lane1[LANE_A].index[INDEX_BITS-1:0];
+          snoop_seen <= 1'b1;
+        end else if (hold_end) begin
+          hold_valid <= 1'b0;
         end
-        if (fill_ab) begin
+        if (queue_wait && (snoops_taken == queue_mark))
+          queue_wait <= 1'b0;
+
+        // replies from A; earlier snoops of the line are answered before the agent is granted
+        if (arsp_hit[e] && (a_rsp_hdr.op == OP_WB_GO))
+          got_wbgo <= 1'b1;
+        if (arsp_hit[e] && (a_rsp_hdr.op != OP_WB_GO) && (state == ST_WAIT_A))
+          grant_data <= 1'b0;
+        if (fill_ab)
           grant_data <= 1'b1;
-          state      <= snoop_open ? ST_GRANT_HOLD : ST_GRANT;
+        if (completion) begin
+          state      <= (snoop_open || a_snp_valid) ? ST_GRANT_HOLD : ST_GRANT;
+          queue_wait <= a_snp_valid;
+          queue_mark <= snoops_taken + a_snp_held[3:0];
         end
         if ((state == ST_GRANT_HOLD) && !snoop_open)
           state <= ST_GRANT;
@@ -2307,10 +2348,6 @@ module cbr_tracker #(
         if (read_vec[e] && !comp_valid) begin
           if (grant_action == ACT_AREQ) begin
             slot_ab_valid <= 1'b1;
-            if (areq_release_any) begin
-              block_valid <= 1'b1;
-              snoop_seen  <= 1'b1;
-            end
             if (pending == '0)
               slot_ba_valid <= 1'b0;
           end
@@ -2412,7 +2449,8 @@ module cbr_tracker #(
     assign e_live[e]          = live;
     assign e_tail[e]          = tail;
     assign e_is_req[e]        = is_req;
-    assign e_blocking[e]      = live && (is_req ? !((state == ST_ARRIVE) || (state == ST_WAIT) || (state == ST_WAIT_A))
+    assign e_blocking[e]      = live && (is_req ? !((state == ST_ARRIVE) || (state == ST_WAIT) || (state == ST_WAIT_A)
+                                                      || (state == ST_GRANT_HOLD))
                                             : !((state == ST_DONE) || (state == ST_QUARANTINE)));
     assign e_unstarted[e]     = live && is_req && ((state == ST_ARRIVE) || (state == ST_WAIT));
     assign e_at_a[e]          = live && is_req && (state == ST_WAIT_A);
