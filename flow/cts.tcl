@@ -172,9 +172,9 @@ proc split_by_location {members count} {
     return $assigned
 }
 # A group whose registers spread wider than clock_gate_span (half-perimeter) is split again
-# by location until each part fits. On release 1.3's first layout the 40 poison registers
-# of one bank, below the size limit but spread over 226 um, took the slowest tree, 348.5 ps
-# against 326.5 ps for the next, and every other tree was padded up to it.
+# by location until each part fits. Unsplit, the 40 poison registers of one bank, below the
+# size limit but spread over 226 um, took the slowest tree, 348.5 ps against 326.5 ps for
+# the next, and every other tree was padded up to it.
 proc spread {group} {
     set xs [lmap member $group { lindex $member 1 }]
     set ys [lmap member $group { lindex $member 2 }]
