@@ -403,7 +403,7 @@ package cbr_board_pkg;
           queue_data(h.tag, random.line_value(), now, -1);
       if (writeback_on_snoop && h.trk[6:0] < 112 && model.cache_state(h.addr, agent) >= CACHE_E)
         request(agent, h.addr, INTENT_WRITEBACK);
-      model.b_snooped(h.addr, agent, h.op == OP_SNP_INV);
+      model.b_snooped(h.addr, agent, h.op == OP_SNP_INV, h.trk);
       snoop.line       = h.addr;
       snoop.invalidate = h.op == OP_SNP_INV;
       snoop.trk        = h.trk;
@@ -609,7 +609,7 @@ package cbr_board_pkg;
           queue_data(snoop.tag, model.value(snoop.line), now, -1);
           op = OP_RSP_S_DATA;
         end
-        model.b_answered(snoop.line, agent, op);
+        model.b_answered(snoop.line, agent, op, snoop.trk);
         lost.delete(key(agent, snoop.line));
         h       = make_header(VC_RSP, op, snoop.line);
         h.trk   = snoop.trk;
@@ -641,7 +641,7 @@ package cbr_board_pkg;
         queue_data(snoop.tag, model.value(snoop.line), now, -1);
       if (state != next && op != OP_RSP_I_WB)
         model.set_cache(snoop.line, agent, next, $sformatf("agent %0d answers %s", agent, op_name(VC_RSP, op)));
-      model.b_answered(snoop.line, agent, op);
+      model.b_answered(snoop.line, agent, op, snoop.trk);
       h       = make_header(VC_RSP, op, snoop.line);
       h.trk   = snoop.trk;
       h.agent = snoop.agent;

@@ -500,7 +500,7 @@ package cbr_home_pkg;
         model.write_memory(snoop.line, tag_data[snoop.tag]);
         replies_with_data++;
       end
-      answers = model.shared_answers(snoop.line);
+      answers = model.shared_answers(snoop.line, 8'(txn));
       if (shared && answers == 0)
         model.fail($sformatf("port A: reply S for line %h although no agent kept S", snoop.line));
       // a timed-out reply counts a late answer as I, even one that kept S
@@ -518,7 +518,7 @@ package cbr_home_pkg;
       end
       if (snoop.has_tag)
         tag_kind[snoop.tag] = 0;
-      model.a_snoop_end(snoop.line);
+      model.a_snoop_end(snoop.line, 8'(txn));
       line_snoop.delete(snoop.line);
       if (snoop.timeout)
         replies_timeout++;

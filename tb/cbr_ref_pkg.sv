@@ -258,17 +258,23 @@ package cbr_ref_pkg;
     bit [511:0] memory;
     bit [511:0] value;
     bit [31:0]  cache;
-    bit         snooped_by_a;
-    bit         snoop_inv;
-    bit [7:0]   snoop_txn;
-    bit [15:0]  shared_answers;
     bit [15:0]  snooped_agents;
     bit [15:0]  holders_at_snoop;
   } line_t;
 
+  // an open snoop from A, with the slice's entry (trk) once a snoop to B has shown it
+  typedef struct packed {
+    bit [7:0]  txn;
+    bit        invalidate;
+    bit        has_trk;
+    bit [7:0]  trk;
+    bit [15:0] shared_answers;
+  } a_snoop_t;
+
   // reference model and scoreboard; both partner models update it and every change is checked here
   class cbr_ref;
     line_t     lines[bit [45:0]];
+    a_snoop_t  a_snoops[bit [45:0]][$];
     cbr_random random;
     longint    cycle;
     int        errors;
@@ -432,46 +438,94 @@ package cbr_ref_pkg;
       writes_by_a++;
     endfunction
 
-    // answers of B agents during a snoop from A
+    // answers of B agents during the snoops from A, oldest first
     function void a_snoop_start(bit [45:0] line, bit invalidate, bit [7:0] txn);
+      a_snoop_t snoop;
       touch(line);
-      lines[line].snooped_by_a     = 1;
-      lines[line].snoop_inv        = invalidate;
-      lines[line].snoop_txn        = txn;
-      lines[line].shared_answers   = '0;
+      snoop                        = '0;
+      snoop.txn                    = txn;
+      snoop.invalidate             = invalidate;
+      a_snoops[line].push_back(snoop);
       lines[line].snooped_agents   = '0;
       lines[line].holders_at_snoop = holders(line);
     endfunction
 
     function bit a_snooping(bit [45:0] line);
-      touch(line);
-      return lines[line].snooped_by_a;
+      if (!a_snoops.exists(line))
+        return 0;
+      return a_snoops[line].size() != 0;
     endfunction
 
-    function void a_snoop_end(bit [45:0] line);
-      touch(line);
-      lines[line].snooped_by_a = 0;
+    function int a_snoop_index(bit [45:0] line, bit [7:0] txn);
+      if (!a_snoops.exists(line))
+        return -1;
+      foreach (a_snoops[line][i])
+        if (a_snoops[line][i].txn == txn)
+          return i;
+      return -1;
     endfunction
 
-    function void b_snooped(bit [45:0] line, int agent, bit invalidate);
+    function void a_snoop_end(bit [45:0] line, bit [7:0] txn);
+      int index;
+      index = a_snoop_index(line, txn);
+      if (index >= 0)
+        a_snoops[line].delete(index);
+      if (a_snoops.exists(line) && a_snoops[line].size() == 0)
+        a_snoops.delete(line);
+    endfunction
+
+    // the open snoop of that kind which a snoop to B serves, found by trk or else given to the oldest without one
+    function int a_snoop_of(bit [45:0] line, bit invalidate, bit [7:0] trk);
+      int first;
+      if (!a_snoops.exists(line))
+        return -1;
+      first = -1;
+      foreach (a_snoops[line][i])
+        if (a_snoops[line][i].invalidate == invalidate) begin
+          if (a_snoops[line][i].has_trk && a_snoops[line][i].trk == trk)
+            return i;
+          if (first < 0)
+            first = i;
+        end
+      foreach (a_snoops[line][i])
+        if (a_snoops[line][i].invalidate == invalidate && !a_snoops[line][i].has_trk) begin
+          a_snoops[line][i].has_trk = 1;
+          a_snoops[line][i].trk     = trk;
+          return i;
+        end
+      return first;
+    endfunction
+
+    function void b_snooped(bit [45:0] line, int agent, bit invalidate, bit [7:0] trk);
       touch(line);
-      if (!invalidate && !lines[line].snooped_by_a)
+      if (!invalidate && !a_snooping(line))
         fail($sformatf("slice sent SnpShared for line %h to agent %0d with no snoop from A for it", line, agent));
-      else if (!invalidate && lines[line].snoop_inv)
+      else if (!invalidate && a_snoop_of(line, 0, trk) < 0)
         fail($sformatf("slice sent SnpShared for line %h to agent %0d while A's snoop is SnpInv", line, agent));
-      if (lines[line].snooped_by_a && invalidate == lines[line].snoop_inv)
+      if (a_snoop_of(line, invalidate, trk) >= 0)
         lines[line].snooped_agents[agent] = 1;
     endfunction
 
-    function void b_answered(bit [45:0] line, int agent, bit [5:0] op);
+    function void b_answered(bit [45:0] line, int agent, bit [5:0] op, bit [7:0] trk);
+      int index;
       touch(line);
-      if (lines[line].snooped_by_a && (op == OP_RSP_S || op == OP_RSP_S_DATA))
-        lines[line].shared_answers[agent] = 1;
+      if (!a_snooping(line) || (op != OP_RSP_S && op != OP_RSP_S_DATA))
+        return;
+      index = 0;
+      foreach (a_snoops[line][i])
+        if (a_snoops[line][i].has_trk && a_snoops[line][i].trk == trk) begin
+          index = i;
+          break;
+        end
+      a_snoops[line][index].shared_answers[agent] = 1;
     endfunction
 
-    function bit [15:0] shared_answers(bit [45:0] line);
-      touch(line);
-      return lines[line].shared_answers;
+    function bit [15:0] shared_answers(bit [45:0] line, bit [7:0] txn);
+      int index;
+      index = a_snoop_index(line, txn);
+      if (index < 0)
+        return '0;
+      return a_snoops[line][index].shared_answers;
     endfunction
 
     function bit [15:0] snooped_agents(bit [45:0] line);
@@ -487,11 +541,11 @@ package cbr_ref_pkg;
     // a core reset loses every line that B holds; memory keeps the last value written back
     function void core_reset();
       foreach (lines[line]) begin
-        lines[line].view         = VIEW_I;
-        lines[line].cache        = '0;
-        lines[line].value        = lines[line].memory;
-        lines[line].snooped_by_a = 0;
+        lines[line].view  = VIEW_I;
+        lines[line].cache = '0;
+        lines[line].value = lines[line].memory;
       end
+      a_snoops.delete();
     endfunction
 
     function int count_held();
