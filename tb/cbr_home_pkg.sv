@@ -36,6 +36,7 @@ package cbr_home_pkg;
   typedef struct packed {
     bit [45:0] line;
     bit        invalidate;
+    bit        overlap;
   } plan_t;
 
   typedef struct packed {
@@ -48,6 +49,7 @@ package cbr_home_pkg;
 
   typedef struct packed {
     bit [45:0] line;
+    bit [7:0]  txn;
     bit        invalidate;
     bit [5:0]  op;
     bit        timeout;
@@ -84,6 +86,7 @@ package cbr_home_pkg;
     int         line_request[bit [45:0]];
     int         line_writeback[bit [45:0]];
     int         line_snoop[bit [45:0]];
+    int         line_snoops[bit [45:0]][$];
     bit         line_blocked[bit [45:0]];
     int         request_queue[$];
     int         writeback_queue[$];
@@ -95,6 +98,7 @@ package cbr_home_pkg;
     plan_t      plan[$];
     reply_t     replies[$];
     bit         keep_replies;
+    bit         ordered_replies;
     request_log_t answered[$];
     bit         keep_answers;
     bit         hold_line[bit [45:0]];
@@ -150,6 +154,7 @@ package cbr_home_pkg;
       precise           = 0;
       mask              = 16'hFFFF;
       keep_replies      = 0;
+      ordered_replies   = 0;
       keep_answers      = 0;
       requests_wait_snoops = 0;
       replies_before_requests = 0;
@@ -177,6 +182,7 @@ package cbr_home_pkg;
       line_request.delete();
       line_writeback.delete();
       line_snoop.delete();
+      line_snoops.delete();
       line_blocked.delete();
       hold_line.delete();
       hold_writeback.delete();
@@ -226,11 +232,48 @@ package cbr_home_pkg;
       return -1;
     endfunction
 
-    function void add_snoop(bit [45:0] line, bit invalidate);
+    // overlap lets the snoop go while earlier snoops of the line are still open
+    function void add_snoop(bit [45:0] line, bit invalidate, bit overlap = 0);
       plan_t entry;
       entry.line       = line;
       entry.invalidate = invalidate;
+      entry.overlap    = overlap;
       plan.push_back(entry);
+    endfunction
+
+    function bit unreplied(bit [45:0] line);
+      if (!line_snoops.exists(line))
+        return 0;
+      foreach (line_snoops[line][i])
+        if (!snoops[line_snoops[line][i]].replied)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit open_invalidation(bit [45:0] line);
+      if (!line_snoops.exists(line))
+        return 0;
+      foreach (line_snoops[line][i])
+        if (snoops[line_snoops[line][i]].invalidate)
+          return 1;
+      return 0;
+    endfunction
+
+    function void forget_snoop(bit [45:0] line, int txn);
+      if (!line_snoops.exists(line))
+        return;
+      foreach (line_snoops[line][i])
+        if (line_snoops[line][i] == txn) begin
+          line_snoops[line].delete(i);
+          break;
+        end
+      if (line_snoops[line].size() != 0) begin
+        line_snoop[line] = line_snoops[line][0];
+        return;
+      end
+      line_snoops.delete(line);
+      line_snoop.delete(line);
+      completed_in_snoop.delete(line);
     endfunction
 
     function string status();
@@ -327,10 +370,9 @@ package cbr_home_pkg;
           void'(request_order[h.addr].pop_front());
       end
       // set only while every request for the line arrived behind A's snoop of it or was passed by it
-      if (replies_before_requests && line_snoop.exists(h.addr))
-        if (!snoops[line_snoop[h.addr]].replied)
-          model.fail($sformatf("port A: %s for line %h before the reply to A's snoop that it waits for",
-                               op_name(VC_REQ, h.op), h.addr));
+      if (replies_before_requests && unreplied(h.addr))
+        model.fail($sformatf("port A: %s for line %h before the reply to A's snoop that it waits for",
+                             op_name(VC_REQ, h.op), h.addr));
       if (txn >= 128)
         model.fail($sformatf("port A: %s for line %h carries txn %0d, not a tracker index", op_name(VC_REQ, h.op),
                              h.addr, txn));
@@ -415,9 +457,10 @@ package cbr_home_pkg;
     endfunction
 
     function void receive_reply(header_t h);
-      int  txn;
-      bit  data;
-      bit  open;
+      int        txn;
+      bit        data;
+      bit        open;
+      bit [45:0] line;
       txn  = int'(h.txn);
       open = snoops.exists(txn);
       if (open)
@@ -433,6 +476,24 @@ package cbr_home_pkg;
       if (h.op == OP_RSP_I_WB || (snoops[txn].invalidate && (h.op == OP_RSP_S || h.op == OP_RSP_S_DATA)))
         model.fail($sformatf("port A: %s is no legal reply to %s of line %h", op_name(VC_RSP, h.op),
                              snoops[txn].invalidate ? "SnpInv" : "SnpShared", h.addr));
+      // replies of one line in the order of their snoops, and I only once no B agent holds the line
+      if (ordered_replies) begin
+        line = snoops[txn].line;
+        foreach (line_snoops[line][i]) begin
+          int earlier;
+          earlier = line_snoops[line][i];
+          if (earlier == txn)
+            break;
+          if (!snoops[earlier].replied) begin
+            model.fail($sformatf("port A: %s txn %0d for line %h left before the reply to the earlier snoop txn %0d",
+                                 op_name(VC_RSP, h.op), txn, h.addr, earlier));
+            break;
+          end
+        end
+        if ((h.op == OP_RSP_I || h.op == OP_RSP_I_DATA) && model.holders(line) != 0)
+          model.fail($sformatf("port A: %s txn %0d for line %h while B agents %b still hold the line",
+                               op_name(VC_RSP, h.op), txn, line, model.holders(line)));
+      end
       if (h.timeout && !allow_timeout)
         model.fail($sformatf("port A: reply for line %h carries timeout", h.addr));
       if (h.poison && !allow_poison)
@@ -490,9 +551,9 @@ package cbr_home_pkg;
       bit [15:0] answers;
       reply_t    reply;
       snoop  = snoops[txn];
-      // a completion sent while the snoop was open follows it in A's order, so the reply leaves A's view alone
+      // a completion sent while snoops of the line were open follows them in A's order, so their replies leave
+      // A's view alone
       completed = completed_in_snoop.exists(snoop.line);
-      completed_in_snoop.delete(snoop.line);
       shared = snoop.reply_op == OP_RSP_S || snoop.reply_op == OP_RSP_S_DATA;
       data   = snoop.reply_op == OP_RSP_I_DATA || snoop.reply_op == OP_RSP_S_DATA;
       if (data && snoop.has_tag) begin
@@ -519,13 +580,14 @@ package cbr_home_pkg;
       if (snoop.has_tag)
         tag_kind[snoop.tag] = 0;
       model.a_snoop_end(snoop.line, 8'(txn));
-      line_snoop.delete(snoop.line);
+      forget_snoop(snoop.line, txn);
       if (snoop.timeout)
         replies_timeout++;
       if (snoop.poison)
         replies_poison++;
       if (keep_replies) begin
         reply.line       = snoop.line;
+        reply.txn        = 8'(txn);
         reply.invalidate = snoop.invalidate;
         reply.op         = snoop.reply_op;
         reply.timeout    = snoop.timeout;
@@ -569,7 +631,7 @@ package cbr_home_pkg;
         // an open SnpInv has already invalidated the slice in A's order
         grant_only = request.op == OP_UPGRADE && model.view(request.line) != VIEW_I;
         if (open_snoop)
-          grant_only = grant_only && !snoops[line_snoop[request.line]].invalidate;
+          grant_only = grant_only && !open_invalidation(request.line);
         if (grant_only) begin
           header_t h;
           h     = make_header(VC_RSP, OP_GRANT, request.line);
@@ -630,6 +692,7 @@ package cbr_home_pkg;
     function bit issue_snoop(output bit [263:0] flit);
       bit [45:0] line;
       bit        invalidate;
+      bit        ready;
       int        txn;
       int        tag;
       snoop_t    snoop;
@@ -639,7 +702,8 @@ package cbr_home_pkg;
       if (plan.size() != 0) begin
         line       = plan[0].line;
         invalidate = plan[0].invalidate;
-        if (!line_free(line))
+        ready      = plan[0].overlap ? !line_blocked.exists(line) : line_free(line);
+        if (!ready)
           return 0;
       end else if (pool.size() != 0 && random.chance(snoop_percent)) begin
         line       = pool[random.below(pool.size())];
@@ -680,7 +744,9 @@ package cbr_home_pkg;
       snoop.poison     = 0;
       snoop.replied_at = 0;
       snoops[txn]      = snoop;
-      line_snoop[line] = txn;
+      if (!line_snoop.exists(line))
+        line_snoop[line] = txn;
+      line_snoops[line].push_back(txn);
       model.a_snoop_start(line, invalidate, 8'(txn));
       h     = make_header(VC_SNP, invalidate ? OP_SNP_INV : OP_SNP_SHARED, line);
       h.txn = 8'(txn);
