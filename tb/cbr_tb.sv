@@ -2024,6 +2024,179 @@ module cbr_tb;
     check_idle("settling snoop");
   endtask
 
+  // Snoops from A of one line arrive while agent 2's Upgrade still invalidates agent 9, and A completes the
+  // Upgrade only after their replies. Requests for other lines, held at A and released between the snoops, steer
+  // the tracker entries, so that the Upgrade has the lowest entry, one between the snoops or the highest.
+  task automatic test_snoop_pair();
+    bit [45:0] line;
+    bit [45:0] fillers[$];
+    string     kinds;
+    int        releases[3];
+    int        expected[$];
+    int        entries[$];
+    int        request_entry;
+    int        next_high;
+    int        visible;
+    int        replies;
+    int        waited;
+    bit        holds;
+    bit        give;
+    int        keep;
+    string     shape;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    keep                 = board.keep_percent;
+    board.keep_percent   = 100;
+    board.keep_seen      = 1;
+    home.keep_replies    = 1;
+    home.ordered_replies = 1;
+    home.latency_min     = 1;
+    home.latency_max     = 6;
+    for (int round = 0; round < 15; round++) begin
+      // kinds of the snoops (I for SnpInv, S for SnpShared) and the filler that each releases first (-1 for none)
+      if (round < 12) begin
+        case (round % 3)
+          0: kinds = "II";
+          1: kinds = "SS";
+          default: kinds = "SI";
+        endcase
+        case (round / 3)
+          0: releases = '{-1, -1, -1};
+          1: releases = '{0, -1, -1};
+          2: releases = '{0, 1, -1};
+          default: releases = '{1, 0, -1};
+        endcase
+      end else begin
+        case (round)
+          12: begin kinds = "SSI"; releases = '{-1, -1, -1}; end
+          13: begin kinds = "SIS"; releases = '{1, -1, 0}; end
+          default: begin kinds = "SSS"; releases = '{2, 0, 1}; end
+        endcase
+      end
+      give = round == 4;
+
+      // entries expected when each arrival takes the lowest free one
+      fillers.delete();
+      for (int i = 0; i < kinds.len(); i++)
+        while (releases[i] >= fillers.size())
+          fillers.push_back(line_in((round + fillers.size()) % 8, 40 + round, 2610 + fillers.size()));
+      expected.delete();
+      next_high = fillers.size() + 1;
+      for (int i = 0; i < kinds.len(); i++)
+        if (releases[i] >= 0)
+          expected.push_back(releases[i]);
+        else begin
+          expected.push_back(next_high);
+          next_high++;
+        end
+      visible = 0;
+      holds   = 1;
+      for (int i = 0; i < kinds.len(); i++) begin
+        if (holds)
+          visible++;
+        if (kinds[i] == "I" || give)
+          holds = 0;
+      end
+      shape = "";
+      for (int i = 0; i < kinds.len(); i++)
+        shape = {shape, kinds[i] == "I" ? " SnpInv" : " SnpShared"};
+      shape = $sformatf("%s, Upgrade in entry %0d, snoops in", shape, fillers.size());
+      foreach (expected[i])
+        shape = $sformatf("%s %0d", shape, expected[i]);
+
+      line = line_in(round % 8, 20 + round, 2600);
+      acquire(line, 2, INTENT_SHARE);
+      acquire(line, 9, INTENT_SHARE);
+      settle("sharers of the line");
+      foreach (fillers[i]) begin
+        home.hold_line[fillers[i]] = 1;
+        board.request(4 + i, fillers[i], INTENT_SHARE);
+        wait_at_home(fillers[i], "snoop pair: filler request");
+      end
+
+      // the Upgrade settles until agent 9 answers
+      board.give_up[2]     = give;
+      board.dead[9]        = 1;
+      home.hold_line[line] = 1;
+      board.seen.delete();
+      home.replies.delete();
+      board.request(2, line, INTENT_OWN);
+      for (waited = 0; waited < 1000 && (seen_agents(line) & 16'h0200) == 0; waited++)
+        @(posedge clk);
+      for (int i = 0; i < kinds.len(); i++) begin
+        if (releases[i] >= 0) begin
+          home.hold_line.delete(fillers[releases[i]]);
+          for (waited = 0; waited < 1000 && home.line_request.exists(fillers[releases[i]]); waited++)
+            @(posedge clk);
+          cycles(8);
+        end
+        home.add_snoop(line, kinds[i] == "I", i > 0);
+        for (waited = 0; waited < 1000 && home.plan.size() != 0; waited++)
+          @(posedge clk);
+        cycles(3);
+      end
+      if (home.line_request.exists(line) || !home.line_snoop.exists(line))
+        model.fail($sformatf("snoop pair: the snoops of line %h did not meet the Upgrade while it settled (%s)",
+                             line, shape));
+
+      // Agent 2 answers the first snoop that reaches it after 60 cycles and later ones after 10, so that
+      // snoops sent to it side by side would have their answers, and replies, in the wrong order.
+      board.delay_min[2] = 60;
+      board.delay_max[2] = 60;
+      board.dead[9]      = 0;
+      for (waited = 0; waited < 2000 && !(home.line_request.exists(line) && !home.line_snoop.exists(line));
+           waited++) begin
+        @(posedge clk);
+        if ((seen_agents(line) & 16'h0004) != 0) begin
+          board.delay_min[2] = 10;
+          board.delay_max[2] = 10;
+        end
+      end
+      home.hold_line.delete();
+      settle("Upgrade completed behind the snoops of its line");
+      board.give_up[2] = 0;
+      board.set_delay(10, 20);
+
+      replies = 0;
+      foreach (home.replies[i])
+        if (home.replies[i].line == line)
+          replies++;
+      if (replies != kinds.len())
+        model.fail($sformatf("snoop pair: %0d replies for line %h, expected %0d (%s)", replies, line, kinds.len(),
+                             shape));
+      if (model.cache_state(line, 2) < CACHE_E)
+        model.fail($sformatf("snoop pair: agent 2 does not own line %h after its Upgrade (%s)", line, shape));
+
+      // the entries that the snoops to B show
+      request_entry = -1;
+      entries.delete();
+      foreach (board.seen[i])
+        if (board.seen[i].line == line) begin
+          if (board.seen[i].agent == 4'd9 && request_entry < 0)
+            request_entry = int'(board.seen[i].trk[6:0]);
+          else if (board.seen[i].agent == 4'd2)
+            entries.push_back(int'(board.seen[i].trk[6:0]));
+        end
+      if (request_entry != fillers.size() || entries.size() != visible)
+        model.fail($sformatf("snoop pair: Upgrade in entry %0d and %0d snoops to agent 2, expected%s", request_entry,
+                             entries.size(), shape));
+      else
+        foreach (entries[i])
+          if (entries[i] != expected[i])
+            model.fail($sformatf("snoop pair: snoop %0d of line %h in entry %0d, expected%s", i, line, entries[i],
+                                 shape));
+      $display("snoop pair:%s", shape);
+    end
+    board.keep_percent   = keep;
+    board.keep_seen      = 0;
+    home.keep_replies    = 0;
+    home.ordered_replies = 0;
+    home.latency_min     = 6;
+    home.latency_max     = 30;
+    check_idle("snoop pair");
+  endtask
+
   // An owner writes its line back 1 to 8 cycles after the CompAck of the request that brought it, while the
   // slice may still owe A that CompAck.
   task automatic test_writeback_order();
@@ -4990,6 +5163,8 @@ module cbr_tb;
         phase_start = cycle;
         test_settling_snoop();
         phase_start = cycle;
+        test_snoop_pair();
+        phase_start = cycle;
         test_writeback_order();
       end
       "errors": begin
@@ -5034,6 +5209,7 @@ module cbr_tb;
       "snoop_room":  test_snoop_room();
       "grant_order": test_grant_order();
       "settling_snoop": test_settling_snoop();
+      "snoop_pair":  test_snoop_pair();
       "writeback_order": test_writeback_order();
       "disabled_writeback": test_disabled_writeback();
       "late_shared": test_late_shared();
