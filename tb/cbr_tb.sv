@@ -2197,6 +2197,155 @@ module cbr_tb;
     check_idle("snoop pair");
   endtask
 
+  // Two or three snoops from A of one line meet agent 14's RdOwn or Upgrade while it still invalidates agents 8
+  // and 13, or while A holds it and releases it right after the snoops. A completes the request as soon as it
+  // arrives, and the completion must reach agent 14 only after the reply of every snoop that A sent before it.
+  // In the first rounds two requests of other lines, held at A, keep entries 0 and 1 until the request has
+  // taken entry 2 and are then released, so that the snoops take entries below the request.
+  task automatic test_settling_pair();
+    bit [45:0] line;
+    bit [45:0] fillers[2];
+    string     kinds;
+    bit        below;
+    bit        early;
+    bit        held;
+    bit        upgrade;
+    int        grants;
+    int        replies;
+    int        entry;
+    int        waited;
+    longint    granted_at;
+    longint    replied_at;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    board.keep_grants          = 1;
+    board.keep_seen            = 1;
+    board.grant_after_snoop    = 1;
+    board.grant_after_reply    = 1;
+    home.keep_replies          = 1;
+    home.ordered_replies       = 1;
+    home.complete_during_snoop = 1;
+    home.latency_min           = 1;
+    home.latency_max           = 1;
+    for (int round = 0; round < 9; round++) begin
+      below   = round < 3;
+      early   = round >= 3 && round < 6;
+      held    = round >= 6;
+      upgrade = round % 2 == 0;
+      case (round % 3)
+        0: kinds = "SI";
+        1: kinds = "SSI";
+        default: kinds = "II";
+      endcase
+      line = line_in(round % 8, 120 + round, 2700);
+      acquire(line, 14, INTENT_SHARE);
+      acquire(line, 8, INTENT_SHARE);
+      acquire(line, 13, INTENT_SHARE);
+      settle("three sharers");
+      if (!upgrade)
+        board.drop(14, line);
+      if (below)
+        foreach (fillers[i]) begin
+          fillers[i] = line_in((round + i) % 8, 130 + round, 2710 + i);
+          home.hold_line[fillers[i]] = 1;
+          board.request(4 + i, fillers[i], INTENT_SHARE);
+          wait_at_home(fillers[i], "settling pair: filler request");
+        end
+      board.seen.delete();
+      board.grants.delete();
+      home.replies.delete();
+
+      // the request settles among the sharers, or waits at A
+      if (held) begin
+        home.hold_line[line] = 1;
+        board.delay_min[14]  = 40;
+        board.delay_max[14]  = 40;
+        board.request(14, line, INTENT_OWN);
+        wait_at_home(line, "settling pair: request held at A");
+      end else begin
+        board.delay_min[8]  = 30;
+        board.delay_max[8]  = 30;
+        board.delay_min[13] = 30;
+        board.delay_max[13] = 30;
+        board.dead[8]       = below;
+        board.dead[13]      = below;
+        board.request(14, line, INTENT_OWN);
+        for (waited = 0; waited < 1000 && !board.pending.exists(board.key(14, line)); waited++)
+          @(posedge clk);
+        if (early)
+          cycles(3);
+        else
+          for (waited = 0; waited < 1000 && (seen_agents(line) & 16'h2100) != 16'h2100; waited++)
+            @(posedge clk);
+      end
+      if (below) begin
+        entry = -1;
+        foreach (board.seen[i])
+          if (board.seen[i].line == line && entry < 0)
+            entry = int'(board.seen[i].trk[6:0]);
+        if (entry != 2)
+          model.fail($sformatf("settling pair: request for line %h in entry %0d, expected 2", line, entry));
+        foreach (fillers[i]) begin
+          home.hold_line.delete(fillers[i]);
+          for (waited = 0; waited < 1000 && home.line_request.exists(fillers[i]); waited++)
+            @(posedge clk);
+        end
+        cycles(8);
+      end
+
+      // the snoops 3 cycles apart
+      for (int i = 0; i < kinds.len(); i++) begin
+        home.add_snoop(line, kinds[i] == "I", i > 0);
+        for (waited = 0; waited < 1000 && home.plan.size() != 0; waited++)
+          @(posedge clk);
+        cycles(3);
+      end
+      if (held)
+        home.hold_line.delete(line);
+      else if (home.line_request.exists(line))
+        model.fail($sformatf("settling pair: the snoops of line %h did not meet the request while it settled", line));
+      board.dead[8]  = 0;
+      board.dead[13] = 0;
+      settle("completion behind the snoops of its line");
+
+      grants     = 0;
+      replies    = 0;
+      granted_at = 0;
+      replied_at = 0;
+      foreach (board.grants[i])
+        if (board.grants[i].line == line && board.grants[i].agent == 4'd14) begin
+          grants++;
+          granted_at = board.grants[i].at;
+        end
+      foreach (home.replies[i])
+        if (home.replies[i].line == line) begin
+          replies++;
+          if (home.replies[i].replied_at > replied_at)
+            replied_at = home.replies[i].replied_at;
+        end
+      if (grants != 1 || replies != kinds.len())
+        model.fail($sformatf("settling pair: %0d grants to agent 14 and %0d replies to A for line %h, expected 1 and %0d",
+                             grants, replies, line, kinds.len()));
+      else if (granted_at <= replied_at)
+        model.fail($sformatf("settling pair: grant for line %h at cycle %0d, the last reply left port A at cycle %0d",
+                             line, granted_at, replied_at));
+      if (model.cache_state(line, 14) < CACHE_E)
+        model.fail($sformatf("settling pair: agent 14 does not own line %h after its completion", line));
+      board.set_delay(10, 20);
+    end
+    board.keep_grants          = 0;
+    board.keep_seen            = 0;
+    board.grant_after_snoop    = 0;
+    board.grant_after_reply    = 0;
+    home.keep_replies          = 0;
+    home.ordered_replies       = 0;
+    home.complete_during_snoop = 0;
+    home.latency_min           = 6;
+    home.latency_max           = 30;
+    check_idle("settling pair");
+  endtask
+
   // An owner writes its line back 1 to 8 cycles after the CompAck of the request that brought it, while the
   // slice may still owe A that CompAck.
   task automatic test_writeback_order();
@@ -5165,6 +5314,8 @@ module cbr_tb;
         phase_start = cycle;
         test_snoop_pair();
         phase_start = cycle;
+        test_settling_pair();
+        phase_start = cycle;
         test_writeback_order();
       end
       "errors": begin
@@ -5210,6 +5361,7 @@ module cbr_tb;
       "grant_order": test_grant_order();
       "settling_snoop": test_settling_snoop();
       "snoop_pair":  test_snoop_pair();
+      "settling_pair": test_settling_pair();
       "writeback_order": test_writeback_order();
       "disabled_writeback": test_disabled_writeback();
       "late_shared": test_late_shared();
