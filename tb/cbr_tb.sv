@@ -2346,6 +2346,107 @@ module cbr_tb;
     check_idle("settling pair");
   endtask
 
+  // Requests hold their share of the tracker at A and snoops of agent 12's eight lines, which it answers after
+  // 250 cycles, hold the rest. A's SnpInv of agent 11's line then waits in the slice's receive queue while A
+  // completes agent 11's RdOwn. The reply must be SnpRspI and leave port A before the GrantData reaches agent 11.
+  task automatic test_queued_snoop();
+    bit [45:0] line;
+    bit [45:0] shared[$];
+    bit [45:0] requests[$];
+    bit [31:0] data;
+    bit [31:0] occupancy;
+    int        entries;
+    int        agent;
+    int        found;
+    int        waited;
+    int        delays[3] = '{40, 1, 160};
+    limit_cycles = 20000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    csr_read(REG_CONFIG, data);
+    entries = data[6:0] != 0 ? int'(data[6:0]) : 64;
+    board.keep_grants          = 1;
+    board.grant_after_snoop    = 1;
+    board.grant_after_reply    = 1;
+    home.keep_replies          = 1;
+    home.ordered_replies       = 1;
+    home.complete_during_snoop = 1;
+    foreach (delays[round]) begin
+      shared.delete();
+      requests.delete();
+      for (int i = 0; i < 8; i++) begin
+        shared.push_back(line_in(i, 140 + round, 2800));
+        acquire(shared[i], 12, INTENT_SHARE);
+      end
+      settle("lines of agent 12");
+      board.grants.delete();
+      home.replies.delete();
+
+      // agent 11's RdOwn first, then requests of other agents up to their limit, all held at A
+      line = line_in(round, 150 + round, 2810);
+      requests.push_back(line);
+      for (int i = 1; i < entries - 8; i++)
+        requests.push_back(line_in(i % 8, 160 + i / 8, 2820 + round));
+      agent = 0;
+      foreach (requests[i]) begin
+        home.hold_line[requests[i]] = 1;
+        if (i == 0)
+          board.request(11, requests[i], INTENT_OWN);
+        else begin
+          board.request(agent, requests[i], INTENT_OWN);
+          agent = agent == 10 ? 13 : (agent + 1) % AGENTS;
+        end
+      end
+      for (waited = 0; waited < 2000 && home.requests.size() != requests.size(); waited++)
+        @(posedge clk);
+
+      // snoops of agent 12 take the remaining entries
+      board.delay_min[12] = 250;
+      board.delay_max[12] = 250;
+      foreach (shared[i])
+        home.add_snoop(shared[i], 1);
+      for (waited = 0; waited < 1000 && board.snoops.size() != shared.size(); waited++)
+        @(posedge clk);
+      csr_read(REG_OCCUPANCY, occupancy);
+      if (home.requests.size() != requests.size() || occupancy[6:0] != 7'(entries))
+        model.fail($sformatf("queued snoop: %0d requests at A and %0d entries in use, expected %0d and %0d",
+                             home.requests.size(), occupancy[6:0], requests.size(), entries));
+
+      // A's SnpInv of agent 11's line finds no entry, and A completes the RdOwn behind it
+      home.add_snoop(line, 1);
+      for (waited = 0; waited < 1000 && home.plan.size() != 0; waited++)
+        @(posedge clk);
+      cycles(delays[round]);
+      if (home.credit[VC_SNP] != a_rx_credits(VC_SNP) - 1 || !home.line_snoop.exists(line))
+        model.fail($sformatf("queued snoop: SnpInv of line %h did not wait in the receive queue", line));
+      home.hold_line.delete(line);
+      wait_read(line, 11, "queued snoop");
+
+      found = 0;
+      foreach (home.replies[i])
+        if (home.replies[i].line == line) begin
+          found++;
+          if (home.replies[i].op != OP_RSP_I)
+            model.fail($sformatf("queued snoop: SnpInv of line %h got %s, expected SnpRspI", line,
+                                 op_name(VC_RSP, home.replies[i].op)));
+        end
+      if (found != 1)
+        model.fail($sformatf("queued snoop: %0d replies for line %h, expected 1", found, line));
+      if (model.cache_state(line, 11) < CACHE_E)
+        model.fail($sformatf("queued snoop: agent 11 does not own line %h after its RdOwn", line));
+      home.hold_line.delete();
+      board.set_delay(10, 20);
+      settle("requests released after the queued snoop");
+    end
+    board.keep_grants          = 0;
+    board.grant_after_snoop    = 0;
+    board.grant_after_reply    = 0;
+    home.keep_replies          = 0;
+    home.ordered_replies       = 0;
+    home.complete_during_snoop = 0;
+    check_idle("queued snoop");
+  endtask
+
   // An owner writes its line back 1 to 8 cycles after the CompAck of the request that brought it, while the
   // slice may still owe A that CompAck.
   task automatic test_writeback_order();
@@ -5316,6 +5417,8 @@ module cbr_tb;
         phase_start = cycle;
         test_settling_pair();
         phase_start = cycle;
+        test_queued_snoop();
+        phase_start = cycle;
         test_writeback_order();
       end
       "errors": begin
@@ -5362,6 +5465,7 @@ module cbr_tb;
       "settling_snoop": test_settling_snoop();
       "snoop_pair":  test_snoop_pair();
       "settling_pair": test_settling_pair();
+      "queued_snoop": test_queued_snoop();
       "writeback_order": test_writeback_order();
       "disabled_writeback": test_disabled_writeback();
       "late_shared": test_late_shared();
