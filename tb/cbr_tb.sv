@@ -2447,6 +2447,141 @@ module cbr_tb;
     check_idle("queued snoop");
   endtask
 
+  // In each of the high entries, a request waits behind another agent's request of its line, which A holds, and
+  // A's SnpInv of the line passes both. The waiting request must start once the snoop has released it and the
+  // request ahead has completed.
+  task automatic test_passed_request();
+    bit [45:0] lines[$];
+    bit [45:0] shared[$];
+    bit [45:0] fillers[$];
+    bit [45:0] line;
+    bit [31:0] data;
+    bit [31:0] occupancy;
+    int        entries;
+    int        requests;
+    int        first;
+    int        last;
+    int        snoops;
+    int        agent;
+    int        ahead_entry;
+    int        snoop_entry;
+    int        passed_entry;
+    int        waited;
+    int        keep;
+    limit_cycles = 30000;
+    wait_link(INIT_MAX);
+    board.set_delay(10, 20);
+    csr_read(REG_CONFIG, data);
+    entries  = data[6:0] != 0 ? int'(data[6:0]) : 64;
+    requests = entries - 8;
+    first    = requests;
+    last     = entries - 2;
+    keep               = board.keep_percent;
+    board.keep_percent = 100;
+    board.keep_seen    = 1;
+    home.keep_replies  = 1;
+
+    // lines of agent 15, and lines of agent 12 for the snoops that fill the entries above the held requests
+    for (int target = first; target <= last; target++) begin
+      lines.push_back(line_in(target % 8, 170 + target / 8, 2900));
+      acquire(lines[$], 15, INTENT_SHARE);
+      shared.push_back(line_in(target % 8, 180 + target / 8, 2910));
+      acquire(shared[$], 12, INTENT_SHARE);
+    end
+    settle("lines of agents 12 and 15");
+
+    // requests held at A below the two of each round
+    agent = 0;
+    for (int i = 0; i < requests - 2; i++) begin
+      fillers.push_back(line_in(i % 8, 190 + i / 8, 2920));
+      home.hold_line[fillers[i]] = 1;
+      board.request(agent, fillers[i], INTENT_SHARE);
+      agent = (agent + 1) % 11;
+    end
+    for (waited = 0; waited < 2000 && home.requests.size() != fillers.size(); waited++)
+      @(posedge clk);
+    if (home.requests.size() != fillers.size())
+      model.fail($sformatf("passed request: %0d of %0d filler requests reached A", home.requests.size(),
+                           fillers.size()));
+
+    for (int target = first; target <= last; target++) begin
+      line = lines[target - first];
+
+      // snoops of agent 12 up to the entry below the target
+      snoops = target - 1 - fillers.size();
+      board.delay_min[12] = 600;
+      board.delay_max[12] = 600;
+      for (int i = 0; i < snoops; i++)
+        home.add_snoop(shared[i], 0);
+      for (waited = 0; waited < 1000 && board.snoops.size() != snoops; waited++)
+        @(posedge clk);
+
+      // agent 13's RdOwn waits at A, agent 14's behind it
+      board.seen.delete();
+      home.replies.delete();
+      home.hold_line[line] = 1;
+      board.request(13, line, INTENT_OWN);
+      wait_at_home(line, "passed request");
+      board.request(14, line, INTENT_OWN);
+      for (waited = 0; waited < 200 && board.intents.size() != 0; waited++)
+        @(posedge clk);
+      cycles(20);
+      csr_read(REG_OCCUPANCY, occupancy);
+      if (occupancy[6:0] != 7'(target + 1) || board.snoops.size() != snoops)
+        model.fail($sformatf("passed request: %0d entries in use and %0d snoops at agent 12, expected %0d and %0d",
+                             occupancy[6:0], board.snoops.size(), target + 1, snoops));
+
+      // the SnpInv passes both requests
+      home.add_snoop(line, 1);
+      for (waited = 0; waited < 400 && (home.plan.size() != 0 || home.line_snoop.exists(line)); waited++)
+        @(posedge clk);
+      if (home.line_snoop.exists(line))
+        model.fail($sformatf("passed request: SnpInv of line %h not answered in %0d cycles", line, waited));
+      foreach (home.replies[i])
+        if (home.replies[i].line == line && home.replies[i].op != OP_RSP_I)
+          model.fail($sformatf("passed request: SnpInv of line %h got %s, expected SnpRspI", line,
+                               op_name(VC_RSP, home.replies[i].op)));
+
+      // agent 13 completes, then agent 14 must recall it
+      home.hold_line.delete(line);
+      wait_read(line, 13, "passed request");
+      for (waited = 0; waited < 1500 && model.cache_state(line, 14) < CACHE_E; waited++)
+        @(posedge clk);
+      if (model.cache_state(line, 14) < CACHE_E)
+        model.fail($sformatf("passed request: RdOwn of agent 14 in entry %0d, passed by SnpInv of line %h, did not complete in %0d cycles after the request ahead of it",
+                             target, line, waited));
+
+      // the entries that the snoops to B show, where the SnpInv from A still finds agent 15 in the directory
+      ahead_entry  = -1;
+      snoop_entry  = -1;
+      passed_entry = -1;
+      foreach (board.seen[i])
+        if (board.seen[i].line == line) begin
+          if (board.seen[i].agent == 4'd15 && ahead_entry < 0)
+            ahead_entry = int'(board.seen[i].trk[6:0]);
+          else if (board.seen[i].agent == 4'd15)
+            snoop_entry = int'(board.seen[i].trk[6:0]);
+          else if (board.seen[i].agent == 4'd13)
+            passed_entry = int'(board.seen[i].trk[6:0]);
+        end
+      if (ahead_entry != target - 1 || passed_entry != target || snoop_entry != target + 1)
+        model.fail($sformatf("passed request: requests of line %h in entries %0d and %0d and its snoop in %0d, expected %0d, %0d and %0d",
+                             line, ahead_entry, passed_entry, snoop_entry, target - 1, target, target + 1));
+      $display("passed request: RdOwn in entry %0d started after SnpInv of line %h passed it", target, line);
+
+      for (waited = 0; waited < 1000 && board.snoops.size() != 0; waited++)
+        @(posedge clk);
+    end
+
+    home.hold_line.delete();
+    board.set_delay(10, 20);
+    settle("requests released after the passed requests");
+    board.keep_percent = keep;
+    board.keep_seen    = 0;
+    home.keep_replies  = 0;
+    check_idle("passed request");
+  endtask
+
   // An owner writes its line back 1 to 8 cycles after the CompAck of the request that brought it, while the
   // slice may still owe A that CompAck.
   task automatic test_writeback_order();
@@ -5419,6 +5554,8 @@ module cbr_tb;
         phase_start = cycle;
         test_queued_snoop();
         phase_start = cycle;
+        test_passed_request();
+        phase_start = cycle;
         test_writeback_order();
       end
       "errors": begin
@@ -5466,6 +5603,7 @@ module cbr_tb;
       "snoop_pair":  test_snoop_pair();
       "settling_pair": test_settling_pair();
       "queued_snoop": test_queued_snoop();
+      "passed_request": test_passed_request();
       "writeback_order": test_writeback_order();
       "disabled_writeback": test_disabled_writeback();
       "late_shared": test_late_shared();
