@@ -2547,9 +2547,11 @@ module cbr_tb;
       wait_read(line, 13, "passed request");
       for (waited = 0; waited < 1500 && model.cache_state(line, 14) < CACHE_E; waited++)
         @(posedge clk);
-      if (model.cache_state(line, 14) < CACHE_E)
+      if (model.cache_state(line, 14) < CACHE_E) begin
         model.fail($sformatf("passed request: RdOwn of agent 14 in entry %0d, passed by SnpInv of line %h, did not complete in %0d cycles after the request ahead of it",
                              target, line, waited));
+        return;
+      end
 
       // the entries that the snoops to B show, where the SnpInv from A still finds agent 15 in the directory
       ahead_entry  = -1;
@@ -2567,7 +2569,8 @@ module cbr_tb;
       if (ahead_entry != target - 1 || passed_entry != target || snoop_entry != target + 1)
         model.fail($sformatf("passed request: requests of line %h in entries %0d and %0d and its snoop in %0d, expected %0d, %0d and %0d",
                              line, ahead_entry, passed_entry, snoop_entry, target - 1, target, target + 1));
-      $display("passed request: RdOwn in entry %0d started after SnpInv of line %h passed it", target, line);
+      else
+        $display("passed request: RdOwn in entry %0d completed after SnpInv of line %h passed it", target, line);
 
       for (waited = 0; waited < 1000 && board.snoops.size() != 0; waited++)
         @(posedge clk);
