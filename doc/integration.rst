@@ -5,9 +5,9 @@ The chip carries four slices of ``cbr_slice``, one for each board-to-board
 link. Each is a hardened block with its own clock tree, power grid and scan
 chains. Port behaviour is given in the Bangka-CBR interface, and the
 derivations behind the figures below in the Bangka-CBR specification. The
-figures of this document come from the routed layout of release 1.3
-(commit 9bb16b8), with 32 tracker entries, unless a figure names
-another record. Release 1.3 is a new layout from the source at the outline
+figures of this document come from the routed layout of release 1.4
+(commit d5662d3), with 32 tracker entries, unless a figure names
+another record. Release 1.4 is a new layout from the source at the outline
 frozen with release 1.0, whose pins, notch and macro places it keeps.
 
 Outline and layers
@@ -17,7 +17,7 @@ The die is 226.80 x 293.76 um, taller than wide, around a core of
 222.48 x 289.44 um that is inset by 2.16 um on every side. The outline was
 derived from the synthesized area at 62% starting utilization and an aspect
 of 1.3 when the RTL was frozen, and later releases keep it. Utilization is
-71% (45,636 um2 of cells and macros in the final report). Signals are
+73% (46,786 um2 of cells and macros in the final report). Signals are
 routed on M2 to M7. The grid uses the M1 and M2 rails, M8 straps over the
 macros and M9 straps over the whole die. The abstract blocks M1 to M9 over
 the die except for the notch below M8, so no chip signal can cross the
@@ -41,10 +41,10 @@ Clocks
 ``clk`` (1.25 GHz) enters on M7 at x = 130.38 um on the north edge, 2 um east
 of the notch, where the block's trunk starts. The block's constraints allow
 24 ps of setup and 8 ps of hold uncertainty, which must cover all jitter of
-the clock at the pin. The tree drives 534 clock gates (the 376 of the netlist and
-158 clones of the larger or wider ones) and 68 ungated leaf clusters through
-branch buffers. The insertion delay from the pin to the flip-flops is 368.7 ps
-at SS with 42.1 ps of skew (own measurement of the routed layout), within
+the clock at the pin. The tree drives 591 clock gates (the 376 of the netlist and
+215 clones of the larger or wider ones) and 67 ungated leaf clusters through
+branch buffers. The insertion delay from the pin to the flip-flops is 344.0 ps
+at SS with 40.3 ps of skew (own measurement of the routed layout), within
 the block's budgets of 380 ps and 60 ps (see the Bangka-CBR specification,
 Distribution). The timing models
 include it, so the chip's tree ends at the ``clk`` pin. ``clk_csr``
@@ -67,15 +67,15 @@ clock (``wclk``) serves its ``w*`` pins and its read clock (``rclk``) its
 The reports are ``build/flow/clock_report_slow.txt`` and
 ``build/flow/clock_report_fast.txt``.
 
-The figures below come from the reports of the final layout of release 1.3
-(commit 9bb16b8), which ``make signoff`` writes. The macros have a typical
+The figures below come from the reports of the final layout of release 1.4
+(commit d5662d3), which ``make signoff`` writes. The macros have a typical
 view only, used unchanged at SS and FF, so every slack into or out of a
 macro is an estimate. The excerpt is from the SS report, times in ps::
 
     macro                                            pin   arrival  launch_min    mean     max  capture_min    mean     max   offset  setup_in hold_in setup_out hold_out
-    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     230.8    306.8   312.4   320.6    310.0   315.9   320.6     82.9      55.1   125.8     131.2     49.1
-    u_line_ab.g_macro[0].u_rf.u_macro                wclk    243.4    303.9   311.4   317.7        -       -       -     68.0     128.0    97.1         -        -
-    u_line_ab.g_macro[0].u_rf.u_macro                rclk    243.5    303.3   313.8   319.2    301.6   307.7   321.8     68.3      54.6   160.3     375.8     97.6
+    u_dir.g_bank[0].u_bank.g_way[0].u_sram.u_macro   clk     201.7    278.8   283.1   291.4    281.4   288.3   293.4     83.4      37.3   133.6     172.8     51.4
+    u_line_ab.g_macro[0].u_rf.u_macro                wclk    224.1    277.6   283.6   302.5        -       -       -     59.5      70.0   131.1         -        -
+    u_line_ab.g_macro[0].u_rf.u_macro                rclk    224.6    278.9   289.8   300.0    283.7   292.3   296.7     66.1      59.9   107.3     349.2     88.5
 
 .. list-table:: Macro clock pins by group (ps; slacks are estimates)
    :header-rows: 1
@@ -90,55 +90,55 @@ macro is an estimate. The excerpt is from the SS report, times in ps::
      - worst hold at FF
    * - banks 0 and 1 (NW)
      - 8
-     - 230.4 to 230.9
-     - 78.0 to 82.9
-     - 46.4
-     - 153.3 to 154.8
-     - 41.4 to 44.4
-     - 33.8
+     - 200.9 to 201.7
+     - 80.4 to 84.9
+     - 28.0
+     - 132.9 to 134.2
+     - 43.2 to 45.2
+     - 35.3
    * - banks 2 and 3 (NE)
      - 8
-     - 228.3 to 231.7
-     - 72.5 to 78.8
-     - 57.1
-     - 149.6 to 153.2
-     - 39.1 to 44.4
-     - 38.4
+     - 223.4 to 224.6
+     - 65.8 to 70.1
+     - 23.5
+     - 145.2 to 148.0
+     - 36.7 to 38.6
+     - 46.1
    * - banks 4 and 5 (SW)
      - 8
-     - 229.7 to 232.7
-     - 74.0 to 81.4
-     - 51.4
-     - 150.8 to 155.0
-     - 39.2 to 45.6
-     - 40.7
+     - 214.6 to 216.7
+     - 71.3 to 74.7
+     - 13.6
+     - 137.9 to 141.4
+     - 38.8 to 41.8
+     - 35.5
    * - banks 6 and 7 (SE)
      - 8
-     - 236.2 to 237.0
-     - 69.6 to 74.0
-     - 48.2
-     - 152.0 to 153.7
-     - 38.9 to 43.3
-     - 31.1
+     - 204.9 to 220.7
+     - 69.4 to 86.4
+     - 33.1
+     - 134.5 to 146.3
+     - 35.2 to 47.2
+     - 40.0
    * - line buffer A to B (east)
      - 8
-     - 243.4 to 244.1
-     - 64.9 to 68.8
-     - 53.9
-     - 152.4 to 153.1
-     - 40.8 to 43.4
-     - 26.4
+     - 223.9 to 238.8
+     - 45.6 to 66.2
+     - 59.9
+     - 141.9 to 153.3
+     - 23.7 to 37.7
+     - 27.1
    * - line buffer B to A (west)
      - 8
-     - 215.4 to 243.7
-     - 68.3 to 98.6
-     - 49.4
-     - 138.4 to 157.6
-     - 36.8 to 57.8
-     - 47.5
+     - 219.3 to 232.7
+     - 60.4 to 74.6
+     - 45.3
+     - 138.0 to 146.5
+     - 35.4 to 44.9
+     - 27.4
 
-The least hold slack of any macro path is 26.4 ps at FF, at the A-to-B line
-buffer, and the least setup slack is 46.4 ps at SS, at banks 0 and 1.
+The least hold slack of any macro path is 27.1 ps at FF, at the A-to-B line
+buffer, and the least setup slack is 13.6 ps at SS, into way 2 of bank 5.
 
 Ports and budgets
 -----------------
@@ -215,7 +215,7 @@ Flit pins lie in bit order along the central part of the west and east
 edges, with receive and transmit interleaved by byte, so the partner's pins
 should follow the same order. The timing models are written without the
 BUFx4 driver, because the chip's own drivers apply. Without it the worst
-hold slack of the block, inputs included, is +17.4 ps at SS and +6.0 ps at
+hold slack of the block, inputs included, is +13.2 ps at SS and +5.4 ps at
 FF (the timing runs that write the views) against the zero minimum delay of the constraints. The chip's path to the
 inputs therefore needs no added delay, but the margin is small.
 
@@ -284,10 +284,9 @@ feed points F um apart (4.0 mV at 50 um, 16 mV at 100 um).
 
 Each M4 stripe of a macro lands on the M8 straps through stacks with six V5
 cuts, and each landed stripe of a register file has two more stacks beside
-the first (record r14). The sign-off ir check of release 1.3's layout
-(record r32, commit 9bb16b8) gave a static drop of 2.19% on VDD, at a leaf
-buffer of the east macro clock branch, and 1.94% on VSS, at one of the west
-macro clock branch, against 3%. These are estimates, because the macros'
+the first (record r14). The sign-off ir check of release 1.4's layout
+(record r33, commit d5662d3) gave a static drop of 1.94% on VDD and 2.21% on
+VSS, each at a leaf buffer of the east macro clock branch, against 3%. These are estimates, because the macros'
 share of the current comes from their typical views. Rows at the end of a rail that keeps no
 supply stack, below a macro that reaches the core's edge, are kept free of
 cells, since a clock buffer and four clock gates there had drawn 5.1% on
@@ -295,10 +294,10 @@ VSS in record r28.
 
 The block's power comes from the sign-off power check, which takes its
 activity from the testbench's workload run. The whole sign-off of release
-1.3's layout (record r32, commit 9bb16b8) gave 323.6 mW at SS, most of it
+1.4's layout (record r33, commit d5662d3) gave 326.9 mW at SS, most of it
 the macros' (estimate, typical views).
 
-.. list-table:: Power at SS, workload run (record r32)
+.. list-table:: Power at SS, workload run (record r33)
    :header-rows: 1
 
    * - consumer
@@ -306,13 +305,13 @@ the macros' (estimate, typical views).
    * - 32 fakeram_256x64 and 8 fakeregfile_128x64 (estimate, typical views)
      - 278.7
    * - clock network
-     - 15.6
+     - 17.2
    * - flip-flops
-     - 14.5
+     - 16.3
    * - logic
      - 14.7
-   * - total, about 514 mA on each net
-     - 323.6
+   * - total, about 519 mA on each net
+     - 326.9
 
 Hand-off views
 --------------
@@ -367,11 +366,11 @@ and passes only when every check fails there.
 The timing models pass through the macros' typical views, so every arc
 through a macro is an estimate. The functional and shift constraints each
 contain 3,592 commands, and both read back unchanged. The port delays on
-``clk`` refer to the clock pin of ``u_tracker.g_entry[29].addr[22]``
-in mode ``func`` and of ``u_tracker.u_a_req_queue.storage[2][14]`` in mode
+``clk`` refer to the clock pin of ``u_tracker.g_entry[25].queue_mark[3]``
+in mode ``func`` and of ``u_tracker.u_a_snp_queue.storage[3][60]`` in mode
 ``shift``, the registers that the constraints chose near the mean clock
 arrival at SS, and those on ``clk_csr`` to that of
-``u_csr.request_index[3]``.
+``u_csr.front_state[1]``.
 
 Not checked
 -----------
@@ -386,7 +385,7 @@ Not checked
 * The abstract has no antenna data, because the kit has no antenna rules.
 * DRC and LVS of the GDS merged with the memories' layouts were not run,
   because the memories have outlines only.
-* Hold at FF passes by +5.8 ps and setup at SS by +23.6 ps in the sign-off
-  timing of the release's layout (record r32), so a chip tree that adds
+* Hold at FF passes by +9.4 ps and setup at SS by +4.3 ps in the sign-off
+  timing of the release's layout (record r33), so a chip tree that adds
   skew at the ``clk`` pin beyond the constraints' uncertainty takes it from
   those margins.

@@ -1,6 +1,158 @@
 Bangka-CBR releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 of ``cbr_slice`` is a new layout of the source by the flow,
+commit d5662d3. Its RTL is release 1.3's with two changes to the tracker,
+each of which puts right an order of the Bangka-CBR interface, Same line,
+same resource, that release 1.3 breaks at its ports when A's home sends
+more than one snoop of a line:
+
+* a snoop records every entry of its line that blocks it, not only the
+  lowest-numbered one, and starts only when all of them have released it,
+  so the snoops of one line reply in the order in which they arrived, each
+  from the directory as the earlier one left it;
+* a request holds A's completion until the reply of the last snoop of its
+  line that linked before its grant has left port A, and a completion that
+  arrives while snoops wait in the SNP receive queue is held until those
+  have been taken and linked. A request that holds its completion does not
+  block snoops, since A's home sends none of its line after the completion.
+
+The A receive queue reports to the tracker how many snoops it holds. The
+Bangka-CBR interface (Same line, same resource) and specification
+(Ordering, Tracker structure) describe release 1.4. Each change has phases
+of the testbench in ``test=credits`` that fail on release 1.3 (record r33):
+``snoop_pair`` for the order of the replies, and ``settling_pair`` and
+``queued_snoop`` for the held completion. The figures that the interface
+states are unchanged: one bridged snoop every 8.03 cycles at 32 entries, an
+entry lifetime of 257 cycles, and a snoop with no copy on B on ``a_tx`` in
+7 cycles.
+
+The layout is the flow's, from synthesis to the GDS, at the outline, pins,
+macro places and power grid of release 1.0, with the settings of release
+1.3. Release 1.1's functional ECO stays outside the build and runs at
+commit 88cf242.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off of ``signoff/cbr_slice.toml`` ran with ``--record`` on a
+clean clone of the release's commit d5662d3 (record r33, 2 h 39 min) and
+gave SIGNOFF OPEN: all 27 checks that apply passed, among them the 24
+gate-level runs and the four timing audits, and only ``goals`` stayed open,
+on the throughput goal, which is on the pending list. The phase
+``passed_request`` of ``test=credits`` (commit c9285a0) was added after the
+run for mutant 14. The sign-off's bench, coverage and mutant checks pass on
+that commit as well, with 29 of 30 mutants caught (record r33).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4, d5662d3 (r33)
+     - release 1.3, 9bb16b8 (r32)
+   * - worst setup slack at SS, worst hold slack at FF
+     - +4.3 ps, +9.4 ps
+     - +23.6 ps, +5.8 ps
+   * - worst clock slew at TT, port skew at SS (sign-off)
+     - 23.6 ps, 14.6 ps
+     - 39.8 ps, 11.3 ps
+   * - static IR drop (limit 3%)
+     - 1.94% VDD, 2.21% VSS
+     - 2.19% VDD, 1.94% VSS
+   * - power at the workload, SS
+     - 326.9 mW
+     - 323.6 mW
+   * - synthesized cells, placed cells, cell area
+     - 118,074, 155,714, 21,746 um2
+     - 112,247, 148,247, 20,596 um2
+   * - clock insertion and skew at SS (own measurement)
+     - 344.0 ps, 40.3 ps
+     - 368.7 ps, 42.1 ps
+   * - hold buffers, SLVT share (own measurement)
+     - 4.61%, 26.63%
+     - 4.82%, 26.70%
+   * - mutants caught, all and control
+     - 28 of 30, 16 of 20
+     - 29 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 99.75%, 99.14%
+     - 99.7%, 99.0%
+   * - bench runs under the sign-off
+     - 90 s
+     - 94 s
+   * - cycles per bridged snoop at 32 entries
+     - 8.03
+     - 8.03
+
+Synthesized cells are the sign-off's count; the synthesis report counts
+118,114 on d5662d3. The worst setup path at SS is an input of port B into
+its receive register, within its port budget.
+
+The mutation draw changed with the RTL. Mutant 14 inverts the write enable
+of entry 24's ``block`` register, so a request in that entry that a snoop
+passes before it starts waits for a wrong entry. No phase had put a
+request into entry 24 and passed it there; the phase ``passed_request`` does
+so in each of entries 24 to 30 and fails on the mutant, which leaves the
+request waiting for good. Mutant 92 starts a grant on any Grant header
+from A whatever the entry's state; A sends Grant only for a request that
+waits for it, so it is taken as equivalent by that reasoning. Mutants 102
+and 109 are release 1.3's 101 and 108 (a CompAck from B in the cycle of the
+entry's decision), mutant 107 is its 106 (``way_valid`` of entry 24 held
+while the entry is not allocated), and mutant 26 is its 26, each equivalent
+by the reasoning given there, which is not a proof.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` and ``make clock-report`` build the views and the macro clock
+report from the routed database by the rules of release 1.0. On the
+layout of d5662d3 every read-back check passed: the abstract (226.80 x
+293.76 um, 1,195 pins, the notch open below M8) and the SS and FF timing
+models (1,193 pins, 2,354 timing arc sets each) agree with the layout, the
+GDS agrees with it, the netlist holds 1,193 ports, 40 macros and 673,449
+instances, and each mode's 3,592 constraints read back unchanged. The
+Bangka-CBR integration notes give the figures of the views and of the clock
+report.
+
+To rebuild the release from a clean checkout::
+
+    make final          # synthesis, layout, ECO stage, GDS
+    make measure clock-report equivalence scan-shift gate-four-state views
+    signoff run signoff/cbr_slice.toml -j 4
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - item
+     - figure
+     - cause
+   * - throughput goal ``bench_snoop_interval``
+     - 8.03 cycles against 4.0
+     - 32 tracker entries; an entry lives 257 cycles, so the goal needs 65
+   * - ``CE_COUNT`` of two banks in one cycle
+     - one count for two write-backs
+     - the register takes one event a cycle (design review E1)
+   * - cell count
+     - 118,114 synthesized cells against about 80,000
+     - the tracker's entry cost (records r17 and r19), and the fixes
+   * - locked planned size
+     - 160,000 cells in the locked limits against 80,000
+     - the limits file is locked and kept unchanged
+   * - bench time
+     - 90 s of runs under the sign-off (record r33), against the 40 s asked
+     - the phases of the review cases, the mutant tests and the fixes
+   * - mutant survivors 26, 92, 102, 107 and 109
+     - 29 of 30 and 16 of 20 caught on c9285a0 (record r33)
+     - equivalent by reasoning (see above), not proved
+
+
 Release 1.3
 -----------
 

@@ -1045,8 +1045,9 @@ slowest leaf tree, and with one gate for each bank pipeline and clusters of
 400 flops the widest trees took about 150 ps below their root where a tracker
 row takes about 50, so the routed layout of record r18 measured 410 ps.
 With the clones and the smaller clusters the slowest tree is a two-level
-one, and the routed layout measures about 370 ps (record r20); release 1.3's
-measures 368.7 ps with the wide groups split (record r32).
+one, and the routed layout measures about 370 ps (record r20); with the wide
+groups split, release 1.3's measures 368.7 ps (record r32) and release 1.4's
+344.0 ps (record r33).
 
 Macro clock tap
 ~~~~~~~~~~~~~~~

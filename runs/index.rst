@@ -288,11 +288,22 @@ command's ``--record``.
      - 148,247 placed
      - 20,596
      - r32_release_1_3_clock.rst
+   * - r33
+     - d5662d3
+     - release 1.4's layout (snoops of one line in order, completion held for every earlier snoop); whole sign-off, recorded: SIGNOFF OPEN on the throughput goal alone
+     - +4.3
+     - 0
+     - +9.4
+     - 5,703 edges over adjusted capacity
+     - 0
+     - 155,714 placed
+     - 21,746
+     - r33_release_1_4.rst
 
 Runs of the bench and of sizing are recorded in r04_tracker_size.rst,
 r05_bench_and_mutants.rst, r08_bench_review_cases.rst,
 r15_reset_and_mutant_tests.rst, r16_tracker_tests.rst,
 r17_area_and_entries.rst, r19_tracker_attempts.rst and
 r23_release_1_1_tests.rst. Slacks of r24 are the ECO's own timer's, as the
-flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r32 give
-the sign-off's slacks, and the cell counts of r27 to r32 are the own measurement's.
+flow's rows are; release 1.0's layout reads +28.4 ps and +7.0 ps there. Rows r25 to r33 give
+the sign-off's slacks, and the cell counts of r27 to r33 are the own measurement's.
